@@ -1,0 +1,389 @@
+Witherite-PSM interface
+=======================
+
+``witherite_psm`` is one transmit slice of the probabilistic-shaping mapper.
+It takes a 128-bit payload stream on ``clk``, shapes it into PS-64QAM
+amplitude labels, adds the rate-5/6 LDPC parity as sign bits and drives 32
+lanes of 8-bit symbols a cycle.
+It is configured over a 32-bit AXI4-Lite port on ``ctrl_clk``.
+This note gives everything that is seen at the ports and registers.
+The function itself (bit order, lookup, code and mapping) is defined in the
+specification, sections "Data path" and "LDPC code".
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 12 57
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 888.889 ps (1.125 GHz).
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low. Asserts asynchronously, released through a
+       two-stage synchronizer on ``clk``.
+   * - ``ctrl_clk``
+     - in
+     - 1
+     -
+     - Control clock, 1777.778 ps. Divided by two from ``clk`` upstream,
+       with its rising edges aligned with every other ``clk`` rising edge at
+       the pins.
+   * - ``ctrl_rst_n``
+     - in
+     - 1
+     - async
+     - Control reset, active low. Asserts asynchronously, released through a
+       two-stage synchronizer on ``ctrl_clk``.
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - ``clk``
+     - Payload word. Bit 0 is the first bit of the stream.
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - Payload valid.
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - Payload ready. Driven from a flop, and forced low at once while
+       ``rst_n`` is low.
+   * - ``sym_data``
+     - out
+     - 256
+     - ``clk``
+     - Symbols. Lane ``l`` is ``sym_data[8l+7:8l]``, two's complement.
+       Changes only in a cycle in which ``sym_valid`` is high.
+   * - ``sym_valid``
+     - out
+     - 1
+     - ``clk``
+     - Symbol valid. There is no ready: the pulse shaper always takes.
+   * - ``s_axil_awaddr``
+     - in
+     - 16
+     - ``ctrl_clk``
+     - Write address (byte address, bits 1:0 ignored).
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1, 1
+     - ``ctrl_clk``
+     - Write address handshake.
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``ctrl_clk``
+     - Write data.
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``ctrl_clk``
+     - Write strobes. Registers are written whole, so only ``4'hF`` is
+       accepted (see below).
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1, 1
+     - ``ctrl_clk``
+     - Write data handshake.
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``ctrl_clk``
+     - Write response: ``2'b00`` OKAY or ``2'b10`` SLVERR.
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1, 1
+     - ``ctrl_clk``
+     - Write response handshake.
+   * - ``s_axil_araddr``
+     - in
+     - 16
+     - ``ctrl_clk``
+     - Read address (byte address, bits 1:0 ignored).
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1, 1
+     - ``ctrl_clk``
+     - Read address handshake.
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``ctrl_clk``
+     - Read data.
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - ``ctrl_clk``
+     - Read response: ``2'b00`` OKAY or ``2'b10`` SLVERR.
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1, 1
+     - ``ctrl_clk``
+     - Read response handshake.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional operation. 1 in scan modes, where both reset
+       synchronizers are bypassed and ``rst_n`` and ``ctrl_rst_n`` act
+       directly.
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 0 in functional operation. 1 in scan shift, where every clock gate is
+       forced on and the scan flops shift.
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``, ``ctrl_clk``
+     - Scan chain inputs. Chains 0 to 14 are on ``clk`` and chain 15 on
+       ``ctrl_clk``. Not read in functional operation.
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``, ``ctrl_clk``
+     - Scan chain outputs. Not defined in functional operation.
+
+Payload input
+-------------
+
+The payload port is an AXI4-Stream slave without ``tlast``, ``tkeep`` or
+``tuser``.
+A word is transferred in a cycle in which ``s_axis_tvalid`` and
+``s_axis_tready`` are both high.
+The stream is a bit stream, ``s_axis_tdata[0]`` first, and it carries no
+frame marker.
+Frames start on word boundaries, so the first word accepted after a reset
+or after ``CTRL.enable`` is set from 0 starts a frame.
+
+``s_axis_tready`` is high only while ``CTRL.enable`` is 1 and the core is out
+of reset.
+It is also low while the slice holds enough bits for the coming allotments
+(the throttle, see the specification, section "Gearbox").
+With the source always valid at any rate the slice still consumes one
+allotment of ``4b + 16`` bits every cycle, where ``b`` is the chunk size of
+the current rate.
+A source may hold ``s_axis_tvalid`` low at any time, and words may arrive in
+any pattern of stalls and bursts.
+
+Symbol output
+-------------
+
+Every frame gives 64 consecutive symbol words, with ``sym_valid`` high for 64
+cycles in a row.
+Frames leave in the order in which their payload arrived.
+There is no back-pressure.
+The frame latency, from the cycle of the handshake of a frame's last payload
+word to the first cycle of ``sym_valid`` of that frame, is at most 24 cycles
+when the source has no stalls within the frame.
+
+``sym_data`` changes only in cycles in which ``sym_valid`` is high and
+otherwise holds its last value.
+Its value before the first symbol word after power-up is not defined.
+
+Throughput at full load is 64 symbol words of 32 real dimensions for every
+64 cycles, that is 36 real dimensions a nanosecond at 1.125 GHz.
+
+Control port
+------------
+
+The control port is an AXI4-Lite slave with 16-bit byte addresses and 32-bit
+data, without protection ports.
+Bits 1:0 of both addresses are ignored.
+The slave serves one access at a time:
+
+* It accepts the write address and the write data independently, in either
+  order or together.
+  ``s_axil_awready`` and ``s_axil_wready`` are high while the slave is idle
+  and their channel has not yet been taken.
+* It accepts a read address only while no access is in progress and no
+  part of a write has been taken.
+* When a read address and a write address are offered in the same cycle of
+  an idle slave, the write is served first and the read waits.
+* A response is held until its handshake.
+  ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low from
+  the acceptance of an access until its response handshake completes.
+
+``s_axil_bresp``, ``s_axil_rresp`` and ``s_axil_rdata`` change only when a
+response is issued, and are 0 after a control reset.
+
+Every request crosses to ``clk`` and is executed there.
+A read that returns after a write to the same register returns the written
+value, since accesses never overlap.
+
+A write whose ``s_axil_wstrb`` is not ``4'hF`` completes with SLVERR and has
+no effect.
+An access to an address that is not in the map completes with SLVERR, a read
+returns 0, and ``STATUS.addr_error`` is set.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 8 12 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x5750534D``
+     - Identification ("WPSM"). Writes are ignored and complete with OKAY.
+   * - ``0x0004``
+     - ``CTRL``
+     - RW
+     - 0
+     - Bit 0 ``enable``. Other bits read 0.
+   * - ``0x0008``
+     - ``STATUS``
+     - RO, W1C
+     - ``0x00000001``
+     - Bit 0 ``idle``. Bit 1 ``busy_error`` (sticky). Bit 2 ``addr_error``
+       (sticky). Bits 31:16 ``frames``. Writing 1 to bit 1 or bit 2 clears
+       it. Other bits read 0 and ignore writes.
+   * - ``0x000C``
+     - ``RATE``
+     - RW, idle only
+     - 0
+     - Bits 1:0 ``rate``: 0, 1, 2, 3 select k = 88, 96, 104, 112 payload
+       bits per 64-amplitude block, that is chunk size b = 11, 12, 13, 14.
+   * - ``0x0010``
+     - ``CONFIG``
+     - RO
+     - ``0x00000020``
+     - Bits 7:0 ``lanes`` (32). Writes are ignored and complete with OKAY.
+   * - ``0x0100`` + 4i, i = 0 to 7
+     - ``LEVEL[i]``
+     - RW, idle only
+     - none
+     - Bits 7:0: the two's-complement level that a lane drives for the index
+       i = {sign, label}, with the sign in bit 2 and the label in bits 1:0.
+   * - ``0x1000`` + 256j + 4e, j = 0 to 3, e = 0 to 63
+     - ``L1[j][e]``
+     - RW, idle only
+     - none
+     - Bits 7:0: entry e of matcher j's level-1 table, {``sel_a`` [7:5],
+       ``rev_a`` [4], ``sel_b`` [3:1], ``rev_b`` [0]}.
+   * - ``0x8000`` + 2048j + 8w, j = 0 to 3, w = 0 to 255
+     - ``SRAM[j][w].lo``
+     - RW, idle only
+     - none
+     - Bits 31:0 of word w of matcher j's level-2 table. A write loads the
+       staging register. A read returns bits 31:0 of the stored word.
+   * - ``0x8004`` + 2048j + 8w
+     - ``SRAM[j][w].hi``
+     - RW, idle only
+     - none
+     - Bits 63:32 of the word. A write stores {write data, staging register}
+       as word w. A read returns bits 63:32 of the stored word.
+
+Every other address in the 64 KB space is not in the map.
+Bits of a register that are not listed read 0.
+Table entries without a reset come up unknown: software loads them before
+it sets ``CTRL.enable``.
+
+``STATUS.idle`` is 1 when ``CTRL.enable`` is 0 and no frame is in the slice.
+``STATUS.frames`` counts frames whose last symbol word has left, modulo
+65,536.
+
+The staging register of the SRAM window is shared by the four matchers.
+A write to any ``.hi`` address stores the value that the most recent
+``.lo`` write left there, whichever word or matcher that write addressed.
+The staging register is 0 after a core reset.
+
+Access rules while busy
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``RATE``, ``LEVEL``, ``L1`` and ``SRAM`` (marked "idle only") are accessed only
+while ``STATUS.idle`` is 1.
+A read or a write to any of them while ``STATUS.idle`` is 0 completes with
+SLVERR, has no effect (a read returns 0) and sets ``STATUS.busy_error``.
+So a control access never meets a data-path read of the same table or SRAM:
+the data path reads the tables and SRAMs only while a frame is in the slice,
+and then ``STATUS.idle`` is 0.
+``ID``, ``CTRL``, ``STATUS`` and ``CONFIG`` are accessible at any time.
+
+Enable
+------
+
+Setting ``CTRL.enable`` starts acceptance.
+Clearing it stops acceptance at once: no word is accepted after the write
+response has been issued.
+Frames whose words have all been accepted drain and leave as usual.
+A frame of which only some words have been accepted is discarded, with its
+bits in the gearbox and the part of it already written further down.
+``STATUS.idle`` rises once the last complete frame has left.
+The next enable starts a new frame with the next accepted word.
+Setting ``CTRL.enable`` again while frames drain resumes acceptance at once,
+and the next word starts a new frame.
+``RATE`` and the tables can be changed only once ``STATUS.idle`` is 1.
+
+Resets
+------
+
+The two resets act independently.
+While a reset is asserted, no port behind it accepts a transfer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``rst_n`` low (core reset)
+     - ``ctrl_rst_n`` low (control reset)
+   * - ``s_axis_tready``
+     - low at once
+     - unchanged
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - low at once
+     - low at once
+   * - frames in flight
+     - flushed, ``sym_valid`` low from the first ``clk`` edge
+     - unchanged, the data path keeps running
+   * - ``CTRL``, ``RATE``, ``STATUS``, staging register
+     - reset values
+     - unchanged
+   * - ``LEVEL``, ``L1``, SRAM contents
+     - kept
+     - kept
+   * - control slave
+     - unchanged (see below)
+     - idle, ``bvalid`` and ``rvalid`` low
+
+An access that is outstanding when the core reset asserts, that is accepted
+but without its response, completes with SLVERR once ``rst_n`` has been seen
+low on ``ctrl_clk``.
+A write that ends so may or may not have taken effect.
+A read that ends so returns 0.
+Half of a write (address or data) taken before the core reset stays taken,
+and the write completes normally once the other half is accepted after the
+reset.
+
+A control reset abandons any access in progress.
+A write executed in the core just before may or may not have taken effect.
+The core drops the response of an access that it was executing when the
+control reset came, and every request carries a tag that its response
+echoes, so the first access after a control reset never takes the response
+of an earlier one.
+
+The first access after either reset ends is served normally.
+It may be offered in the first cycle in which the readies are high again.

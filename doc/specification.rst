@@ -1,0 +1,302 @@
+Witherite-PSM specification
+===========================
+
+Witherite-PSM is one transmit slice of the coherent DSP's probabilistic-shaping
+mapper.
+It takes a 128-bit payload stream, shapes it into PS-64QAM amplitude labels
+with four distribution matchers, protects the labels and uniform sign bits
+with a fixed rate-5/6 quasi-cyclic LDPC code, and drives 32 real dimensions a
+cycle of 8-bit symbols to the transmit pulse shaper at 1.125 GHz.
+It is hardened as one flat ASAP7 block, ``witherite_psm``, with six SRAM
+macros.
+The ports and registers are given in the interface note.
+This document defines the function and the implementation plan: data path,
+code, pipeline, memories, clocks, power, floorplan and budgets.
+
+Data path
+---------
+
+Data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Unit
+     - Function
+     - Main state
+   * - ingress
+     - AXI4-Stream slave with a skid register, ``s_axis_tready`` from a flop
+     - 2 x 129 flops
+   * - gearbox
+     - bit buffer, 128-bit insertion shifter, allotment of four chunks of b
+       bits and 16 sign bits a cycle
+     - 256-bit buffer, fill count
+   * - matcher (four)
+     - two-level lookup, eight labels a lookup
+     - level-1 table 64 x 8 flops, SRAM 256 x 64
+   * - systematic buffer
+     - two frame slots of labels and signs, written in arrival order, read in
+       interleaved order
+     - two 128 x 64 two-port macros
+   * - parity encoder
+     - rotating 1,024-bit accumulator, dual-diagonal solve, parity hold
+       register
+     - 2 x 1,024 flops
+   * - mapper
+     - pairs labels with signs, level lookup, output register
+     - level table 8 x 8, 256 output flops
+   * - control
+     - AXI4-Lite slave on ``ctrl_clk``, registers and table access on ``clk``
+     - about 500 flops
+
+Rates and frames
+~~~~~~~~~~~~~~~~
+
+``RATE.rate`` selects k = 88, 96, 104 or 112 payload bits per 64-amplitude
+block.
+Each lookup takes b = k / 8 = 11, 12, 13 or 14 bits and gives eight labels.
+An allotment is A = 4b + 16 bits: one chunk of b bits for each of the four
+matchers and 16 sign bits.
+The slice takes one allotment a cycle at full rate, so it consumes 60 to 72
+payload bits a cycle.
+
+A frame is 64 allotments, that is 64 A = 128 (2b + 8) bits, exactly 2b + 8
+payload words (30, 32, 34 or 36).
+Frames therefore start on word boundaries.
+The first word accepted after a reset, or after ``CTRL.enable`` rises, starts
+a frame.
+
+Gearbox
+~~~~~~~
+
+The payload is a bit stream with ``s_axis_tdata[0]`` of the first word as
+its first bit.
+Allotment t of a frame (t = 0 to 63) takes stream bits [tA, (t + 1) A) of the
+frame, numbered from the frame's first bit.
+Within an allotment, matcher j takes bits [jb, (j + 1) b) as its chunk and
+the sign path takes bits [4b, 4b + 16).
+Bit i of a chunk or of the sign field is the i-th of its stream bits, so the
+earliest bit is the least significant.
+
+The gearbox allots whenever it holds at least A bits.
+It takes a word only while the bits that remain after this cycle's
+allotment are fewer than A.
+With a source that is always valid, this throttle keeps the backlog ahead of
+a frame's last word to less than one allotment, which bounds the frame
+latency (see "Latency").
+
+Matcher lookup
+~~~~~~~~~~~~~~
+
+Matcher j splits its b-bit chunk ``c`` into the SRAM address ``c[7:0]`` and
+the prefix ``c[b-1:8]`` (3 to 6 bits), which indexes the matcher's 64-entry
+level-1 table.
+Prefixes above ``2^(b-8) - 1`` are never used.
+
+A level-1 entry is 8 bits, {``sel_a`` [7:5], ``rev_a`` [4], ``sel_b`` [3:1],
+``rev_b`` [0]}.
+An SRAM word holds eight fields of 8 bits, field f at bits [8f+7:8f], and a
+field holds four 2-bit labels, label n of the field at bits [2n+1:2n].
+
+A lookup gives eight labels, label i at bits [2i+1:2i] of the matcher's
+16-bit result:
+
+* labels 0 to 3 are field ``sel_a``, in order n = 0 to 3, or in order n = 3
+  to 0 when ``rev_a`` is 1;
+* labels 4 to 7 are field ``sel_b``, in the same way with ``rev_b``.
+
+The hardware does not depend on the tables.
+The tables make it a matcher, and must be injective: no two chunks of one
+rate may give the same 16 label bits.
+An entry that selects one field twice cannot meet that at b = 14, so entries
+select two different fields.
+The model's generator builds a shaped, injective table set for each rate and
+proves injectivity by enumerating all 2^b chunks (section "Reference
+model").
+
+Label 0 to 3 stands for amplitude 1, 3, 5 and 7.
+
+Systematic word
+~~~~~~~~~~~~~~~
+
+Each allotment gives one 80-bit systematic word: bits 0 to 63 are the labels
+of matchers 0 to 3 (matcher j at bits [16j+15:16j]) and bits 64 to 79 are
+the 16 sign bits, in stream order.
+Word t of a frame is the word of allotment t.
+
+LDPC code
+---------
+
+The code is a quasi-cyclic code of 6,144 bits, 5,120 systematic and 1,024
+parity, with a 4 x 24 base matrix over circulants of size Z = 256.
+``P^s`` is the 256 x 256 identity shifted cyclically by s, so that
+``(P^s u)[x] = u[(x + s) mod 256]``.
+
+Block columns 0 to 19 are systematic.
+Block column c holds, at position 4t + q, bit 4c + q of systematic word t
+(q = 0 to 3).
+So columns 0 to 15 carry labels and columns 16 to 19 carry uniform signs.
+Their shifts are fixed in the table below, generated once by the model's
+generator.
+Every systematic column has weight 3 or 4, the base matrix has no 4-cycle,
+and the systematic shifts of each row are at least 4 apart modulo 256.
+The last rule puts the four bits that one column contributes in one word
+on four accumulator bits that no other column of that row touches, so each
+accumulator bit takes at most one input bit a cycle.
+
+Block columns 20 to 23 are the dual-diagonal parity part.
+Column 20 has shift 1 in rows 0 and 3 and shift 0 in row 2.
+Columns 21, 22 and 23 form the staircase with shift 0 in rows (0, 1),
+(1, 2) and (2, 3).
+
+With the row syndromes ``s_r`` (sum over the systematic columns of row r of
+``P^s`` times the column), the parity blocks are
+
+* ``p0 = s0 + s1 + s2 + s3``
+* ``p1 = s0 + P^1 p0``
+* ``p2 = s1 + p1``
+* ``p3 = s2 + p0 + p2``
+
+which satisfy all four rows.
+
+.. include:: ldpc_matrix.rst
+
+Mapping
+-------
+
+The mapper emits 64 symbol words for each frame.
+Symbol word m (m = 0 to 63) takes its 32 labels from systematic word
+``pi(m) = 8 (m mod 8) + floor(m / 8)``, an 8 x 8 transpose.
+Its 32 signs are bits 32m to 32m + 31 of the frame's sign sequence, which is
+the 1,024 parity bits (``p0`` to ``p3``, bit 0 of each first) followed by the
+1,024 uniform sign bits (word 0 bits 64 to 79 first, then word 1, and so on).
+
+Lane l (l = 0 to 31) of symbol word m takes label bits [2l+1:2l] of word
+``pi(m)`` and sign bit 32m + l.
+It drives ``LEVEL[{sign, label}]`` on ``sym_data[8l+7:8l]``.
+
+Latency
+-------
+
+Latency counts from the handshake of a frame's last payload word to the
+first ``sym_valid`` of the frame, with a source that does not stall within
+the frame.
+It is at most 24 cycles.
+
+.. include:: pipeline.rst
+
+Reference model
+---------------
+
+``model/`` holds a bit-exact reference of the whole slice in Python, from
+payload words, rate and tables to symbol words, together with the generator
+of the base matrix and of the matcher tables.
+The generator checks the base matrix for 4-cycles and for row shifts closer
+than 4, and builds shaped tables for every rate whose injectivity it proves
+by enumeration.
+The test inputs that it writes are in ``tests/cases/``.
+
+Units and their connections
+---------------------------
+
+Every unit is one or more modules, one module per file, in ``rtl/``.
+The top ``witherite_psm`` holds the units, the reset synchronizers and the
+connections below, and no logic of its own beyond the port gating of the
+readies.
+
+Every unit on ``clk`` takes ``clk``, ``reset`` (active high, synchronous,
+from the core reset synchronizer) and ``scan_en`` (for its clock gates).
+The unit on ``ctrl_clk`` takes ``ctrl_clk``, its own ``reset`` from the
+control reset synchronizer, and ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``cfg_enable``
+     - csr, all
+     - ``CTRL.enable``
+   * - ``cfg_rate[1:0]``
+     - csr, gearbox and matchers
+     - ``RATE.rate``, changed only while idle
+   * - ``alloc_valid``
+     - gearbox, matchers and sign pipe
+     - an allotment is on ``alloc_chunk`` and ``alloc_sign``
+   * - ``alloc_chunk[55:0]``
+     - gearbox, matchers
+     - chunk j at bits [14j+13:14j], bits b to 13 zero
+   * - ``alloc_sign[15:0]``
+     - gearbox, sign pipe
+     - the allotment's sign bits
+   * - ``alloc_abort``
+     - gearbox, sign pipe
+     - a one-cycle marker, never with ``alloc_valid``: the allotments of the
+       frame in progress are void
+   * - ``label_valid``, ``label_data[15:0]``
+     - matcher j, systematic buffer
+     - the eight labels of one lookup; all four matchers run in lock step
+   * - ``sw_valid``, ``sw_signs[15:0]``, ``sw_abort``
+     - sign pipe, systematic buffer
+     - the sign bits and the abort marker, delayed to line up with the
+       matchers' labels
+   * - ``sw_labels[63:0]``
+     - matchers, systematic buffer
+     - {matcher 3, ..., matcher 0} ``label_data``
+   * - ``sym_valid``, ``sym_data``
+     - mapper, ports
+     - the output register
+   * - ``l1_we[3:0]``, ``l1_addr[5:0]``, ``l1_wdata[7:0]``
+     - csr, matcher j
+     - write of level-1 entry ``l1_addr`` of matcher j
+   * - ``l1_rdata_j[7:0]``
+     - matcher j, csr
+     - entry ``l1_addr`` of matcher j, combinational
+   * - ``lvl_we``, ``lvl_addr[2:0]``, ``lvl_wdata[7:0]``
+     - csr, mapper
+     - write of ``LEVEL[lvl_addr]``
+   * - ``lvl_rdata[7:0]``
+     - mapper, csr
+     - ``LEVEL[lvl_addr]``, combinational
+   * - ``ram_ce[3:0]``, ``ram_we``, ``ram_addr[7:0]``, ``ram_wdata[63:0]``
+     - csr, matcher j
+     - a control access to matcher j's SRAM, one cycle long, only while idle
+   * - ``ram_rdata_j[63:0]``
+     - matcher j, csr
+     - the word read by the last control read, valid from the second cycle
+       after the access and held until the next control read
+   * - ``front_busy``
+     - ingress, gearbox, matchers, csr
+     - some bit of a frame or an allotment is held in these units (OR of the
+       three units' outputs)
+   * - ``back_busy``
+     - systematic buffer, parity encoder, mapper, csr
+     - some word of a frame is held in these units (OR of the three units'
+       outputs)
+   * - ``frame_done``
+     - mapper, csr
+     - one-cycle pulse with the last symbol word of a frame
+
+Clock gates
+~~~~~~~~~~~
+
+Every register group (a pipeline stage of one unit, 8 to 64 flops) has its
+own clock gate, an instance of ``wpsm_clock_gate`` whose test enable is
+``scan_en``.
+Each unit has one coarse gate above its fine gates, opened by the upstream
+unit's registered valid or by the unit's own stages holding data.
+Every enable comes from a registered valid one stage ahead, except at the
+interface registers (payload ingress and AXI4-Lite capture), whose gates
+take the port's valid and the registered ready.
+Data registers load only with their valid, so the operands of the
+matchers, the parity network and the mapper hold still while their valid is
+low.
+Tables load only on their write strobes, through gates opened by those
+strobes.
+The six macro clocks are gated by their chip enables.
+A gate whose group holds flops with a reset is forced open while the core
+reset (or, on ``ctrl_clk``, the control reset) is asserted, so that the
+synchronous reset reaches every flop.
