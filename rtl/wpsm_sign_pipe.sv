@@ -1,0 +1,87 @@
+// Delay line that carries the sign bits and the abort marker in step with the matchers' labels.
+module wpsm_sign_pipe
+  import wpsm_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+
+  // ALLOTMENT
+  input  logic                 alloc_valid,
+  input  logic [SIGN_BITS-1:0] alloc_sign,
+  input  logic                 alloc_abort,
+
+  // SYSTEMATIC WORD
+  output logic                 sw_valid,
+  output logic [SIGN_BITS-1:0] sw_signs,
+  output logic                 sw_abort,
+
+  output logic                 busy
+);
+
+  // chunk register, SRAM read, label register
+  localparam int STAGES = 3;
+
+  logic [STAGES-1:0]    valid_q;
+  logic [STAGES-1:0]    abort_q;
+  logic [SIGN_BITS-1:0] sign_q [STAGES];
+  logic [STAGES-1:0]    valid_in;
+  logic [STAGES-1:0]    abort_in;
+  logic [SIGN_BITS-1:0] sign_in [STAGES];
+
+  // STAGE INPUTS
+  assign valid_in = {valid_q[STAGES-2:0], alloc_valid};
+  assign abort_in = {abort_q[STAGES-2:0], alloc_abort};
+
+  // CLOCK GATES
+  logic unit_clk;
+  logic unit_enable;
+
+  assign unit_enable = reset | alloc_valid | alloc_abort | (|valid_q) | (|abort_q);
+
+  wpsm_clock_gate u_unit_gate (
+    .clk_in      (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .clk_out     (unit_clk)
+  );
+
+  // VALIDS
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      valid_q <= '0;
+      abort_q <= '0;
+    end else begin
+      valid_q <= valid_in;
+      abort_q <= abort_in;
+    end
+  end
+
+  // SIGN STAGES
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic stage_clk;
+
+    wpsm_clock_gate u_gate (
+      .clk_in      (unit_clk),
+      .enable      (valid_in[s]),
+      .test_enable (scan_en),
+      .clk_out     (stage_clk)
+    );
+
+    if (s == 0) begin : g_first
+      assign sign_in[s] = alloc_sign;
+    end else begin : g_later
+      assign sign_in[s] = sign_q[s-1];
+    end
+
+    always_ff @(posedge stage_clk) begin
+      sign_q[s] <= sign_in[s];
+    end
+  end
+
+  assign sw_valid = valid_q[STAGES-1];
+  assign sw_signs = sign_q[STAGES-1];
+  assign sw_abort = abort_q[STAGES-1];
+  assign busy     = (|valid_q) | (|abort_q);
+
+endmodule
