@@ -29,6 +29,8 @@ module wpsm_gearbox
   localparam int BUFFER_BITS = ALLOT_MAX - 1 + PAYLOAD_BITS;   // largest fill after a word is taken
   localparam int GROUPS      = 4;
   localparam int GROUP_BITS  = (BUFFER_BITS + GROUPS - 1) / GROUPS;
+  localparam int SHIFT_BYTES = (ALLOT_MAX + 7) / 8;               // remain_q / 8 when a word is taken
+  localparam int FINE_BITS   = PAYLOAD_BITS + 7;
 
   typedef enum logic [1:0] {
     STATE_RUN,
@@ -37,13 +39,22 @@ module wpsm_gearbox
   } state_t;
 
   // RATE
-  logic [7:0] allot_bits;
-  logic [5:0] frame_words;
-  logic [9:0] allot_double;
-  logic [9:0] allot_triple;
+  // Local copies keep the wire from the register block off the selects of
+  // the wide multiplexers. RATE only changes while the slice is idle.
+  logic [1:0]       rate_q;
+  logic [RATES-1:0] rate_select_q;
+  logic [7:0]       allot_bits;
+  logic [5:0]       frame_words;
+  logic [9:0]       allot_double;
+  logic [9:0]       allot_triple;
 
-  assign allot_bits   = 8'd60 + {4'd0, cfg_rate, 2'd0};
-  assign frame_words  = 6'd30 + {3'd0, cfg_rate, 1'd0};
+  always_ff @(posedge clk) begin
+    rate_q        <= cfg_rate;
+    rate_select_q <= RATES'(1) << cfg_rate;
+  end
+
+  assign allot_bits   = 8'd60 + {4'd0, rate_q, 2'd0};
+  assign frame_words  = 6'd30 + {3'd0, rate_q, 1'd0};
   assign allot_double = {1'b0, allot_bits, 1'b0};
   assign allot_triple = allot_double + {2'd0, allot_bits};
 
@@ -52,6 +63,9 @@ module wpsm_gearbox
   logic                          enable_q;
   logic [7:0]                    remain_q;        // bits left after this cycle's allotment
   logic                          allot_q;         // this cycle allots
+  logic [RATES:0]                kept_select_q;   // shift by one allotment of rate r, or keep at RATES
+  logic [7:0]                    shift_low_q;     // one-hot remain_q[2:0]
+  logic [SHIFT_BYTES-1:0]        shift_high_q;    // one-hot remain_q[7:3]
   logic [5:0]                    word_count_q;    // words taken of the frame in progress
   logic                          alloc_valid_q;
   logic                          alloc_abort_q;
@@ -63,6 +77,9 @@ module wpsm_gearbox
   logic [7:0]                    fill_next;
   logic                          allot_next;
   logic [7:0]                    remain_next;
+  logic [RATES:0]                kept_select_next;
+  logic [7:0]                    shift_low_next;
+  logic [SHIFT_BYTES-1:0]        shift_high_next;
   logic [5:0]                    word_count_next;
   logic                          word_last;
   logic                          discard;
@@ -79,6 +96,12 @@ module wpsm_gearbox
   assign fill_next   = remain_q + (word_valid ? 8'd128 : 8'd0);
   assign allot_next  = ~discard & (fill_next >= allot_bits);
   assign remain_next = discard ? 8'd0 : (allot_next ? fill_next - allot_bits : fill_next);
+
+  // Decoded copies of allot_next and remain_next drive the buffer's
+  // multiplexers straight from flops.
+  assign kept_select_next = allot_next ? (RATES+1)'(rate_select_q) : (RATES+1)'(1) << RATES;
+  assign shift_low_next   = 8'd1 << remain_next[2:0];
+  assign shift_high_next  = SHIFT_BYTES'(1) << remain_next[7:3];
 
   // A word accepted next cycle enters the buffer the cycle after, where the
   // bits left after that cycle's allotment must be fewer than one allotment.
@@ -143,6 +166,9 @@ module wpsm_gearbox
       enable_q      <= 1'b0;
       remain_q      <= 8'd0;
       allot_q       <= 1'b0;
+      kept_select_q <= (RATES+1)'(1) << RATES;
+      shift_low_q   <= 8'd1;
+      shift_high_q  <= SHIFT_BYTES'(1);
       word_count_q  <= 6'd0;
       alloc_valid_q <= 1'b0;
       alloc_abort_q <= 1'b0;
@@ -151,6 +177,9 @@ module wpsm_gearbox
       enable_q      <= cfg_enable;
       remain_q      <= remain_next;
       allot_q       <= allot_next;
+      kept_select_q <= kept_select_next;
+      shift_low_q   <= shift_low_next;
+      shift_high_q  <= shift_high_next;
       word_count_q  <= word_count_next;
       alloc_valid_q <= allot;
       alloc_abort_q <= discard;
@@ -160,7 +189,9 @@ module wpsm_gearbox
   // BUFFER
   logic [BUFFER_BITS-1:0] shifted [RATES];
   logic [ALLOT_MAX-1:0]   field   [RATES];   // {signs, chunk 3, .., chunk 0} at each rate
+  logic [ALLOT_MAX-1:0]   allotment;
   logic [BUFFER_BITS-1:0] kept;
+  logic [FINE_BITS-1:0]   word_fine;
   logic [BUFFER_BITS-1:0] inserted;
   logic [BUFFER_BITS-1:0] kept_mask;
   logic [BUFFER_BITS-1:0] buffer_next;
@@ -178,9 +209,28 @@ module wpsm_gearbox
   end
 
   // Bits below remain_q stay, the word lands on top of them.
-  assign kept        = allot_q ? shifted[cfg_rate] : buffer_q;
+  always_comb begin
+    kept = {BUFFER_BITS{kept_select_q[RATES]}} & buffer_q;
+    for (int r = 0; r < RATES; r++) begin
+      kept = kept | ({BUFFER_BITS{kept_select_q[r]}} & shifted[r]);
+    end
+  end
+
+  always_comb begin
+    word_fine = '0;
+    for (int l = 0; l < 8; l++) begin
+      word_fine = word_fine | ({FINE_BITS{shift_low_q[l]}} & (FINE_BITS'(word_data) << l));
+    end
+  end
+
+  always_comb begin
+    inserted = '0;
+    for (int h = 0; h < SHIFT_BYTES; h++) begin
+      inserted = inserted | ({BUFFER_BITS{shift_high_q[h]}} & (BUFFER_BITS'(word_fine) << (8 * h)));
+    end
+  end
+
   assign kept_mask   = ~({BUFFER_BITS{1'b1}} << remain_q);
-  assign inserted    = BUFFER_BITS'(word_data) << remain_q;
   assign buffer_next = (kept & kept_mask) | inserted;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_buffer
@@ -218,12 +268,19 @@ module wpsm_gearbox
     .clk_out     (sign_clk)
   );
 
+  always_comb begin
+    allotment = '0;
+    for (int r = 0; r < RATES; r++) begin
+      allotment = allotment | ({ALLOT_MAX{rate_select_q[r]}} & field[r]);
+    end
+  end
+
   always_ff @(posedge chunk_clk) begin
-    alloc_chunk_q <= field[cfg_rate][MATCHERS*CHUNK_MAX-1:0];
+    alloc_chunk_q <= allotment[MATCHERS*CHUNK_MAX-1:0];
   end
 
   always_ff @(posedge sign_clk) begin
-    alloc_sign_q <= field[cfg_rate][MATCHERS*CHUNK_MAX +: SIGN_BITS];
+    alloc_sign_q <= allotment[MATCHERS*CHUNK_MAX +: SIGN_BITS];
   end
 
   assign alloc_valid = alloc_valid_q;
