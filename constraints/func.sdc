@@ -1,0 +1,76 @@
+set_units -time ps -capacitance fF
+
+# CLOCKS
+create_clock -name clk -period 888.889 -waveform {0 444.4445} [get_ports clk]
+create_clock -name ctrl_clk -period 1777.778 -waveform {0 888.889} [get_ports ctrl_clk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# The two clock pins share no path in the block, so crossings carry 40 ps more for the skew that integration
+# may leave between them. An inter-clock value replaces the clock's own, hence 27 + 40 and 8 + 40.
+set_clock_uncertainty -from clk -to ctrl_clk -setup 67
+set_clock_uncertainty -from clk -to ctrl_clk -hold 48
+set_clock_uncertainty -from ctrl_clk -to clk -setup 67
+set_clock_uncertainty -from ctrl_clk -to clk -hold 48
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have a typical view only, so they take 10%.
+foreach macro {fakeram_256x64 fakeregfile_128x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# TEST CONTROLS
+# Scan shift and the reset bypass are off in functional operation.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports s_axis_tready]
+set_load 2 [get_ports {sym_data* sym_valid}]
+set_load 8 [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
+set_load 4 [get_ports scan_out*]
+
+source /opt/signoff/sdc.tcl
+
+# PAYLOAD AND SYMBOLS
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 400 [get_ports {s_axis_tdata* s_axis_tvalid}]
+set_input_delay {*}$outside -min 0 [get_ports {s_axis_tdata* s_axis_tvalid}]
+set_output_delay {*}$outside -max 400 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+set_output_delay {*}$outside -max 355 [get_ports {sym_data* sym_valid}]
+set_output_delay {*}$outside -min 0 [get_ports {sym_data* sym_valid}]
+
+# Chains 0 to 14 are on clk. The scan pins are static in functional operation, so their small budget
+# only keeps them timed and never binds the layout.
+set_input_delay {*}$outside -max 100 [get_ports {scan_in[14:0]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[14:0]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[14:0]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[14:0]}]
+
+# CONTROL PORT
+set outside [at_mean_arrival ctrl_clk]
+set_input_delay {*}$outside -max 890 [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set_input_delay {*}$outside -min 0 [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set_output_delay {*}$outside -max 890 [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
+set_output_delay {*}$outside -min 0 [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
+
+# Chain 15 is on ctrl_clk.
+set_input_delay {*}$outside -max 100 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
+
+# RESETS
+# Both resets assert asynchronously and release through synchronizers, so the pins are bounded rather than
+# timed to a clock edge. One core period keeps every synchronizer's assertion within a cycle of the pin.
+set_max_delay -ignore_clock_latency 888.889 -from [get_ports {rst_n ctrl_rst_n}]
+# Removal at a synchronizer needs no check, because the release is timed from its last stage.
+set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
