@@ -1,0 +1,99 @@
+include = "signoff/witherite_psm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/witherite_psm.v"
+def = "build/flow/final/witherite_psm.def"
+gds = "build/flow/final/witherite_psm.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# PORT BUDGETS
+# The specification budgets the functional ports in func only. The clocks, resets and scan pins, and every
+# port in shift, take the budgets that the constraints state.
+[[timing.port]]
+name = ["clk", "ctrl_clk", "rst_n", "ctrl_rst_n"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "rst_n", "ctrl_rst_n", "s_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["sym_*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff = 2
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through two-stage reset synchronizers on each clock that they reach"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, so the reset pins reach the flops through a mux and are timed as inputs at 5 ns"
+
+# The control unit's register names below are the planned ones and must be matched to its RTL.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axil.req_toggle_q", "u_csr.ack_toggle_q"]
+reason = "a request from the AXI4-Lite slave and its response cross as toggles, each through a two-flop bit synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axil.req_addr_q", "u_axil.req_wdata_q", "u_axil.req_wstrb_q", "u_axil.req_write_q", "u_axil.req_tag_q",
+        "u_csr.rsp_rdata_q", "u_csr.rsp_resp_q", "u_csr.rsp_tag_q"]
+reason = "request and response fields are held from before their toggle until the other side has taken them after its synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and the sixteen chains are stitched by location after global placement, so only the layout has them"
+
+# POWER
+[power]
+workload = "test=workload"
+mode = "func"
