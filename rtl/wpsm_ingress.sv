@@ -1,4 +1,4 @@
-// Payload input register whose ready is decided a cycle ahead from the gearbox's room.
+// Payload input register with a ready flop that the gearbox's room decides.
 module wpsm_ingress
   import wpsm_pkg::*;
 (
