@@ -69,8 +69,10 @@ set_output_delay {*}$outside -max 100 [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
-# Both resets assert asynchronously and release through synchronizers, so the pins are bounded rather than
-# timed to a clock edge. One core period keeps every synchronizer's assertion within a cycle of the pin.
-set_max_delay -ignore_clock_latency 888.889 -from [get_ports {rst_n ctrl_rst_n}]
-# Removal at a synchronizer needs no check, because the release is timed from its last stage.
+# Both resets assert asynchronously and release through synchronizers, so the pins are bounded rather
+# than timed to a clock edge. One control period covers the assertion at every flop and at the readies,
+# whose outside budget is 890 ps.
+set_max_delay -ignore_clock_latency 1777.778 -from [get_ports {rst_n ctrl_rst_n}]
+# Hold and removal from the pins mean nothing for an asynchronous assertion, and the release is timed
+# from each synchronizer's last stage.
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
