@@ -74,17 +74,17 @@ from = ["rst_n", "ctrl_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift, so the reset pins reach the flops through a mux and are timed as inputs at 5 ns"
 
-# The control unit's register names below are the planned ones and must be matched to its RTL.
+# The instance names u_axil and u_csr are those of the specification's top.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_axil.req_toggle_q", "u_csr.ack_toggle_q"]
+from = ["u_axil.req_toggle_q", "u_csr.resp_toggle_q"]
 reason = "a request from the AXI4-Lite slave and its response cross as toggles, each through a two-flop bit synchronizer on the other clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_axil.req_addr_q", "u_axil.req_wdata_q", "u_axil.req_wstrb_q", "u_axil.req_write_q", "u_axil.req_tag_q",
-        "u_csr.rsp_rdata_q", "u_csr.rsp_resp_q", "u_csr.rsp_tag_q"]
-reason = "request and response fields are held from before their toggle until the other side has taken them after its synchronizer"
+from = ["u_axil.req_tag_q", "u_axil.req_write_q", "u_axil.req_addr_q", "u_axil.req_wdata_q", "u_axil.req_wstrb_full_q",
+        "u_csr.resp_tag_q", "u_csr.resp_error_q", "u_csr.resp_rdata_q"]
+reason = "request and response fields are loaded before their toggle flips and held until the next one, and the other side takes them only on the synchronized toggle edge"
 
 # SCAN
 [[inserted]]
