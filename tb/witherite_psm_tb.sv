@@ -1,0 +1,1561 @@
+`timescale 1ns/1ps
+
+module witherite_psm_tb;
+
+  // REGISTER MAP
+  localparam logic [15:0] ADDR_ID     = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL   = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_RATE   = 16'h000C;
+  localparam logic [15:0] ADDR_CONFIG = 16'h0010;
+  localparam logic [15:0] ADDR_LEVEL  = 16'h0100;
+  localparam logic [15:0] ADDR_L1     = 16'h1000;
+  localparam logic [15:0] ADDR_SRAM   = 16'h8000;
+
+  localparam logic [31:0] ID_VALUE     = 32'h5750534D;
+  localparam logic [31:0] CONFIG_VALUE = 32'h0000_0020;
+  localparam logic [31:0] STATUS_RESET = 32'h0000_0001;
+  localparam logic [31:0] STATUS_IDLE       = 32'h0000_0001;
+  localparam logic [31:0] STATUS_BUSY_ERROR = 32'h0000_0002;
+  localparam logic [31:0] STATUS_ADDR_ERROR = 32'h0000_0004;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // BENCH LIMITS
+  localparam int LANES         = 32;
+  localparam int MAX_LATENCY   = 24;
+  localparam int MAX_WORDS     = 4096;
+  localparam int MAX_SYMBOLS   = 8192;
+  localparam int AXIL_TIMEOUT  = 400;   // ctrl_clk cycles for one handshake
+  localparam int IDLE_TIMEOUT  = 4000;  // clk cycles for STATUS.idle to rise
+  localparam int DRAIN_TIMEOUT = 3000;  // clk cycles for the last frame to leave
+  localparam int MAX_ERRORS    = 20;
+
+  // stream patterns
+  localparam int FULL   = 0;
+  localparam int HALF   = 1;
+  localparam int RANDOM = 2;
+
+  // PORTS
+  logic         clk;
+  logic         ctrl_clk;
+  logic         rst_n;
+  logic         ctrl_rst_n;
+  logic [127:0] s_axis_tdata;
+  logic         s_axis_tvalid;
+  wire          s_axis_tready;
+  wire  [255:0] sym_data;
+  wire          sym_valid;
+  logic [15:0]  s_axil_awaddr;
+  logic         s_axil_awvalid;
+  wire          s_axil_awready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_wvalid;
+  wire          s_axil_wready;
+  wire  [1:0]   s_axil_bresp;
+  wire          s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [15:0]  s_axil_araddr;
+  logic         s_axil_arvalid;
+  wire          s_axil_arready;
+  wire  [31:0]  s_axil_rdata;
+  wire  [1:0]   s_axil_rresp;
+  wire          s_axil_rvalid;
+  logic         s_axil_rready;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  wire  [15:0]  scan_out;
+
+  witherite_psm dut (.*);
+
+  // RUN SETTINGS
+  real     period_ns;
+  string   test_name;
+  string   case_root;
+  int      seed;
+  longint  cycle;
+  longint  watchdog_cycles;
+  int      errors;
+
+  // CLOCKS
+  // ctrl_clk toggles on every rising edge of clk, so its rising edges line up
+  // with every other clk rising edge.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888889;
+    clk = 1'b0;
+    ctrl_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      ctrl_clk = !ctrl_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ERRORS
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fatal(input string message);
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    $finish;
+  endfunction
+
+  // RANDOM NUMBERS
+  // Own generators keep each run repeatable whatever the simulator does with
+  // $urandom. Stream 0 is the payload source, 1 the control master, 2 the test.
+  logic [31:0] random_state [3];
+
+  function automatic logic [31:0] random_next(input int stream);
+    logic [31:0] x;
+    x = random_state[stream];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic int random_below(input int stream, input int limit);
+    return int'(random_next(stream) % limit);
+  endfunction
+
+  // CASE FILES
+  logic [127:0] payload_mem [MAX_WORDS];
+  logic [255:0] symbol_mem [MAX_SYMBOLS];
+  logic [31:0]  meta_mem [3];
+  string        case_name;
+  int           case_rate;
+  int           case_words;
+  int           case_frames;
+  int           frame_words;
+
+  localparam logic [127:0] PAYLOAD_MARK = 128'h5a3c_0f96_a5c3_f069_1e2d_4b78_8796_e1d2;
+  localparam logic [255:0] SYMBOL_MARK  = {2{128'h69f0_c3a5_960f_3c5a_d2e1_9687_784b_2d1e}};
+
+  task automatic load_case(input string name);
+    string path;
+    int symbols;
+    path = {case_root, "/", name};
+    meta_mem[0] = '1;
+    meta_mem[1] = '1;
+    meta_mem[2] = '1;
+    $readmemh({path, "/meta.hex"}, meta_mem);
+    if (meta_mem[0] > 3) fatal({"no readable meta.hex in ", path});
+    case_name = name;
+    case_rate = int'(meta_mem[0]);
+    case_words = int'(meta_mem[1]);
+    symbols = int'(meta_mem[2]);
+    frame_words = 2 * (11 + case_rate) + 8;
+    if (case_words == 0 || case_words > MAX_WORDS || case_words % frame_words != 0
+        || symbols != case_words / frame_words * 64)
+      fatal($sformatf("%s: %0d payload words and %0d symbol words do not make whole frames",
+                      path, case_words, symbols));
+    case_frames = case_words / frame_words;
+    payload_mem[case_words - 1] = PAYLOAD_MARK;
+    symbol_mem[symbols - 1] = SYMBOL_MARK;
+    $readmemh({path, "/payload.hex"}, payload_mem, 0, case_words - 1);
+    $readmemh({path, "/symbols.hex"}, symbol_mem, 0, symbols - 1);
+    if (payload_mem[case_words - 1] === PAYLOAD_MARK || symbol_mem[symbols - 1] === SYMBOL_MARK)
+      fatal({path, ": payload.hex or symbols.hex is short"});
+    $display("case %s: rate %0d, %0d frames of %0d words", name, case_rate, case_frames, frame_words);
+  endtask
+
+  // TABLES
+  logic [7:0]  level_file [8];
+  logic [7:0]  l1_file [256];
+  logic [63:0] sram_file [1024];
+  // what the slice holds, as far as the bench wrote it
+  logic [7:0]  level_held [8];
+  logic [7:0]  l1_held [256];
+  logic [63:0] sram_held [1024];
+  logic [31:0] staging_held;
+
+  task automatic load_table_files(input int rate);
+    string path;
+    path = $sformatf("%s/tables/rate%0d", case_root, rate);
+    level_file[7] = 8'hxx;
+    l1_file[255] = 8'hxx;
+    sram_file[1023] = 64'hxxxx_xxxx_xxxx_xxxx;
+    $readmemh({case_root, "/tables/level.hex"}, level_file);
+    $readmemh({path, "/l1.hex"}, l1_file);
+    $readmemh({path, "/sram.hex"}, sram_file);
+    if ($isunknown(level_file[7]) || $isunknown(l1_file[255]) || $isunknown(sram_file[1023]))
+      fatal({"short or missing table files under ", path});
+  endtask
+
+  function automatic logic [15:0] level_addr(input int index);
+    return ADDR_LEVEL + 16'(4 * index);
+  endfunction
+
+  function automatic logic [15:0] l1_addr(input int matcher, input int entry);
+    return ADDR_L1 + 16'(256 * matcher + 4 * entry);
+  endfunction
+
+  function automatic logic [15:0] sram_addr(input int matcher, input int word, input bit high);
+    return ADDR_SRAM + 16'(2048 * matcher + 8 * word + (high ? 4 : 0));
+  endfunction
+
+  // CONTROL MASTER
+  bit axil_random;       // random delays on valid and ready
+  bit axil_abandon;      // a control reset dropped the access in progress
+  int force_aw_wait;     // next write only, -1 when unused
+  int force_w_wait;
+
+  function automatic int axil_delay();
+    if (!axil_random) return 0;
+    case (random_below(1, 6))
+      0, 1, 2: return 0;
+      3: return 1;
+      4: return 2 + random_below(1, 3);
+      default: return 4 + random_below(1, 12);
+    endcase
+  endfunction
+
+  // Inputs change a tenth of a cycle after the clock edge. Verilator commits
+  // a nonblocking drive made at the edge itself before the design's flops
+  // take that edge, which would make the bench and the design disagree on
+  // the handshake cycle.
+  task automatic skew();
+    #(period_ns / 10.0);
+  endtask
+
+  task automatic axil_drop();
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    s_axil_bready <= 1'b0;
+    s_axil_arvalid <= 1'b0;
+    s_axil_rready <= 1'b0;
+  endtask
+
+  // The write and read channels each have a server process, so tests post a
+  // request and wait, and a read can be offered in the same cycle as a write.
+  logic [15:0] write_addr;
+  logic [31:0] write_data;
+  logic [3:0]  write_strb;
+  logic [1:0]  write_resp;
+  logic [1:0]  write_expected;
+  bit          write_checked;      // compare the response with write_expected
+  bit          write_completed;
+  int          write_posted = 0;
+  int          write_served = 0;
+  logic [15:0] read_addr;
+  logic [31:0] read_data;
+  logic [1:0]  read_resp;
+  logic [31:0] read_expected;
+  logic [31:0] read_mask;
+  logic [1:0]  read_expected_resp;
+  bit          read_checked;
+  bit          read_completed;
+  int          read_posted = 0;
+  int          read_served = 0;
+
+  initial begin : write_server
+    int aw_wait, w_wait, b_wait, count;
+    bit aw_done, w_done;
+    forever begin
+      wait (write_posted != write_served);
+      aw_wait = force_aw_wait >= 0 ? force_aw_wait : axil_delay();
+      w_wait = force_w_wait >= 0 ? force_w_wait : axil_delay();
+      b_wait = axil_delay();
+      force_aw_wait = -1;
+      force_w_wait = -1;
+      write_resp = 2'bxx;
+      write_completed = 0;
+      aw_done = 0;
+      w_done = 0;
+      count = 0;
+
+      // address and data, in either order
+      while (!(aw_done && w_done) && !axil_abandon) begin
+        skew();
+        s_axil_awaddr <= write_addr;
+        s_axil_wdata <= write_data;
+        s_axil_wstrb <= write_strb;
+        s_axil_awvalid <= !aw_done && count >= aw_wait;
+        s_axil_wvalid <= !w_done && count >= w_wait;
+        @(posedge ctrl_clk);
+        if (axil_abandon) break;
+        if (s_axil_awvalid && s_axil_awready) aw_done = 1;
+        if (s_axil_wvalid && s_axil_wready) w_done = 1;
+        if (++count > AXIL_TIMEOUT + aw_wait + w_wait) begin
+          fail($sformatf("write 0x%04h: address or data not accepted", write_addr));
+          break;
+        end
+      end
+      skew();
+      s_axil_awvalid <= 1'b0;
+      s_axil_wvalid <= 1'b0;
+
+      // response
+      count = 0;
+      while (aw_done && w_done && !axil_abandon) begin
+        s_axil_bready <= count >= b_wait;
+        @(posedge ctrl_clk);
+        if (axil_abandon) break;
+        if (s_axil_bvalid && s_axil_bready) begin
+          write_resp = s_axil_bresp;
+          write_completed = 1;
+          if (write_checked && write_resp !== write_expected)
+            fail($sformatf("write 0x%04h = 0x%08h strobe %h: response %b, expected %b",
+                           write_addr, write_data, write_strb, write_resp, write_expected));
+          break;
+        end
+        if (++count > AXIL_TIMEOUT + b_wait) begin
+          fail($sformatf("write 0x%04h: no response", write_addr));
+          break;
+        end
+        skew();
+      end
+      skew();
+      s_axil_bready <= 1'b0;
+      write_served++;
+    end
+  end
+
+  initial begin : read_server
+    int ar_wait, r_wait, count;
+    bit ar_done;
+    forever begin
+      wait (read_posted != read_served);
+      ar_wait = axil_delay();
+      r_wait = axil_delay();
+      read_data = 'x;
+      read_resp = 2'bxx;
+      read_completed = 0;
+      ar_done = 0;
+      count = 0;
+
+      // address
+      while (!ar_done && !axil_abandon) begin
+        skew();
+        s_axil_araddr <= read_addr;
+        s_axil_arvalid <= count >= ar_wait;
+        @(posedge ctrl_clk);
+        if (axil_abandon) break;
+        if (s_axil_arvalid && s_axil_arready) ar_done = 1;
+        else if (++count > AXIL_TIMEOUT + ar_wait) begin
+          fail($sformatf("read 0x%04h: address not accepted", read_addr));
+          break;
+        end
+      end
+      skew();
+      s_axil_arvalid <= 1'b0;
+
+      // response
+      count = 0;
+      while (ar_done && !axil_abandon) begin
+        s_axil_rready <= count >= r_wait;
+        @(posedge ctrl_clk);
+        if (axil_abandon) break;
+        if (s_axil_rvalid && s_axil_rready) begin
+          read_data = s_axil_rdata;
+          read_resp = s_axil_rresp;
+          read_completed = 1;
+          if (read_checked && (read_resp !== read_expected_resp
+                               || (read_data & read_mask) !== (read_expected & read_mask)))
+            fail($sformatf("read 0x%04h: 0x%08h %b, expected 0x%08h %b (mask 0x%08h)", read_addr,
+                           read_data, read_resp, read_expected, read_expected_resp, read_mask));
+          break;
+        end
+        if (++count > AXIL_TIMEOUT + r_wait) begin
+          fail($sformatf("read 0x%04h: no response", read_addr));
+          break;
+        end
+        skew();
+      end
+      skew();
+      s_axil_rready <= 1'b0;
+      read_served++;
+    end
+  end
+
+  task automatic axil_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                            output logic [1:0] resp, output bit completed);
+    write_addr = addr;
+    write_data = data;
+    write_strb = strb;
+    write_checked = 0;
+    write_posted++;
+    wait (write_served == write_posted);
+    resp = write_resp;
+    completed = write_completed;
+  endtask
+
+  task automatic axil_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                           output bit completed);
+    read_addr = addr;
+    read_checked = 0;
+    read_posted++;
+    wait (read_served == read_posted);
+    data = read_data;
+    resp = read_resp;
+    completed = read_completed;
+  endtask
+
+  task automatic write_check(input logic [15:0] addr, input logic [31:0] data,
+                             input logic [1:0] expected = OKAY, input logic [3:0] strb = 4'hF);
+    write_addr = addr;
+    write_data = data;
+    write_strb = strb;
+    write_expected = expected;
+    write_checked = 1;
+    write_posted++;
+    wait (write_served == write_posted);
+  endtask
+
+  task automatic read_check(input logic [15:0] addr, input logic [31:0] expected,
+                            input logic [1:0] expected_resp = OKAY, input logic [31:0] mask = '1);
+    read_addr = addr;
+    read_expected = expected;
+    read_expected_resp = expected_resp;
+    read_mask = mask;
+    read_checked = 1;
+    read_posted++;
+    wait (read_served == read_posted);
+  endtask
+
+  task automatic read_value(input logic [15:0] addr, output logic [31:0] data);
+    read_check(addr, 32'd0, OKAY, 32'd0);
+    data = read_data;
+  endtask
+
+  // table writes that keep the bench's copy
+  task automatic write_level(input int index, input logic [7:0] value);
+    write_check(level_addr(index), {24'd0, value});
+    level_held[index] = value;
+  endtask
+
+  task automatic write_l1(input int index, input logic [7:0] value);
+    write_check(l1_addr(index / 64, index % 64), {24'd0, value});
+    l1_held[index] = value;
+  endtask
+
+  task automatic write_sram(input int index, input logic [63:0] value);
+    write_check(sram_addr(index / 256, index % 256, 0), value[31:0]);
+    write_check(sram_addr(index / 256, index % 256, 1), value[63:32]);
+    sram_held[index] = value;
+    staging_held = value[31:0];
+  endtask
+
+  // PAYLOAD SOURCE
+  typedef struct packed {
+    int     index;        // frame of the case
+    longint last_cycle;   // handshake of its last word
+    bit     stall_free;
+  } frame_t;
+
+  frame_t       expected_frames [$];
+  logic [255:0] expected_words [$];
+  bit           source_busy;
+  bit           source_stop;
+  int           source_words;     // words accepted by the last stream call
+  int           stall_level;      // 0 to 3, how often the random pattern stalls
+
+  function automatic int source_gap(input int pattern, input int word_in_frame, input int word,
+                                    input bit burst);
+    if (pattern == HALF) return (word_in_frame == 0 && word != 0) ? 64 : 0;
+    if (pattern != RANDOM || (burst && word_in_frame != 0)) return 0;
+    if (random_below(0, 8) >= 2 + stall_level) return 0;
+    case (random_below(0, 4))
+      0: return 1;
+      1: return 1 + random_below(0, 3);
+      2: return 1 + random_below(0, 8);
+      default: return 8 + random_below(0, 24);
+    endcase
+  endfunction
+
+  task automatic push_frame(input int index, input longint last_cycle, input bit stall_free);
+    frame_t frame;
+    frame.index = index;
+    frame.last_cycle = last_cycle;
+    frame.stall_free = stall_free;
+    expected_frames.push_back(frame);
+    for (int m = 64 * index; m < 64 * index + 64; m++) expected_words.push_back(symbol_mem[m]);
+  endtask
+
+  // The source is a server process too. It sends source_count words from
+  // frame source_first of the loaded case, wrapping round the case, and puts
+  // every frame whose last word is accepted on the scoreboard.
+  int source_first;
+  int source_count;
+  int source_pattern;
+  int source_posted = 0;
+  int source_served = 0;
+
+  initial begin : source_server
+    int word, gap, frame;
+    bit stall_free, burst;
+    forever begin
+      wait (source_posted != source_served);
+      source_words = 0;
+      stall_free = 1;
+      burst = 0;
+      for (word = 0; word < source_count && !source_stop; ) begin
+        frame = (source_first + word / frame_words) % case_frames;
+        if (word % frame_words == 0) burst = random_below(0, 3) == 0;
+        gap = source_gap(source_pattern, word % frame_words, word, burst);
+        skew();
+        if (gap > 0) begin
+          s_axis_tvalid <= 1'b0;
+          if (word % frame_words != 0) stall_free = 0;
+          repeat (gap) @(posedge clk);
+          skew();
+        end
+        if (source_stop) break;
+        if (word % frame_words == 0) stall_free = 1;
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= payload_mem[frame * frame_words + word % frame_words];
+        do @(posedge clk); while (!(s_axis_tvalid && s_axis_tready) && !source_stop);
+        if (!(s_axis_tvalid && s_axis_tready)) break;
+        source_words++;
+        if (word % frame_words == frame_words - 1) push_frame(frame, cycle, stall_free);
+        word++;
+      end
+      skew();
+      s_axis_tvalid <= 1'b0;
+      s_axis_tdata <= '0;
+      source_busy = 0;
+      source_served++;
+    end
+  end
+
+  task automatic stream_background(input int first_frame, input int num_words, input int pattern);
+    source_first = first_frame;
+    source_count = num_words;
+    source_pattern = pattern;
+    source_stop = 0;
+    source_busy = 1;
+    source_posted++;
+  endtask
+
+  task automatic wait_source();
+    wait (source_served == source_posted);
+  endtask
+
+  task automatic stream(input int first_frame, input int num_words, input int pattern);
+    stream_background(first_frame, num_words, pattern);
+    wait_source();
+  endtask
+
+  task automatic stop_source();
+    source_stop = 1;
+    wait_source();
+    source_stop = 0;
+  endtask
+
+  // SCOREBOARD
+  bit          monitor_on;
+  int          out_word;           // words of the current frame seen so far
+  longint      frames_out;         // frames out since the last core reset
+  longint      frames_run;         // frames out in the run
+  bit          have_last;
+  logic [255:0] last_data;
+  int          max_latency;
+  int          stall_free_frames;
+  longint      throughput_first;   // cycle of the first word of the second frame
+  longint      throughput_last;
+  longint      throughput_words;
+  bit          flush_pending;
+  bit          tready_allowed;     // CTRL.enable may be 1
+  bit          watch_disable;      // the write in flight clears CTRL.enable
+  bit          require_tready;     // idle window: tready must stay high
+
+  function automatic string lane_diff(input logic [255:0] got, input logic [255:0] expected);
+    for (int lane = 0; lane < LANES; lane++)
+      if (got[8 * lane +: 8] !== expected[8 * lane +: 8])
+        return $sformatf("lane %0d 0x%02h, expected 0x%02h", lane, got[8 * lane +: 8],
+                         expected[8 * lane +: 8]);
+    return "no lane differs";
+  endfunction
+
+  always @(posedge clk) begin
+    bit handshake;
+    int latency;
+    if (monitor_on) begin
+      if (cycle > watchdog_cycles) fatal($sformatf("watchdog: test %s still running", test_name));
+      if ($isunknown({s_axis_tready, sym_valid})) fail("s_axis_tready or sym_valid unknown");
+
+      // payload port
+      handshake = s_axis_tvalid && s_axis_tready;
+      if (!rst_n && s_axis_tready) fail("s_axis_tready high while rst_n is low");
+      if ((!rst_n || flush_pending) && handshake) fail("payload transfer completed in a core reset");
+      if (watch_disable && s_axil_bvalid) tready_allowed = 0;
+      if (!tready_allowed && s_axis_tready) fail("s_axis_tready high while CTRL.enable is 0");
+      if (require_tready && !s_axis_tready) fail("s_axis_tready low while enabled and empty");
+
+      // symbol port
+      if (sym_valid) begin
+        if (expected_frames.size() == 0) begin
+          fail($sformatf("symbol word 0x%064h with no frame due", sym_data));
+        end else begin
+          if (out_word == 0) begin
+            latency = int'(cycle - expected_frames[0].last_cycle);
+            if (expected_frames[0].stall_free) begin
+              stall_free_frames++;
+              if (latency > max_latency) max_latency = latency;
+              if (latency > MAX_LATENCY)
+                fail($sformatf("frame %0d: latency %0d cycles", expected_frames[0].index, latency));
+            end
+            if (frames_run == 1) throughput_first = cycle;
+          end
+          if (sym_data !== expected_words[0])
+            fail($sformatf("frame %0d word %0d: %s", expected_frames[0].index, out_word,
+                           lane_diff(sym_data, expected_words[0])));
+          void'(expected_words.pop_front());
+          out_word++;
+          if (out_word == 64) begin
+            void'(expected_frames.pop_front());
+            out_word = 0;
+            frames_out++;
+            frames_run++;
+            throughput_last = cycle;
+          end
+        end
+        last_data = sym_data;
+        have_last = 1;
+      end else begin
+        if (out_word != 0) begin
+          fail($sformatf("frame %0d: sym_valid fell after %0d words", expected_frames[0].index, out_word));
+          for (int m = out_word; m < 64; m++) void'(expected_words.pop_front());
+          void'(expected_frames.pop_front());
+          out_word = 0;
+        end
+        if (have_last && sym_data !== last_data) fail("sym_data changed while sym_valid was low");
+      end
+
+      // A core reset flushes every frame in flight. The word sampled at the
+      // first edge after rst_n falls was still driven before the reset acted.
+      if (flush_pending) begin
+        expected_frames.delete();
+        expected_words.delete();
+        out_word = 0;
+        frames_out = 0;
+        flush_pending = 0;
+      end
+    end
+  end
+
+  // CONTROL PORT MONITOR
+  bit         aw_taken;
+  bit         w_taken;
+  bit         r_taken;
+  bit         b_must_fail;        // write outstanding when rst_n fell
+  bit         r_must_fail;
+  bit         core_reset_hit;     // an access was outstanding at the last core reset
+  bit         ctrl_fell;          // ctrl_rst_n fell since the last ctrl_clk edge
+  int         ctrl_reset_edges;
+  bit         core_fell_ctrl;     // rst_n fell since the last ctrl_clk edge
+  bit         b_last_valid;
+  bit         r_last_valid;
+  bit         b_last_handshake;
+  bit         r_last_handshake;
+  logic [1:0] b_last_resp;
+  logic [1:0] r_last_resp;
+  logic [31:0] r_last_data;
+
+  always @(posedge ctrl_clk) begin
+    bit aw_hs, w_hs, ar_hs, b_hs, r_hs, b_new, r_new, in_reset;
+    if (monitor_on) begin
+      if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
+        fail("control port handshake signal unknown");
+      aw_hs = s_axil_awvalid && s_axil_awready;
+      w_hs = s_axil_wvalid && s_axil_wready;
+      ar_hs = s_axil_arvalid && s_axil_arready;
+      b_hs = s_axil_bvalid && s_axil_bready;
+      r_hs = s_axil_rvalid && s_axil_rready;
+      in_reset = !ctrl_rst_n || ctrl_fell;
+
+      // no request is taken while either reset is asserted
+      if ((!rst_n || core_fell_ctrl || in_reset) && (aw_hs || w_hs || ar_hs))
+        fail("control request accepted while a reset was asserted");
+      if ((!rst_n || !ctrl_rst_n) && (s_axil_awready || s_axil_wready || s_axil_arready))
+        fail("control port ready high while a reset was asserted");
+
+      if (in_reset) begin
+        // the slave returns to idle from the first edge of a control reset
+        if (ctrl_reset_edges >= 1 && (s_axil_bvalid || s_axil_rvalid))
+          fail("response valid after the first edge of a control reset");
+        if (ctrl_reset_edges >= 1 && (s_axil_bresp !== 2'b00 || s_axil_rresp !== 2'b00 || s_axil_rdata !== '0))
+          fail("bresp, rresp or rdata not 0 after a control reset");
+        ctrl_reset_edges++;
+        aw_taken = 0;
+        w_taken = 0;
+        r_taken = 0;
+        b_must_fail = 0;
+        r_must_fail = 0;
+        b_last_valid = 0;
+        r_last_valid = 0;
+        b_last_handshake = 0;
+        r_last_handshake = 0;
+      end else begin
+        // one access at a time
+        if (s_axil_awready && (aw_taken || r_taken)) fail("awready high with an access in progress");
+        if (s_axil_wready && (w_taken || r_taken)) fail("wready high with an access in progress");
+        if (s_axil_arready && (aw_taken || w_taken || r_taken))
+          fail("arready high with an access in progress");
+        if (ar_hs && (aw_hs || w_hs)) fail("read and write accepted in the same cycle");
+        if (s_axil_bvalid && !(aw_taken && w_taken)) fail("bvalid without an accepted write");
+        if (s_axil_rvalid && !r_taken) fail("rvalid without an accepted read");
+
+        // responses are held until taken and change only when issued
+        b_new = s_axil_bvalid && (!b_last_valid || b_last_handshake);
+        r_new = s_axil_rvalid && (!r_last_valid || r_last_handshake);
+        if (!b_new && s_axil_bresp !== b_last_resp) fail("bresp changed without a new response");
+        if (!r_new && (s_axil_rresp !== r_last_resp || s_axil_rdata !== r_last_data))
+          fail("rresp or rdata changed without a new response");
+        if (b_last_valid && !b_last_handshake && !s_axil_bvalid) fail("bvalid fell before its handshake");
+        if (r_last_valid && !r_last_handshake && !s_axil_rvalid) fail("rvalid fell before its handshake");
+
+        // an access outstanding at a core reset ends with SLVERR
+        if (b_hs && b_must_fail && s_axil_bresp !== SLVERR)
+          fail("write outstanding at a core reset did not end with SLVERR");
+        if (r_hs && r_must_fail && (s_axil_rresp !== SLVERR || s_axil_rdata !== '0))
+          fail("read outstanding at a core reset did not end with SLVERR and 0");
+
+        if (aw_hs) aw_taken = 1;
+        if (w_hs) w_taken = 1;
+        if (ar_hs) r_taken = 1;
+        if (b_hs) begin
+          aw_taken = 0;
+          w_taken = 0;
+          b_must_fail = 0;
+        end
+        if (r_hs) begin
+          r_taken = 0;
+          r_must_fail = 0;
+        end
+        b_last_valid = s_axil_bvalid;
+        r_last_valid = s_axil_rvalid;
+        b_last_handshake = b_hs;
+        r_last_handshake = r_hs;
+      end
+      if (ctrl_rst_n) begin
+        ctrl_fell = 0;
+        ctrl_reset_edges = 0;
+      end
+      core_fell_ctrl = 0;
+      b_last_resp = s_axil_bresp;
+      r_last_resp = s_axil_rresp;
+      r_last_data = s_axil_rdata;
+    end
+  end
+
+  // RESET EDGES
+  // Readies must fall with the reset pin itself, before any clock edge.
+  always @(negedge rst_n) begin
+    if (monitor_on) begin
+      flush_pending = 1;
+      core_fell_ctrl = 1;
+      tready_allowed = 0;
+      core_reset_hit = 0;
+      if (aw_taken && w_taken && !s_axil_bvalid) begin
+        b_must_fail = 1;
+        core_reset_hit = 1;
+      end
+      if (r_taken && !s_axil_rvalid) begin
+        r_must_fail = 1;
+        core_reset_hit = 1;
+      end
+      #0.001;
+      if (s_axis_tready) fail("s_axis_tready did not fall with rst_n");
+      if (s_axil_awready || s_axil_wready || s_axil_arready)
+        fail("control port ready did not fall with rst_n");
+    end
+  end
+
+  always @(negedge ctrl_rst_n) begin
+    if (monitor_on) begin
+      ctrl_fell = 1;
+      ctrl_reset_edges = 0;
+      #0.001;
+      if (s_axil_awready || s_axil_wready || s_axil_arready)
+        fail("control port ready did not fall with ctrl_rst_n");
+    end
+  end
+
+  // RESET CONTROL
+  // Edges of the reset pins fall between 5% and 95% of a clk cycle after a
+  // rising edge, so they never coincide with a clock edge.
+  task automatic random_phase();
+    @(posedge clk);
+    #(period_ns * (0.05 + 0.9 * real'(random_below(2, 1000)) / 1000.0));
+  endtask
+
+  task automatic assert_core_reset();
+    random_phase();
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    random_phase();
+    rst_n = 1'b1;
+    staging_held = '0;
+  endtask
+
+  task automatic assert_ctrl_reset();
+    random_phase();
+    ctrl_rst_n = 1'b0;
+    axil_abandon = 1;
+    axil_drop();
+  endtask
+
+  task automatic release_ctrl_reset();
+    random_phase();
+    ctrl_rst_n = 1'b1;
+    axil_abandon = 0;
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_ctrl_ready();
+    int count;
+    count = 0;
+    while (!(s_axil_awready && s_axil_wready && s_axil_arready)) begin
+      @(posedge ctrl_clk);
+      if (++count > 100) begin
+        fail("control port readies did not return after reset");
+        return;
+      end
+    end
+  endtask
+
+  // CONFIGURATION
+  task automatic set_enable(input bit value);
+    if (value) begin
+      tready_allowed = 1;
+      write_check(ADDR_CTRL, 32'd1);
+    end else begin
+      watch_disable = 1;
+      write_check(ADDR_CTRL, 32'd0);
+      tready_allowed = 0;
+      watch_disable = 0;
+    end
+  endtask
+
+  // Polls STATUS until idle. Idle must not come while a frame is still due.
+  task automatic wait_idle();
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      read_value(ADDR_STATUS, status);
+      if (status[0]) break;
+      if (cycle - start > IDLE_TIMEOUT) begin
+        fail("STATUS.idle did not rise");
+        return;
+      end
+      wait_clk(4);
+    end
+    if (expected_frames.size() != 0)
+      fail($sformatf("STATUS.idle high with %0d frames still due", expected_frames.size()));
+    if (status[31:16] !== 16'(frames_out))
+      fail($sformatf("STATUS.frames %0d, expected %0d", status[31:16], 16'(frames_out)));
+  endtask
+
+  task automatic disable_and_wait_idle();
+    set_enable(0);
+    wait_idle();
+  endtask
+
+  task automatic wait_drain();
+    longint start;
+    start = cycle;
+    while (expected_frames.size() != 0) begin
+      @(posedge clk);
+      if (cycle - start > DRAIN_TIMEOUT + 64 * expected_frames.size()) begin
+        fail($sformatf("%0d frames did not leave", expected_frames.size()));
+        expected_frames.delete();
+        expected_words.delete();
+        out_word = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic program_level();
+    for (int i = 0; i < 8; i++) write_level(i, level_file[i]);
+  endtask
+
+  task automatic program_l1();
+    for (int i = 0; i < 256; i++) write_l1(i, l1_file[i]);
+  endtask
+
+  // Only the words that differ from the slice's copy are written, so a rate
+  // change costs nothing when the rates share their level-2 contents.
+  task automatic program_sram(input bit all);
+    for (int i = 0; i < 1024; i++)
+      if (all || sram_held[i] !== sram_file[i]) write_sram(i, sram_file[i]);
+  endtask
+
+  // Loads the rate's tables and RATE while the slice is idle.
+  task automatic configure(input int rate, input bit all);
+    bit random_was;
+    random_was = axil_random;
+    if (all) axil_random = 0;
+    load_table_files(rate);
+    if (all) program_level();
+    program_l1();
+    program_sram(all);
+    write_check(ADDR_RATE, rate);
+    read_check(ADDR_RATE, rate);
+    axil_random = random_was;
+  endtask
+
+  task automatic reset_values_check();
+    read_check(ADDR_CTRL, 32'd0);
+    read_check(ADDR_RATE, 32'd0);
+    read_check(ADDR_STATUS, STATUS_RESET);
+  endtask
+
+  // First reset and configuration of every run. Gate-level runs start from
+  // random state, so nothing is judged before this reset and every table is
+  // loaded before use.
+  task automatic start_run(input string name);
+    logic [31:0] config_value;
+    rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    wait_clk(8);
+    release_ctrl_reset();
+    release_core_reset();
+    wait_clk(2);
+    monitor_on = 1;
+    wait_ctrl_ready();
+    read_check(ADDR_ID, ID_VALUE);
+    read_value(ADDR_CONFIG, config_value);
+    if (config_value !== CONFIG_VALUE) fatal($sformatf("CONFIG 0x%08h: the bench is for 32 lanes", config_value));
+    reset_values_check();
+    load_case(name);
+    configure(case_rate, 1);
+  endtask
+
+  task automatic finish_run();
+    wait_drain();
+    if (source_busy) fail("payload source still running at the end");
+    $display("test %s: %0d frames checked, %0d stall-free, largest latency %0d cycles, %0d cycles",
+             test_name, frames_run, stall_free_frames, max_latency, cycle);
+    if (frames_run == 0 && test_name != "idle") fail("no frame was checked");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    real start_ns, window_ns, throughput;
+    set_enable(1);
+    start_ns = $realtime;
+    stream(0, case_words, FULL);
+    wait_drain();
+    $display("FIGURE power_window_start_ns %0.1f", start_ns);
+    $display("FIGURE power_window_end_ns %0.1f", $realtime);
+    disable_and_wait_idle();
+    if (frames_run != case_frames) fail($sformatf("%0d of %0d frames out", frames_run, case_frames));
+    if (stall_free_frames != case_frames) fail("workload frames not all stall-free");
+    window_ns = real'(throughput_last - throughput_first + 1) * period_ns;
+    throughput = real'(64 * (frames_run - 1) * LANES) / window_ns;
+    $display("FIGURE throughput_gdps %0.3f", throughput);
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE frame_latency_cycles %0d", max_latency);
+  endtask
+
+  task automatic test_half();
+    real start_ns;
+    set_enable(1);
+    start_ns = $realtime;
+    stream(0, 20 * frame_words, HALF);
+    wait_drain();
+    $display("FIGURE power_window_start_ns %0.1f", start_ns);
+    $display("FIGURE power_window_end_ns %0.1f", $realtime);
+    disable_and_wait_idle();
+  endtask
+
+  task automatic test_idle();
+    logic [31:0] status;
+    set_enable(1);
+    read_check(ADDR_STATUS, 32'd0);
+    wait_clk(8);
+    require_tready = 1;
+    $display("FIGURE power_window_start_ns %0.1f", $realtime);
+    wait_clk(3000);
+    $display("FIGURE power_window_end_ns %0.1f", $realtime);
+    require_tready = 0;
+    read_check(ADDR_STATUS, 32'd0);
+    stream(0, 2 * frame_words, FULL);
+    wait_drain();
+    disable_and_wait_idle();
+  endtask
+
+  task automatic test_rates();
+    int sequence_of_rates [5] = '{0, 1, 2, 3, 0};
+    axil_random = 1;
+    foreach (sequence_of_rates[i]) begin
+      if (i > 0) begin
+        load_case($sformatf("rate%0d", sequence_of_rates[i]));
+        configure(sequence_of_rates[i], 0);
+      end
+      set_enable(1);
+      stream(0, 2 * frame_words, FULL);
+      stream(2, 2 * frame_words, RANDOM);
+      wait_drain();
+      disable_and_wait_idle();
+    end
+  endtask
+
+  task automatic test_stalls();
+    logic [31:0] status;
+    string names [$];
+    if (seed % 2 == 1) names = '{"long"};
+    else names = '{"rate3", "zeros", "ones", "rate2"};
+    axil_random = 1;
+    foreach (names[i]) begin
+      if (i > 0) load_case(names[i]);
+      configure(case_rate, 0);
+      set_enable(1);
+      stream_background(0, case_words, RANDOM);
+      // status reads while the payload flows
+      while (source_busy) begin
+        read_value(ADDR_STATUS, status);
+        if (status[0]) fail("STATUS.idle high while enabled");
+        wait_clk(random_below(2, 200));
+      end
+      wait_drain();
+      disable_and_wait_idle();
+    end
+  endtask
+
+  task automatic readback_level();
+    for (int i = 0; i < 8; i++) read_check(level_addr(i), {24'd0, level_held[i]});
+  endtask
+
+  task automatic readback_l1();
+    for (int i = 0; i < 256; i++) read_check(l1_addr(i / 64, i % 64), {24'd0, l1_held[i]});
+  endtask
+
+  task automatic readback_sram(input int index);
+    read_check(sram_addr(index / 256, index % 256, 0), sram_held[index][31:0]);
+    read_check(sram_addr(index / 256, index % 256, 1), sram_held[index][63:32]);
+  endtask
+
+  task automatic test_tables();
+    logic [15:0] unmapped [] = '{16'h0014, 16'h0018, 16'h00FC, 16'h0120, 16'h0200, 16'h0FFC, 16'h1400,
+                                 16'h2000, 16'h4000, 16'h7FFC, 16'hA000, 16'hC000, 16'hFFFC};
+    logic [3:0] strobes [] = '{4'h0, 4'h1, 4'h2, 4'h4, 4'h8, 4'h7, 4'hE, 4'hB};
+    int walk [] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 255};
+    logic [31:0] low, high;
+    int index;
+    axil_random = 1;
+
+    // readback of everything loaded
+    readback_level();
+    readback_l1();
+    for (int i = 0; i < 1024; i++) readback_sram(i);
+
+    // fixed registers and unused bits
+    write_check(ADDR_ID, ~ID_VALUE);
+    read_check(ADDR_ID, ID_VALUE);
+    write_check(ADDR_CONFIG, 32'hFFFF_FFFF);
+    read_check(ADDR_CONFIG, CONFIG_VALUE);
+    write_check(ADDR_CTRL, 32'hFFFF_FFFE);
+    read_check(ADDR_CTRL, 32'd0);
+    write_check(ADDR_RATE, 32'hFFFF_FFFE);
+    read_check(ADDR_RATE, 32'd2);
+    write_check(ADDR_RATE, 32'hFFFF_FFFD);
+    read_check(ADDR_RATE, 32'd1);
+    write_check(ADDR_STATUS, 32'hFFFF_FFF9);
+    read_check(ADDR_STATUS, STATUS_IDLE);
+    write_check(level_addr(2), 32'hFFFF_FF3C);
+    level_held[2] = 8'h3C;
+    write_check(l1_addr(3, 63), 32'hABCD_EF12);
+    l1_held[255] = 8'h12;
+    read_check(level_addr(2), 32'h3C);
+    read_check(l1_addr(3, 63), 32'h12);
+
+    // byte address bits 1:0 are ignored
+    read_check(ADDR_ID + 16'd1, ID_VALUE);
+    read_check(ADDR_ID + 16'd2, ID_VALUE);
+    read_check(ADDR_CONFIG + 16'd3, CONFIG_VALUE);
+    write_check(level_addr(1) + 16'd3, 32'h5A);
+    level_held[1] = 8'h5A;
+    read_check(level_addr(1) + 16'd2, 32'h5A);
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      read_check(unmapped[i], 32'd0, SLVERR);
+      read_check(ADDR_STATUS, STATUS_IDLE | STATUS_ADDR_ERROR);
+      write_check(ADDR_STATUS, STATUS_BUSY_ERROR);
+      write_check(ADDR_STATUS, STATUS_ADDR_ERROR);
+      read_check(ADDR_STATUS, STATUS_IDLE);
+      write_check(unmapped[i], 32'hFFFF_FFFF, SLVERR);
+      read_check(ADDR_STATUS, STATUS_IDLE | STATUS_ADDR_ERROR);
+      write_check(ADDR_STATUS, STATUS_ADDR_ERROR);
+    end
+    read_check(ADDR_CTRL, 32'd0);
+    read_check(ADDR_RATE, 32'd1);
+
+    // write strobes other than 4'hF
+    foreach (strobes[i]) begin
+      write_check(ADDR_CTRL, 32'd1, SLVERR, strobes[i]);
+      write_check(ADDR_RATE, 32'd3, SLVERR, strobes[i]);
+      write_check(level_addr(i), {24'd0, ~level_held[i]}, SLVERR, strobes[i]);
+      write_check(l1_addr(i % 4, 7 * i), {24'd0, ~l1_held[64 * (i % 4) + 7 * i]}, SLVERR, strobes[i]);
+      write_check(sram_addr(i % 4, 31 * i, 0), ~staging_held, SLVERR, strobes[i]);
+      write_check(sram_addr(i % 4, 31 * i, 1), ~sram_held[256 * (i % 4) + 31 * i][63:32], SLVERR, strobes[i]);
+    end
+    read_check(ADDR_CTRL, 32'd0);
+    read_check(ADDR_RATE, 32'd1);
+    readback_level();
+    foreach (strobes[i]) begin
+      read_check(l1_addr(i % 4, 7 * i), {24'd0, l1_held[64 * (i % 4) + 7 * i]});
+      readback_sram(256 * (i % 4) + 31 * i);
+    end
+
+    // a .hi write stores the staging register that the last good .lo write left
+    index = 3 * 256 + 99;
+    high = random_next(2);
+    write_check(sram_addr(3, 99, 1), high);
+    sram_held[index] = {high, staging_held};
+    readback_sram(index);
+
+    // one staging register for all four matchers
+    low = random_next(2);
+    write_check(sram_addr(0, 5, 0), low);
+    readback_sram(5);
+    readback_sram(256 + 9);
+    high = random_next(2);
+    write_check(sram_addr(3, 200, 1), high);
+    sram_held[3 * 256 + 200] = {high, low};
+    high = random_next(2);
+    write_check(sram_addr(2, 17, 1), high);
+    sram_held[2 * 256 + 17] = {high, low};
+    staging_held = low;
+    readback_sram(3 * 256 + 200);
+    readback_sram(2 * 256 + 17);
+    readback_sram(5);
+
+    // random contents at every level and level-1 entry and walking SRAM addresses
+    for (int i = 0; i < 8; i++) write_level(i, 8'(random_next(2)));
+    for (int i = 0; i < 256; i++) write_l1(i, 8'(random_next(2)));
+    for (int j = 0; j < 4; j++)
+      foreach (walk[k]) write_sram(256 * j + walk[k], {random_next(2), random_next(2)});
+    readback_level();
+    readback_l1();
+    for (int j = 0; j < 4; j++)
+      foreach (walk[k]) readback_sram(256 * j + walk[k]);
+
+    // restore
+    program_level();
+    program_l1();
+    program_sram(0);
+
+    // every idle-only register refuses access while busy
+    set_enable(1);
+    read_check(ADDR_STATUS, 32'd0);
+    stream_background(0, 2 * case_words, RANDOM);
+    write_check(ADDR_RATE, 32'd3, SLVERR);
+    busy_error_check(1);
+    read_check(ADDR_RATE, 32'd0, SLVERR);
+    busy_error_check(0);
+    write_check(level_addr(6), {24'd0, ~level_held[6]}, SLVERR);
+    busy_error_check(1);
+    read_check(level_addr(6), 32'd0, SLVERR);
+    busy_error_check(0);
+    write_check(l1_addr(2, 33), {24'd0, ~l1_held[2 * 64 + 33]}, SLVERR);
+    busy_error_check(1);
+    read_check(l1_addr(2, 33), 32'd0, SLVERR);
+    busy_error_check(0);
+    write_check(sram_addr(1, 100, 0), ~staging_held, SLVERR);
+    busy_error_check(1);
+    read_check(sram_addr(1, 100, 0), 32'd0, SLVERR);
+    busy_error_check(0);
+    write_check(sram_addr(1, 100, 1), ~sram_held[256 + 100][63:32], SLVERR);
+    busy_error_check(1);
+    read_check(sram_addr(1, 100, 1), 32'd0, SLVERR);
+    busy_error_check(0);
+    read_check(ADDR_ID, ID_VALUE);
+    read_check(ADDR_CONFIG, CONFIG_VALUE);
+    read_check(ADDR_CTRL, 32'd1);
+    wait_source();
+    wait_drain();
+    disable_and_wait_idle();
+
+    // nothing changed
+    read_check(ADDR_RATE, 32'd1);
+    read_check(level_addr(6), {24'd0, level_held[6]});
+    read_check(l1_addr(2, 33), {24'd0, l1_held[2 * 64 + 33]});
+    readback_sram(256 + 100);
+    high = random_next(2);
+    write_check(sram_addr(0, 77, 1), high);
+    sram_held[77] = {high, staging_held};
+    readback_sram(77);
+    write_sram(77, sram_file[77]);
+
+    // a read and a write offered together: the write goes first
+    axil_random = 0;
+    fork
+      write_check(level_addr(5), 32'h77);
+      read_check(level_addr(5), 32'h77);
+    join
+    fork
+      read_check(level_addr(5), 32'h77);
+      begin
+        @(posedge ctrl_clk);
+        write_check(level_addr(5), 32'h11);
+      end
+    join
+    read_check(level_addr(5), 32'h11);
+    write_level(5, level_file[5]);
+
+    // the restored tables still map bit-exactly
+    set_enable(1);
+    stream(0, case_words, FULL);
+    wait_drain();
+    disable_and_wait_idle();
+  endtask
+
+  // Reads STATUS.busy_error as expected, then clears it. A write of 0 must
+  // not clear it.
+  task automatic busy_error_check(input bit zero_first);
+    read_check(ADDR_STATUS, STATUS_BUSY_ERROR, OKAY, STATUS_BUSY_ERROR | STATUS_IDLE);
+    if (zero_first) begin
+      write_check(ADDR_STATUS, 32'd0);
+      read_check(ADDR_STATUS, STATUS_BUSY_ERROR, OKAY, STATUS_BUSY_ERROR);
+    end
+    write_check(ADDR_STATUS, STATUS_BUSY_ERROR);
+    read_check(ADDR_STATUS, 32'd0, OKAY, STATUS_BUSY_ERROR | STATUS_ADDR_ERROR);
+  endtask
+
+  task automatic test_enable();
+    int stop_words [4];
+    int next_rate [4] = '{1, 2, 3, 0};
+    axil_random = 1;
+
+    // payload stopped at the first, a middle and the last word of a frame,
+    // and just after a frame
+    foreach (next_rate[i]) begin
+      stop_words = '{1, frame_words / 2, frame_words - 1, 0};
+      set_enable(1);
+      stream(0, frame_words * (1 + i % 2) + stop_words[i], i % 2 ? RANDOM : FULL);
+      wait_clk(random_below(2, 3) == 0 ? 0 : random_below(2, 150));
+      disable_and_wait_idle();
+      load_case($sformatf("rate%0d", next_rate[i]));
+      configure(next_rate[i], 0);
+      set_enable(1);
+      stream(1, 2 * frame_words, FULL);
+      wait_drain();
+    end
+
+    // enable cleared while the source still offers words
+    stream_background(0, 100 * frame_words, RANDOM);
+    wait_clk(150 + random_below(2, 300));
+    set_enable(0);
+    wait_clk(30);
+    stop_source();
+    wait_idle();
+    set_enable(1);
+    stream(2, 2 * frame_words, FULL);
+    wait_drain();
+
+    // enable set again while complete frames drain
+    stream(0, 2 * frame_words + frame_words / 3, FULL);
+    set_enable(0);
+    set_enable(1);
+    stream(2, 2 * frame_words, FULL);
+    wait_drain();
+    disable_and_wait_idle();
+  endtask
+
+  // Starts an access and asserts rst_n at a random phase, mostly while the
+  // access is outstanding. Readies may return only after the reset, and the
+  // next access is offered before they do.
+  task automatic core_reset_across_access(input int kind);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit completed, was_random;
+    fork
+      begin
+        case (kind)
+          0: axil_read(ADDR_STATUS, data, resp, completed);
+          1: axil_write(ADDR_STATUS, 32'd0, 4'hF, resp, completed);
+          2: axil_read(16'h0024, data, resp, completed);
+          3: axil_write(ADDR_ID, 32'd0, 4'hF, resp, completed);
+          4: axil_write(sram_addr(2, 77, 1), sram_held[2 * 256 + 77][63:32], 4'hF, resp, completed);
+          default: axil_read(sram_addr(3, 200, 0), data, resp, completed);
+        endcase
+      end
+      begin
+        wait (r_taken || (aw_taken && w_taken));
+        wait_clk(random_below(2, 4) == 0 ? 4 + random_below(2, 10) : random_below(2, 3));
+        assert_core_reset();
+        wait_clk(3 + random_below(2, 12));
+        source_stop = 1;
+        release_core_reset();
+      end
+    join
+    if (!completed) fail("access across a core reset did not complete");
+    else if (!core_reset_hit && resp !== (kind == 2 ? SLVERR : OKAY))
+      fail($sformatf("access %0d before a core reset: response %b", kind, resp));
+    was_random = axil_random;
+    axil_random = 0;
+    read_check(ADDR_STATUS, STATUS_RESET);
+    axil_random = was_random;
+    read_check(ADDR_CTRL, 32'd0);
+    read_check(ADDR_RATE, 32'd0);
+    stop_source();
+  endtask
+
+  task automatic test_core_reset();
+    int rate;
+    logic [31:0] high;
+    rate = 2;
+    axil_random = 1;
+
+    // sticky errors and a frame count, to see them cleared
+    set_enable(1);
+    stream(0, 2 * frame_words, FULL);
+    wait_drain();
+    write_check(l1_addr(0, 0), 32'd0, SLVERR);
+    read_check(16'h0020, 32'd0, SLVERR);
+    read_check(ADDR_STATUS, 32'h0002_0006);
+
+    // resets in mid-traffic with an access outstanding
+    for (int i = 0; i < 4; i++) begin
+      if (i > 0) begin
+        write_check(ADDR_RATE, rate);
+        set_enable(1);
+      end
+      stream_background(i, 50 * frame_words, i % 2 ? RANDOM : FULL);
+      wait_clk(100 + random_below(2, 400));
+      core_reset_across_access(i);
+    end
+
+    // reset with the payload stopped mid-frame and every clock gate closed
+    for (int i = 0; i < 2; i++) begin
+      write_check(ADDR_RATE, rate);
+      set_enable(1);
+      stream(0, frame_words + 1 + random_below(2, frame_words - 1), FULL);
+      wait_drain();
+      wait_clk(40);
+      assert_core_reset();
+      wait_clk(1 + random_below(2, 4));
+      release_core_reset();
+      wait_ctrl_ready();
+      reset_values_check();
+      write_check(ADDR_RATE, rate);
+      set_enable(1);
+      stream(1, 2 * frame_words, FULL);
+      wait_drain();
+      disable_and_wait_idle();
+    end
+
+    // the staging register returns to 0
+    write_check(sram_addr(1, 9, 0), 32'hA5C3_5A3C);
+    assert_core_reset();
+    wait_clk(3);
+    release_core_reset();
+    wait_ctrl_ready();
+    high = random_next(2);
+    write_check(sram_addr(1, 9, 1), high);
+    sram_held[256 + 9] = {high, 32'd0};
+    readback_sram(256 + 9);
+    write_sram(256 + 9, sram_file[256 + 9]);
+
+    // SRAM accesses outstanding at a reset while idle
+    core_reset_across_access(4);
+    write_sram(2 * 256 + 77, sram_file[2 * 256 + 77]);
+    readback_sram(2 * 256 + 77);
+    core_reset_across_access(5);
+
+    // half of a write taken before the reset completes after it
+    for (int i = 0; i < 2; i++) begin
+      force_aw_wait = i == 0 ? 0 : 40;
+      force_w_wait = i == 0 ? 40 : 0;
+      fork
+        write_check(ADDR_RATE, 32'd1 + i);
+        begin
+          wait (aw_taken || w_taken);
+          wait_clk(1);
+          assert_core_reset();
+          wait_clk(4);
+          release_core_reset();
+        end
+      join
+      read_check(ADDR_RATE, 32'd1 + i);
+    end
+
+    // tables survive
+    readback_level();
+    readback_l1();
+    for (int i = 0; i < 32; i++) readback_sram(random_below(2, 1024));
+    write_check(ADDR_RATE, rate);
+    set_enable(1);
+    stream(0, case_words, RANDOM);
+    wait_drain();
+    disable_and_wait_idle();
+  endtask
+
+  // Asserts ctrl_rst_n before, at or after the acceptance of an access. The
+  // next access, offered before the readies return, must take its own
+  // response and never the stale one.
+  task automatic ctrl_reset_across_access(input int kind);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit completed, was_random;
+    fork
+      begin
+        case (kind)
+          0: axil_read(ADDR_ID, data, resp, completed);
+          1: axil_read(16'h0040, data, resp, completed);
+          2: axil_write(16'h0044, 32'hFFFF_FFFF, 4'hF, resp, completed);
+          default: axil_write(ADDR_STATUS, 32'd0, 4'hF, resp, completed);
+        endcase
+      end
+      begin
+        if (random_below(2, 4) != 0) wait (r_taken || aw_taken || w_taken);
+        wait_clk(random_below(2, 8));
+        assert_ctrl_reset();
+        wait_clk(3 + random_below(2, 8));
+        release_ctrl_reset();
+      end
+    join
+    if (completed) begin
+      case (kind)
+        0: if (resp !== OKAY || data !== ID_VALUE) fail("read of ID before a control reset");
+        1: if (resp !== SLVERR || data !== 0) fail("unmapped read before a control reset");
+        2: if (resp !== SLVERR) fail("unmapped write before a control reset");
+        default: if (resp !== OKAY) fail("write of STATUS before a control reset");
+      endcase
+    end
+    was_random = axil_random;
+    axil_random = 0;
+    case (kind)
+      0: read_check(ADDR_CONFIG, CONFIG_VALUE);
+      1: read_check(ADDR_ID, ID_VALUE);
+      2: write_check(ADDR_STATUS, 32'd0);
+      default: read_check(ADDR_CTRL, 32'd1);
+    endcase
+    axil_random = was_random;
+  endtask
+
+  task automatic test_ctrl_reset();
+    axil_random = 1;
+    set_enable(1);
+    stream_background(0, case_words, FULL);
+    for (int i = 0; i < 12 && source_busy; i++) begin
+      wait_clk(20 + random_below(2, 150));
+      ctrl_reset_across_access(i % 4);
+    end
+    wait_source();
+    wait_drain();
+    read_check(ADDR_CTRL, 32'd1);
+    disable_and_wait_idle();
+    read_check(ADDR_RATE, 32'd0);
+  endtask
+
+  // MAIN
+  initial begin
+    rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    errors = 0;
+    monitor_on = 0;
+    out_word = 0;
+    frames_out = 0;
+    frames_run = 0;
+    have_last = 0;
+    max_latency = 0;
+    stall_free_frames = 0;
+    throughput_first = 0;
+    throughput_last = 0;
+    flush_pending = 0;
+    tready_allowed = 0;
+    watch_disable = 0;
+    require_tready = 0;
+    aw_taken = 0;
+    w_taken = 0;
+    r_taken = 0;
+    b_must_fail = 0;
+    r_must_fail = 0;
+    core_reset_hit = 0;
+    ctrl_fell = 0;
+    ctrl_reset_edges = 0;
+    core_fell_ctrl = 0;
+    b_last_valid = 0;
+    r_last_valid = 0;
+    b_last_handshake = 0;
+    r_last_handshake = 0;
+    b_last_resp = 0;
+    r_last_resp = 0;
+    r_last_data = 0;
+    axil_random = 0;
+    axil_abandon = 0;
+    force_aw_wait = -1;
+    force_w_wait = -1;
+    source_busy = 0;
+    source_stop = 0;
+    stall_level = 1;
+    staging_held = 0;
+    for (int i = 0; i < 8; i++) level_held[i] = 'x;
+    for (int i = 0; i < 256; i++) l1_held[i] = 'x;
+    for (int i = 0; i < 1024; i++) sram_held[i] = 'x;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    random_state[0] = 32'h9E37_79B9 ^ seed;
+    random_state[1] = 32'h7F4A_7C15 ^ (seed << 8);
+    random_state[2] = 32'h2545_F491 ^ (seed << 16);
+    watchdog_cycles = 600000;
+
+    stall_level = seed % 4;
+    case (test_name)
+      "workload", "half", "ctrl_reset": start_run("long");
+      "stalls":     start_run(seed % 2 == 1 ? "long" : "rate3");
+      "tables":     start_run("rate1");
+      "core_reset": start_run("rate2");
+      default:      start_run("rate0");
+    endcase
+    case (test_name)
+      "workload":   test_workload();
+      "half":       test_half();
+      "idle":       test_idle();
+      "rates":      test_rates();
+      "stalls":     test_stalls();
+      "tables":     test_tables();
+      "enable":     test_enable();
+      "core_reset": test_core_reset();
+      "ctrl_reset": test_ctrl_reset();
+      default:      fatal({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
