@@ -1,0 +1,144 @@
+TOP       := witherite_psm
+NUM_CORES ?= 4
+
+FLOW_BUILD := build/flow
+STAGE_DIR   = $(FLOW_BUILD)/$(1)
+ASAP7_DIR   = $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR = $(ASAP7_DIR)/lib/NLDM
+SIGNOFF_SDC_DIR := /opt/signoff
+
+include tools/flow.mk
+
+# DESIGN
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')
+FLOW_SDC     ?= constraints/func.sdc
+
+MACROS     := fakeram_256x64 fakeregfile_128x64
+MACRO_LIBS  = $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+MACRO_LEFS  = $(foreach macro,$(MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+
+# Synthesis maps flops to DFFHQN only, whose scan twin is SDFH.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+
+# ORFS
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/$(TOP)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(NUM_CORES) \
+  FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+STAGE = python3 flow/stage.py --stamps $(FLOW_BUILD)/stamps
+FLOW_SETTINGS = flow/config.mk Makefile tools/flow.mk
+
+# Writes a stage's database and DEF into its own folder from an ORFS result.
+define export_stage
+	mkdir -p $(call STAGE_DIR,$(2))
+	cp $(ORFS_RESULTS)/$(1) $(call STAGE_DIR,$(2))/$(TOP).odb
+	STAGE_ODB=$(abspath $(call STAGE_DIR,$(2)))/$(TOP).odb \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=write_def_$(2) > /dev/null
+endef
+
+# Times a placed stage at the slow corner and adds a row to the stage table.
+define report_stage
+	STAGE_NAME=$(1) STAGE_ODB=$(abspath $(call STAGE_DIR,$(1)))/$(TOP).odb \
+	  STAGE_SDC=$(abspath $(ORFS_RESULTS))/2_floorplan.sdc \
+	  TIMING_TABLE=$(abspath $(FLOW_BUILD))/timing.csv \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(1) > /dev/null
+endef
+
+# Each stage runs again only when the content of its inputs has changed.
+# The public target checks the stamp; its do- twin does the work.
+.PHONY: synth floorplan scan-insert global-place scan-stitch resize place flow-clean
+
+synth:
+	$(STAGE) synth --inputs $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/flow.mk flow/cell_counts.py \
+	  --values "$(SYNTH_DONT_USE)" --outputs $(FLOW_BUILD)/synth/$(TOP).v -- $(MAKE) do-synth
+
+floorplan: synth
+	$(STAGE) floorplan --inputs $(FLOW_BUILD)/synth/$(TOP).v $(FLOW_BUILD)/synth/$(TOP).sdc \
+	  flow/outline.tcl flow/pins.tcl flow/keepout.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
+	  $(FLOW_SETTINGS) --outputs $(FLOW_BUILD)/floorplan/$(TOP).def -- $(MAKE) do-floorplan
+
+scan-insert: floorplan
+	$(STAGE) scan-insert --inputs $(FLOW_BUILD)/floorplan/$(TOP).odb flow/scan_insert.tcl $(FLOW_SETTINGS) \
+	  --outputs $(FLOW_BUILD)/scan_insert/$(TOP).def -- $(MAKE) do-scan-insert
+
+global-place: scan-insert
+	$(STAGE) global-place --inputs $(FLOW_BUILD)/scan_insert/$(TOP).odb $(FLOW_SETTINGS) \
+	  --outputs $(FLOW_BUILD)/global_place/$(TOP).def -- $(MAKE) do-global-place
+
+scan-stitch: global-place
+	$(STAGE) scan-stitch --inputs $(FLOW_BUILD)/global_place/$(TOP).odb flow/scan_stitch.tcl $(FLOW_SETTINGS) \
+	  --outputs $(FLOW_BUILD)/scan_stitch/$(TOP).def -- $(MAKE) do-scan-stitch
+
+resize: scan-stitch
+	$(STAGE) resize --inputs $(FLOW_BUILD)/scan_stitch/$(TOP).odb flow/repair_setup.tcl $(FLOW_SETTINGS) \
+	  --outputs $(FLOW_BUILD)/resize/$(TOP).def -- $(MAKE) do-resize
+
+place: resize
+	$(STAGE) place --inputs $(FLOW_BUILD)/resize/$(TOP).odb $(FLOW_SETTINGS) \
+	  --outputs $(FLOW_BUILD)/place/$(TOP).def -- $(MAKE) do-place
+
+# SYNTHESIS
+do-synth:
+	mkdir -p $(FLOW_BUILD)/synth
+	$(run_synthesis)
+	cp $(FLOW_SDC) $(FLOW_BUILD)/synth/$(TOP).sdc
+	python3 flow/cell_counts.py $(FLOW_BUILD)/synth/$(TOP).v --lef-dir $(ASAP7_DIR)/lef \
+	  --csv $(FLOW_BUILD)/synth/cell_counts.csv --rst $(FLOW_BUILD)/synth/cell_counts.rst
+
+# FLOORPLAN: outline, pins, keep-out, macros, taps and grid
+do-floorplan:
+	mkdir -p $(ORFS_RESULTS)
+	cp $(FLOW_BUILD)/synth/$(TOP).v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FLOW_BUILD)/synth/$(TOP).sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn
+	$(call export_stage,2_4_floorplan_pdn.odb,floorplan)
+
+# SCAN FLOPS: every plain flop becomes its scan twin
+do-scan-insert:
+	STAGE_IN=$(abspath $(FLOW_BUILD))/floorplan/$(TOP).odb STAGE_OUT=$(abspath $(ORFS_RESULTS))/2_floorplan.odb \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/scan_insert.tcl) RUN_LOG_NAME_STEM=2_5_scan_insert
+	cp $(ORFS_RESULTS)/2_1_floorplan.sdc $(ORFS_RESULTS)/2_floorplan.sdc
+	$(call export_stage,2_floorplan.odb,scan_insert)
+
+# GLOBAL PLACEMENT
+do-global-place:
+	cp $(FLOW_BUILD)/scan_insert/$(TOP).odb $(ORFS_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call export_stage,3_3_place_gp.odb,global_place)
+	$(call report_stage,global_place)
+
+# SCAN CHAINS: stitched by location
+do-scan-stitch:
+	mkdir -p $(FLOW_BUILD)/scan_stitch
+	STAGE_IN=$(abspath $(FLOW_BUILD))/global_place/$(TOP).odb STAGE_OUT=$(abspath $(ORFS_RESULTS))/3_3_place_gp.odb \
+	  CHAIN_REPORT=$(abspath $(FLOW_BUILD))/scan_stitch/chains.txt \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/scan_stitch.tcl) RUN_LOG_NAME_STEM=3_3_scan_stitch
+	$(call export_stage,3_3_place_gp.odb,scan_stitch)
+	$(call report_stage,scan_stitch)
+
+# REPAIR: design rules, then setup
+do-resize:
+	cp $(FLOW_BUILD)/scan_stitch/$(TOP).odb $(ORFS_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized
+	$(call export_stage,3_4_place_resized.odb,resize)
+	$(call report_stage,resize)
+
+# DETAILED PLACEMENT
+do-place:
+	cp $(FLOW_BUILD)/resize/$(TOP).odb $(ORFS_RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call export_stage,3_place.odb,place)
+	cp $(ORFS_RESULTS)/3_place.sdc $(FLOW_BUILD)/place/$(TOP).sdc
+	$(call report_stage,place)
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan \
+	  $(FLOW_BUILD)/scan_insert $(FLOW_BUILD)/global_place $(FLOW_BUILD)/scan_stitch $(FLOW_BUILD)/resize \
+	  $(FLOW_BUILD)/place $(FLOW_BUILD)/timing.csv

@@ -1,0 +1,61 @@
+export DESIGN_NAME     = witherite_psm
+export DESIGN_NICKNAME = witherite_psm
+export PLATFORM        = asap7
+
+FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# LIBRARIES
+# RVT comes first, so flops, clock buffers and tie cells are RVT for leakage.
+# Repair may still pick LVT and SLVT cells on late paths.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# The macros have one typical view, which serves at both corners.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export CORE_UTILIZATION_TARGET = 0.54
+export CORE_ASPECT_RATIO_TARGET = 1.25
+export MACRO_AREA_TARGET = 3371
+export KEEPOUT_SIZE  = 24
+export KEEPOUT_X_SHARE = 0.40
+export KEEPOUT_Y_SHARE = 0.40
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)outline.tcl
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)keepout.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)pdn.tcl
+
+export MACRO_CHANNEL     = 10
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)repair_setup.tcl
+
+# SCAN
+# Chains 0 to 14 on clk and 15 on ctrl_clk, as the constraints time them.
+export SCAN_CHAINS = clk 15 ctrl_clk 1
+
+# CLOCK TREE
+# Port budgets count from the tree's mean arrival, so the SDC is read again
+# once the tree is built, and timing is repaired after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10

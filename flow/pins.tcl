@@ -1,0 +1,71 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr { double([$die dx]) / $dbu }]
+set die_height [expr { double([$die dy]) / $dbu }]
+
+# Pins of one edge, in the order given, spread evenly between two points and
+# alternating between the edge's two layers.
+proc spread_pins { names edge_x low high layers } {
+  set count [llength $names]
+  set step [expr { ($high - $low) / $count }]
+  set index 0
+  foreach name $names {
+    set y [expr { $low + ($index + 0.5) * $step }]
+    set layer [lindex $layers [expr { $index % [llength $layers] }]]
+    place_pin -pin_name $name -layer $layer -location [list $edge_x $y] -force_to_die_boundary
+    incr index
+  }
+}
+
+proc port_names { pattern } {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+# The SRAM row takes the north band, so the payload pins stay below it.
+set ram_height 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getName] == "fakeram_256x64" } {
+    set ram_height [expr { double([$master getHeight]) / $dbu }]
+  }
+}
+set band_bottom [expr { double([$core yMax]) / $dbu - $ram_height - $::env(MACRO_ROWS_HALO_Y) }]
+
+# PAYLOAD, WEST EDGE
+set payload [port_names s_axis_*]
+set payload_low [expr { 0.15 * $die_height }]
+set payload_high [expr { $band_bottom - 2.0 }]
+spread_pins $payload 0.0 $payload_low $payload_high {M4 M6}
+
+# SYMBOLS, EAST EDGE, LANE 0 FIRST
+set symbols {}
+for { set bit 0 } { $bit < [llength [get_ports sym_data*]] } { incr bit } {
+  lappend symbols "sym_data\[$bit\]"
+}
+lappend symbols sym_valid
+spread_pins $symbols $die_width [expr { 0.06 * $die_height }] [expr { 0.94 * $die_height }] {M4 M6}
+
+# CONTROL, CLOCKS, RESETS AND SCAN, NORTH EDGE
+# The east fifth holds them on M5 and M7 at two tracks apart; past that the
+# region runs west over the SRAM row.
+set control [concat [port_names s_axil_*] [port_names {clk ctrl_clk rst_n ctrl_rst_n test_mode scan_en}] \
+  [port_names scan_*]]
+set control [lsort -unique $control]
+set track_pitch 0.048
+set capacity [expr { int(0.2 * $die_width / (2 * $track_pitch)) + int(0.2 * $die_width / (2 * 0.064)) }]
+set control_west [expr { 0.8 * $die_width }]
+if { [llength $control] > $capacity } {
+  set control_west [expr { $die_width - [llength $control] * 2 * 0.064 }]
+}
+set_io_pin_constraint -pin_names $control \
+  -region [format "top:%.3f-%.3f" $control_west [expr { $die_width - 1.0 }]]
+puts "Pins: [llength $payload] west, [llength $symbols] east, [llength $control] north\
+  (room for $capacity in the east fifth)"
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1.0 -min_distance 3 -min_distance_in_tracks

@@ -1,0 +1,8 @@
+# Port budgets count from the tree's mean arrival, which only exists now:
+# read the constraints again with the tree marked as built, then repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

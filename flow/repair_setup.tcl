@@ -1,0 +1,4 @@
+# Setup repair right after the design repair, so detailed placement
+# legalises both. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing_helper -setup

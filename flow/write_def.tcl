@@ -1,0 +1,2 @@
+read_db $::env(STAGE_ODB)
+write_def [file rootname $::env(STAGE_ODB)].def
