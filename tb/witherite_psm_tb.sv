@@ -159,10 +159,8 @@ module witherite_psm_tb;
     case_words = int'(meta_mem[1]);
     symbols = int'(meta_mem[2]);
     frame_words = 2 * (11 + case_rate) + 8;
-    if (case_words == 0 || case_words > MAX_WORDS || case_words % frame_words != 0
-        || symbols != case_words / frame_words * 64)
-      fatal($sformatf("%s: %0d payload words and %0d symbol words do not make whole frames",
-                      path, case_words, symbols));
+    if (case_words < frame_words || case_words > MAX_WORDS || symbols != case_words / frame_words * 64)
+      fatal($sformatf("%s: %0d payload words do not give %0d symbol words", path, case_words, symbols));
     case_frames = case_words / frame_words;
     payload_mem[case_words - 1] = PAYLOAD_MARK;
     symbol_mem[symbols - 1] = SYMBOL_MARK;
@@ -488,7 +486,8 @@ module witherite_psm_tb;
 
   // The source is a server process too. It sends source_count words from
   // frame source_first of the loaded case, wrapping round the case, and puts
-  // every frame whose last word is accepted on the scoreboard.
+  // every frame whose last word is accepted on the scoreboard. A case with a
+  // partial frame at its end is never wrapped.
   int source_first;
   int source_count;
   int source_pattern;
@@ -496,7 +495,7 @@ module witherite_psm_tb;
   int source_served = 0;
 
   initial begin : source_server
-    int word, gap, frame;
+    int word, gap, frame, index;
     bit stall_free, burst;
     forever begin
       wait (source_posted != source_served);
@@ -504,7 +503,8 @@ module witherite_psm_tb;
       stall_free = 1;
       burst = 0;
       for (word = 0; word < source_count && !source_stop; ) begin
-        frame = (source_first + word / frame_words) % case_frames;
+        index = (source_first * frame_words + word) % case_words;
+        frame = index / frame_words;
         if (word % frame_words == 0) burst = random_below(0, 3) == 0;
         gap = source_gap(source_pattern, word % frame_words, word, burst);
         skew();
@@ -517,7 +517,7 @@ module witherite_psm_tb;
         if (source_stop) break;
         if (word % frame_words == 0) stall_free = 1;
         s_axis_tvalid <= 1'b1;
-        s_axis_tdata <= payload_mem[frame * frame_words + word % frame_words];
+        s_axis_tdata <= payload_mem[index];
         do @(posedge clk); while (!(s_axis_tvalid && s_axis_tready) && !source_stop);
         if (!(s_axis_tvalid && s_axis_tready)) break;
         source_words++;
@@ -1019,8 +1019,8 @@ module witherite_psm_tb;
   task automatic test_stalls();
     logic [31:0] status;
     string names [$];
-    if (seed % 2 == 1) names = '{"long"};
-    else names = '{"rate3", "zeros", "ones", "rate2"};
+    if (seed % 2 == 1) names = '{"long_rate0"};
+    else names = '{"rate3", "zeros_rate3", "ones_rate3", "partial_rate1", "rate2"};
     axil_random = 1;
     foreach (names[i]) begin
       if (i > 0) load_case(names[i]);
@@ -1537,8 +1537,8 @@ module witherite_psm_tb;
 
     stall_level = seed % 4;
     case (test_name)
-      "workload", "half", "ctrl_reset": start_run("long");
-      "stalls":     start_run(seed % 2 == 1 ? "long" : "rate3");
+      "workload", "half", "ctrl_reset": start_run("long_rate0");
+      "stalls":     start_run(seed % 2 == 1 ? "long_rate0" : "rate3");
       "tables":     start_run("rate1");
       "core_reset": start_run("rate2");
       default:      start_run("rate0");
