@@ -1294,19 +1294,32 @@ module witherite_psm_tb;
           2: axil_read(16'h0024, data, resp, completed);
           3: axil_write(ADDR_ID, 32'd0, 4'hF, resp, completed);
           4: axil_write(sram_addr(2, 77, 1), sram_held[2 * 256 + 77][63:32], 4'hF, resp, completed);
-          default: axil_read(sram_addr(3, 200, 0), data, resp, completed);
+          5: axil_read(sram_addr(3, 200, 0), data, resp, completed);
+          6: axil_read(ADDR_RATE, data, resp, completed);
+          default: axil_write(ADDR_RATE, 32'd3, 4'hF, resp, completed);
         endcase
       end
       begin
-        wait (r_taken || (aw_taken && w_taken));
-        wait_clk(random_below(2, 4) == 0 ? 4 + random_below(2, 10) : random_below(2, 3));
-        assert_core_reset();
+        // kinds 6 and 7 offer the access in the cycle in which rst_n falls
+        if (kind >= 6) begin
+          // valid rises a tenth of a cycle after a clk edge, so this falls
+          // before the next edge
+          wait (s_axil_arvalid || s_axil_awvalid);
+          #(period_ns * (0.05 + 0.75 * real'(random_below(2, 1000)) / 1000.0));
+          rst_n = 1'b0;
+        end else begin
+          wait (r_taken || (aw_taken && w_taken));
+          wait_clk(random_below(2, 4) == 0 ? 4 + random_below(2, 10) : random_below(2, 3));
+          assert_core_reset();
+        end
         wait_clk(3 + random_below(2, 12));
         source_stop = 1;
         release_core_reset();
       end
     join
     if (!completed) fail("access across a core reset did not complete");
+    else if (kind >= 6 && (resp !== OKAY || (kind == 6 && data !== 32'd0)))
+      fail($sformatf("access %0d offered as rst_n fell: response %b", kind, resp));
     else if (!core_reset_hit && resp !== (kind == 2 ? SLVERR : OKAY))
       fail($sformatf("access %0d before a core reset: response %b", kind, resp));
     was_random = axil_random;
@@ -1314,7 +1327,7 @@ module witherite_psm_tb;
     read_check(ADDR_STATUS, STATUS_RESET);
     axil_random = was_random;
     read_check(ADDR_CTRL, 32'd0);
-    read_check(ADDR_RATE, 32'd0);
+    read_check(ADDR_RATE, kind == 7 ? 32'd3 : 32'd0);
     stop_source();
   endtask
 
@@ -1332,15 +1345,15 @@ module witherite_psm_tb;
     read_check(16'h0020, 32'd0, SLVERR);
     read_check(ADDR_STATUS, 32'h0002_0006);
 
-    // resets in mid-traffic with an access outstanding
-    for (int i = 0; i < 4; i++) begin
+    // resets in mid-traffic with an access outstanding or just offered
+    for (int i = 0; i < 6; i++) begin
       if (i > 0) begin
         write_check(ADDR_RATE, rate);
         set_enable(1);
       end
       stream_background(i, 50 * frame_words, i % 2 ? RANDOM : FULL);
       wait_clk(100 + random_below(2, 400));
-      core_reset_across_access(i);
+      core_reset_across_access(i < 4 ? i : i + 2);
     end
 
     // reset with the payload stopped mid-frame and every clock gate closed
@@ -1464,6 +1477,22 @@ module witherite_psm_tb;
     read_check(ADDR_CTRL, 32'd1);
     disable_and_wait_idle();
     read_check(ADDR_RATE, 32'd0);
+
+    // the staging register and the tables keep their contents
+    write_check(sram_addr(2, 40, 0), 32'h3C5A_A5C3);
+    assert_ctrl_reset();
+    wait_clk(4);
+    release_ctrl_reset();
+    wait_ctrl_ready();
+    write_check(sram_addr(2, 40, 1), 32'h0F1E_2D3C);
+    sram_held[2 * 256 + 40] = 64'h0F1E_2D3C_3C5A_A5C3;
+    readback_sram(2 * 256 + 40);
+    write_sram(2 * 256 + 40, sram_file[2 * 256 + 40]);
+    readback_level();
+    set_enable(1);
+    stream(0, 2 * frame_words, FULL);
+    wait_drain();
+    disable_and_wait_idle();
   endtask
 
   // MAIN
