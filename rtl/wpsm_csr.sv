@@ -211,8 +211,9 @@ module wpsm_csr
     end
   end
 
-  // The SRAM word arrives three cycles after the decode. The command
-  // registers still hold the access, so they select the matcher and half.
+  // The SRAM word is valid from the second cycle after the access cycle,
+  // the cycle of ram_read_q[2]. The command registers still hold the
+  // access, so they select the matcher and the half.
   always_comb begin
     if (ram_read_q[2]) begin
       read_data = sram_high ? ram_read[63:32] : ram_read[31:0];
