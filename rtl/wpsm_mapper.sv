@@ -1,0 +1,156 @@
+// Mapper that pairs labels with signs and drives each lane's level from the level table.
+module wpsm_mapper
+  import wpsm_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+
+  // FETCHED WORD
+  input  logic                   fetch_valid,
+  input  logic [5:0]             fetch_index,   // symbol word
+  input  logic [2*LANES-1:0]     fetch_labels,
+  input  logic [LANES-1:0]       fetch_signs,   // uniform signs, words 32 to 63
+  input  logic [LANES-1:0]       parity_signs,  // parity signs, words 0 to 31
+
+  // SYMBOLS
+  output logic                   sym_valid,
+  output logic [SYMBOL_BITS-1:0] sym_data,
+  output logic                   frame_done,
+
+  // LEVEL TABLE
+  input  logic                   lvl_we,
+  input  logic [2:0]             lvl_addr,
+  input  logic [7:0]             lvl_wdata,
+  output logic [7:0]             lvl_rdata,
+
+  output logic                   busy
+);
+
+  localparam int GROUP_BITS   = 64;
+  localparam int GROUPS       = SYMBOL_BITS / GROUP_BITS;
+  localparam int LEVELS       = 8;
+
+  // CONTROL
+  logic map_valid_q;
+  logic map_last_q;
+  logic sym_valid_q;
+  logic frame_done_q;
+
+  // CLOCK GATES
+  logic unit_clk;
+  logic unit_enable;
+  logic label_clk;
+  logic sign_clk;
+
+  assign unit_enable = reset | fetch_valid | map_valid_q | sym_valid_q | lvl_we;
+
+  wpsm_clock_gate u_unit_gate (
+    .clk_in      (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .clk_out     (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      map_valid_q  <= 1'b0;
+      map_last_q   <= 1'b0;
+      sym_valid_q  <= 1'b0;
+      frame_done_q <= 1'b0;
+    end else begin
+      map_valid_q  <= fetch_valid;
+      map_last_q   <= fetch_valid & (fetch_index == 6'd63);
+      sym_valid_q  <= map_valid_q;
+      frame_done_q <= map_valid_q & map_last_q;
+    end
+  end
+
+  // MAPPER INPUT REGISTER
+  logic [2*LANES-1:0] map_labels_q;
+  logic [LANES-1:0]   map_signs_q;
+
+  wpsm_clock_gate u_label_gate (
+    .clk_in      (unit_clk),
+    .enable      (fetch_valid),
+    .test_enable (scan_en),
+    .clk_out     (label_clk)
+  );
+
+  wpsm_clock_gate u_sign_gate (
+    .clk_in      (unit_clk),
+    .enable      (fetch_valid),
+    .test_enable (scan_en),
+    .clk_out     (sign_clk)
+  );
+
+  always_ff @(posedge label_clk) begin
+    map_labels_q <= fetch_labels;
+  end
+
+  always_ff @(posedge sign_clk) begin
+    map_signs_q <= fetch_index[5] ? fetch_signs : parity_signs;
+  end
+
+  // LEVEL TABLE
+  logic [7:0] level [LEVELS];
+
+  for (genvar i = 0; i < LEVELS; i++) begin : g_level
+    logic       entry_clk;
+    logic [7:0] level_q;
+
+    wpsm_clock_gate u_gate (
+      .clk_in      (unit_clk),
+      .enable      (lvl_we & (lvl_addr == 3'(i))),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      level_q <= lvl_wdata;
+    end
+
+    assign level[i] = level_q;
+  end
+
+  assign lvl_rdata = level[lvl_addr];
+
+  // LEVEL LOOKUP
+  // Lane l drives LEVEL[{sign, label}].
+  logic [SYMBOL_BITS-1:0] symbols;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      symbols[8*l +: 8] = level[{map_signs_q[l], map_labels_q[2*l +: 2]}];
+    end
+  end
+
+  // OUTPUT REGISTER
+  // Closed in reset, because sym_valid falls on the first edge of a reset and sym_data must not change without it.
+  logic output_load;
+
+  assign output_load = map_valid_q & ~reset;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_output
+    logic                  group_clk;
+    logic [GROUP_BITS-1:0] sym_data_q;
+
+    wpsm_clock_gate u_gate (
+      .clk_in      (unit_clk),
+      .enable      (output_load),
+      .test_enable (scan_en),
+      .clk_out     (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      sym_data_q <= symbols[GROUP_BITS*g +: GROUP_BITS];
+    end
+
+    assign sym_data[GROUP_BITS*g +: GROUP_BITS] = sym_data_q;
+  end
+
+  assign sym_valid  = sym_valid_q;
+  assign frame_done = frame_done_q;
+  assign busy       = map_valid_q | sym_valid_q;
+
+endmodule

@@ -1,0 +1,152 @@
+// Parity encoder with a rotating syndrome accumulator, the dual-diagonal solve and the parity hold register.
+module wpsm_parity
+  import wpsm_pkg::*;
+  import wpsm_code_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
+
+  // SYSTEMATIC WORD
+  input  logic                word_valid,
+  input  logic                word_first,
+  input  logic                word_last,
+  input  logic                word_abort,
+  input  logic [SYS_BITS-1:0] word_data,
+
+  // PARITY SIGNS
+  input  logic [4:0]          parity_word,   // symbol word 0 to 31
+  output logic [LANES-1:0]    parity_signs,
+
+  output logic                busy
+);
+
+  localparam int GROUP_BITS      = 64;
+  localparam int ROW_GROUPS      = Z / GROUP_BITS;
+  localparam int GROUPS          = BASE_ROWS * ROW_GROUPS;
+  localparam int BITS_PER_COLUMN = 4;
+
+  // CONTROL
+  logic open_q;
+  logic syndrome_valid_q;
+
+  // CLOCK GATES
+  logic unit_clk;
+  logic unit_enable;
+
+  assign unit_enable = reset | word_valid | word_abort | syndrome_valid_q;
+
+  wpsm_clock_gate u_unit_gate (
+    .clk_in      (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .clk_out     (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      open_q           <= 1'b0;
+      syndrome_valid_q <= 1'b0;
+    end else begin
+      syndrome_valid_q <= word_valid & word_last;
+      if (word_valid) begin
+        open_q <= ~word_last;
+      end else if (word_abort) begin
+        open_q <= 1'b0;
+      end
+    end
+  end
+
+  // INPUT BITS
+  // Physical bit q of row r holds position q + 4(t+1) once word t is in, so bit 4c+j of every word lands on
+  // the fixed bit (j - s - 4) mod 256. The shifts of a row are at least 4 apart, so no bit takes two.
+  logic [BASE_ROWS-1:0][Z-1:0] landing;
+
+  always_comb begin
+    landing = '0;
+    for (int r = 0; r < BASE_ROWS; r++) begin
+      for (int c = 0; c < SYS_COLUMNS; c++) begin
+        if (SHIFT[r][c] >= 0) begin
+          for (int j = 0; j < BITS_PER_COLUMN; j++) begin
+            landing[r][(j - SHIFT[r][c] - 4) & (Z - 1)] ^= word_data[BITS_PER_COLUMN*c + j];
+          end
+        end
+      end
+    end
+  end
+
+  // ACCUMULATOR
+  logic [BASE_ROWS-1:0][Z-1:0] accumulator;
+  logic [BASE_ROWS-1:0][Z-1:0] accumulator_next;
+
+  always_comb begin
+    for (int r = 0; r < BASE_ROWS; r++) begin
+      accumulator_next[r] = landing[r];
+      if (!word_first) begin
+        accumulator_next[r] ^= {accumulator[r][3:0], accumulator[r][Z-1:4]};
+      end
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_accumulator
+    logic                  group_clk;
+    logic [GROUP_BITS-1:0] accumulator_q;
+
+    wpsm_clock_gate u_gate (
+      .clk_in      (unit_clk),
+      .enable      (word_valid),
+      .test_enable (scan_en),
+      .clk_out     (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      accumulator_q <= accumulator_next[g / ROW_GROUPS][GROUP_BITS*(g % ROW_GROUPS) +: GROUP_BITS];
+    end
+
+    assign accumulator[g / ROW_GROUPS][GROUP_BITS*(g % ROW_GROUPS) +: GROUP_BITS] = accumulator_q;
+  end
+
+  // DUAL-DIAGONAL SOLVE
+  // After word 63 the accumulator holds the syndromes in natural order.
+  logic [Z-1:0] p0;
+  logic [Z-1:0] p0_shifted;  // P^1 p0
+  logic [Z-1:0] p1;
+  logic [Z-1:0] p2;
+  logic [Z-1:0] p3;
+  logic [BASE_ROWS*Z-1:0] parity;
+
+  assign p0         = accumulator[0] ^ accumulator[1] ^ accumulator[2] ^ accumulator[3];
+  assign p0_shifted = {p0[0], p0[Z-1:1]};
+  assign p1         = accumulator[0] ^ p0_shifted;
+  assign p2         = accumulator[1] ^ p1;
+  // row 3 alone, the same as s2 + p0 + p2 but one level shallower
+  assign p3         = accumulator[3] ^ p0_shifted;
+  assign parity     = {p3, p2, p1, p0};
+
+  // PARITY HOLD REGISTER
+  logic [BASE_ROWS*Z-1:0] parity_held;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_parity
+    logic                  group_clk;
+    logic [GROUP_BITS-1:0] parity_q;
+
+    wpsm_clock_gate u_gate (
+      .clk_in      (unit_clk),
+      .enable      (syndrome_valid_q),
+      .test_enable (scan_en),
+      .clk_out     (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      parity_q <= parity[GROUP_BITS*g +: GROUP_BITS];
+    end
+
+    assign parity_held[GROUP_BITS*g +: GROUP_BITS] = parity_q;
+  end
+
+  // Symbol word m < 32 takes sign bits 32m to 32m+31, p0 bit 0 first.
+  assign parity_signs = parity_held[LANES*parity_word +: LANES];
+
+  assign busy = open_q | syndrome_valid_q;
+
+endmodule
