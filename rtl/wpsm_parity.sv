@@ -15,8 +15,9 @@ module wpsm_parity
   input  logic [SYS_BITS-1:0] word_data,
 
   // PARITY SIGNS
-  input  logic [4:0]          parity_word,   // symbol word 0 to 31
-  output logic [LANES-1:0]    parity_signs,
+  input  logic                read_valid,
+  input  logic [5:0]          read_index,    // symbol word read from the buffers
+  output logic [LANES-1:0]    parity_signs,  // for the symbol word read on the edge before
 
   output logic                busy
 );
@@ -34,7 +35,7 @@ module wpsm_parity
   logic unit_clk;
   logic unit_enable;
 
-  assign unit_enable = reset | word_valid | word_abort | syndrome_valid_q;
+  assign unit_enable = reset | word_valid | word_abort | syndrome_valid_q | read_valid;
 
   wpsm_clock_gate u_unit_gate (
     .clk_in      (clk),
@@ -144,8 +145,33 @@ module wpsm_parity
     assign parity_held[GROUP_BITS*g +: GROUP_BITS] = parity_q;
   end
 
-  // Symbol word m < 32 takes sign bits 32m to 32m+31, p0 bit 0 first.
-  assign parity_signs = parity_held[LANES*parity_word +: LANES];
+  // SIGN SELECT
+  // Symbol word m < 32 takes sign bits 32m to 32m+31, p0 bit 0 first. The select is decoded into its own
+  // register beside the hold register, so that no binary select fans out to all 1,024 bits.
+  localparam int PARITY_WORDS = BASE_ROWS * Z / LANES;
+
+  logic                    select_clk;
+  logic [PARITY_WORDS-1:0] select_q;
+
+  wpsm_clock_gate u_select_gate (
+    .clk_in      (unit_clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .clk_out     (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    for (int m = 0; m < PARITY_WORDS; m++) begin
+      select_q[m] <= read_index == 6'(m);
+    end
+  end
+
+  always_comb begin
+    parity_signs = '0;
+    for (int m = 0; m < PARITY_WORDS; m++) begin
+      parity_signs |= parity_held[LANES*m +: LANES] & {LANES{select_q[m]}};
+    end
+  end
 
   assign busy = open_q | syndrome_valid_q;
 

@@ -19,6 +19,10 @@ module wpsm_sysbuf
   output logic                             word_abort,
   output logic [SYS_BITS-1:0]              word_data,
 
+  // READER
+  output logic                             read_valid,
+  output logic [5:0]                       read_index,       // symbol word read at the next edge
+
   // TO THE MAPPER
   output logic                             fetch_valid,
   output logic [5:0]                       fetch_index,      // symbol word
@@ -204,6 +208,8 @@ module wpsm_sysbuf
   assign word_last   = word_last_q;
   assign word_abort  = word_abort_q;
   assign word_data   = {word_signs_q, word_labels_q};
+  assign read_valid  = read_active_q;
+  assign read_index  = read_count_q;
   assign fetch_valid = fetch_valid_q;
   assign fetch_index = fetch_index_q;
   assign busy        = (count_q != '0) | word_valid_q | read_active_q | fetch_valid_q;
