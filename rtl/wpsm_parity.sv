@@ -27,9 +27,8 @@ module wpsm_parity
   localparam int GROUPS          = BASE_ROWS * ROW_GROUPS;
   localparam int BITS_PER_COLUMN = 4;
 
-  // CONTROL
-  logic open_q;
-  logic syndrome_valid_q;
+  logic open_q;            // a partial frame is in the accumulator
+  logic syndrome_valid_q;  // the accumulator holds a whole frame's syndromes
 
   // CLOCK GATES
   logic unit_clk;
@@ -44,6 +43,7 @@ module wpsm_parity
     .clk_out     (unit_clk)
   );
 
+  // CONTROL
   always_ff @(posedge unit_clk) begin
     if (reset) begin
       open_q           <= 1'b0;
