@@ -211,10 +211,10 @@ The slave serves one access at a time:
   order or together.
   ``s_axil_awready`` and ``s_axil_wready`` are high while the slave is idle
   and their channel has not yet been taken.
-* It accepts a read address only while no access is in progress and no
-  part of a write has been taken.
-* When a read address and a write address are offered in the same cycle of
-  an idle slave, the write is served first and the read waits.
+* It accepts a read address while no access is in progress, also in the
+  cycle in which it takes either half of a write.
+  A read taken together with part of a write is queued, and is started
+  after the write's response handshake, so the write is served first.
 * A response is held until its handshake.
   ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low from
   the acceptance of an access until its response handshake completes.
@@ -229,7 +229,16 @@ value, since accesses never overlap.
 A write whose ``s_axil_wstrb`` is not ``4'hF`` completes with SLVERR and has
 no effect.
 An access to an address that is not in the map completes with SLVERR, a read
-returns 0, and ``STATUS.addr_error`` is set.
+returns 0, and ``STATUS.addr_error`` is set, whatever the strobes.
+An access to an "idle only" register while the slice is busy sets
+``STATUS.busy_error``, whatever the strobes (see below).
+A write with partial strobes to any other register sets neither bit.
+
+A register read takes 7 ``ctrl_clk`` cycles from the read address handshake
+to ``s_axil_rvalid``, and a write 7 cycles from the handshake that completes
+it to ``s_axil_bvalid``.
+A read of an SRAM half takes 9.
+These figures are for information: the master must wait for the response.
 
 Registers
 ---------
@@ -369,17 +378,22 @@ While a reset is asserted, no port behind it accepts a transfer:
      - unchanged (see below)
      - idle, ``bvalid`` and ``rvalid`` low
 
-An access that is outstanding when the core reset asserts, that is accepted
-but without its response, completes with SLVERR once ``rst_n`` has been seen
-low on ``ctrl_clk``.
+An access that has been sent to the core without its response when the
+core reset asserts completes with SLVERR once ``rst_n`` has been seen low on
+``ctrl_clk``.
+A read queued behind a write (see "Control port") has not been sent, and is
+served normally after the write.
 A write that ends so may or may not have taken effect.
 A read that ends so returns 0.
 Half of a write (address or data) taken before the core reset stays taken,
 and the write completes normally once the other half is accepted after the
 reset.
 
-A control reset abandons any access in progress.
-A write executed in the core just before may or may not have taken effect.
+A control reset abandons any access in progress, including half of a write
+that has been taken: the master offers the whole write again after the
+reset.
+A write that reached the core before the control reset may or may not have
+taken effect.
 The core drops the response of an access that it was executing when the
 control reset came, and every request carries a tag that its response
 echoes, so the first access after a control reset never takes the response
@@ -387,3 +401,10 @@ of an earlier one.
 
 The first access after either reset ends is served normally.
 It may be offered in the first cycle in which the readies are high again.
+
+At power-up both reset pins must be held low together for at least two
+``ctrl_clk`` cycles with both clocks running.
+A reset pin that falls within the setup and hold window of a ``ctrl_clk``
+edge can leave a handshake seen by the master and not by the slave, or the
+other way round, because the readies fall at once.
+The chip should drive both reset pins from flops on their clocks.

@@ -26,12 +26,14 @@ Data flows from west to east.
      - Function
      - Main state
    * - ingress
-     - AXI4-Stream slave with a skid register, ``s_axis_tready`` from a flop
-     - 2 x 129 flops
+     - AXI4-Stream slave, ``s_axis_tready`` from a flop predicted two cycles
+       ahead, so every accepted word is taken by the gearbox in the next
+       cycle and no skid register is needed
+     - 1 x 130 flops
    * - gearbox
      - bit buffer, 128-bit insertion shifter, allotment of four chunks of b
        bits and 16 sign bits a cycle
-     - 256-bit buffer, fill count
+     - 199-bit buffer, fill count
    * - matcher (four)
      - two-level lookup, eight labels a lookup
      - level-1 table 64 x 8 flops, SRAM 256 x 64

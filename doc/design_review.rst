@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed once before design work, against the requirements
+alone, by working concrete cases through it and recomputing its budgets.
+Every finding below is fixed in the specification.
+The last column names the bench run (``+test=NAME``) or the script or
+sign-off check that fails on the finding's failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At b = 14 all 64 ordered field pairs are needed, so eight prefixes
+       select one field twice. Their 2,048 chunks give only 256 outputs, and
+       at least 1,792 chunks collide whatever the tables hold. Collisions
+       across SRAM words were not ruled out either.
+     - high
+     - A level-1 entry is {``sel_a``, ``rev_a``, ``sel_b``, ``rev_b``} with two
+       different fields (112 choices). The tables must be injective across
+       words. The table generator proves it by enumerating all 2^b chunks.
+     - The generator's enumeration at all four rates
+       (``tests/test_model.py``); bench run ``rates`` with those tables.
+   * - DR-2
+     - With the source always valid, the skid register and the buffer hold
+       up to 384 bits of the frame ahead of its last word. At 16 lanes and
+       k = 88 the latency becomes 25 cycles, over the 24-cycle limit.
+     - high
+     - The gearbox takes a word only while the bits left after this cycle's
+       allotment are fewer than one allotment.
+     - Bench run ``workload`` (source always valid, k = 88) prints
+       ``frame_latency_cycles`` for the locked goal; every stall-free run
+       checks each frame's latency.
+   * - DR-3
+     - ``tvalid`` and ``tready`` are high when ``rst_n`` falls. A ready flop
+       with a synchronous reset still completes a handshake at the next
+       edge, and the word is lost. The AXI readies see a core reset up to
+       one ``ctrl_clk`` cycle late.
+     - high
+     - Every ready is gated by a reset synchronizer output on the port's own
+       clock that asserts at once. The AXI readies take both resets, the core
+       one resynchronized on ``ctrl_clk``.
+     - Bench runs ``core_reset`` and ``ctrl_reset``: resets at random phases
+       during handshakes, with a check that no transfer completes while a
+       reset pin is low.
+   * - DR-4
+     - An access to an SRAM word is pending when the core reset clears the
+       request. The slave waits forever, or answers OKAY for a write that
+       never happened. After a control reset alone the first access can
+       take a stale response.
+     - high
+     - An access outstanding at a core reset ends with SLVERR, and such a
+       write may or may not have taken effect. Requests carry a tag that the
+       response echoes, and the core drops a pending response while the
+       control domain is in reset.
+     - Bench runs ``core_reset`` and ``ctrl_reset``: an access outstanding
+       across each reset alone, then an access in the first cycle after it,
+       checked for data and response.
+   * - DR-5
+     - At k = 88 the payload stops mid-frame with 40 bits in the gearbox.
+       Every gate is closed, so a core reset passes without a clock edge at
+       the gearbox, the fill stays at 40 and every later frame is offset.
+     - high
+     - Every clock gate whose group holds reset flops is forced open while
+       its domain's reset is asserted.
+     - Bench run ``core_reset`` (reset with the payload stopped mid-frame,
+       then bit-exact frames); the gate-level runs of sign-off from random
+       starts.
+   * - DR-6
+     - At k = 88 the source stops after 100 words, 10 words into frame 3.
+       Software clears enable to change the rate, the frame never ends, idle
+       stays 0 and every table access ends in SLVERR.
+     - medium
+     - Clearing enable stops acceptance at once. Complete frames drain and a
+       partial frame is discarded. The next enable starts a new frame.
+     - Bench run ``enable``: enable cleared with the payload stopped at a
+       spread of word positions, then a rate change and bit-exact frames.
+   * - DR-7
+     - In one block row, shifts 17 and 19 put word bits on positions 239 to
+       242 and 237 to 240, so two accumulator bits take two input bits in
+       one cycle and need two XOR levels.
+     - medium
+     - The systematic shifts of each row are at least 4 apart modulo 256.
+     - The generator's check of the base matrix (``tests/test_model.py``,
+       which also sees it fail on a bad matrix); the accumulator's paths in
+       the placed timing report.
+   * - DR-8
+     - At idle the ingress registers clock every cycle beside some 300
+       closed gates and six macro clock pins. A Liberty estimate puts idle
+       at 14 to 17% of full load against the 15% limit.
+     - medium
+     - The interface gates take their enable from the port's valid and the
+       registered ready. Each unit has a coarse gate above its fine gates,
+       and the macro clocks are gated by their chip enables.
+     - The power-ratio script on the bench runs ``idle``, ``half`` and
+       ``workload``; the clock-gated share script.
+   * - DR-9
+     - ``clk`` and ``ctrl_clk`` enter on separate pins and share no clock
+       path, so nothing bounds their skew. A root pad matched at the slow
+       corner leaves ``ctrl_clk`` about 24 ps early at the fast one.
+     - medium
+     - The crossings carry 40 ps more inter-clock uncertainty for setup and
+       hold, the integration notes state the pin skew bound, and requests
+       and responses cross as toggles.
+     - Sign-off timing at the slow and fast corners with that uncertainty in
+       the constraints; the skew script's report of both trees' insertion
+       at the crossing registers.
+
+The payload input budget in the plan read 489 ps where 889 ps less the
+400 ps outside was meant. It was corrected and was not a design fault.
