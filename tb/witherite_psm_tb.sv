@@ -706,9 +706,11 @@ module witherite_psm_tb;
         if (s_axil_wready && (w_taken || r_taken)) fail("wready high with an access in progress");
         if (s_axil_arready && (aw_taken || w_taken || r_taken))
           fail("arready high with an access in progress");
-        if (ar_hs && (aw_hs || w_hs)) fail("read and write accepted in the same cycle");
         if (s_axil_bvalid && !(aw_taken && w_taken)) fail("bvalid without an accepted write");
         if (s_axil_rvalid && !r_taken) fail("rvalid without an accepted read");
+
+        // a read taken in the same cycle as a write is served after it
+        if (s_axil_rvalid && (aw_taken || w_taken)) fail("read answered before the write taken with it");
 
         // responses are held until taken and change only when issued
         b_new = s_axil_bvalid && (!b_last_valid || b_last_handshake);
