@@ -1326,8 +1326,10 @@ module witherite_psm_tb;
       fail($sformatf("access %0d before a core reset: response %b", kind, resp));
     was_random = axil_random;
     axil_random = 0;
-    read_check(ADDR_STATUS, STATUS_RESET);
+    if (kind == 4 || kind == 5) readback_sram(123);
+    else read_check(ADDR_STATUS, STATUS_RESET);
     axil_random = was_random;
+    read_check(ADDR_STATUS, STATUS_RESET);
     read_check(ADDR_CTRL, 32'd0);
     read_check(ADDR_RATE, kind == 7 ? 32'd3 : 32'd0);
     stop_source();
@@ -1395,6 +1397,18 @@ module witherite_psm_tb;
     readback_sram(2 * 256 + 77);
     core_reset_across_access(5);
 
+    // the last request before a reset is not taken again after it, whatever
+    // the number of requests before
+    for (int i = 0; i < 2; i++) begin
+      if (i == 1) read_check(ADDR_ID, ID_VALUE);
+      write_check(ADDR_RATE, 32'd3);
+      assert_core_reset();
+      wait_clk(3);
+      release_core_reset();
+      wait_ctrl_ready();
+      reset_values_check();
+    end
+
     // half of a write taken before the reset completes after it
     for (int i = 0; i < 2; i++) begin
       force_aw_wait = i == 0 ? 0 : 40;
@@ -1436,7 +1450,9 @@ module witherite_psm_tb;
           0: axil_read(ADDR_ID, data, resp, completed);
           1: axil_read(16'h0040, data, resp, completed);
           2: axil_write(16'h0044, 32'hFFFF_FFFF, 4'hF, resp, completed);
-          default: axil_write(ADDR_STATUS, 32'd0, 4'hF, resp, completed);
+          3: axil_write(ADDR_STATUS, 32'd0, 4'hF, resp, completed);
+          4: axil_read(sram_addr(1, 10, 0), data, resp, completed);
+          default: axil_read(l1_addr(3, 7), data, resp, completed);
         endcase
       end
       begin
@@ -1452,7 +1468,9 @@ module witherite_psm_tb;
         0: if (resp !== OKAY || data !== ID_VALUE) fail("read of ID before a control reset");
         1: if (resp !== SLVERR || data !== 0) fail("unmapped read before a control reset");
         2: if (resp !== SLVERR) fail("unmapped write before a control reset");
-        default: if (resp !== OKAY) fail("write of STATUS before a control reset");
+        3: if (resp !== OKAY) fail("write of STATUS before a control reset");
+        4: if (resp !== OKAY || data !== sram_held[256 + 10][31:0]) fail("SRAM read before a control reset");
+        default: if (resp !== OKAY || data !== {24'd0, l1_held[3 * 64 + 7]}) fail("level-1 read before a control reset");
       endcase
     end
     was_random = axil_random;
@@ -1461,7 +1479,9 @@ module witherite_psm_tb;
       0: read_check(ADDR_CONFIG, CONFIG_VALUE);
       1: read_check(ADDR_ID, ID_VALUE);
       2: write_check(ADDR_STATUS, 32'd0);
-      default: read_check(ADDR_CTRL, 32'd1);
+      3: read_check(ADDR_CTRL, 32'd1);
+      4: readback_sram(2 * 256 + 50);
+      default: read_check(level_addr(3), {24'd0, level_held[3]});
     endcase
     axil_random = was_random;
   endtask
@@ -1479,6 +1499,9 @@ module witherite_psm_tb;
     read_check(ADDR_CTRL, 32'd1);
     disable_and_wait_idle();
     read_check(ADDR_RATE, 32'd0);
+
+    // idle-only accesses across control resets
+    for (int i = 0; i < 4; i++) ctrl_reset_across_access(4 + i % 2);
 
     // the staging register and the tables keep their contents
     write_check(sram_addr(2, 40, 0), 32'h3C5A_A5C3);
