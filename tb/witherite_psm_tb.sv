@@ -1335,6 +1335,27 @@ module witherite_psm_tb;
     stop_source();
   endtask
 
+  // The slice must be idle. Every reset here comes after a different number
+  // of requests, so each value of a request tag meets one.
+  task automatic reset_storm(input bit core);
+    bit was_random;
+    was_random = axil_random;
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < i % 4; k++) read_check(ADDR_ID, ID_VALUE);
+      if (i % 2 == 1) readback_sram(64 * i + 3);
+      if (core) assert_core_reset();
+      else assert_ctrl_reset();
+      wait_clk(1 + i % 3);
+      if (core) release_core_reset();
+      else release_ctrl_reset();
+      axil_random = 0;
+      if (i % 2 == 0) read_check(ADDR_CONFIG, CONFIG_VALUE);
+      else readback_sram(64 * i + 300);
+      axil_random = was_random;
+    end
+    if (core) reset_values_check();
+  endtask
+
   task automatic test_core_reset();
     int rate;
     logic [31:0] high;
@@ -1408,6 +1429,10 @@ module witherite_psm_tb;
       wait_ctrl_ready();
       reset_values_check();
     end
+
+    // short resets after a varying number of requests, each followed at once
+    // by a read that must take its own response
+    reset_storm(1);
 
     // half of a write taken before the reset completes after it
     for (int i = 0; i < 2; i++) begin
@@ -1502,6 +1527,7 @@ module witherite_psm_tb;
 
     // idle-only accesses across control resets
     for (int i = 0; i < 4; i++) ctrl_reset_across_access(4 + i % 2);
+    reset_storm(0);
 
     // the staging register and the tables keep their contents
     write_check(sram_addr(2, 40, 0), 32'h3C5A_A5C3);
