@@ -30,3 +30,41 @@ PNR_EXE ?= /usr/local/bin/laypnr
 
 # EQUIVALENCE
 EQ_EXE ?= eqcheck
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level down.
+EQ_DIR = $(realpath $(FLOW_BUILD))/equivalence
+EQ_LIBS = $(SYNTH_STD_LIBS) $(MACRO_LIBS)
+
+define run_equivalence
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/reference $(EQ_DIR)/netlist
+	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	  $(foreach dir,$(RTL_INCLUDES),-I $(abspath $(dir))) --remove-port scan_out \
+	  --findings $(EQ_DIR)/reference/findings.txt -o $(EQ_DIR)/reference/$(TOP).v \
+	  $(abspath $(RTL_FILES)) > $(EQ_DIR)/reference.log 2>&1
+	python3 flow/drop_output.py $(1) $(EQ_DIR)/netlist/$(TOP).v --port scan_out
+	cp -r $(FLOW_BUILD)/synth/stages $(EQ_DIR)/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['reference/$(TOP).v', 'reference/$(TOP).v.boxes']" \
+	  "  - ['netlist/$(TOP).v', 'reference/$(TOP).v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: $$(if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/reference/findings.txt; then echo dont_care; else echo free; fi)" \
+	  "unset_registers: chosen_after_reset" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'ctrl_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "reset: {rst_n: 0, ctrl_rst_n: 0}" \
+	  "reset_cycles: 4" \
+	  "hints: ['stages']" \
+	  "threads: $(NUM_CORES)" \
+	  "budget_wall_s: 1500" \
+	  "report_json: report.json" \
+	  "log_file: equivalence.log" > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQ_EXE) --config job.yaml
+endef
+comma := ,
