@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 STAGE = python3 flow/stage.py --stamps $(FLOW_BUILD)/stamps
-FLOW_SETTINGS = flow/config.mk Makefile tools/flow.mk
+FLOW_SETTINGS = flow/config.mk --values "$(LAYOUT_DONT_USE)" $(PNR_EXE)
 
 # Writes a stage's database and DEF into its own folder from an ORFS result.
 define export_stage
@@ -56,8 +56,8 @@ endef
 .PHONY: synth floorplan scan-insert global-place scan-stitch resize place flow-clean
 
 synth:
-	$(STAGE) synth --inputs $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/flow.mk flow/cell_counts.py \
-	  --values "$(SYNTH_DONT_USE)" --outputs $(FLOW_BUILD)/synth/$(TOP).v -- $(MAKE) do-synth
+	$(STAGE) synth --inputs $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) flow/cell_counts.py \
+	  --values "$(SYNTH_DONT_USE)" "$(SYNTH_STD_LIBS)" $(SYNTH_EXE) --outputs $(FLOW_BUILD)/synth/$(TOP).v -- $(MAKE) do-synth
 
 floorplan: synth
 	$(STAGE) floorplan --inputs $(FLOW_BUILD)/synth/$(TOP).v $(FLOW_BUILD)/synth/$(TOP).sdc \
@@ -142,3 +142,53 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan \
 	  $(FLOW_BUILD)/scan_insert $(FLOW_BUILD)/global_place $(FLOW_BUILD)/scan_stitch $(FLOW_BUILD)/resize \
 	  $(FLOW_BUILD)/place $(FLOW_BUILD)/timing.csv
+
+# CHECKS OF THE PLACED DESIGN
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supplies each fail the flow.
+.PHONY: flow-check
+flow-check: place
+	STAGE_ODB=$(abspath $(FLOW_BUILD))/place/$(TOP).odb \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/check_design.tcl) RUN_LOG_NAME_STEM=check_design > $(FLOW_BUILD)/place/checks.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/place/checks.log; exit 1)
+	python3 flow/check_flow.py $(FLOW_BUILD)/place/checks.log --macros 6
+
+# EQUIVALENCE OF THE PLACED NETLIST AND THE RTL
+.PHONY: flow-equivalence
+flow-equivalence: place
+	STAGE_ODB=$(abspath $(FLOW_BUILD))/place/$(TOP).odb NETLIST=$(abspath $(FLOW_BUILD))/place/$(TOP).v \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=write_netlist > /dev/null
+	$(call run_equivalence,$(FLOW_BUILD)/place/$(TOP).v)
+
+# FLOORPLAN AND SCAN TARGETS
+LEF_DIR = $(ASAP7_DIR)/lef
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/scan_insert/$(TOP).def --lef-dir $(LEF_DIR)
+FLOORPLAN_FAULTS := cell-in-keepout sram-mirrored symbol-pin-west chain-cut
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: place
+	$(CHECK_FLOORPLAN) $(FLOW_BUILD)/place/$(TOP).def
+
+# The check must fail on each copy of the placed DEF with one fault planted.
+check-floorplan-bad: place
+	mkdir -p $(FLOW_BUILD)/tests
+	for fault in $(FLOORPLAN_FAULTS); do \
+	  python3 tests/flow/mutate_def.py $(FLOW_BUILD)/place/$(TOP).def $(FLOW_BUILD)/tests/$$fault.def --mutation $$fault || exit 1; \
+	  if $(CHECK_FLOORPLAN) $(FLOW_BUILD)/tests/$$fault.def > $(FLOW_BUILD)/tests/$$fault.log; then \
+	    echo "check_floorplan passed a layout with the fault $$fault"; exit 1; \
+	  fi; \
+	  echo "check_floorplan fails on $$fault:"; grep FAIL $(FLOW_BUILD)/tests/$$fault.log; \
+	done
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci-flow ci-equivalence ci-early ci-floorplan ci-bad-inputs
+ci-flow: flow-check
+
+ci-equivalence: flow-equivalence
+
+ci-early: place
+	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/place/$(TOP).def
+
+ci-floorplan: check-floorplan
+
+ci-bad-inputs: check-floorplan-bad

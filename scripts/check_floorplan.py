@@ -1,0 +1,446 @@
+#!/usr/bin/env python3
+"""Hold a placed layout and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+# SETTINGS AND VIEWS
+
+
+def flow_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lefs(paths):
+    """Size, class, signal pin directions and pin x of every macro in the LEFs."""
+    cells = {}
+    for path in paths:
+        cell = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    cell = cells.setdefault(words[1], {"pins": {}, "pin_x": []})
+                elif cell is None:
+                    continue
+                elif words[0] == "SIZE":
+                    cell["width"], cell["height"] = float(words[1]), float(words[3])
+                elif words[0] == "CLASS" and pin is None:
+                    cell["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin:
+                    cell["pins"][pin] = words[1]
+                elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                    cell["pins"].pop(pin, None)
+                    pin = pin + " supply"
+                elif words[0] == "RECT" and pin and not pin.endswith(" supply"):
+                    cell["pin_x"].append((float(words[1]) + float(words[3])) / 2)
+                elif words[0] == "END" and len(words) > 1:
+                    if pin and words[1] == pin.split()[0]:
+                        pin = None
+                    elif words[1] in cells:
+                        cell = None
+    return cells
+
+
+class Def:
+    """The parts of a DEF that the checks read, in microns."""
+
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        self.die = [float(value) / self.units for value in die.groups()]
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+            x, y, count, step = (float(value) for value in match.groups())
+            self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units))
+        self.components = {}
+        section = self.section(text, "COMPONENTS")
+        for statement in section.split(";"):
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
+            if not match:
+                continue
+            name, master, rest = match.groups()
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+            location = None
+            if place:
+                location = (float(place.group(2)) / self.units, float(place.group(3)) / self.units, place.group(4))
+            self.components[name] = (master, location)
+        self.pins = {}
+        section = self.section(text, "PINS")
+        for statement in section.split(";"):
+            match = re.match(r"\s*-\s+(\S+)\s", statement)
+            if not match:
+                continue
+            layer = re.search(r"\+ LAYER (\S+)", statement)
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+            if layer and place:
+                self.pins[match.group(1)] = (layer.group(1), float(place.group(1)) / self.units,
+                                             float(place.group(2)) / self.units)
+            else:
+                self.pins[match.group(1)] = None
+        self.nets = {}
+        section = self.section(text, "NETS")
+        for statement in section.split(";"):
+            match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
+            if match:
+                body = match.group(2).split("+")[0]
+                self.nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+        self.blockages = []
+        for match in re.finditer(r"- (LAYER (\S+)|PLACEMENT)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                 self.section(text, "BLOCKAGES")):
+            box = [float(value) / self.units for value in match.groups()[2:]]
+            self.blockages.append((match.group(2) or "PLACEMENT", box))
+        self.special = []
+        for match in re.finditer(r"(?:ROUTED|NEW) (\S+) (\d+) [^()]*((?:\( [-\d* ]+ \) ?)+)(\S*)",
+                                 self.section(text, "SPECIALNETS")):
+            self.special.append((match.group(1), float(match.group(2)) / self.units, match.group(3), match.group(4)))
+        self.text = text
+
+    @staticmethod
+    def section(text, name):
+        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
+        return match.group(1) if match else ""
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def covers(box, other):
+    return box[0] <= other[0] + 1e-3 and box[1] <= other[1] + 1e-3 and box[2] >= other[2] - 1e-3 and box[3] >= other[3] - 1e-3
+
+
+def cell_box(cells, master, location):
+    x, y, orient = location
+    width, height = cells[master]["width"], cells[master]["height"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [x, y, x + width, y + height]
+
+
+def core_of(layout):
+    return [min(row[0] for row in layout.rows), min(row[1] for row in layout.rows),
+            max(row[2] for row in layout.rows), max(row[1] for row in layout.rows) + 0.27]
+
+
+# CHECKS
+
+
+class Report:
+    def __init__(self):
+        self.faults = []
+
+    def check(self, ok, text):
+        print(f"{'ok  ' if ok else 'FAIL'}  {text}")
+        if not ok:
+            self.faults.append(text)
+
+
+def check_outline(report, layout, cells, settings):
+    core = core_of(layout)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for master, _ in layout.components.values():
+        if master not in cells:
+            report.check(False, f"cell {master} has no LEF size")
+            return
+        if cells[master].get("class") == "CORE WELLTAP":
+            continue
+        used += cells[master]["width"] * cells[master]["height"]
+    utilization = used / core_area
+    target = float(settings["CORE_UTILIZATION_TARGET"])
+    report.check(abs(utilization - target) <= 0.005,
+                 f"utilization at the floorplan {100 * utilization:.2f}% (target {100 * target:.0f}%, scan flops included)")
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    target = float(settings["CORE_ASPECT_RATIO_TARGET"])
+    report.check(abs(aspect - target) <= 0.01 * target,
+                 f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, aspect {aspect:.3f} (target {target})")
+
+
+def keepout_box(layout, settings):
+    size = float(settings["KEEPOUT_SIZE"])
+    width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+    center_x = layout.die[0] + float(settings["KEEPOUT_X_SHARE"]) * width
+    center_y = layout.die[1] + float(settings["KEEPOUT_Y_SHARE"]) * height
+    return [center_x - size / 2, center_y - size / 2, center_x + size / 2, center_y + size / 2]
+
+
+def check_keepout(report, layout, cells, settings):
+    box = keepout_box(layout, settings)
+    inside = [name for name, (master, location) in layout.components.items()
+              if location and overlaps(cell_box(cells, master, location), box)]
+    report.check(not inside, f"keep-out {box[2] - box[0]:.0f} x {box[3] - box[1]:.0f} um at "
+                 f"({box[0]:.2f}, {box[1]:.2f}) holds no cell" + (f" ({len(inside)} do, such as {inside[0]})" if inside else ""))
+    for layer in ["PLACEMENT", "M1", "M2", "M3", "M4", "M5"]:
+        covered = any(kind == layer and covers(blockage, box) for kind, blockage in layout.blockages)
+        report.check(covered, f"keep-out has a {'placement' if layer == 'PLACEMENT' else layer + ' routing'} blockage")
+    low_layers = {"M1", "M2", "M3", "M4", "M5"}
+    shapes = 0
+    for layer, width, points, _ in layout.special:
+        if layer not in low_layers:
+            continue
+        coordinates = [[float(value) if value != "*" else None for value in point.split()]
+                       for point in re.findall(r"\(([^)]*)\)", points)]
+        if len(coordinates) == 2:
+            (x1, y1), (x2, y2) = coordinates
+            x2 = x1 if x2 is None else x2
+            y2 = y1 if y2 is None else y2
+            half = width / 2
+            shape = [min(x1, x2) / layout.units - half, min(y1, y2) / layout.units - half,
+                     max(x1, x2) / layout.units + half, max(y1, y2) / layout.units + half]
+            if overlaps(shape, box):
+                shapes += 1
+    report.check(shapes == 0, f"keep-out holds no supply wire on M1 to M5 ({shapes} found)")
+
+
+EDGE_TOLERANCE = 0.1
+
+
+def check_pins(report, layout, settings):
+    west, east, south, north = layout.die[0], layout.die[2], layout.die[1], layout.die[3]
+    width = east - west
+    unplaced = [name for name, pin in layout.pins.items() if pin is None]
+    report.check(not unplaced, f"every pin is placed ({len(unplaced)} are not)")
+    groups = {"payload": [], "symbols": [], "control": []}
+    for name, pin in layout.pins.items():
+        if pin is None or name in ("VDD", "VSS"):
+            continue
+        if name.startswith("s_axis_"):
+            groups["payload"].append((name, pin))
+        elif name.startswith("sym_"):
+            groups["symbols"].append((name, pin))
+        else:
+            groups["control"].append((name, pin))
+    wrong = [name for name, (layer, x, _) in groups["payload"] if abs(x - west) > EDGE_TOLERANCE or layer not in ("M4", "M6")]
+    report.check(groups["payload"] and not wrong, f"{len(groups['payload'])} payload pins on the west edge, M4 and M6"
+                 + (f" ({len(wrong)} not, such as {wrong[0]})" if wrong else ""))
+    wrong = [name for name, (layer, x, _) in groups["symbols"] if abs(x - east) > EDGE_TOLERANCE or layer not in ("M4", "M6")]
+    report.check(groups["symbols"] and not wrong, f"{len(groups['symbols'])} symbol pins on the east edge, M4 and M6"
+                 + (f" ({len(wrong)} not, such as {wrong[0]})" if wrong else ""))
+    lanes = sorted((int(re.search(r"\[(\d+)\]", name).group(1)), y)
+                   for name, (_, _, y) in groups["symbols"] if name.startswith("sym_data["))
+    in_order = all(first[1] < second[1] for first, second in zip(lanes, lanes[1:]))
+    report.check(lanes and in_order, "symbol pins in lane order, lane 0 southmost")
+    wrong = []
+    for name, (layer, x, y) in groups["control"]:
+        if abs(y - north) > EDGE_TOLERANCE or layer not in ("M5", "M7"):
+            wrong.append(name)
+        elif x < west + 0.8 * width and layer != "M7":
+            wrong.append(name)
+    report.check(groups["control"] and not wrong,
+                 f"{len(groups['control'])} control, clock, reset and scan pins on the north edge, M5 and M7 in the "
+                 f"east fifth, M7 west of it" + (f" ({len(wrong)} not, such as {wrong[0]})" if wrong else ""))
+    top = settings["MAX_ROUTING_LAYER"]
+    high = [name for name, pin in layout.pins.items() if pin and name not in ("VDD", "VSS")
+            and int(pin[0][1:]) > int(top[1:])]
+    report.check(not high, f"no signal pin above {top}")
+
+
+def facing(cells, master, orient):
+    """Side that a macro's signal pins face once it is placed in orient."""
+    cell = cells[master]
+    mean = sum(cell["pin_x"]) / len(cell["pin_x"])
+    west = mean < cell["width"] / 2
+    if orient in ("FN", "S"):
+        west = not west
+    return "west" if west else "east"
+
+
+def check_macros(report, layout, cells):
+    core = core_of(layout)
+    core_width = core[2] - core[0]
+    rams = sorted((location, name) for name, (master, location) in layout.components.items()
+                  if master == "fakeram_256x64" and location)
+    report.check(len(rams) == 4, f"{len(rams)} matcher SRAMs placed (4 expected)")
+    for location, name in rams:
+        box = cell_box(cells, "fakeram_256x64", location)
+        upright = location[2] in ("N", "FN")
+        report.check(upright and facing(cells, "fakeram_256x64", location[2]) == "west",
+                     f"SRAM {name} upright ({location[2]}) with its pins facing west")
+        report.check(abs(box[3] - core[3]) < 0.01, f"SRAM {name} flush with the core's north edge")
+        report.check(box[2] <= core[0] + 0.8 * core_width + 0.01,
+                     f"SRAM {name} within the west four fifths (east edge at {box[2]:.2f} um)")
+    previous_east = core[0]
+    for location, name in rams:
+        box = cell_box(cells, "fakeram_256x64", location)
+        report.check(box[0] - previous_east >= 10.0 - 0.01,
+                     f"SRAM {name} has a {box[0] - previous_east:.2f} um channel on its pin side")
+        previous_east = box[2]
+    buffers = [(name, location) for name, (master, location) in layout.components.items()
+               if master == "fakeregfile_128x64" and location]
+    report.check(len(buffers) == 2, f"{len(buffers)} label and sign buffers placed (2 expected)")
+    for name, location in buffers:
+        box = cell_box(cells, "fakeregfile_128x64", location)
+        upright = location[2] in ("N", "FN")
+        report.check(upright and facing(cells, "fakeregfile_128x64", location[2]) == "east",
+                     f"buffer {name} upright ({location[2]}) with its pins facing east")
+        center_x, center_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        east_centre = center_x >= core[0] + 0.6 * core_width and core[1] + 0.2 * (core[3] - core[1]) <= center_y <= core[3] - 0.2 * (core[3] - core[1])
+        report.check(east_centre, f"buffer {name} in the east centre")
+
+
+# SCAN CHAINS
+
+CLOCK_THROUGH = {"CLK": "GCLK", "A": "Y"}
+
+
+def check_chains(report, layout, cells, settings):
+    loads = {}
+    driver = {}
+    pins_of = {}
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            if component == "PIN":
+                continue
+            master = layout.components.get(component, (None,))[0]
+            direction = cells.get(master, {"pins": {}})["pins"].get(pin)
+            pins_of[(component, pin)] = net
+            if direction == "OUTPUT":
+                driver[net] = (component, pin)
+            else:
+                loads.setdefault(net, []).append((component, pin))
+    port_net = {}
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            if component == "PIN":
+                port_net[pin] = net
+
+    def master_of(component):
+        return layout.components[component][0]
+
+    def clock_root(component):
+        net = pins_of.get((component, "CLK"))
+        for _ in range(64):
+            ports = [pin for pin, port in port_net.items() if port == net]
+            if ports:
+                return ports[0]
+            if net not in driver:
+                return None
+            source, _ = driver[net]
+            input_pin = "CLK" if master_of(source).startswith("ICG") else "A"
+            net = pins_of.get((source, input_pin))
+        return None
+
+    scan_flops = [name for name, (master, _) in layout.components.items() if master.startswith("SDFH")]
+    report.check(scan_flops, f"{len(scan_flops)} scan flops in the layout")
+    plain = [name for name, (master, _) in layout.components.items() if re.match(r"DFFHQN|DFFHQx|DFFLQ", master)]
+    report.check(not plain, f"no plain flop left ({len(plain)}" + (f", such as {plain[0]})" if plain else ")"))
+
+    allotment = settings["SCAN_CHAINS"].split()
+    expected_clock = []
+    for clock, count in zip(allotment[0::2], allotment[1::2]):
+        expected_clock += [clock] * int(count)
+    domains = {}
+    seen = set()
+    index = 0
+    while f"scan_in[{index}]" in layout.pins:
+        net = port_net.get(f"scan_in[{index}]")
+        order = []
+        for _ in range(len(scan_flops) + 1):
+            # Repair may have put buffers or inverter pairs on a chain's net, also shared with
+            # functional loads.
+            frontier, visited, next_flops = [net], set(), []
+            while frontier:
+                current = frontier.pop()
+                visited.add(current)
+                for component, pin in loads.get(current, []):
+                    if pin == "SI":
+                        next_flops.append(component)
+                    elif master_of(component).startswith(("BUF", "HB", "INV")):
+                        output = pins_of.get((component, "Y"))
+                        if output and output not in visited:
+                            frontier.append(output)
+            if len(next_flops) != 1:
+                break
+            order.append(next_flops[0])
+            net = pins_of.get((next_flops[0], "QN"))
+        # The chain's last net reaches scan_out, perhaps through buffers.
+        frontier, visited, ends = [net], set(), set()
+        while frontier:
+            current = frontier.pop()
+            visited.add(current)
+            ends.add(current)
+            for component, pin in loads.get(current, []):
+                if master_of(component).startswith(("BUF", "HB", "INV")):
+                    output = pins_of.get((component, "Y"))
+                    if output and output not in visited:
+                        frontier.append(output)
+        net_set = ends
+        reaches_out = port_net.get(f"scan_out[{index}]") in net_set
+        clocks = {clock_root(flop) for flop in order}
+        for flop in order:
+            domains[flop] = clock_root(flop)
+        seen.update(order)
+        want = expected_clock[index] if index < len(expected_clock) else None
+        report.check(order and reaches_out and clocks == {want},
+                     f"chain {index}: {len(order)} flops from scan_in to scan_out, clock {', '.join(sorted(map(str, clocks)))}"
+                     f" (expected {want})")
+        if order:
+            last = order[-1]
+            data_net = pins_of.get((last, "D"))
+            source = driver.get(data_net, (None,))[0]
+            first_stage = source in domains and domains.get(source) not in (None, domains[last])
+            if source and layout.components.get(source, ("",))[0].startswith("SDFH") and not first_stage:
+                first_stage = clock_root(source) != domains[last]
+            report.check(not first_stage, f"chain {index} does not end on a synchronizer's first stage")
+        index += 1
+    report.check(index == len(expected_clock), f"{index} chains (SCAN_CHAINS asks for {len(expected_clock)})")
+    missing = [flop for flop in scan_flops if flop not in seen]
+    report.check(not missing, f"every scan flop is on a chain ({len(missing)} are not)")
+
+
+def check_layers(report, settings):
+    low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
+    report.check(int(high[1:]) <= 7 and int(low[1:]) >= 1, f"signals route on {low} to {high}, within M1 to M7")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("placed", help="DEF after placement")
+    parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, for the utilization")
+    parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--no-chains", action="store_true", help="before the chains are stitched")
+    args = parser.parse_args()
+
+    report = Report()
+    settings = flow_settings(args.settings)
+    needed = ["CORE_UTILIZATION_TARGET", "CORE_ASPECT_RATIO_TARGET", "KEEPOUT_SIZE", "KEEPOUT_X_SHARE",
+              "KEEPOUT_Y_SHARE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS"]
+    missing = [name for name in needed if name not in settings]
+    if missing:
+        print(f"FAIL  settings lack {' '.join(missing)}")
+        return 1
+    cells = read_lefs(sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))))
+    floorplan = Def(args.floorplan)
+    placed = Def(args.placed)
+
+    check_outline(report, floorplan, cells, settings)
+    check_keepout(report, placed, cells, settings)
+    check_pins(report, placed, settings)
+    check_macros(report, placed, cells)
+    check_layers(report, settings)
+    if not args.no_chains:
+        check_chains(report, placed, cells, settings)
+
+    print(f"{len(report.faults)} faults")
+    return 1 if report.faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
