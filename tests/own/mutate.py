@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Plant one fault in a copy of a netlist or a DEF, for the own checks to fail on."""
+
+import argparse
+import re
+import sys
+
+NETLIST_FAULTS = ("scan-enable-stuck", "output-floating", "clock-gates-bypassed", "all-slvt")
+DEF_FAULTS = ("wire-in-keepout",)
+
+
+def scan_enable_stuck(text):
+    """The middle scan flop of the netlist takes its data input in shift too."""
+    flops = list(re.finditer(r"^\s*SDFH\w+\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S))
+    if not flops:
+        raise SystemExit("no scan flop in the netlist")
+    flop = flops[len(flops) // 2]
+    body = re.sub(r"\.SE\(\s*[^()]*?\s*\)", ".SE(1'b0)", flop.group(2), count=1)
+    if body == flop.group(2):
+        raise SystemExit(f"scan flop {flop.group(1)} has no SE connection")
+    print(f"scan enable of {flop.group(1)} tied low")
+    return text[:flop.start(2)] + body + text[flop.end(2):]
+
+
+def output_floating(text, port):
+    """The port loses its driver, so that it floats."""
+    count = 0
+    text, removed = re.subn(r"^\s*assign\s+" + re.escape(port) + r"\s*=[^;]*;\n", "", text, flags=re.M)
+    count += removed
+    text, renamed = re.subn(r"\(\s*" + re.escape(port) + r"\s*\)", "(floating_driver)", text)
+    count += renamed
+    if not count:
+        raise SystemExit(f"nothing drives {port} in the netlist")
+    text = re.sub(r"^(\s*wire\s)", r" wire floating_driver;\n\1", text, count=1, flags=re.M)
+    print(f"{port} left without its driver")
+    return text
+
+
+def clock_gates_bypassed(text):
+    """Every clock-gating cell becomes a buffer from its clock to its gated clock."""
+    pattern = re.compile(r"^(\s*)ICG\w+(\s+(?:\\\S+|\w+)\s*)\((.*?)\);", re.M | re.S)
+
+    def replace(match):
+        clock = re.search(r"\.CLK\(\s*([^()]*?)\s*\)", match.group(3)).group(1)
+        gated = re.search(r"\.GCLK\(\s*([^()]*?)\s*\)", match.group(3)).group(1)
+        return f"{match.group(1)}BUFx2_ASAP7_75t_R{match.group(2)}(.A({clock} ), .Y({gated} ));"
+
+    text, count = pattern.subn(replace, text)
+    if not count:
+        raise SystemExit("no clock-gating cell in the netlist")
+    print(f"{count} clock gates replaced by buffers")
+    return text
+
+
+def all_slvt(text):
+    """Every standard cell is swapped for its SLVT twin."""
+    text, count = re.subn(r"^(\s*\w+_ASAP7_75t_)(?:R|L)(\s)", r"\1SL\2", text, flags=re.M)
+    print(f"{count} cells swapped to SLVT")
+    return text
+
+
+def wire_in_keepout(text, share, size, layer):
+    """A signal wire crosses the sensor keep-out."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    center_x = die[0] + share * (die[2] - die[0])
+    center_y = die[1] + share * (die[3] - die[1])
+    half = size * units / 2
+    y = int(center_y)
+    west, east = int(center_x - 1.5 * half), int(center_x + 1.5 * half)
+    nets = re.search(r"^NETS \d+ ;\n", text, re.M)
+    statement = re.compile(r"^- (\S+)(.*?);\n", re.M | re.S)
+    for match in statement.finditer(text, nets.end()):
+        name, body = match.group(1), match.group(2)
+        if "USE POWER" in body or "USE GROUND" in body or name.startswith(("clk", "ctrl_clk")):
+            continue
+        segment = f"{layer} ( {west} {y} ) ( {east} * )"
+        if "+ ROUTED" in body:
+            body = body.rstrip() + f"\n      NEW {segment}\n"
+        else:
+            body = body.rstrip() + f"\n  + ROUTED {segment}\n"
+        print(f"net {name} gets a {layer} wire from x {west / units:.2f} to {east / units:.2f} um at y {y / units:.2f} um")
+        return text[:match.start(2)] + body + text[match.end(2):]
+    raise SystemExit("no signal net in the DEF")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--fault", required=True, choices=NETLIST_FAULTS + DEF_FAULTS)
+    parser.add_argument("--port", default="s_axil_bvalid", help="for output-floating")
+    parser.add_argument("--keepout-share", type=float, default=0.40)
+    parser.add_argument("--keepout-size", type=float, default=24.0)
+    parser.add_argument("--layer", default="M3")
+    args = parser.parse_args()
+
+    with open(args.source) as handle:
+        text = handle.read()
+    if args.fault == "scan-enable-stuck":
+        text = scan_enable_stuck(text)
+    elif args.fault == "output-floating":
+        text = output_floating(text, args.port)
+    elif args.fault == "clock-gates-bypassed":
+        text = clock_gates_bypassed(text)
+    elif args.fault == "all-slvt":
+        text = all_slvt(text)
+    else:
+        text = wire_in_keepout(text, args.keepout_share, args.keepout_size, args.layer)
+    with open(args.target, "w") as handle:
+        handle.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
