@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+"""Check in a four-state simulation that no control output is unknown once both resets have acted."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+import figures
+import netlist
+from netlist import CheckError
+
+NAME = "x_check"
+OUTPUTS = ["s_axis_tready", "sym_valid", "s_axil_awready", "s_axil_wready", "s_axil_arready",
+           "s_axil_bvalid", "s_axil_rvalid", "s_axil_bresp", "s_axil_rresp"]
+
+
+def simulate(label, sources, args, models):
+    work = os.path.join(args.work, label)
+    os.makedirs(work, exist_ok=True)
+    files = os.path.join(work, "files.f")
+    with open(files, "w") as handle:
+        for path in [args.bench] + sources + args.models:
+            handle.write(os.path.abspath(path) + "\n")
+        handle.write(f"-v {os.path.abspath(models)}\n")
+
+    # Every cell and register starts unknown. The macros' models assert on
+    # unknown controls before the reset has reached them, so assertions are
+    # left out; the outputs alone are judged.
+    log = os.path.join(work, "simulation.log")
+    code, text, seconds = figures.run(
+        [sys.executable, args.simulator, "--top", "x_check_tb", "--files", files, "--no-assertions",
+         f"+reset_cycles={args.reset_cycles}", f"+idle_cycles={args.idle_cycles}"], log, args.timeout)
+    done = re.search(r"^XCHECK DONE (\d+) cycles checked", text, re.M)
+    if code != 0 or not done:
+        raise CheckError(f"the {label} simulation ended with exit {code} before XCHECK DONE (log {log})")
+    results = {}
+    for output in OUTPUTS:
+        known = re.search(r"^XCHECK " + output + r" known\s*$", text, re.M)
+        unknown = re.search(r"^XCHECK " + output + r" unknown in (\d+) cycles from ([\d.]+) ns", text, re.M)
+        if known:
+            results[output] = {"unknown_cycles": 0}
+        elif unknown:
+            results[output] = {"unknown_cycles": int(unknown.group(1)), "first_unknown_ns": float(unknown.group(2))}
+        else:
+            raise CheckError(f"the {label} simulation printed no verdict for {output} (log {log})")
+    return results, int(done.group(1)), seconds
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", default="build/flow/final/witherite_psm.v")
+    parser.add_argument("--design", default="design.json", help="the RTL's file list")
+    parser.add_argument("--no-rtl", action="store_true", help="simulate the netlist alone")
+    parser.add_argument("--bench", default="tests/own/x_check_tb.sv")
+    parser.add_argument("--models", nargs="*", default=["sim/fakeram_256x64.sv", "sim/fakeregfile_128x64.sv"])
+    parser.add_argument("--simulator", default="tools/simulate.py")
+    parser.add_argument("--reset-cycles", type=int, default=8, help="ctrl_clk cycles of both resets")
+    parser.add_argument("--idle-cycles", type=int, default=600, help="clk cycles with idle inputs after the release")
+    parser.add_argument("--work", default="build/own/x_check")
+    parser.add_argument("--figures", default="build/own/x_check.json")
+    parser.add_argument("--timeout", type=int, default=300)
+    args = parser.parse_args()
+
+    def body():
+        for path in [args.netlist, args.bench, args.simulator, args.design] + args.models:
+            if not os.path.isfile(path):
+                raise CheckError(f"no file {path}")
+        models = netlist.kit_cell_models(os.path.join(args.work, "cells"))
+        runs = {"netlist": [args.netlist]}
+        if not args.no_rtl:
+            with open(args.design) as handle:
+                design = json.load(handle)
+            runs["rtl"] = design["files"]
+        results = {}
+        notes = []
+        for label, sources in runs.items():
+            outputs, cycles, seconds = simulate(label, sources, args, models)
+            results[label] = {"outputs": outputs, "cycles_checked": cycles, "simulation_s": round(seconds, 1)}
+            for output, record in outputs.items():
+                if record["unknown_cycles"]:
+                    notes.append(f"{label}: {output} unknown in {record['unknown_cycles']} of {cycles} cycles, "
+                                 f"first at {record['first_unknown_ns']:.3f} ns")
+        unknown = [note for note in notes]
+        passed = not unknown
+        figures.write_figures(args.figures, NAME, passed, {
+            "netlist": args.netlist, "reset_ctrl_clk_cycles": args.reset_cycles,
+            "idle_clk_cycles": args.idle_cycles, "runs": results}, notes)
+        for note in notes:
+            print(f"  {note}")
+        cycles = min(result["cycles_checked"] for result in results.values())
+        summary = (f"{len(OUTPUTS)} control outputs on the {' and the '.join(results)}, "
+                   f"{len(unknown)} unknown, over {cycles} clk cycles from the resets with idle inputs")
+        return figures.verdict(NAME, passed, summary)
+
+    return figures.main_guard(NAME, args.figures, body)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
