@@ -5,8 +5,8 @@ import argparse
 import re
 import sys
 
-NETLIST_FAULTS = ("scan-enable-stuck", "output-floating", "clock-gates-bypassed", "all-slvt")
-DEF_FAULTS = ("wire-in-keepout",)
+NETLIST_FAULTS = ("scan-enable-stuck", "output-floating", "clock-gates-bypassed")
+DEF_FAULTS = ("wire-in-keepout", "all-slvt")
 
 
 def scan_enable_stuck(text):
@@ -54,7 +54,7 @@ def clock_gates_bypassed(text):
 
 def all_slvt(text):
     """Every standard cell is swapped for its SLVT twin."""
-    text, count = re.subn(r"^(\s*\w+_ASAP7_75t_)(?:R|L)(\s)", r"\1SL\2", text, flags=re.M)
+    text, count = re.subn(r"\b(\w+_ASAP7_75t_)(?:R|L)(?=\s)", r"\1SL", text)
     print(f"{count} cells swapped to SLVT")
     return text
 
