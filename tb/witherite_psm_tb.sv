@@ -723,9 +723,10 @@ module witherite_psm_tb;
 
         // an access outstanding at a core reset ends with SLVERR
         if (b_hs && b_must_fail && s_axil_bresp !== SLVERR)
-          fail("write outstanding at a core reset did not end with SLVERR");
+          fail($sformatf("write 0x%04h outstanding at a core reset ended with %b", write_addr, s_axil_bresp));
         if (r_hs && r_must_fail && (s_axil_rresp !== SLVERR || s_axil_rdata !== '0))
-          fail("read outstanding at a core reset did not end with SLVERR and 0");
+          fail($sformatf("read 0x%04h outstanding at a core reset ended with %b, 0x%08h", read_addr,
+                         s_axil_rresp, s_axil_rdata));
 
         if (aw_hs) aw_taken = 1;
         if (w_hs) w_taken = 1;
@@ -1284,7 +1285,7 @@ module witherite_psm_tb;
   // Starts an access and asserts rst_n at a random phase, mostly while the
   // access is outstanding. Readies may return only after the reset, and the
   // next access is offered before they do.
-  task automatic core_reset_across_access(input int kind);
+  task automatic core_reset_across_access(input int kind, input int sweep = -1);
     logic [31:0] data;
     logic [1:0] resp;
     bit completed, was_random;
@@ -1308,6 +1309,12 @@ module witherite_psm_tb;
           // before the next edge
           wait (s_axil_arvalid || s_axil_awvalid);
           #(period_ns * (0.05 + 0.75 * real'(random_below(2, 1000)) / 1000.0));
+          rst_n = 1'b0;
+        end else if (sweep >= 0) begin
+          // a quarter or three quarters of a cycle after a clk edge
+          wait (r_taken || (aw_taken && w_taken));
+          wait_clk(sweep / 2);
+          #(period_ns * (sweep % 2 == 1 ? 0.75 : 0.25));
           rst_n = 1'b0;
         end else begin
           wait (r_taken || (aw_taken && w_taken));
@@ -1399,6 +1406,17 @@ module witherite_psm_tb;
       wait_drain();
       disable_and_wait_idle();
     end
+
+    // resets swept across the life of one access, from its acceptance to
+    // well after its response, after an odd and an even number of requests
+    axil_random = 0;
+    for (int sweep = 0; sweep < 36; sweep++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        if (parity == 1) read_check(ADDR_ID, ID_VALUE);
+        core_reset_across_access(sweep % 4 < 2 ? 0 : 3, sweep);
+      end
+    end
+    axil_random = 1;
 
     // the staging register returns to 0
     write_check(sram_addr(1, 9, 0), 32'hA5C3_5A3C);
