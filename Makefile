@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 STAGE = python3 flow/stage.py --stamps $(FLOW_BUILD)/stamps
-FLOW_SETTINGS = flow/config.mk --values "$(LAYOUT_DONT_USE)" $(PNR_EXE)
+FLOW_SETTINGS = flow/config.mk flow/write_def.tcl flow/report_timing.tcl --values "$(LAYOUT_DONT_USE)" $(PNR_EXE)
 
 # Writes a stage's database and DEF into its own folder from an ORFS result.
 define export_stage
@@ -192,3 +192,11 @@ ci-early: place
 ci-floorplan: check-floorplan
 
 ci-bad-inputs: check-floorplan-bad
+
+# PICTURE OF THE PLACED BLOCK
+PICTURE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+
+.PHONY: flow-picture
+flow-picture: place
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_BUILD)/place/$(TOP).def PICTURE_PNG=$(FLOW_BUILD)/place/$(TOP).png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1

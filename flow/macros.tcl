@@ -86,24 +86,39 @@ puts [format "SRAM channel: %.2f um, row over %.0f %% of the core's width" \
   [expr { double($channel) / $dbu }] [expr { 100.0 * [llength $rams] * $pitch / [$core dx] }]]
 
 # LABEL AND SIGN BUFFERS
-# Stacked in the east centre, just east of the SRAM row's back, pins facing
-# east, with room in front of them for the systematic word register and the
-# mapper.
+# In the east centre below the SRAM row, pins facing east, with room in front
+# of them for the systematic word register and the mapper. They stack if the
+# height below the row allows, else they stand side by side with a channel
+# in front of the western one. The label buffer, the wider one in use, takes
+# the eastern place.
 set regfiles [instances_of fakeregfile_128x64]
 set regfile_master [[lindex $regfiles 0] getMaster]
 set regfile_width [$regfile_master getWidth]
 set regfile_height [$regfile_master getHeight]
 set regfile_orientation [orientation_facing $regfile_master east]
 
-set halo_x [expr { round($::env(MACRO_ROWS_HALO_X) * $dbu) }]
-set gap [snap [expr { 4.0 * $dbu }] $site_width]
-set stack_height [expr { [llength $regfiles] * $regfile_height + ([llength $regfiles] - 1) * $gap }]
-set ram_row_east [expr { [$core xMin] + [llength $rams] * $pitch }]
-set regfile_x [expr { $ram_row_east + [snap [expr { 2 * $halo_x }] $site_width] }]
-set regfile_y [expr { [$core yMin] + [snap [expr { ([$core dy] - $stack_height) / 2 }] [$site getHeight]] }]
-foreach regfile $regfiles {
-  place $regfile $regfile_x $regfile_y $regfile_orientation
-  set regfile_y [expr { $regfile_y + $regfile_height + $gap }]
+set row_height [$site getHeight]
+set gap [expr { 16 * $row_height }]
+set front [snap [expr { 0.16 * [$core dx] }] $site_width]
+set band_bottom [expr { $ram_y - round($::env(MACRO_ROWS_HALO_Y) * $dbu) - $gap }]
+set room [expr { $band_bottom - [$core yMin] }]
+set count [llength $regfiles]
+set stack_height [expr { $count * $regfile_height + ($count - 1) * $gap }]
+set east_x [expr { [$core xMax] - $front - $regfile_width }]
+set east_x [expr { [$core xMin] + [snap [expr { $east_x - [$core xMin] }] $site_width] }]
+
+if { $stack_height <= $room } {
+  set y [expr { [$core yMin] + [snap [expr { ($room - $stack_height) / 2 }] $row_height] }]
+  foreach regfile $regfiles {
+    place $regfile $east_x $y $regfile_orientation
+    set y [expr { $y + $regfile_height + $gap }]
+  }
+} else {
+  set y [expr { [$core yMin] + [snap [expr { ($room - $regfile_height) / 2 }] $row_height] }]
+  set x $east_x
+  foreach regfile $regfiles {
+    place $regfile $x $y $regfile_orientation
+    set x [expr { $x - $regfile_width - $least_channel - 2 * $site_width }]
+  }
 }
-puts [format "Room in front of the buffers: %.2f um" \
-  [expr { double([$core xMax] - $regfile_x - $regfile_width) / $dbu }]]
+puts [format "Room in front of the buffers: %.2f um" [expr { double($front) / $dbu }]]

@@ -12,16 +12,40 @@ set wns [worst_slack -max -corner slow]
 set tns [total_negative_slack -max -corner slow]
 set cells [llength [[ord::get_db_block] getInsts]]
 
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -format end > $report_file
-report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout capacitance} \
-  -digits 1 >> $report_file
+report_checks -path_delay max -corner slow -group_path_count 3 -sort_by_slack \
+  -fields {fanout capacitance} -digits 1 > $report_file
 
-set new_table [expr { ![file exists $::env(TIMING_TABLE)] }]
-set table [open $::env(TIMING_TABLE) a]
-if { $new_table } {
-  puts $table "stage,wns_ps,tns_ps,instances"
+# WORST PATHS
+# One line for each of the worst endpoints, from register to register, for
+# the RTL's owners.
+set paths_file [open [file dirname $::env(STAGE_ODB)]/worst_paths.csv w]
+puts $paths_file "slack_ps,startpoint,endpoint"
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 40 \
+                -endpoint_path_count 1 -sort_by_slack] {
+  puts $paths_file [format "%.1f,%s,%s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
-puts $table [format "%s,%.1f,%.1f,%d" $stage $wns $tns $cells]
+close $paths_file
+
+# STAGE TABLE
+# One row a stage; a run replaces the stage's earlier row.
+set rows {}
+if { [file exists $::env(TIMING_TABLE)] } {
+  set table [open $::env(TIMING_TABLE)]
+  foreach line [lrange [split [string trim [read $table]] "\n"] 1 end] {
+    if { [lindex [split $line ,] 0] != $stage } {
+      lappend rows $line
+    }
+  }
+  close $table
+}
+lappend rows [format "%s,%.1f,%.1f,%d" $stage $wns $tns $cells]
+set order {global_place scan_stitch resize place}
+set rows [lsort -command [list apply {{order a b} {
+  expr { [lsearch $order [lindex [split $a ,] 0]] - [lsearch $order [lindex [split $b ,] 0]] }
+}} $order] $rows]
+set table [open $::env(TIMING_TABLE) w]
+puts $table "stage,wns_ps,tns_ps,instances"
+puts $table [join $rows "\n"]
 close $table
 puts [format "Timing %s: WNS %.1f ps, TNS %.1f ps" $stage $wns $tns]

@@ -209,6 +209,7 @@ def check_keepout(report, layout, cells, settings):
 
 
 EDGE_TOLERANCE = 0.1
+SITE_WIDTH = 0.054
 
 
 def check_pins(report, layout, settings):
@@ -273,8 +274,11 @@ def check_macros(report, layout, cells):
         report.check(upright and facing(cells, "fakeram_256x64", location[2]) == "west",
                      f"SRAM {name} upright ({location[2]}) with its pins facing west")
         report.check(abs(box[3] - core[3]) < 0.01, f"SRAM {name} flush with the core's north edge")
-        report.check(box[2] <= core[0] + 0.8 * core_width + 0.01,
-                     f"SRAM {name} within the west four fifths (east edge at {box[2]:.2f} um)")
+        # The row keeps to the west four fifths unless four 10 um channels need more.
+        span = max(0.8 * core_width, len(rams) * (cells["fakeram_256x64"]["width"] + 10.0 + SITE_WIDTH))
+        report.check(box[2] <= core[0] + span + 0.01,
+                     f"SRAM {name} within the row's span of {span:.2f} um from the west "
+                     f"({100 * span / core_width:.0f}% of the core; east edge at {box[2] - core[0]:.2f} um)")
     previous_east = core[0]
     for location, name in rams:
         box = cell_box(cells, "fakeram_256x64", location)
