@@ -378,9 +378,14 @@ While a reset is asserted, no port behind it accepts a transfer:
      - unchanged (see below)
      - idle, ``bvalid`` and ``rvalid`` low
 
-An access that has been sent to the core without its response when the
-core reset asserts completes with SLVERR once ``rst_n`` has been seen low on
-``ctrl_clk``.
+The slave samples the core reset, resynchronized on ``ctrl_clk``, in a flop
+at every ``ctrl_clk`` edge, so that all of its state sees the reset in the
+same cycle.
+A response that reaches the slave by the first ``ctrl_clk`` edge after
+``rst_n`` falls is still issued with its own status, since the core
+finished that access before the reset.
+An access that has been sent to the core and is still without its response
+after that edge completes with SLVERR at the next edge.
 A read queued behind a write (see "Control port") has not been sent, and is
 served normally after the write.
 A write that ends so may or may not have taken effect.

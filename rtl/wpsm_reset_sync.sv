@@ -22,7 +22,21 @@ module wpsm_reset_sync (
     end
   end
 
-  assign reset_n = test_mode ? arst_n : sync_q;
-  assign reset   = ~reset_n;
+  // TEST BYPASS
+  // The bypass is a kit cell so that synthesis cannot add a consensus term
+  // that would let the pin reach the flops past test_mode = 0.
+  logic functional;
+
+  assign functional = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (arst_n),
+    .B1 (functional),
+    .B2 (sync_q),
+    .Y  (reset_n)
+  );
+
+  assign reset = ~reset_n;
 
 endmodule
