@@ -381,7 +381,7 @@ While a reset is asserted, no port behind it accepts a transfer:
 The slave samples the core reset, resynchronized on ``ctrl_clk``, in a flop
 at every ``ctrl_clk`` edge, so that all of its state sees the reset in the
 same cycle.
-A response that reaches the slave by the first ``ctrl_clk`` edge after
+A response that the slave takes at the first ``ctrl_clk`` edge after
 ``rst_n`` falls is still issued with its own status, since the core
 finished that access before the reset.
 An access that has been sent to the core and is still without its response
