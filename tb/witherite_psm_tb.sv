@@ -108,9 +108,10 @@ module witherite_psm_tb;
     end
   endfunction
 
+  // $finish would let the calling process run on to its next delay
   function automatic void fatal(input string message);
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
-    $finish;
+    $fatal(1, "bench stopped");
   endfunction
 
   // RANDOM NUMBERS
@@ -181,17 +182,27 @@ module witherite_psm_tb;
   logic [63:0] sram_held [1024];
   logic [31:0] staging_held;
 
+  // A short or missing file leaves the last entry as it was, so every file
+  // is read twice, with a different mark in that entry each time.
   task automatic load_table_files(input int rate);
     string path;
+    bit level_read, l1_read, sram_read;
     path = $sformatf("%s/tables/rate%0d", case_root, rate);
-    level_file[7] = 8'hxx;
-    l1_file[255] = 8'hxx;
-    sram_file[1023] = 64'hxxxx_xxxx_xxxx_xxxx;
-    $readmemh({case_root, "/tables/level.hex"}, level_file);
-    $readmemh({path, "/l1.hex"}, l1_file);
-    $readmemh({path, "/sram.hex"}, sram_file);
-    if ($isunknown(level_file[7]) || $isunknown(l1_file[255]) || $isunknown(sram_file[1023]))
-      fatal({"short or missing table files under ", path});
+    level_read = 0;
+    l1_read = 0;
+    sram_read = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      level_file[7] = pass == 0 ? 8'hA5 : 8'h5A;
+      l1_file[255] = pass == 0 ? 8'hA5 : 8'h5A;
+      sram_file[1023] = pass == 0 ? 64'hA5A5_A5A5_A5A5_A5A5 : 64'h5A5A_5A5A_5A5A_5A5A;
+      $readmemh({case_root, "/tables/level.hex"}, level_file);
+      $readmemh({path, "/l1.hex"}, l1_file);
+      $readmemh({path, "/sram.hex"}, sram_file);
+      if (level_file[7] !== (pass == 0 ? 8'hA5 : 8'h5A)) level_read = 1;
+      if (l1_file[255] !== (pass == 0 ? 8'hA5 : 8'h5A)) l1_read = 1;
+      if (sram_file[1023] !== (pass == 0 ? 64'hA5A5_A5A5_A5A5_A5A5 : 64'h5A5A_5A5A_5A5A_5A5A)) sram_read = 1;
+    end
+    if (!(level_read && l1_read && sram_read)) fatal({"short or missing table files under ", path});
   endtask
 
   function automatic logic [15:0] level_addr(input int index);
@@ -584,8 +595,8 @@ module witherite_psm_tb;
   always @(posedge clk) begin
     bit handshake;
     int latency;
+    if (cycle > watchdog_cycles) fatal($sformatf("watchdog: test %s still running", test_name));
     if (monitor_on) begin
-      if (cycle > watchdog_cycles) fatal($sformatf("watchdog: test %s still running", test_name));
       if ($isunknown({s_axis_tready, sym_valid})) fail("s_axis_tready or sym_valid unknown");
 
       // payload port
@@ -1631,7 +1642,7 @@ module witherite_psm_tb;
     random_state[0] = 32'h9E37_79B9 ^ seed;
     random_state[1] = 32'h7F4A_7C15 ^ (seed << 8);
     random_state[2] = 32'h2545_F491 ^ (seed << 16);
-    watchdog_cycles = 600000;
+    watchdog_cycles = 400000;
 
     stall_level = seed % 4;
     case (test_name)
