@@ -222,6 +222,7 @@ module witherite_psm_tb;
   bit axil_abandon;      // a control reset dropped the access in progress
   int force_aw_wait;     // next write only, -1 when unused
   int force_w_wait;
+  int force_b_wait;
 
   function automatic int axil_delay();
     if (!axil_random) return 0;
@@ -278,9 +279,10 @@ module witherite_psm_tb;
       wait (write_posted != write_served);
       aw_wait = force_aw_wait >= 0 ? force_aw_wait : axil_delay();
       w_wait = force_w_wait >= 0 ? force_w_wait : axil_delay();
-      b_wait = axil_delay();
+      b_wait = force_b_wait >= 0 ? force_b_wait : axil_delay();
       force_aw_wait = -1;
       force_w_wait = -1;
+      force_b_wait = -1;
       write_resp = 2'bxx;
       write_completed = 0;
       aw_done = 0;
@@ -663,9 +665,11 @@ module witherite_psm_tb;
   bit         aw_taken;
   bit         w_taken;
   bit         r_taken;
-  bit         b_must_fail;        // write outstanding when rst_n fell
-  bit         r_must_fail;
+  bit         r_queued;           // the read was taken with part of a write
+  int         b_reset_edges;      // ctrl_clk edges since rst_n fell on an outstanding write, else -1
+  int         r_reset_edges;
   bit         core_reset_hit;     // an access was outstanding at the last core reset
+  bit         core_reset_own;     // and took its own response at the first edge
   bit         ctrl_fell;          // ctrl_rst_n fell since the last ctrl_clk edge
   int         ctrl_reset_edges;
   bit         core_fell_ctrl;     // rst_n fell since the last ctrl_clk edge
@@ -705,16 +709,19 @@ module witherite_psm_tb;
         aw_taken = 0;
         w_taken = 0;
         r_taken = 0;
-        b_must_fail = 0;
-        r_must_fail = 0;
+        r_queued = 0;
+        b_reset_edges = -1;
+        r_reset_edges = -1;
         b_last_valid = 0;
         r_last_valid = 0;
         b_last_handshake = 0;
         r_last_handshake = 0;
       end else begin
-        // one access at a time
-        if (s_axil_awready && (aw_taken || r_taken)) fail("awready high with an access in progress");
-        if (s_axil_wready && (w_taken || r_taken)) fail("wready high with an access in progress");
+        // one access at a time, and a read taken with part of a write waits
+        if (s_axil_awready && (aw_taken || (r_taken && !r_queued)))
+          fail("awready high with an access in progress");
+        if (s_axil_wready && (w_taken || (r_taken && !r_queued)))
+          fail("wready high with an access in progress");
         if (s_axil_arready && (aw_taken || w_taken || r_taken))
           fail("arready high with an access in progress");
         if (s_axil_bvalid && !(aw_taken && w_taken)) fail("bvalid without an accepted write");
@@ -732,25 +739,46 @@ module witherite_psm_tb;
         if (b_last_valid && !b_last_handshake && !s_axil_bvalid) fail("bvalid fell before its handshake");
         if (r_last_valid && !r_last_handshake && !s_axil_rvalid) fail("rvalid fell before its handshake");
 
-        // an access outstanding at a core reset ends with SLVERR
-        if (b_hs && b_must_fail && s_axil_bresp !== SLVERR)
-          fail($sformatf("write 0x%04h outstanding at a core reset ended with %b", write_addr, s_axil_bresp));
-        if (r_hs && r_must_fail && (s_axil_rresp !== SLVERR || s_axil_rdata !== '0))
-          fail($sformatf("read 0x%04h outstanding at a core reset ended with %b, 0x%08h", read_addr,
-                         s_axil_rresp, s_axil_rdata));
+        // An access outstanding when rst_n falls keeps its own response only
+        // if the slave takes it at the first edge after the fall. Otherwise
+        // it ends with SLVERR at the second edge.
+        if (b_reset_edges >= 0) begin
+          b_reset_edges++;
+          if (b_reset_edges == 2 && s_axil_bvalid) begin
+            core_reset_own = 1;
+            b_reset_edges = -1;
+          end else if (b_reset_edges == 3) begin
+            if (!s_axil_bvalid || s_axil_bresp !== SLVERR)
+              fail($sformatf("write 0x%04h outstanding at a core reset: bvalid %b bresp %b at the second edge",
+                             write_addr, s_axil_bvalid, s_axil_bresp));
+            b_reset_edges = -1;
+          end
+        end
+        if (r_reset_edges >= 0) begin
+          r_reset_edges++;
+          if (r_reset_edges == 2 && s_axil_rvalid) begin
+            core_reset_own = 1;
+            r_reset_edges = -1;
+          end else if (r_reset_edges == 3) begin
+            if (!s_axil_rvalid || s_axil_rresp !== SLVERR || s_axil_rdata !== '0)
+              fail($sformatf("read 0x%04h outstanding at a core reset: rvalid %b rresp %b rdata 0x%08h at the second edge",
+                             read_addr, s_axil_rvalid, s_axil_rresp, s_axil_rdata));
+            r_reset_edges = -1;
+          end
+        end
 
         if (aw_hs) aw_taken = 1;
         if (w_hs) w_taken = 1;
-        if (ar_hs) r_taken = 1;
+        if (ar_hs) begin
+          r_taken = 1;
+          r_queued = aw_hs || w_hs;
+        end
         if (b_hs) begin
           aw_taken = 0;
           w_taken = 0;
-          b_must_fail = 0;
+          r_queued = 0;
         end
-        if (r_hs) begin
-          r_taken = 0;
-          r_must_fail = 0;
-        end
+        if (r_hs) r_taken = 0;
         b_last_valid = s_axil_bvalid;
         r_last_valid = s_axil_rvalid;
         b_last_handshake = b_hs;
@@ -775,12 +803,13 @@ module witherite_psm_tb;
       core_fell_ctrl = 1;
       tready_allowed = 0;
       core_reset_hit = 0;
+      core_reset_own = 0;
       if (aw_taken && w_taken && !s_axil_bvalid) begin
-        b_must_fail = 1;
+        b_reset_edges = 0;
         core_reset_hit = 1;
       end
-      if (r_taken && !s_axil_rvalid) begin
-        r_must_fail = 1;
+      if (r_taken && !r_queued && !s_axil_rvalid) begin
+        r_reset_edges = 0;
         core_reset_hit = 1;
       end
       #0.001;
@@ -1132,6 +1161,10 @@ module witherite_psm_tb;
     end
     read_check(ADDR_CTRL, 32'd0);
     read_check(ADDR_RATE, 32'd1);
+    read_check(ADDR_STATUS, STATUS_IDLE);
+    write_check(16'h0020, 32'd1, SLVERR, 4'h3);
+    read_check(ADDR_STATUS, STATUS_IDLE | STATUS_ADDR_ERROR);
+    write_check(ADDR_STATUS, STATUS_ADDR_ERROR);
     readback_level();
     foreach (strobes[i]) begin
       read_check(l1_addr(i % 4, 7 * i), {24'd0, l1_held[64 * (i % 4) + 7 * i]});
@@ -1198,6 +1231,8 @@ module witherite_psm_tb;
     busy_error_check(0);
     write_check(sram_addr(1, 100, 1), ~sram_held[256 + 100][63:32], SLVERR);
     busy_error_check(1);
+    write_check(level_addr(6), {24'd0, ~level_held[6]}, SLVERR, 4'h1);
+    busy_error_check(0);
     read_check(sram_addr(1, 100, 1), 32'd0, SLVERR);
     busy_error_check(0);
     read_check(ADDR_ID, ID_VALUE);
@@ -1232,6 +1267,16 @@ module witherite_psm_tb;
       end
     join
     read_check(level_addr(5), 32'h11);
+
+    // a read taken with either half of a write waits for the whole write
+    for (int i = 0; i < 2; i++) begin
+      force_aw_wait = i == 0 ? 6 : 0;
+      force_w_wait = i == 0 ? 0 : 6;
+      fork
+        write_check(level_addr(5), 32'h22 + i);
+        read_check(level_addr(5), 32'h22 + i);
+      join
+    end
     write_level(5, level_file[5]);
 
     // the restored tables still map bit-exactly
@@ -1340,8 +1385,10 @@ module witherite_psm_tb;
     if (!completed) fail("access across a core reset did not complete");
     else if (kind >= 6 && (resp !== OKAY || (kind == 6 && data !== 32'd0)))
       fail($sformatf("access %0d offered as rst_n fell: response %b", kind, resp));
-    else if (!core_reset_hit && resp !== (kind == 2 ? SLVERR : OKAY))
+    else if ((!core_reset_hit || core_reset_own) && resp !== (kind == 2 ? SLVERR : OKAY))
       fail($sformatf("access %0d before a core reset: response %b", kind, resp));
+    else if (kind == 5 && resp === OKAY && data !== sram_held[3 * 256 + 200][31:0])
+      fail($sformatf("SRAM read before a core reset: 0x%08h", data));
     was_random = axil_random;
     axil_random = 0;
     if (kind == 4 || kind == 5) readback_sram(123);
@@ -1462,6 +1509,38 @@ module witherite_psm_tb;
     // short resets after a varying number of requests, each followed at once
     // by a read that must take its own response
     reset_storm(1);
+
+    // a read queued behind a write is not sent before the write ends, so it
+    // is served normally after a reset that hits the write
+    axil_random = 0;
+    fork
+      begin
+        logic [1:0] resp;
+        bit completed;
+        force_b_wait = 40;
+        axil_write(level_addr(4), {24'd0, ~level_held[4]}, 4'hF, resp, completed);
+        if (resp !== SLVERR && !(core_reset_own && resp === OKAY))
+          fail($sformatf("write with a queued read at a core reset: response %b", resp));
+      end
+      begin
+        logic [31:0] data;
+        logic [1:0] resp;
+        bit completed;
+        axil_read(level_addr(4), data, resp, completed);
+        if (resp !== OKAY || (data !== {24'd0, level_held[4]} && data !== {24'd0, ~level_held[4]}))
+          fail($sformatf("read queued at a core reset: 0x%08h %b", data, resp));
+        level_held[4] = data[7:0];
+      end
+      begin
+        for (int n = 0; n < 50 && !(r_taken && aw_taken && w_taken); n++) @(posedge ctrl_clk);
+        if (!(r_taken && aw_taken && w_taken)) fail("a read offered with a write was not taken with it");
+        assert_core_reset();
+        wait_clk(4);
+        release_core_reset();
+      end
+    join
+    axil_random = 1;
+    write_level(4, level_file[4]);
 
     // half of a write taken before the reset completes after it
     for (int i = 0; i < 2; i++) begin
@@ -1611,9 +1690,11 @@ module witherite_psm_tb;
     aw_taken = 0;
     w_taken = 0;
     r_taken = 0;
-    b_must_fail = 0;
-    r_must_fail = 0;
+    r_queued = 0;
+    b_reset_edges = -1;
+    r_reset_edges = -1;
     core_reset_hit = 0;
+    core_reset_own = 0;
     ctrl_fell = 0;
     ctrl_reset_edges = 0;
     core_fell_ctrl = 0;
@@ -1628,6 +1709,7 @@ module witherite_psm_tb;
     axil_abandon = 0;
     force_aw_wait = -1;
     force_w_wait = -1;
+    force_b_wait = -1;
     source_busy = 0;
     source_stop = 0;
     stall_level = 1;
