@@ -46,14 +46,14 @@ endef
 # Times a placed stage at the slow corner and adds a row to the stage table.
 define report_stage
 	STAGE_NAME=$(1) STAGE_ODB=$(abspath $(call STAGE_DIR,$(1)))/$(TOP).odb \
-	  STAGE_SDC=$(abspath $(ORFS_RESULTS))/2_floorplan.sdc \
+	  STAGE_SDC=$(abspath $(ORFS_RESULTS))/$(or $(2),2_floorplan.sdc) \
 	  TIMING_TABLE=$(abspath $(FLOW_BUILD))/timing.csv \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(1) > /dev/null
 endef
 
 # Each stage runs again only when the content of its inputs has changed.
 # The public target checks the stamp; its do- twin does the work.
-.PHONY: synth floorplan scan-insert global-place scan-stitch resize place flow-clean
+.PHONY: synth floorplan scan-insert global-place scan-stitch resize place cts route final flow-clean
 
 synth:
 	$(STAGE) synth --inputs $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) flow/cell_counts.py \
@@ -138,10 +138,45 @@ do-place:
 	cp $(ORFS_RESULTS)/3_place.sdc $(FLOW_BUILD)/place/$(TOP).sdc
 	$(call report_stage,place)
 
+# CLOCK TREE, ROUTING AND FINISH
+cts: place
+	$(STAGE) cts --inputs $(FLOW_BUILD)/place/$(TOP).odb $(FLOW_BUILD)/place/$(TOP).sdc flow/pre_cts.tcl \
+	  flow/post_cts.tcl $(FLOW_SDC) $(FLOW_SETTINGS) --outputs $(FLOW_BUILD)/cts/$(TOP).def -- $(MAKE) do-cts
+
+route: cts
+	$(STAGE) route --inputs $(FLOW_BUILD)/cts/$(TOP).odb $(FLOW_BUILD)/cts/$(TOP).sdc $(FLOW_SETTINGS) \
+	  --outputs $(FLOW_BUILD)/route/$(TOP).def -- $(MAKE) do-route
+
+final: route
+	$(STAGE) final --inputs $(FLOW_BUILD)/route/$(TOP).odb $(FLOW_BUILD)/route/$(TOP).sdc flow/final_rc.tcl \
+	  $(FLOW_SETTINGS) --outputs $(FLOW_BUILD)/final/$(TOP).def $(FLOW_BUILD)/final/$(TOP).gds -- $(MAKE) do-final
+
+do-cts:
+	cp $(FLOW_BUILD)/place/$(TOP).odb $(ORFS_RESULTS)/3_place.odb
+	cp $(FLOW_BUILD)/place/$(TOP).sdc $(ORFS_RESULTS)/3_place.sdc
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call export_stage,4_cts.odb,cts)
+	cp $(ORFS_RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts/$(TOP).sdc
+	$(call report_stage,cts,4_cts.sdc)
+
+do-route:
+	cp $(FLOW_BUILD)/cts/$(TOP).odb $(ORFS_RESULTS)/4_cts.odb
+	cp $(FLOW_BUILD)/cts/$(TOP).sdc $(ORFS_RESULTS)/4_cts.sdc
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call export_stage,5_route.odb,route)
+	cp $(ORFS_RESULTS)/5_route.sdc $(FLOW_BUILD)/route/$(TOP).sdc
+
+do-final:
+	cp $(FLOW_BUILD)/route/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
+	cp $(FLOW_BUILD)/route/$(TOP).sdc $(ORFS_RESULTS)/5_route.sdc
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(FLOW_BUILD)/final
+	for kind in odb def gds v sdc; do cp $(ORFS_RESULTS)/6_final.$$kind $(FLOW_BUILD)/final/$(TOP).$$kind; done
+
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan \
 	  $(FLOW_BUILD)/scan_insert $(FLOW_BUILD)/global_place $(FLOW_BUILD)/scan_stitch $(FLOW_BUILD)/resize \
-	  $(FLOW_BUILD)/place $(FLOW_BUILD)/timing.csv
+	  $(FLOW_BUILD)/place $(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/final $(FLOW_BUILD)/timing.csv
 
 # CHECKS OF THE PLACED DESIGN
 # Unconstrained endpoints, constraints that match nothing, illegal macros and

@@ -36,7 +36,7 @@ export TAPCELL_TCL         = $(FLOW_SCRIPTS)tapcell.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)pdn.tcl
 
 export MACRO_CHANNEL     = 10
-export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1
 
 export MIN_ROUTING_LAYER     = M2
@@ -57,5 +57,10 @@ export SCAN_CHAINS = clk 15 ctrl_clk 1
 # Port budgets count from the tree's mean arrival, so the SDC is read again
 # once the tree is built, and timing is repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_rc.tcl
+export GDS_ALLOW_EMPTY      = fake.*

@@ -45,6 +45,27 @@ proc orientation_facing { master side } {
   return MY
 }
 
+# A macro's M4 pins must lie on M4 tracks for the router to reach them. The
+# pins repeat at a whole number of track pitches, so the lowest y that puts
+# the first one on a track puts all of them there.
+proc track_aligned_y { master y } {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set pin_y {}
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] == "SIGNAL" } {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        }
+      }
+    }
+  }
+  set offset [tcl::mathfunc::min {*}$pin_y]
+  return [expr { $y - (($y + $offset - $origin) % $step) }]
+}
+
 proc snap { value grid } {
   return [expr { int(round(double($value) / $grid)) * $grid }]
 }
@@ -75,7 +96,9 @@ if { $pitch - $ram_width < $least_channel } {
   set pitch [expr { $ram_width + [snap [expr { $least_channel + $site_width - 1 }] $site_width] }]
 }
 set channel [expr { $pitch - $ram_width }]
-set ram_y [expr { [$core yMax] - $ram_height }]
+# Flush with the core's north edge, less what puts the pins on tracks (under
+# one track pitch).
+set ram_y [track_aligned_y $ram_master [expr { [$core yMax] - $ram_height }]]
 set index 0
 foreach ram $rams {
   set x [expr { [$core xMin] + $index * $pitch + $channel }]
@@ -110,14 +133,14 @@ set east_x [expr { [$core xMin] + [snap [expr { $east_x - [$core xMin] }] $site_
 if { $stack_height <= $room } {
   set y [expr { [$core yMin] + [snap [expr { ($room - $stack_height) / 2 }] $row_height] }]
   foreach regfile $regfiles {
-    place $regfile $east_x $y $regfile_orientation
+    place $regfile $east_x [track_aligned_y $regfile_master $y] $regfile_orientation
     set y [expr { $y + $regfile_height + $gap }]
   }
 } else {
   set y [expr { [$core yMin] + [snap [expr { ($room - $regfile_height) / 2 }] $row_height] }]
   set x $east_x
   foreach regfile $regfiles {
-    place $regfile $x $y $regfile_orientation
+    place $regfile $x [track_aligned_y $regfile_master $y] $regfile_orientation
     set x [expr { $x - $regfile_width - $least_channel - 2 * $site_width }]
   }
 }

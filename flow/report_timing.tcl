@@ -6,10 +6,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # Setup at the slow corner, with ideal clocks until the tree is built.
+# Hold at the fast corner counts only once it is.
 set stage $::env(STAGE_NAME)
 set report_file [file dirname $::env(STAGE_ODB)]/timing.txt
 set wns [worst_slack -max -corner slow]
 set tns [total_negative_slack -max -corner slow]
+set hold_wns [worst_slack -min -corner fast]
 set cells [llength [[ord::get_db_block] getInsts]]
 
 report_checks -path_delay max -corner slow -group_path_count 3 -sort_by_slack \
@@ -39,13 +41,13 @@ if { [file exists $::env(TIMING_TABLE)] } {
   }
   close $table
 }
-lappend rows [format "%s,%.1f,%.1f,%d" $stage $wns $tns $cells]
-set order {global_place scan_stitch resize place}
+lappend rows [format "%s,%.1f,%.1f,%.1f,%d" $stage $wns $tns $hold_wns $cells]
+set order {global_place scan_stitch resize place cts}
 set rows [lsort -command [list apply {{order a b} {
   expr { [lsearch $order [lindex [split $a ,] 0]] - [lsearch $order [lindex [split $b ,] 0]] }
 }} $order] $rows]
 set table [open $::env(TIMING_TABLE) w]
-puts $table "stage,wns_ps,tns_ps,instances"
+puts $table "stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,instances"
 puts $table [join $rows "\n"]
 close $table
-puts [format "Timing %s: WNS %.1f ps, TNS %.1f ps" $stage $wns $tns]
+puts [format "Timing %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $wns $tns $hold_wns]

@@ -273,7 +273,9 @@ def check_macros(report, layout, cells):
         upright = location[2] in ("N", "FN")
         report.check(upright and facing(cells, "fakeram_256x64", location[2]) == "west",
                      f"SRAM {name} upright ({location[2]}) with its pins facing west")
-        report.check(abs(box[3] - core[3]) < 0.01, f"SRAM {name} flush with the core's north edge")
+        # Flush within one M4 track, which puts the pins on tracks.
+        report.check(-0.001 <= core[3] - box[3] < 0.048,
+                     f"SRAM {name} flush with the core's north edge ({core[3] - box[3]:.3f} um below it)")
         # The row keeps to the west four fifths unless four 10 um channels need more.
         span = max(0.8 * core_width, len(rams) * (cells["fakeram_256x64"]["width"] + 10.0 + SITE_WIDTH))
         report.check(box[2] <= core[0] + span + 0.01,
