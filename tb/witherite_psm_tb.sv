@@ -137,7 +137,6 @@ module witherite_psm_tb;
   logic [127:0] payload_mem [MAX_WORDS];
   logic [255:0] symbol_mem [MAX_SYMBOLS];
   logic [31:0]  meta_mem [3];
-  string        case_name;
   int           case_rate;
   int           case_words;
   int           case_frames;
@@ -155,7 +154,6 @@ module witherite_psm_tb;
     meta_mem[2] = '1;
     $readmemh({path, "/meta.hex"}, meta_mem);
     if (meta_mem[0] > 3) fatal({"no readable meta.hex in ", path});
-    case_name = name;
     case_rate = int'(meta_mem[0]);
     case_words = int'(meta_mem[1]);
     symbols = int'(meta_mem[2]);
@@ -580,7 +578,6 @@ module witherite_psm_tb;
   int          stall_free_frames;
   longint      throughput_first;   // cycle of the first word of the second frame
   longint      throughput_last;
-  longint      throughput_words;
   bit          flush_pending;
   bit          tready_allowed;     // CTRL.enable may be 1
   bit          watch_disable;      // the write in flight clears CTRL.enable
@@ -1028,7 +1025,6 @@ module witherite_psm_tb;
   endtask
 
   task automatic test_idle();
-    logic [31:0] status;
     set_enable(1);
     read_check(ADDR_STATUS, 32'd0);
     wait_clk(8);
