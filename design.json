@@ -65,7 +65,8 @@
       "+test=enable",
       "+test=core_reset +seed=1",
       "+test=ctrl_reset +seed=1"
-    ]
+    ],
+    "seconds": 15
   },
   "spec": "doc/specification.rst",
   "model": "model/wpsm_model.py",
