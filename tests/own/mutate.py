@@ -69,7 +69,7 @@ def wire_in_keepout(text, share, size, layer):
     y = int(center_y)
     west, east = int(center_x - 1.5 * half), int(center_x + 1.5 * half)
     nets = re.search(r"^NETS \d+ ;\n", text, re.M)
-    statement = re.compile(r"^- (\S+)(.*?);\n", re.M | re.S)
+    statement = re.compile(r"^\s*- (\S+)(.*?);\n", re.M | re.S)
     for match in statement.finditer(text, nets.end()):
         name, body = match.group(1), match.group(2)
         if "USE POWER" in body or "USE GROUND" in body or name.startswith(("clk", "ctrl_clk")):
