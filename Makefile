@@ -13,6 +13,7 @@ include tools/flow.mk
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')
 FLOW_SDC     ?= constraints/func.sdc
+SHIFT_SDC    ?= constraints/shift.sdc
 
 MACROS     := fakeram_256x64 fakeregfile_128x64
 MACRO_LIBS  = $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
@@ -30,6 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(NUM_CORES) \
   FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 STAGE = python3 flow/stage.py --stamps $(FLOW_BUILD)/stamps
@@ -141,10 +143,12 @@ do-place:
 # CLOCK TREE, ROUTING AND FINISH
 cts: place
 	$(STAGE) cts --inputs $(FLOW_BUILD)/place/$(TOP).odb $(FLOW_BUILD)/place/$(TOP).sdc flow/pre_cts.tcl \
-	  flow/post_cts.tcl $(FLOW_SDC) $(FLOW_SETTINGS) --outputs $(FLOW_BUILD)/cts/$(TOP).def -- $(MAKE) do-cts
+	  flow/post_cts.tcl flow/modes.tcl $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) \
+	  --outputs $(FLOW_BUILD)/cts/$(TOP).def -- $(MAKE) do-cts
 
 route: cts
-	$(STAGE) route --inputs $(FLOW_BUILD)/cts/$(TOP).odb $(FLOW_BUILD)/cts/$(TOP).sdc $(FLOW_SETTINGS) \
+	$(STAGE) route --inputs $(FLOW_BUILD)/cts/$(TOP).odb $(FLOW_BUILD)/cts/$(TOP).sdc flow/modes.tcl \
+	  $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) \
 	  --outputs $(FLOW_BUILD)/route/$(TOP).def -- $(MAKE) do-route
 
 final: route

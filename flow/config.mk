@@ -2,7 +2,7 @@ export DESIGN_NAME     = witherite_psm
 export DESIGN_NICKNAME = witherite_psm
 export PLATFORM        = asap7
 
-FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 
 # LIBRARIES
 # RVT comes first, so flops, clock buffers and tie cells are RVT for leakage.
@@ -53,13 +53,14 @@ export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)repair_setup.tcl
 # Chains 0 to 14 on clk and 15 on ctrl_clk, as the constraints time them.
 export SCAN_CHAINS = clk 15 ctrl_clk 1
 
-# CLOCK TREE
+# CLOCK TREE AND ROUTING
 # Port budgets count from the tree's mean arrival, so the SDC is read again
-# once the tree is built, and timing is repaired after that.
+# once the tree is built, and timing is repaired after that in both modes.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)modes.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_rc.tcl

@@ -128,11 +128,23 @@ foreach domain $domain_names {
 }
 
 # PORTS
-# Place buffers that port buffering put on the scan ports stay; the chain
-# starts behind the input's buffer and replaces the tie cell behind the
-# output's.
-proc chain_head { bterm } {
+# Each scan port gets a buffer of its own beside the chain's end flop,
+# unless port buffering already gave it one. The chain starts behind the
+# input's buffer and replaces the tie cell behind the output's.
+proc port_buffer { name input_net output_net near } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  lassign [$near getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc chain_head { bterm first_flop } {
+  set block [ord::get_db_block]
   set net [$bterm getNet]
+  set buffered 0
   while { 1 } {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -148,13 +160,19 @@ proc chain_head { bterm } {
       break
     }
     set net [[$inst findITerm Y] getNet]
+    set buffered 1
+  }
+  if { !$buffered } {
+    set buffered_net [odb::dbNet_create $block "[$bterm getName]_buffered"]
+    port_buffer "[$bterm getName]_buffer" $net $buffered_net $first_flop
+    set net $buffered_net
   }
   return $net
 }
 
-proc attach_tail { bterm tail_net } {
-  set block [ord::get_db_block]
+proc attach_tail { bterm tail_net last_flop } {
   set net [$bterm getNet]
+  set buffered 0
   while { 1 } {
     set driver [driver_of $net]
     if { $driver == "NULL" } {
@@ -164,6 +182,7 @@ proc attach_tail { bterm tail_net } {
     set master_name [[$inst getMaster] getName]
     if { [string match BUF* $master_name] } {
       set net [[$inst findITerm A] getNet]
+      set buffered 1
       continue
     }
     if { ![string match TIELO* $master_name] } {
@@ -172,13 +191,13 @@ proc attach_tail { bterm tail_net } {
     break
   }
   odb::dbInst_destroy $inst
+  if { !$buffered } {
+    port_buffer "[$bterm getName]_buffer" $tail_net $net $last_flop
+    return
+  }
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $tail_net
-  }
-  foreach port [$net getBTerms] {
-    $port disconnect
-    $port connect $tail_net
   }
   odb::dbNet_destroy $net
 }
@@ -194,7 +213,7 @@ foreach chain $chains {
   if { [$scan_in getNet] == "NULL" } {
     $scan_in connect [odb::dbNet_create $block "scan_in\[$index\]"]
   }
-  set previous_net [chain_head $scan_in]
+  set previous_net [chain_head $scan_in [lindex $order 0]]
   set wire 0.0
   set previous_place {}
   foreach flop $order {
@@ -207,12 +226,13 @@ foreach chain $chains {
     }
     set previous_place $place
   }
-  attach_tail $scan_out $previous_net
+  attach_tail $scan_out $previous_net [lindex $order end]
   puts $report [format "%-6d %-10s %7d %10.0f  %s .. %s" $index $domain [llength $order] \
     [expr { $wire / $dbu }] [[lindex $order 0] getName] [[lindex $order end] getName]]
   incr index
 }
 close $report
+global_connect
 puts "Scan chains: $index stitched over [llength $scan_flops] flops"
 
 write_db $::env(STAGE_OUT)
