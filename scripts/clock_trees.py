@@ -83,10 +83,11 @@ def corner_run(args, corner, spef, work):
         except ValueError:
             raise CheckError(f"the {corner} run gave no arrival at {pin} ({late}, {early}); is the clock unpropagated?")
     port_registers = set(re.findall(r"^OWN PORT_REGISTER (\S+)$", text, re.M))
+    unread = len(set(re.findall(r"STA-1650\].* net (\S+) not found", text)))
     for clock in CLOCKS:
         if not sinks[clock]:
             raise CheckError(f"the {corner} run found no register on {clock}")
-    return sinks, port_registers
+    return sinks, port_registers, unread
 
 
 def statistics(values):
@@ -147,7 +148,14 @@ def main():
         trees = {}
         crossing = {}
         insertion_ok = True
-        for corner, (sinks, port_registers) in runs.items():
+        unread = max(run[2] for run in runs.values())
+        if unread:
+            with open(spef) as handle:
+                nets = sum(1 for line in handle if line.startswith("*D_NET "))
+            notes.append(f"{unread} nets of the SPEF were not found in the layout by the timer")
+            if nets and unread > 0.01 * nets:
+                raise CheckError(f"{unread} of {nets} nets of the SPEF were not found in the layout")
+        for corner, (sinks, port_registers, _) in runs.items():
             for clock in CLOCKS:
                 late = [value[0] for value in sinks[clock].values()]
                 record = statistics(late)
@@ -194,7 +202,9 @@ def main():
             print(f"  crossing registers at {corner}: clk {record['clk']['mean_ps']:.0f} ps, "
                   f"ctrl_clk {record['ctrl_clk']['mean_ps']:.0f} ps, difference {record['ctrl_clk_minus_clk_ps']:+.0f} ps")
         worst = max(trees[f"{clock}_SS"]["max_ps"] for clock in CLOCKS)
-        return figures.verdict(NAME, passed, f"largest insertion at SS {worst:.0f} ps (at most {args.max_insertion:.0f})")
+        return figures.verdict(NAME, passed, f"largest insertion at SS {worst:.1f} ps (at most {args.max_insertion:.0f}), "
+                               f"skew {trees['clk_SS']['skew_ps']:.1f} ps on clk and "
+                               f"{trees['ctrl_clk_SS']['skew_ps']:.1f} ps on ctrl_clk")
 
     return figures.main_guard(NAME, args.figures, body)
 

@@ -252,11 +252,21 @@ def main():
         def report(label):
             text, _ = openroad(os.path.join(here, "power_report.tcl"), os.path.join(args.work, f"{label}.power.log"),
                                dict(environment, OWN_RUN=label, OWN_SAIF=saifs[label]), args.timeout)
-            return parse_power(text, [label])[label]
+            result = parse_power(text, [label])[label]
+            result["spef_nets_not_found"] = len(set(re.findall(r"STA-1650\].* net (\S+) not found", text)))
+            return result
 
         labels = [label for label, _ in runs]
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             results = dict(zip(labels, pool.map(report, labels)))
+
+        unread = max(result["spef_nets_not_found"] for result in results.values())
+        if unread:
+            with open(spef) as handle:
+                nets = sum(1 for line in handle if line.startswith("*D_NET "))
+            notes.append(f"{unread} nets of the SPEF were not found in the layout by the timer")
+            if unread > 0.01 * nets:
+                raise CheckError(f"{unread} of {nets} nets of the SPEF were not found in the layout")
 
         power = {}
         for (label, _), (window, _) in zip(runs, first):

@@ -1,0 +1,96 @@
+# OWN SIGN-OFF CHECKS
+# The targets that the sign-off command does not measure, on the final layout
+# by default. OWN_STAGE=place runs them on the placed layout.
+OWN_BUILD     := build/own
+OWN_STAGE     ?= final
+OWN_DEF       ?= $(FLOW_BUILD)/$(OWN_STAGE)/$(TOP).def
+OWN_FLOORPLAN ?= $(FLOW_BUILD)/scan_insert/$(TOP).def
+OWN_SDC       ?= constraints/func.sdc
+OWN_SIMULATOR ?= tools/simulate.py
+
+# The netlist is the flow's where it wrote one beside the DEF, else one written
+# from the DEF.
+OWN_FLOW_NETLIST = $(wildcard $(FLOW_BUILD)/$(OWN_STAGE)/$(TOP).v)
+OWN_NETLIST     ?= $(if $(OWN_FLOW_NETLIST),$(OWN_FLOW_NETLIST),$(OWN_BUILD)/netlist/$(TOP).v)
+
+OWN_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+
+OWN_CHECKS := own-scan-flush own-x-check own-gating-vt own-keepout own-clock-trees own-power
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS)
+
+# Every check runs, and the target fails if any of them did.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+$(OWN_BUILD)/netlist/$(TOP).v: $(OWN_DEF)
+	mkdir -p $(dir $@)
+	OWN_LEFS="$(OWN_LEFS)" OWN_DEF=$(abspath $<) OWN_NETLIST_OUT=$(abspath $@) OWN_SPEF_OUT= \
+	  openroad -exit -no_init scripts/power_prepare.tcl > $(OWN_BUILD)/netlist/write.log 2>&1 \
+	  || (tail -5 $(OWN_BUILD)/netlist/write.log; exit 1)
+
+own-scan-flush: $(OWN_NETLIST)
+	python3 scripts/scan_flush.py --netlist $(OWN_NETLIST) --simulator $(OWN_SIMULATOR)
+
+own-x-check: $(OWN_NETLIST)
+	python3 scripts/x_check.py --netlist $(OWN_NETLIST) --simulator $(OWN_SIMULATOR)
+
+own-gating-vt: $(OWN_NETLIST)
+	python3 scripts/gating_vt.py --netlist $(OWN_NETLIST) --def $(OWN_DEF)
+
+own-keepout:
+	python3 scripts/keepout_routes.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN)
+
+own-clock-trees:
+	python3 scripts/clock_trees.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN) --sdc $(OWN_SDC)
+
+own-power: $(OWN_NETLIST)
+	python3 scripts/power_ratios.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) --sdc $(OWN_SDC) \
+	  --simulator $(OWN_SIMULATOR)
+
+# BAD INPUTS
+# Each check must fail on an input with one planted fault, and fail by
+# judging it, not by being unable to run.
+OWN_BAD = $(OWN_BUILD)/bad
+
+define own_expect_failure
+	@if $(2) > $(OWN_BAD)/$(1).log 2>&1; then \
+	  cat $(OWN_BAD)/$(1).log; echo "$(1) passed a bad input"; exit 1; \
+	fi; \
+	if grep -q "could not run" $(OWN_BAD)/$(1).log; then \
+	  cat $(OWN_BAD)/$(1).log; echo "$(1) could not run on its bad input"; exit 1; \
+	fi; \
+	echo "$(1) fails on its bad input:"; grep "FAIL" $(OWN_BAD)/$(1).log
+endef
+
+own-checks-bad: $(OWN_NETLIST)
+	mkdir -p $(OWN_BAD)
+	python3 tests/own/mutate.py $(OWN_NETLIST) $(OWN_BAD)/scan_enable_stuck.v --fault scan-enable-stuck
+	$(call own_expect_failure,scan_flush,python3 scripts/scan_flush.py --netlist $(OWN_BAD)/scan_enable_stuck.v \
+	  --simulator $(OWN_SIMULATOR) --work $(OWN_BAD)/scan_flush --figures $(OWN_BAD)/scan_flush.json)
+	python3 tests/own/mutate.py $(OWN_NETLIST) $(OWN_BAD)/output_floating.v --fault output-floating
+	$(call own_expect_failure,x_check,python3 scripts/x_check.py --no-rtl --netlist $(OWN_BAD)/output_floating.v \
+	  --simulator $(OWN_SIMULATOR) --work $(OWN_BAD)/x_check --figures $(OWN_BAD)/x_check.json)
+	python3 tests/own/mutate.py $(OWN_NETLIST) $(OWN_BAD)/clock_gates_bypassed.v --fault clock-gates-bypassed
+	$(call own_expect_failure,clock_gated_share,python3 scripts/gating_vt.py \
+	  --netlist $(OWN_BAD)/clock_gates_bypassed.v --def $(OWN_DEF) --figures $(OWN_BAD)/gating.json)
+	python3 tests/own/mutate.py $(OWN_DEF) $(OWN_BAD)/all_slvt.def --fault all-slvt
+	$(call own_expect_failure,slvt_share,python3 scripts/gating_vt.py --netlist $(OWN_NETLIST) \
+	  --def $(OWN_BAD)/all_slvt.def --figures $(OWN_BAD)/slvt.json)
+	python3 tests/own/mutate.py $(OWN_DEF) $(OWN_BAD)/wire_in_keepout.def --fault wire-in-keepout
+	$(call own_expect_failure,keepout_routes,python3 scripts/keepout_routes.py --def $(OWN_BAD)/wire_in_keepout.def \
+	  --floorplan $(OWN_FLOORPLAN) --figures $(OWN_BAD)/keepout_routes.json)
+	@echo "the placed layout has no clock tree yet"
+	$(call own_expect_failure,clock_trees,python3 scripts/clock_trees.py --def $(FLOW_BUILD)/place/$(TOP).def \
+	  --floorplan $(OWN_FLOORPLAN) --sdc $(OWN_SDC) --work $(OWN_BAD)/clock_trees --figures $(OWN_BAD)/clock_trees.json)
+	@echo "the full-load run stands in for the idle one"
+	$(call own_expect_failure,power_ratios,python3 scripts/power_ratios.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) \
+	  --sdc $(OWN_SDC) --simulator $(OWN_SIMULATOR) --runs idle=+test=workload half=+test=half full=+test=workload \
+	  --work $(OWN_BAD)/power --figures $(OWN_BAD)/power_ratios.json)
+	@echo "every own check fails on its bad input"
