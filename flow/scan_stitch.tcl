@@ -131,14 +131,15 @@ foreach domain $domain_names {
 # Each scan port gets a buffer of its own beside the chain's end flop,
 # unless port buffering already gave it one. The chain starts behind the
 # input's buffer and replaces the tie cell behind the output's.
-proc port_buffer { name input_net output_net near } {
+proc port_buffer { name input_net output_net near { master_name BUFx2_ASAP7_75t_R } } {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $output_net
   lassign [$near getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 proc chain_head { bterm first_flop } {
@@ -167,7 +168,14 @@ proc chain_head { bterm first_flop } {
     port_buffer "[$bterm getName]_buffer" $net $buffered_net $first_flop
     set net $buffered_net
   }
-  return $net
+
+  # A scan input is timed from the mean clock arrival, and its first flop
+  # can be clocked 30 ps later than that, more than the flow's hold margin
+  # foresees. A fixed delay cell, which repair leaves alone, covers it.
+  set delayed_net [odb::dbNet_create $block "[$bterm getName]_delayed"]
+  set delay [port_buffer "[$bterm getName]_delay" $net $delayed_net $first_flop HB4xp67_ASAP7_75t_R]
+  $delay setDoNotTouch 1
+  return $delayed_net
 }
 
 proc attach_tail { bterm tail_net last_flop } {
