@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Count the cells, area, flops and Vt mix of a flat netlist by unit."""
+"""Count the cells, area, flops, macros and Vt mix of a flat netlist by unit."""
 
 import argparse
 import collections
@@ -53,7 +53,10 @@ def main():
                 continue
             counter = units[unit_of(name)]
             counter["cells"] += 1
-            counter["area"] += sizes[cell]
+            if cell.startswith("fake"):
+                counter["macro_area"] += sizes[cell]
+            else:
+                counter["area"] += sizes[cell]
             if SEQUENTIAL.match(cell) and not cell.startswith("ICG"):
                 counter["flops"] += 1
             if cell.endswith("_SL"):
@@ -71,14 +74,16 @@ def main():
     rows = sorted(units.items(), key=lambda item: -item[1]["cells"])
 
     with open(args.csv, "w") as handle:
-        handle.write("unit,cells,flops,area_um2,slvt_cells\n")
+        handle.write("unit,cells,flops,cell_area_um2,macros,macro_area_um2,slvt_cells\n")
         for unit, counter in rows + [("total", total)]:
-            handle.write(f"{unit},{counter['cells']},{counter['flops']},{counter['area']:.1f},{counter['slvt']}\n")
+            handle.write(f"{unit},{counter['cells']},{counter['flops']},{counter['area']:.1f},"
+                         f"{counter['macros']},{counter['macro_area']:.1f},{counter['slvt']}\n")
 
-    header = ("Unit", "Cells", "Flops", "Area (um2)")
-    lines = [header] + [(unit, str(c["cells"]), str(c["flops"]), f"{c['area']:.0f}") for unit, c in rows]
-    lines.append(("Total", str(total["cells"]), str(total["flops"]), f"{total['area']:.0f}"))
-    widths = [max(len(line[column]) for line in lines) for column in range(4)]
+    header = ("Unit", "Cells", "Flops", "Cell area (um2)", "Macros")
+    lines = [header] + [(unit, str(c["cells"]), str(c["flops"]), f"{c['area']:.0f}", str(c["macros"]))
+                        for unit, c in rows]
+    lines.append(("Total", str(total["cells"]), str(total["flops"]), f"{total['area']:.0f}", str(total["macros"])))
+    widths = [max(len(line[column]) for line in lines) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     with open(args.rst, "w") as handle:
         handle.write(rule + "\n")
@@ -89,7 +94,8 @@ def main():
         handle.write(rule + "\n")
 
     share = 100.0 * total["slvt"] / total["cells"]
-    print(f"{total['cells']} cells, {total['flops']} flops, {total['area']:.0f} um2, SLVT {share:.1f}%")
+    print(f"{total['cells']} cells, {total['flops']} flops, {total['area']:.0f} um2 of cells and "
+          f"{total['macro_area']:.0f} um2 of macros, SLVT {share:.1f}%")
     return 0
 
 
