@@ -204,9 +204,12 @@ LEF_DIR = $(ASAP7_DIR)/lef
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/scan_insert/$(TOP).def --lef-dir $(LEF_DIR)
 FLOORPLAN_FAULTS := cell-in-keepout sram-mirrored symbol-pin-west chain-cut
 
-.PHONY: check-floorplan check-floorplan-bad
+.PHONY: check-floorplan check-floorplan-final check-floorplan-bad
 check-floorplan: place
 	$(CHECK_FLOORPLAN) $(FLOW_BUILD)/place/$(TOP).def
+
+check-floorplan-final: final
+	$(CHECK_FLOORPLAN) $(FLOW_BUILD)/final/$(TOP).def
 
 # The check must fail on each copy of the placed DEF with one fault planted.
 check-floorplan-bad: place

@@ -94,12 +94,16 @@ class Def:
             else:
                 self.pins[match.group(1)] = None
         self.nets = {}
+        self.wires = []
         section = self.section(text, "NETS")
         for statement in section.split(";"):
             match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
             if match:
                 body = match.group(2).split("+")[0]
                 self.nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+                for wire in re.finditer(r"(?:ROUTED|NEW) (M\d)\s+((?:\( [-\d* ]+\)\s*)+)", match.group(2)):
+                    points = re.findall(r"\( (-?\d+) (-?\d+|\*)", wire.group(2))
+                    self.wires.append((wire.group(1), points))
         self.blockages = []
         for match in re.finditer(r"- (LAYER (\S+)|PLACEMENT)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                                  self.section(text, "BLOCKAGES")):
@@ -186,7 +190,10 @@ def check_keepout(report, layout, cells, settings):
               if location and overlaps(cell_box(cells, master, location), box)]
     report.check(not inside, f"keep-out {box[2] - box[0]:.0f} x {box[3] - box[1]:.0f} um at "
                  f"({box[0]:.2f}, {box[1]:.2f}) holds no cell" + (f" ({len(inside)} do, such as {inside[0]})" if inside else ""))
-    for layer in ["PLACEMENT", "M1", "M2", "M3", "M4", "M5"]:
+    # The final report drops routing blockages once the block is routed, so a
+    # routed layout is held to its wires instead.
+    routed = bool(layout.wires)
+    for layer in ["PLACEMENT"] + ([] if routed else ["M1", "M2", "M3", "M4", "M5"]):
         covered = any(kind == layer and covers(blockage, box) for kind, blockage in layout.blockages)
         report.check(covered, f"keep-out has a {'placement' if layer == 'PLACEMENT' else layer + ' routing'} blockage")
     low_layers = {"M1", "M2", "M3", "M4", "M5"}
@@ -206,6 +213,18 @@ def check_keepout(report, layout, cells, settings):
             if overlaps(shape, box):
                 shapes += 1
     report.check(shapes == 0, f"keep-out holds no supply wire on M1 to M5 ({shapes} found)")
+    signal = 0
+    for layer, points in layout.wires:
+        if layer not in low_layers:
+            continue
+        xs, ys, last_y = [], [], None
+        for x, y in points:
+            last_y = last_y if y == "*" else float(y)
+            xs.append(float(x) / layout.units)
+            ys.append(last_y / layout.units)
+        if overlaps([min(xs), min(ys), max(xs), max(ys)], box):
+            signal += 1
+    report.check(signal == 0, f"keep-out holds no signal wire on M1 to M5 ({signal} found, of {len(layout.wires)} wires)")
 
 
 EDGE_TOLERANCE = 0.1
