@@ -33,7 +33,7 @@ EQ_EXE ?= eqcheck
 
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level down.
-EQ_DIR = $(realpath $(FLOW_BUILD))/equivalence
+EQ_DIR = $(if $(realpath $(FLOW_BUILD)),$(realpath $(FLOW_BUILD))/equivalence,$(error $(FLOW_BUILD) does not exist yet))
 EQ_LIBS = $(SYNTH_STD_LIBS) $(MACRO_LIBS)
 
 define run_equivalence
