@@ -1,6 +1,8 @@
 # OWN SIGN-OFF CHECKS
 # The targets that the sign-off command does not measure, on the final layout
-# by default. OWN_STAGE=place runs them on the placed layout.
+# by default. OWN_STAGE=place runs them on the placed layout. Include this file
+# after TOP, FLOW_BUILD, ASAP7_DIR and MACRO_LEFS are set, since the rules'
+# prerequisites name them.
 OWN_BUILD     := build/own
 OWN_STAGE     ?= final
 OWN_DEF       ?= $(FLOW_BUILD)/$(OWN_STAGE)/$(TOP).def
@@ -16,18 +18,45 @@ OWN_NETLIST     ?= $(if $(OWN_FLOW_NETLIST),$(OWN_FLOW_NETLIST),$(OWN_BUILD)/net
 OWN_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
-OWN_CHECKS := own-scan-flush own-x-check own-gating-vt own-keepout own-clock-trees own-power
+OWN_SCAN_FLUSH = python3 scripts/scan_flush.py --netlist $(OWN_NETLIST) --simulator $(OWN_SIMULATOR)
+OWN_X_CHECK    = python3 scripts/x_check.py --netlist $(OWN_NETLIST) --simulator $(OWN_SIMULATOR)
+OWN_GATING_VT  = python3 scripts/gating_vt.py --netlist $(OWN_NETLIST) --def $(OWN_DEF)
+OWN_KEEPOUT    = python3 scripts/keepout_routes.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN)
+OWN_CLOCKS     = python3 scripts/clock_trees.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN) --sdc $(OWN_SDC)
+OWN_POWER      = python3 scripts/power_ratios.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) --sdc $(OWN_SDC) \
+                   --simulator $(OWN_SIMULATOR)
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad own-scan-flush own-x-check own-gating-vt own-keepout own-clock-trees own-power
 
 # Every check runs, and the target fails if any of them did.
-own-checks:
+own-checks: $(OWN_NETLIST)
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
+	$(OWN_SCAN_FLUSH) || failed="$$failed scan_flush"; \
+	$(OWN_X_CHECK) || failed="$$failed x_check"; \
+	$(OWN_GATING_VT) || failed="$$failed gating_vt"; \
+	$(OWN_KEEPOUT) || failed="$$failed keepout_routes"; \
+	$(OWN_CLOCKS) || failed="$$failed clock_trees"; \
+	$(OWN_POWER) || failed="$$failed power_ratios"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+own-scan-flush: $(OWN_NETLIST)
+	$(OWN_SCAN_FLUSH)
+
+own-x-check: $(OWN_NETLIST)
+	$(OWN_X_CHECK)
+
+own-gating-vt: $(OWN_NETLIST)
+	$(OWN_GATING_VT)
+
+own-keepout:
+	$(OWN_KEEPOUT)
+
+own-clock-trees:
+	$(OWN_CLOCKS)
+
+own-power: $(OWN_NETLIST)
+	$(OWN_POWER)
 
 $(OWN_BUILD)/netlist/$(TOP).v: $(OWN_DEF)
 	mkdir -p $(dir $@)
@@ -35,29 +64,11 @@ $(OWN_BUILD)/netlist/$(TOP).v: $(OWN_DEF)
 	  openroad -exit -no_init scripts/power_prepare.tcl > $(OWN_BUILD)/netlist/write.log 2>&1 \
 	  || (tail -5 $(OWN_BUILD)/netlist/write.log; exit 1)
 
-own-scan-flush: $(OWN_NETLIST)
-	python3 scripts/scan_flush.py --netlist $(OWN_NETLIST) --simulator $(OWN_SIMULATOR)
-
-own-x-check: $(OWN_NETLIST)
-	python3 scripts/x_check.py --netlist $(OWN_NETLIST) --simulator $(OWN_SIMULATOR)
-
-own-gating-vt: $(OWN_NETLIST)
-	python3 scripts/gating_vt.py --netlist $(OWN_NETLIST) --def $(OWN_DEF)
-
-own-keepout:
-	python3 scripts/keepout_routes.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN)
-
-own-clock-trees:
-	python3 scripts/clock_trees.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN) --sdc $(OWN_SDC)
-
-own-power: $(OWN_NETLIST)
-	python3 scripts/power_ratios.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) --sdc $(OWN_SDC) \
-	  --simulator $(OWN_SIMULATOR)
-
 # BAD INPUTS
 # Each check must fail on an input with one planted fault, and fail by
 # judging it, not by being unable to run.
-OWN_BAD = $(OWN_BUILD)/bad
+OWN_BAD        = $(OWN_BUILD)/bad
+OWN_PLACED_DEF ?= $(FLOW_BUILD)/place/$(TOP).def
 
 define own_expect_failure
 	@if $(2) > $(OWN_BAD)/$(1).log 2>&1; then \
@@ -87,7 +98,7 @@ own-checks-bad: $(OWN_NETLIST)
 	$(call own_expect_failure,keepout_routes,python3 scripts/keepout_routes.py --def $(OWN_BAD)/wire_in_keepout.def \
 	  --floorplan $(OWN_FLOORPLAN) --figures $(OWN_BAD)/keepout_routes.json)
 	@echo "the placed layout has no clock tree yet"
-	$(call own_expect_failure,clock_trees,python3 scripts/clock_trees.py --def $(FLOW_BUILD)/place/$(TOP).def \
+	$(call own_expect_failure,clock_trees,python3 scripts/clock_trees.py --def $(OWN_PLACED_DEF) \
 	  --floorplan $(OWN_FLOORPLAN) --sdc $(OWN_SDC) --work $(OWN_BAD)/clock_trees --figures $(OWN_BAD)/clock_trees.json)
 	@echo "the full-load run stands in for the idle one"
 	$(call own_expect_failure,power_ratios,python3 scripts/power_ratios.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) \

@@ -20,28 +20,28 @@ BUFFERING = ("BUF", "HB", "CKBUF")
 
 
 def follow(start, loads, design):
-    """Scan inputs and ports reached from a net through buffers and inverters, with their inversion parity."""
-    parity_of = {start: 0}
+    """Scan inputs and ports reached from a net through buffers and inverters, with the inverters passed on the way."""
+    inversions_of = {start: 0}
     frontier = [start]
     scan_inputs, ports = [], []
     while frontier:
         net = frontier.pop()
-        parity = parity_of[net]
+        inversions = inversions_of[net]
         for instance, pin in loads.get(net, []):
             if instance == "PIN":
-                ports.append((pin, parity))
+                ports.append((pin, inversions))
                 continue
             master = design.instances[instance][0]
             if pin == "SI":
-                scan_inputs.append((instance, parity))
+                scan_inputs.append((instance, inversions))
             elif master.startswith(INVERTING + BUFFERING) and pin == "A":
                 output = design.pin_net(instance, "Y")
                 step = 1 if master.startswith(INVERTING) else 0
-                if output in parity_of:
-                    if parity_of[output] != parity + step:
-                        raise CheckError(f"net {output} is reached with both polarities")
+                if output in inversions_of:
+                    if inversions_of[output] != inversions + step:
+                        raise CheckError(f"net {output} is reached through different numbers of inverters")
                     continue
-                parity_of[output] = parity + step
+                inversions_of[output] = inversions + step
                 frontier.append(output)
     return scan_inputs, ports
 
@@ -52,7 +52,7 @@ def trace_chains(design, cells, count):
     for index in range(count):
         scan_in, scan_out = f"scan_in[{index}]", f"scan_out[{index}]"
         net = design.net(scan_in)
-        parity = 0
+        inverters = 0
         order = []
         seen = set()
         while True:
@@ -64,12 +64,12 @@ def trace_chains(design, cells, count):
                     raise CheckError(f"chain {index} loops back to {flop}")
                 seen.add(flop)
                 order.append(flop)
-                parity += step + 1  # QN inverts
+                inverters += step
                 net = design.pin_net(flop, "QN")
                 if net is None:
                     raise CheckError(f"scan flop {flop} has no QN net")
             elif not scan_inputs and len(outputs) == 1:
-                parity += outputs[0][1]
+                inverters += outputs[0][1]
                 break
             elif not scan_inputs:
                 where = order[-1] if order else scan_in
@@ -81,7 +81,8 @@ def trace_chains(design, cells, count):
                                  + (f" and {scan_out}" if outputs else ""))
         if not order:
             raise CheckError(f"chain {index} holds no flop")
-        chains.append({"flops": order, "parity": parity % 2})
+        # Every SDFH drives its next stage from QN, so each flop inverts too.
+        chains.append({"flops": order, "inverters": inverters, "parity": (len(order) + inverters) % 2})
     return chains
 
 
@@ -186,7 +187,8 @@ def main():
         passed = not failed_chains and not off_chain
         chain_figures = []
         for index, (chain, (count, mismatches, first)) in enumerate(zip(chains, results)):
-            record = {"chain": index, "flops": len(chain["flops"]), "inversions_parity": chain["parity"],
+            record = {"chain": index, "flops": len(chain["flops"]), "inverters": chain["inverters"],
+                      "inversion_parity": chain["parity"],
                       "first_flop": chain["flops"][0], "last_flop": chain["flops"][-1],
                       "bits_checked": count, "mismatches": mismatches}
             if first:
