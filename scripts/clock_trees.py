@@ -15,7 +15,7 @@ from netlist import ASAP7, CheckError
 
 NAME = "clock_trees"
 CLOCKS = ("clk", "ctrl_clk")
-CORNERS = {"SS": "slow (0.63 V, 100 C)", "FF": "fast (0.77 V, 25 C)"}
+CORNERS = ("SS", "FF")
 CROSSING = ["u_axil.req_toggle_q*", "u_axil.u_resp_sync.*", "u_csr.resp_toggle_q*", "u_csr.u_req_sync.*"]
 
 
@@ -126,8 +126,7 @@ def main():
         spef = args.spef
         if spef and not os.path.isfile(spef):
             raise CheckError(f"no file {spef}")
-        from power_ratios import has_signal_wires
-        if not spef and has_signal_wires(args.layout):
+        if not spef and netlist.has_signal_wires(args.layout):
             spef = os.path.join(args.work, "witherite_psm.spef")
             environment = dict(os.environ, OWN_LEFS=" ".join([netlist.TECH_LEF] + netlist.CELL_LEFS + netlist.MACRO_LEFS),
                                OWN_DEF=os.path.abspath(args.layout), OWN_NETLIST_OUT="",

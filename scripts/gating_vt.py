@@ -2,7 +2,6 @@
 """Count the flops behind clock gates in the netlist and the SLVT cells in the layout."""
 
 import argparse
-import os
 import sys
 
 import figures

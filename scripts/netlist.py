@@ -308,6 +308,20 @@ def def_components(path):
     return components, units
 
 
+def has_signal_wires(path):
+    """Whether the DEF holds routed signal nets."""
+    in_nets = False
+    with open_text(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                return False
+            elif in_nets and ("+ ROUTED" in line or "+ FIXED" in line):
+                return True
+    return False
+
+
 def vt_of(master):
     match = re.search(r"_ASAP7_75t_(R|L|SL|SRAM)$", master)
     return match.group(1) if match else None

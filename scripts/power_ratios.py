@@ -30,20 +30,6 @@ def typical_libraries():
     return libraries + [os.path.join(folder, f"{macro}.lib") for macro in ("fakeram_256x64", "fakeregfile_128x64")]
 
 
-def has_signal_wires(path):
-    """Whether the DEF holds routed signal nets."""
-    in_nets = False
-    with netlist.open_text(path) as handle:
-        for line in handle:
-            if line.startswith("NETS "):
-                in_nets = True
-            elif line.startswith("END NETS"):
-                return False
-            elif in_nets and ("+ ROUTED" in line or "+ FIXED" in line):
-                return True
-    return False
-
-
 def openroad(script, log, environment, timeout):
     env = dict(os.environ)
     env.update(environment)
@@ -198,7 +184,7 @@ def main():
         # NETLIST AND PARASITICS
         netlist_path = args.netlist or os.path.join(args.work, "witherite_psm.v")
         spef = args.spef
-        routed = has_signal_wires(args.layout)
+        routed = netlist.has_signal_wires(args.layout)
         if spef and not os.path.isfile(spef):
             raise CheckError(f"no file {spef}")
         if routed and not spef:

@@ -82,8 +82,7 @@ def main():
                 if record["unknown_cycles"]:
                     notes.append(f"{label}: {output} unknown in {record['unknown_cycles']} of {cycles} cycles, "
                                  f"first at {record['first_unknown_ns']:.3f} ns")
-        unknown = [note for note in notes]
-        passed = not unknown
+        passed = not notes
         figures.write_figures(args.figures, NAME, passed, {
             "netlist": args.netlist, "reset_ctrl_clk_cycles": args.reset_cycles,
             "idle_clk_cycles": args.idle_cycles, "runs": results}, notes)
@@ -91,7 +90,7 @@ def main():
             print(f"  {note}")
         cycles = min(result["cycles_checked"] for result in results.values())
         summary = (f"{len(OUTPUTS)} control outputs on the {' and the '.join(results)}, "
-                   f"{len(unknown)} unknown, over {cycles} clk cycles from the resets with idle inputs")
+                   f"{len(notes)} unknown, over {cycles} clk cycles from the resets with idle inputs")
         return figures.verdict(NAME, passed, summary)
 
     return figures.main_guard(NAME, args.figures, body)
