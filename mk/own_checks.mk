@@ -10,10 +10,11 @@ OWN_FLOORPLAN ?= $(FLOW_BUILD)/scan_insert/$(TOP).def
 OWN_SDC       ?= constraints/func.sdc
 OWN_SIMULATOR ?= tools/simulate.py
 
-# The netlist is the flow's where it wrote one beside the DEF, else one written
-# from the DEF.
-OWN_FLOW_NETLIST = $(wildcard $(FLOW_BUILD)/$(OWN_STAGE)/$(TOP).v)
-OWN_NETLIST     ?= $(if $(OWN_FLOW_NETLIST),$(OWN_FLOW_NETLIST),$(OWN_BUILD)/netlist/$(TOP).v)
+# The netlist is the one that the flow's final step writes with the DEF. At any
+# other stage it is written from the DEF, since a netlist left beside it may be
+# older.
+OWN_FLOW_NETLIST = $(if $(filter final,$(OWN_STAGE)),$(wildcard $(FLOW_BUILD)/final/$(TOP).v))
+OWN_NETLIST     ?= $(if $(OWN_FLOW_NETLIST),$(OWN_FLOW_NETLIST),$(OWN_BUILD)/netlist/$(OWN_STAGE)/$(TOP).v)
 
 OWN_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
@@ -58,11 +59,11 @@ own-clock-trees:
 own-power: $(OWN_NETLIST)
 	$(OWN_POWER)
 
-$(OWN_BUILD)/netlist/$(TOP).v: $(OWN_DEF)
+$(OWN_BUILD)/netlist/$(OWN_STAGE)/$(TOP).v: $(OWN_DEF)
 	mkdir -p $(dir $@)
 	OWN_LEFS="$(OWN_LEFS)" OWN_DEF=$(abspath $<) OWN_NETLIST_OUT=$(abspath $@) OWN_SPEF_OUT= \
-	  openroad -exit -no_init scripts/power_prepare.tcl > $(OWN_BUILD)/netlist/write.log 2>&1 \
-	  || (tail -5 $(OWN_BUILD)/netlist/write.log; exit 1)
+	  openroad -exit -no_init scripts/power_prepare.tcl > $(dir $@)write.log 2>&1 \
+	  || (tail -5 $(dir $@)write.log; exit 1)
 
 # BAD INPUTS
 # Each check must fail on an input with one planted fault, and fail by
