@@ -210,18 +210,8 @@ def main():
             raise CheckError(f"the floorplan check ended with exit {result.returncode} without its count of faults: "
                              + (result.stderr.strip().splitlines() or ["no output"])[-1])
         floorplan_faults = [line for line in lines if line.startswith("FAIL")]
-        notes = []
-
-        # The flow deletes the routing blockages before it writes the final DEF,
-        # so on a routed layout the wires themselves stand in for them.
-        blockage = re.compile(r"^FAIL\s+keep-out has a M[1-5] routing blockage$")
-        if routed_nets and any(blockage.match(line) for line in floorplan_faults):
-            floorplan_faults = [line for line in floorplan_faults if not blockage.match(line)]
-            notes.append("the routed DEF carries no routing blockages in the keep-out, so its wires were checked "
-                         "in their place")
-        floorplan_ok = not floorplan_faults and (result.returncode == 0 or notes)
-
-        notes += [f"floorplan check: {line}" for line in floorplan_faults]
+        floorplan_ok = result.returncode == 0 and not floorplan_faults
+        notes = [f"floorplan check: {line}" for line in floorplan_faults]
         if inside:
             notes.append(f"{sum(inside.values())} signal wire and via shapes on M1 to M5 in the keep-out "
                          f"({', '.join(f'{layer} {count}' for layer, count in sorted(inside.items()))}), "
