@@ -19,17 +19,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 2.4 -pitch 6.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # MACRO GRIDS
 # The macros' supply pins are horizontal M4 bars. M5 straps cross them and
 # M8 straps cross the M5 straps and the M9 straps above. The stacks from M5
 # to M8 need the wider cut pitch of the V6 spacing rule, and M8 to M9 that
-# of the GDS check.
+# of the GDS check. The M8 straps stay 0.6 um wide because each stack leaves
+# an M6 patch as tall as the strap, and M6 allows 0.64 um.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeregfile_128x64} -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.6
-add_pdn_stripe -grid macros -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 0.8
+add_pdn_stripe -grid macros -layer M8 -width 0.6 -spacing 2.1 -pitch 5.4 -offset 0.8
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
