@@ -49,6 +49,10 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)repair_setup.tcl
 
+# Routed wires slow the edges a little past what placement estimates: the
+# scan enable's tree ended 3 ps over the 320 ps limit at SS.
+export SLEW_MARGIN = 10
+
 # SCAN
 # Chains 0 to 14 on clk and 15 on ctrl_clk, as the constraints time them.
 export SCAN_CHAINS = clk 15 ctrl_clk 1
