@@ -42,7 +42,7 @@ module wpsm_matcher
   logic [CHUNK_MAX-1:0]  chunk_q;
   logic [ENTRY_BITS-1:0] entry_q;
   logic [LABEL_BITS-1:0] label_q;
-  logic [ENTRY_BITS-1:0] level1_q [ENTRIES];
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0] level1_table;
 
   // CLOCK GATES
   logic unit_clk;
@@ -118,9 +118,13 @@ module wpsm_matcher
       .clk_out     (entry_write_clk)
     );
 
+    logic [ENTRY_BITS-1:0] level1_q;
+
     always_ff @(posedge entry_write_clk) begin
-      level1_q[e] <= l1_wdata;
+      level1_q <= l1_wdata;
     end
+
+    assign level1_table[e] = level1_q;
   end
 
   // One read port serves the lookup and the control read, which only comes
@@ -129,7 +133,7 @@ module wpsm_matcher
   logic [ENTRY_BITS-1:0] level1_entry;
 
   assign level1_index = lookup_valid_q ? chunk_q[CHUNK_MAX-1:8] : l1_addr;
-  assign level1_entry = level1_q[level1_index];
+  assign level1_entry = level1_table[level1_index];
   assign l1_rdata     = level1_entry;
 
   always_ff @(posedge entry_clk) begin

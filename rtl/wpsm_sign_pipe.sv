@@ -24,10 +24,10 @@ module wpsm_sign_pipe
 
   logic [STAGES-1:0]    valid_q;
   logic [STAGES-1:0]    abort_q;
-  logic [SIGN_BITS-1:0] sign_q [STAGES];
+  logic [STAGES-1:0][SIGN_BITS-1:0] sign_out;
   logic [STAGES-1:0]    valid_in;
   logic [STAGES-1:0]    abort_in;
-  logic [SIGN_BITS-1:0] sign_in [STAGES];
+  logic [STAGES-1:0][SIGN_BITS-1:0] sign_in;
 
   // STAGE INPUTS
   assign valid_in = {valid_q[STAGES-2:0], alloc_valid};
@@ -71,16 +71,20 @@ module wpsm_sign_pipe
     if (s == 0) begin : g_first
       assign sign_in[s] = alloc_sign;
     end else begin : g_later
-      assign sign_in[s] = sign_q[s-1];
+      assign sign_in[s] = sign_out[s-1];
     end
 
+    logic [SIGN_BITS-1:0] sign_q;
+
     always_ff @(posedge stage_clk) begin
-      sign_q[s] <= sign_in[s];
+      sign_q <= sign_in[s];
     end
+
+    assign sign_out[s] = sign_q;
   end
 
   assign sw_valid = valid_q[STAGES-1];
-  assign sw_signs = sign_q[STAGES-1];
+  assign sw_signs = sign_out[STAGES-1];
   assign sw_abort = abort_q[STAGES-1];
   assign busy     = (|valid_q) | (|abort_q);
 
