@@ -242,3 +242,35 @@ PICTURE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR
 flow-picture: place
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_BUILD)/place/$(TOP).def PICTURE_PNG=$(FLOW_BUILD)/place/$(TOP).png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1
+
+# OWN SIGN-OFF CHECKS
+include mk/own_checks.mk
+
+# TESTS AND CONTINUOUS INTEGRATION
+# The README's test command is 'make ci'.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-signoff model-test
+ci:
+	python3 scripts/run_ci.py
+
+model-test:
+	python3 -m unittest discover -s tests -p 'test_*.py'
+	python3 model/gen_all.py --check
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/ci/signoff
+
+# FULL SIGN-OFF
+# Rebuilds every stage whose inputs changed, then runs the sign-off command and
+# the project's own checks. Their failures are the open items in tb/pending.
+.PHONY: signoff signoff-run
+signoff: final
+	$(MAKE) signoff-run
+	$(MAKE) own-checks
+	$(MAKE) own-checks-bad
+	$(MAKE) check-floorplan-final
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)
