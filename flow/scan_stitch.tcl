@@ -142,6 +142,12 @@ proc port_buffer { name input_net output_net near { master_name BUFx2_ASAP7_75t_
   return $buffer
 }
 
+# New cells and nets take the port's name without brackets, which other
+# tools would read as a bus bit in the middle of a name.
+proc port_label { bterm } {
+  return [string map {[ _ ] {}} [$bterm getName]]
+}
+
 proc chain_head { bterm first_flop } {
   set block [ord::get_db_block]
   set net [$bterm getNet]
@@ -164,16 +170,16 @@ proc chain_head { bterm first_flop } {
     set buffered 1
   }
   if { !$buffered } {
-    set buffered_net [odb::dbNet_create $block "[$bterm getName]_buffered"]
-    port_buffer "[$bterm getName]_buffer" $net $buffered_net $first_flop
+    set buffered_net [odb::dbNet_create $block "[port_label $bterm]_buffered"]
+    port_buffer "[port_label $bterm]_buffer" $net $buffered_net $first_flop
     set net $buffered_net
   }
 
   # A scan input is timed from the mean clock arrival, and its first flop
   # can be clocked 30 ps later than that, more than the flow's hold margin
   # foresees. A fixed delay cell, which repair leaves alone, covers it.
-  set delayed_net [odb::dbNet_create $block "[$bterm getName]_delayed"]
-  set delay [port_buffer "[$bterm getName]_delay" $net $delayed_net $first_flop HB4xp67_ASAP7_75t_R]
+  set delayed_net [odb::dbNet_create $block "[port_label $bterm]_delayed"]
+  set delay [port_buffer "[port_label $bterm]_delay" $net $delayed_net $first_flop HB4xp67_ASAP7_75t_R]
   $delay setDoNotTouch 1
   return $delayed_net
 }
@@ -200,7 +206,7 @@ proc attach_tail { bterm tail_net last_flop } {
   }
   odb::dbInst_destroy $inst
   if { !$buffered } {
-    port_buffer "[$bterm getName]_buffer" $tail_net $net $last_flop
+    port_buffer "[port_label $bterm]_buffer" $tail_net $net $last_flop
     return
   }
   foreach iterm [$net getITerms] {

@@ -97,3 +97,14 @@ reason = "the flops are swapped for scan flops after the floorplan and the sixte
 [power]
 workload = "test=workload"
 mode = "func"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (2'b00) or SLVERR (2'b10), as the interface note states, so bit 0 of both responses is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word and the interface note has address bits 1:0 ignored"
