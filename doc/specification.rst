@@ -302,3 +302,209 @@ The six macro clocks are gated by their chip enables.
 A gate whose group holds flops with a reset is forced open while the core
 reset (or, on ``ctrl_clk``, the control reset) is asserted, so that the
 synchronous reset reaches every flop.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``g_matcher[j].u_matcher.u_ram.u_macro`` (four)
+     - ``fakeram_256x64``
+     - level-2 table: one read a lookup; control writes and reads only
+       while the slice is idle
+   * - ``u_sysbuf.u_label_buffer.u_macro``
+     - ``fakeregfile_128x64``
+     - labels, row {slot, word}: a write every word, a read every symbol
+       word
+   * - ``u_sysbuf.u_sign_buffer.u_macro``
+     - ``fakeregfile_128x64``
+     - uniform signs, four words a row under the write mask: a write every
+       word, a read every other symbol word in the frame's second half
+
+Each macro sits behind a wrapper whose clock gate passes the macro clock
+only with the chip enable (or the write or read enable of the two-port
+macros).
+The kit ships no correct simulation model for either macro, so the project
+has its own in ``sim/``.
+A write stores the data, a read gives the old contents, and the read data
+holds while no read is made.
+The macros have typical timing views only, so the constraints derate them
+by 10%.
+Their pins are all on one vertical edge on M4, so they are placed upright
+(R0 or MY) with that edge facing their logic.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Clock
+     - Port
+     - Period
+     - Note
+   * - ``clk``
+     - ``clk``
+     - 888.889 ps
+     - core
+   * - ``ctrl_clk``
+     - ``ctrl_clk``
+     - 1777.778 ps
+     - divided by two from ``clk`` upstream, rising edges aligned with every
+       other ``clk`` rising edge at the pins
+
+Both are port clocks, created on their ports and timed together.
+The control tree is padded at its root to the core tree's insertion at the
+crossing registers.
+The two pins share no clock path in the block, so the crossings carry 40 ps
+more inter-clock uncertainty, for setup and hold, for the skew that
+integration may leave between the pins.
+A request from the control domain crosses as a toggle that the core acts on
+once, and each response crosses back the same way, so no strobe is taken
+twice.
+The request and response fields are held from before their toggle until
+the next one, and are taken only on the synchronized edge.
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-stage reset synchronizer.
+Four synchronizers serve the two resets on the two clocks, since the AXI4-Lite
+readies take both resets and the core drops a response while the control
+domain is in reset.
+Flops behind the synchronizers use synchronous reset, since no ASAP7 scan
+flop has an asynchronous one, and only control state is reset.
+A synchronous reset needs a clock edge, so every clock gate whose group
+holds reset flops is forced open while its domain's reset is asserted.
+Every ready is gated by the output of the reset synchronizer on the port's
+own clock, which falls at once with the pin, so no port completes a
+handshake while the logic behind it is in reset.
+The bypass of each synchronizer in scan modes is a kit cell, so that
+synthesis cannot add a term that lets the pin reach the flops past
+``test_mode`` = 0.
+
+The modes are ``func`` and ``shift``.
+In ``shift`` both clock ports run at 5 ns, ``test_mode`` and ``scan_en``
+are 1, the reset synchronizers are bypassed and every clock gate is forced
+on.
+There are 16 chains, 15 on ``clk`` and one on ``ctrl_clk``, so no chain
+mixes the two clocks.
+The scan ports are declared in the RTL with the outputs tied low.
+The flow swaps the flops for scan flops after the floorplan and stitches
+the chains by location after global placement.
+
+Power
+-----
+
+The slice is gated at fine grain, as "Clock gates" above describes.
+At idle only the trunk, the coarse gates and leakage draw power.
+Power is measured on standard cells from three bench runs (``idle``,
+``half`` and ``workload``) on the final netlist with extracted parasitics.
+Idle must be at most 15% and half duty at most 60% of the full-load
+standard-cell power, and at least 90% of the flops must sit behind clock
+gates.
+For IR analysis each ``fakeram_256x64`` draws 1.8 mW and each
+``fakeregfile_128x64`` 2.4 mW at full rate.
+
+Size
+----
+
+LANES is fixed at 32, the largest value that the requirements accept, since
+it divides the 2,048 symbols of a frame into whole lookups and the plan's
+size estimate stayed below the requirements' 50,000 placed cells.
+The RTL is written for 32 lanes only.
+The first synthesis of the full design gave about 23,000 cells and 5,500
+flops, and after the register and area settings were fixed it gives about
+16,800 cells.
+Scan, the clock trees, taps and repair bring the placed block to about
+23,000 cells.
+So the planned size is corrected to about 23,000 placed cells.
+The design is neither padded nor cut to reach the requirements' figure.
+The runs record gives the counts of each run.
+
+Floorplan
+---------
+
+The outline is a 1.25:1 rectangle at 54% utilization of the synthesized cell
+area, with the growth of the scan flops, plus 3,371 um2 of macros.
+The flow computes it from the netlist.
+With 2,972 um2 of cells, 409 um2 of scan growth and 3,371 um2 of macros,
+the core is 125.172 x 99.900 um and the die 127.332 x 102.060 um.
+
+The sensor keep-out is 24 x 24 um, centred at 40% of the die's width from
+its west edge and 40% of its height from its south edge, with a hard
+placement blockage and routing blockages on M1 to M5.
+The rows are cut around it, so no tap, rail or via stack lands inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Content
+   * - north band
+     - the four matcher SRAMs in a row, flush with the core's north edge,
+       pins facing west, a channel of at least 10 um on each pin side for
+       that matcher's chunk register, level-1 table and field select; the
+       row spans 86% of the width, since the core is too narrow for four
+       channels in the west four fifths
+   * - west centre
+     - ingress and gearbox, beside the payload pins
+   * - south and centre, around the keep-out
+     - parity accumulator and solve
+   * - east centre, below the SRAM row
+     - the two 128 x 64 macros side by side, pins facing east, with the
+       systematic word register and the mapper in front of them
+   * - east edge
+     - mapper output flops in lane order
+   * - north-east corner
+     - AXI4-Lite front end and registers, under the control pins
+
+Payload pins are on the west edge (M4 and M6), symbols on the east edge in
+lane order (M4 and M6), and the control, clock, reset and scan pins on the
+north edge over the east fifth (M5 and M7).
+Signals route on M1 to M7.
+The grid has M1 and M2 rails, M5 and M8 straps over the macros to reach
+their M4 supply pins, and M9 straps that are the block's supply pins.
+Nothing of the grid enters the keep-out below M6.
+
+Timing budgets
+--------------
+
+Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF, with 27 ps of
+setup and 8 ps of hold uncertainty and 5% OCV (10% on the macros).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Budget inside the block
+   * - payload input to the ingress register
+     - 888.889 - 400 = 489 ps
+   * - ``s_axis_tready`` flop to the port
+     - 888.889 - 400 = 489 ps
+   * - output register to ``sym_data`` and ``sym_valid``
+     - 888.889 - 355 = 534 ps
+   * - AXI4-Lite in and out, on ``ctrl_clk``
+     - 1777.778 - 890 = 888 ps
+   * - gearbox to chunk register, up to about 110 um of wire
+     - one cycle
+   * - chunk register to SRAM address
+     - one cycle, SRAM setup 50 ps
+   * - SRAM read (218 ps) to label register
+     - one cycle
+   * - accumulator update
+     - one XOR level and wire
+   * - registered valid to the clock gates that it enables
+     - under 400 ps
+   * - crossings between ``clk`` and ``ctrl_clk``
+     - one ``clk`` cycle, with 40 ps more uncertainty
+
+Port delays count from the mean clock arrival at the registers.
+The clock tree's insertion is planned at 300 ps or less at SS, and the
+port registers lie within 30 ps of the mean arrival.
