@@ -97,6 +97,10 @@ reason = "the flops are swapped for scan flops after the floorplan and the sixte
 [power]
 workload = "test=workload"
 mode = "func"
+# The window is the run's steady full load, after the tables are loaded over
+# the control port, so that the drop is judged at full-rate power.
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
 
 # STRUCTURE
 [[allow]]
