@@ -225,6 +225,13 @@ control reset synchronizer, and ``scan_en``.
    * - ``cfg_rate[1:0]``
      - csr, gearbox and matchers
      - ``RATE.rate``, changed only while idle
+   * - ``word_valid``, ``word_data[127:0]``
+     - ingress, gearbox
+     - the accepted payload word, taken by the gearbox in the next cycle
+   * - ``room_if_idle``, ``room_if_accept``
+     - gearbox, ingress
+     - whether the buffer has room for a word two cycles ahead, without and
+       with a word accepted now; the ingress's ready flop follows them
    * - ``alloc_valid``
      - gearbox, matchers and sign pipe
      - an allotment is on ``alloc_chunk`` and ``alloc_sign``
@@ -248,6 +255,21 @@ control reset synchronizer, and ``scan_en``.
    * - ``sw_labels[63:0]``
      - matchers, systematic buffer
      - {matcher 3, ..., matcher 0} ``label_data``
+   * - ``word_valid``, ``word_first``, ``word_last``, ``word_abort``,
+       ``word_data[79:0]``
+     - systematic buffer, parity encoder
+     - the systematic word register, with the frame's first and last word
+       marked
+   * - ``read_valid``, ``read_index[5:0]``
+     - systematic buffer, parity encoder
+     - the symbol word being read, which selects the parity signs
+   * - ``fetch_valid``, ``fetch_index[5:0]``, ``fetch_labels[63:0]``,
+       ``fetch_signs[31:0]``
+     - systematic buffer, mapper
+     - the labels and uniform signs read for one symbol word
+   * - ``parity_signs[31:0]``
+     - parity encoder, mapper
+     - the parity signs of the symbol word (first half of the frame)
    * - ``sym_valid``, ``sym_data``
      - mapper, ports
      - the output register
