@@ -28,6 +28,11 @@ endef
 # The ORFS scripts run on this executable in place of openroad.
 PNR_EXE ?= /usr/local/bin/laypnr
 
+# The clock tree step measures the root pad on estimates that foretell
+# extraction, which laypnr makes from the platform's rules.
+ESTIMATES_SCRIPT := tools/extraction_estimates.tcl
+export EXTRACTION_ESTIMATES_TCL := $(abspath $(ESTIMATES_SCRIPT))
+
 # EQUIVALENCE
 EQ_EXE ?= eqcheck
 
