@@ -143,7 +143,7 @@ do-place:
 # CLOCK TREE, ROUTING AND FINISH
 cts: place
 	$(STAGE) cts --inputs $(FLOW_BUILD)/place/$(TOP).odb $(FLOW_BUILD)/place/$(TOP).sdc flow/pre_cts.tcl \
-	  flow/post_cts.tcl flow/modes.tcl $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) \
+	  flow/post_cts.tcl flow/modes.tcl $(ESTIMATES_SCRIPT) $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) \
 	  --outputs $(FLOW_BUILD)/cts/$(TOP).def -- $(MAKE) do-cts
 
 route: cts
