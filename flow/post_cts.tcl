@@ -100,8 +100,10 @@ while { 1 } {
       lappend loads $iterm
     }
   }
+  # The cell and its output net take different names, since a netlist
+  # cannot hold a cell and a wire of one name.
   set name "${early}_pad_[expr { [llength $pads] + 1 }]"
-  set pad_net [odb::dbNet_create $block $name]
+  set pad_net [odb::dbNet_create $block "${name}_out"]
   $pad_net setSigType CLOCK
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CLOCK_PAD_CELLS) 0]] $name]
   foreach load $loads {
