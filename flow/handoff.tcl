@@ -1,0 +1,31 @@
+# Views of the final block at one corner. Each corner runs in a session of its
+# own: with both loaded, the fast model took the slow clock-to-output times.
+read_db $::env(HANDOFF_ODB)
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+set corner $::env(HANDOFF_CORNER)
+set name [[ord::get_db_block] getName]
+
+# The model comes from the constraints without set_driving_cell, which it
+# would otherwise count into every arc of an input.
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(HANDOFF_SPEF)
+
+# TIMING MODEL
+write_timing_model -library_name ${name}_${corner} $::env(HANDOFF_DIR)/${name}_${corner}.lib
+report_checks -path_delay min_max -format end -group_path_count 1 > $::env(HANDOFF_DIR)/work/${corner}_slack.txt
+
+# ABSTRACT AND CONSTRAINTS
+# Neither depends on the corner, so the slow session writes them.
+if { $corner == "SS" } {
+  write_abstract_lef $::env(HANDOFF_DIR)/${name}.lef
+  foreach {mode sdc} $::env(HANDOFF_MODES) {
+    set_mode $mode
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $::env(HANDOFF_DIR)/${name}_${mode}.sdc
+  }
+}
