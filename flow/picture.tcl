@@ -2,4 +2,18 @@ foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 1200 $::env(PICTURE_PNG)
+
+# Cells, macros and blockages only: the supply grid and the signal wires
+# would hide the keep-out and the macros' outlines.
+gui::show {
+  gui::fit
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+} false
+if { ![file exists $::env(PICTURE_PNG)] } {
+  error "no picture written to $::env(PICTURE_PNG)"
+}
