@@ -241,7 +241,7 @@ PICTURE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR
 .PHONY: flow-picture
 flow-picture: place
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_BUILD)/place/$(TOP).def PICTURE_PNG=$(FLOW_BUILD)/place/$(TOP).png \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1
+	  PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1
 
 # OWN SIGN-OFF CHECKS
 include mk/own_checks.mk
@@ -274,3 +274,68 @@ signoff: final
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
+
+# HAND-OFF VIEWS
+# The final block as a top takes it in: GDS, LEF abstract, netlist, SPEF and
+# Liberty at SS and FF, and the SDC of each mode. Each corner's views come
+# from a session with that corner's libraries alone.
+HANDOFF_DIR     := build/handoff
+HANDOFF_CORNERS := SS FF
+CORNER_LIBS = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(firstword $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*.lib*))))) $(MACRO_LIBS)
+CHECK_HANDOFF = python3 flow/check_handoff.py --def $(FLOW_BUILD)/final/$(TOP).def --lefs $(PICTURE_LEFS) \
+  --libs $(call CORNER_LIBS,SS) --corners $(HANDOFF_CORNERS)
+
+define handoff_corner
+	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(call CORNER_LIBS,$(1))" HANDOFF_ODB=$(abspath $(FLOW_BUILD)/final/$(TOP).odb) \
+	  HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/work/views.sdc) HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_$(1).spef) \
+	  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_MODES="func $(abspath $(FLOW_SDC)) shift $(abspath $(SHIFT_SDC))" \
+	  $(PNR_EXE) -threads $(NUM_CORES) -exit flow/handoff.tcl > $(HANDOFF_DIR)/work/$(1).log 2>&1 \
+	  || (tail -5 $(HANDOFF_DIR)/work/$(1).log; exit 1)
+
+endef
+
+.PHONY: handoff handoff-check handoff-check-bad
+handoff: final
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
+	cp $(FLOW_BUILD)/final/$(TOP).gds $(FLOW_BUILD)/final/$(TOP).v $(HANDOFF_DIR)/
+	HANDOFF_LEFS="$(PICTURE_LEFS)" HANDOFF_DEF=$(FLOW_BUILD)/final/$(TOP).def HANDOFF_SPEF=$(HANDOFF_DIR)/work/$(TOP).spef \
+	  PLATFORM_DIR=$(ASAP7_DIR) RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/handoff_spef.tcl > $(HANDOFF_DIR)/work/spef.log 2>&1 \
+	  || (tail -5 $(HANDOFF_DIR)/work/spef.log; exit 1)
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_DIR)/work/$(TOP).spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
+	sed '/set_driving_cell/d' $(FLOW_SDC) > $(HANDOFF_DIR)/work/views.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(corner)))
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-check:
+	$(CHECK_HANDOFF) --dir $(HANDOFF_DIR)
+
+# The check must fail on a fast model written with the slow libraries loaded,
+# and on an abstract that lacks a pin.
+HANDOFF_BAD = $(HANDOFF_DIR)/work/bad
+handoff-check-bad:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/slow_model $(HANDOFF_BAD)/missing_pin
+	cp -l $(HANDOFF_DIR)/$(TOP)* $(HANDOFF_BAD)/slow_model/
+	rm $(HANDOFF_BAD)/slow_model/$(TOP)_FF.lib
+	sed 's/$(TOP)_SS/$(TOP)_FF/' $(HANDOFF_DIR)/$(TOP)_SS.lib > $(HANDOFF_BAD)/slow_model/$(TOP)_FF.lib
+	cp -l $(HANDOFF_DIR)/$(TOP)* $(HANDOFF_BAD)/missing_pin/
+	rm $(HANDOFF_BAD)/missing_pin/$(TOP).lef
+	sed '/PIN scan_out\[15\]/,/END scan_out\[15\]/d' $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_BAD)/missing_pin/$(TOP).lef
+	@for fault in slow_model missing_pin; do \
+	  if $(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/$$fault > $(HANDOFF_BAD)/$$fault.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/$$fault.log; echo "check_handoff passed the fault $$fault"; exit 1; \
+	  fi; \
+	  if grep -q "read-back session ended" $(HANDOFF_BAD)/$$fault.log; then \
+	    cat $(HANDOFF_BAD)/$$fault.log; echo "check_handoff could not run on the fault $$fault"; exit 1; \
+	  fi; \
+	  echo "check_handoff fails on $$fault:"; grep FAIL $(HANDOFF_BAD)/$$fault.log; \
+	done
+
+# PICTURE OF THE FINAL BLOCK
+.PHONY: flow-picture-final
+flow-picture-final: final
+	rm -f $(FLOW_BUILD)/final/$(TOP).png
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_BUILD)/final/$(TOP).def PICTURE_PNG=$(FLOW_BUILD)/final/$(TOP).png \
+	  PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1 \
+	  || (tail -5 $(FLOW_BUILD)/final/picture.log; exit 1)
