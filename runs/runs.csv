@@ -1,4 +1,5 @@
-run,commit,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,placed_instances,cell_area_um2,note
+run,commit,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,placed_cells,cell_area_um2,note
 r01,b576fd6,placement,+134.6,0,,,,21917,,first synthesis of the full RTL (23243 cells; 5507 flops); placed with the functional constraints and ideal clocks
 r02,b2244e0,GDS,+143,0,+7.6,,0,,,"register names kept in synthesis (16800 cells); first routed layout; sign-off partial: structure, rtl and parasitics failed"
-r03,9578b2f,GDS,+134.7,0,+10.0,14 (adjusted capacity; no edge short of tracks),0,23732,,"memories split into registers; scan port buffers renamed; first whole sign-off"
+r03,9578b2f,GDS,+141.5,0,+7.4,"0 (14 edges over the adjusted capacity, all with free tracks)",0,21358,3821,"memories split into registers; scan port buffers renamed; first whole sign-off: all checks pass but record (no recorded run yet)"
+r04,5188acf,GDS,+118.0,0,+5.6,"0 (37 edges over the adjusted capacity, all with free tracks)",0,20783,3777,"designed clock trees: LVT BUFx12f under an SLVT root, SRAM clock gates sized to drive their pins, ctrl_clk root padded; power judged over the full-load window; SIGNOFF PASS with --record"
