@@ -443,8 +443,8 @@ The first synthesis of the full design gave about 23,000 cells and 5,500
 flops, and after the register and area settings were fixed it gives about
 16,800 cells.
 Scan, the clock trees, taps and repair bring the placed block to about
-23,000 cells.
-So the planned size is corrected to about 23,000 placed cells.
+21,000 cells.
+So the planned size is corrected to about 21,000 placed cells.
 The design is neither padded nor cut to reach the requirements' figure.
 The runs record gives the counts of each run.
 
