@@ -530,3 +530,11 @@ setup and 8 ps of hold uncertainty and 5% OCV (10% on the macros).
 Port delays count from the mean clock arrival at the registers.
 The clock tree's insertion is planned at 300 ps or less at SS, and the
 port registers lie within 30 ps of the mean arrival.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``4ea8651``, with the outline above (die
+127.332 x 102.060 um, 12,995.5 um2).
+From then on an RTL change needs a reason from a report, a review or a
+failing test.
