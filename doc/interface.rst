@@ -31,8 +31,8 @@ Ports
      - in
      - 1
      - async
-     - Core reset, active low. Asserts asynchronously, released through a
-       two-stage synchronizer on ``clk``.
+     - Core reset, active low. May fall and rise at any time. See
+       "Resets" for when each port and unit sees it.
    * - ``ctrl_clk``
      - in
      - 1
@@ -44,8 +44,8 @@ Ports
      - in
      - 1
      - async
-     - Control reset, active low. Asserts asynchronously, released through a
-       two-stage synchronizer on ``ctrl_clk``.
+     - Control reset, active low. May fall and rise at any time. See
+       "Resets".
    * - ``s_axis_tdata``
      - in
      - 128
@@ -60,8 +60,8 @@ Ports
      - out
      - 1
      - ``clk``
-     - Payload ready. Driven from a flop, and forced low at once while
-       ``rst_n`` is low.
+     - Payload ready, driven straight from a flop. Low after the 3rd ``clk``
+       edge once ``rst_n`` falls (see "Resets").
    * - ``sym_data``
      - out
      - 256
@@ -337,9 +337,13 @@ Enable
 Setting ``CTRL.enable`` starts acceptance.
 Clearing it stops acceptance at once: no word is accepted after the write
 response has been issued.
-Frames whose words have all been accepted drain and leave as usual.
-A frame of which only some words have been accepted is discarded, with its
-bits in the gearbox and the part of it already written further down.
+A frame is complete once its last payload word has been accepted, even
+while its last allotments are still in the gearbox.
+Complete frames drain and leave as usual.
+A frame of which only some words have been accepted is discarded, with the
+word in the input register, its bits in the gearbox, its lookups in flight
+and the part of it already written further down, before ``STATUS.idle``
+rises or a new enable takes a word.
 ``STATUS.idle`` rises once the last complete frame has left.
 The next enable starts a new frame with the next accepted word.
 Setting ``CTRL.enable`` again while frames drain resumes acceptance at once,
@@ -350,7 +354,18 @@ Resets
 ------
 
 The two resets act independently.
-While a reset is asserted, no port behind it accepts a transfer:
+A reset pin may fall at any time, and a pulse of any width is seen.
+Every ready is driven straight from a flop, so it changes only at a rising
+edge of its port's clock, and the master and the slave always see the same
+handshakes.
+The readies fall first, and the logic behind a port enters reset only once
+they are low, so no port accepts a transfer while the logic behind it is in
+reset.
+
+Edges are counted from the first rising edge of the named clock after the
+pin changes.
+A ready that is low "after" an edge may still complete a handshake at that
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -360,43 +375,63 @@ While a reset is asserted, no port behind it accepts a transfer:
      - ``rst_n`` low (core reset)
      - ``ctrl_rst_n`` low (control reset)
    * - ``s_axis_tready``
-     - low at once
+     - low after the 3rd ``clk`` edge
      - unchanged
    * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
-     - low at once
-     - low at once
+     - low after the 3rd ``ctrl_clk`` edge
+     - low after the 3rd ``ctrl_clk`` edge
+   * - core logic
+     - in reset from the 11th ``clk`` edge
+     - keeps running
+   * - control slave
+     - takes the core reset at the 4th ``ctrl_clk`` edge (see below)
+     - in reset from the 4th ``ctrl_clk`` edge
    * - frames in flight
-     - flushed, ``sym_valid`` low from the first ``clk`` edge
-     - unchanged, the data path keeps running
+     - flushed, ``sym_valid`` low from the 11th ``clk`` edge
+     - unchanged
    * - ``CTRL``, ``RATE``, ``STATUS``, staging register
      - reset values
      - unchanged
    * - ``LEVEL``, ``L1``, SRAM contents
      - kept
      - kept
-   * - control slave
-     - unchanged (see below)
-     - idle, ``bvalid`` and ``rvalid`` low
 
-The slave samples the core reset, resynchronized on ``ctrl_clk``, in a flop
-at every ``ctrl_clk`` edge, so that all of its state sees the reset in the
-same cycle.
-A response that the slave takes at the first ``ctrl_clk`` edge after
+Because ``ctrl_clk`` is ``clk`` divided by two, the 3rd ``ctrl_clk`` edge
+comes no later than the 6th ``clk`` edge, so the AXI4-Lite readies are low
+at least four ``clk`` cycles before the core enters reset.
+A payload word accepted after ``rst_n`` falls belongs to a frame that the
+reset flushes.
+
+After a pin rises, the logic behind it leaves reset at the 5th edge of its
+clock and the readies may rise from the 6th.
+The AXI4-Lite readies need both resets released, and the core leaves reset
+at the 5th ``clk`` edge, well ahead of the 6th ``ctrl_clk`` edge.
+At power-up both reset pins must be held low together for at least eight
+``ctrl_clk`` cycles with both clocks running.
+
+A request toggle and its tag both return to 0 on either reset, and the core
+never executes a request whose tag is 0.
+So a reset of one domain alone, after any number of accesses, never makes
+the core execute the last access again.
+
+The slave samples the core reset in a flop at every ``ctrl_clk`` edge, so
+that all of its state sees the reset in the same cycle.
+A response that the slave takes at the 4th ``ctrl_clk`` edge after
 ``rst_n`` falls is still issued with its own status, since the core
 finished that access before the reset.
-An access that has been sent to the core and is still without its response
-after that edge completes with SLVERR at the next edge.
+An access that has been sent to the core, or is accepted by the 3rd edge,
+and is still without its response after the 4th edge completes with SLVERR.
 A read queued behind a write (see "Control port") has not been sent, and is
-served normally after the write.
+served normally after the write once the core is out of reset.
 A write that ends so may or may not have taken effect.
 A read that ends so returns 0.
 Half of a write (address or data) taken before the core reset stays taken,
 and the write completes normally once the other half is accepted after the
 reset.
 
-A control reset abandons any access in progress, including half of a write
-that has been taken: the master offers the whole write again after the
-reset.
+A control reset abandons any access in progress, including one accepted by
+the 3rd edge and half of a write that has been taken: the master offers the
+whole write again after the reset.
 A write that reached the core before the control reset may or may not have
 taken effect.
 The core drops the response of an access that it was executing when the
@@ -406,10 +441,3 @@ of an earlier one.
 
 The first access after either reset ends is served normally.
 It may be offered in the first cycle in which the readies are high again.
-
-At power-up both reset pins must be held low together for at least two
-``ctrl_clk`` cycles with both clocks running.
-A reset pin that falls within the setup and hold window of a ``ctrl_clk``
-edge can leave a handshake seen by the master and not by the slave, or the
-other way round, because the readies fall at once.
-The chip should drive both reset pins from flops on their clocks.

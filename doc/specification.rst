@@ -393,18 +393,40 @@ twice.
 The request and response fields are held from before their toggle until
 the next one, and are taken only on the synchronized edge.
 
-Each domain has its own active-low reset, asserted asynchronously and
-released through a two-stage reset synchronizer.
-Four synchronizers serve the two resets on the two clocks, since the AXI4-Lite
-readies take both resets and the core drops a response while the control
-domain is in reset.
+Each domain has its own active-low reset pin, which may fall at any time.
+Four reset synchronizers serve the two pins on the two clocks, since the
+AXI4-Lite readies take both resets and the core drops a response while the
+control domain is in reset.
+In each, the pin clears two catch flops asynchronously, so that a pulse of
+any width is seen, and two more flops resynchronize both the assertion and
+the release.
+Each synchronizer then gives two outputs that change only at its clock's
+edges:
+
+* ``port_open`` falls at the 2nd edge after the pin falls, and every ready
+  behind it is a flop that takes 0 at the next edge.
+* ``reset`` asserts a fixed number of edges after ``port_open`` falls, once
+  the readies are low, and is held until the pin has been released through
+  all four flops, even when the pulse was shorter.
+  ``port_open`` rises one edge after ``reset`` falls.
+
+The delay is one edge on ``ctrl_clk`` and for the core's view of the
+control reset.
+The core's own delay is eight ``clk`` edges, because the AXI4-Lite readies
+take the core reset on ``ctrl_clk`` and are low after the 3rd ``ctrl_clk``
+edge, which is no later than the 6th ``clk`` edge.
+The core is then in reset from the 11th ``clk`` edge after ``rst_n`` falls.
+The interface note, section "Resets", gives every edge.
 Flops behind the synchronizers use synchronous reset, since no ASAP7 scan
 flop has an asynchronous one, and only control state is reset.
 A synchronous reset needs a clock edge, so every clock gate whose group
 holds reset flops is forced open while its domain's reset is asserted.
-Every ready is gated by the output of the reset synchronizer on the port's
-own clock, which falls at once with the pin, so no port completes a
-handshake while the logic behind it is in reset.
+
+The request toggle and its tag return to 0 on either reset, and the core
+executes no request whose tag is 0.
+The edge that a reset of one domain leaves on the toggle is therefore never
+taken as an access, whatever the number of accesses before it.
+
 The bypass of each synchronizer in scan modes is a kit cell, so that
 synthesis cannot add a term that lets the pin reach the flops past
 ``test_mode`` = 0.
