@@ -39,43 +39,46 @@ module witherite_psm
 );
 
   // RESETS
+  // Each synchronizer closes its ports before it resets the logic behind
+  // them. The core waits eight edges, because the AXI4-Lite readies take the
+  // core reset too and fall on ctrl_clk, at most six clk edges after the pin.
+  logic core_port_open;
   logic core_reset;
-  logic core_reset_n;
+  logic ctrl_port_open;
   logic ctrl_reset;
-  logic ctrl_reset_n;
+  logic core_open_on_ctrl;
   logic core_reset_on_ctrl;
-  logic core_reset_on_ctrl_n;
   logic ctrl_reset_on_core;
 
-  wpsm_reset_sync u_core_reset_sync (
+  wpsm_reset_sync #(.DELAY(8)) u_core_reset_sync (
     .clk       (clk),
     .arst_n    (rst_n),
     .test_mode (test_mode),
-    .reset_n   (core_reset_n),
+    .port_open (core_port_open),
     .reset     (core_reset)
   );
 
-  wpsm_reset_sync u_ctrl_reset_sync (
+  wpsm_reset_sync #(.DELAY(1)) u_ctrl_reset_sync (
     .clk       (ctrl_clk),
     .arst_n    (ctrl_rst_n),
     .test_mode (test_mode),
-    .reset_n   (ctrl_reset_n),
+    .port_open (ctrl_port_open),
     .reset     (ctrl_reset)
   );
 
-  wpsm_reset_sync u_core_reset_ctrl_sync (
+  wpsm_reset_sync #(.DELAY(1)) u_core_reset_ctrl_sync (
     .clk       (ctrl_clk),
     .arst_n    (rst_n),
     .test_mode (test_mode),
-    .reset_n   (core_reset_on_ctrl_n),
+    .port_open (core_open_on_ctrl),
     .reset     (core_reset_on_ctrl)
   );
 
-  wpsm_reset_sync u_ctrl_reset_core_sync (
+  wpsm_reset_sync #(.DELAY(1)) u_ctrl_reset_core_sync (
     .clk       (clk),
     .arst_n    (ctrl_rst_n),
     .test_mode (test_mode),
-    .reset_n   (),
+    .port_open (),
     .reset     (ctrl_reset_on_core)
   );
 
@@ -114,7 +117,7 @@ module witherite_psm
   wpsm_axil_slave u_axil (
     .ctrl_clk         (ctrl_clk),
     .reset            (ctrl_reset),
-    .port_enable      (ctrl_reset_n & core_reset_on_ctrl_n),
+    .port_enable      (ctrl_port_open & core_open_on_ctrl),
     .core_in_reset    (core_reset_on_ctrl),
     .scan_en          (scan_en),
     .s_axil_awaddr    (s_axil_awaddr),
@@ -203,7 +206,7 @@ module witherite_psm
     .clk            (clk),
     .reset          (core_reset),
     .scan_en        (scan_en),
-    .port_enable    (core_reset_n),
+    .port_open      (core_port_open),
     .cfg_enable     (cfg_enable),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tvalid  (s_axis_tvalid),
@@ -355,6 +358,27 @@ module witherite_psm
   );
 
   assign back_busy = sysbuf_busy | parity_busy | mapper_busy;
+
+  // RESET ORDER
+  // No port takes a transfer while the logic behind it is in reset.
+  property stream_closed_in_reset;
+    @(posedge clk) disable iff (test_mode)
+      core_reset |-> ~s_axis_tready;
+  endproperty
+
+  property control_closed_in_core_reset;
+    @(posedge clk) disable iff (test_mode)
+      core_reset |-> ~(s_axil_awready | s_axil_wready | s_axil_arready);
+  endproperty
+
+  property control_closed_in_ctrl_reset;
+    @(posedge ctrl_clk) disable iff (test_mode)
+      ctrl_reset | core_reset_on_ctrl |-> ~(s_axil_awready | s_axil_wready | s_axil_arready);
+  endproperty
+
+  assert property (stream_closed_in_reset);
+  assert property (control_closed_in_core_reset);
+  assert property (control_closed_in_ctrl_reset);
 
   // SCAN
   assign scan_out = '0;

@@ -4,7 +4,7 @@ module wpsm_axil_slave
 (
   input  logic                 ctrl_clk,
   input  logic                 reset,
-  input  logic                 port_enable,     // both resets released, seen on ctrl_clk
+  input  logic                 port_enable,     // both ports open, seen on ctrl_clk
   input  logic                 core_in_reset,
   input  logic                 scan_en,
 
@@ -64,9 +64,11 @@ module wpsm_axil_slave
   logic w_handshake;
   logic ar_handshake;
 
-  assign s_axil_awready = awready_q & port_enable;
-  assign s_axil_wready  = wready_q & port_enable;
-  assign s_axil_arready = arready_q & port_enable;
+  // The readies come straight from flops, so that the master and the slave
+  // see the same handshake even when a reset pin falls close to an edge.
+  assign s_axil_awready = awready_q;
+  assign s_axil_wready  = wready_q;
+  assign s_axil_arready = arready_q;
 
   assign aw_handshake = s_axil_awvalid & s_axil_awready;
   assign w_handshake  = s_axil_wvalid & s_axil_wready;
@@ -86,14 +88,14 @@ module wpsm_axil_slave
   assign aw_now = aw_held_q | aw_handshake;
   assign w_now  = w_held_q | w_handshake;
 
-  // A write is served before a read taken in the same cycle. A start needs
-  // no reset term, since the readies block every handshake while the core
-  // is in reset. A queued read holds every ready low and waits for the
-  // core to leave reset.
+  // A write is served before a read taken in the same cycle. A handshake at
+  // the edge where the readies fall still starts its access, and the core
+  // reset that follows aborts it. A queued read holds every ready low and
+  // waits for the core to leave reset.
   assign start_write = ~active & aw_now & w_now;
   assign start_read  = (~active & ar_handshake & ~aw_now & ~w_now) | queued_read;
   assign start       = start_write | start_read;
-  assign queued_read = ar_held_q & ~aw_held_q & ~w_held_q & ~active & ~core_reset_q;
+  assign queued_read = ar_held_q & ~aw_held_q & ~w_held_q & ~active & ~core_reset_q & port_enable;
 
   // RESPONSE DETECTION
   logic                resp_sync;
@@ -138,12 +140,11 @@ module wpsm_axil_slave
   assign active_next  = start | wait_next | bvalid_next | rvalid_next;
 
   // CONTROL FLOPS
-  // The readies reset to 1 so that they rise with port_enable.
   always_ff @(posedge ctrl_clk) begin
     if (reset) begin
-      awready_q     <= 1'b1;
-      wready_q      <= 1'b1;
-      arready_q     <= 1'b1;
+      awready_q     <= 1'b0;
+      wready_q      <= 1'b0;
+      arready_q     <= 1'b0;
       aw_held_q     <= 1'b0;
       w_held_q      <= 1'b0;
       ar_held_q     <= 1'b0;
@@ -155,9 +156,9 @@ module wpsm_axil_slave
       rresp_error_q <= 1'b0;
       req_write_q   <= 1'b0;
     end else begin
-      awready_q <= ~active_next & ~aw_held_next & (~ar_held_next | w_held_next);
-      wready_q  <= ~active_next & ~w_held_next & (~ar_held_next | aw_held_next);
-      arready_q <= ~active_next & ~aw_held_next & ~w_held_next & ~ar_held_next;
+      awready_q <= port_enable & ~active_next & ~aw_held_next & (~ar_held_next | w_held_next);
+      wready_q  <= port_enable & ~active_next & ~w_held_next & (~ar_held_next | aw_held_next);
+      arready_q <= port_enable & ~active_next & ~aw_held_next & ~w_held_next & ~ar_held_next;
       aw_held_q <= aw_held_next;
       w_held_q  <= w_held_next;
       ar_held_q <= ar_held_next;
@@ -178,9 +179,9 @@ module wpsm_axil_slave
   end
 
   // CORE RESET
-  // The core reset asserts at any phase of ctrl_clk. The readies and the
-  // toggle take it at once. The abort takes it from this flop, so that every
-  // flop of the abort sees the same value.
+  // The abort takes the core reset from this flop, one edge after the toggle
+  // and the tag, so that an access started at the edge where the readies
+  // fell is aborted too.
   always_ff @(posedge ctrl_clk) begin
     core_reset_q <= core_in_reset;
   end
@@ -227,9 +228,8 @@ module wpsm_axil_slave
   logic wdata_clk;
   logic rdata_clk;
 
-  // The capture gates leave out the reset term of the readies. A capture
-  // without a handshake is harmless, since the master offers the same
-  // payload again, and no reset edge can split a handshake from its data.
+  // A capture without a handshake is harmless, since the master offers the
+  // same payload again.
   logic aw_offer;
   logic w_offer;
   logic ar_offer;

@@ -434,6 +434,19 @@ module wpsm_csr
       ~resp_load |=> $stable({resp_tag_q, resp_error_q, resp_rdata_q});
   endproperty
 
+  // Tags run 1, 2, 3, 1 from either reset, so an access executed twice or
+  // left out breaks the sequence.
+  logic [TAG_BITS-1:0] executed_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (reset | ctrl_in_reset) begin
+      executed_tag_q <= '0;
+    end else if (execute) begin
+      executed_tag_q <= cmd_tag_q;
+      assert (cmd_tag_q == ((executed_tag_q == 2'd3) ? 2'd1 : executed_tag_q + 2'd1));
+    end
+  end
+
   assert property (one_command);
   assert property (one_strobe);
   assert property (strobe_single_cycle);

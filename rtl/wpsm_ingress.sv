@@ -5,7 +5,7 @@ module wpsm_ingress
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    scan_en,
-  input  logic                    port_enable,      // low at once while rst_n is low
+  input  logic                    port_open,        // low from the 2nd edge after rst_n falls
   input  logic                    cfg_enable,
 
   // PAYLOAD PORT
@@ -31,7 +31,7 @@ module wpsm_ingress
   logic                    unit_clk;
 
   // HANDSHAKE
-  assign s_axis_tready = tready_q & port_enable;
+  assign s_axis_tready = tready_q;
   assign accept        = s_axis_tvalid & s_axis_tready;
 
   // The gearbox takes every word the cycle after its handshake, because the
@@ -42,7 +42,7 @@ module wpsm_ingress
       tready_q     <= 1'b0;
       word_valid_q <= 1'b0;
     end else begin
-      tready_q     <= cfg_enable & (accept ? room_if_accept : room_if_idle);
+      tready_q     <= port_open & cfg_enable & (accept ? room_if_accept : room_if_idle);
       word_valid_q <= accept;
     end
   end
