@@ -65,21 +65,33 @@ foreach flop $scan_flops {
   set domain_of([$flop getName]) [clock_root [$flop findITerm CLK]]
 }
 
-# A synchronizer's first stage takes its D from a flop of the other clock.
-# It may sit inside a chain but never at its end, where scan_out would carry
-# a signal that may be metastable.
+# A synchronizer's first stage takes its D from a flop of the other clock,
+# or from a reset catch flop (an asynchronous clear) through buffers and
+# inverters. It may sit inside a chain but never at its end, where scan_out
+# would carry a signal that may be metastable.
 proc first_stage { flop } {
   global domain_of
-  set driver [driver_of [[$flop findITerm D] getNet]]
-  if { $driver == "NULL" } {
-    return 0
+  set net [[$flop findITerm D] getNet]
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set driver [driver_of $net]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set source [$driver getInst]
+    set source_name [$source getName]
+    if { [string match DFFASR* [[$source getMaster] getName]] } {
+      return 1
+    }
+    if { [info exists domain_of($source_name)] } {
+      return [expr { $domain_of($source_name) != $domain_of([$flop getName]) }]
+    }
+    set input [input_named $source {A}]
+    if { [llength [$source getITerms]] > 4 || $input == "NULL" || [$input getNet] == "NULL" } {
+      return 0
+    }
+    set net [$input getNet]
   }
-  set source [$driver getInst]
-  set source_name [$source getName]
-  if { ![info exists domain_of($source_name)] } {
-    return 0
-  }
-  return [expr { $domain_of($source_name) != $domain_of([$flop getName]) }]
+  return 0
 }
 
 # CHAINS PER DOMAIN
