@@ -25,6 +25,8 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 
 # ORFS
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/$(TOP)/base
+ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/$(TOP)/base
+ORFS_LOGS    = $(FLOW_BUILD)/orfs/logs/asap7/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
@@ -167,6 +169,7 @@ do-route:
 	cp $(FLOW_BUILD)/cts/$(TOP).odb $(ORFS_RESULTS)/4_cts.odb
 	cp $(FLOW_BUILD)/cts/$(TOP).sdc $(ORFS_RESULTS)/4_cts.sdc
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	python3 tools/check_route.py $(ORFS_REPORTS)/5_route_drc.rpt --log $(ORFS_LOGS)/5_2_route.log
 	$(call export_stage,5_route.odb,route)
 	cp $(ORFS_RESULTS)/5_route.sdc $(FLOW_BUILD)/route/$(TOP).sdc
 
@@ -233,7 +236,14 @@ ci-early: place
 
 ci-floorplan: check-floorplan
 
-ci-bad-inputs: check-floorplan-bad
+ci-bad-inputs: check-floorplan-bad check-route-bad
+
+# A report with violations left, and a log that stops before the route's end.
+.PHONY: check-route-bad
+check-route-bad:
+	! python3 tools/check_route.py tools/route_samples/route_left.rpt --log tools/route_samples/route_done.log
+	! python3 tools/check_route.py tools/route_samples/route_clean.rpt --log tools/route_samples/route_stopped.log
+	python3 tools/check_route.py tools/route_samples/route_clean.rpt --log tools/route_samples/route_done.log
 
 # PICTURE OF THE PLACED BLOCK
 PICTURE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)

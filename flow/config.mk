@@ -38,6 +38,8 @@ export PDN_TCL             = $(FLOW_SCRIPTS)pdn.tcl
 export MACRO_CHANNEL     = 10
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1
+# M5 kept clear this wide over each macro's pin edge, half each side of it
+export MACRO_PIN_ESCAPE  = 0.6
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

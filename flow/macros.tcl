@@ -145,3 +145,20 @@ if { $stack_height <= $room } {
   }
 }
 puts [format "Room in front of the buffers: %.2f um" [expr { double($front) / $dbu }]]
+
+# PIN ESCAPES
+# The macros' signal pins are 24 nm squares on M4, one track from the ends of
+# their own M4 supply bars. A via dropped on a pin breaks spacing to those
+# ends, which detailed routing cannot repair, so an M5 obstruction over each
+# pin edge makes every pin leave on M4 first.
+set escape_half [expr { round($::env(MACRO_PIN_ESCAPE) * $dbu / 2.0) }]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+foreach inst [concat $rams $regfiles] {
+  set box [$inst getBBox]
+  set master [$inst getMaster]
+  set pins_west [expr { [orientation_facing $master west] == [$inst getOrient] }]
+  set edge [expr { $pins_west ? [$box xMin] : [$box xMax] }]
+  odb::dbObstruction_create $block $m5 [expr { $edge - $escape_half }] [$box yMin] \
+    [expr { $edge + $escape_half }] [$box yMax]
+  puts [format "Pin escape over %s at x = %.3f um" [$inst getName] [expr { double($edge) / $dbu }]]
+}
