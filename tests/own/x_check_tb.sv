@@ -118,9 +118,10 @@ module x_check_tb;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 8;
     if (!$value$plusargs("idle_cycles=%d", idle_cycles)) idle_cycles = 600;
 
-    // Both resets have acted once each domain has seen a few edges of it, so
-    // the check starts there, before the release.
-    repeat (4) @(posedge ctrl_clk);
+    // The core enters reset at the 11th clk edge, so the check starts after
+    // the eight ctrl_clk cycles of power-up reset that the interface note
+    // asks for, before the release.
+    repeat (8) @(posedge ctrl_clk);
     checking = 1'b1;
     repeat (reset_cycles) @(posedge ctrl_clk);
     #(period_ns / 4.0);
