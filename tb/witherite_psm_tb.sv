@@ -82,13 +82,19 @@ module witherite_psm_tb;
 
   // CLOCKS
   // ctrl_clk toggles on every rising edge of clk, so its rising edges line up
-  // with every other clk rising edge.
+  // with every other clk rising edge. The time of each rising edge is kept
+  // before the edge is driven, so that a ready changed by that edge finds it.
+  realtime clk_rise_time = -1.0;
+  realtime ctrl_rise_time = -1.0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888889;
     clk = 1'b0;
     ctrl_clk = 1'b0;
     forever begin
       #(period_ns / 2.0);
+      clk_rise_time = $realtime;
+      if (!ctrl_clk) ctrl_rise_time = $realtime;
       clk = 1'b1;
       ctrl_clk = !ctrl_clk;
       #(period_ns / 2.0);
@@ -238,14 +244,6 @@ module witherite_psm_tb;
   // the handshake cycle.
   task automatic skew();
     #(period_ns / 10.0);
-  endtask
-
-  task automatic axil_drop();
-    s_axil_awvalid <= 1'b0;
-    s_axil_wvalid <= 1'b0;
-    s_axil_bready <= 1'b0;
-    s_axil_arvalid <= 1'b0;
-    s_axil_rready <= 1'b0;
   endtask
 
   // The write and read channels each have a server process, so tests post a
@@ -532,7 +530,7 @@ module witherite_psm_tb;
         do @(posedge clk); while (!(s_axis_tvalid && s_axis_tready) && !source_stop);
         if (!(s_axis_tvalid && s_axis_tready)) break;
         source_words++;
-        if (word % frame_words == frame_words - 1) push_frame(frame, cycle, stall_free);
+        if (word % frame_words == frame_words - 1 && !payload_flushed) push_frame(frame, cycle, stall_free);
         word++;
       end
       skew();
@@ -549,6 +547,8 @@ module witherite_psm_tb;
     source_pattern = pattern;
     source_stop = 0;
     source_busy = 1;
+    source_words = 0;
+    payload_flushed = 0;
     source_posted++;
   endtask
 
@@ -567,6 +567,62 @@ module witherite_psm_tb;
     source_stop = 0;
   endtask
 
+  // RESET EPISODES
+  // An episode runs from the fall of a reset pin until the readies behind it
+  // may be high again. The counts are of rising edges since the pin fell or
+  // rose, -1 outside an episode. The monitor at edge n sees what the ports
+  // held after edge n - 1, so "low after the 3rd edge" is judged from edge 4.
+  // Both pins are low from time 0, so the power-up reset is an episode too.
+  int  core_fall_clk = 0;        // rst_n, on clk
+  int  core_rise_clk = -1;
+  int  core_fall_ctrl = 0;       // rst_n, on ctrl_clk
+  int  core_rise_ctrl = -1;
+  int  ctrl_fall_ctrl = 0;       // ctrl_rst_n, on ctrl_clk
+  int  ctrl_rise_ctrl = -1;
+  bit  reset_watch;              // the power-up reset has been long enough to judge the readies
+  bit  payload_flushed;          // words accepted from here on belong to flushed frames
+
+  always @(negedge rst_n) begin
+    if (core_fall_clk < 0) core_fall_clk = 0;
+    core_rise_clk = -1;
+    if (core_fall_ctrl < 0) begin
+      core_fall_ctrl = 0;
+      mark_core_reset();
+    end
+    core_rise_ctrl = -1;
+    payload_flushed = 1;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_clk = 0;
+    core_rise_ctrl = 0;
+  end
+
+  always @(negedge ctrl_rst_n) begin
+    if (ctrl_fall_ctrl < 0) ctrl_fall_ctrl = 0;
+    ctrl_rise_ctrl = -1;
+  end
+
+  always @(posedge ctrl_rst_n) ctrl_rise_ctrl = 0;
+
+  function automatic string episode(input string pin, input string clock, input int fall, input int rise);
+    if (rise < 0) return $sformatf("after %s edge %0d since %s fell", clock, fall - 1, pin);
+    return $sformatf("after %s edge %0d since %s fell and %0d since it rose", clock, fall - 1, pin, rise - 1);
+  endfunction
+
+  // READY TIMING
+  // Every ready comes straight from a flop, so it may change only at a rising
+  // edge of its own clock, also when a reset pin falls.
+  always @(s_axis_tready)
+    if (clk_rise_time >= 0.0 && $realtime != clk_rise_time)
+      fail($sformatf("s_axis_tready changed to %b at %0.3f ns, %0.3f ns after the last clk edge",
+                     s_axis_tready, $realtime, $realtime - clk_rise_time));
+
+  always @(s_axil_awready or s_axil_wready or s_axil_arready)
+    if (ctrl_rise_time >= 0.0 && $realtime != ctrl_rise_time)
+      fail($sformatf("control port readies changed to aw %b w %b ar %b at %0.3f ns, %0.3f ns after the last ctrl_clk edge",
+                     s_axil_awready, s_axil_wready, s_axil_arready, $realtime, $realtime - ctrl_rise_time));
+
   // SCOREBOARD
   bit          monitor_on;
   int          out_word;           // words of the current frame seen so far
@@ -578,7 +634,6 @@ module witherite_psm_tb;
   int          stall_free_frames;
   longint      throughput_first;   // cycle of the first word of the second frame
   longint      throughput_last;
-  bit          flush_pending;
   bit          tready_allowed;     // CTRL.enable may be 1
   bit          watch_disable;      // the write in flight clears CTRL.enable
   bit          require_tready;     // idle window: tready must stay high
@@ -595,18 +650,25 @@ module witherite_psm_tb;
     bit handshake;
     int latency;
     if (cycle > watchdog_cycles) fatal($sformatf("watchdog: test %s still running", test_name));
+    if (core_fall_clk >= 0) core_fall_clk++;
+    if (core_rise_clk >= 0) core_rise_clk++;
+
+    // s_axis_tready low after the 3rd clk edge of a core reset
+    if (reset_watch && core_fall_clk >= 4 && s_axis_tready)
+      fail({"s_axis_tready high ", episode("rst_n", "clk", core_fall_clk, core_rise_clk)});
+
     if (monitor_on) begin
       if ($isunknown({s_axis_tready, sym_valid})) fail("s_axis_tready or sym_valid unknown");
 
       // payload port
       handshake = s_axis_tvalid && s_axis_tready;
-      if (!rst_n && s_axis_tready) fail("s_axis_tready high while rst_n is low");
-      if ((!rst_n || flush_pending) && handshake) fail("payload transfer completed in a core reset");
       if (watch_disable && s_axil_bvalid) tready_allowed = 0;
       if (!tready_allowed && s_axis_tready) fail("s_axis_tready high while CTRL.enable is 0");
       if (require_tready && !s_axis_tready) fail("s_axis_tready low while enabled and empty");
 
       // symbol port
+      if (core_fall_clk >= 12 && sym_valid)
+        fail({"sym_valid high ", episode("rst_n", "clk", core_fall_clk, core_rise_clk)});
       if (sym_valid) begin
         if (expected_frames.size() == 0) begin
           fail($sformatf("symbol word 0x%064h with no frame due", sym_data));
@@ -646,15 +708,19 @@ module witherite_psm_tb;
         if (have_last && sym_data !== last_data) fail("sym_data changed while sym_valid was low");
       end
 
-      // A core reset flushes every frame in flight. The word sampled at the
-      // first edge after rst_n falls was still driven before the reset acted.
-      if (flush_pending) begin
+      // The core runs on until it enters reset at the 11th edge, so frames
+      // in flight go on leaving up to that edge and are then flushed.
+      if (core_fall_clk == 3) tready_allowed = 0;
+      if (core_fall_clk == 11) begin
         expected_frames.delete();
         expected_words.delete();
         out_word = 0;
         frames_out = 0;
-        flush_pending = 0;
       end
+    end
+    if (core_fall_clk >= 12 && rst_n && core_rise_clk >= 7) begin
+      core_fall_clk = -1;
+      core_rise_clk = -1;
     end
   end
 
@@ -663,13 +729,10 @@ module witherite_psm_tb;
   bit         w_taken;
   bit         r_taken;
   bit         r_queued;           // the read was taken with part of a write
-  int         b_reset_edges;      // ctrl_clk edges since rst_n fell on an outstanding write, else -1
-  int         r_reset_edges;
-  bit         core_reset_hit;     // an access was outstanding at the last core reset
-  bit         core_reset_own;     // and took its own response at the first edge
-  bit         ctrl_fell;          // ctrl_rst_n fell since the last ctrl_clk edge
-  int         ctrl_reset_edges;
-  bit         core_fell_ctrl;     // rst_n fell since the last ctrl_clk edge
+  int         b_hit_edges;        // ctrl_clk edges since rst_n fell on a write that the reset meets, else -1
+  int         r_hit_edges;
+  bit         core_reset_hit;     // the last core reset met an access
+  bit         core_reset_own;     // which then took its own response
   bit         b_last_valid;
   bit         r_last_valid;
   bit         b_last_handshake;
@@ -678,8 +741,46 @@ module witherite_psm_tb;
   logic [1:0] r_last_resp;
   logic [31:0] r_last_data;
 
+  // An access outstanding when rst_n falls, or accepted by the 3rd edge,
+  // keeps its own response only if that is issued by the 4th edge.
+  function automatic void mark_core_reset();
+    core_reset_hit = 0;
+    core_reset_own = 0;
+    if (aw_taken && w_taken && !s_axil_bvalid) begin
+      b_hit_edges = 0;
+      core_reset_hit = 1;
+    end
+    if (r_taken && !r_queued && !s_axil_rvalid) begin
+      r_hit_edges = 0;
+      core_reset_hit = 1;
+    end
+  endfunction
+
   always @(posedge ctrl_clk) begin
-    bit aw_hs, w_hs, ar_hs, b_hs, r_hs, b_new, r_new, in_reset;
+    bit aw_hs, w_hs, ar_hs, b_hs, r_hs, b_new, r_new, slave_reset;
+    if (core_fall_ctrl >= 0) core_fall_ctrl++;
+    if (core_rise_ctrl >= 0) core_rise_ctrl++;
+    if (ctrl_fall_ctrl >= 0) ctrl_fall_ctrl++;
+    if (ctrl_rise_ctrl >= 0) ctrl_rise_ctrl++;
+
+    // readies may be high again from the 6th edge after the pin rises
+    if (rst_n && core_rise_ctrl >= 7) begin
+      core_fall_ctrl = -1;
+      core_rise_ctrl = -1;
+    end
+    if (ctrl_rst_n && ctrl_rise_ctrl >= 7) begin
+      ctrl_fall_ctrl = -1;
+      ctrl_rise_ctrl = -1;
+    end
+
+    // readies low after the 3rd ctrl_clk edge of either reset
+    if (reset_watch && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+      if (core_fall_ctrl >= 4)
+        fail({"control port ready high ", episode("rst_n", "ctrl_clk", core_fall_ctrl, core_rise_ctrl)});
+      if (ctrl_fall_ctrl >= 4)
+        fail({"control port ready high ", episode("ctrl_rst_n", "ctrl_clk", ctrl_fall_ctrl, ctrl_rise_ctrl)});
+    end
+
     if (monitor_on) begin
       if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
         fail("control port handshake signal unknown");
@@ -688,27 +789,20 @@ module witherite_psm_tb;
       ar_hs = s_axil_arvalid && s_axil_arready;
       b_hs = s_axil_bvalid && s_axil_bready;
       r_hs = s_axil_rvalid && s_axil_rready;
-      in_reset = !ctrl_rst_n || ctrl_fell;
 
-      // no request is taken while either reset is asserted
-      if ((!rst_n || core_fell_ctrl || in_reset) && (aw_hs || w_hs || ar_hs))
-        fail("control request accepted while a reset was asserted");
-      if ((!rst_n || !ctrl_rst_n) && (s_axil_awready || s_axil_wready || s_axil_arready))
-        fail("control port ready high while a reset was asserted");
-
-      if (in_reset) begin
-        // the slave returns to idle from the first edge of a control reset
-        if (ctrl_reset_edges >= 1 && (s_axil_bvalid || s_axil_rvalid))
-          fail("response valid after the first edge of a control reset");
-        if (ctrl_reset_edges >= 1 && (s_axil_bresp !== 2'b00 || s_axil_rresp !== 2'b00 || s_axil_rdata !== '0))
-          fail("bresp, rresp or rdata not 0 after a control reset");
-        ctrl_reset_edges++;
+      // the slave is in reset from the 4th edge of a control reset
+      slave_reset = ctrl_fall_ctrl >= 5;
+      if (slave_reset) begin
+        if (s_axil_bvalid || s_axil_rvalid)
+          fail({"response valid ", episode("ctrl_rst_n", "ctrl_clk", ctrl_fall_ctrl, ctrl_rise_ctrl)});
+        if (s_axil_bresp !== 2'b00 || s_axil_rresp !== 2'b00 || s_axil_rdata !== '0)
+          fail({"bresp, rresp or rdata not 0 ", episode("ctrl_rst_n", "ctrl_clk", ctrl_fall_ctrl, ctrl_rise_ctrl)});
         aw_taken = 0;
         w_taken = 0;
         r_taken = 0;
         r_queued = 0;
-        b_reset_edges = -1;
-        r_reset_edges = -1;
+        b_hit_edges = -1;
+        r_hit_edges = -1;
         b_last_valid = 0;
         r_last_valid = 0;
         b_last_handshake = 0;
@@ -736,32 +830,23 @@ module witherite_psm_tb;
         if (b_last_valid && !b_last_handshake && !s_axil_bvalid) fail("bvalid fell before its handshake");
         if (r_last_valid && !r_last_handshake && !s_axil_rvalid) fail("rvalid fell before its handshake");
 
-        // An access outstanding when rst_n falls keeps its own response only
-        // if the slave takes it at the first edge after the fall. Otherwise
-        // it ends with SLVERR at the second edge.
-        if (b_reset_edges >= 0) begin
-          b_reset_edges++;
-          if (b_reset_edges == 2 && s_axil_bvalid) begin
-            core_reset_own = 1;
-            b_reset_edges = -1;
-          end else if (b_reset_edges == 3) begin
-            if (!s_axil_bvalid || s_axil_bresp !== SLVERR)
-              fail($sformatf("write 0x%04h outstanding at a core reset: bvalid %b bresp %b at the second edge",
-                             write_addr, s_axil_bvalid, s_axil_bresp));
-            b_reset_edges = -1;
-          end
+        // A response issued by the 4th edge after rst_n falls is seen by
+        // edge 5 and may carry its own status. A later one is SLVERR.
+        if (b_hit_edges >= 0) b_hit_edges++;
+        if (r_hit_edges >= 0) r_hit_edges++;
+        if (b_new && b_hit_edges >= 0) begin
+          core_reset_own = b_hit_edges <= 5;
+          if (!core_reset_own && s_axil_bresp !== SLVERR)
+            fail($sformatf("write 0x%04h met by a core reset: bresp %b at ctrl_clk edge %0d",
+                           write_addr, s_axil_bresp, b_hit_edges - 1));
+          b_hit_edges = -1;
         end
-        if (r_reset_edges >= 0) begin
-          r_reset_edges++;
-          if (r_reset_edges == 2 && s_axil_rvalid) begin
-            core_reset_own = 1;
-            r_reset_edges = -1;
-          end else if (r_reset_edges == 3) begin
-            if (!s_axil_rvalid || s_axil_rresp !== SLVERR || s_axil_rdata !== '0)
-              fail($sformatf("read 0x%04h outstanding at a core reset: rvalid %b rresp %b rdata 0x%08h at the second edge",
-                             read_addr, s_axil_rvalid, s_axil_rresp, s_axil_rdata));
-            r_reset_edges = -1;
-          end
+        if (r_new && r_hit_edges >= 0) begin
+          core_reset_own = r_hit_edges <= 5;
+          if (!core_reset_own && (s_axil_rresp !== SLVERR || s_axil_rdata !== '0))
+            fail($sformatf("read 0x%04h met by a core reset: rresp %b rdata 0x%08h at ctrl_clk edge %0d",
+                           read_addr, s_axil_rresp, s_axil_rdata, r_hit_edges - 1));
+          r_hit_edges = -1;
         end
 
         if (aw_hs) aw_taken = 1;
@@ -770,6 +855,21 @@ module witherite_psm_tb;
           r_taken = 1;
           r_queued = aw_hs || w_hs;
         end
+
+        // an access accepted by the 3rd edge after rst_n falls is met too
+        if (core_fall_ctrl >= 1 && core_fall_ctrl <= 3) begin
+          if ((aw_hs || w_hs) && aw_taken && w_taken) begin
+            b_hit_edges = core_fall_ctrl;
+            core_reset_hit = 1;
+            core_reset_own = 0;
+          end
+          if (ar_hs && !r_queued) begin
+            r_hit_edges = core_fall_ctrl;
+            core_reset_hit = 1;
+            core_reset_own = 0;
+          end
+        end
+
         if (b_hs) begin
           aw_taken = 0;
           w_taken = 0;
@@ -781,57 +881,31 @@ module witherite_psm_tb;
         b_last_handshake = b_hs;
         r_last_handshake = r_hs;
       end
-      if (ctrl_rst_n) begin
-        ctrl_fell = 0;
-        ctrl_reset_edges = 0;
-      end
-      core_fell_ctrl = 0;
       b_last_resp = s_axil_bresp;
       r_last_resp = s_axil_rresp;
       r_last_data = s_axil_rdata;
     end
   end
 
-  // RESET EDGES
-  // Readies must fall with the reset pin itself, before any clock edge.
-  always @(negedge rst_n) begin
-    if (monitor_on) begin
-      flush_pending = 1;
-      core_fell_ctrl = 1;
-      tready_allowed = 0;
-      core_reset_hit = 0;
-      core_reset_own = 0;
-      if (aw_taken && w_taken && !s_axil_bvalid) begin
-        b_reset_edges = 0;
-        core_reset_hit = 1;
-      end
-      if (r_taken && !r_queued && !s_axil_rvalid) begin
-        r_reset_edges = 0;
-        core_reset_hit = 1;
-      end
-      #0.001;
-      if (s_axis_tready) fail("s_axis_tready did not fall with rst_n");
-      if (s_axil_awready || s_axil_wready || s_axil_arready)
-        fail("control port ready did not fall with rst_n");
-    end
-  end
-
-  always @(negedge ctrl_rst_n) begin
-    if (monitor_on) begin
-      ctrl_fell = 1;
-      ctrl_reset_edges = 0;
-      #0.001;
-      if (s_axil_awready || s_axil_wready || s_axil_arready)
-        fail("control port ready did not fall with ctrl_rst_n");
-    end
-  end
-
   // RESET CONTROL
   // Edges of the reset pins fall between 5% and 95% of a clk cycle after a
-  // rising edge, so they never coincide with a clock edge.
+  // rising edge, so they never coincide with a clock edge. One edge in three
+  // comes a tenth to a half of a clk cycle ahead of a ctrl_clk edge.
   task automatic random_phase();
-    @(posedge clk);
-    #(period_ns * (0.05 + 0.9 * real'(random_below(2, 1000)) / 1000.0));
+    if (random_below(2, 3) == 0) begin
+      before_ctrl_edge();
+    end else begin
+      @(posedge clk);
+      #(period_ns * (0.05 + 0.9 * real'(random_below(2, 1000)) / 1000.0));
+    end
+  endtask
+
+  task automatic before_ctrl_edge();
+    realtime lead, delay;
+    lead = period_ns * (0.1 + 0.4 * real'(random_below(2, 1000)) / 1000.0);
+    delay = ctrl_rise_time + 2.0 * period_ns - lead - $realtime;
+    if (delay < 0.02 * period_ns) delay += 2.0 * period_ns;
+    #(delay);
   endtask
 
   task automatic assert_core_reset();
@@ -839,23 +913,63 @@ module witherite_psm_tb;
     rst_n = 1'b0;
   endtask
 
+  // An access posted after this returns is offered once the readies are
+  // low, so it comes after the reset and is served normally.
   task automatic release_core_reset();
     random_phase();
     rst_n = 1'b1;
     staging_held = '0;
+    wait (core_fall_ctrl < 0 || core_fall_ctrl >= 3);
   endtask
 
+  // The master abandons its access at the next ctrl_clk edge, so the valids
+  // it drives are still high when the pin falls.
   task automatic assert_ctrl_reset();
     random_phase();
     ctrl_rst_n = 1'b0;
     axil_abandon = 1;
-    axil_drop();
   endtask
 
   task automatic release_ctrl_reset();
     random_phase();
     ctrl_rst_n = 1'b1;
+    wait (ctrl_fall_ctrl < 0 || ctrl_fall_ctrl >= 3);
     axil_abandon = 0;
+  endtask
+
+  // A pulse shorter than a clk cycle, between two edges or across one
+  task automatic short_pulse(input bit core);
+    realtime width;
+    width = period_ns * (0.1 + 0.8 * real'(random_below(2, 1000)) / 1000.0);
+    random_phase();
+    if (core) rst_n = 1'b0;
+    else begin
+      ctrl_rst_n = 1'b0;
+      axil_abandon = 1;
+    end
+    #(width);
+    if (core) begin
+      rst_n = 1'b1;
+      staging_held = '0;
+      wait (core_fall_ctrl < 0 || core_fall_ctrl >= 3);
+    end else begin
+      ctrl_rst_n = 1'b1;
+      wait (ctrl_fall_ctrl < 0 || ctrl_fall_ctrl >= 3);
+      axil_abandon = 0;
+    end
+  endtask
+
+  // Both pins low together for more than eight ctrl_clk cycles, as at
+  // power-up, so every request toggle starts again from 0.
+  task automatic reset_both();
+    random_phase();
+    rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    axil_abandon = 1;
+    repeat (9) @(posedge ctrl_clk);
+    release_ctrl_reset();
+    release_core_reset();
+    wait_ctrl_ready();
   endtask
 
   task automatic wait_clk(input int cycles);
@@ -964,12 +1078,14 @@ module witherite_psm_tb;
 
   // First reset and configuration of every run. Gate-level runs start from
   // random state, so nothing is judged before this reset and every table is
-  // loaded before use.
+  // loaded before use. Both pins stay low together for more than eight
+  // ctrl_clk cycles, which the interface note asks for at power-up.
   task automatic start_run(input string name);
     logic [31:0] config_value;
     rst_n = 1'b0;
     ctrl_rst_n = 1'b0;
-    wait_clk(8);
+    repeat (9) @(posedge ctrl_clk);
+    reset_watch = 1;
     release_ctrl_reset();
     release_core_reset();
     wait_clk(2);
@@ -1334,12 +1450,96 @@ module witherite_psm_tb;
     disable_and_wait_idle();
   endtask
 
+  // Clears CTRL.enable with the source always valid, so that the last word
+  // taken walks through every position of a frame. Each round streams two
+  // whole frames from a frame boundary first, so every clearing is followed
+  // by two bit-exact frames. The write is posted a number of words ahead of
+  // the target, learnt from the last round on the same clk phase, and the
+  // stream starts on either phase because the write is taken on ctrl_clk.
+  task automatic test_disable();
+    int reached [64];
+    int lag [2];
+    int drain_positions [3];
+    int posted, accepted, missing, phase, rounds;
+    axil_random = 0;
+    lag = '{4, 4};
+    foreach (reached[p]) reached[p] = 0;
+
+    // the first and second word after an enable, with no whole frame before
+    for (int delay = 14; delay >= 0 && (reached[0] == 0 || reached[1] == 0); delay--) begin
+      set_enable(1);
+      fork
+        set_enable(0);
+        begin
+          wait_clk(delay);
+          stream_background(0, 1000 * frame_words, FULL);
+        end
+      join
+      wait_clk(8);
+      stop_source();
+      if (source_words == 1 || source_words == 2) reached[source_words - 1]++;
+      wait_idle();
+      set_enable(1);
+      stream(1, 2 * frame_words, FULL);
+      wait_drain();
+      disable_and_wait_idle();
+    end
+    if (reached[0] == 0 || reached[1] == 0) fail("enable was never cleared after the first or second word");
+    foreach (reached[p]) reached[p] = 0;
+
+    // every position after two whole frames, the first position still missing first
+    for (rounds = 0; rounds < 3 * frame_words; rounds++) begin
+      missing = -1;
+      for (int p = frame_words - 1; p >= 0; p--) if (reached[p] == 0) missing = p;
+      if (missing < 0) break;
+      phase = rounds % 2;
+      set_enable(1);
+      wait_clk(phase);
+      stream_background(rounds % case_frames, 1000 * frame_words, FULL);
+      while (source_words < 2 * frame_words + missing + 1 - lag[phase]) @(posedge clk);
+      posted = source_words;
+      set_enable(0);
+      wait_clk(8);
+      stop_source();
+      accepted = source_words;
+      lag[phase] = accepted - posted;
+      reached[(accepted - 1) % frame_words]++;
+      wait_idle();
+    end
+    for (int p = 0; p < frame_words; p++)
+      if (reached[p] == 0) fail($sformatf("enable was never cleared after word %0d of a frame", p));
+    $display("disable sweep: %0d rounds for %0d word positions", rounds, frame_words);
+
+    // Enable set again while frames drain, after a partial frame, after a
+    // whole frame whose last allotments are still in the gearbox, and after
+    // the first word of a frame. The source drops valid for one cycle to
+    // start again at a frame boundary.
+    drain_positions = '{frame_words / 2, frame_words - 1, 0};
+    foreach (drain_positions[i]) begin
+      set_enable(1);
+      stream_background(i, 1000 * frame_words, FULL);
+      while (source_words < 2 * frame_words + drain_positions[i] + 1 - lag[0]) @(posedge clk);
+      set_enable(0);
+      stop_source();
+      $display("enable set again while draining, %0d words taken", source_words);
+      wait_clk(1);
+      stream_background(i + 1, 2 * frame_words, FULL);
+      if (expected_frames.size() == 0) fail("no frame left to drain when enable was set again");
+      set_enable(1);
+      wait_source();
+      wait_drain();
+      disable_and_wait_idle();
+    end
+  endtask
+
   // Starts an access and asserts rst_n at a random phase, mostly while the
   // access is outstanding. Readies may return only after the reset, and the
-  // next access is offered before they do.
+  // next access is offered before they do. An access that the reset meets
+  // ends with SLVERR unless its own response came by the 4th edge, which the
+  // monitor judges.
   task automatic core_reset_across_access(input int kind, input int sweep = -1);
     logic [31:0] data;
-    logic [1:0] resp;
+    logic [1:0] resp, own;
     bit completed, was_random;
     fork
       begin
@@ -1358,9 +1558,10 @@ module witherite_psm_tb;
         // kinds 6 and 7 offer the access in the cycle in which rst_n falls
         if (kind >= 6) begin
           // valid rises a tenth of a cycle after a clk edge, so this falls
-          // before the next edge
+          // before the next ctrl_clk edge
           wait (s_axil_arvalid || s_axil_awvalid);
-          #(period_ns * (0.05 + 0.75 * real'(random_below(2, 1000)) / 1000.0));
+          if (random_below(2, 2) == 0) before_ctrl_edge();
+          else #(period_ns * (0.05 + 0.75 * real'(random_below(2, 1000)) / 1000.0));
           rst_n = 1'b0;
         end else if (sweep >= 0) begin
           // a quarter or three quarters of a cycle after a clk edge
@@ -1378,13 +1579,16 @@ module witherite_psm_tb;
         release_core_reset();
       end
     join
-    if (!completed) fail("access across a core reset did not complete");
-    else if (kind >= 6 && (resp !== OKAY || (kind == 6 && data !== 32'd0)))
-      fail($sformatf("access %0d offered as rst_n fell: response %b", kind, resp));
-    else if ((!core_reset_hit || core_reset_own) && resp !== (kind == 2 ? SLVERR : OKAY))
-      fail($sformatf("access %0d before a core reset: response %b", kind, resp));
+    own = kind == 2 ? SLVERR : OKAY;
+    if (!completed) fail($sformatf("access %0d across a core reset did not complete", kind));
+    else if (!core_reset_hit && resp !== own)
+      fail($sformatf("access %0d served after a core reset: response %b", kind, resp));
+    else if (core_reset_hit && resp !== SLVERR && !(core_reset_own && resp === own))
+      fail($sformatf("access %0d met by a core reset: response %b", kind, resp));
     else if (kind == 5 && resp === OKAY && data !== sram_held[3 * 256 + 200][31:0])
       fail($sformatf("SRAM read before a core reset: 0x%08h", data));
+    else if (kind == 6 && data !== 32'd0 && !core_reset_own)
+      fail($sformatf("RATE read across a core reset: 0x%08h", data));
     was_random = axil_random;
     axil_random = 0;
     if (kind == 4 || kind == 5) readback_sram(123);
@@ -1392,7 +1596,9 @@ module witherite_psm_tb;
     axil_random = was_random;
     read_check(ADDR_STATUS, STATUS_RESET);
     read_check(ADDR_CTRL, 32'd0);
-    read_check(ADDR_RATE, kind == 7 ? 32'd3 : 32'd0);
+
+    // a write of RATE that the reset met is void once the core is out of reset
+    read_check(ADDR_RATE, kind == 7 && !core_reset_hit ? 32'd3 : 32'd0);
     stop_source();
   endtask
 
@@ -1404,17 +1610,55 @@ module witherite_psm_tb;
     for (int i = 0; i < 8; i++) begin
       for (int k = 0; k < i % 4; k++) read_check(ADDR_ID, ID_VALUE);
       if (i % 2 == 1) readback_sram(64 * i + 3);
-      if (core) assert_core_reset();
-      else assert_ctrl_reset();
-      wait_clk(1 + i % 3);
-      if (core) release_core_reset();
-      else release_ctrl_reset();
+      if (i == 3 || i == 6) begin
+        short_pulse(core);
+      end else begin
+        if (core) assert_core_reset();
+        else assert_ctrl_reset();
+        wait_clk(1 + i % 3);
+        if (core) release_core_reset();
+        else release_ctrl_reset();
+      end
       axil_random = 0;
       if (i % 2 == 0) read_check(ADDR_CONFIG, CONFIG_VALUE);
       else readback_sram(64 * i + 300);
       axil_random = was_random;
     end
     if (core) reset_values_check();
+  endtask
+
+  // After a reset of both domains the request toggle starts from 0, so an
+  // odd count of accesses leaves it at 1. The last access sets CTRL.enable,
+  // and the core reset alone must not make the core take it again: CTRL and
+  // RATE read their reset values, and the payload that the source offers
+  // from the reset on is never taken.
+  task automatic no_repeat_after_core_reset(input int rate, input bit odd, input bit traffic);
+    int taken;
+    reset_both();
+    write_check(ADDR_RATE, rate);
+    read_check(ADDR_RATE, rate);
+    if (!odd) read_check(ADDR_ID, ID_VALUE);
+    set_enable(1);
+    if (traffic) begin
+      stream_background(0, 100 * frame_words, FULL);
+      wait_clk(40 + random_below(2, 200));
+    end else begin
+      wait_clk(random_below(2, 40));
+    end
+    assert_core_reset();
+    wait_clk(random_below(2, 6));
+    release_core_reset();
+    if (!traffic) stream_background(0, 100 * frame_words, FULL);
+    taken = source_words;
+
+    // the first access after the reset is offered before the readies return
+    read_check(ADDR_CTRL, 32'd0);
+    read_check(ADDR_RATE, 32'd0);
+    read_check(ADDR_STATUS, STATUS_RESET);
+    wait_clk(150);
+    if (source_words != taken)
+      fail($sformatf("%0d payload words taken after a core reset", source_words - taken));
+    stop_source();
   endtask
 
   task automatic test_core_reset();
@@ -1502,6 +1746,10 @@ module witherite_psm_tb;
       reset_values_check();
     end
 
+    // an odd and an even count of accesses after a reset of both domains,
+    // then the core reset alone in mid-traffic and while idle
+    for (int i = 0; i < 4; i++) no_repeat_after_core_reset(rate, i % 2 == 0, i < 2);
+
     // short resets after a varying number of requests, each followed at once
     // by a read that must take its own response
     reset_storm(1);
@@ -1585,9 +1833,17 @@ module witherite_psm_tb;
         endcase
       end
       begin
-        if (random_below(2, 4) != 0) wait (r_taken || aw_taken || w_taken);
-        wait_clk(random_below(2, 8));
-        assert_ctrl_reset();
+        if (random_below(2, 4) == 0) begin
+          // the pin falls shortly before the edge that takes the request
+          wait (s_axil_arvalid || s_axil_awvalid || s_axil_wvalid);
+          before_ctrl_edge();
+          ctrl_rst_n = 1'b0;
+          axil_abandon = 1;
+        end else begin
+          if (random_below(2, 3) != 0) wait (r_taken || aw_taken || w_taken);
+          wait_clk(random_below(2, 8));
+          assert_ctrl_reset();
+        end
         wait_clk(3 + random_below(2, 8));
         release_ctrl_reset();
       end
@@ -1615,6 +1871,57 @@ module witherite_psm_tb;
     axil_random = was_random;
   endtask
 
+  // The mirror on the control side: after a reset of both domains, an odd
+  // or even count of accesses ending with CTRL.enable = 1, then the control
+  // reset alone. The data path runs on and CTRL still reads 1.
+  task automatic no_repeat_after_ctrl_reset(input bit odd);
+    reset_both();
+    write_check(ADDR_STATUS, STATUS_BUSY_ERROR | STATUS_ADDR_ERROR);
+    read_check(ADDR_ID, ID_VALUE);
+    if (!odd) read_check(ADDR_CONFIG, CONFIG_VALUE);
+    set_enable(1);
+    stream_background(0, 6 * frame_words, FULL);
+    wait_clk(50 + random_below(2, 150));
+    assert_ctrl_reset();
+    wait_clk(2 + random_below(2, 10));
+    release_ctrl_reset();
+    read_check(ADDR_CTRL, 32'd1);
+    read_check(ADDR_STATUS, 32'd0, OKAY, STATUS_IDLE | STATUS_BUSY_ERROR | STATUS_ADDR_ERROR);
+    wait_source();
+    wait_drain();
+    disable_and_wait_idle();
+  endtask
+
+  // Every access in the register map gives the same result when it is
+  // repeated at once, except one that meets the slice busy and would find
+  // it idle later. So the last access before the control reset writes RATE
+  // while the last frame drains and ends with SLVERR. Taken again once the
+  // slice is idle, it would set RATE, so RATE must still read 0.
+  task automatic no_repeat_visible(input bit odd, input int ahead, input int hold);
+    logic [1:0] resp;
+    bit completed, was_random;
+    was_random = axil_random;
+    axil_random = 0;
+    reset_both();
+    if (!odd) read_check(ADDR_ID, ID_VALUE);
+    set_enable(1);
+    stream(0, 2 * frame_words, FULL);
+    set_enable(0);
+    while (expected_frames.size() > 1 || (expected_frames.size() == 1 && out_word < 64 - ahead))
+      @(posedge clk);
+    if (expected_frames.size() == 0) fail("the last frame left before the write of RATE");
+    axil_write(ADDR_RATE, 32'd3, 4'hF, resp, completed);
+    if (resp !== SLVERR) fail($sformatf("write of RATE while the last frame drained: response %b", resp));
+    assert_ctrl_reset();
+    wait_clk(hold);
+    release_ctrl_reset();
+    wait_idle();
+    read_check(ADDR_RATE, 32'd0);
+    write_check(ADDR_STATUS, STATUS_BUSY_ERROR);
+    read_check(ADDR_STATUS, STATUS_IDLE, OKAY, 32'h0000_FFFF);
+    axil_random = was_random;
+  endtask
+
   task automatic test_ctrl_reset();
     axil_random = 1;
     set_enable(1);
@@ -1632,6 +1939,10 @@ module witherite_psm_tb;
     // idle-only accesses across control resets
     for (int i = 0; i < 4; i++) ctrl_reset_across_access(4 + i % 2);
     reset_storm(0);
+
+    // no access taken twice after a control reset alone
+    for (int i = 0; i < 2; i++) no_repeat_after_ctrl_reset(i == 0);
+    for (int i = 0; i < 4; i++) no_repeat_visible(i % 2 == 0, 8 + 6 * i, i < 2 ? 2 : 60);
 
     // the staging register and the tables keep their contents
     write_check(sram_addr(2, 40, 0), 32'h3C5A_A5C3);
@@ -1679,7 +1990,6 @@ module witherite_psm_tb;
     stall_free_frames = 0;
     throughput_first = 0;
     throughput_last = 0;
-    flush_pending = 0;
     tready_allowed = 0;
     watch_disable = 0;
     require_tready = 0;
@@ -1687,13 +1997,12 @@ module witherite_psm_tb;
     w_taken = 0;
     r_taken = 0;
     r_queued = 0;
-    b_reset_edges = -1;
-    r_reset_edges = -1;
+    b_hit_edges = -1;
+    r_hit_edges = -1;
     core_reset_hit = 0;
     core_reset_own = 0;
-    ctrl_fell = 0;
-    ctrl_reset_edges = 0;
-    core_fell_ctrl = 0;
+    reset_watch = 0;
+    payload_flushed = 0;
     b_last_valid = 0;
     r_last_valid = 0;
     b_last_handshake = 0;
@@ -1738,6 +2047,7 @@ module witherite_psm_tb;
       "stalls":     test_stalls();
       "tables":     test_tables();
       "enable":     test_enable();
+      "disable":    test_disable();
       "core_reset": test_core_reset();
       "ctrl_reset": test_ctrl_reset();
       default:      fatal({"unknown test ", test_name});
