@@ -1456,12 +1456,11 @@ module witherite_psm_tb;
   // by two bit-exact frames. The write is posted a number of words ahead of
   // the target, learnt from the last round on the same clk phase, and the
   // stream starts on either phase because the write is taken on ctrl_clk.
-  task automatic test_disable();
+  task automatic disable_sweep();
     int reached [64];
     int lag [2];
     int drain_positions [3];
     int posted, accepted, missing, phase, rounds;
-    axil_random = 0;
     lag = '{4, 4};
     foreach (reached[p]) reached[p] = 0;
 
@@ -1508,7 +1507,7 @@ module witherite_psm_tb;
     end
     for (int p = 0; p < frame_words; p++)
       if (reached[p] == 0) fail($sformatf("enable was never cleared after word %0d of a frame", p));
-    $display("disable sweep: %0d rounds for %0d word positions", rounds, frame_words);
+    $display("disable sweep at rate %0d: %0d rounds for %0d word positions", case_rate, rounds, frame_words);
 
     // Enable set again while frames drain, after a partial frame, after a
     // whole frame whose last allotments are still in the gearbox, and after
@@ -1530,6 +1529,16 @@ module witherite_psm_tb;
       wait_drain();
       disable_and_wait_idle();
     end
+  endtask
+
+  // With the source always valid the throttle takes words back to back at
+  // k = 112 and never at k = 88
+  task automatic test_disable();
+    axil_random = 0;
+    disable_sweep();
+    load_case("rate3");
+    configure(3, 0);
+    disable_sweep();
   endtask
 
   // Starts an access and asserts rst_n at a random phase, mostly while the
