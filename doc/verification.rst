@@ -48,21 +48,73 @@ Runs
        then a rate change and bit-exact frames; enable set again while
        frames drain
      - DR-6
+   * - ``test=disable``
+     - enable cleared with the source always valid, so that the last word
+       taken is each word position of a frame in turn, at k = 88 and
+       k = 112, including the first and second word after an enable and a
+       frame whose last allotments are still in the gearbox; after each,
+       two bit-exact frames from a frame boundary; enable set again while
+       frames drain after a partial, a whole and a just-started frame
+     - DR-6
    * - ``test=core_reset``
      - the core reset alone at random phases with accesses outstanding and
-       offered as the pin falls, an access in the first cycle after, a reset
-       with the payload stopped mid-frame, bursts of short resets
+       offered as the pin falls, some a tenth to a half of a ``clk`` cycle
+       before the ``ctrl_clk`` edge that takes them, an access in the first
+       cycle after, a reset with the payload stopped mid-frame, bursts of
+       short resets and pulses shorter than a cycle; an odd and an even
+       count of accesses after a reset of both domains, the last one setting
+       ``CTRL.enable``, then the core reset alone in mid-traffic and idle:
+       ``CTRL`` and ``RATE`` read their reset values and no payload word is
+       taken afterwards
      - DR-3, DR-4, DR-5
    * - ``test=ctrl_reset``
      - the control reset alone at random phases with the data path running,
-       accesses outstanding and in the first cycle after
+       accesses outstanding, offered shortly before the edge that takes
+       them and in the first cycle after; an odd and an even count of
+       accesses ending with ``CTRL.enable`` set, then the control reset
+       alone: frames stay bit-exact and ``CTRL`` still reads 1; a write of
+       ``RATE`` that meets the last frame draining and ends with SLVERR just
+       before the control reset, after which ``RATE`` must keep its value
      - DR-3, DR-4
 
 Monitors in every run check the control port's protocol (one access at a
-time, responses held and changed only when issued, no handshake while a
-reset pin is low), that ``sym_data`` holds while ``sym_valid`` is low, that
-frames come as 64 consecutive words in arrival order, and that no frame
-sent without stalls takes more than 24 cycles.
+time, responses held and changed only when issued), that ``sym_data``
+holds while ``sym_valid`` is low, that frames come as 64 consecutive words
+in arrival order, and that no frame sent without stalls takes more than 24
+cycles.
+
+Further monitors check the reset order of the interface note, section
+"Resets", in every run:
+
+* Each ready may change only at the time of a rising edge of its own clock
+  (``clk`` for ``s_axis_tready``, ``ctrl_clk`` for the AXI4-Lite readies),
+  also when a reset pin falls.
+* The readies are low after the 3rd edge once a pin falls and stay low until
+  the 6th edge after it rises, the AXI4-Lite readies for both pins.
+  A handshake up to the 3rd edge is allowed.
+* After ``rst_n`` falls, frames in flight go on leaving without a gap up to
+  the 10th ``clk`` edge, ``sym_valid`` is low from the 11th, and a payload
+  word taken after the fall never leads to a frame.
+* An access outstanding when ``rst_n`` falls, or accepted by the 3rd
+  ``ctrl_clk`` edge, has its own response only if that is issued by the 4th
+  edge, and SLVERR (read data 0) otherwise.
+  The slave has no response valid and its response fields at 0 after the
+  4th edge of a control reset.
+* Every access whose handshake the master saw gets its response, unless a
+  control reset abandons it, and no response comes without an accepted
+  access. A master that waits more than 400 ``ctrl_clk`` cycles fails the
+  run.
+
+The power-up reset holds both pins low together for nine ``ctrl_clk``
+cycles with both clocks running.
+
+The note gives the fall and the return of the readies as limits, and the
+bench checks them as limits: a ready may fall before the 3rd edge, and may
+return after the 6th as long as it is back within 100 ``ctrl_clk`` cycles.
+The core's reset at the 11th ``clk`` edge and the slave's at the 4th
+``ctrl_clk`` edge are exact, and are checked from both sides.
+The note gives no edge for the SLVERR of an access that a core reset meets,
+so the bench only requires that it comes.
 
 Results
 -------
@@ -88,9 +140,5 @@ bench can test:
 Known limits
 ------------
 
-* A reset pin that falls within the setup and hold window of a ``ctrl_clk``
-  edge can leave an AXI4-Lite handshake seen by the master and not by the
-  slave, because the readies fall at once. The interface note asks for
-  reset pins driven from flops.
 * The macros' timing views are typical only, so every path through them
   is an estimate with a 10% derate.

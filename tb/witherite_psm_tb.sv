@@ -470,6 +470,7 @@ module witherite_psm_tb;
   bit           source_stop;
   int           source_words;     // words accepted by the last stream call
   int           stall_level;      // 0 to 3, how often the random pattern stalls
+  bit           payload_flushed;  // words taken from here on belong to frames that a core reset flushes
 
   function automatic int source_gap(input int pattern, input int word_in_frame, input int word,
                                     input bit burst);
@@ -580,7 +581,6 @@ module witherite_psm_tb;
   int  ctrl_fall_ctrl = 0;       // ctrl_rst_n, on ctrl_clk
   int  ctrl_rise_ctrl = -1;
   bit  reset_watch;              // the power-up reset has been long enough to judge the readies
-  bit  payload_flushed;          // words accepted from here on belong to flushed frames
 
   always @(negedge rst_n) begin
     if (core_fall_clk < 0) core_fall_clk = 0;
@@ -1564,12 +1564,13 @@ module witherite_psm_tb;
         endcase
       end
       begin
-        // kinds 6 and 7 offer the access in the cycle in which rst_n falls
+        // Kinds 6 and 7 offer the access in the cycle in which rst_n falls.
+        // Valid rises a tenth of a cycle after a clk edge, so this falls
+        // before the next ctrl_clk edge, and sweep -2 puts it a tenth to a
+        // half of a clk cycle before that edge.
         if (kind >= 6) begin
-          // valid rises a tenth of a cycle after a clk edge, so this falls
-          // before the next ctrl_clk edge
           wait (s_axil_arvalid || s_axil_awvalid);
-          if (random_below(2, 2) == 0) before_ctrl_edge();
+          if (sweep == -2 || random_below(2, 2) == 0) before_ctrl_edge();
           else #(period_ns * (0.05 + 0.75 * real'(random_below(2, 1000)) / 1000.0));
           rst_n = 1'b0;
         end else if (sweep >= 0) begin
@@ -1723,6 +1724,9 @@ module witherite_psm_tb;
         core_reset_across_access(sweep % 4 < 2 ? 0 : 3, sweep);
       end
     end
+
+    // rst_n falls shortly before the ctrl_clk edge that takes an access
+    for (int i = 0; i < 6; i++) core_reset_across_access(6 + i % 2, -2);
     axil_random = 1;
 
     // the staging register returns to 0
@@ -1826,7 +1830,7 @@ module witherite_psm_tb;
   // Asserts ctrl_rst_n before, at or after the acceptance of an access. The
   // next access, offered before the readies return, must take its own
   // response and never the stale one.
-  task automatic ctrl_reset_across_access(input int kind);
+  task automatic ctrl_reset_across_access(input int kind, input bit ahead = 0);
     logic [31:0] data;
     logic [1:0] resp;
     bit completed, was_random;
@@ -1842,7 +1846,7 @@ module witherite_psm_tb;
         endcase
       end
       begin
-        if (random_below(2, 4) == 0) begin
+        if (ahead || random_below(2, 4) == 0) begin
           // the pin falls shortly before the edge that takes the request
           wait (s_axil_arvalid || s_axil_awvalid || s_axil_wvalid);
           before_ctrl_edge();
@@ -1945,8 +1949,10 @@ module witherite_psm_tb;
     disable_and_wait_idle();
     read_check(ADDR_RATE, 32'd0);
 
-    // idle-only accesses across control resets
+    // idle-only accesses across control resets, and resets that fall
+    // shortly before the ctrl_clk edge that takes an access
     for (int i = 0; i < 4; i++) ctrl_reset_across_access(4 + i % 2);
+    for (int i = 0; i < 6; i++) ctrl_reset_across_access(i == 3 ? 0 : i, 1);
     reset_storm(0);
 
     // no access taken twice after a control reset alone
