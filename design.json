@@ -63,6 +63,7 @@
       "+test=stalls +seed=2",
       "+test=tables",
       "+test=enable",
+      "+test=disable",
       "+test=core_reset +seed=1",
       "+test=ctrl_reset +seed=1"
     ],

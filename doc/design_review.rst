@@ -43,12 +43,15 @@ sign-off check that fails on the finding's failing case.
        edge, and the word is lost. The AXI readies see a core reset up to
        one ``ctrl_clk`` cycle late.
      - high
-     - Every ready is gated by a reset synchronizer output on the port's own
-       clock that asserts at once. The AXI readies take both resets, the core
-       one resynchronized on ``ctrl_clk``.
+     - The logic behind a port enters reset only after its readies are low,
+       so a word taken after the pin falls is still held, and the reset
+       flushes it with its frame. The AXI readies take both resets, the core
+       one resynchronized on ``ctrl_clk``. The first fix gated the readies
+       with a synchronizer output that fell at once, which R2-2 below
+       replaced.
      - Bench runs ``core_reset`` and ``ctrl_reset``: resets at random phases
-       during handshakes, with a check that no transfer completes while a
-       reset pin is low.
+       during handshakes, with checks that the readies are low after the 3rd
+       edge and that no word taken after ``rst_n`` falls leaves in a frame.
    * - DR-4
      - An access to an SRAM word is pending when the core reset clears the
        request. The slave waits forever, or answers OKAY for a write that
@@ -114,3 +117,63 @@ sign-off check that fails on the finding's failing case.
 
 The payload input budget in the plan read 489 ps where 889 ps less the
 400 ps outside was meant. It was corrected and was not a design fault.
+
+Second review
+-------------
+
+A second reading of the plan, after the RTL freeze, worked three more cases
+through it.
+Each case has a bench check or an assertion that fails on it, and each was
+run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 10 28 24
+
+   * - Id
+     - Case
+     - Outcome
+     - Fix or reason
+     - Covered by
+   * - R2-1
+     - A reset of one domain alone returns only that side's copy of the
+       request toggle to 0. After an odd number of accesses the core would
+       see an edge and execute the last access again, for example
+       ``CTRL.enable`` = 1 right after a core reset.
+     - already handled
+     - The request toggle and its tag return to 0 together on either reset,
+       and the core executes no request whose tag is 0.
+     - Bench runs ``core_reset`` and ``ctrl_reset`` with odd and even access
+       counts before the reset, the last one setting ``CTRL.enable``. Before
+       a control reset the last access is a ``RATE`` write that meets a
+       draining frame, which would change ``RATE`` if it ran again once
+       idle. The register block asserts that executed tags run 1, 2, 3, 1
+       from either reset.
+   * - R2-2
+     - The AXI4-Lite readies were gated by a synchronizer output that falls
+       at once with the pin. A master whose path is longer than the slave's
+       could still take a handshake that the slave had refused, and then
+       wait for a response forever.
+     - fixed
+     - Every ready is a flop. Each reset synchronizer resynchronizes the
+       assertion as well, closes its ports at its 2nd edge and resets the
+       logic behind them only once the readies are low (eight ``clk``
+       edges later in the core, one edge elsewhere).
+     - A bench monitor in every run fails when a ready changes between
+       edges of its clock, and the reset runs check the edge counts of the
+       interface note. The top asserts that no ready is high while the logic
+       behind it is in reset.
+   * - R2-3
+     - Clearing ``CTRL.enable`` with the source always valid can leave the
+       input word and the lookups in flight behind the clear, so that the
+       next enable starts a frame at the wrong word. A frame whose last word
+       was just accepted could also be lost with the gearbox fill.
+     - already handled
+     - The gearbox waits one cycle for the word in flight, keeps allotting a
+       frame whose last word was accepted, and voids a partial frame with an
+       abort marker that travels with its lookups to the systematic buffer
+       and the parity encoder.
+     - Bench run ``disable`` puts the last accepted word on every position
+       of a frame at k = 88 and k = 112 with the source always valid, sets
+       the enable again while frames drain, and checks the following frames
+       bit for bit.

@@ -404,8 +404,12 @@ reset flushes.
 
 After a pin rises, the logic behind it leaves reset at the 5th edge of its
 clock and the readies may rise from the 6th.
-The AXI4-Lite readies need both resets released, and the core leaves reset
-at the 5th ``clk`` edge, well ahead of the 6th ``ctrl_clk`` edge.
+A core reset, once started, runs to the 11th ``clk`` edge even when
+``rst_n`` rises earlier, so after a short pulse the core takes its reset at
+the 11th edge after the fall and leaves reset at the 5th edge after the rise
+or at that 11th edge, whichever is later.
+The AXI4-Lite readies need both resets released, and in either case the
+core has left reset by the 6th ``ctrl_clk`` edge after ``rst_n`` rises.
 At power-up both reset pins must be held low together for at least eight
 ``ctrl_clk`` cycles with both clocks running.
 
@@ -420,7 +424,8 @@ A response that the slave takes at the 4th ``ctrl_clk`` edge after
 ``rst_n`` falls is still issued with its own status, since the core
 finished that access before the reset.
 An access that has been sent to the core, or is accepted by the 3rd edge,
-and is still without its response after the 4th edge completes with SLVERR.
+and is still without its response after the 4th edge completes with SLVERR,
+with ``bvalid`` or ``rvalid`` high from the 5th edge.
 A read queued behind a write (see "Control port") has not been sent, and is
 served normally after the write once the core is out of reset.
 A write that ends so may or may not have taken effect.

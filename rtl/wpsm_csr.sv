@@ -429,9 +429,11 @@ module wpsm_csr
       (|{l1_we_q, lvl_we_q, ram_ce_q}) |=> ~(|{l1_we_q, lvl_we_q, ram_ce_q});
   endproperty
 
+  // A core reset can last a single cycle, and the attempt at its last edge
+  // is not disabled, so the antecedent samples the reset too.
   property response_held;
     @(posedge clk) disable iff (reset)
-      ~resp_load |=> $stable({resp_tag_q, resp_error_q, resp_rdata_q});
+      ~resp_load & ~reset |=> $stable({resp_tag_q, resp_error_q, resp_rdata_q});
   endproperty
 
   // Tags run 1, 2, 3, 1 from either reset, so an access executed twice or
