@@ -3,6 +3,8 @@ NUM_CORES ?= 4
 
 FLOW_BUILD := build/flow
 STAGE_DIR   = $(FLOW_BUILD)/$(1)
+FLOW_HOME  ?= /opt/orfs/flow
+export FLOW_HOME
 ASAP7_DIR   = $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR = $(ASAP7_DIR)/lib/NLDM
 SIGNOFF_SDC_DIR := /opt/signoff
