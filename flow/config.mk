@@ -23,6 +23,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # FLOORPLAN
 export CORE_UTILIZATION_TARGET = 0.54
 export CORE_ASPECT_RATIO_TARGET = 1.25
+# Core width and height frozen with the RTL, which the two lines above gave
+export FROZEN_CORE_SIZE = 125.172 99.900
 export MACRO_AREA_TARGET = 3371
 export KEEPOUT_SIZE  = 24
 export KEEPOUT_X_SHARE = 0.40

@@ -46,6 +46,12 @@ set row_height [expr { double([$site getHeight]) / $dbu }]
 set core_height [expr { round(sqrt($core_area / $aspect) / $row_height) * $row_height }]
 set core_width [expr { round($core_area / $core_height / $site_width) * $site_width }]
 
+# The outline was frozen with the RTL. A later RTL change keeps it, and only
+# the utilization moves.
+if { [info exists ::env(FROZEN_CORE_SIZE)] } {
+  lassign $::env(FROZEN_CORE_SIZE) core_width core_height
+}
+
 # Four rows of margin leave room for the pins' wires between the die edge and
 # the first row.
 set margin_x [expr { 20 * $site_width }]
