@@ -59,7 +59,7 @@ endef
 
 # Each stage runs again only when the content of its inputs has changed.
 # The public target checks the stamp; its do- twin does the work.
-.PHONY: synth floorplan scan-insert global-place scan-stitch resize place cts route final flow-clean
+.PHONY: synth floorplan scan-insert global-place scan-stitch resize place cts route eco final flow-clean
 
 synth:
 	$(STAGE) synth --inputs $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) flow/cell_counts.py \
@@ -155,8 +155,12 @@ route: cts
 	  $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) \
 	  --outputs $(FLOW_BUILD)/route/$(TOP).def -- $(MAKE) do-route
 
-final: route
-	$(STAGE) final --inputs $(FLOW_BUILD)/route/$(TOP).odb $(FLOW_BUILD)/route/$(TOP).sdc flow/final_rc.tcl \
+eco: route
+	$(STAGE) eco --inputs $(FLOW_BUILD)/route/$(TOP).odb $(FLOW_BUILD)/route/$(TOP).sdc flow/eco.tcl $(FLOW_SETTINGS) \
+	  --outputs $(FLOW_BUILD)/eco/$(TOP).def -- $(MAKE) do-eco
+
+final: eco
+	$(STAGE) final --inputs $(FLOW_BUILD)/eco/$(TOP).odb $(FLOW_BUILD)/eco/$(TOP).sdc flow/final_rc.tcl \
 	  $(FLOW_SETTINGS) --outputs $(FLOW_BUILD)/final/$(TOP).def $(FLOW_BUILD)/final/$(TOP).gds -- $(MAKE) do-final
 
 do-cts:
@@ -175,9 +179,20 @@ do-route:
 	$(call export_stage,5_route.odb,route)
 	cp $(ORFS_RESULTS)/5_route.sdc $(FLOW_BUILD)/route/$(TOP).sdc
 
-do-final:
+# ECO: design rules repaired on the routed wires' parasitics
+do-eco:
 	cp $(FLOW_BUILD)/route/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
 	cp $(FLOW_BUILD)/route/$(TOP).sdc $(ORFS_RESULTS)/5_route.sdc
+	mkdir -p $(FLOW_BUILD)/eco
+	ECO_DIR=$(abspath $(FLOW_BUILD))/eco \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	python3 tools/check_route.py $(ORFS_REPORTS)/5_eco_drc.rpt --log $(ORFS_LOGS)/5_4_eco.log
+	$(call export_stage,5_4_eco.odb,eco)
+	cp $(FLOW_BUILD)/route/$(TOP).sdc $(FLOW_BUILD)/eco/$(TOP).sdc
+
+do-final:
+	cp $(FLOW_BUILD)/eco/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
+	cp $(FLOW_BUILD)/eco/$(TOP).sdc $(ORFS_RESULTS)/5_route.sdc
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(FLOW_BUILD)/final
 	for kind in odb def gds v sdc; do cp $(ORFS_RESULTS)/6_final.$$kind $(FLOW_BUILD)/final/$(TOP).$$kind; done
@@ -185,7 +200,7 @@ do-final:
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan \
 	  $(FLOW_BUILD)/scan_insert $(FLOW_BUILD)/global_place $(FLOW_BUILD)/scan_stitch $(FLOW_BUILD)/resize \
-	  $(FLOW_BUILD)/place $(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/final $(FLOW_BUILD)/timing.csv
+	  $(FLOW_BUILD)/place $(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/eco $(FLOW_BUILD)/final $(FLOW_BUILD)/timing.csv
 
 # CHECKS OF THE PLACED DESIGN
 # Unconstrained endpoints, constraints that match nothing, illegal macros and

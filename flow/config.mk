@@ -79,6 +79,12 @@ export CLOCK_PAD_CELLS  = HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_
 export HOLD_SLACK_MARGIN      = 10
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)modes.tcl
 
+# ECO ON THE ROUTED BLOCK
+# Design rules are repaired again on the routed wires' parasitics, with a
+# margin for the difference between this extraction and the sign-off's.
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN  = 10
+
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_rc.tcl
 export GDS_ALLOW_EMPTY      = fake.*
