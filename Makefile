@@ -255,6 +255,13 @@ ci-floorplan: check-floorplan
 
 ci-bad-inputs: check-floorplan-bad check-route-bad
 
+# The ECO with its repair left out and a 100 ps slew limit must stop.
+.PHONY: check-eco-bad
+check-eco-bad: route
+	! $(MAKE) --no-print-directory do-eco ECO_CHECK_ONLY=1 ECO_MAX_TRANSITION=100 > $(FLOW_BUILD)/eco_bad.log 2>&1
+	grep -q "ECO left" $(ORFS_LOGS)/5_4_eco.log
+	@echo "the ECO refused a layout with slew violations left"
+
 # A report with violations left, and a log that stops before the route's end.
 .PHONY: check-route-bad
 check-route-bad:

@@ -28,6 +28,13 @@ proc extract_routed { spef } {
   }
 }
 
+# A tighter limit with the repair left out is the bad input that the check
+# at the end must refuse (make check-eco-bad).
+set check_only [expr { [info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY) }]
+if { [info exists ::env(ECO_MAX_TRANSITION)] } {
+  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+}
+
 define_process_corner -ext_model_index 0 X
 extract_routed $::env(ECO_DIR)/before.spef
 set slew_before [sta::max_slew_violation_count]
@@ -50,7 +57,9 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+if { !$check_only } {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
 
 set changed {}
 foreach inst [$block getInsts] {
