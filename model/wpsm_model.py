@@ -246,6 +246,20 @@ def encode(rate, level1_tables, srams, level, payload, matrix=None):
     return result
 
 
+def encode_enabled(rate, level1_tables, srams, level, episodes, matrix=None):
+    """Symbol words for the payload accepted over several enables, in order.
+
+    Each episode holds the words accepted between setting CTRL.enable and
+    clearing it. A frame is complete once its last word is accepted, every
+    enable starts a new frame, and the words of a frame left partial when
+    the enable clears give nothing.
+    """
+    result = []
+    for words in episodes:
+        result.extend(encode(rate, level1_tables, srams, level, words, matrix))
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description="Encode a payload file with the reference model.")
     parser.add_argument("--rate", type=int, required=True, choices=(0, 1, 2, 3))

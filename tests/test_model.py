@@ -172,6 +172,16 @@ class StepTest(unittest.TestCase):
         self.assertEqual(model.encode(0, level1, srams, level, [0] * 29), [])
         self.assertEqual(len(model.encode(0, level1, srams, level, [0] * 59)), 64)
 
+    def test_enable_restarts_frames(self):
+        level1, srams, level = read_tables(TABLES, 0)
+        rng = SplitMix64(5)
+        first = [rng.next64() | (rng.next64() << 64) for _ in range(30 + 7)]
+        second = [rng.next64() | (rng.next64() << 64) for _ in range(30)]
+        symbols = model.encode_enabled(0, level1, srams, level, [first, second])
+        self.assertEqual(symbols, model.encode(0, level1, srams, level, first[:30] + second))
+        self.assertEqual(len(symbols), 128)
+        self.assertNotEqual(symbols, model.encode(0, level1, srams, level, first + second))
+
 
 # LDPC CODE
 
