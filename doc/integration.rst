@@ -24,9 +24,15 @@ Resets
 
 ``rst_n`` and ``ctrl_rst_n`` are asynchronous, active low, and may be driven
 separately.
-Each is released inside the block through a two-stage synchronizer on its
-own clock, so it needs no timing at the chip level beyond a pulse of at
-least two cycles of its clock.
+Inside the block each pin clears catch flops at once and is then
+resynchronized on each clock that it reaches, for its assertion as well as
+its release, so it needs no timing at the chip level and a pulse of any
+width is taken.
+The readies fall a few edges after the pin and the logic behind them is
+reset later still, which relies on ``ctrl_clk`` running at half the rate
+of ``clk``, as the specification has it.
+At power-up both pins must be held low together for at least eight
+``ctrl_clk`` cycles with both clocks running.
 What each reset does alone is given in the interface note, section
 "Resets".
 
