@@ -66,7 +66,7 @@ load_ff = 8
 scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through two-stage reset synchronizers on each clock that they reach"
+reason = "each reset pin clears a two-flop catch chain asynchronously on each clock that it reaches, and two more flops on that clock resynchronize its assertion and its release"
 
 [[crossing]]
 scheme = "other"
