@@ -491,6 +491,7 @@ module witherite_psm_tb;
     frame.last_cycle = last_cycle;
     frame.stall_free = stall_free;
     expected_frames.push_back(frame);
+    quiet = 0;
     for (int m = 64 * index; m < 64 * index + 64; m++) expected_words.push_back(symbol_mem[m]);
   endtask
 
@@ -583,6 +584,7 @@ module witherite_psm_tb;
   bit  reset_watch;              // the power-up reset has been long enough to judge the readies
 
   always @(negedge rst_n) begin
+    enable_held = 0;
     if (core_fall_clk < 0) core_fall_clk = 0;
     core_rise_clk = -1;
     if (core_fall_ctrl < 0) begin
@@ -670,6 +672,10 @@ module witherite_psm_tb;
       if (core_fall_clk >= 12 && sym_valid)
         fail({"sym_valid high ", episode("rst_n", "clk", core_fall_clk, core_rise_clk)});
       if (sym_valid) begin
+        if (quiet && $realtime > quiet_time) begin
+          fail({"symbol word after ", quiet_cause});
+          quiet = 0;
+        end
         if (expected_frames.size() == 0) begin
           fail($sformatf("symbol word 0x%064h with no frame due", sym_data));
         end else begin
@@ -712,6 +718,7 @@ module witherite_psm_tb;
       // in flight go on leaving up to that edge and are then flushed.
       if (core_fall_clk == 3) tready_allowed = 0;
       if (core_fall_clk == 11) begin
+        enable_held = 0;
         expected_frames.delete();
         expected_words.delete();
         out_word = 0;
@@ -740,6 +747,35 @@ module witherite_psm_tb;
   logic [1:0] b_last_resp;
   logic [1:0] r_last_resp;
   logic [31:0] r_last_data;
+
+  // IDLE WATCH
+  // STATUS read as idle, or an idle-only access that completes with OKAY,
+  // means that the core found CTRL.enable at 0 and no frame in the slice
+  // when it executed the access. So by the response every frame on the
+  // scoreboard has left, and no symbol word may follow until the source
+  // completes a new frame.
+  bit          enable_held;        // CTRL.enable as last written with OKAY
+  bit          quiet;              // no symbol word is due
+  realtime     quiet_time;
+  string       quiet_cause;
+  logic [15:0] ar_addr_taken;
+  logic [15:0] aw_addr_taken;
+  logic [31:0] w_data_taken;
+
+  function automatic bit idle_only(input logic [15:0] addr);
+    return addr[15:2] == ADDR_RATE[15:2] || addr[15:5] == ADDR_LEVEL[15:5]
+           || addr[15:10] == ADDR_L1[15:10] || addr[15:13] == ADDR_SRAM[15:13];
+  endfunction
+
+  function automatic void idle_seen(input string cause);
+    if (enable_held) fail({cause, " while CTRL.enable is 1"});
+    if (expected_frames.size() != 0)
+      fail($sformatf("%s with %0d frames due, %0d words of frame %0d out", cause,
+                     expected_frames.size(), out_word, expected_frames[0].index));
+    quiet = 1;
+    quiet_time = $realtime;
+    quiet_cause = cause;
+  endfunction
 
   // An access outstanding when rst_n falls, or accepted by the 3rd edge,
   // keeps its own response only if that is issued by the 4th edge.
@@ -793,6 +829,7 @@ module witherite_psm_tb;
       // the slave is in reset from the 4th edge of a control reset
       slave_reset = ctrl_fall_ctrl >= 5;
       if (slave_reset) begin
+        if (aw_taken && w_taken && aw_addr_taken[15:2] == ADDR_CTRL[15:2]) enable_held = 0;
         if (s_axil_bvalid || s_axil_rvalid)
           fail({"response valid ", episode("ctrl_rst_n", "ctrl_clk", ctrl_fall_ctrl, ctrl_rise_ctrl)});
         if (s_axil_bresp !== 2'b00 || s_axil_rresp !== 2'b00 || s_axil_rdata !== '0)
@@ -849,11 +886,31 @@ module witherite_psm_tb;
           r_hit_edges = -1;
         end
 
-        if (aw_hs) aw_taken = 1;
-        if (w_hs) w_taken = 1;
+        // responses that show the slice idle
+        if (r_hs && s_axil_rresp === OKAY) begin
+          if (ar_addr_taken[15:2] == ADDR_STATUS[15:2] && s_axil_rdata[0] === 1'b1)
+            idle_seen("STATUS read as idle");
+          else if (idle_only(ar_addr_taken))
+            idle_seen($sformatf("read 0x%04h with OKAY", ar_addr_taken));
+        end
+        if (b_hs && s_axil_bresp === OKAY) begin
+          if (aw_addr_taken[15:2] == ADDR_CTRL[15:2]) enable_held = w_data_taken[0];
+          else if (idle_only(aw_addr_taken))
+            idle_seen($sformatf("write 0x%04h with OKAY", aw_addr_taken));
+        end
+
+        if (aw_hs) begin
+          aw_taken = 1;
+          aw_addr_taken = s_axil_awaddr;
+        end
+        if (w_hs) begin
+          w_taken = 1;
+          w_data_taken = s_axil_wdata;
+        end
         if (ar_hs) begin
           r_taken = 1;
           r_queued = aw_hs || w_hs;
+          ar_addr_taken = s_axil_araddr;
         end
 
         // an access accepted by the 3rd edge after rst_n falls is met too
@@ -2018,6 +2075,13 @@ module witherite_psm_tb;
     core_reset_own = 0;
     reset_watch = 0;
     payload_flushed = 0;
+    enable_held = 0;
+    quiet = 0;
+    quiet_time = 0.0;
+    quiet_cause = "";
+    ar_addr_taken = '0;
+    aw_addr_taken = '0;
+    w_data_taken = '0;
     b_last_valid = 0;
     r_last_valid = 0;
     b_last_handshake = 0;
