@@ -65,7 +65,8 @@
       "+test=enable",
       "+test=disable",
       "+test=core_reset +seed=1",
-      "+test=ctrl_reset +seed=1"
+      "+test=ctrl_reset +seed=1",
+      "+test=drain"
     ],
     "seconds": 15
   },

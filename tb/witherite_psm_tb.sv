@@ -1598,6 +1598,96 @@ module witherite_psm_tb;
     disable_sweep();
   endtask
 
+  // Clears CTRL.enable just after the last word of a frame with the source
+  // always valid, so that one or two whole frames drain, then offers STATUS
+  // reads and idle-only writes back to back until an idle-only access
+  // completes with OKAY. The writes store what the slice already holds, so a
+  // correct slice maps the draining frames unchanged. The first access comes
+  // 0 to 40 cycles after the disable write, at 0 together with it so that the
+  // slave queues it behind the write, and in every other group of four rounds
+  // it reads a LEVEL entry instead of STATUS.
+  task automatic drain_probe(input int rate, input int rounds);
+    int lag [2];
+    int posted, phase, whole, delay, accesses, refused, boundaries, index;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit completed, idle_read, taken;
+    lag = '{4, 4};
+    boundaries = 0;
+    for (int round = 0; round < rounds; round++) begin
+      phase = round % 2;
+      whole = 1 + round / 2 % 2;
+      delay = (7 * round + 5 * rate) % 41;
+      set_enable(1);
+      wait_clk(phase);
+      stream_background(round % case_frames, 1000 * frame_words, FULL);
+      while (source_words < whole * frame_words - lag[phase]) @(posedge clk);
+      posted = source_words;
+      idle_read = 0;
+      refused = 0;
+      taken = 0;
+      fork
+        begin
+          set_enable(0);
+          source_stop = 1;
+        end
+        begin
+          wait_clk(delay);
+          for (accesses = 0; accesses < 60 && !taken; accesses++) begin
+            index = accesses / 2;
+            if (accesses % 2 == 0 && !(accesses == 0 && round / 4 % 2 == 1)) begin
+              axil_read(ADDR_STATUS, data, resp, completed);
+              if (resp !== OKAY) fail($sformatf("STATUS read while draining: response %b", resp));
+              else if (data[0]) idle_read = 1;
+            end else begin
+              if (accesses == 0) begin
+                axil_read(level_addr(round % 8), data, resp, completed);
+                if (data !== (resp === OKAY ? {24'd0, level_held[round % 8]} : 32'd0))
+                  fail($sformatf("LEVEL[%0d] read while draining: 0x%08h %b", round % 8, data, resp));
+              end else begin
+                case (index % 3)
+                  0: axil_write(level_addr(index % 8), {24'd0, level_held[index % 8]}, 4'hF, resp, completed);
+                  1: axil_write(ADDR_RATE, rate, 4'hF, resp, completed);
+                  default: axil_write(l1_addr(index % 4, 5 * index % 64),
+                                      {24'd0, l1_held[64 * (index % 4) + 5 * index % 64]}, 4'hF, resp, completed);
+                endcase
+              end
+              if (resp === OKAY) taken = 1;
+              else if (resp !== SLVERR) fail($sformatf("idle-only access while draining: response %b", resp));
+              else if (idle_read) fail("idle-only access refused after STATUS read as idle");
+              else refused++;
+            end
+          end
+          if (!taken) fail("no idle-only access taken after the drain");
+        end
+      join
+      wait_source();
+      source_stop = 0;
+      lag[phase] = source_words - posted;
+      if (source_words % frame_words == 0) boundaries++;
+      wait_drain();
+      read_check(ADDR_STATUS, refused > 0 ? STATUS_IDLE | STATUS_BUSY_ERROR : STATUS_IDLE, OKAY, 32'h0000_FFFF);
+      if (refused > 0) write_check(ADDR_STATUS, STATUS_BUSY_ERROR);
+    end
+    $display("drain probe at rate %0d: %0d rounds, %0d cleared at a frame boundary", rate, rounds, boundaries);
+    if (2 * boundaries < rounds) fail("enable cleared at a frame boundary in fewer than half the rounds");
+  endtask
+
+  task automatic test_drain();
+    axil_random = 0;
+    for (int rate = 0; rate < 4; rate++) begin
+      if (rate > 0) begin
+        load_case($sformatf("rate%0d", rate));
+        configure(rate, 0);
+      end
+      drain_probe(rate, 32);
+    end
+    set_enable(1);
+    stream(0, 2 * frame_words, FULL);
+    wait_drain();
+    disable_and_wait_idle();
+  endtask
+
   // Starts an access and asserts rst_n at a random phase, mostly while the
   // access is outstanding. Readies may return only after the reset, and the
   // next access is offered before they do. An access that the reset meets
@@ -2129,6 +2219,7 @@ module witherite_psm_tb;
       "disable":    test_disable();
       "core_reset": test_core_reset();
       "ctrl_reset": test_ctrl_reset();
+      "drain":      test_drain();
       default:      fatal({"unknown test ", test_name});
     endcase
     finish_run();
