@@ -76,12 +76,22 @@ Runs
        ``RATE`` that meets the last frame draining and ends with SLVERR just
        before the control reset, after which ``RATE`` must keep its value
      - DR-3, DR-4
+   * - ``test=drain``
+     - enable cleared just after the last word of one or two whole frames
+       at every rate, with the source always valid, then ``STATUS`` reads
+       and idle-only writes of the values already held, back to back from
+       0 to 40 cycles after the disable write until one completes with OKAY
+     - DR-6
 
 Monitors in every run check the control port's protocol (one access at a
 time, responses held and changed only when issued), that ``sym_data``
 holds while ``sym_valid`` is low, that frames come as 64 consecutive words
 in arrival order, and that no frame sent without stalls takes more than 24
 cycles.
+Once a read of ``STATUS`` returns idle, or an idle-only access completes
+with OKAY, the last write of ``CTRL.enable`` must have been 0, no frame may
+still be due, and no symbol word may leave until the source has completed a
+new frame.
 
 Further monitors check the reset order of the interface note, section
 "Resets", in every run:
@@ -136,6 +146,14 @@ bench can test:
   (``u_csr.u_req_sync.meta_q``) inverts both stages alike, so every toggle
   edge is still seen once. It differs only in the edge that a reset leaves,
   which the tag rule already voids.
+
+The drain run cannot place an access between the end of a frame's lookups
+and its first symbol word.
+With ``ctrl_clk`` at half the rate of ``clk``, the earliest access after
+the disable write, a read queued behind it, reaches the core about 17
+``clk`` cycles after the frame's last word is accepted, and the first symbol
+word leaves 12 or 13 cycles after that word.
+A slice that reported idle only in those cycles would pass every run.
 
 Known limits
 ------------
