@@ -123,8 +123,9 @@ bench checks them as limits: a ready may fall before the 3rd edge, and may
 return after the 6th as long as it is back within 100 ``ctrl_clk`` cycles.
 The core's reset at the 11th ``clk`` edge and the slave's at the 4th
 ``ctrl_clk`` edge are exact, and are checked from both sides.
-The note gives no edge for the SLVERR of an access that a core reset meets,
-so the bench only requires that it comes.
+The note gives the 5th ``ctrl_clk`` edge for the SLVERR of an access that a
+core reset meets, but the bench only requires that it comes, so a late
+SLVERR would pass.
 
 Results
 -------
@@ -160,3 +161,11 @@ Known limits
 
 * The macros' timing views are typical only, so every path through them
   is an estimate with a 10% derate.
+* In the four-state simulator the register-file model's checks for unknown
+  enables fire in the first ten ``clk`` edges of power-up, before the core
+  reset acts at the 11th edge. The macros' contents are not defined at
+  power-up in any case, and the Verilator runs that the sign-off command
+  judges start from known values.
+* A core reset after a short ``rst_n`` pulse lasts a single cycle. The
+  register block's held-response assertion fired on it in the four-state
+  simulator until the assertion sampled the reset in its antecedent.
