@@ -134,7 +134,7 @@ The sign-off command's bench, gate-level, coverage and mutant checks gave
 the figures in the README's table.
 Coverage is 100% of lines and branches over all runs.
 
-Of the mutants, four of the latest draw survive.
+Of the mutants, five of the latest draw (run r05) survive.
 Each was looked at, and none changes what the ports show in a way that a
 bench can test:
 
@@ -147,6 +147,12 @@ bench can test:
   (``u_csr.u_req_sync.meta_q``) inverts both stages alike, so every toggle
   edge is still seen once. It differs only in the edge that a reset leaves,
   which the tag rule already voids.
+* The back end's busy term tied to the mapper alone (``sysbuf_busy |
+  parity_busy`` stuck at 0 in ``u_csr.back_busy``) lets ``STATUS.idle``
+  rise while a frame waits for its parity. The drain run and the idle
+  watch were written for it, and no access reaches those cycles, as the
+  next paragraph explains. With ``ctrl_clk`` as fast as ``clk``, outside
+  the specification, a copy of the bench caught it.
 
 The drain run cannot place an access between the end of a frame's lookups
 and its first symbol word.
