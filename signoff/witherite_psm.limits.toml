@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 42000
 
 [limits]
 ir_drop_pct = 3
@@ -66,3 +66,7 @@ max = 32
 figure = "throughput_ratio"
 value = "bench_throughput_gdps / (1.125 * bench_lanes)"
 min = 0.995
+
+[[goal]]
+figure = "die_area_um2"
+max = 12996
