@@ -387,7 +387,13 @@ edge.
      - takes the core reset at the 4th ``ctrl_clk`` edge (see below)
      - in reset from the 4th ``ctrl_clk`` edge
    * - frames in flight
-     - flushed, ``sym_valid`` low from the 11th ``clk`` edge
+     - flushed, ``sym_valid`` low after the 3rd ``clk`` edge
+     - unchanged
+   * - control requests reaching the core
+     - none executed after the 2nd ``clk`` edge
+     - unchanged
+   * - macro chip selects, write and read enables
+     - low after the 3rd ``clk`` edge
      - unchanged
    * - ``CTRL``, ``RATE``, ``STATUS``, staging register
      - reset values
@@ -402,6 +408,16 @@ at least four ``clk`` cycles before the core enters reset.
 A payload word accepted after ``rst_n`` falls belongs to a frame that the
 reset flushes.
 
+The core stops well before its reset.
+Once the core's port closes at the 2nd ``clk`` edge, it executes no control
+request, and ``sym_valid`` falls at the 3rd edge, so that a frame whose words
+are leaving is cut there (``sym_data`` then holds).
+From the 3rd edge every macro's chip select, write enable and read enable
+is low, so no macro takes an access at the 4th edge or later; an access that
+the core started before its port closed reaches its macro by the 3rd edge.
+The SRAM and table contents that the reset keeps are therefore never
+touched by a core in an unknown state.
+
 After a pin rises, the logic behind it leaves reset at the 5th edge of its
 clock and the readies may rise from the 6th.
 A core reset, once started, runs to the 11th ``clk`` edge even when
@@ -412,6 +428,27 @@ The AXI4-Lite readies need both resets released, and in either case the
 core has left reset by the 6th ``ctrl_clk`` edge after ``rst_n`` rises.
 At power-up both reset pins must be held low together for at least eight
 ``ctrl_clk`` cycles with both clocks running.
+Counted from the first edge of each clock with both pins low, these are
+known and at their reset values, even in a four-state simulation where
+every flop starts unknown:
+
+* ``s_axis_tready``, ``sym_valid`` and every macro enable after the 3rd
+  ``clk`` edge;
+* ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` after the
+  3rd ``ctrl_clk`` edge;
+* ``s_axil_bvalid``, ``s_axil_rvalid``, ``s_axil_bresp`` and
+  ``s_axil_rresp`` after the 4th ``ctrl_clk`` edge.
+
+They cannot be known earlier.
+A reset pin may fall at any time, also inside a flop's setup window, so
+only a synchronizer's output, two edges after the pin, may gate logic; an
+asynchronous gate on a macro's enable could cut its clock pulse in the
+middle of an access.
+The macro enables take one edge more, so that an access that the core
+started before its port closed still reaches its macro.
+Before those edges a four-state simulation shows these signals unknown,
+and a macro model may see unknown enables at the first three ``clk``
+edges, before any of its contents is written.
 
 A request toggle and its tag both return to 0 on either reset, and the core
 never executes a request whose tag is 0.

@@ -320,7 +320,9 @@ matchers, the parity network and the mapper hold still while their valid is
 low.
 Tables load only on their write strobes, through gates opened by those
 strobes.
-The six macro clocks are gated by their chip enables.
+The six macro clocks are gated by their chip enables, and every macro
+enable is cut by ``macro_open`` from the 3rd ``clk`` edge of a core reset
+(see "Clocks, resets and modes").
 A gate whose group holds flops with a reset is forced open while the core
 reset (or, on ``ctrl_clk``, the control reset) is asserted, so that the
 synchronous reset reaches every flop.
@@ -416,6 +418,15 @@ The core's own delay is eight ``clk`` edges, because the AXI4-Lite readies
 take the core reset on ``ctrl_clk`` and are low after the 3rd ``ctrl_clk``
 edge, which is no later than the 6th ``clk`` edge.
 The core is then in reset from the 11th ``clk`` edge after ``rst_n`` falls.
+It stops earlier, from its ``port_open`` falling at the 2nd edge: the
+control registers execute no request, and the mapper's output register
+closes, so ``sym_valid`` falls at the 3rd edge.
+A flop on ``clk`` delays ``port_open`` by one edge to ``macro_open``, which
+every macro wrapper ANDs into its chip select, write enable and read enable,
+so no macro takes an access at the 4th edge or later and, at power-up, no
+macro enable is unknown after the 3rd edge.
+The edge between lets an access that the control registers started before
+the port closed reach its macro.
 The interface note, section "Resets", gives every edge.
 Flops behind the synchronizers use synchronous reset, since no ASAP7 scan
 flop has an asynchronous one, and only control state is reset.

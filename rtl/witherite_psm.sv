@@ -82,6 +82,18 @@ module witherite_psm
     .reset     (ctrl_reset_on_core)
   );
 
+  // MACRO ENABLES
+  // Every macro enable is cut one edge after the core port closes, so that
+  // from the 3rd clk edge after rst_n falls no macro takes an access, and at
+  // power-up none sees an unknown enable from that edge on. The edge between
+  // lets an access that the control registers started before the port
+  // closed reach its macro.
+  logic macro_open_q;
+
+  always_ff @(posedge clk) begin
+    macro_open_q <= core_port_open;
+  end
+
   // CONFIGURATION AND TABLE ACCESS
   logic                          cfg_enable;
   logic [1:0]                    cfg_rate;
@@ -153,6 +165,7 @@ module witherite_psm
     .clk            (clk),
     .reset          (core_reset),
     .ctrl_in_reset  (ctrl_reset_on_core),
+    .port_open      (core_port_open),
     .scan_en        (scan_en),
     .req_toggle     (req_toggle),
     .req_tag        (req_tag),
@@ -244,6 +257,7 @@ module witherite_psm
       .clk         (clk),
       .reset       (core_reset),
       .scan_en     (scan_en),
+      .macro_open  (macro_open_q),
       .cfg_rate    (cfg_rate),
       .alloc_valid (alloc_valid),
       .alloc_chunk (alloc_chunk[j*CHUNK_MAX +: CHUNK_MAX]),
@@ -305,6 +319,7 @@ module witherite_psm
     .clk          (clk),
     .reset        (core_reset),
     .scan_en      (scan_en),
+    .macro_open   (macro_open_q),
     .sw_valid     (sw_valid),
     .sw_labels    (sw_labels),
     .sw_signs     (sw_signs),
@@ -342,6 +357,7 @@ module witherite_psm
     .clk          (clk),
     .reset        (core_reset),
     .scan_en      (scan_en),
+    .port_open    (core_port_open),
     .fetch_valid  (fetch_valid),
     .fetch_index  (fetch_index),
     .fetch_labels (fetch_labels),

@@ -5,6 +5,7 @@ module wpsm_csr
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 ctrl_in_reset,
+  input  logic                 port_open,       // low from the 2nd clk edge after rst_n falls
   input  logic                 scan_en,
 
   // REQUEST FROM THE CONTROL PORT
@@ -131,6 +132,9 @@ module wpsm_csr
 
   // ACCESS CHECKS
   // Tag 0 marks the edge that a reset leaves on the request toggle.
+  // A request that arrives once a core reset has closed the port is not
+  // executed: the macros take no access from the 3rd clk edge of the reset,
+  // and the control port answers the request with SLVERR.
   logic execute;
   logic addr_fault;
   logic busy_fault;
@@ -145,7 +149,7 @@ module wpsm_csr
   logic status_clear;
   logic resp_load;
 
-  assign execute      = cmd_valid_q & (cmd_tag_q != '0);
+  assign execute      = cmd_valid_q & (cmd_tag_q != '0) & port_open;
   assign addr_fault   = ~mapped;
   assign busy_fault   = idle_only & ~idle_q;
   assign strobe_fault = cmd_write_q & ~cmd_wstrb_full_q;

@@ -5,6 +5,7 @@ module wpsm_mapper
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   scan_en,
+  input  logic                   port_open,     // low from the 2nd clk edge after rst_n falls
 
   // FETCHED WORD
   input  logic                   fetch_valid,
@@ -43,7 +44,9 @@ module wpsm_mapper
   logic label_clk;
   logic sign_clk;
 
-  assign unit_enable = reset | fetch_valid | map_valid_q | sym_valid_q | lvl_we;
+  // Open while the port is closed too, so that sym_valid falls at the 3rd
+  // edge of a core reset, and is known from that edge at power-up.
+  assign unit_enable = reset | ~port_open | fetch_valid | map_valid_q | sym_valid_q | lvl_we;
 
   wpsm_clock_gate u_unit_gate (
     .clk_in      (clk),
@@ -61,8 +64,8 @@ module wpsm_mapper
     end else begin
       map_valid_q  <= fetch_valid;
       map_last_q   <= fetch_valid & (fetch_index == 6'd63);
-      sym_valid_q  <= map_valid_q;
-      frame_done_q <= map_valid_q & map_last_q;
+      sym_valid_q  <= map_valid_q & port_open;
+      frame_done_q <= map_valid_q & map_last_q & port_open;
     end
   end
 
@@ -126,10 +129,12 @@ module wpsm_mapper
   end
 
   // OUTPUT REGISTER
-  // Closed in reset, because sym_valid falls on the first edge of a reset and sym_data must not change without it.
+  // Closed once a core reset has closed the port, because sym_valid falls at
+  // the next edge and sym_data must not change without it. From the 4th edge
+  // the macros take no access, so no later word could be right.
   logic output_load;
 
-  assign output_load = map_valid_q & ~reset;
+  assign output_load = map_valid_q & ~reset & port_open;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_output
     logic                  group_clk;

@@ -5,6 +5,7 @@ module wpsm_matcher
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  scan_en,
+  input  logic                  macro_open,   // low from the 3rd clk edge after rst_n falls
   input  logic [1:0]            cfg_rate,
 
   // ALLOTMENT
@@ -144,13 +145,14 @@ module wpsm_matcher
   logic [63:0] ram_word;
 
   wpsm_ram_256x64 u_ram (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (lookup_valid_q | ram_ce),
-    .we      (ram_ce & ram_we),
-    .addr    (lookup_valid_q ? chunk_q[7:0] : ram_addr),
-    .wdata   (ram_wdata),
-    .rdata   (ram_word)
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .macro_open (macro_open),
+    .ce         (lookup_valid_q | ram_ce),
+    .we         (ram_ce & ram_we),
+    .addr       (lookup_valid_q ? chunk_q[7:0] : ram_addr),
+    .wdata      (ram_wdata),
+    .rdata      (ram_word)
   );
 
   assign ram_rdata = ram_word;

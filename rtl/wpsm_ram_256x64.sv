@@ -2,6 +2,7 @@
 module wpsm_ram_256x64 (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        macro_open,   // low from the 3rd clk edge after rst_n falls: no access
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -10,18 +11,25 @@ module wpsm_ram_256x64 (
 );
 
   logic macro_clk;
+  logic macro_ce;
+  logic macro_we;
+
+  // Closed from the 3rd clk edge of a core reset, so that the macro takes no
+  // access with an unknown enable at power-up.
+  assign macro_ce = ce & macro_open;
+  assign macro_we = we & macro_open;
 
   wpsm_clock_gate u_clock_gate (
     .clk_in      (clk),
-    .enable      (ce),
+    .enable      (macro_ce),
     .test_enable (scan_en),
     .clk_out     (macro_clk)
   );
 
   fakeram_256x64 u_macro (
     .clk     (macro_clk),
-    .ce_in   (ce),
-    .we_in   (we),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
     .addr_in (addr),
     .wd_in   (wdata),
     .rd_out  (rdata)

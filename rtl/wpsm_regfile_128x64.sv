@@ -2,6 +2,7 @@
 module wpsm_regfile_128x64 (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        macro_open,   // low from the 3rd clk edge after rst_n falls: no access
 
   // WRITE PORT
   input  logic        wen,
@@ -17,17 +18,24 @@ module wpsm_regfile_128x64 (
 
   logic write_clk;
   logic read_clk;
+  logic macro_wen;
+  logic macro_ren;
+
+  // Closed from the 3rd clk edge of a core reset, so that the macro takes no
+  // access with an unknown enable at power-up.
+  assign macro_wen = wen & macro_open;
+  assign macro_ren = ren & macro_open;
 
   wpsm_clock_gate u_write_gate (
     .clk_in      (clk),
-    .enable      (wen),
+    .enable      (macro_wen),
     .test_enable (scan_en),
     .clk_out     (write_clk)
   );
 
   wpsm_clock_gate u_read_gate (
     .clk_in      (clk),
-    .enable      (ren),
+    .enable      (macro_ren),
     .test_enable (scan_en),
     .clk_out     (read_clk)
   );
@@ -35,8 +43,8 @@ module wpsm_regfile_128x64 (
   fakeregfile_128x64 u_macro (
     .wclk      (write_clk),
     .rclk      (read_clk),
-    .wen_in    (wen),
-    .ren_in    (ren),
+    .wen_in    (macro_wen),
+    .ren_in    (macro_ren),
     .waddr_in  (waddr),
     .raddr_in  (raddr),
     .wdata_in  (wdata),

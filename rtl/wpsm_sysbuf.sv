@@ -5,6 +5,7 @@ module wpsm_sysbuf
   input  logic                             clk,
   input  logic                             reset,
   input  logic                             scan_en,
+  input  logic                             macro_open,   // low from the 3rd clk edge after rst_n falls
 
   // SYSTEMATIC WORD
   input  logic                             sw_valid,
@@ -137,15 +138,16 @@ module wpsm_sysbuf
   // LABEL BUFFER
   // Row {slot, t} holds the labels of word t.
   wpsm_regfile_128x64 u_label_buffer (
-    .clk     (unit_clk),
-    .scan_en (scan_en),
-    .wen     (buffer_write),
-    .waddr   ({word_slot_q, word_index_q}),
-    .wdata   (word_labels_q),
-    .wmask   ('1),
-    .ren     (label_read),
-    .raddr   ({read_slot_q, read_count_q[2:0], read_count_q[5:3]}),
-    .rdata   (fetch_labels)
+    .clk        (unit_clk),
+    .scan_en    (scan_en),
+    .macro_open (macro_open),
+    .wen        (buffer_write),
+    .waddr      ({word_slot_q, word_index_q}),
+    .wdata      (word_labels_q),
+    .wmask      ('1),
+    .ren        (label_read),
+    .raddr      ({read_slot_q, read_count_q[2:0], read_count_q[5:3]}),
+    .rdata      (fetch_labels)
   );
 
   // SIGN BUFFER
@@ -159,15 +161,16 @@ module wpsm_sysbuf
   end
 
   wpsm_regfile_128x64 u_sign_buffer (
-    .clk     (unit_clk),
-    .scan_en (scan_en),
-    .wen     (buffer_write),
-    .waddr   ({word_slot_q, 2'b00, word_index_q[5:2]}),
-    .wdata   ({4{word_signs_q}}),
-    .wmask   (sign_wmask),
-    .ren     (sign_read),
-    .raddr   ({read_slot_q, 2'b00, read_count_q[4:1]}),
-    .rdata   (sign_rdata)
+    .clk        (unit_clk),
+    .scan_en    (scan_en),
+    .macro_open (macro_open),
+    .wen        (buffer_write),
+    .waddr      ({word_slot_q, 2'b00, word_index_q[5:2]}),
+    .wdata      ({4{word_signs_q}}),
+    .wmask      (sign_wmask),
+    .ren        (sign_read),
+    .raddr      ({read_slot_q, 2'b00, read_count_q[4:1]}),
+    .rdata      (sign_rdata)
   );
 
   // INTERLEAVED READER
