@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check in a four-state simulation that no control output is unknown once both resets have acted."""
+"""Check in a four-state simulation from power-up that the control outputs and the macro enables are known and at rest
+from the edges that the interface note gives."""
 
 import argparse
 import json
@@ -12,6 +13,7 @@ import netlist
 from netlist import CheckError
 
 NAME = "x_check"
+MACROS = 6
 OUTPUTS = ["s_axis_tready", "sym_valid", "s_axil_awready", "s_axil_wready", "s_axil_arready",
            "s_axil_bvalid", "s_axil_rvalid", "s_axil_bresp", "s_axil_rresp"]
 
@@ -26,8 +28,8 @@ def simulate(label, sources, args, models):
         handle.write(f"-v {os.path.abspath(models)}\n")
 
     # Every cell and register starts unknown. The macros' models assert on
-    # unknown controls before the reset has reached them, so assertions are
-    # left out; the outputs alone are judged.
+    # unknown controls in the first clk edges, so assertions are left out;
+    # the bench's watchers judge the outputs and the macro enables.
     log = os.path.join(work, "simulation.log")
     code, text, seconds = figures.run(
         [sys.executable, args.simulator, "--top", "x_check_tb", "--files", files, "--no-assertions",
@@ -37,15 +39,27 @@ def simulate(label, sources, args, models):
         raise CheckError(f"the {label} simulation ended with exit {code} before XCHECK DONE (log {log})")
     results = {}
     for output in OUTPUTS:
-        known = re.search(r"^XCHECK " + output + r" known\s*$", text, re.M)
-        unknown = re.search(r"^XCHECK " + output + r" unknown in (\d+) cycles from ([\d.]+) ns", text, re.M)
-        if known:
-            results[output] = {"unknown_cycles": 0}
-        elif unknown:
-            results[output] = {"unknown_cycles": int(unknown.group(1)), "first_unknown_ns": float(unknown.group(2))}
-        else:
-            raise CheckError(f"the {label} simulation printed no verdict for {output} (log {log})")
+        results[output] = verdict(text, re.escape(output), output, label, log)
+    macros = re.findall(r"^XCHECK macro (\S+) enables", text, re.M)
+    if len(macros) != MACROS or len(set(macros)) != MACROS:
+        raise CheckError(f"the {label} simulation reported {len(set(macros))} macros, not {MACROS} (log {log})")
+    for macro in macros:
+        results[f"macro {macro}"] = verdict(text, "macro " + re.escape(macro) + " enables", macro, label, log)
     return results, int(done.group(1)), seconds
+
+
+def verdict(text, pattern, name, label, log):
+    known = re.search(r"^XCHECK " + pattern + r" known\s*$", text, re.M)
+    unknown = re.search(r"^XCHECK " + pattern + r" unknown in (\d+) cycles from ([\d.]+) ns", text, re.M)
+    active = re.search(r"^XCHECK " + pattern + r" (?:not at its reset value|active in reset) in (\d+) cycles from ([\d.]+) ns",
+                       text, re.M)
+    if known:
+        return {"unknown_cycles": 0, "active_cycles": 0}
+    if unknown:
+        return {"unknown_cycles": int(unknown.group(1)), "first_unknown_ns": float(unknown.group(2))}
+    if active:
+        return {"unknown_cycles": 0, "active_cycles": int(active.group(1)), "first_active_ns": float(active.group(2))}
+    raise CheckError(f"the {label} simulation printed no verdict for {name} (log {log})")
 
 
 def main():
@@ -82,6 +96,9 @@ def main():
                 if record["unknown_cycles"]:
                     notes.append(f"{label}: {output} unknown in {record['unknown_cycles']} of {cycles} cycles, "
                                  f"first at {record['first_unknown_ns']:.3f} ns")
+                elif record.get("active_cycles"):
+                    notes.append(f"{label}: {output} off its reset value in {record['active_cycles']} cycles "
+                                 f"of the reset, first at {record['first_active_ns']:.3f} ns")
         passed = not notes
         figures.write_figures(args.figures, NAME, passed, {
             "netlist": args.netlist, "reset_ctrl_clk_cycles": args.reset_cycles,
@@ -89,8 +106,9 @@ def main():
         for note in notes:
             print(f"  {note}")
         cycles = min(result["cycles_checked"] for result in results.values())
-        summary = (f"{len(OUTPUTS)} control outputs on the {' and the '.join(results)}, "
-                   f"{len(notes)} unknown, over {cycles} clk cycles from the resets with idle inputs")
+        summary = (f"{len(OUTPUTS)} control outputs and the enables of {MACROS} macros on the "
+                   f"{' and the '.join(results)}, {len(notes)} faults, over {cycles} clk cycles from power-up "
+                   f"with idle inputs")
         return figures.verdict(NAME, passed, summary)
 
     return figures.main_guard(NAME, args.figures, body)

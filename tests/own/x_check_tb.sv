@@ -54,6 +54,9 @@ module x_check_tb;
   end
 
   // CONTROL OUTPUTS
+  // Each output is judged from the edge of its own clock after which the
+  // interface note gives it as known, counted from time zero with both
+  // reset pins low. Until the pins rise it must also hold its reset value.
   localparam int OUTPUTS = 9;
 
   wire [OUTPUTS-1:0] unknown = {
@@ -68,28 +71,69 @@ module x_check_tb;
     $isunknown(s_axil_rresp)
   };
 
+  wire [OUTPUTS-1:0] active = {
+    s_axis_tready !== 1'b0,
+    sym_valid !== 1'b0,
+    s_axil_awready !== 1'b0,
+    s_axil_wready !== 1'b0,
+    s_axil_arready !== 1'b0,
+    s_axil_bvalid !== 1'b0,
+    s_axil_rvalid !== 1'b0,
+    s_axil_bresp !== 2'b00,
+    s_axil_rresp !== 2'b00
+  };
+
   string names [OUTPUTS] = '{
     "s_axil_rresp", "s_axil_bresp", "s_axil_rvalid", "s_axil_bvalid", "s_axil_arready",
     "s_axil_wready", "s_axil_awready", "sym_valid", "s_axis_tready"
   };
 
+  // edges after which each output is known: on ctrl_clk, else on clk
+  int  known_after [OUTPUTS] = '{4, 4, 4, 4, 3, 3, 3, 3, 3};
+  bit  on_ctrl_clk [OUTPUTS] = '{1, 1, 1, 1, 1, 1, 1, 0, 0};
+
   int   unknown_cycles [OUTPUTS];
   real  first_unknown_ns [OUTPUTS];
-  bit   checking;
+  int   active_cycles [OUTPUTS];
+  real  first_active_ns [OUTPUTS];
+  int   clk_edges;
+  int   ctrl_clk_edges;
+  bit   in_reset;
+  bit   report;
   int   checked_cycles;
+
+  always @(posedge clk) clk_edges++;
+  always @(posedge ctrl_clk) ctrl_clk_edges++;
 
   // Outputs are sampled in the middle of each clk cycle, clear of both edges.
   always @(negedge clk) begin
-    if (checking) begin
-      checked_cycles++;
-      for (int i = 0; i < OUTPUTS; i++) begin
+    checked_cycles++;
+    for (int i = 0; i < OUTPUTS; i++) begin
+      if ((on_ctrl_clk[i] ? ctrl_clk_edges : clk_edges) >= known_after[i]) begin
         if (unknown[i]) begin
           if (unknown_cycles[i] == 0) first_unknown_ns[i] = $realtime;
           unknown_cycles[i]++;
+        end else if (in_reset && active[i]) begin
+          if (active_cycles[i] == 0) first_active_ns[i] = $realtime;
+          active_cycles[i]++;
         end
       end
     end
   end
+
+  // MACRO ENABLES
+  // A watcher sits in every macro model, in the RTL and in the netlist alike.
+  // Its enables must be known after the 3rd clk edge, and low until the pins
+  // rise.
+  bind fakeram_256x64 x_check_macro_watch u_x_check_watch (
+    .clk     (x_check_tb.clk),
+    .enables ({ce_in, we_in})
+  );
+
+  bind fakeregfile_128x64 x_check_macro_watch u_x_check_watch (
+    .clk     (x_check_tb.clk),
+    .enables ({wen_in, ren_in})
+  );
 
   // RESETS, THEN IDLE INPUTS
   int reset_cycles;
@@ -112,19 +156,23 @@ module x_check_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    checking = 1'b0;
+    in_reset = 1'b1;
+    report = 1'b0;
     checked_cycles = 0;
-    for (int i = 0; i < OUTPUTS; i++) unknown_cycles[i] = 0;
+    clk_edges = 0;
+    ctrl_clk_edges = 0;
+    for (int i = 0; i < OUTPUTS; i++) begin
+      unknown_cycles[i] = 0;
+      active_cycles[i] = 0;
+    end
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 8;
     if (!$value$plusargs("idle_cycles=%d", idle_cycles)) idle_cycles = 600;
 
-    // The core enters reset at the 11th clk edge, so the check starts after
-    // the eight ctrl_clk cycles of power-up reset that the interface note
-    // asks for, before the release.
-    repeat (8) @(posedge ctrl_clk);
-    checking = 1'b1;
+    // The pins rise after the power-up reset that the interface note asks
+    // for, and the core reset has acted at the 11th clk edge.
     repeat (reset_cycles) @(posedge ctrl_clk);
     #(period_ns / 4.0);
+    in_reset = 1'b0;
     ctrl_rst_n = 1'b1;
     @(posedge clk);
     #(period_ns / 4.0);
@@ -133,13 +181,60 @@ module x_check_tb;
     @(negedge clk);
 
     for (int i = 0; i < OUTPUTS; i++) begin
-      if (unknown_cycles[i] == 0)
-        $display("XCHECK %s known", names[i]);
-      else
+      if (unknown_cycles[i] != 0)
         $display("XCHECK %s unknown in %0d cycles from %0.3f ns", names[i], unknown_cycles[i], first_unknown_ns[i]);
+      else if (active_cycles[i] != 0)
+        $display("XCHECK %s not at its reset value in %0d cycles from %0.3f ns", names[i], active_cycles[i],
+                 first_active_ns[i]);
+      else
+        $display("XCHECK %s known", names[i]);
     end
+    report = 1'b1;
+    #(period_ns / 4.0);
     $display("XCHECK DONE %0d cycles checked", checked_cycles);
     $finish;
+  end
+
+endmodule
+
+module x_check_macro_watch (
+  input logic       clk,
+  input logic [1:0] enables
+);
+
+  int  clk_edges;
+  int  unknown_cycles;
+  real first_unknown_ns;
+  int  active_cycles;
+  real first_active_ns;
+
+  initial begin
+    clk_edges = 0;
+    unknown_cycles = 0;
+    active_cycles = 0;
+  end
+
+  always @(posedge clk) clk_edges++;
+
+  always @(negedge clk) begin
+    if (clk_edges >= 3) begin
+      if ($isunknown(enables)) begin
+        if (unknown_cycles == 0) first_unknown_ns = $realtime;
+        unknown_cycles++;
+      end else if (x_check_tb.in_reset && enables != 2'b00) begin
+        if (active_cycles == 0) first_active_ns = $realtime;
+        active_cycles++;
+      end
+    end
+  end
+
+  always @(posedge x_check_tb.report) begin
+    if (unknown_cycles != 0)
+      $display("XCHECK macro %m enables unknown in %0d cycles from %0.3f ns", unknown_cycles, first_unknown_ns);
+    else if (active_cycles != 0)
+      $display("XCHECK macro %m enables active in reset in %0d cycles from %0.3f ns", active_cycles, first_active_ns);
+    else
+      $display("XCHECK macro %m enables known");
   end
 
 endmodule
