@@ -83,7 +83,7 @@ scan-stitch: global-place
 	  --outputs $(FLOW_BUILD)/scan_stitch/$(TOP).def -- $(MAKE) do-scan-stitch
 
 resize: scan-stitch
-	$(STAGE) resize --inputs $(FLOW_BUILD)/scan_stitch/$(TOP).odb flow/repair_setup.tcl $(FLOW_SETTINGS) \
+	$(STAGE) resize --inputs $(FLOW_BUILD)/scan_stitch/$(TOP).odb flow/repair_setup.tcl flow/test_nets.tcl $(FLOW_SETTINGS) \
 	  --outputs $(FLOW_BUILD)/resize/$(TOP).def -- $(MAKE) do-resize
 
 place: resize
@@ -147,7 +147,7 @@ do-place:
 # CLOCK TREE, ROUTING AND FINISH
 cts: place
 	$(STAGE) cts --inputs $(FLOW_BUILD)/place/$(TOP).odb $(FLOW_BUILD)/place/$(TOP).sdc flow/pre_cts.tcl \
-	  flow/post_cts.tcl flow/modes.tcl $(ESTIMATES_SCRIPT) $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) \
+	  flow/post_cts.tcl flow/modes.tcl flow/test_nets.tcl $(ESTIMATES_SCRIPT) $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) \
 	  --outputs $(FLOW_BUILD)/cts/$(TOP).def -- $(MAKE) do-cts
 
 route: cts

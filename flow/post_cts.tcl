@@ -157,6 +157,7 @@ if { [llength [info procs extraction_estimates]] } {
 
 # REPAIR
 source $::env(FLOW_SCRIPTS)/modes.tcl
+source $::env(FLOW_SCRIPTS)/test_nets.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
