@@ -306,8 +306,11 @@ signoff: final
 	$(MAKE) own-checks-bad
 	$(MAKE) check-floorplan-final
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # HAND-OFF VIEWS
 # The final block as a top takes it in: GDS, LEF abstract, netlist, SPEF and
