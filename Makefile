@@ -1,5 +1,5 @@
 TOP       := witherite_psm
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 FLOW_BUILD := build/flow
 STAGE_DIR   = $(FLOW_BUILD)/$(1)
