@@ -669,7 +669,7 @@ module witherite_psm_tb;
       if (require_tready && !s_axis_tready) fail("s_axis_tready low while enabled and empty");
 
       // symbol port
-      if (core_fall_clk >= 12 && sym_valid)
+      if (core_fall_clk >= 4 && sym_valid)
         fail({"sym_valid high ", episode("rst_n", "clk", core_fall_clk, core_rise_clk)});
       if (sym_valid) begin
         if (quiet && $realtime > quiet_time) begin
@@ -714,16 +714,17 @@ module witherite_psm_tb;
         if (have_last && sym_data !== last_data) fail("sym_data changed while sym_valid was low");
       end
 
-      // The core runs on until it enters reset at the 11th edge, so frames
-      // in flight go on leaving up to that edge and are then flushed.
-      if (core_fall_clk == 3) tready_allowed = 0;
-      if (core_fall_clk == 11) begin
+      // The core stops at the 3rd edge, so frames in flight go on leaving
+      // up to that edge and are then flushed. STATUS.frames clears with the
+      // core's reset at the 11th.
+      if (core_fall_clk == 3) begin
+        tready_allowed = 0;
         enable_held = 0;
         expected_frames.delete();
         expected_words.delete();
         out_word = 0;
-        frames_out = 0;
       end
+      if (core_fall_clk == 11) frames_out = 0;
     end
     if (core_fall_clk >= 12 && rst_n && core_rise_clk >= 7) begin
       core_fall_clk = -1;
