@@ -31,6 +31,7 @@ module witherite_psm_tb;
   localparam int IDLE_TIMEOUT  = 4000;  // clk cycles for STATUS.idle to rise
   localparam int DRAIN_TIMEOUT = 3000;  // clk cycles for the last frame to leave
   localparam int MAX_ERRORS    = 20;
+  localparam int SLVERR_EDGE   = 5;     // ctrl_clk edge of a core reset that issues SLVERR
 
   // stream patterns
   localparam int FULL   = 0;
@@ -718,6 +719,7 @@ module witherite_psm_tb;
       // up to that edge and are then flushed. STATUS.frames clears with the
       // core's reset at the 11th.
       if (core_fall_clk == 3) begin
+        if (out_word != 0) frames_cut++;
         tready_allowed = 0;
         enable_held = 0;
         expected_frames.delete();
@@ -741,6 +743,13 @@ module witherite_psm_tb;
   int         r_hit_edges;
   bit         core_reset_hit;     // the last core reset met an access
   bit         core_reset_own;     // which then took its own response
+
+  // what the reset episodes met
+  int         core_hits [4];      // accesses met by a core reset, outstanding at the fall or taken at edge 1 to 3
+  int         core_own [8];       // of them, own responses by the edge they were issued at
+  int         core_slverr;        // SLVERR issued at the 5th edge
+  int         core_voided;        // dropped by a control reset at the same time
+  int         frames_cut;         // frames with words leaving at the 3rd clk edge
   bit         b_last_valid;
   bit         r_last_valid;
   bit         b_last_handshake;
@@ -786,10 +795,12 @@ module witherite_psm_tb;
     if (aw_taken && w_taken && !s_axil_bvalid) begin
       b_hit_edges = 0;
       core_reset_hit = 1;
+      core_hits[0]++;
     end
     if (r_taken && !r_queued && !s_axil_rvalid) begin
       r_hit_edges = 0;
       core_reset_hit = 1;
+      core_hits[0]++;
     end
   endfunction
 
@@ -830,6 +841,7 @@ module witherite_psm_tb;
       // the slave is in reset from the 4th edge of a control reset
       slave_reset = ctrl_fall_ctrl >= 5;
       if (slave_reset) begin
+        if (b_hit_edges >= 0 || r_hit_edges >= 0) core_voided++;
         if (aw_taken && w_taken && aw_addr_taken[15:2] == ADDR_CTRL[15:2]) enable_held = 0;
         if (s_axil_bvalid || s_axil_rvalid)
           fail({"response valid ", episode("ctrl_rst_n", "ctrl_clk", ctrl_fall_ctrl, ctrl_rise_ctrl)});
@@ -868,22 +880,33 @@ module witherite_psm_tb;
         if (b_last_valid && !b_last_handshake && !s_axil_bvalid) fail("bvalid fell before its handshake");
         if (r_last_valid && !r_last_handshake && !s_axil_rvalid) fail("rvalid fell before its handshake");
 
-        // A response issued by the 4th edge after rst_n falls is seen by
-        // edge 5 and may carry its own status. A later one is SLVERR.
+        // An access that a core reset meets keeps its own response if that
+        // is issued by the 4th edge after rst_n falls, seen here by edge 5.
+        // Otherwise SLVERR is issued at exactly the 5th edge.
         if (b_hit_edges >= 0) b_hit_edges++;
         if (r_hit_edges >= 0) r_hit_edges++;
-        if (b_new && b_hit_edges >= 0) begin
-          core_reset_own = b_hit_edges <= 5;
-          if (!core_reset_own && s_axil_bresp !== SLVERR)
+        if (b_hit_edges >= 0 && (b_new || b_hit_edges == SLVERR_EDGE + 1)) begin
+          core_reset_own = b_new && b_hit_edges <= SLVERR_EDGE;
+          if (core_reset_own) core_own[b_hit_edges - 1]++;
+          else if (!b_new)
+            fail($sformatf("write 0x%04h met by a core reset: no response issued at ctrl_clk edge %0d",
+                           aw_addr_taken, SLVERR_EDGE));
+          else if (s_axil_bresp !== SLVERR)
             fail($sformatf("write 0x%04h met by a core reset: bresp %b at ctrl_clk edge %0d",
-                           write_addr, s_axil_bresp, b_hit_edges - 1));
+                           aw_addr_taken, s_axil_bresp, SLVERR_EDGE));
+          else core_slverr++;
           b_hit_edges = -1;
         end
-        if (r_new && r_hit_edges >= 0) begin
-          core_reset_own = r_hit_edges <= 5;
-          if (!core_reset_own && (s_axil_rresp !== SLVERR || s_axil_rdata !== '0))
+        if (r_hit_edges >= 0 && (r_new || r_hit_edges == SLVERR_EDGE + 1)) begin
+          core_reset_own = r_new && r_hit_edges <= SLVERR_EDGE;
+          if (core_reset_own) core_own[r_hit_edges - 1]++;
+          else if (!r_new)
+            fail($sformatf("read 0x%04h met by a core reset: no response issued at ctrl_clk edge %0d",
+                           ar_addr_taken, SLVERR_EDGE));
+          else if (s_axil_rresp !== SLVERR || s_axil_rdata !== '0)
             fail($sformatf("read 0x%04h met by a core reset: rresp %b rdata 0x%08h at ctrl_clk edge %0d",
-                           read_addr, s_axil_rresp, s_axil_rdata, r_hit_edges - 1));
+                           ar_addr_taken, s_axil_rresp, s_axil_rdata, SLVERR_EDGE));
+          else core_slverr++;
           r_hit_edges = -1;
         end
 
@@ -920,11 +943,13 @@ module witherite_psm_tb;
             b_hit_edges = core_fall_ctrl;
             core_reset_hit = 1;
             core_reset_own = 0;
+            core_hits[core_fall_ctrl]++;
           end
           if (ar_hs && !r_queued) begin
             r_hit_edges = core_fall_ctrl;
             core_reset_hit = 1;
             core_reset_own = 0;
+            core_hits[core_fall_ctrl]++;
           end
         end
 
@@ -1157,12 +1182,36 @@ module witherite_psm_tb;
     configure(case_rate, 1);
   endtask
 
+  // The reset runs must meet every case that the reset checks judge, or
+  // those checks would pass unseen.
+  function automatic void reset_summary();
+    int met;
+    met = core_hits[0] + core_hits[1] + core_hits[2] + core_hits[3];
+    if (test_name == "core_reset" || met > 0)
+      $display({$sformatf("core resets: %0d accesses met (%0d outstanding at the fall, %0d, %0d and %0d taken at ctrl_clk edges 1, 2 and 3), ",
+                          met, core_hits[0], core_hits[1], core_hits[2], core_hits[3]),
+                $sformatf("%0d ended with SLVERR at the 5th edge, %0d with their own response (%0d, %0d, %0d and %0d at edges 1 to 4), ",
+                          core_slverr, core_own[1] + core_own[2] + core_own[3] + core_own[4],
+                          core_own[1], core_own[2], core_own[3], core_own[4]),
+                $sformatf("%0d voided by a control reset, %0d frames cut at the 3rd clk edge",
+                          core_voided, frames_cut)});
+    if (test_name == "core_reset") begin
+      if (core_hits[0] == 0) fail("no access outstanding when rst_n fell");
+      for (int n = 1; n <= 3; n++)
+        if (core_hits[n] == 0) fail($sformatf("no access taken at ctrl_clk edge %0d of a core reset", n));
+      if (core_slverr == 0) fail("no SLVERR after a core reset");
+      if (core_own[4] == 0) fail("no own response issued at the 4th ctrl_clk edge of a core reset");
+      if (frames_cut == 0) fail("no frame cut by a core reset");
+    end
+  endfunction
+
   task automatic finish_run();
     wait_drain();
     if (source_busy) fail("payload source still running at the end");
     $display("test %s: %0d frames checked, %0d stall-free, largest latency %0d cycles, %0d cycles",
              test_name, frames_run, stall_free_frames, max_latency, cycle);
     if (frames_run == 0 && test_name != "idle") fail("no frame was checked");
+    reset_summary();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
@@ -1696,8 +1745,12 @@ module witherite_psm_tb;
   // monitor judges.
   task automatic core_reset_across_access(input int kind, input int sweep = -1);
     logic [31:0] data;
-    logic [1:0] resp, own;
+    logic [1:0] resp, own, own_before;
     bit completed, was_random;
+
+    // RATE is refused while CTRL.enable is 1 and served once a reset clears it
+    own = kind == 2 ? SLVERR : OKAY;
+    own_before = kind >= 6 && enable_held ? SLVERR : own;
     fork
       begin
         case (kind)
@@ -1737,12 +1790,12 @@ module witherite_psm_tb;
         release_core_reset();
       end
     join
-    own = kind == 2 ? SLVERR : OKAY;
     if (!completed) fail($sformatf("access %0d across a core reset did not complete", kind));
     else if (!core_reset_hit && resp !== own)
       fail($sformatf("access %0d served after a core reset: response %b", kind, resp));
-    else if (core_reset_hit && resp !== SLVERR && !(core_reset_own && resp === own))
-      fail($sformatf("access %0d met by a core reset: response %b", kind, resp));
+    else if (core_reset_hit && resp !== (core_reset_own ? own_before : SLVERR))
+      fail($sformatf("access %0d met by a core reset: response %b, expected %b", kind, resp,
+                     core_reset_own ? own_before : SLVERR));
     else if (kind == 5 && resp === OKAY && data !== sram_held[3 * 256 + 200][31:0])
       fail($sformatf("SRAM read before a core reset: 0x%08h", data));
     else if (kind == 6 && data !== 32'd0 && !core_reset_own)
@@ -1758,6 +1811,45 @@ module witherite_psm_tb;
     // a write of RATE that the reset met is void once the core is out of reset
     read_check(ADDR_RATE, kind == 7 && !core_reset_hit ? 32'd3 : 32'd0);
     stop_source();
+  endtask
+
+  // Offers an access just after ctrl_clk edge `edges` of a core reset, so
+  // that it is taken at the next edge while the readies are still high, or
+  // after the reset once they have fallen. Kind 2 is a write whose address
+  // is taken before the fall and whose data is offered likewise. Taken by
+  // the 3rd edge, the access must end with SLVERR issued at the 5th.
+  task automatic access_in_core_reset(input int kind, input int edges);
+    logic [31:0] data;
+    logic [1:0] resp, expected;
+    bit completed, offer;
+    offer = 0;
+    fork
+      begin
+        if (kind == 2) begin
+          force_aw_wait = 0;
+          force_w_wait = edges;
+        end else begin
+          wait (offer);
+        end
+        if (kind == 0) axil_read(ADDR_ID, data, resp, completed);
+        else axil_write(ADDR_STATUS, 32'd0, 4'hF, resp, completed);
+      end
+      begin
+        if (kind == 2) wait (aw_taken);
+        assert_core_reset();
+        if (kind != 2) begin
+          repeat (edges) @(posedge ctrl_clk);
+          offer = 1;
+        end
+        wait_clk(2 + random_below(2, 12));
+        release_core_reset();
+      end
+    join
+    expected = core_reset_hit && !core_reset_own ? SLVERR : OKAY;
+    if (!completed || resp !== expected || (kind == 0 && data !== (resp === OKAY ? ID_VALUE : 32'd0)))
+      fail($sformatf("access %0d offered after ctrl_clk edge %0d of a core reset: response %b, expected %b",
+                     kind, edges, resp, expected));
+    read_check(ADDR_CTRL, 32'd0);
   endtask
 
   // The slice must be idle. Every reset here comes after a different number
@@ -1875,6 +1967,12 @@ module witherite_psm_tb;
 
     // rst_n falls shortly before the ctrl_clk edge that takes an access
     for (int i = 0; i < 6; i++) core_reset_across_access(6 + i % 2, -2);
+
+    // accesses taken at the 1st to 3rd edge of a core reset, and just after
+    for (int edges = 0; edges < 4; edges++)
+      for (int kind = 0; kind < 3; kind++)
+        if (kind < 2 || edges > 0) access_in_core_reset(kind, edges);
+    access_in_core_reset(2, 4);
     axil_random = 1;
 
     // the staging register returns to 0
@@ -1924,7 +2022,7 @@ module witherite_psm_tb;
         bit completed;
         force_b_wait = 40;
         axil_write(level_addr(4), {24'd0, ~level_held[4]}, 4'hF, resp, completed);
-        if (resp !== SLVERR && !(core_reset_own && resp === OKAY))
+        if (resp !== (core_reset_own || !core_reset_hit ? OKAY : SLVERR))
           fail($sformatf("write with a queued read at a core reset: response %b", resp));
       end
       begin
@@ -2185,6 +2283,11 @@ module witherite_psm_tb;
     force_aw_wait = -1;
     force_w_wait = -1;
     force_b_wait = -1;
+    foreach (core_hits[i]) core_hits[i] = 0;
+    foreach (core_own[i]) core_own[i] = 0;
+    core_slverr = 0;
+    core_voided = 0;
+    frames_cut = 0;
     source_busy = 0;
     source_stop = 0;
     stall_level = 1;
