@@ -228,6 +228,7 @@ module witherite_psm_tb;
   int force_aw_wait;     // next write only, -1 when unused
   int force_w_wait;
   int force_b_wait;
+  int force_r_wait;      // next read only
 
   function automatic int axil_delay();
     if (!axil_random) return 0;
@@ -339,7 +340,8 @@ module witherite_psm_tb;
     forever begin
       wait (read_posted != read_served);
       ar_wait = axil_delay();
-      r_wait = axil_delay();
+      r_wait = force_r_wait >= 0 ? force_r_wait : axil_delay();
+      force_r_wait = -1;
       read_data = 'x;
       read_resp = 2'bxx;
       read_completed = 0;
@@ -750,6 +752,11 @@ module witherite_psm_tb;
   int         core_slverr;        // SLVERR issued at the 5th edge
   int         core_voided;        // dropped by a control reset at the same time
   int         frames_cut;         // frames with words leaving at the 3rd clk edge
+  int         ctrl_resets;
+  int         ctrl_in_progress;   // an access accepted, or half of a write, at the 4th edge
+  int         ctrl_half_writes;
+  int         ctrl_held;          // a response valid held up to the 4th edge
+  int         ctrl_fields;        // response fields not 0 up to the 4th edge
   bit         b_last_valid;
   bit         r_last_valid;
   bit         b_last_handshake;
@@ -838,7 +845,15 @@ module witherite_psm_tb;
       b_hs = s_axil_bvalid && s_axil_bready;
       r_hs = s_axil_rvalid && s_axil_rready;
 
-      // the slave is in reset from the 4th edge of a control reset
+      // The slave is in reset from the 4th edge of a control reset. Up to
+      // then it holds any response as usual, which the checks below see.
+      if (ctrl_fall_ctrl == 4) begin
+        ctrl_resets++;
+        if (aw_taken || w_taken || r_taken) ctrl_in_progress++;
+        if (aw_taken != w_taken) ctrl_half_writes++;
+        if (s_axil_bvalid || s_axil_rvalid) ctrl_held++;
+        if (s_axil_bresp !== 2'b00 || s_axil_rresp !== 2'b00 || s_axil_rdata !== '0) ctrl_fields++;
+      end
       slave_reset = ctrl_fall_ctrl >= 5;
       if (slave_reset) begin
         if (b_hit_edges >= 0 || r_hit_edges >= 0) core_voided++;
@@ -1195,6 +1210,9 @@ module witherite_psm_tb;
                           core_own[1], core_own[2], core_own[3], core_own[4]),
                 $sformatf("%0d voided by a control reset, %0d frames cut at the 3rd clk edge",
                           core_voided, frames_cut)});
+    if (ctrl_resets > 0)
+      $display("control resets: %0d, %0d with an access in progress at the 4th ctrl_clk edge, %0d with half of a write, %0d with a response held, %0d with response fields not 0",
+               ctrl_resets, ctrl_in_progress, ctrl_half_writes, ctrl_held, ctrl_fields);
     if (test_name == "core_reset") begin
       if (core_hits[0] == 0) fail("no access outstanding when rst_n fell");
       for (int n = 1; n <= 3; n++)
@@ -1202,6 +1220,12 @@ module witherite_psm_tb;
       if (core_slverr == 0) fail("no SLVERR after a core reset");
       if (core_own[4] == 0) fail("no own response issued at the 4th ctrl_clk edge of a core reset");
       if (frames_cut == 0) fail("no frame cut by a core reset");
+    end
+    if (test_name == "ctrl_reset") begin
+      if (ctrl_in_progress == 0) fail("no access in progress at a control reset");
+      if (ctrl_half_writes == 0) fail("no half of a write taken at a control reset");
+      if (ctrl_held == 0) fail("no response held at a control reset");
+      if (ctrl_fields == 0) fail("no response field other than 0 at a control reset");
     end
   endfunction
 
@@ -2130,6 +2154,57 @@ module witherite_psm_tb;
     axil_random = was_random;
   endtask
 
+  // The master holds off the response handshake, so the slave still holds
+  // the response when ctrl_rst_n falls. The monitor sees it held up to the
+  // 4th edge and gone from there, with the response fields at 0. The slice
+  // must be idle.
+  task automatic ctrl_reset_on_held_response(input int kind);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit completed;
+    write_check(ADDR_STATUS, STATUS_BUSY_ERROR | STATUS_ADDR_ERROR);
+    fork
+      begin
+        case (kind)
+          0: begin
+            force_r_wait = 60;
+            axil_read(ADDR_ID, data, resp, completed);
+          end
+          1: begin
+            force_r_wait = 60;
+            axil_read(16'h0040, data, resp, completed);
+          end
+          2: begin
+            force_b_wait = 60;
+            axil_write(16'h0044, 32'hFFFF_FFFF, 4'hF, resp, completed);
+          end
+          default: begin
+            force_b_wait = 60;
+            axil_write(ADDR_STATUS, 32'd0, 4'hF, resp, completed);
+          end
+        endcase
+      end
+      begin
+        wait (s_axil_rvalid || s_axil_bvalid);
+        wait_clk(random_below(2, 6));
+        assert_ctrl_reset();
+        wait_clk(3 + random_below(2, 8));
+        release_ctrl_reset();
+      end
+    join
+    if (completed) fail($sformatf("held response %0d taken across a control reset", kind));
+
+    // the first access after the reset, which sees what the core executed
+    case (kind)
+      0: read_check(ADDR_CONFIG, CONFIG_VALUE);
+      3: read_check(ADDR_STATUS, STATUS_IDLE, OKAY, 32'h0000_FFFF);
+      default: begin
+        read_check(ADDR_STATUS, STATUS_IDLE | STATUS_ADDR_ERROR, OKAY, 32'h0000_FFFF);
+        write_check(ADDR_STATUS, STATUS_ADDR_ERROR);
+      end
+    endcase
+  endtask
+
   // The mirror on the control side: after a reset of both domains, an odd
   // or even count of accesses ending with CTRL.enable = 1, then the control
   // reset alone. The data path runs on and CTRL still reads 1.
@@ -2199,6 +2274,7 @@ module witherite_psm_tb;
     // shortly before the ctrl_clk edge that takes an access
     for (int i = 0; i < 4; i++) ctrl_reset_across_access(4 + i % 2);
     for (int i = 0; i < 6; i++) ctrl_reset_across_access(i == 3 ? 0 : i, 1);
+    for (int i = 0; i < 8; i++) ctrl_reset_on_held_response(i % 4);
     reset_storm(0);
 
     // no access taken twice after a control reset alone
@@ -2283,11 +2359,17 @@ module witherite_psm_tb;
     force_aw_wait = -1;
     force_w_wait = -1;
     force_b_wait = -1;
+    force_r_wait = -1;
     foreach (core_hits[i]) core_hits[i] = 0;
     foreach (core_own[i]) core_own[i] = 0;
     core_slverr = 0;
     core_voided = 0;
     frames_cut = 0;
+    ctrl_resets = 0;
+    ctrl_in_progress = 0;
+    ctrl_half_writes = 0;
+    ctrl_held = 0;
+    ctrl_fields = 0;
     source_busy = 0;
     source_stop = 0;
     stall_level = 1;
