@@ -65,8 +65,10 @@ Runs
        count of accesses after a reset of both domains, the last one setting
        ``CTRL.enable``, then the core reset alone in mid-traffic and idle:
        ``CTRL`` and ``RATE`` read their reset values and no payload word is
-       taken afterwards
-     - DR-3, DR-4, DR-5
+       taken afterwards; reads and writes offered just after each of the
+       first four ``ctrl_clk`` edges of a fall, and writes whose address is
+       taken before the fall and whose data follows at one of those edges
+     - DR-3, DR-4, DR-5, R3-2
    * - ``test=ctrl_reset``
      - the control reset alone at random phases with the data path running,
        accesses outstanding, offered shortly before the edge that takes
@@ -74,8 +76,10 @@ Runs
        accesses ending with ``CTRL.enable`` set, then the control reset
        alone: frames stay bit-exact and ``CTRL`` still reads 1; a write of
        ``RATE`` that meets the last frame draining and ends with SLVERR just
-       before the control reset, after which ``RATE`` must keep its value
-     - DR-3, DR-4
+       before the control reset, after which ``RATE`` must keep its value;
+       responses that the master holds off when the pin falls (an ``ID``
+       read, unmapped reads and writes, a ``STATUS`` write)
+     - DR-3, DR-4, R3-2
    * - ``test=drain``
      - enable cleared just after the last word of one or two whole frames
        at every rate, with the source always valid, then ``STATUS`` reads
@@ -103,13 +107,18 @@ Further monitors check the reset order of the interface note, section
   the 6th edge after it rises, the AXI4-Lite readies for both pins.
   A handshake up to the 3rd edge is allowed.
 * After ``rst_n`` falls, frames in flight go on leaving without a gap up to
-  the 10th ``clk`` edge, ``sym_valid`` is low from the 11th, and a payload
-  word taken after the fall never leads to a frame.
+  the 3rd ``clk`` edge, and ``sym_valid`` is low after that edge until the
+  readies may return. A frame cut at the 3rd edge is dropped from the
+  scoreboard, and a payload word taken after the fall never leads to a
+  frame.
 * An access outstanding when ``rst_n`` falls, or accepted by the 3rd
-  ``ctrl_clk`` edge, has its own response only if that is issued by the 4th
-  edge, and SLVERR (read data 0) otherwise.
-  The slave has no response valid and its response fields at 0 after the
-  4th edge of a control reset.
+  ``ctrl_clk`` edge, keeps its own response, with its own status, only if
+  that is issued by the 4th edge.
+  Otherwise its SLVERR (read data 0) must be issued at exactly the 5th
+  edge, and a run fails if that edge passes without a response.
+* The slave holds a response as usual up to the 4th edge of a control
+  reset, and from that edge has no response valid and its response fields
+  at 0.
 * Every access whose handshake the master saw gets its response, unless a
   control reset abandons it, and no response comes without an accepted
   access. A master that waits more than 400 ``ctrl_clk`` cycles fails the
@@ -121,11 +130,70 @@ cycles with both clocks running.
 The note gives the fall and the return of the readies as limits, and the
 bench checks them as limits: a ready may fall before the 3rd edge, and may
 return after the 6th as long as it is back within 100 ``ctrl_clk`` cycles.
-The core's reset at the 11th ``clk`` edge and the slave's at the 4th
-``ctrl_clk`` edge are exact, and are checked from both sides.
-The note gives the 5th ``ctrl_clk`` edge for the SLVERR of an access that a
-core reset meets, but the bench only requires that it comes, so a late
-SLVERR would pass.
+The cut of ``sym_valid`` at the 3rd ``clk`` edge, the SLVERR at the 5th
+``ctrl_clk`` edge and the slave's reset at the 4th ``ctrl_clk`` edge of a
+control reset are exact, and are checked from both sides.
+The core's own reset at the 11th ``clk`` edge is no longer seen at the
+ports, since the core has stopped at the 2nd edge and no access reaches it
+before it leaves reset.
+
+The two reset runs count what their resets met, since the checks above
+pass unexercised on a case that no reset meets.
+A run fails if any count below is zero, except the own responses at the
+1st to 3rd edge, which are listed only to show the spread.
+With seed 1 the runs met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Run
+     - Case
+     - Count
+   * - ``test=core_reset``
+     - access outstanding when ``rst_n`` falls
+     - 63
+   * -
+     - access taken at the 1st, 2nd and 3rd ``ctrl_clk`` edge
+     - 10, 3, 3
+   * -
+     - SLVERR issued at the 5th edge
+     - 45
+   * -
+     - own response issued at the 1st to 4th edge
+     - 9, 8, 9, 8
+   * -
+     - frame cut at the 3rd ``clk`` edge
+     - 6
+   * - ``test=ctrl_reset``
+     - access in progress at the 4th edge of a control reset
+     - 29 of 51
+   * -
+     - half of a write taken
+     - 4
+   * -
+     - response valid held up to the 4th edge
+     - 8
+   * -
+     - response fields other than 0 up to the 4th edge
+     - 45
+
+Every new check was seen to fail on a copy of the bench with one expected
+edge moved or one group of episodes left out:
+
+* ``sym_valid`` expected low one edge early gave ``sym_valid high after clk
+  edge 2 since rst_n fell``, and one edge late gave ``frame 0: sym_valid
+  fell after 34 words``.
+* The SLVERR expected at the 6th edge gave ``access 0 met by a core reset:
+  response 10, expected 00``, and at the 4th ``read 0x0008 met by a core
+  reset: no response issued at ctrl_clk edge 4``.
+* The slave's reset expected at the 3rd edge gave ``response valid after
+  ctrl_clk edge 3 since ctrl_rst_n fell``, and at the 5th ``rvalid fell
+  before its handshake``.
+* Without the new core reset episodes the run gave ``no access taken at
+  ctrl_clk edge 2 of a core reset``, without the held responses ``no
+  response held at a control reset``, and with the flush one edge late
+  ``no frame cut by a core reset``.
 
 Results
 -------
@@ -168,10 +236,17 @@ Known limits
 * The macros' timing views are typical only, so every path through them
   is an estimate with a 10% derate.
 * In the four-state simulator the register-file model's checks for unknown
-  enables fire in the first ten ``clk`` edges of power-up, before the core
-  reset acts at the 11th edge. The macros' contents are not defined at
-  power-up in any case, and the Verilator runs that the sign-off command
-  judges start from known values.
+  enables fire at the first three ``clk`` edges of power-up, in both the
+  label and the sign buffer, since the macro enables are known only after
+  the 3rd edge. The interface note allows this, the macros' contents are not
+  defined at power-up in any case, and the Verilator runs that the sign-off
+  command judges start from known values.
+* Only the directed episodes take an access at the 2nd or 3rd
+  ``ctrl_clk`` edge of a core reset, three at each with seed 1. The random
+  ones always take it at the 1st.
+* An access whose own status is SLVERR (an unmapped read, or ``RATE``
+  while ``CTRL.enable`` is 1) cannot show whether a response by the 4th
+  edge after ``rst_n`` falls was its own or an early reset SLVERR.
 * A core reset after a short ``rst_n`` pulse lasts a single cycle. The
   register block's held-response assertion fired on it in the four-state
   simulator until the assertion sampled the reset in its antecedent.
