@@ -299,4 +299,70 @@ module wpsm_gearbox
     end
   end
 
+  // ASSERTIONS
+  // The coarse gate also opens when CTRL.enable changes, because the enable
+  // copy must follow it for the unit to close a frame.
+  logic gearbox_active;
+
+  assign gearbox_active = word_valid | allot_q | alloc_valid_q | alloc_abort_q
+                        | (state_q != STATE_RUN) | (enable_q != cfg_enable);
+
+  unit_gate_closed_when_idle : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_unit_gate.enable |-> reset | gearbox_active
+  );
+
+  unit_gate_open_when_active : assert property (
+    @(posedge clk) disable iff (scan_en)
+    reset | gearbox_active |-> u_unit_gate.enable
+  );
+
+  // buffer gates
+  for (genvar g = 0; g < GROUPS; g++) begin : g_buffer_check
+    buffer_gate_follows_word_or_allotment : assert property (
+      @(posedge clk) disable iff (reset | scan_en)
+      g_buffer[g].u_gate.enable === (word_valid | allot_q)
+    );
+
+    buffer_gate_under_unit_gate : assert property (
+      @(posedge clk) disable iff (scan_en)
+      g_buffer[g].u_gate.enable |-> u_unit_gate.enable
+    );
+  end
+
+  // allotment register gates
+  // The register loads exactly on the edges that set alloc_valid. A core
+  // reset can last one cycle, so the antecedents sample the reset too.
+  chunk_gate_sets_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    u_chunk_gate.enable & ~reset |=> alloc_valid_q
+  );
+
+  chunk_gate_closed_without_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    ~u_chunk_gate.enable & ~reset |=> ~alloc_valid_q
+  );
+
+  sign_gate_sets_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    u_sign_gate.enable & ~reset |=> alloc_valid_q
+  );
+
+  sign_gate_closed_without_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    ~u_sign_gate.enable & ~reset |=> ~alloc_valid_q
+  );
+
+  allotment_gates_under_unit_gate : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_chunk_gate.enable | u_sign_gate.enable |-> u_unit_gate.enable
+  );
+
+  // busy
+  busy_while_frame_held : assert property (
+    @(posedge clk) disable iff (reset)
+    allot_q | (remain_q != 8'd0) | (word_count_q != 6'd0) | alloc_valid_q | alloc_abort_q
+      | (state_q != STATE_RUN) |-> busy
+  );
+
 endmodule

@@ -75,4 +75,31 @@ module wpsm_ingress
   assign word_data  = word_q;
   assign busy       = word_valid_q;
 
+  // ASSERTIONS
+  // The interface gates take the port's valid and the registered ready.
+  // coarse gate
+  unit_gate_closed_without_valid : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_unit_gate.enable |-> s_axis_tvalid
+  );
+
+  // word register gates
+  for (genvar g = 0; g < 2; g++) begin : g_word_check
+    word_gate_follows_handshake : assert property (
+      @(posedge clk) disable iff (scan_en)
+      g_word[g].u_gate.enable === (s_axis_tvalid & s_axis_tready)
+    );
+
+    word_gate_under_unit_gate : assert property (
+      @(posedge clk) disable iff (scan_en)
+      g_word[g].u_gate.enable |-> u_unit_gate.enable
+    );
+  end
+
+  // busy
+  busy_while_word_held : assert property (
+    @(posedge clk) disable iff (reset)
+    word_valid_q |-> busy
+  );
+
 endmodule
