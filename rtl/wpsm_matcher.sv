@@ -200,4 +200,89 @@ module wpsm_matcher
     end
   end
 
+  // ASSERTIONS
+  // coarse gate
+  logic matcher_active;
+
+  assign matcher_active = alloc_valid | lookup_valid_q | select_valid_q | label_valid_q | l1_we;
+
+  unit_gate_closed_when_idle : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_unit_gate.enable |-> reset | matcher_active
+  );
+
+  unit_gate_open_when_active : assert property (
+    @(posedge clk) disable iff (scan_en)
+    reset | matcher_active |-> u_unit_gate.enable
+  );
+
+  fine_gates_under_unit_gate : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_chunk_gate.enable | u_entry_gate.enable | u_label_gate.enable | u_table_gate.enable
+      |-> u_unit_gate.enable
+  );
+
+  // stage gates
+  chunk_gate_follows_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    u_chunk_gate.enable === alloc_valid
+  );
+
+  entry_gate_follows_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    u_entry_gate.enable === lookup_valid_q
+  );
+
+  label_gate_follows_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    u_label_gate.enable === select_valid_q
+  );
+
+  // table gates
+  table_gate_follows_strobe : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    u_table_gate.enable === l1_we
+  );
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_check
+    entry_write_gate_follows_strobe : assert property (
+      @(posedge clk) disable iff (reset | scan_en)
+      g_entry[e].u_gate.enable === (l1_we & (l1_addr == 6'(e)))
+    );
+  end
+
+  // macro gate
+  // One read a lookup and the control accesses, all cut by macro_open.
+  macro_gate_follows_access : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_ram.u_clock_gate.enable === ((lookup_valid_q | ram_ce) & macro_open)
+  );
+
+  // operands
+  chunk_held_without_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    ~alloc_valid |=> $stable(chunk_q)
+  );
+
+  entry_held_without_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    ~lookup_valid_q |=> $stable(entry_q)
+  );
+
+  labels_held_without_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    ~select_valid_q |=> $stable(label_q)
+  );
+
+  table_held_without_strobe : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    ~l1_we |=> $stable(level1_table)
+  );
+
+  // busy
+  busy_while_lookup_held : assert property (
+    @(posedge clk) disable iff (reset)
+    lookup_valid_q | select_valid_q | label_valid_q |-> busy
+  );
+
 endmodule

@@ -35,4 +35,11 @@ module wpsm_ram_256x64 (
     .rd_out  (rdata)
   );
 
+  // ASSERTIONS
+  // The macro clock runs only with the chip enable, and never once macro_open is low.
+  macro_gate_follows_enable : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_clock_gate.enable === (ce & macro_open)
+  );
+
 endmodule

@@ -88,4 +88,47 @@ module wpsm_sign_pipe
   assign sw_abort = abort_q[STAGES-1];
   assign busy     = (|valid_q) | (|abort_q);
 
+  // ASSERTIONS
+  // coarse gate
+  logic sign_pipe_active;
+
+  assign sign_pipe_active = alloc_valid | alloc_abort | (|valid_q) | (|abort_q);
+
+  unit_gate_closed_when_idle : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_unit_gate.enable |-> reset | sign_pipe_active
+  );
+
+  unit_gate_open_when_active : assert property (
+    @(posedge clk) disable iff (scan_en)
+    reset | sign_pipe_active |-> u_unit_gate.enable
+  );
+
+  // stage gates
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage_check
+    logic stage_valid;   // valid of the stage ahead
+
+    if (s == 0) begin : g_first
+      assign stage_valid = alloc_valid;
+    end else begin : g_later
+      assign stage_valid = valid_q[s-1];
+    end
+
+    stage_gate_follows_valid : assert property (
+      @(posedge clk) disable iff (reset | scan_en)
+      g_stage[s].u_gate.enable === stage_valid
+    );
+
+    stage_gate_under_unit_gate : assert property (
+      @(posedge clk) disable iff (scan_en)
+      g_stage[s].u_gate.enable |-> u_unit_gate.enable
+    );
+  end
+
+  // busy
+  busy_while_signs_held : assert property (
+    @(posedge clk) disable iff (reset)
+    (|valid_q) | (|abort_q) |-> busy
+  );
+
 endmodule
