@@ -175,4 +175,79 @@ module wpsm_parity
 
   assign busy = open_q | syndrome_valid_q;
 
+  // ASSERTIONS
+  // coarse gate
+  logic parity_active;
+
+  assign parity_active = word_valid | word_abort | read_valid | syndrome_valid_q;
+
+  unit_gate_closed_when_idle : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_unit_gate.enable |-> reset | parity_active
+  );
+
+  unit_gate_open_when_active : assert property (
+    @(posedge clk) disable iff (scan_en)
+    reset | parity_active |-> u_unit_gate.enable
+  );
+
+  // sign select gate
+  select_gate_follows_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    u_select_gate.enable === read_valid
+  );
+
+  select_gate_under_unit_gate : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_select_gate.enable |-> u_unit_gate.enable
+  );
+
+  // accumulator and hold register gates
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_check
+    accumulator_gate_follows_valid : assert property (
+      @(posedge clk) disable iff (reset | scan_en)
+      g_accumulator[g].u_gate.enable === word_valid
+    );
+
+    hold_gate_follows_valid : assert property (
+      @(posedge clk) disable iff (reset | scan_en)
+      g_parity[g].u_gate.enable === syndrome_valid_q
+    );
+
+    group_gates_under_unit_gate : assert property (
+      @(posedge clk) disable iff (scan_en)
+      g_accumulator[g].u_gate.enable | g_parity[g].u_gate.enable |-> u_unit_gate.enable
+    );
+  end
+
+  // operands
+  // The word register loads on the edge that raises word_valid, so it is
+  // compared within the cycle. A reset edge clears word_valid alone, so the
+  // cycle after one is left out.
+  word_held_without_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    ~word_valid & ~$past(reset) |-> $stable(word_data)
+  );
+
+  accumulator_held_without_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    ~word_valid |=> $stable(accumulator)
+  );
+
+  parity_held_without_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    ~syndrome_valid_q |=> $stable(parity_held)
+  );
+
+  select_held_without_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    ~read_valid |=> $stable(select_q)
+  );
+
+  // busy
+  busy_while_frame_held : assert property (
+    @(posedge clk) disable iff (reset)
+    open_q | syndrome_valid_q |-> busy
+  );
+
 endmodule

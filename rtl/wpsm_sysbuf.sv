@@ -245,4 +245,67 @@ module wpsm_sysbuf
     frame_written |-> !read_active_q || read_count_q == LAST_WORD
   );
 
+  // ASSERTIONS
+  // coarse gate
+  logic sysbuf_active;
+
+  assign sysbuf_active = sw_valid | sw_abort | word_valid_q | word_abort_q | read_active_q | fetch_valid_q;
+
+  unit_gate_closed_when_idle : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_unit_gate.enable |-> reset | sysbuf_active
+  );
+
+  unit_gate_open_when_active : assert property (
+    @(posedge clk) disable iff (scan_en)
+    reset | sysbuf_active |-> u_unit_gate.enable
+  );
+
+  fine_gates_under_unit_gate : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_label_gate.enable | u_word_gate.enable |-> u_unit_gate.enable
+  );
+
+  // word register gates
+  label_gate_follows_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    u_label_gate.enable === sw_valid
+  );
+
+  word_gate_follows_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    u_word_gate.enable === sw_valid
+  );
+
+  // macro gates
+  // A write for every word, a label read for every symbol word, and a sign
+  // read for every other symbol word of the second half, all cut by
+  // macro_open. The wrappers run on the unit clock, so they are checked here.
+  label_write_gate_follows_word : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_label_buffer.u_write_gate.enable === (word_valid_q & ~reset & macro_open)
+  );
+
+  sign_write_gate_follows_word : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_sign_buffer.u_write_gate.enable === (word_valid_q & ~reset & macro_open)
+  );
+
+  label_read_gate_follows_reader : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_label_buffer.u_read_gate.enable === (read_active_q & ~reset & macro_open)
+  );
+
+  sign_read_gate_follows_reader : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_sign_buffer.u_read_gate.enable
+      === (read_active_q & read_count_q[5] & ~read_count_q[0] & ~reset & macro_open)
+  );
+
+  // busy
+  busy_while_frame_held : assert property (
+    @(posedge clk) disable iff (reset)
+    (count_q != '0) | word_valid_q | read_active_q | fetch_valid_q |-> busy
+  );
+
 endmodule
