@@ -158,4 +158,86 @@ module wpsm_mapper
   assign frame_done = frame_done_q;
   assign busy       = map_valid_q | sym_valid_q;
 
+  // ASSERTIONS
+  // The coarse gate is also open while the core port is closed.
+  logic mapper_active;
+
+  assign mapper_active = fetch_valid | map_valid_q | sym_valid_q | lvl_we;
+
+  unit_gate_closed_when_idle : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_unit_gate.enable |-> reset | ~port_open | mapper_active
+  );
+
+  unit_gate_open_when_active : assert property (
+    @(posedge clk) disable iff (scan_en)
+    reset | ~port_open | mapper_active |-> u_unit_gate.enable
+  );
+
+  // input register gates
+  label_gate_follows_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    u_label_gate.enable === fetch_valid
+  );
+
+  sign_gate_follows_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    u_sign_gate.enable === fetch_valid
+  );
+
+  input_gates_under_unit_gate : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_label_gate.enable | u_sign_gate.enable |-> u_unit_gate.enable
+  );
+
+  // level table gates
+  for (genvar i = 0; i < LEVELS; i++) begin : g_level_check
+    level_gate_follows_strobe : assert property (
+      @(posedge clk) disable iff (reset | scan_en)
+      g_level[i].u_gate.enable === (lvl_we & (lvl_addr == 3'(i)))
+    );
+
+    level_gate_under_unit_gate : assert property (
+      @(posedge clk) disable iff (scan_en)
+      g_level[i].u_gate.enable |-> u_unit_gate.enable
+    );
+
+    level_held_without_strobe : assert property (
+      @(posedge clk) disable iff (reset | scan_en)
+      ~lvl_we |=> $stable(level[i])
+    );
+  end
+
+  // output register gates
+  // The output register loads with a mapped word while the port is open, and
+  // never once a core reset has closed the port.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_output_check
+    output_gate_follows_valid : assert property (
+      @(posedge clk) disable iff (reset | scan_en)
+      g_output[g].u_gate.enable === (map_valid_q & port_open)
+    );
+
+    output_gate_closed_with_port : assert property (
+      @(posedge clk) disable iff (scan_en)
+      reset | ~port_open |-> ~g_output[g].u_gate.enable
+    );
+
+    output_gate_under_unit_gate : assert property (
+      @(posedge clk) disable iff (scan_en)
+      g_output[g].u_gate.enable |-> u_unit_gate.enable
+    );
+  end
+
+  // operands
+  inputs_held_without_valid : assert property (
+    @(posedge clk) disable iff (reset | scan_en)
+    ~fetch_valid |=> $stable({map_labels_q, map_signs_q})
+  );
+
+  // busy
+  busy_while_words_held : assert property (
+    @(posedge clk) disable iff (reset)
+    map_valid_q | sym_valid_q |-> busy
+  );
+
 endmodule
