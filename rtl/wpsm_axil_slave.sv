@@ -348,4 +348,64 @@ module wpsm_axil_slave
   assert property (read_response_held);
   assert property (one_response);
 
+  // capture gates
+  // The capture gates take the port's valid and the registered ready. The
+  // address register also reloads a read address held behind a write, and
+  // the read data register loads when a read ends and in reset.
+  logic aw_offered;
+  logic w_offered;
+  logic ar_offered;
+  logic read_in_flight;
+
+  assign aw_offered     = s_axil_awvalid & s_axil_awready;
+  assign w_offered      = s_axil_wvalid & s_axil_wready;
+  assign ar_offered     = s_axil_arvalid & s_axil_arready;
+  assign read_in_flight = (launch_q | wait_q) & ~req_write_q;
+
+  unit_gate_closed_when_idle : assert property (
+    @(posedge ctrl_clk) disable iff (scan_en)
+    u_unit_gate.enable |-> reset | aw_offered | w_offered | ar_offered | ar_held_q | read_in_flight
+  );
+
+  unit_gate_open_for_fine_gates : assert property (
+    @(posedge ctrl_clk) disable iff (scan_en)
+    reset | u_addr_gate.enable | u_read_addr_gate.enable | u_wdata_gate.enable | u_rdata_gate.enable
+      |-> u_unit_gate.enable
+  );
+
+  addr_gate_closed_without_address : assert property (
+    @(posedge ctrl_clk) disable iff (scan_en)
+    u_addr_gate.enable |-> aw_offered | ar_offered | ar_held_q
+  );
+
+  addr_gate_open_for_offer : assert property (
+    @(posedge ctrl_clk) disable iff (scan_en)
+    aw_offered | ar_offered |-> u_addr_gate.enable
+  );
+
+  read_addr_gate_follows_offer : assert property (
+    @(posedge ctrl_clk) disable iff (scan_en)
+    u_read_addr_gate.enable === ar_offered
+  );
+
+  wdata_gate_follows_offer : assert property (
+    @(posedge ctrl_clk) disable iff (scan_en)
+    u_wdata_gate.enable === w_offered
+  );
+
+  rdata_gate_open_in_reset : assert property (
+    @(posedge ctrl_clk) disable iff (scan_en)
+    reset |-> u_rdata_gate.enable
+  );
+
+  rdata_gate_sets_rvalid : assert property (
+    @(posedge ctrl_clk) disable iff (reset | scan_en)
+    u_rdata_gate.enable & ~reset |=> s_axil_rvalid
+  );
+
+  rdata_gate_closed_without_rvalid : assert property (
+    @(posedge ctrl_clk) disable iff (reset | scan_en)
+    ~u_rdata_gate.enable & ~reset & ~s_axil_rvalid |=> ~s_axil_rvalid
+  );
+
 endmodule

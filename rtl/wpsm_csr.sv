@@ -458,4 +458,63 @@ module wpsm_csr
   assert property (strobe_single_cycle);
   assert property (response_held);
 
+  // coarse gate
+  logic request_edge;
+  logic csr_active;
+
+  assign request_edge = req_sync ^ req_seen_q;
+  assign csr_active   = request_edge | cmd_valid_q | (|ram_read_q) | resp_pending_q
+                      | (|l1_we_q) | lvl_we_q | (|ram_ce_q) | frame_done;
+
+  unit_gate_closed_when_idle : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_unit_gate.enable |-> reset | csr_active
+  );
+
+  unit_gate_open_when_active : assert property (
+    @(posedge clk) disable iff (scan_en)
+    reset | csr_active |-> u_unit_gate.enable
+  );
+
+  fine_gates_under_unit_gate : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_command_gate.enable | u_resp_gate.enable | u_staging_gate.enable | u_frames_gate.enable
+      |-> u_unit_gate.enable
+  );
+
+  // command, response, staging and frame count gates
+  // The request bundle is taken only on the synchronized toggle edge.
+  command_gate_follows_request_edge : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_command_gate.enable === request_edge
+  );
+
+  // The response bundle loads exactly on the edge before its toggle flips.
+  response_gate_sets_pending : assert property (
+    @(posedge clk) disable iff (reset | ctrl_in_reset | scan_en)
+    u_resp_gate.enable & ~reset & ~ctrl_in_reset |=> resp_pending_q
+  );
+
+  response_gate_closed_without_pending : assert property (
+    @(posedge clk) disable iff (reset | ctrl_in_reset | scan_en)
+    ~u_resp_gate.enable & ~reset & ~ctrl_in_reset |=> ~resp_pending_q
+  );
+
+  // The staging register is cleared by the reset and loaded by a write of
+  // the SRAM window's low word.
+  staging_gate_open_in_reset : assert property (
+    @(posedge clk) disable iff (scan_en)
+    reset |-> u_staging_gate.enable
+  );
+
+  staging_gate_closed_without_write : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_staging_gate.enable |-> reset | (cmd_valid_q & cmd_write_q & is_sram & ~sram_high)
+  );
+
+  frames_gate_follows_frame_done : assert property (
+    @(posedge clk) disable iff (scan_en)
+    u_frames_gate.enable === (frame_done | reset)
+  );
+
 endmodule
