@@ -399,4 +399,16 @@ module witherite_psm
   // SCAN
   assign scan_out = '0;
 
+  // ASSERTIONS
+  // The control registers see the OR of the units' busy outputs.
+  front_busy_is_or_of_units : assert property (
+    @(posedge clk)
+    front_busy === (ingress_busy | gearbox_busy | (|matcher_busy) | sign_pipe_busy)
+  );
+
+  back_busy_is_or_of_units : assert property (
+    @(posedge clk)
+    back_busy === (sysbuf_busy | parity_busy | mapper_busy)
+  );
+
 endmodule
