@@ -296,6 +296,11 @@ model-test:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/ci/signoff
 
+# The RTL assertions must fail the bench on each hand-made mutant.
+.PHONY: hand-mutants
+hand-mutants:
+	python3 tests/assertions/hand_mutants.py
+
 # FULL SIGN-OFF
 # Rebuilds every stage whose inputs changed, then runs the sign-off command and
 # the project's own checks. Their failures are the open items in tb/pending.

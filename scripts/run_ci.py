@@ -15,6 +15,7 @@ STEPS = [
     ("early sign-off", ["make", "ci-early"]),
     ("floorplan and scan targets", ["make", "ci-floorplan"]),
     ("own checks fail on bad input", ["make", "ci-bad-inputs"]),
+    ("assertions catch hand-made mutants", ["make", "hand-mutants"]),
 ]
 
 
