@@ -16,6 +16,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 
 WORKLOAD = ["+test=workload"]
 ENABLE = ["+test=enable"]
+CORE_RESET = ["+test=core_reset", "+seed=1"]
 
 
 class Edit:
@@ -121,6 +122,24 @@ MUTANTS = [
         "edits": [Edit("rtl/wpsm_ingress.sv", ".enable      (s_axis_tvalid),", ".enable      (1'b1),")],
         "run": WORKLOAD,
         "expect": [r"u_ingress\.unit_gate_closed_without_valid"],
+    },
+    {
+        "name": "sign_buffer_read_stuck_1",
+        "about": "u_sysbuf.u_sign_buffer.macro_ren stuck at 1",
+        "edits": [Clone("rtl/wpsm_regfile_128x64.sv", "wpsm_regfile_128x64", "wpsm_regfile_128x64_read_stuck",
+                        "assign macro_ren = ren & macro_open;", "assign macro_ren = 1'b1;"),
+                  Edit("rtl/wpsm_sysbuf.sv", "wpsm_regfile_128x64 u_sign_buffer", "wpsm_regfile_128x64_read_stuck u_sign_buffer")],
+        "run": WORKLOAD,
+        "expect": [r"u_sysbuf\.sign_read_gate_follows_reader"],
+    },
+    {
+        "name": "label_buffer_write_open_stuck_1",
+        "about": "macro_open stuck at 1 in u_sysbuf.u_label_buffer.macro_wen",
+        "edits": [Clone("rtl/wpsm_regfile_128x64.sv", "wpsm_regfile_128x64", "wpsm_regfile_128x64_write_open",
+                        "assign macro_wen = wen & macro_open;", "assign macro_wen = wen & 1'b1;"),
+                  Edit("rtl/wpsm_sysbuf.sv", "wpsm_regfile_128x64 u_label_buffer", "wpsm_regfile_128x64_write_open u_label_buffer")],
+        "run": CORE_RESET,
+        "expect": [r"u_sysbuf\.label_write_gate_follows_word"],
     },
 ]
 
