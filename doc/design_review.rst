@@ -177,3 +177,77 @@ run on the design as it stood.
        of a frame at k = 88 and k = 112 with the source always valid, sets
        the enable again while frames drain, and checks the following frames
        bit for bit.
+
+Third review
+------------
+
+A reading of the signed-off block of run r05 found five more cases.
+Each was run on the design as it stood, and each now has a check that
+runs with the bench or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 10 28 24
+
+   * - Id
+     - Case
+     - Outcome
+     - Fix or reason
+     - Covered by
+   * - R3-1
+     - Clock-gate enables were judged only through the power ratios. Four of
+       the five surviving mutants stuck a gate-enable or busy term, and
+       nothing functional looked at when a gate opens.
+     - already held
+     - The design met every rule. The RTL now asserts, for each of the 39
+       gates, when it may open and when it must be open, that the operands
+       of the matchers, the parity network and the mapper hold while their
+       valid is low, each unit's busy output, and that each two-flop
+       synchronizer gives its input two edges late. None fired on the
+       design. The sign-off's mutant check reads the RTL without
+       assertions, so its survivors stay (see the verification note).
+     - The assertions in every bench run. ``make hand-mutants`` builds the
+       bench on eight mutated copies of the RTL, the five survivors among
+       them, and requires an assertion to fail each one.
+   * - R3-2
+     - The interface note gives the ``ctrl_clk`` edge at which an access
+       outstanding at a core reset gets SLVERR, but the bench accepted a
+       late SLVERR.
+     - already held
+     - The RTL met the note's edges. The bench now requires the response at
+       exactly the 5th edge, and the slave's reset at the 4th edge of a
+       control reset from both sides.
+     - Bench runs ``core_reset`` and ``ctrl_reset`` on the RTL and, in the
+       sign-off's gate-level check, on both netlists.
+   * - R3-3
+     - In four-state simulation the macros saw unknown enables for the first
+       ten ``clk`` edges of power-up, before the core reset acted, and a
+       chip's own simulation would write unknown data into them.
+     - fixed
+     - The core stops at the 2nd ``clk`` edge after ``rst_n`` falls and
+       every macro enable is cut from the 3rd, through ``macro_open``.
+       ``sym_valid`` falls at the 3rd edge. The readies fall at the same
+       edges as before, ahead of the core's reset. The first two or three
+       edges cannot be covered, since only a synchronizer's output may gate
+       logic; the interface note says why.
+     - The four-state check (``make own-x-check``) watches every control
+       output and the six macros' enables from power-up. It failed on the
+       RTL before the fix. Bench run ``core_reset`` checks the cut at the
+       3rd edge.
+   * - R3-4
+     - The scan enable's slew was mended only by the routed ECO, because
+       the functional case analysis hid its tree from every repair before
+       routing.
+     - fixed
+     - The ``resize`` and ``cts`` stages repair design rules again with
+       ``scan_en`` and ``test_mode`` free. The ECO stage is kept for what
+       routing alone causes.
+     - Run r06: 17 slew misses mended after placement, none after the
+       tree, and none left for the ECO.
+   * - R3-5
+     - The integration note gave no measured power.
+     - fixed
+     - The note gives full-load standard-cell power with its clock-tree
+       share, the idle and half-duty ratios, their corner, workloads and
+       run, and the macro powers used for IR.
+     - The power check of the own checks in run r06.
