@@ -195,6 +195,38 @@ edge moved or one group of episodes left out:
   response held at a control reset``, and with the flush one edge late
   ``no frame cut by a core reset``.
 
+Assertions
+----------
+
+The RTL asserts the rules of the specification's section "Clock gates"
+for every one of its 39 gates: when a gate may open (its valid or strobe,
+reset, and for a coarse gate the upstream valid or its own stages holding
+data) and when it must be open.
+It also asserts that the operands of the matchers, the parity network and
+the mapper hold while their valid is low, that each unit's busy output is
+high while its stages hold a frame, that ``front_busy`` and ``back_busy``
+are the OR of the units' outputs, and that each two-flop synchronizer
+gives its input two edges late.
+Every assertion is on the ungated clock of its domain and is disabled while
+``scan_en`` is 1.
+Where the specification gives no rule for a gate, the assertion follows
+the RTL's own term and says so: the gearbox's ``CTRL.enable`` copy, the
+slave's held read address, and the slave's read-data and staging
+registers.
+Many rules are written with the same terms as the RTL, so they catch a
+stuck or missing term but not a rule that is wrong in both places.
+
+The sign-off's mutant check reads the RTL without its assertions, so these
+cannot move its score.
+``make hand-mutants`` builds the bench, as the sign-off builds it, on copies
+of the RTL with mutants (the survivors of runs r05 and r06 and three
+stuck gate enables) and requires that an assertion fails each one in a
+short run while the unmutated copy passes.
+It now holds ten mutants, with the two new survivors of run r06, and takes
+about seven minutes.
+On the RTL from before the assertions it was run with two of its mutants,
+reported both as surviving, and failed.
+
 Results
 -------
 
@@ -202,25 +234,34 @@ The sign-off command's bench, gate-level, coverage and mutant checks gave
 the figures in the README's table.
 Coverage is 100% of lines and branches over all runs.
 
-Of the mutants, five of the latest draw (run r05) survive.
-Each was looked at, and none changes what the ports show in a way that a
-bench can test:
+Of the mutants, six of the latest draw (run r06) survive, 2 of 30 over all
+modules and 4 of 20 in control logic.
+None changes what the ports show at the specified clock ratio, and each is
+caught by an RTL assertion in ``make hand-mutants``, which the sign-off's
+mutant check does not see:
 
-* ``u_gearbox.hold`` and ``u_sysbuf.word_abort_q`` stuck in their unit's
-  clock-gate enable change only when the gate opens, which is power, not
-  function.
+* ``u_gearbox.hold`` stuck at 1 and ``u_sysbuf.word_abort_q`` stuck at 0
+  in their unit's coarse gate enable change only when the gate opens.
+  The gate rules of the gearbox and of the systematic buffer catch them.
 * ``u_sign_pipe.busy`` stuck at 0 is hidden by the matchers' own busy
-  outputs, which cover the same cycles.
+  outputs, which cover the same cycles. The sign pipe's busy rule catches
+  it.
 * The first stage of the request synchronizer inverted
   (``u_csr.u_req_sync.meta_q``) inverts both stages alike, so every toggle
   edge is still seen once. It differs only in the edge that a reset leaves,
-  which the tag rule already voids.
-* The back end's busy term tied to the mapper alone (``sysbuf_busy |
-  parity_busy`` stuck at 0 in ``u_csr.back_busy``) lets ``STATUS.idle``
-  rise while a frame waits for its parity. The drain run and the idle
-  watch were written for it, and no access reaches those cycles, as the
-  next paragraph explains. With ``ctrl_clk`` as fast as ``clk``, outside
-  the specification, a copy of the bench caught it.
+  which the tag rule already voids. The synchronizer's two-edge rule
+  catches it.
+* The sign buffer's read enable stuck at 1 reads a row in cycles where
+  none is needed, and no bench run shows a difference at the ports. The
+  sign buffer's read gate rule catches it.
+* ``macro_open`` stuck at 1 in the label buffer's write enable lets writes
+  go on between the 3rd ``clk`` edge of a core reset and the reset itself.
+  The reset flushes those frames, so only the four-state check at power-up
+  and the label buffer's write gate rule (in ``core_reset``) can see it.
+
+The back end's busy term tied to the mapper alone, a survivor of run r05,
+was not drawn this time. It is kept in ``make hand-mutants``, where the
+top's busy rule catches it.
 
 The drain run cannot place an access between the end of a frame's lookups
 and its first symbol word.
