@@ -5,12 +5,93 @@ Integration notes
 abstract, SS and FF Liberty views, netlist, SPEF and SDC.
 Sixteen copies make one mapper.
 These notes give what the chip top must provide and what it may assume.
+Figures named with a run come from that run's record in ``runs/``.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff/`` from the routed
+block of ``make final`` and reads each one back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - View
+     - File
+     - Source
+   * - GDS
+     - ``witherite_psm.gds``
+     - the final stage's GDS merge of the routed block
+   * - LEF abstract
+     - ``witherite_psm.lef``
+     - the routed database, written in the SS session
+   * - netlist
+     - ``witherite_psm.v``
+     - the final stage, with scan flops, clock trees, repair and ECO cells
+   * - SPEF
+     - ``witherite_psm_SS.spef``, ``witherite_psm_FF.spef``
+     - one extraction of the routed DEF with the platform's extraction rules
+   * - Liberty
+     - ``witherite_psm_SS.lib``, ``witherite_psm_FF.lib``
+     - a timing model of the routed block with that SPEF, each corner in a
+       session with only that corner's cell libraries loaded
+   * - SDC
+     - ``witherite_psm_func.sdc``, ``witherite_psm_shift.sdc``
+     - the two modes' constraints as the routed block reads them
+
+The platform has a single set of extraction rules, so both SPEF files hold
+the same extraction.
+The Liberty models come from the functional constraints without their
+driving cells, so that no arc counts the driver of a port twice.
+We write each corner in its own session because, with both loaded, the fast
+model took the slow clock-to-output times and would hide hold misses at the
+top.
+
+The macros have typical timing views only.
+We derate them by 10% at both corners, so every path into or out of an SRAM,
+in the sign-off and in both Liberty models, is an estimate.
+
+Floorplan
+---------
+
+The outline was frozen with the RTL.
+The die is 127.332 x 102.060 um (12,995.5 um2), and the core is
+125.172 x 99.900 um, inset 1.08 um on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Pins
+     - Edge and layers
+     - Note
+   * - ``s_axis_*``
+     - west, M4 and M6
+     - payload and its handshake
+   * - ``sym_*``
+     - east, M4 and M6
+     - in lane order, for the pulse shaper that abuts
+   * - ``clk``, ``ctrl_clk``, resets, ``s_axil_*``, test and scan
+     - north, M5 and M7
+     - over the east fifth of the edge
+   * - supplies
+     - M9 straps
+     - ``VDD`` and ``VSS``
+
+Signals route on M1 to M7 and the grid uses M1, M2, M5, M8 and M9, so the
+chip top routes no signal over the block.
+The sensor keep-out is 24 x 24 um, centred 40% of the width in from the west
+edge and 40% of the height in from the south edge.
+It holds no cells and no wiring on M1 to M5.
+The block's own M6 and M7 signals and its M8 and M9 straps may cross it.
 
 Clocks
 ------
 
-``ctrl_clk`` must be ``clk`` divided by two, with its rising edges aligned
-with every other ``clk`` rising edge at the block's pins.
+``ctrl_clk`` must be ``clk`` divided by two, from the same source, with its
+rising edges aligned with every other ``clk`` rising edge at the block's
+pins.
 The two pins share no clock path inside the block.
 We time every crossing between them within one ``clk`` cycle with 40 ps of
 extra uncertainty for setup and hold, so the skew between the two pins, as
@@ -18,6 +99,30 @@ delivered by the chip's clock tree, must stay within 40 ps at every corner.
 Control requests and responses cross as toggles through two-flop
 synchronizers, so a larger skew can delay an access but never repeats or
 loses one.
+
+Port delays count from the mean clock arrival at the block's registers, so
+the chip top should balance its tree to the block's clock pins with the
+insertion below, which the Liberty views carry too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - Insertion at SS
+     - Insertion at FF
+     - Skew at SS
+   * - ``clk``
+     - 212 to 236 ps, mean 225 ps
+     - 133 to 154 ps, mean 147 ps
+     - 23 ps over 5,512 sinks
+   * - ``ctrl_clk``
+     - 216 to 220 ps, mean 219 ps
+     - 123 to 127 ps, mean 125 ps
+     - 4 ps over 127 sinks
+
+These are the clock-tree check of run r06 (``make own-checks``), arrivals
+at the register clock pins with propagated clocks and extracted wires.
 
 Resets
 ------
@@ -28,13 +133,18 @@ Inside the block each pin clears catch flops at once and is then
 resynchronized on each clock that it reaches, for its assertion as well as
 its release, so it needs no timing at the chip level and a pulse of any
 width is taken.
-The readies fall a few edges after the pin and the logic behind them is
-reset later still, which relies on ``ctrl_clk`` running at half the rate
-of ``clk``, as the specification has it.
+The readies fall at the 3rd edge of their clock after the pin, and the core
+is reset at the 11th ``clk`` edge.
+That order relies on ``ctrl_clk`` running at exactly half the rate of
+``clk``, because the AXI4-Lite readies fall on ``ctrl_clk`` and must be low
+before the core's reset.
 At power-up both pins must be held low together for at least eight
 ``ctrl_clk`` cycles with both clocks running.
-What each reset does alone is given in the interface note, section
-"Resets".
+In a four-state simulation of the chip, the block's control outputs and
+macro enables are unknown only up to the 3rd edge of their clock after the
+pins fall (the 4th ``ctrl_clk`` edge for the AXI4-Lite responses).
+The interface note, section "Resets", gives every edge and what each reset
+does alone.
 
 Ports and budgets
 -----------------
@@ -60,10 +170,6 @@ Ports and budgets
      - 890 ps
      - ``BUFx2_ASAP7_75t_R``, 8 fF
 
-Port delays count from the mean clock arrival at the block's registers, so
-the chip top should balance its tree to the block's clock pin and read the
-block's insertion from its Liberty views.
-
 Power
 -----
 
@@ -72,16 +178,40 @@ The requirement allows 3% of static drop per rail for the whole path from
 the bump to the cells.
 We budget half of that, 1.5%, to the block's own grid from its M9 pins to
 the cells, and leave the other 1.5% to the chip grid and bumps above it.
-The macros' IR figures use 1.8 mW per ``fakeram_256x64`` and 2.4 mW per
-``fakeregfile_128x64`` at full rate.
+The sign-off's IR check of run r06 found 1.32% (9.26 mV) on ``VSS`` and
+1.03% on ``VDD`` at full load.
 
-Keep-out
---------
+The IR analysis takes the standard cells' full-load power from the
+``workload`` bench run and 1.8 mW for each ``fakeram_256x64`` and 2.4 mW for
+each ``fakeregfile_128x64`` at full rate, 12 mW for the six macros.
 
-A 24 x 24 um area, centred 40% of the width in from the west edge and 40% of
-the height in from the south edge, holds no cells and no wiring on M1 to
-M5, for this quadrant's thermal and supply sensor.
-The chip may route over it on M6 and above.
+Standard-cell power was measured on the final netlist with extracted
+parasitics at the typical corner (TT, 0.70 V, 0 C), from the switching
+activity of three bench runs, each over a window of 2.2 to 2.7 us.
+Macro power is not included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Load (bench run)
+     - Standard cells
+     - Clock tree
+     - Share of full load
+   * - full load (``workload``, k = 88, source always valid)
+     - 12.354 mW
+     - 3.600 mW
+     - 100%
+   * - half duty (``half``, a 64-cycle gap after each frame)
+     - 6.843 mW
+     - 2.170 mW
+     - 55.4% (at most 60%)
+   * - idle (``idle``, enabled with no payload)
+     - 0.389 mW
+     - 0.318 mW
+     - 3.1% (at most 15%)
+
+These are the power check of run r06 (``make own-checks``).
 
 Test
 ----
