@@ -79,8 +79,9 @@ The die is 127.332 x 102.060 um (12,995.5 um2), and the core is
      - M9 straps
      - ``VDD`` and ``VSS``
 
-Signals route on M1 to M7 and the grid uses M1, M2, M5, M8 and M9, so the
-chip top routes no signal over the block.
+Signals route on M1 to M7 and the grid uses M1, M2, M5, M8 and M9.
+The LEF abstract obstructs M1 to M9 over the whole block, so the chip top
+routes no signal over it.
 The sensor keep-out is 24 x 24 um, centred 40% of the width in from the west
 edge and 40% of the height in from the south edge.
 It holds no cells and no wiring on M1 to M5.
