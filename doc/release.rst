@@ -13,7 +13,14 @@ SIGNOFF PASS with 28 checks passed and none open, and the project's own
 checks passed on the same layout.
 Run r06 recorded the figures in ``runs/signoff.csv`` at commit
 ``8406980``.
-The release run is described in ``runs/r07_release.rst``.
+The release run r07 built commit ``0958b79`` from a fresh clone with no
+``build/`` folder: ``make signoff`` took 26.9 minutes and ``make handoff``
+68 seconds.
+It gave the same final DEF, LEF and Liberty files as r06, and the sign-off's
+record check found all 21 recorded figures within 2% (all were equal).
+The commits after ``0958b79`` change only the run record, the README and
+this note, and the tag ``v1.0`` is on the last of them.
+The README's table gives the figures.
 
 Hand-off views
 --------------

@@ -5,3 +5,4 @@ r03,9578b2f,GDS,+141.5,0,+7.4,"0 (14 edges over the adjusted capacity, all with 
 r04,5188acf,GDS,+118.0,0,+5.6,"0 (37 edges over the adjusted capacity, all with free tracks)",0,20783,3777,"designed clock trees: LVT BUFx12f under an SLVT root, SRAM clock gates sized to drive their pins, ctrl_clk root padded; power judged over the full-load window; SIGNOFF PASS with --record"
 r05,c79a8a4,GDS,+96.3,0,+8.5,"0 (31 edges over the adjusted capacity, all with free tracks)",0,20966,3824.8,"readies from flops and the reset order behind each port (RTL change after the freeze); core held at the frozen size; M5 pin escapes over the macros; design-rule ECO after routing (3 buffers on the scan enable); SIGNOFF PASS with --record"
 r06,8406980,GDS,+89.8,0,+8.3,"28 gcell edges over the adjusted capacity at global route",0,21268,3839.9,"closure under the updated limits: core stops at the 2nd clk edge of a core reset and macro enables cut from the 3rd (R3-3); gate-rule assertions (R3-1); design repair with the test pins free before routing, ECO found nothing (R3-4); SIGNOFF PASS with --record"
+r07,0958b79,GDS,+89.8,0,+8.3,"28 gcell edges over the adjusted capacity at global route",0,21268,3839.9,"release run from a fresh clone: make signoff 1613 s, make handoff 68 s; final DEF identical to r06; record 21 of 21 within 2%; SIGNOFF PASS"
