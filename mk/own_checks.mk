@@ -25,9 +25,12 @@ OWN_GATING_VT  = python3 scripts/gating_vt.py --netlist $(OWN_NETLIST) --def $(O
 OWN_KEEPOUT    = python3 scripts/keepout_routes.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN)
 OWN_CLOCKS     = python3 scripts/clock_trees.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN) --sdc $(OWN_SDC)
 OWN_POWER      = python3 scripts/power_ratios.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) --sdc $(OWN_SDC) \
-                   --simulator $(OWN_SIMULATOR)
+                   --simulator $(OWN_SIMULATOR) --instances $(OWN_BUILD)/power/full.instances.tsv
+OWN_BREAKDOWN  = python3 scripts/power_breakdown.py --instances $(OWN_BUILD)/power/full.instances.tsv \
+                   --netlist $(OWN_NETLIST) --json $(OWN_BUILD)/power_breakdown.json
 
-.PHONY: own-checks own-checks-bad own-scan-flush own-x-check own-gating-vt own-keepout own-clock-trees own-power
+.PHONY: own-checks own-checks-bad own-scan-flush own-x-check own-gating-vt own-keepout own-clock-trees own-power \
+  own-power-breakdown
 
 # Every check runs, and the target fails if any of them did.
 own-checks: $(OWN_NETLIST)
@@ -38,6 +41,7 @@ own-checks: $(OWN_NETLIST)
 	$(OWN_KEEPOUT) || failed="$$failed keepout_routes"; \
 	$(OWN_CLOCKS) || failed="$$failed clock_trees"; \
 	$(OWN_POWER) || failed="$$failed power_ratios"; \
+	$(OWN_BREAKDOWN) || failed="$$failed power_breakdown"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
@@ -58,6 +62,11 @@ own-clock-trees:
 
 own-power: $(OWN_NETLIST)
 	$(OWN_POWER)
+	$(OWN_BREAKDOWN)
+
+# The breakdown of the last power check's full-load run by unit and kind.
+own-power-breakdown: $(OWN_NETLIST)
+	$(OWN_BREAKDOWN)
 
 $(OWN_BUILD)/netlist/$(OWN_STAGE)/$(TOP).v: $(OWN_DEF)
 	mkdir -p $(dir $@)
@@ -105,4 +114,13 @@ own-checks-bad: $(OWN_NETLIST)
 	$(call own_expect_failure,power_ratios,python3 scripts/power_ratios.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) \
 	  --sdc $(OWN_SDC) --simulator $(OWN_SIMULATOR) --runs idle=+test=workload half=+test=half full=+test=workload \
 	  --work $(OWN_BAD)/power --figures $(OWN_BAD)/power_ratios.json)
+	python3 tests/own/mutate.py $(OWN_DEF) $(OWN_BAD)/clock_buffers_upsized.def --fault clock-buffers-upsized
+	@echo "the full-load run on a layout whose clock buffers are all BUFx24"
+	$(call own_expect_failure,power_full,python3 scripts/power_ratios.py --def $(OWN_BAD)/clock_buffers_upsized.def \
+	  --netlist $(OWN_NETLIST) --spef $(OWN_BUILD)/power/$(TOP).spef --sdc $(OWN_SDC) --simulator $(OWN_SIMULATOR) \
+	  --work $(OWN_BAD)/power_full --figures $(OWN_BAD)/power_full.json)
+	@grep -q "^power_full_mw: FAIL" $(OWN_BAD)/power_full.log || (echo "power_full_mw did not fail"; exit 1)
+	python3 tests/own/mutate.py $(OWN_BUILD)/power/full.instances.tsv $(OWN_BAD)/instances_short.tsv --fault table-short
+	$(call own_expect_failure,power_breakdown,python3 scripts/power_breakdown.py \
+	  --instances $(OWN_BAD)/instances_short.tsv --netlist $(OWN_NETLIST))
 	@echo "every own check fails on its bad input"

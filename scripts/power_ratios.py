@@ -163,11 +163,14 @@ def main():
     parser.add_argument("--simulator", default="tools/simulate.py")
     parser.add_argument("--max-idle", type=float, default=0.15)
     parser.add_argument("--max-half", type=float, default=0.60)
+    parser.add_argument("--max-full", type=float, default=11.12,
+                        help="bound on the full-load standard-cell power in mW (release 1.1: 10%% below 12.354)")
     parser.add_argument("--min-annotated", type=float, default=0.95)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--work", default="build/own/power")
     parser.add_argument("--figures", default="build/own/power_ratios.json")
+    parser.add_argument("--instances", help="writes the power of each cell in the full-load run to this table")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
@@ -236,9 +239,13 @@ def main():
             "OWN_SCOPE": SCOPE}
 
         def report(label):
+            table = os.path.abspath(args.instances) if args.instances and label == runs[2][0] else ""
             text, _ = openroad(os.path.join(here, "power_report.tcl"), os.path.join(args.work, f"{label}.power.log"),
-                               dict(environment, OWN_RUN=label, OWN_SAIF=saifs[label]), args.timeout)
+                               dict(environment, OWN_RUN=label, OWN_SAIF=saifs[label], OWN_INSTANCES=table),
+                               args.timeout)
             result = parse_power(text, [label])[label]
+            if table and not re.search(r"^OWN INSTANCES [1-9]", text, re.M):
+                raise CheckError(f"the {label} run wrote no table of cells (log {label}.power.log)")
             result["spef_nets_not_found"] = len(set(re.findall(r"STA-1650\].* net (\S+) not found", text)))
             return result
 
@@ -277,14 +284,16 @@ def main():
         half_ratio = power[labels[1]]["standard_cell_mw"] / full
         idle_ok = idle_ratio <= args.max_idle
         half_ok = half_ratio <= args.max_half
-        passed = idle_ok and half_ok
+        full_ok = full <= args.max_full
+        passed = idle_ok and half_ok and full_ok
         notes.append("typical corner (TT, 0.70 V, 0 C): the requirement names no corner for power, and the "
                      "sign-off's power check takes the typical one")
         figures.write_figures(args.figures, NAME, passed, {
             "def": args.layout, "netlist": netlist_path, "spef": spef or "placement estimate",
             "corner": "TT", "runs": power,
             "power_idle_ratio": round(idle_ratio, 4), "power_idle_ratio_max": args.max_idle,
-            "power_half_ratio": round(half_ratio, 4), "power_half_ratio_max": args.max_half}, notes)
+            "power_half_ratio": round(half_ratio, 4), "power_half_ratio_max": args.max_half,
+            "power_full_mw": round(full, 4), "power_full_mw_max": args.max_full}, notes)
         for note in notes:
             print(f"  {note}")
         for label in labels:
@@ -295,6 +304,8 @@ def main():
                         f"(at most {100 * args.max_idle:.0f}%)")
         figures.verdict("power_half_ratio", half_ok, f"{100 * half_ratio:.1f}% of full load "
                         f"(at most {100 * args.max_half:.0f}%)")
+        figures.verdict("power_full_mw", full_ok, f"{full:.3f} mW of standard cells at full load "
+                        f"(at most {args.max_full:.2f} mW)")
         return figures.verdict(NAME, passed, f"idle {100 * idle_ratio:.1f}%, half {100 * half_ratio:.1f}% of "
                                f"{full:.3f} mW at full load")
 

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Plant one fault in a copy of a netlist or a DEF, for the own checks to fail on."""
+"""Plant one fault in a copy of a netlist, a DEF or a power table, for the own checks to fail on."""
 
 import argparse
 import re
 import sys
 
 NETLIST_FAULTS = ("scan-enable-stuck", "output-floating", "clock-gates-bypassed")
-DEF_FAULTS = ("wire-in-keepout", "all-slvt")
+DEF_FAULTS = ("wire-in-keepout", "all-slvt", "clock-buffers-upsized")
+TABLE_FAULTS = ("table-short",)
 
 
 def scan_enable_stuck(text):
@@ -52,6 +53,26 @@ def clock_gates_bypassed(text):
     return text
 
 
+def clock_buffers_upsized(text):
+    """Every buffer of the clock trees is swapped for the largest SLVT buffer."""
+    text, count = re.subn(r"^(\s*-\s+clkbuf_\S+\s+)BUF\w+", r"\1BUFx24_ASAP7_75t_SL", text, flags=re.M)
+    if not count:
+        raise SystemExit("no clock tree buffer in the layout")
+    print(f"{count} clock tree buffers swapped for BUFx24_ASAP7_75t_SL")
+    return text
+
+
+def table_short(text):
+    """The power table loses the row of its first flop."""
+    lines = text.splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        fields = line.split("\t")
+        if index and len(fields) > 1 and fields[1].startswith("SDFH"):
+            print(f"row of {fields[0]} removed")
+            return "".join(lines[:index] + lines[index + 1:])
+    raise SystemExit("no flop in the power table")
+
+
 def all_slvt(text):
     """Every standard cell is swapped for its SLVT twin."""
     text, count = re.subn(r"\b(\w+_ASAP7_75t_)(?:R|L)(?=\s)", r"\1SL", text)
@@ -88,7 +109,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("--fault", required=True, choices=NETLIST_FAULTS + DEF_FAULTS)
+    parser.add_argument("--fault", required=True, choices=NETLIST_FAULTS + DEF_FAULTS + TABLE_FAULTS)
     parser.add_argument("--port", default="s_axil_bvalid", help="for output-floating")
     parser.add_argument("--keepout-share", type=float, default=0.40)
     parser.add_argument("--keepout-size", type=float, default=24.0)
@@ -105,6 +126,10 @@ def main():
         text = clock_gates_bypassed(text)
     elif args.fault == "all-slvt":
         text = all_slvt(text)
+    elif args.fault == "clock-buffers-upsized":
+        text = clock_buffers_upsized(text)
+    elif args.fault == "table-short":
+        text = table_short(text)
     else:
         text = wire_in_keepout(text, args.keepout_share, args.keepout_size, args.layer)
     with open(args.target, "w") as handle:
