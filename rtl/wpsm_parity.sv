@@ -1,4 +1,4 @@
-// Parity encoder with a rotating syndrome accumulator, the dual-diagonal solve and the parity hold register.
+// Parity encoder with a rotating syndrome accumulator, the syndrome hold register and the dual-diagonal solve.
 module wpsm_parity
   import wpsm_pkg::*;
   import wpsm_code_pkg::*;
@@ -107,29 +107,15 @@ module wpsm_parity
     assign accumulator[g / ROW_GROUPS][GROUP_BITS*(g % ROW_GROUPS) +: GROUP_BITS] = accumulator_q;
   end
 
-  // DUAL-DIAGONAL SOLVE
-  // After word 63 the accumulator holds the syndromes in natural order.
-  logic [Z-1:0] p0;
-  logic [Z-1:0] p0_shifted;  // P^1 p0
-  logic [Z-1:0] p1;
-  logic [Z-1:0] p2;
-  logic [Z-1:0] p3;
-  logic [BASE_ROWS*Z-1:0] parity;
+  // SYNDROME HOLD REGISTER
+  // After word 63 the accumulator holds the syndromes in natural order, and the hold register takes them
+  // on the edge after. The solve below reads the hold register, not the accumulator: its 1,024 outputs
+  // then change once a frame, where the accumulator changes with every word.
+  logic [BASE_ROWS-1:0][Z-1:0] syndrome_held;
 
-  assign p0         = accumulator[0] ^ accumulator[1] ^ accumulator[2] ^ accumulator[3];
-  assign p0_shifted = {p0[0], p0[Z-1:1]};
-  assign p1         = accumulator[0] ^ p0_shifted;
-  assign p2         = accumulator[1] ^ p1;
-  // row 3 alone, the same as s2 + p0 + p2 but one level shallower
-  assign p3         = accumulator[3] ^ p0_shifted;
-  assign parity     = {p3, p2, p1, p0};
-
-  // PARITY HOLD REGISTER
-  logic [BASE_ROWS*Z-1:0] parity_held;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_parity
+  for (genvar g = 0; g < GROUPS; g++) begin : g_hold
     logic                  group_clk;
-    logic [GROUP_BITS-1:0] parity_q;
+    logic [GROUP_BITS-1:0] syndrome_q;
 
     wpsm_clock_gate u_gate (
       .clk_in      (unit_clk),
@@ -139,11 +125,27 @@ module wpsm_parity
     );
 
     always_ff @(posedge group_clk) begin
-      parity_q <= parity[GROUP_BITS*g +: GROUP_BITS];
+      syndrome_q <= accumulator[g / ROW_GROUPS][GROUP_BITS*(g % ROW_GROUPS) +: GROUP_BITS];
     end
 
-    assign parity_held[GROUP_BITS*g +: GROUP_BITS] = parity_q;
+    assign syndrome_held[g / ROW_GROUPS][GROUP_BITS*(g % ROW_GROUPS) +: GROUP_BITS] = syndrome_q;
   end
+
+  // DUAL-DIAGONAL SOLVE
+  logic [Z-1:0] p0;
+  logic [Z-1:0] p0_shifted;  // P^1 p0
+  logic [Z-1:0] p1;
+  logic [Z-1:0] p2;
+  logic [Z-1:0] p3;
+  logic [BASE_ROWS*Z-1:0] parity_held;
+
+  assign p0          = syndrome_held[0] ^ syndrome_held[1] ^ syndrome_held[2] ^ syndrome_held[3];
+  assign p0_shifted  = {p0[0], p0[Z-1:1]};
+  assign p1          = syndrome_held[0] ^ p0_shifted;
+  assign p2          = syndrome_held[1] ^ p1;
+  // row 3 alone, the same as s2 + p0 + p2 but one level shallower
+  assign p3          = syndrome_held[3] ^ p0_shifted;
+  assign parity_held = {p3, p2, p1, p0};
 
   // SIGN SELECT
   // Symbol word m < 32 takes sign bits 32m to 32m+31, p0 bit 0 first. The select is decoded into its own
@@ -211,12 +213,12 @@ module wpsm_parity
 
     hold_gate_follows_valid : assert property (
       @(posedge clk) disable iff (reset | scan_en)
-      g_parity[g].u_gate.enable === syndrome_valid_q
+      g_hold[g].u_gate.enable === syndrome_valid_q
     );
 
     group_gates_under_unit_gate : assert property (
       @(posedge clk) disable iff (scan_en)
-      g_accumulator[g].u_gate.enable | g_parity[g].u_gate.enable |-> u_unit_gate.enable
+      g_accumulator[g].u_gate.enable | g_hold[g].u_gate.enable |-> u_unit_gate.enable
     );
   end
 
@@ -234,9 +236,9 @@ module wpsm_parity
     ~word_valid |=> $stable(accumulator)
   );
 
-  parity_held_without_valid : assert property (
+  syndrome_held_without_valid : assert property (
     @(posedge clk) disable iff (reset | scan_en)
-    ~syndrome_valid_q |=> $stable(parity_held)
+    ~syndrome_valid_q |=> $stable(syndrome_held)
   );
 
   select_held_without_valid : assert property (
