@@ -31,7 +31,8 @@ the frame's first symbol word, at 32 lanes with the source always valid.
    * - macro write and accumulator update
      - systematic buffer, parity encoder
      - 1
-   * - solve into the parity hold register, with the first interleaved read
+   * - syndromes into the hold register; solve on the held syndromes, with
+       the first interleaved read
      - parity encoder, systematic buffer
      - 1
    * - mapper input register
@@ -58,7 +59,7 @@ f's last write, and word w of frame f is read L + pi^-1(w) cycles after it.
 The transpose has pi^-1(w) - w at most 49, so L must stay below 16.
 Sign row r is read at L + 32 + 2r and L + 33 + 2r and rewritten at 65 + 4r
 or later, so it needs L below 32.
-The parity hold register is read until L + 31 and reloaded at 65 or later,
+The syndrome hold register is read until L + 31 and reloaded at 65 or later,
 so it needs L below 34.
 With L = 1 no interlock is needed at any input rate, because a stalled
 writer only falls further behind.

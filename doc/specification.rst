@@ -42,8 +42,8 @@ Data flows from west to east.
        interleaved order
      - two 128 x 64 two-port macros
    * - parity encoder
-     - rotating 1,024-bit accumulator, dual-diagonal solve, parity hold
-       register
+     - rotating 1,024-bit accumulator, syndrome hold register, dual-diagonal
+       solve on the held syndromes
      - 2 x 1,024 flops
    * - mapper
      - pairs labels with signs, level lookup, output register

@@ -238,7 +238,7 @@ module wpsm_sysbuf
     slot_under_reader |-> sign_read_index < read_count_q
   );
 
-  // The parity hold register is reloaded on the edge after a restart, so this also keeps the parity signs
+  // The syndrome hold register is reloaded on the edge after a restart, so this also keeps the parity signs
   // of the frame being read.
   reader_restart_after_last_read : assert property (
     @(posedge clk) disable iff (reset)
