@@ -303,7 +303,7 @@ hand-mutants:
 
 # FULL SIGN-OFF
 # Rebuilds every stage whose inputs changed, then runs the sign-off command and
-# the project's own checks. Their failures are the open items in tb/pending.
+# the project's own checks. Their failures are the open items in signoff/pending.
 .PHONY: signoff signoff-run
 signoff: final
 	$(MAKE) signoff-run

@@ -112,3 +112,11 @@ reason = "the slave answers only OKAY (2'b00) or SLVERR (2'b10), as the interfac
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every register is a 32-bit word and the interface note has address bits 1:0 ignored"
+
+# GOALS
+# Release 1.1 takes the full-load power of the standard cells at least 10%
+# below release 1.0's 12.38 mW by this power check (run r07).
+[[goal]]
+figure = "std_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.14
