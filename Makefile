@@ -40,6 +40,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAGE = python3 flow/stage.py --stamps $(FLOW_BUILD)/stamps
 FLOW_SETTINGS = flow/config.mk flow/write_def.tcl flow/report_timing.tcl --values "$(LAYOUT_DONT_USE)" $(PNR_EXE)
+# The stages from the clock tree on also take the tree's settings.
+TREE_SETTINGS = flow/clock_tree.mk $(FLOW_SETTINGS)
 
 # Writes a stage's database and DEF into its own folder from an ORFS result.
 define export_stage
@@ -147,21 +149,21 @@ do-place:
 # CLOCK TREE, ROUTING AND FINISH
 cts: place
 	$(STAGE) cts --inputs $(FLOW_BUILD)/place/$(TOP).odb $(FLOW_BUILD)/place/$(TOP).sdc flow/pre_cts.tcl \
-	  flow/post_cts.tcl flow/modes.tcl flow/test_nets.tcl $(ESTIMATES_SCRIPT) $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) \
+	  flow/post_cts.tcl flow/modes.tcl flow/test_nets.tcl $(ESTIMATES_SCRIPT) $(FLOW_SDC) $(SHIFT_SDC) $(TREE_SETTINGS) \
 	  --outputs $(FLOW_BUILD)/cts/$(TOP).def -- $(MAKE) do-cts
 
 route: cts
 	$(STAGE) route --inputs $(FLOW_BUILD)/cts/$(TOP).odb $(FLOW_BUILD)/cts/$(TOP).sdc flow/modes.tcl \
-	  $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) \
+	  $(FLOW_SDC) $(SHIFT_SDC) $(TREE_SETTINGS) \
 	  --outputs $(FLOW_BUILD)/route/$(TOP).def -- $(MAKE) do-route
 
 eco: route
-	$(STAGE) eco --inputs $(FLOW_BUILD)/route/$(TOP).odb $(FLOW_BUILD)/route/$(TOP).sdc flow/eco.tcl $(FLOW_SETTINGS) \
+	$(STAGE) eco --inputs $(FLOW_BUILD)/route/$(TOP).odb $(FLOW_BUILD)/route/$(TOP).sdc flow/eco.tcl $(TREE_SETTINGS) \
 	  --outputs $(FLOW_BUILD)/eco/$(TOP).def -- $(MAKE) do-eco
 
 final: eco
 	$(STAGE) final --inputs $(FLOW_BUILD)/eco/$(TOP).odb $(FLOW_BUILD)/eco/$(TOP).sdc flow/final_rc.tcl \
-	  $(FLOW_SETTINGS) --outputs $(FLOW_BUILD)/final/$(TOP).def $(FLOW_BUILD)/final/$(TOP).gds -- $(MAKE) do-final
+	  $(TREE_SETTINGS) --outputs $(FLOW_BUILD)/final/$(TOP).def $(FLOW_BUILD)/final/$(TOP).gds -- $(MAKE) do-final
 
 do-cts:
 	cp $(FLOW_BUILD)/place/$(TOP).odb $(ORFS_RESULTS)/3_place.odb

@@ -68,14 +68,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)post_cts.tcl
 
-# The tree is built of BUFx12f in LVT under an SLVT root: the RVT tree of the
-# stock cell choice reached 296 ps of insertion at SS, against about 245.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_SL
-export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_SL
-# The hold cells' delays scale from SS to FF about as the clk tree does, so a
-# pad that matches the trees at SS matches them at FF to a few ps.
-export CLOCK_PAD_CELLS  = HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+# The clock tree's cells and options stand in a file of their own, which
+# only the stages from the tree on take as an input.
+include $(FLOW_SCRIPTS)clock_tree.mk
 export HOLD_SLACK_MARGIN      = 10
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)modes.tcl
 
