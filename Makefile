@@ -69,7 +69,7 @@ synth:
 
 floorplan: synth
 	$(STAGE) floorplan --inputs $(FLOW_BUILD)/synth/$(TOP).v $(FLOW_BUILD)/synth/$(TOP).sdc \
-	  flow/outline.tcl flow/pins.tcl flow/keepout.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
+	  flow/outline.tcl flow/pins.tcl flow/pins_release.tcl flow/keepout.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
 	  $(FLOW_SETTINGS) --outputs $(FLOW_BUILD)/floorplan/$(TOP).def -- $(MAKE) do-floorplan
 
 scan-insert: floorplan

@@ -32,6 +32,8 @@ export KEEPOUT_Y_SHARE = 0.40
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)outline.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)pins.tcl
+# Every signal pin where release 1.0 placed it (written by scripts/freeze_pins.py)
+export PINS_FROZEN         = $(FLOW_SCRIPTS)pins_release.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)keepout.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros.tcl
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)tapcell.tcl

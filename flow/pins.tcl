@@ -1,3 +1,15 @@
+# FROZEN PINS
+# From release 1.1 on, every signal pin stands where release 1.0 put it, so
+# that a chip top that placed 1.0 takes later releases without change.
+# PINS_FROZEN names the place_pin commands that scripts/freeze_pins.py wrote
+# from release 1.0's LEF abstract. The rules further down placed the pins for
+# release 1.0, and place them again only where PINS_FROZEN is empty.
+if { [info exists ::env(PINS_FROZEN)] && $::env(PINS_FROZEN) ne "" } {
+  source $::env(PINS_FROZEN)
+  puts "Pins: [llength [get_ports *]] ports, the signal pins placed as in $::env(PINS_FROZEN)"
+  return
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
