@@ -21,7 +21,10 @@ report_checks -path_delay min_max -format end -group_path_count 1 > $::env(HANDO
 # ABSTRACT AND CONSTRAINTS
 # Neither depends on the corner, so the slow session writes them.
 if { $corner == "SS" } {
-  write_abstract_lef $::env(HANDOFF_DIR)/${name}.lef
+  # Every layer that the block uses is obstructed over its outline, so that
+  # the chip top routes no signal over it and the abstract does not change
+  # with the block's own wiring from one release to the next.
+  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/${name}.lef
   foreach {mode sdc} $::env(HANDOFF_MODES) {
     set_mode $mode
     read_sdc $sdc
