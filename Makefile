@@ -376,6 +376,42 @@ handoff-check-bad:
 	  echo "check_handoff fails on $$fault:"; grep FAIL $(HANDOFF_BAD)/$$fault.log; \
 	done
 
+# ABSTRACT AGAINST RELEASE 1.0
+# A chip top that placed release 1.0 must take this release's abstract
+# without change: same outline, pins and pin shapes, and every obstruction of
+# 1.0 kept. Release 1.0's abstract is built from its tag in a folder of its
+# own, once; this release's comes from make handoff.
+ABSTRACT_REF     ?= v1.0
+ABSTRACT_REF_DIR  = build/ref/$(ABSTRACT_REF)
+ABSTRACT_REF_LEF  = $(ABSTRACT_REF_DIR)/build/handoff/$(TOP).lef
+.PHONY: compare-abstract compare-abstract-bad
+$(ABSTRACT_REF_LEF):
+	rm -rf $(ABSTRACT_REF_DIR) && mkdir -p $(ABSTRACT_REF_DIR)
+	git archive $(ABSTRACT_REF) | tar -x -C $(ABSTRACT_REF_DIR)
+	$(MAKE) -C $(ABSTRACT_REF_DIR) handoff NUM_CORES=$(NUM_CORES) > $(ABSTRACT_REF_DIR).log 2>&1 \
+	  || (tail -20 $(ABSTRACT_REF_DIR).log; exit 1)
+
+compare-abstract: $(ABSTRACT_REF_LEF)
+	@test -f $(HANDOFF_DIR)/$(TOP).lef || (echo "no $(HANDOFF_DIR)/$(TOP).lef: run make handoff first"; exit 1)
+	python3 scripts/compare_abstracts.py $(ABSTRACT_REF_LEF) $(HANDOFF_DIR)/$(TOP).lef \
+	  --figures build/ref/compare_abstract.json
+
+# The comparison must fail on a pin moved by one track and on a layer's
+# obstruction taken out.
+compare-abstract-bad: $(ABSTRACT_REF_LEF)
+	mkdir -p build/ref/bad
+	@for fault in pin-moved obstruction-cut; do \
+	  python3 tests/own/mutate.py $(HANDOFF_DIR)/$(TOP).lef build/ref/bad/$$fault.lef --fault $$fault || exit 1; \
+	  if python3 scripts/compare_abstracts.py $(ABSTRACT_REF_LEF) build/ref/bad/$$fault.lef \
+	      > build/ref/bad/$$fault.log 2>&1; then \
+	    cat build/ref/bad/$$fault.log; echo "compare_abstracts passed the fault $$fault"; exit 1; \
+	  fi; \
+	  if grep -q "could not run" build/ref/bad/$$fault.log; then \
+	    cat build/ref/bad/$$fault.log; echo "compare_abstracts could not run on the fault $$fault"; exit 1; \
+	  fi; \
+	  echo "compare_abstracts fails on $$fault:"; grep -v "^  obstructed now" build/ref/bad/$$fault.log; \
+	done
+
 # PICTURE OF THE FINAL BLOCK
 .PHONY: flow-picture-final
 flow-picture-final: final

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Plant one fault in a copy of a netlist, a DEF or a power table, for the own checks to fail on."""
+"""Plant one fault in a copy of a netlist, a DEF, a power table or an abstract, for the own checks to fail on."""
 
 import argparse
 import re
@@ -8,6 +8,7 @@ import sys
 NETLIST_FAULTS = ("scan-enable-stuck", "output-floating", "clock-gates-bypassed")
 DEF_FAULTS = ("wire-in-keepout", "all-slvt", "clock-buffers-upsized")
 TABLE_FAULTS = ("table-short",)
+LEF_FAULTS = ("pin-moved", "obstruction-cut")
 
 
 def scan_enable_stuck(text):
@@ -73,6 +74,29 @@ def table_short(text):
     raise SystemExit("no flop in the power table")
 
 
+def pin_moved(text):
+    """The first shape of the first pin of an abstract moves 0.144 um (one M4 track) along x."""
+    match = re.search(r"^\s*PIN\s+(\S+).*?^(\s*RECT\s+)([-\d.]+)(\s+[-\d.]+\s+)([-\d.]+)", text, re.M | re.S)
+    if not match:
+        raise SystemExit("no pin shape in the abstract")
+    print(f"first shape of pin {match.group(1)} moved by 0.144 um")
+    moved = f"{match.group(2)}{float(match.group(3)) + 0.144:.3f}{match.group(4)}{float(match.group(5)) + 0.144:.3f}"
+    return text[:match.start(2)] + moved + text[match.end(5):]
+
+
+def obstruction_cut(text):
+    """The abstract loses its M5 obstructions."""
+    obs = re.search(r"^\s*OBS\s*$", text, re.M)
+    if not obs:
+        raise SystemExit("the abstract has no OBS")
+    body = text[obs.end():]
+    cut, count = re.subn(r"\n\s*LAYER M5 ;(\n\s*(?:RECT|POLYGON)[^\n]*)+", "", body, count=1)
+    if not count:
+        raise SystemExit("the abstract has no M5 obstruction")
+    print("M5 obstructions removed")
+    return text[:obs.end()] + cut
+
+
 def all_slvt(text):
     """Every standard cell is swapped for its SLVT twin."""
     text, count = re.subn(r"\b(\w+_ASAP7_75t_)(?:R|L)(?=\s)", r"\1SL", text)
@@ -109,7 +133,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("--fault", required=True, choices=NETLIST_FAULTS + DEF_FAULTS + TABLE_FAULTS)
+    parser.add_argument("--fault", required=True, choices=NETLIST_FAULTS + DEF_FAULTS + TABLE_FAULTS + LEF_FAULTS)
     parser.add_argument("--port", default="s_axil_bvalid", help="for output-floating")
     parser.add_argument("--keepout-share", type=float, default=0.40)
     parser.add_argument("--keepout-size", type=float, default=24.0)
@@ -130,6 +154,10 @@ def main():
         text = clock_buffers_upsized(text)
     elif args.fault == "table-short":
         text = table_short(text)
+    elif args.fault == "pin-moved":
+        text = pin_moved(text)
+    elif args.fault == "obstruction-cut":
+        text = obstruction_cut(text)
     else:
         text = wire_in_keepout(text, args.keepout_share, args.keepout_size, args.layer)
     with open(args.target, "w") as handle:
