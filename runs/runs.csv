@@ -6,3 +6,8 @@ r04,5188acf,GDS,+118.0,0,+5.6,"0 (37 edges over the adjusted capacity, all with 
 r05,c79a8a4,GDS,+96.3,0,+8.5,"0 (31 edges over the adjusted capacity, all with free tracks)",0,20966,3824.8,"readies from flops and the reset order behind each port (RTL change after the freeze); core held at the frozen size; M5 pin escapes over the macros; design-rule ECO after routing (3 buffers on the scan enable); SIGNOFF PASS with --record"
 r06,8406980,GDS,+89.8,0,+8.3,"28 gcell edges over the adjusted capacity at global route",0,21268,3839.9,"closure under the updated limits: core stops at the 2nd clk edge of a core reset and macro enables cut from the 3rd (R3-3); gate-rule assertions (R3-1); design repair with the test pins free before routing, ECO found nothing (R3-4); SIGNOFF PASS with --record"
 r07,0958b79,GDS,+89.8,0,+8.3,"28 gcell edges over the adjusted capacity at global route",0,21268,3839.9,"release run from a fresh clone: make signoff 1613 s, make handoff 68 s; final DEF identical to r06; record 21 of 21 within 2%; SIGNOFF PASS"
+r08,c563a13,GDS,+89.8,0,+8.3,,0,21268,3839.9,"power of release 1.0 by unit and kind, measured before any change: 12.354 mW of standard cells at full load (flops 43%, clock network 29%, the parity solve toggling with every word 0.97 mW)"
+r09,9353715,GDS,+116.4,0,+8.9,,,21888,,"attempt 1: the parity solve reads a hold register of syndromes (RTL); 10.434 mW at full load; kept"
+r10,60e859c,GDS,+111.0,0,+9.5,,,21905,,"attempt 2: clock tree cells sized by load (BUFx4f to BUFx12f, roots BUFx12f to BUFx24); 10.159 mW; kept"
+r11,60e859c,GDS,+47.2,,,,,22029,,"attempt 3: power recovery after global routing (hook not committed); 10.143 mW for 55 ps of setup slack; not kept; setup is the flow's own report"
+r12,a5918eb,GDS,+64.5,0,+9.7,"48 gcell edges over the adjusted capacity at global route",0,21700,3766.3,"release 1.1 recorded: pins frozen as release 1.0, abstract obstructing every layer; 10.210 mW own check, 10.233 mW sign-off (goal 11.14); SIGNOFF PASS with --record"
