@@ -251,3 +251,75 @@ runs with the bench or the flow.
        share, the idle and half-duty ratios, their corner, workloads and
        run, and the macro powers used for IR.
      - The power check of the own checks in run r06.
+
+Fourth review
+-------------
+
+A reading of release 1.0 before the work for release 1.1 found three cases
+(R4-1 to R4-3). Comparing the abstracts of the two releases found two more
+(R4-4 and R4-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 10 28 24
+
+   * - Id
+     - Case
+     - Outcome
+     - Fix or reason
+     - Covered by
+   * - R4-1
+     - The integration note said that the IR analysis takes 12 mW for the
+       six macros. The sign-off's power check gives the macros their own
+       Liberty power at the workload's activity and adds the limits' 1.8 and
+       2.4 mW a macro to it: ``macro_power_mw`` was 34.4 mW in run r07, so
+       the 1.32% drop of release 1.0 rested on 34.4 mW of macro power.
+     - fixed in the documents
+     - The integration note states the macro power that the IR analysis of
+       each release used, and that it is above the requirements' 12 mW.
+     - The IR figure of the recorded sign-off of release 1.1 (run r12).
+   * - R4-2
+     - The release run of 1.0 ran the sign-off without its release bars
+       (``--release``).
+     - fixed in the release procedure
+     - The release run of 1.1 runs ``signoff run ... --release``, through
+       ``make signoff SIGNOFF_FLAGS=--release``. A pending row would fail
+       it.
+     - The release run r13.
+   * - R4-3
+     - Hold at FF is the thinnest margin (+8.3 ps in release 1.0). A change
+       for power that downsizes cells or swaps their threshold voltage on
+       hold-critical paths could take it below zero, or below what a chip
+       top's flat timing leaves.
+     - held
+     - Each attempt's record gives hold at FF and SS and the worst hold
+       paths at FF. The attempt that sized and swapped cells for power (run
+       r11) was not kept. The kept changes are the solve in the RTL and the
+       sizes of the clock tree's cells; no step that sizes logic for power
+       was added to the flow. Hold at FF is +9.7 ps in run r12.
+     - Runs r09, r10 and r12, and the sign-off's ``slack`` group.
+   * - R4-4
+     - The integration note said that the LEF abstract obstructs M1 to M9
+       over the whole block. Release 1.0's abstract obstructed only the
+       block's own shapes, and left 10% (M1) to 91% (M8) of each layer's
+       outline free, so a chip top's router could have run signals over the
+       block.
+     - fixed
+     - The abstract is written with every layer that the block uses
+       obstructed over the whole outline. A top that kept to the note has
+       no wire over the block; one that routed through release 1.0's gaps
+       must move those wires.
+     - ``make compare-abstract`` reports, by layer, what release 1.1
+       obstructs that release 1.0 left free, and requires every
+       obstruction of 1.0 to be kept.
+   * - R4-5
+     - The north-edge pins (clocks, resets, AXI4-Lite, test and scan) were
+       placed by the pin placer from the netlist's connections, so a change
+       of the netlist moved them: the first layout of release 1.1 had 112
+       pins elsewhere.
+     - fixed
+     - Every signal pin is placed where release 1.0 placed it, from
+       ``place_pin`` commands that ``scripts/freeze_pins.py`` wrote from
+       release 1.0's abstract.
+     - ``make compare-abstract``: outline, 541 pins and their shapes equal
+       to release 1.0's.
