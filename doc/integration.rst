@@ -25,7 +25,8 @@ block of ``make final`` and reads each one back.
      - the final stage's GDS merge of the routed block
    * - LEF abstract
      - ``witherite_psm.lef``
-     - the routed database, written in the SS session
+     - the routed database, written in the SS session, every layer that
+       the block uses obstructed over the whole outline
    * - netlist
      - ``witherite_psm.v``
      - the final stage, with scan flops, clock trees, repair and ECO cells
@@ -82,6 +83,12 @@ The die is 127.332 x 102.060 um (12,995.5 um2), and the core is
 Signals route on M1 to M7 and the grid uses M1, M2, M5, M8 and M9.
 The LEF abstract obstructs M1 to M9 over the whole block, so the chip top
 routes no signal over it.
+Release 1.0's abstract did not: it obstructed only the block's own shapes
+and left 10% (M1) to 91% (M8) of each layer's outline free (review finding
+R4-4). A top that routed signals through those gaps must move them.
+From release 1.1 on, every signal pin stands where release 1.0 put it, on
+the same layer with the same shape, so a top that placed release 1.0 takes
+the new abstract as it is (``make compare-abstract``).
 The sensor keep-out is 24 x 24 um, centred 40% of the width in from the west
 edge and 40% of the height in from the south edge.
 It holds no cells and no wiring on M1 to M5.
@@ -114,16 +121,19 @@ insertion below, which the Liberty views carry too.
      - Insertion at FF
      - Skew at SS
    * - ``clk``
-     - 212 to 236 ps, mean 225 ps
-     - 133 to 154 ps, mean 147 ps
-     - 23 ps over 5,512 sinks
+     - 205 to 230 ps, mean 222 ps
+     - 123 to 143 ps, mean 138 ps
+     - 26 ps over 5,512 sinks
    * - ``ctrl_clk``
-     - 216 to 220 ps, mean 219 ps
-     - 123 to 127 ps, mean 125 ps
-     - 4 ps over 127 sinks
+     - 218 to 223 ps, mean 221 ps
+     - 122 to 131 ps, mean 128 ps
+     - 6 ps over 127 sinks
 
-These are the clock-tree check of run r06 (``make own-checks``), arrivals
+These are the clock-tree check of run r12 (``make own-checks``), arrivals
 at the register clock pins with propagated clocks and extracted wires.
+Release 1.0's were 212 to 236 ps (mean 225 ps) for ``clk`` and 216 to
+220 ps (mean 219 ps) for ``ctrl_clk`` at SS; a top balanced to those is
+within 3 ps of the new means.
 
 Resets
 ------
@@ -179,12 +189,17 @@ The requirement allows 3% of static drop per rail for the whole path from
 the bump to the cells.
 We budget half of that, 1.5%, to the block's own grid from its M9 pins to
 the cells, and leave the other 1.5% to the chip grid and bumps above it.
-The sign-off's IR check of run r06 found 1.32% (9.26 mV) on ``VSS`` and
-1.03% on ``VDD`` at full load.
+The sign-off's IR check of run r12 found 0.79% (5.51 mV) at full load, the
+larger of the two rails (release 1.0, run r06: 1.32%, 9.26 mV, on ``VSS``).
 
-The IR analysis takes the standard cells' full-load power from the
-``workload`` bench run and 1.8 mW for each ``fakeram_256x64`` and 2.4 mW for
-each ``fakeregfile_128x64`` at full rate, 12 mW for the six macros.
+The IR analysis takes the power that the sign-off's power check measured on
+the ``workload`` bench run: 44.59 mW in run r12, of which 10.23 mW is the
+standard cells and 34.35 mW the six macros.
+The macros' figure is their own Liberty power at the workload's activity
+plus the limits' 1.8 mW for each ``fakeram_256x64`` and 2.4 mW for each
+``fakeregfile_128x64`` (12 mW for the six), so the drop rests on more macro
+power than the requirements' 12 mW (review finding R4-1; 34.40 mW in
+release 1.0's run r07).
 
 Standard-cell power was measured on the final netlist with extracted
 parasitics at the typical corner (TT, 0.70 V, 0 C), from the switching
@@ -200,19 +215,24 @@ Macro power is not included.
      - Clock tree
      - Share of full load
    * - full load (``workload``, k = 88, source always valid)
-     - 12.354 mW
-     - 3.600 mW
+     - 10.210 mW
+     - 2.485 mW
      - 100%
    * - half duty (``half``, a 64-cycle gap after each frame)
-     - 6.843 mW
-     - 2.170 mW
-     - 55.4% (at most 60%)
+     - 5.715 mW
+     - 1.575 mW
+     - 56.0% (at most 60%)
    * - idle (``idle``, enabled with no payload)
-     - 0.389 mW
-     - 0.318 mW
-     - 3.1% (at most 15%)
+     - 0.338 mW
+     - 0.268 mW
+     - 3.3% (at most 15%)
 
-These are the power check of run r06 (``make own-checks``).
+These are the power check of run r12 (``make own-checks``). Release 1.0
+took 12.354 mW at full load (3.600 mW in the clock tree), 6.843 mW at half
+duty and 0.389 mW idle (run r06). The sign-off's own power check gives
+10.23 mW of standard cells at full load in run r12 (12.38 mW in r07).
+Sixteen slices take 163.4 mW of standard cells at full load, 34.3 mW less
+than with release 1.0.
 
 Test
 ----

@@ -234,8 +234,8 @@ The sign-off command's bench, gate-level, coverage and mutant checks gave
 the figures in the README's table.
 Coverage is 100% of lines and branches over all runs.
 
-Of the mutants, six of the latest draw (run r06) survive, 2 of 30 over all
-modules and 4 of 20 in control logic.
+Of the mutants, six of the latest draw (run r12, as in run r06) survive, 2
+of 30 over all modules and 4 of 20 in control logic.
 None changes what the ports show at the specified clock ratio, and each is
 caught by an RTL assertion in ``make hand-mutants``, which the sign-off's
 mutant check does not see:
@@ -270,6 +270,28 @@ the disable write, a read queued behind it, reaches the core about 17
 ``clk`` cycles after the frame's last word is accepted, and the first symbol
 word leaves 12 or 13 cycles after that word.
 A slice that reported idle only in those cycles would pass every run.
+
+Release 1.1: the parity solve behind a hold register
+-----------------------------------------------------
+
+Release 1.1 changed the RTL once, for power (run r09): the parity
+encoder's hold register takes the accumulator's syndromes and the
+dual-diagonal solve reads the hold register, where before the hold register
+took the solved parity. The ports see the same values in the same cycles.
+The bench is locked for that release and was not changed.
+Everything was run again on the new RTL and its netlists:
+
+* the sign-off's bench (16 of 16 items), coverage (100% of lines and
+  branches), mutants (93.3% and 80%, the same six survivors), gate-level
+  runs on both netlists (24 of 24), and its ``equiv`` and ``rtl`` checks
+  (6 of 6 items each), in run r12;
+* ``make hand-mutants``: 10 of 10 mutants caught in 553 s, the unmutated
+  copy passing;
+* the four-state check and the scan flush of the own checks, in run r12.
+
+The hold register's gate rule and its operand rule kept their terms under
+new names (``hold_gate_follows_valid`` on ``g_hold``,
+``syndrome_held_without_valid``), and neither fired.
 
 Known limits
 ------------
