@@ -98,8 +98,10 @@ Worst hold paths at FF (func), run r09::
 
    +8.9 ps  u_parity.g_accumulator[11].accumulator_q[63] -> u_parity.select_q[12] (scan input)
    +9.4 ps  u_sysbuf.word_signs_q[15] -> u_sign_pipe.g_stage[2].sign_q[6] (scan input)
-   +10.0 ps u_parity.g_accumulator[8].accumulator_q[53] -> u_parity.g_accumulator[4].accumulator_q[10]
-   +10.0 ps u_parity.g_accumulator[8].accumulator_q[27] -> u_parity.g_hold[8].syndrome_q[27]
+   +10.0 ps u_parity.g_accumulator[8].accumulator_q[53] -> u_parity.g_accumulator[4].accumulator_q[10] (scan input)
+   +10.0 ps u_parity.g_accumulator[8].accumulator_q[27] -> u_parity.g_hold[8].syndrome_q[27] (scan input)
+
+All four are scan-chain hops with no cell on the data path.
 
 Verdict: kept. The goal of 11.12 mW is met by this attempt alone, and every
 figure that was read stayed within its limit. The whole verification runs

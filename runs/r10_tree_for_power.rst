@@ -72,7 +72,9 @@ The ``clocks`` group of the sign-off passed 16 of 16 items.
 Worst hold paths at FF (func), run r10::
 
    +9.5 ps  u_mapper.g_output[2].sym_data_q[50] -> u_mapper.g_output[3].sym_data_q[63] (scan input)
-   +9.6 ps  u_parity.g_accumulator[10].accumulator_q[11] -> u_parity.g_accumulator[2].accumulator_q[16]
-   +9.9 ps  u_parity.g_accumulator[6].accumulator_q[32] -> u_parity.g_hold[6].syndrome_q[36]
+   +9.6 ps  u_parity.g_accumulator[10].accumulator_q[11] -> u_parity.g_accumulator[2].accumulator_q[16] (scan input)
+   +9.9 ps  u_parity.g_accumulator[6].accumulator_q[32] -> u_parity.g_hold[6].syndrome_q[36] (scan input)
+
+All three are scan-chain hops with no cell on the data path.
 
 Verdict: kept.
