@@ -1,3 +1,119 @@
+Release 1.1
+===========
+
+Release 1.1 of ``witherite_psm`` has the function, outline and pins of
+release 1.0 and 17% less standard-cell power at full load.
+It was signed off in run r12 and built again from a fresh clone, with the
+sign-off's release bars, in the release run r13.
+The release commit is tagged ``v1.1``.
+
+What changed, and why
+---------------------
+
+Run r08 broke release 1.0's full-load power down by unit and kind before
+any change. Of the attempts that followed, two were kept:
+
+* RTL, run r09: the parity encoder's hold register takes the accumulator's
+  syndromes once a frame, and the dual-diagonal solve reads the hold
+  register. The solve had read the accumulator, which changes with every
+  word, and took 0.97 mW for a result used one cycle in 64. The ports see
+  the same values in the same cycles, and everything was verified again on
+  the new RTL (see the verification note). The accumulator's groups,
+  no longer tied row to row by the solve, also placed tighter, and the tree
+  builder dropped a BUFx24 root from each of their clock branches.
+* Flow, run r10: the clock tree's cells are sized by their load (BUFx4f to
+  BUFx12f, roots BUFx12f to BUFx24), where every cell was a BUFx12f and
+  every root a BUFx24.
+
+Run r11 tried power recovery after global routing, gained 0.016 mW for
+55 ps of setup slack, and was not kept.
+
+Two changes keep the views that a chip top uses as they were:
+
+* Every signal pin is placed where release 1.0 placed it
+  (``flow/pins_release.tcl``, written by ``scripts/freeze_pins.py`` from
+  release 1.0's abstract). The pin placer had moved 112 north-edge pins for
+  the new netlist (review finding R4-5).
+* The abstract obstructs every layer that the block uses over the whole
+  outline, as the integration note always stated; release 1.0's
+  obstructed only the block's own shapes (R4-4). A top that routed signals
+  through those gaps must move them; a top that kept to the note takes
+  release 1.1 without change.
+
+The sign-off configuration has a new goal, ``std_cell_power_mw``
+(``power_mw - macro_power_mw``) at most 11.14 mW, and the own power check
+a bound of 11.12 mW on full load; both are 10% below release 1.0.
+
+Power, before and after
+-----------------------
+
+.. list-table:: Full load, TT, standard cells (own power check; run r08 and run r12)
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.0
+     - Release 1.1
+   * - Clock buffers
+     - 3.135 mW
+     - 1.992 mW
+   * - Clock gates
+     - 0.466 mW
+     - 0.494 mW
+   * - Flops
+     - 5.314 mW
+     - 4.936 mW
+   * - Combinational
+     - 3.439 mW
+     - 2.789 mW
+   * - All (own check)
+     - 12.354 mW
+     - 10.210 mW (-17.4%)
+   * - All (sign-off, ``std_cell_power_mw``)
+     - 12.378 mW
+     - 10.233 mW (-17.3%)
+   * - Idle, half duty
+     - 3.1%, 55.4%
+     - 3.3%, 56.0%
+
+Setup at SS fell from +89.8 to +64.5 ps, mostly to the frozen pins (47 ps
+against run r10), and hold at FF rose from +8.3 to +9.7 ps.
+The README's table gives every figure of both releases.
+
+Sign-off and release run
+------------------------
+
+Run r12 recorded the sign-off at commit ``a5918eb``: SIGNOFF PASS with 28
+checks passed and none open, the own checks passed and each failed on its
+bad input.
+
+Hand-off views
+--------------
+
+The views and the commands that build them are those of release 1.0 below,
+with two additions: ``make compare-abstract`` builds release 1.0's abstract
+from the tag ``v1.0`` into ``build/ref/v1.0/`` and compares this release's
+with it, and ``make own-power`` prints the full-load power by unit and kind.
+The LEF keeps release 1.0's outline, 541 pins and their 578 shapes; its
+obstructions now cover every layer. The Liberty models, SPEF, netlist and
+GDS are those of the new layout.
+
+Building release 1.0 again
+--------------------------
+
+Release 1.0 stays buildable from its tag: ``git checkout v1.0`` in a clone,
+then ``make signoff`` and ``make handoff``, as its release run r07 did.
+``make compare-abstract`` does the same for its abstract alone, in a folder
+of its own, from ``git archive v1.0``.
+
+Known limits
+------------
+
+Those of release 1.0 below stand: typical-only macro timing views, one
+extraction for both SPEF files, the reset order's reliance on the 2:1 clock
+ratio, the four-state window of the first three edges at power-up, and the
+same six surviving mutants, each caught by an RTL assertion in ``make
+hand-mutants``.
+
 Release 1.0
 ===========
 
