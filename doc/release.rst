@@ -85,6 +85,22 @@ Sign-off and release run
 Run r12 recorded the sign-off at commit ``a5918eb``: SIGNOFF PASS with 28
 checks passed and none open, the own checks passed and each failed on its
 bad input.
+The release run r13 built commit ``43dea10`` from a fresh clone placed
+beside the locked limits, with no ``build/`` folder and the release bars:
+
+* ``make signoff SIGNOFF_FLAGS=--release`` took 28.5 minutes and gave
+  SIGNOFF PASS with 29 checks passed (the lock check and the record check,
+  22 of 22 figures within 2% of run r12, among them); nothing was pending.
+* ``make handoff`` took 62 seconds and read back all nine views.
+* ``make compare-abstract`` found the outline, the 541 pins and their 578
+  shapes equal to release 1.0's and every obstruction of 1.0 kept, and
+  ``make compare-abstract-bad`` saw it fail on both planted faults (259
+  seconds, release 1.0's abstract built from its tag first).
+
+The final DEF, netlist, abstract and Liberty models are byte for byte those
+of r12. The commits after ``43dea10`` change only the run record, the runs
+table, the README and this note, and the tag ``v1.1`` is on the last of
+them.
 
 Hand-off views
 --------------

@@ -11,3 +11,4 @@ r09,9353715,GDS,+116.4,0,+8.9,,,21888,,"attempt 1: the parity solve reads a hold
 r10,60e859c,GDS,+111.0,0,+9.5,,,21905,,"attempt 2: clock tree cells sized by load (BUFx4f to BUFx12f, roots BUFx12f to BUFx24); 10.159 mW; kept"
 r11,60e859c,GDS,+47.2,,,,,22029,,"attempt 3: power recovery after global routing (hook not committed); 10.143 mW for 55 ps of setup slack; not kept; setup is the flow's own report"
 r12,a5918eb,GDS,+64.5,0,+9.7,"48 gcell edges over the adjusted capacity at global route",0,21700,3766.3,"release 1.1 recorded: pins frozen as release 1.0, abstract obstructing every layer; 10.210 mW own check, 10.233 mW sign-off (goal 11.14); SIGNOFF PASS with --record"
+r13,43dea10,GDS,+64.5,0,+9.7,"48 gcell edges over the adjusted capacity at global route",0,21700,3766.3,"release run of 1.1 from a fresh clone with the release bars: make signoff 1712 s, make handoff 62 s, abstract comparison 259 s; final DEF, LEF and Liberty identical to r12; record 22 of 22 within 2%; SIGNOFF PASS"
