@@ -292,9 +292,11 @@ A reading of release 1.0 before the work for release 1.1 found three cases
        hold-critical paths could take it below zero, or below what a chip
        top's flat timing leaves.
      - held
-     - Each attempt's record gives hold at FF and SS and the worst hold
+     - The records of the kept attempts (runs r09 and r10) and of the
+       recorded sign-off (run r12) give hold at FF and SS and the worst hold
        paths at FF. The attempt that sized and swapped cells for power (run
-       r11) was not kept. The kept changes are the solve in the RTL and the
+       r11) was judged on power and setup slack and not kept, so the
+       sign-off never read its hold. The kept changes are the solve in the RTL and the
        sizes of the clock tree's cells; no step that sizes logic for power
        was added to the flow. Hold at FF is +9.7 ps in run r12.
      - Runs r09, r10 and r12, and the sign-off's ``slack`` group.
