@@ -35,7 +35,7 @@ Two changes keep the views that a chip top uses as they were:
   release 1.0's abstract). The pin placer had moved 112 north-edge pins for
   the new netlist (review finding R4-5).
 * The abstract obstructs every layer that the block uses over the whole
-  outline, as the integration note always stated; release 1.0's
+  outline, as the integration note has stated since release 1.0; 1.0's
   obstructed only the block's own shapes (R4-4). A top that routed signals
   through those gaps must move them; a top that kept to the note takes
   release 1.1 without change.
@@ -99,8 +99,8 @@ beside the locked limits, with no ``build/`` folder and the release bars:
 
 The final DEF, netlist, abstract and Liberty models are byte for byte those
 of r12. The commits after ``43dea10`` change only the run record, the runs
-table, the README and this note, and the tag ``v1.1`` is on the last of
-them.
+table, the README, the wording of finding R4-3 in the design review and
+this note, and the tag ``v1.1`` is on the last of them.
 
 Hand-off views
 --------------
