@@ -255,7 +255,7 @@ ci-early: place
 
 ci-floorplan: check-floorplan
 
-ci-bad-inputs: check-floorplan-bad check-route-bad
+ci-bad-inputs: check-floorplan-bad check-route-bad eco-cones-bad
 
 # The ECO with its repair left out and a 100 ps slew limit must stop.
 .PHONY: check-eco-bad
@@ -282,12 +282,15 @@ flow-picture: place
 # OWN SIGN-OFF CHECKS
 include mk/own_checks.mk
 
+# RELEASE 1.2 ECO
+include mk/eco.mk
+
 # TESTS AND CONTINUOUS INTEGRATION
 # The README's test command is 'make ci'.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff model-test
+.PHONY: ci ci-signoff ci-eco-signoff model-test
 ci:
 	python3 scripts/run_ci.py
 
@@ -298,20 +301,31 @@ model-test:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/ci/signoff
 
+# The ECO's patches must apply, and its design and patched bench pass.
+ci-eco-signoff: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/eco_signoff
+
 # The RTL assertions must fail the bench on each hand-made mutant.
 .PHONY: hand-mutants
 hand-mutants:
 	python3 tests/assertions/hand_mutants.py
 
 # FULL SIGN-OFF
-# Rebuilds every stage whose inputs changed, then runs the sign-off command and
-# the project's own checks. Their failures are the open items in signoff/pending.
+# Rebuilds every stage whose inputs changed, release 1.1's base first and then
+# release 1.2's ECO on it, and runs the sign-off command and the project's own
+# checks on both layouts. Their failures are the open items in signoff/pending.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+
 .PHONY: signoff signoff-run
-signoff: final
+signoff: final eco-final
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
 	$(MAKE) own-checks-bad
 	$(MAKE) check-floorplan-final
+	$(MAKE) signoff-run SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
+	$(MAKE) eco-own-checks
+	$(MAKE) eco-own-checks-bad
+	$(MAKE) eco-check-floorplan
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
@@ -322,16 +336,18 @@ signoff-run:
 # HAND-OFF VIEWS
 # The final block as a top takes it in: GDS, LEF abstract, netlist, SPEF and
 # Liberty at SS and FF, and the SDC of each mode. Each corner's views come
-# from a session with that corner's libraries alone.
+# from a session with that corner's libraries alone. Release 1.2's views come
+# from the ECO's database.
+HANDOFF_FLOW    := $(ECO_FLOW)
 HANDOFF_DIR     := build/handoff
 HANDOFF_CORNERS := SS FF
 CORNER_LIBS = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
   $(firstword $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*.lib*))))) $(MACRO_LIBS)
-CHECK_HANDOFF = python3 flow/check_handoff.py --def $(FLOW_BUILD)/final/$(TOP).def --lefs $(PICTURE_LEFS) \
+CHECK_HANDOFF = python3 flow/check_handoff.py --def $(HANDOFF_FLOW)/final/$(TOP).def --lefs $(PICTURE_LEFS) \
   --libs $(call CORNER_LIBS,SS) --corners $(HANDOFF_CORNERS)
 
 define handoff_corner
-	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(call CORNER_LIBS,$(1))" HANDOFF_ODB=$(abspath $(FLOW_BUILD)/final/$(TOP).odb) \
+	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(call CORNER_LIBS,$(1))" HANDOFF_ODB=$(abspath $(HANDOFF_FLOW)/final/$(TOP).odb) \
 	  HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/work/views.sdc) HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_$(1).spef) \
 	  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_MODES="func $(abspath $(FLOW_SDC)) shift $(abspath $(SHIFT_SDC))" \
 	  $(PNR_EXE) -threads $(NUM_CORES) -exit flow/handoff.tcl > $(HANDOFF_DIR)/work/$(1).log 2>&1 \
@@ -340,10 +356,10 @@ define handoff_corner
 endef
 
 .PHONY: handoff handoff-check handoff-check-bad
-handoff: final
+handoff: eco-final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
-	cp $(FLOW_BUILD)/final/$(TOP).gds $(FLOW_BUILD)/final/$(TOP).v $(HANDOFF_DIR)/
-	HANDOFF_LEFS="$(PICTURE_LEFS)" HANDOFF_DEF=$(FLOW_BUILD)/final/$(TOP).def HANDOFF_SPEF=$(HANDOFF_DIR)/work/$(TOP).spef \
+	cp $(HANDOFF_FLOW)/final/$(TOP).gds $(HANDOFF_FLOW)/final/$(TOP).v $(HANDOFF_DIR)/
+	HANDOFF_LEFS="$(PICTURE_LEFS)" HANDOFF_DEF=$(HANDOFF_FLOW)/final/$(TOP).def HANDOFF_SPEF=$(HANDOFF_DIR)/work/$(TOP).spef \
 	  PLATFORM_DIR=$(ASAP7_DIR) RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/handoff_spef.tcl > $(HANDOFF_DIR)/work/spef.log 2>&1 \
 	  || (tail -5 $(HANDOFF_DIR)/work/spef.log; exit 1)
@@ -376,16 +392,19 @@ handoff-check-bad:
 	  echo "check_handoff fails on $$fault:"; grep FAIL $(HANDOFF_BAD)/$$fault.log; \
 	done
 
-# ABSTRACT AGAINST RELEASE 1.0
-# A chip top that placed release 1.0 must take this release's abstract
+# ABSTRACT AGAINST AN EARLIER RELEASE
+# A chip top that placed an earlier release must take this release's abstract
 # without change: same outline, pins and pin shapes, and every obstruction of
-# 1.0 kept. Release 1.0's abstract is built from its tag in a folder of its
-# own, once; this release's comes from make handoff.
-ABSTRACT_REF     ?= v1.0
+# the earlier one kept. The earlier release is named by its commit (1.0 is
+# c563a13, 1.1 is 5ff7e0b), since a clone need not hold tags, and its
+# abstract is built from that commit in a folder of its own, once; this
+# release's comes from make handoff.
+ABSTRACT_REF     ?= 5ff7e0b
 ABSTRACT_REF_DIR  = build/ref/$(ABSTRACT_REF)
 ABSTRACT_REF_LEF  = $(ABSTRACT_REF_DIR)/build/handoff/$(TOP).lef
 .PHONY: compare-abstract compare-abstract-bad
 $(ABSTRACT_REF_LEF):
+	@git cat-file -e $(ABSTRACT_REF)^{commit} 2>/dev/null || (echo "no commit $(ABSTRACT_REF) in this clone"; exit 1)
 	rm -rf $(ABSTRACT_REF_DIR) && mkdir -p $(ABSTRACT_REF_DIR)
 	git archive $(ABSTRACT_REF) | tar -x -C $(ABSTRACT_REF_DIR)
 	$(MAKE) -C $(ABSTRACT_REF_DIR) handoff NUM_CORES=$(NUM_CORES) > $(ABSTRACT_REF_DIR).log 2>&1 \
@@ -419,3 +438,11 @@ flow-picture-final: final
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_BUILD)/final/$(TOP).def PICTURE_PNG=$(FLOW_BUILD)/final/$(TOP).png \
 	  PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1 \
 	  || (tail -5 $(FLOW_BUILD)/final/picture.log; exit 1)
+
+# BASE AGAINST RELEASE 1.1
+# The frozen design must rebuild release 1.1's final layout exactly, since the
+# ECO starts from it.
+.PHONY: base-check
+base-check: final $(ABSTRACT_REF_LEF)
+	cmp $(FLOW_BUILD)/final/$(TOP).def $(ABSTRACT_REF_DIR)/build/flow/final/$(TOP).def
+	@echo "the base's final DEF equals that of a build of $(ABSTRACT_REF)"

@@ -12,6 +12,9 @@ gui::show {
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  if { [info exists ::env(PICTURE_HIGHLIGHT)] } {
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  }
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 } false
 if { ![file exists $::env(PICTURE_PNG)] } {

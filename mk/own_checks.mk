@@ -19,13 +19,22 @@ OWN_NETLIST     ?= $(if $(OWN_FLOW_NETLIST),$(OWN_FLOW_NETLIST),$(OWN_BUILD)/net
 OWN_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
-OWN_SCAN_FLUSH = python3 scripts/scan_flush.py --netlist $(OWN_NETLIST) --simulator $(OWN_SIMULATOR)
-OWN_X_CHECK    = python3 scripts/x_check.py --netlist $(OWN_NETLIST) --simulator $(OWN_SIMULATOR)
-OWN_GATING_VT  = python3 scripts/gating_vt.py --netlist $(OWN_NETLIST) --def $(OWN_DEF)
-OWN_KEEPOUT    = python3 scripts/keepout_routes.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN)
-OWN_CLOCKS     = python3 scripts/clock_trees.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN) --sdc $(OWN_SDC)
+OWN_DESIGN    ?= design.json
+OWN_BENCH     ?= tb/witherite_psm_tb.sv
+OWN_X_FLAGS   ?=
+
+OWN_SCAN_FLUSH = python3 scripts/scan_flush.py --netlist $(OWN_NETLIST) --simulator $(OWN_SIMULATOR) \
+                   --work $(OWN_BUILD)/scan_flush --figures $(OWN_BUILD)/scan_flush.json
+OWN_X_CHECK    = python3 scripts/x_check.py --netlist $(OWN_NETLIST) --simulator $(OWN_SIMULATOR) --design $(OWN_DESIGN) \
+                   --work $(OWN_BUILD)/x_check --figures $(OWN_BUILD)/x_check.json $(OWN_X_FLAGS)
+OWN_GATING_VT  = python3 scripts/gating_vt.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) --figures $(OWN_BUILD)/gating_vt.json
+OWN_KEEPOUT    = python3 scripts/keepout_routes.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN) \
+                   --figures $(OWN_BUILD)/keepout_routes.json
+OWN_CLOCKS     = python3 scripts/clock_trees.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN) --sdc $(OWN_SDC) \
+                   --work $(OWN_BUILD)/clock_trees --figures $(OWN_BUILD)/clock_trees.json
 OWN_POWER      = python3 scripts/power_ratios.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) --sdc $(OWN_SDC) \
-                   --simulator $(OWN_SIMULATOR) --instances $(OWN_BUILD)/power/full.instances.tsv
+                   --simulator $(OWN_SIMULATOR) --bench $(OWN_BENCH) --instances $(OWN_BUILD)/power/full.instances.tsv \
+                   --work $(OWN_BUILD)/power --figures $(OWN_BUILD)/power_ratios.json
 OWN_BREAKDOWN  = python3 scripts/power_breakdown.py --instances $(OWN_BUILD)/power/full.instances.tsv \
                    --netlist $(OWN_NETLIST) --json $(OWN_BUILD)/power_breakdown.json
 
@@ -112,13 +121,13 @@ own-checks-bad: $(OWN_NETLIST)
 	  --floorplan $(OWN_FLOORPLAN) --sdc $(OWN_SDC) --work $(OWN_BAD)/clock_trees --figures $(OWN_BAD)/clock_trees.json)
 	@echo "the full-load run stands in for the idle one"
 	$(call own_expect_failure,power_ratios,python3 scripts/power_ratios.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) \
-	  --sdc $(OWN_SDC) --simulator $(OWN_SIMULATOR) --runs idle=+test=workload half=+test=half full=+test=workload \
+	  --sdc $(OWN_SDC) --simulator $(OWN_SIMULATOR) --bench $(OWN_BENCH) --runs idle=+test=workload half=+test=half full=+test=workload \
 	  --work $(OWN_BAD)/power --figures $(OWN_BAD)/power_ratios.json)
 	python3 tests/own/mutate.py $(OWN_DEF) $(OWN_BAD)/clock_buffers_upsized.def --fault clock-buffers-upsized
 	@echo "the full-load run on a layout whose clock buffers are all BUFx24"
 	$(call own_expect_failure,power_full,python3 scripts/power_ratios.py --def $(OWN_BAD)/clock_buffers_upsized.def \
 	  --netlist $(OWN_NETLIST) --spef $(OWN_BUILD)/power/$(TOP).spef --sdc $(OWN_SDC) --simulator $(OWN_SIMULATOR) \
-	  --work $(OWN_BAD)/power_full --figures $(OWN_BAD)/power_full.json)
+	  --bench $(OWN_BENCH) --work $(OWN_BAD)/power_full --figures $(OWN_BAD)/power_full.json)
 	@grep -q "^power_full_mw: FAIL" $(OWN_BAD)/power_full.log || (echo "power_full_mw did not fail"; exit 1)
 	python3 tests/own/mutate.py $(OWN_BUILD)/power/full.instances.tsv $(OWN_BAD)/instances_short.tsv --fault table-short
 	$(call own_expect_failure,power_breakdown,python3 scripts/power_breakdown.py \

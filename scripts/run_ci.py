@@ -10,6 +10,7 @@ STEPS = [
     ("model", ["python3", "-m", "unittest", "discover", "-s", "tests", "-p", "test_*.py"]),
     ("generated files", ["python3", "model/gen_all.py", "--check"]),
     ("sign-off front end", ["make", "ci-signoff"]),
+    ("ECO patches and bench", ["make", "ci-eco-signoff"]),
     ("flow to global placement", ["make", "ci-flow"]),
     ("equivalence", ["make", "ci-equivalence"]),
     ("early sign-off", ["make", "ci-early"]),
