@@ -238,6 +238,7 @@ foreach name $old_names {
 foreach name $held_names {
   [$block findNet $name] setDoNotTouch 1
 }
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -skip_pin_swap
@@ -275,8 +276,14 @@ foreach inst $added {
 }
 
 # WIRES OF THE CHANGED NETS
+# Repair may have removed a net that it had made, so nets are found by name.
 set rerouted 0
-foreach net [dict values $touched_nets] {
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    dict unset touched_nets $name
+    continue
+  }
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }

@@ -66,7 +66,7 @@ do-eco-round:
 # FILL CHECK, REPORT AND GDS
 eco-final: eco-round
 	$(ECO_STAGE) final --inputs $(ECO_FLOW)/round/$(TOP).odb $(BASE_FLOW)/final/$(TOP).sdc flow/final_rc.tcl \
-	  $(TREE_SETTINGS) --outputs $(ECO_FLOW)/final/$(TOP).def $(ECO_FLOW)/final/$(TOP).gds \
+	  scripts/eco_nets.py $(TREE_SETTINGS) --outputs $(ECO_FLOW)/final/$(TOP).def $(ECO_FLOW)/final/$(TOP).gds \
 	  -- $(MAKE) --no-print-directory do-eco-final
 
 do-eco-final:
@@ -75,6 +75,8 @@ do-eco-final:
 	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(ECO_FLOW)/final
 	for kind in odb def gds v sdc; do cp $(ECO_ORFS_RESULTS)/6_final.$$kind $(ECO_FLOW)/final/$(TOP).$$kind; done
+	python3 scripts/eco_nets.py $(BASE_FLOW)/final/$(TOP).def $(ECO_FLOW)/final/$(TOP).def \
+	  --summary $(ECO_FLOW)/round/summary.txt --json $(ECO_FLOW)/final/nets.json > $(ECO_FLOW)/final/nets.txt
 
 # OWN CHECKS ON THE ECO LAYOUT
 # The same checks as on the base, with the patched bench's workload and the

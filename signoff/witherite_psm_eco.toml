@@ -134,11 +134,20 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 figure = "cells_moved"
 max = 0
 
+# The round of run r15 added 266 cells (260 copied, 6 repair buffers) and
+# rerouted 624 nets: the 256 nets that fed the port buffers, the 260 new
+# cells' outputs, the 101 register outputs that copied NOR gates read,
+# sym_valid's net and the buffers' 6. The patch alone changes 256 outputs, so
+# a bound taken from it could not hold. The bounds leave room for repair to
+# buffer differently; cells that the patch leaves without a load stay.
 [[goal]]
 figure = "cells_added"
+max = 280
 
 [[goal]]
 figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+max = 650
