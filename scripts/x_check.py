@@ -16,6 +16,7 @@ NAME = "x_check"
 MACROS = 6
 OUTPUTS = ["s_axis_tready", "sym_valid", "s_axil_awready", "s_axil_wready", "s_axil_arready",
            "s_axil_bvalid", "s_axil_rvalid", "s_axil_bresp", "s_axil_rresp"]
+ZERO_OUTPUTS = ["sym_data"]
 
 
 def simulate(label, sources, args, models):
@@ -38,7 +39,7 @@ def simulate(label, sources, args, models):
     if code != 0 or not done:
         raise CheckError(f"the {label} simulation ended with exit {code} before XCHECK DONE (log {log})")
     results = {}
-    for output in OUTPUTS:
+    for output in OUTPUTS + (ZERO_OUTPUTS if args.zero_output else []):
         results[output] = verdict(text, re.escape(output), output, label, log)
     macros = re.findall(r"^XCHECK macro (\S+) enables", text, re.M)
     if len(macros) != MACROS or len(set(macros)) != MACROS:
@@ -51,8 +52,8 @@ def simulate(label, sources, args, models):
 def verdict(text, pattern, name, label, log):
     known = re.search(r"^XCHECK " + pattern + r" known\s*$", text, re.M)
     unknown = re.search(r"^XCHECK " + pattern + r" unknown in (\d+) cycles from ([\d.]+) ns", text, re.M)
-    active = re.search(r"^XCHECK " + pattern + r" (?:not at its reset value|active in reset) in (\d+) cycles from ([\d.]+) ns",
-                       text, re.M)
+    active = re.search(r"^XCHECK " + pattern + r" (?:not at its reset value|active in reset|not zero while sym_valid is low) "
+                       r"in (\d+) cycles from ([\d.]+) ns", text, re.M)
     if known:
         return {"unknown_cycles": 0, "active_cycles": 0}
     if unknown:
@@ -68,6 +69,8 @@ def main():
     parser.add_argument("--design", default="design.json", help="the RTL's file list")
     parser.add_argument("--no-rtl", action="store_true", help="simulate the netlist alone")
     parser.add_argument("--bench", default="tests/own/x_check_tb.sv")
+    parser.add_argument("--zero-output", action="store_true",
+                        help="also judge sym_data, zeros whenever sym_valid is low (release 1.2's bench and RTL)")
     parser.add_argument("--models", nargs="*", default=["sim/fakeram_256x64.sv", "sim/fakeregfile_128x64.sv"])
     parser.add_argument("--simulator", default="tools/simulate.py")
     parser.add_argument("--reset-cycles", type=int, default=8, help="ctrl_clk cycles of both resets")
@@ -96,6 +99,9 @@ def main():
                 if record["unknown_cycles"]:
                     notes.append(f"{label}: {output} unknown in {record['unknown_cycles']} of {cycles} cycles, "
                                  f"first at {record['first_unknown_ns']:.3f} ns")
+                elif record.get("active_cycles") and output in ZERO_OUTPUTS:
+                    notes.append(f"{label}: {output} not zero while sym_valid was low in {record['active_cycles']} "
+                                 f"cycles, first at {record['first_active_ns']:.3f} ns")
                 elif record.get("active_cycles"):
                     notes.append(f"{label}: {output} off its reset value in {record['active_cycles']} cycles "
                                  f"of the reset, first at {record['first_active_ns']:.3f} ns")
@@ -106,7 +112,8 @@ def main():
         for note in notes:
             print(f"  {note}")
         cycles = min(result["cycles_checked"] for result in results.values())
-        summary = (f"{len(OUTPUTS)} control outputs and the enables of {MACROS} macros on the "
+        outputs = f"{len(OUTPUTS)} control outputs{', sym_data' if args.zero_output else ''}"
+        summary = (f"{outputs} and the enables of {MACROS} macros on the "
                    f"{' and the '.join(results)}, {len(notes)} faults, over {cycles} clk cycles from power-up "
                    f"with idle inputs")
         return figures.verdict(NAME, passed, summary)
