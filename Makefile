@@ -310,6 +310,11 @@ ci-eco-signoff: eco-src
 hand-mutants:
 	python3 tests/assertions/hand_mutants.py
 
+# The mutants of release 1.2's mask, on the patched RTL and bench.
+.PHONY: eco-hand-mutants
+eco-hand-mutants: eco-src
+	python3 tests/assertions/hand_mutants.py --eco --rtl $(ECO_SRC)/rtl --design $(ECO_DESIGN) --work build/eco/hand_mutants
+
 # FULL SIGN-OFF
 # Rebuilds every stage whose inputs changed, release 1.1's base first and then
 # release 1.2's ECO on it, and runs the sign-off command and the project's own

@@ -81,6 +81,7 @@ do-eco-final:
 # OWN CHECKS ON THE ECO LAYOUT
 # The same checks as on the base, with the patched bench's workload and the
 # four-state check's item for the symbol port.
+ECO_X_FLAGS = --zero-output --bench $(ECO_SRC)/tests/own/x_check_tb.sv
 ECO_OWN = OWN_BUILD=$(ECO_BUILD)/own OWN_DEF=$(ECO_FLOW)/final/$(TOP).def OWN_NETLIST=$(ECO_FLOW)/final/$(TOP).v \
   OWN_PLACED_DEF=$(BASE_FLOW)/place/$(TOP).def OWN_DESIGN=$(ECO_DESIGN) OWN_BENCH=$(ECO_SRC)/tb/witherite_psm_tb.sv \
   OWN_X_FLAGS="$(ECO_X_FLAGS)"
@@ -89,8 +90,20 @@ ECO_OWN = OWN_BUILD=$(ECO_BUILD)/own OWN_DEF=$(ECO_FLOW)/final/$(TOP).def OWN_NE
 eco-own-checks: eco-final
 	$(MAKE) --no-print-directory own-checks $(ECO_OWN)
 
+# The symbol port's item must also fail on the frozen RTL and release 1.1's
+# netlist, which hold the last word.
 eco-own-checks-bad: eco-final
 	$(MAKE) --no-print-directory own-checks-bad $(ECO_OWN)
+	mkdir -p $(ECO_BUILD)/own/bad
+	@if python3 scripts/x_check.py $(ECO_X_FLAGS) --design design.json --netlist $(BASE_FLOW)/final/$(TOP).v \
+	    --simulator $(OWN_SIMULATOR) --work $(ECO_BUILD)/own/bad/x_check_zero \
+	    --figures $(ECO_BUILD)/own/bad/x_check_zero.json > $(ECO_BUILD)/own/bad/x_check_zero.log 2>&1; then \
+	  cat $(ECO_BUILD)/own/bad/x_check_zero.log; echo "x_check passed the symbol port of release 1.1"; exit 1; \
+	fi
+	@if grep -q "could not run" $(ECO_BUILD)/own/bad/x_check_zero.log; then \
+	  cat $(ECO_BUILD)/own/bad/x_check_zero.log; echo "x_check could not run on release 1.1"; exit 1; \
+	fi
+	@echo "x_check fails on release 1.1's symbol port:"; grep "FAIL" $(ECO_BUILD)/own/bad/x_check_zero.log
 
 eco-check-floorplan: eco-final
 	$(CHECK_FLOORPLAN) $(ECO_FLOW)/final/$(TOP).def

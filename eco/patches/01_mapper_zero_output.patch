@@ -1,6 +1,7 @@
 Release 1.2, unit mapper: sym_data reads zeros in every cycle in which
-sym_valid is low. The output register is unchanged; its word is masked after
-it by sym_valid's register, and an assertion states the rule.
+sym_valid is low. The output register is unchanged, and its word is masked
+after it by sym_valid's register. Assertions state the rule, and that the word
+passes unchanged while sym_valid is high.
 
 --- a/rtl/wpsm_mapper.sv
 +++ b/rtl/wpsm_mapper.sv
@@ -15,7 +16,19 @@ it by sym_valid's register, and an assertion states the rule.
    end
  
    assign sym_valid  = sym_valid_q;
-@@ -234,6 +236,14 @@
+@@ -226,6 +228,11 @@
+       @(posedge clk) disable iff (scan_en)
+       g_output[g].u_gate.enable |-> u_unit_gate.enable
+     );
++
++    word_passes_while_valid : assert property (
++      @(posedge clk) disable iff (scan_en)
++      sym_valid |-> sym_data[GROUP_BITS*g +: GROUP_BITS] == g_output[g].sym_data_q
++    );
+   end
+ 
+   // operands
+@@ -234,6 +241,14 @@
      ~fetch_valid |=> $stable({map_labels_q, map_signs_q})
    );
  

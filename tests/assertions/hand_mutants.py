@@ -143,6 +143,24 @@ MUTANTS = [
     },
 ]
 
+# The ECO's mask (release 1.2), on the patched RTL with the patched bench.
+ECO_MUTANTS = [
+    {
+        "name": "mapper_mask_open",
+        "about": "sym_valid_q stuck at 1 in the output mask",
+        "edits": [Edit("rtl/wpsm_mapper.sv", "sym_data_q & {GROUP_BITS{sym_valid_q}}", "sym_data_q & {GROUP_BITS{1'b1}}")],
+        "run": WORKLOAD,
+        "expect": [r"u_mapper\.sym_data_zero_without_valid"],
+    },
+    {
+        "name": "mapper_mask_inverted",
+        "about": "sym_valid_q inverted in the output mask",
+        "edits": [Edit("rtl/wpsm_mapper.sv", "sym_data_q & {GROUP_BITS{sym_valid_q}}", "sym_data_q & {GROUP_BITS{~sym_valid_q}}")],
+        "run": WORKLOAD,
+        "expect": [r"u_mapper\.g_output_check\[\d\]\.word_passes_while_valid", r"u_mapper\.sym_data_zero_without_valid"],
+    },
+]
+
 ASSERTION = re.compile(r"Assertion failed in (\S+?):?\s")
 
 
@@ -232,6 +250,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "hand_mutants"))
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="the RTL folder to copy")
+    parser.add_argument("--design", default="design.json", help="the design description: RTL order and bench")
+    parser.add_argument("--eco", action="store_true", help="the ECO's mutants, on the patched RTL")
     parser.add_argument("--only", nargs="*", help="names of the mutants to run")
     parser.add_argument("--parallel", type=int, default=3, help="builds at a time, at most 3")
     parser.add_argument("--jobs", type=int, default=1, help="compile jobs of each build, at most 4")
@@ -242,9 +262,9 @@ def main():
     if not 1 <= args.parallel <= 3 or not 1 <= args.jobs <= 4 or args.parallel * args.jobs > 4:
         parser.error("use at most 3 builds at a time, 4 jobs a build and 4 jobs in all")
     start = time.time()
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, args.design)) as handle:
         design = json.load(handle)
-    mutants = [case for case in MUTANTS if not args.only or case["name"] in args.only]
+    mutants = [case for case in (ECO_MUTANTS if args.eco else MUTANTS) if not args.only or case["name"] in args.only]
     if args.only and len(mutants) != len(args.only):
         parser.error("unknown mutant name")
 
