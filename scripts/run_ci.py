@@ -17,6 +17,7 @@ STEPS = [
     ("floorplan and scan targets", ["make", "ci-floorplan"]),
     ("own checks fail on bad input", ["make", "ci-bad-inputs"]),
     ("assertions catch hand-made mutants", ["make", "hand-mutants"]),
+    ("assertions catch the ECO's mutants", ["make", "eco-hand-mutants"]),
 ]
 
 
