@@ -12,3 +12,5 @@ r10,60e859c,GDS,+111.0,0,+9.5,,,21905,,"attempt 2: clock tree cells sized by loa
 r11,60e859c,GDS,+47.2,,,,,22029,,"attempt 3: power recovery after global routing (hook not committed); 10.143 mW for 55 ps of setup slack; not kept; setup is the flow's own report"
 r12,a5918eb,GDS,+64.5,0,+9.7,"48 gcell edges over the adjusted capacity at global route",0,21700,3766.3,"release 1.1 recorded: pins frozen as release 1.0, abstract obstructing every layer; 10.210 mW own check, 10.233 mW sign-off (goal 11.14); SIGNOFF PASS with --record"
 r13,43dea10,GDS,+64.5,0,+9.7,"48 gcell edges over the adjusted capacity at global route",0,21700,3766.3,"release run of 1.1 from a fresh clone with the release bars: make signoff 1712 s, make handoff 62 s, abstract comparison 259 s; final DEF, LEF and Liberty identical to r12; record 22 of 22 within 2%; SIGNOFF PASS"
+r14,fcdef92,GDS,+64.5,0,+9.7,,0,,,"first functional ECO round (round scripts not yet committed; b485c56 holds the next version): 256 changed outputs, 260 cells copied and 4 buffers; new cells drove the ports and the sign-off failed port_buffers; frozen, equiv and slack passed"
+r15,612ffb5,GDS,+64.5,0,+9.7,,0,21966,3789.7,"ECO round kept: port buffers kept, dont-use list set; 266 cells added, 0 moved or removed, 624 nets rerouted on M2 to M7, no neighbour moved; symbol paths +95.7 ps at SS; sign-off logic, timing, layout and decks 22 passed; own checks passed (10.244 mW, half 56.0%)"
