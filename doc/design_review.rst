@@ -325,3 +325,122 @@ A reading of release 1.0 before the work for release 1.1 found three cases
        release 1.0's abstract.
      - ``make compare-abstract``: outline, 541 pins and their shapes equal
        to release 1.0's.
+
+Fifth review
+------------
+
+A reading of the plan for release 1.2, a functional ECO on release 1.1's
+routed block, found R5-1 to R5-5 before the work began. R5-2 and R5-5 hold
+several cases, one row each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 10 28 24
+
+   * - Id
+     - Case
+     - Outcome
+     - Fix or reason
+     - Covered by
+   * - R5-1
+     - A clone of main as it landed holds no tags, neither ``v1.0`` nor
+       ``v1.1``, so ``make compare-abstract`` stopped at ``git archive
+       v1.0``, and "git checkout v1.0" in the README and the release note
+       pointed at nothing.
+     - fixed
+     - Every release is named by its commit: 1.0 is ``c563a13``, 1.1 is
+       ``5ff7e0b``, and the release note names 1.2's. The abstract
+       comparison takes a commit (``ABSTRACT_REF``, by default ``5ff7e0b``)
+       and stops with a message when the clone lacks it.
+     - ``make compare-abstract`` in the release run r17, from a fresh clone
+       of main without tags.
+   * - R5-2a
+     - Gaps between frames at any duty, half duty and single cycles
+       included, and the first word of a frame after a gap.
+     - covered
+     - The patched bench checks zeros in every cycle with ``sym_valid`` low,
+       in every run. ``test=stalls`` sweeps the gap before each frame from 1
+       to 66 cycles and fails unless every gap from 1 to 64 occurred; the
+       scoreboard checks each first word. ``test=half`` counts its frames
+       after a gap of 56 to 72 cycles.
+     - The ECO's ``bench`` check (runs r15 and r16).
+   * - R5-2b
+     - A core reset in mid-frame: zeros from the edge at which ``sym_valid``
+       falls.
+     - covered
+     - ``test=core_reset`` counts the frames cut at the 3rd ``clk`` edge
+       that were followed by ``sym_valid`` low and zeros.
+     - As R5-2a.
+   * - R5-2c
+     - ``CTRL.enable`` cleared in mid-frame, the partial frame discarded.
+     - covered, with a limit
+     - ``test=disable`` counts the drains that ended with ``sym_valid`` low
+       and zeros after a partial frame was taken. No word of a discarded
+       frame reaches the port, so the fall counted is that after the last
+       whole frame.
+     - As R5-2a.
+   * - R5-2d
+     - Power-up with both resets low: ``sym_data`` known zero no later than
+       ``sym_valid`` is known low.
+     - covered
+     - Every run checks zeros from the first edge at which ``sym_valid``
+       reads low. The Verilator runs start from zeros, so the four-state
+       check carries this case: ``sym_data`` is an item of the ECO's run.
+     - ``make eco-own-checks`` and its bad input on release 1.1, in run
+       r16; the gate-level runs from random starts.
+   * - R5-2e
+     - A control reset alone does not disturb the symbol stream.
+     - covered, thinly
+     - ``test=ctrl_reset`` streams with random stalls in its first phase
+       and counts the words, gap cycles and changes of ``sym_valid`` during
+       control resets alone (113, 21 and 4 with seed 1).
+     - As R5-2a.
+   * - R5-3
+     - The zeros add toggles on 256 output nets at every frame edge, so
+       half-duty power may rise.
+     - measured
+     - Half-duty power is measured on the ECO layout with the patched
+       bench's ``half`` run, not carried over from release 1.1: 56.0% of
+       full load, as before.
+     - The own power check on the ECO layout (runs r15 and r16).
+   * - R5-4
+     - The mask is new logic on the output path, behind the 355 ps output
+       budget, placed among frozen cells near the east edge, and
+       ``sym_valid``'s register gains 256 loads.
+     - measured
+     - The round buffers ``sym_valid``'s net with new cells only and keeps
+       every port buffer. The worst symbol path runs from ``sym_valid``'s
+       register through the mask with +95.7 ps at SS in the round's
+       extraction (+289.7 ps in release 1.1); setup of the block stays
+       +64.5 ps. The clock-to-output arcs of the hand-off models grew, as
+       the integration note gives.
+     - The sign-off's ``slack`` group on the ECO layout; runs r15 and r16.
+   * - R5-5a
+     - The base and the ECO must not share one design description.
+     - fixed
+     - ``eco/design.json`` names the patched copy under ``build/eco/src``;
+       ``design.json`` still names the frozen RTL and bench.
+     - The ``design`` check of both configurations.
+   * - R5-5b
+     - The bench has no room for a thirteenth run.
+     - fixed
+     - The cases went into the stimulus of the twelve existing runs, each
+       with a count that fails its run if the case never occurred.
+     - The ECO's ``design`` and ``bench`` checks.
+   * - R5-5c
+     - The round must remove the fillers first and route after repair.
+     - fixed
+     - ``flow/eco_function.tcl`` removes the fillers, then repairs, places,
+       destroys the changed nets' wires, routes and fills again, in that
+       order.
+     - The ``frozen`` check (no start cell moved) and ``routing`` and
+       ``drc`` on the ECO layout.
+   * - R5-5d
+     - A ceiling on rerouted nets taken from the patch alone cannot hold.
+     - measured
+     - The patch changes 256 outputs, and the round rerouted 624 nets (run
+       r15): each changed output touches the net that fed its port buffer
+       and its new cell's output, the NOR gates read 101 register outputs,
+       and ``sym_valid``'s net and its buffers change too. The goals bound
+       the figures from that round.
+     - The sign-off's goals in run r16.

@@ -11,7 +11,10 @@ Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff/`` from the routed
-block of ``make final`` and reads each one back.
+block and reads each one back.
+From release 1.2 that block is the ECO's final layout (``make eco-final``
+on release 1.1's), and the abstract is release 1.1's outline, pins, pin
+shapes and obstructions unchanged (``make compare-abstract``).
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +184,54 @@ Ports and budgets
      - 890 ps
      - ``BUFx2_ASAP7_75t_R``, 8 fF
 
+Symbol port from release 1.2
+----------------------------
+
+The pulse shaper that abuts the slice filters ``sym_data`` in every cycle.
+From release 1.2 it may rely on these:
+
+* ``sym_data`` is all zeros in every cycle in which ``sym_valid`` is low:
+  in gaps between frames at any duty, from the edge at which a frame's last
+  word leaves, from the 3rd ``clk`` edge of a core reset, after
+  ``CTRL.enable`` is cleared, and at power-up from the 3rd ``clk`` edge with
+  both reset pins low, when ``sym_valid`` is known low.
+* A control reset alone changes neither ``sym_valid`` nor ``sym_data``.
+* Symbol words while ``sym_valid`` is high, their order, the 64 words of a
+  frame in a row, the throughput and the 13-cycle latency are those of
+  release 1.1.
+
+Release 1.1 held the last word between frames, which the shaper filtered as
+a constant level on every lane.
+
+The mask lies after the output register and ``sym_valid``'s register, so
+the clock-to-output arcs changed. In the hand-off models, at the smallest
+load of their tables, they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Arc from ``clk``
+     - SS, release 1.1
+     - SS, release 1.2
+     - FF, release 1.1
+     - FF, release 1.2
+   * - ``sym_data``, fastest to slowest bit
+     - 304.3 to 344.5 ps
+     - 314.5 to 369.0 ps
+     - 175.9 to 193.6 ps
+     - 180.8 to 205.9 ps
+   * - ``sym_valid``
+     - 353.2 to 363.8 ps
+     - 429.5 to 444.8 ps
+     - 199.5 to 199.8 ps
+     - 239.9 to 240.5 ps
+
+``sym_valid``'s register now drives the mask's 159 gates through buffers as
+well as its port, which slowed its own arc most. Every arc still meets the
+355 ps budget at SS (the sign-off's ``slack`` group, run r16), and the
+minimum arcs at FF only grew, so the shaper's hold is not reduced.
+
 Power
 -----
 
@@ -189,12 +240,14 @@ The requirement allows 3% of static drop per rail for the whole path from
 the bump to the cells.
 We budget half of that, 1.5%, to the block's own grid from its M9 pins to
 the cells, and leave the other 1.5% to the chip grid and bumps above it.
-The sign-off's IR check of run r12 found 0.79% (5.51 mV) at full load, the
-larger of the two rails (release 1.0, run r06: 1.32%, 9.26 mV, on ``VSS``).
+The sign-off's IR check of release 1.2's ECO layout found 0.79% (5.51 mV)
+at full load in run r16, the larger of the two rails, as release 1.1's did
+in run r12 (release 1.0, run r06: 1.32%, 9.26 mV, on ``VSS``).
 
 The IR analysis takes the power that the sign-off's power check measured on
-the ``workload`` bench run: 44.59 mW in run r12, of which 10.23 mW is the
-standard cells and 34.35 mW the six macros.
+the ``workload`` bench run: 44.62 mW in run r16, of which 10.27 mW is the
+standard cells and 34.35 mW the six macros (44.59 mW and 10.23 mW in
+release 1.1's run r12).
 The macros' figure is their own Liberty power at the workload's activity
 plus the limits' 1.8 mW for each ``fakeram_256x64`` and 2.4 mW for each
 ``fakeregfile_128x64`` (12 mW for the six), so the drop rests on more macro
@@ -215,24 +268,27 @@ Macro power is not included.
      - Clock tree
      - Share of full load
    * - full load (``workload``, k = 88, source always valid)
-     - 10.210 mW
-     - 2.485 mW
+     - 10.244 mW
+     - 2.486 mW
      - 100%
    * - half duty (``half``, a 64-cycle gap after each frame)
-     - 5.715 mW
-     - 1.575 mW
+     - 5.735 mW
+     - 1.576 mW
      - 56.0% (at most 60%)
    * - idle (``idle``, enabled with no payload)
      - 0.338 mW
      - 0.268 mW
      - 3.3% (at most 15%)
 
-These are the power check of run r12 (``make own-checks``). Release 1.0
-took 12.354 mW at full load (3.600 mW in the clock tree), 6.843 mW at half
-duty and 0.389 mW idle (run r06). The sign-off's own power check gives
-10.23 mW of standard cells at full load in run r12 (12.38 mW in r07).
-Sixteen slices take 163.4 mW of standard cells at full load, 34.3 mW less
-than with release 1.0.
+These are the power check of release 1.2's ECO layout in run r16 (``make
+eco-own-checks``), from the patched bench's runs. The mask's zeros add
+toggles on the 256 output nets at every frame edge (review finding R5-3):
+half duty rose by 0.020 mW and full load by 0.034 mW from release 1.1's
+10.210 mW (5.715 mW at half duty; run r12). Release 1.0 took 12.354 mW at
+full load (3.600 mW in the clock tree), 6.843 mW at half duty and 0.389 mW
+idle (run r06). The sign-off's own power check gives 10.27 mW of standard
+cells at full load in run r16 (10.23 mW in r12, 12.38 mW in r07).
+Sixteen slices take 163.9 mW of standard cells at full load.
 
 Test
 ----

@@ -67,7 +67,8 @@ Ports
      - 256
      - ``clk``
      - Symbols. Lane ``l`` is ``sym_data[8l+7:8l]``, two's complement.
-       Changes only in a cycle in which ``sym_valid`` is high.
+       All zeros in every cycle in which ``sym_valid`` is low (release 1.2;
+       release 1.1 held the last word).
    * - ``sym_valid``
      - out
      - 1
@@ -192,9 +193,20 @@ The frame latency, from the cycle of the handshake of a frame's last payload
 word to the first cycle of ``sym_valid`` of that frame, is at most 24 cycles
 when the source has no stalls within the frame.
 
-``sym_data`` changes only in cycles in which ``sym_valid`` is high and
-otherwise holds its last value.
-Its value before the first symbol word after power-up is not defined.
+From release 1.2, ``sym_data`` is all zeros in every cycle in which
+``sym_valid`` is low: between frames, at any duty, in the cycles of a core
+reset, after ``CTRL.enable`` is cleared and from power-up.
+It is zero from the same ``clk`` edge at which ``sym_valid`` falls, so the
+first cycle after a frame's last word, or after a frame cut by a core reset
+or by clearing ``CTRL.enable``, is already zero.
+At power-up it is known zero no later than ``sym_valid`` is known low (after
+the 3rd ``clk`` edge with both reset pins low).
+A control reset alone does not touch the symbol stream.
+Symbol words while ``sym_valid`` is high are unchanged.
+
+Release 1.1 and earlier held the last symbol word on ``sym_data`` while
+``sym_valid`` was low, and left its value before the first symbol word after
+power-up undefined.
 
 Throughput at full load is 64 symbol words of 32 real dimensions for every
 64 cycles, that is 36 real dimensions a nanosecond at 1.125 GHz.
@@ -411,7 +423,8 @@ reset flushes.
 The core stops well before its reset.
 Once the core's port closes at the 2nd ``clk`` edge, it executes no control
 request, and ``sym_valid`` falls at the 3rd edge, so that a frame whose words
-are leaving is cut there (``sym_data`` then holds).
+are leaving is cut there (``sym_data`` then reads zero; release 1.1 held
+the last word).
 From the 3rd edge every macro's chip select, write enable and read enable
 is low, so no macro takes an access at the 4th edge or later; an access that
 the core started before its port closed reaches its macro by the 3rd edge.

@@ -1,3 +1,139 @@
+Release 1.2
+===========
+
+Release 1.2 of ``witherite_psm`` changes one rule of the symbol port, made
+as a functional ECO on release 1.1's routed block: ``sym_data`` reads zero
+in every cycle in which ``sym_valid`` is low, where release 1.1 held the
+last word. The pulse shaper that abuts the slice filters ``sym_data`` in
+every cycle, and a held word entered its filter as a constant level on
+every lane. Symbol words while ``sym_valid`` is high, throughput (ratio
+1.000), frame latency (13 cycles), ports, pins and control registers are
+unchanged.
+It was signed off in run r16 at commit ``afe4341``.
+
+Releases are named by their commits, since a clone of main holds no tags
+(review finding R5-1): 1.0 is ``c563a13`` and 1.1 is ``5ff7e0b``.
+
+How it was made
+---------------
+
+The frozen design still builds release 1.1: no file that builds it
+changed, and ``make base-check`` found the base's final DEF equal to that
+of a build of ``5ff7e0b``. The change is a set of patches in
+``eco/patches``, which make applies to a copy in ``build/eco/src``:
+
+* the mapper masks its output register with ``sym_valid``'s register, and
+  asserts the rule and that each word passes unchanged while
+  ``sym_valid`` is high;
+* the bench checks zeros in every cycle with ``sym_valid`` low, in every
+  run, and carries the new cases in the stimulus of its twelve runs;
+* the four-state bench judges ``sym_data`` at power-up.
+
+``eco/design.json`` names the patched copy, so the ECO's bench, gate-level
+runs, coverage, mutants, power and RTL comparison read the new function.
+The patched RTL is synthesized with the base's settings, and a scripted
+round on release 1.1's final database (``flow/eco_function.tcl``) brings in
+the cones that changed: fillers removed and start cells locked, incremental
+global routing started, the 260 copied cells put beside the port buffers
+they feed, repair with only new cells sized and only their nets buffered (6
+buffers), detailed placement, the changed nets' wires destroyed, global
+routing ended, detailed routing, fill again, and the GDS. There are no
+spare cells, so this is an all-layer ECO with frozen placement: 624 nets
+were routed again on M2 to M7, no start cell moved or was removed, and no
+neighbouring net changed. Run r14 was a first round that drove the ports
+from the new cells and failed the sign-off's port-buffer rule; run r15 is
+the round kept.
+
+The ECO has its own sign-off configuration,
+``signoff/witherite_psm_eco.toml``, a variant of ``witherite_psm`` that
+includes the same locked limits, repeats the goals
+(``std_cell_power_mw`` at most 11.14 mW among them) and holds the layout to
+its start with a ``[frozen]`` table: ports, pins, pin order, outline,
+placement and clock tree unchanged, at most 0 cells moved, and bounds on
+added cells, removed cells and rerouted nets taken from run r15. Its
+``files.synth`` is the patched RTL's netlist, so equivalence proves the ECO
+netlist against the new function.
+
+Before and after
+----------------
+
+.. list-table:: Release 1.1 (run r13) and release 1.2 (run r16)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - ``sym_data`` while ``sym_valid`` is low
+     - the last word
+     - zero
+   * - Setup at SS, hold at SS and FF
+     - +64.5, +34.6, +9.7 ps
+     - +64.5, +34.6, +9.7 ps
+   * - Worst symbol path at SS (the round's extraction)
+     - +289.7 ps
+     - +95.7 ps
+   * - Slowest clock-to-output arc at SS, ``sym_data``; ``sym_valid``
+     - 344.5; 363.8 ps
+     - 369.0; 444.8 ps
+   * - Standard-cell power at full load, sign-off; own check
+     - 10.233; 10.210 mW
+     - 10.267; 10.244 mW
+   * - Half duty, idle (own check)
+     - 56.0%, 3.3%
+     - 56.0%, 3.3%
+   * - IR drop
+     - 0.79%
+     - 0.79%
+   * - Standard cells in the layout
+     - 21,700
+     - 21,966 (266 added, 0 moved or removed)
+   * - Coverage; mutants
+     - 100%, 100%; 93.3%, 80%
+     - 100%, 100%; 93.3%, 80%
+
+The README's table gives every figure of both releases.
+
+Sign-off and release run
+------------------------
+
+Run r16 built commit ``afe4341`` with ``make signoff SIGNOFF_FLAGS=--record``
+in 55 minutes: the base gave SIGNOFF PASS with 28 checks passed and the
+same figures as release 1.1, and the ECO SIGNOFF PASS with 29 checks
+passed, its ``frozen`` check and goals among them. The own checks passed on
+both layouts and each failed on its bad input. Nothing is pending.
+
+Hand-off views
+--------------
+
+``make handoff`` writes release 1.2's views (GDS, LEF, SS and FF Liberty,
+netlist, SPEF, SDC by mode) from the ECO's final layout. The abstract keeps
+release 1.1's outline, 541 pins, their 578 shapes and every obstruction
+(``make compare-abstract``, against a build of ``5ff7e0b``). The
+clock-to-output arcs of the symbol port changed, as the integration note
+gives.
+
+Building earlier releases
+-------------------------
+
+Release 1.1 stays buildable from its commit (``git checkout 5ff7e0b``,
+then ``make signoff`` and ``make handoff``), and so does the base of this
+release, from which ``make base-check`` compares it. ``make
+compare-abstract ABSTRACT_REF=COMMIT`` builds any release's abstract in a
+folder of its own.
+
+Known limits
+------------
+
+Those of release 1.1 below stand. New with this release:
+
+* There are no spare cells, so each functional ECO reroutes on every layer.
+  Spare cells are left for a later release.
+* 101 inverters that fed port buffers now drive nothing and stay in place.
+* No mutant of the sign-off's draw falls on the mask; the hand-made mutants
+  of ``make eco-hand-mutants`` cover it.
+* ``sym_valid``'s clock-to-output arc at SS grew by 81 ps, within its
+  budget.
+
 Release 1.1
 ===========
 
@@ -5,7 +141,7 @@ Release 1.1 of ``witherite_psm`` has the function, outline and pins of
 release 1.0 and 17% less standard-cell power at full load.
 It was signed off in run r12 and built again from a fresh clone, with the
 sign-off's release bars, in the release run r13.
-The release commit is tagged ``v1.1``.
+The release commit is ``5ff7e0b``.
 
 What changed, and why
 ---------------------
@@ -95,20 +231,19 @@ beside the locked limits, with no ``build/`` folder and the release bars:
 * ``make compare-abstract`` found the outline, the 541 pins and their 578
   shapes equal to release 1.0's and every obstruction of 1.0 kept, and
   ``make compare-abstract-bad`` saw it fail on both planted faults (259
-  seconds, release 1.0's abstract built from its tag first).
+  seconds, release 1.0's abstract built from its commit first).
 
 The final DEF, netlist, abstract and Liberty models are byte for byte those
 of r12. The commits after ``43dea10`` change only the run record, the runs
 table, the README, the wording of finding R4-3 in the design review and
-this note, and the tag ``v1.1`` is on the last of them.
+this note, and ``5ff7e0b`` is the last of them.
 
 Hand-off views
 --------------
 
 The views and the commands that build them are those of release 1.0 below,
 with two additions: ``make compare-abstract`` builds release 1.0's abstract
-from the tag ``v1.0`` into ``build/ref/v1.0/`` and compares this release's
-with it, and ``make own-power`` prints the full-load power by unit and kind.
+from its commit into ``build/ref/`` and compares this release's with it, and ``make own-power`` prints the full-load power by unit and kind.
 The LEF keeps release 1.0's outline, 541 pins and their 578 shapes; its
 obstructions now cover every layer. The Liberty models, SPEF, netlist and
 GDS are those of the new layout.
@@ -116,10 +251,10 @@ GDS are those of the new layout.
 Building release 1.0 again
 --------------------------
 
-Release 1.0 stays buildable from its tag: ``git checkout v1.0`` in a clone,
-then ``make signoff`` and ``make handoff``, as its release run r07 did.
-``make compare-abstract`` does the same for its abstract alone, in a folder
-of its own, from ``git archive v1.0``.
+Release 1.0 stays buildable from its commit: ``git checkout c563a13`` in a
+clone, then ``make signoff`` and ``make handoff``, as its release run r07
+did. ``make compare-abstract ABSTRACT_REF=c563a13`` does the same for its
+abstract alone, in a folder of its own.
 
 Known limits
 ------------
@@ -135,7 +270,7 @@ Release 1.0
 
 Release 1.0 of ``witherite_psm`` is the block signed off in run r06 and
 built again from a fresh clone in the release run r07.
-The release commit is tagged ``v1.0``.
+The release commit is ``c563a13``.
 
 Sign-off
 --------
@@ -151,7 +286,7 @@ The release run r07 built commit ``0958b79`` from a fresh clone with no
 It gave the same final DEF, LEF and Liberty files as r06, and the sign-off's
 record check found all 21 recorded figures within 2% (all were equal).
 The commits after ``0958b79`` change only the run record, the README and
-this note, and the tag ``v1.0`` is on the last of them.
+this note, and ``c563a13`` is the last of them.
 The README's table gives the figures.
 
 Hand-off views

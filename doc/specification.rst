@@ -178,6 +178,15 @@ Lane l (l = 0 to 31) of symbol word m takes label bits [2l+1:2l] of word
 ``pi(m)`` and sign bit 32m + l.
 It drives ``LEVEL[{sign, label}]`` on ``sym_data[8l+7:8l]``.
 
+From release 1.2 the word leaves through a mask: ``sym_data`` is the output
+register ANDed with ``sym_valid``'s register, so it reads zero in every cycle
+in which ``sym_valid`` is low, from the edge at which it falls and from
+power-up.
+The output register itself still loads only with a mapped word, so the
+words while ``sym_valid`` is high are those of release 1.1.
+Release 1.1 drove the output register straight to the port, and so held the
+last word between frames.
+
 Latency
 -------
 
@@ -543,7 +552,8 @@ setup and 8 ps of hold uncertainty and 5% OCV (10% on the macros).
      - 888.889 - 400 = 489 ps
    * - ``s_axis_tready`` flop to the port
      - 888.889 - 400 = 489 ps
-   * - output register to ``sym_data`` and ``sym_valid``
+   * - output register and ``sym_valid``'s register, through the mask, to
+       ``sym_data`` and ``sym_valid``
      - 888.889 - 355 = 534 ps
    * - AXI4-Lite in and out, on ``ctrl_clk``
      - 1777.778 - 890 = 888 ps

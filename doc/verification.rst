@@ -89,7 +89,8 @@ Runs
 
 Monitors in every run check the control port's protocol (one access at a
 time, responses held and changed only when issued), that ``sym_data``
-holds while ``sym_valid`` is low, that frames come as 64 consecutive words
+holds while ``sym_valid`` is low (zero from release 1.2, see below), that
+frames come as 64 consecutive words
 in arrival order, and that no frame sent without stalls takes more than 24
 cycles.
 Once a read of ``STATUS`` returns idle, or an idle-only access completes
@@ -292,6 +293,104 @@ Everything was run again on the new RTL and its netlists:
 The hold register's gate rule and its operand rule kept their terms under
 new names (``hold_gate_follows_valid`` on ``g_hold``,
 ``syndrome_held_without_valid``), and neither fired.
+
+Release 1.2: zeros on the symbol port
+--------------------------------------
+
+Release 1.2 changes one rule: ``sym_data`` reads zero in every cycle in
+which ``sym_valid`` is low. The frozen RTL, bench and model still build and
+verify release 1.1; the change is a set of patches in ``eco/patches`` that
+``make eco-src`` applies to a copy in ``build/eco/src``, and
+``eco/design.json`` names that copy for the ECO's sign-off. The model was
+not patched, because it works frame by frame and the words while
+``sym_valid`` is high are unchanged.
+
+The patched bench checks, in every run and every ``clk`` cycle from
+power-up, that ``sym_data`` is zero whenever ``sym_valid`` is low, in place
+of the check that it holds. The sign-off allows twelve runs and the bench
+had all twelve, so the cases of the new rule went into the stimulus of
+existing runs. Each run counts the cases that it carries and fails if one
+never occurred. With seed 1 they met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Case
+     - Run
+     - What the run saw
+   * - gaps between frames at any duty, down to one cycle, and the first
+       word after each gap
+     - ``test=stalls`` (seeds 1 and 2)
+     - every gap length from 1 to 64 cycles; the source now sweeps the gap
+       before each of its first 67 frames from 1 to 66 cycles. 94 and 77
+       frames followed a gap, and the scoreboard checks each first word.
+   * - half duty
+     - ``test=half``
+     - 19 of 20 frames after a gap of 56 to 72 cycles
+   * - a core reset in mid-frame
+     - ``test=core_reset``
+     - 6 frames cut at the 3rd ``clk`` edge, each with ``sym_valid`` low and
+       zeros from that edge
+   * - ``CTRL.enable`` cleared in mid-frame, the partial frame discarded
+     - ``test=disable``
+     - 77 drains that ended with ``sym_valid`` low and zeros after a partial
+       frame was taken
+   * - power-up with both resets low
+     - every run
+     - ``sym_valid`` first low at ``clk`` edge 1, and zeros from that edge,
+       20 edges before the monitor starts
+   * - a control reset alone
+     - ``test=ctrl_reset``
+     - 113 words, 21 gap cycles and 4 changes of ``sym_valid`` during
+       control resets alone; the first phase now streams with random stalls
+
+Every new count was seen to fail on a copy of the bench with its stimulus
+taken out, and the patched bench fails all twelve runs on the frozen RTL
+(``sym_data`` nonzero while ``sym_valid`` was low).
+
+The four-state check of the own checks has ``sym_data`` as an item in the
+ECO's run (``--zero-output``, with the patched four-state bench): it must be
+known and zero in every sample in which ``sym_valid`` is known low. It
+passed on the ECO's netlist and RTL and fails on release 1.1's, where
+``sym_data`` is unknown in 613 of 617 cycles (``make eco-own-checks-bad``).
+The base run keeps its items.
+
+The mapper patch asserts the rule (``sym_data_zero_without_valid``) and that
+each group's word passes unchanged while ``sym_valid`` is high
+(``word_passes_while_valid``). ``make eco-hand-mutants`` builds the patched
+bench on the mask stuck open and on the mask inverted. Its first run caught
+only the first: the inverted mask stopped the bench on a wrong word before
+any assertion fired, and the second assertion was added for it. It now
+catches both (run r15).
+
+On the patched design:
+
+* the sign-off's design (14 of 14) and bench (16 of 16) checks, coverage
+  (430 of 430 lines, 154 of 154 branches) and mutants (28 of 30 and 16 of
+  20, release 1.1's six survivors; no mutant of the draw fell on the mask);
+* in run r16, the gate-level runs on the patched RTL's netlist and on the
+  ECO layout's, and the ``equiv`` and ``rtl`` checks of the ECO netlist
+  against the patched netlist and RTL;
+* the own checks on the ECO layout, with the patched bench's workload for
+  power.
+
+Weaknesses of the patched bench:
+
+* The sign-off's Verilator runs start every flop at zero, so its check at
+  power-up passes on the frozen RTL too. Only the gate-level runs, which
+  start from random states, and the four-state check tell the two apart.
+* ``test=ctrl_reset`` meets the case of a control reset in a gap thinly (4
+  changes of ``sym_valid`` over 51 control resets, at random phases). Its
+  count fails the run if another seed never meets it.
+* No word of a discarded partial frame reaches the port, since a partial
+  frame never reaches the mapper, so the fall that ``test=disable`` counts
+  is always the end of the last whole frame.
+* The sweep of ``test=stalls`` relies on the output gap being the input gap
+  less one or two cycles. A change of latency makes the run fail on a
+  missing gap length, not pass.
+* The four-state item starts in practice at the 3rd ``clk`` edge, since
+  ``sym_valid`` is unknown until then.
 
 Known limits
 ------------
