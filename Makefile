@@ -451,3 +451,11 @@ flow-picture-final: final
 base-check: final $(ABSTRACT_REF_LEF)
 	cmp $(FLOW_BUILD)/final/$(TOP).def $(ABSTRACT_REF_DIR)/build/flow/final/$(TOP).def
 	@echo "the base's final DEF equals that of a build of $(ABSTRACT_REF)"
+
+# The comparison must fail on the ECO's final DEF, which differs.
+.PHONY: base-check-bad
+base-check-bad: eco-final $(ABSTRACT_REF_LEF)
+	@if cmp -s $(ECO_FLOW)/final/$(TOP).def $(ABSTRACT_REF_DIR)/build/flow/final/$(TOP).def; then \
+	  echo "the ECO's DEF compared equal to $(ABSTRACT_REF)'s"; exit 1; \
+	fi
+	@echo "the comparison fails on the ECO's final DEF"

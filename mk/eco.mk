@@ -131,3 +131,27 @@ eco-cones-bad: synth
 	@grep -q "^FAIL: the patched netlist changes no cone" $(ECO_BUILD)/bad/cones.log \
 	  || (cat $(ECO_BUILD)/bad/cones.log; echo "eco_cones stopped for another reason"; exit 1)
 	@echo "eco_cones stops on equal netlists:"; cat $(ECO_BUILD)/bad/cones.log
+
+# BAD INPUT OF THE ROUND
+# The round refuses a layout with design-rule violations left. With a 100 ps
+# slew limit added to the start's constraints, the start cells' own nets,
+# which the round may not touch, break it, and the round must stop.
+ECO_BAD_FLOW     = $(ECO_BUILD)/bad/round
+ECO_BAD_ORFS     = $(subst $(abspath $(FLOW_BUILD)/orfs),$(abspath $(ECO_BAD_FLOW)/orfs),$(ORFS))
+ECO_BAD_RESULTS  = $(ECO_BAD_FLOW)/orfs/results/asap7/$(TOP)/base
+
+.PHONY: eco-round-bad
+eco-round-bad: eco-round
+	rm -rf $(ECO_BAD_FLOW) && mkdir -p $(ECO_BAD_RESULTS)
+	cp $(BASE_FLOW)/final/$(TOP).odb $(ECO_BAD_RESULTS)/6_release.odb
+	cp $(BASE_FLOW)/final/$(TOP).sdc $(ECO_BAD_RESULTS)/6_release.sdc
+	echo "set_max_transition 100 [current_design]" >> $(ECO_BAD_RESULTS)/6_release.sdc
+	@if ECO_START_ODB=6_release.odb ECO_START_SDC=6_release.sdc ECO_EDITS=$(abspath $(ECO_FLOW))/round/edits.tcl \
+	    ECO_DIR=$(abspath $(ECO_BAD_FLOW)) $(ECO_BAD_ORFS) run RUN_SCRIPT=$(abspath flow/eco_function.tcl) \
+	    RUN_LOG_NAME_STEM=5_5_eco_function > $(ECO_BAD_FLOW)/round.log 2>&1; then \
+	  echo "the round passed a layout with a 100 ps slew limit"; exit 1; \
+	fi
+	@grep -q "ECO left [1-9][0-9]* slew" $(ECO_BAD_FLOW)/orfs/logs/asap7/$(TOP)/base/5_5_eco_function.log \
+	  || (tail -5 $(ECO_BAD_FLOW)/round.log; echo "the round stopped for another reason"; exit 1)
+	@echo "the round refuses a layout with slew violations left:"
+	@grep "ECO left" $(ECO_BAD_FLOW)/orfs/logs/asap7/$(TOP)/base/5_5_eco_function.log
