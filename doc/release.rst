@@ -9,7 +9,9 @@ every cycle, and a held word entered its filter as a constant level on
 every lane. Symbol words while ``sym_valid`` is high, throughput (ratio
 1.000), frame latency (13 cycles), ports, pins and control registers are
 unchanged.
-It was signed off in run r16 at commit ``afe4341``.
+It was signed off in run r16 and built again from a fresh clone, with the
+sign-off's release bars, in the release run r17.
+The release commit is ``b28ea08``, which r17 built.
 
 Releases are named by their commits, since a clone of main holds no tags
 (review finding R5-1): 1.0 is ``c563a13`` and 1.1 is ``5ff7e0b``.
@@ -102,6 +104,29 @@ same figures as release 1.1, and the ECO SIGNOFF PASS with 29 checks
 passed, its ``frozen`` check and goals among them. The own checks passed on
 both layouts and each failed on its bad input. Nothing is pending.
 
+The release run r17 built commit ``b28ea08`` from a fresh clone of main,
+which holds no tags, placed beside the locked limits, with no ``build/``
+folder and the release bars:
+
+* ``make signoff SIGNOFF_FLAGS=--release`` took 63.5 minutes and gave
+  SIGNOFF PASS on the base (29 checks passed) and on the ECO (30), the lock
+  check and the record check (22 of 22 figures within 2% of run r16) among
+  them on both; nothing was pending.
+* ``make handoff`` took 74 seconds and read back all nine views.
+* ``make compare-abstract`` built release 1.1 from commit ``5ff7e0b`` and
+  found the outline, the 541 pins and their 578 shapes equal and every
+  obstruction kept, and ``make compare-abstract-bad`` saw it fail on both
+  planted faults (293 seconds in all). This was the run that R5-1 asked
+  for.
+* ``make base-check`` found the base's final DEF equal to that build's.
+
+Both final DEFs, the abstract, both Liberty models and the netlist are byte
+for byte those of r16. CI passed on the same commit from another fresh
+clone with an empty HOME (11 passed, 0 failed in 25.0 minutes). The commits
+after ``b28ea08`` add two bad-input targets, ``make eco-round-bad`` and
+``make base-check-bad``, which build nothing of the release and were run
+once each, and change documents and run records.
+
 Hand-off views
 --------------
 
@@ -133,6 +158,9 @@ Those of release 1.1 below stand. New with this release:
   of ``make eco-hand-mutants`` cover it.
 * ``sym_valid``'s clock-to-output arc at SS grew by 81 ps, within its
   budget.
+* The round's own check of moved start cells has not been seen to fail on a
+  bad input; the sign-off's ``frozen`` check judges the same. Its
+  design-rule check has (``make eco-round-bad``).
 
 Release 1.1
 ===========

@@ -14,3 +14,5 @@ r12,a5918eb,GDS,+64.5,0,+9.7,"48 gcell edges over the adjusted capacity at globa
 r13,43dea10,GDS,+64.5,0,+9.7,"48 gcell edges over the adjusted capacity at global route",0,21700,3766.3,"release run of 1.1 from a fresh clone with the release bars: make signoff 1712 s, make handoff 62 s, abstract comparison 259 s; final DEF, LEF and Liberty identical to r12; record 22 of 22 within 2%; SIGNOFF PASS"
 r14,fcdef92,GDS,+64.5,0,+9.7,,0,,,"first functional ECO round (round scripts not yet committed; b485c56 holds the next version): 256 changed outputs, 260 cells copied and 4 buffers; new cells drove the ports and the sign-off failed port_buffers; frozen, equiv and slack passed"
 r15,612ffb5,GDS,+64.5,0,+9.7,,0,21966,3789.7,"ECO round kept: port buffers kept, dont-use list set; 266 cells added, 0 moved or removed, 624 nets rerouted on M2 to M7, no neighbour moved; symbol paths +95.7 ps at SS; sign-off logic, timing, layout and decks 22 passed; own checks passed (10.244 mW, half 56.0%)"
+r16,afe4341,GDS,+64.5,0,+9.7,,0,21966,3789.7,"release 1.2 recorded: make signoff with --record in 55 min; SIGNOFF PASS on the base (28 checks, release 1.1's figures) and on the ECO (29 checks; frozen 6 of 6; goals 10 of 10: 0 moved, 266 added, 0 removed, 624 nets rerouted, 10.267 mW); own checks passed on both layouts"
+r17,b28ea08,GDS,+64.5,0,+9.7,,0,21966,3789.7,"release run of 1.2 from a fresh clone without tags, release bars: make signoff 3811 s (base 29 passed, ECO 30 passed, record 22 of 22 each), handoff 74 s, abstract comparison against 5ff7e0b built from its commit 293 s, base DEF equal to 5ff7e0b's; final DEFs identical to r16; CI 11 passed, 0 failed"
