@@ -251,11 +251,11 @@ ci-flow: flow-check
 ci-equivalence: flow-equivalence
 
 ci-early: place
-	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/place/$(TOP).def
+	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/place/$(TOP).def -j $(NUM_CORES) --out build/ci/early
 
 ci-floorplan: check-floorplan
 
-ci-bad-inputs: check-floorplan-bad check-route-bad eco-cones-bad
+ci-bad-inputs: check-floorplan-bad check-route-bad
 
 # The ECO with its repair left out and a 100 ps slew limit must stop.
 .PHONY: check-eco-bad
@@ -282,15 +282,13 @@ flow-picture: place
 # OWN SIGN-OFF CHECKS
 include mk/own_checks.mk
 
-# RELEASE 1.2 ECO
-include mk/eco.mk
-
 # TESTS AND CONTINUOUS INTEGRATION
 # The README's test command is 'make ci'.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+CI_SIGNOFF_CORES  ?= 4
 
-.PHONY: ci ci-signoff ci-eco-signoff model-test
+.PHONY: ci ci-signoff model-test
 ci:
 	python3 scripts/run_ci.py
 
@@ -299,38 +297,23 @@ model-test:
 	python3 model/gen_all.py --check
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/ci/signoff
-
-# The ECO's patches must apply, and its design and patched bench pass.
-ci-eco-signoff: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/eco_signoff
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/ci/signoff
 
 # The RTL assertions must fail the bench on each hand-made mutant.
 .PHONY: hand-mutants
 hand-mutants:
 	python3 tests/assertions/hand_mutants.py
 
-# The mutants of release 1.2's mask, on the patched RTL and bench.
-.PHONY: eco-hand-mutants
-eco-hand-mutants: eco-src
-	python3 tests/assertions/hand_mutants.py --eco --rtl $(ECO_SRC)/rtl --design $(ECO_DESIGN) --work build/eco/hand_mutants
-
 # FULL SIGN-OFF
-# Rebuilds every stage whose inputs changed, release 1.1's base first and then
-# release 1.2's ECO on it, and runs the sign-off command and the project's own
-# checks on both layouts. Their failures are the open items in signoff/pending.
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-
+# Rebuilds every stage whose inputs changed, then runs the sign-off command and
+# the project's own checks on the final layout. Their failures are the open
+# items in signoff/pending.
 .PHONY: signoff signoff-run
-signoff: final eco-final
+signoff: final
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
 	$(MAKE) own-checks-bad
 	$(MAKE) check-floorplan-final
-	$(MAKE) signoff-run SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
-	$(MAKE) eco-own-checks
-	$(MAKE) eco-own-checks-bad
-	$(MAKE) eco-check-floorplan
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
@@ -341,9 +324,8 @@ signoff-run:
 # HAND-OFF VIEWS
 # The final block as a top takes it in: GDS, LEF abstract, netlist, SPEF and
 # Liberty at SS and FF, and the SDC of each mode. Each corner's views come
-# from a session with that corner's libraries alone. Release 1.2's views come
-# from the ECO's database.
-HANDOFF_FLOW    := $(ECO_FLOW)
+# from a session with that corner's libraries alone.
+HANDOFF_FLOW    := $(FLOW_BUILD)
 HANDOFF_DIR     := build/handoff
 HANDOFF_CORNERS := SS FF
 CORNER_LIBS = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
@@ -361,7 +343,7 @@ define handoff_corner
 endef
 
 .PHONY: handoff handoff-check handoff-check-bad
-handoff: eco-final
+handoff: final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
 	cp $(HANDOFF_FLOW)/final/$(TOP).gds $(HANDOFF_FLOW)/final/$(TOP).v $(HANDOFF_DIR)/
 	HANDOFF_LEFS="$(PICTURE_LEFS)" HANDOFF_DEF=$(HANDOFF_FLOW)/final/$(TOP).def HANDOFF_SPEF=$(HANDOFF_DIR)/work/$(TOP).spef \
@@ -401,10 +383,10 @@ handoff-check-bad:
 # A chip top that placed an earlier release must take this release's abstract
 # without change: same outline, pins and pin shapes, and every obstruction of
 # the earlier one kept. The earlier release is named by its commit (1.0 is
-# c563a13, 1.1 is 5ff7e0b), since a clone need not hold tags, and its
-# abstract is built from that commit in a folder of its own, once; this
-# release's comes from make handoff.
-ABSTRACT_REF     ?= 5ff7e0b
+# c563a13, 1.1 is 5ff7e0b, 1.2 is b28ea08), since a clone need not hold tags,
+# and its abstract is built from that commit in a folder of its own, once;
+# this release's comes from make handoff.
+ABSTRACT_REF     ?= b28ea08
 ABSTRACT_REF_DIR  = build/ref/$(ABSTRACT_REF)
 ABSTRACT_REF_LEF  = $(ABSTRACT_REF_DIR)/build/handoff/$(TOP).lef
 .PHONY: compare-abstract compare-abstract-bad
@@ -441,21 +423,5 @@ compare-abstract-bad: $(ABSTRACT_REF_LEF)
 flow-picture-final: final
 	rm -f $(FLOW_BUILD)/final/$(TOP).png
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_BUILD)/final/$(TOP).def PICTURE_PNG=$(FLOW_BUILD)/final/$(TOP).png \
-	  PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1 \
+	  PICTURE_WIDTH=800 PICTURE_HIGHLIGHT="$(SPARE_PREFIX)*" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1 \
 	  || (tail -5 $(FLOW_BUILD)/final/picture.log; exit 1)
-
-# BASE AGAINST RELEASE 1.1
-# The frozen design must rebuild release 1.1's final layout exactly, since the
-# ECO starts from it.
-.PHONY: base-check
-base-check: final $(ABSTRACT_REF_LEF)
-	cmp $(FLOW_BUILD)/final/$(TOP).def $(ABSTRACT_REF_DIR)/build/flow/final/$(TOP).def
-	@echo "the base's final DEF equals that of a build of $(ABSTRACT_REF)"
-
-# The comparison must fail on the ECO's final DEF, which differs.
-.PHONY: base-check-bad
-base-check-bad: eco-final $(ABSTRACT_REF_LEF)
-	@if cmp -s $(ECO_FLOW)/final/$(TOP).def $(ABSTRACT_REF_DIR)/build/flow/final/$(TOP).def; then \
-	  echo "the ECO's DEF compared equal to $(ABSTRACT_REF)'s"; exit 1; \
-	fi
-	@echo "the comparison fails on the ECO's final DEF"

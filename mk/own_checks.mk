@@ -21,12 +21,11 @@ OWN_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 
 OWN_DESIGN    ?= design.json
 OWN_BENCH     ?= tb/witherite_psm_tb.sv
-OWN_X_FLAGS   ?=
 
 OWN_SCAN_FLUSH = python3 scripts/scan_flush.py --netlist $(OWN_NETLIST) --simulator $(OWN_SIMULATOR) \
                    --work $(OWN_BUILD)/scan_flush --figures $(OWN_BUILD)/scan_flush.json
 OWN_X_CHECK    = python3 scripts/x_check.py --netlist $(OWN_NETLIST) --simulator $(OWN_SIMULATOR) --design $(OWN_DESIGN) \
-                   --work $(OWN_BUILD)/x_check --figures $(OWN_BUILD)/x_check.json $(OWN_X_FLAGS)
+                   --work $(OWN_BUILD)/x_check --figures $(OWN_BUILD)/x_check.json
 OWN_GATING_VT  = python3 scripts/gating_vt.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) --figures $(OWN_BUILD)/gating_vt.json
 OWN_KEEPOUT    = python3 scripts/keepout_routes.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN) \
                    --figures $(OWN_BUILD)/keepout_routes.json
@@ -107,6 +106,10 @@ own-checks-bad: $(OWN_NETLIST)
 	python3 tests/own/mutate.py $(OWN_NETLIST) $(OWN_BAD)/output_floating.v --fault output-floating
 	$(call own_expect_failure,x_check,python3 scripts/x_check.py --no-rtl --netlist $(OWN_BAD)/output_floating.v \
 	  --simulator $(OWN_SIMULATOR) --work $(OWN_BAD)/x_check --figures $(OWN_BAD)/x_check.json)
+	python3 tests/own/mutate.py $(OWN_NETLIST) $(OWN_BAD)/sym_data_unmasked.v --fault sym-data-unmasked
+	$(call own_expect_failure,x_check_sym_data,python3 scripts/x_check.py --no-rtl --netlist $(OWN_BAD)/sym_data_unmasked.v \
+	  --simulator $(OWN_SIMULATOR) --work $(OWN_BAD)/x_check_sym_data --figures $(OWN_BAD)/x_check_sym_data.json)
+	@grep "netlist: sym_data " $(OWN_BAD)/x_check_sym_data.log || (echo "x_check did not fault sym_data"; exit 1)
 	python3 tests/own/mutate.py $(OWN_NETLIST) $(OWN_BAD)/clock_gates_bypassed.v --fault clock-gates-bypassed
 	$(call own_expect_failure,clock_gated_share,python3 scripts/gating_vt.py \
 	  --netlist $(OWN_BAD)/clock_gates_bypassed.v --def $(OWN_DEF) --figures $(OWN_BAD)/gating.json)

@@ -1,48 +1,119 @@
 #!/usr/bin/env python3
-"""Run the continuous-integration steps in order and report each one."""
+"""Run the continuous-integration steps in lanes side by side and report each one."""
 
 import argparse
+import os
+import signal
 import subprocess
 import sys
+import threading
 import time
 
-STEPS = [
-    ("model", ["python3", "-m", "unittest", "discover", "-s", "tests", "-p", "test_*.py"]),
-    ("generated files", ["python3", "model/gen_all.py", "--check"]),
-    ("sign-off front end", ["make", "ci-signoff"]),
-    ("ECO patches and bench", ["make", "ci-eco-signoff"]),
-    ("flow to global placement", ["make", "ci-flow"]),
-    ("equivalence", ["make", "ci-equivalence"]),
-    ("early sign-off", ["make", "ci-early"]),
-    ("floorplan and scan targets", ["make", "ci-floorplan"]),
-    ("own checks fail on bad input", ["make", "ci-bad-inputs"]),
-    ("assertions catch hand-made mutants", ["make", "hand-mutants"]),
-    ("assertions catch the ECO's mutants", ["make", "eco-hand-mutants"]),
+# Threads of each lane's steps. Together they stay under the 15 cores of the
+# CI machine, since the lanes run at the same time.
+SIGNOFF_CORES = 4
+FLOW_CORES = 4
+
+# Steps in a lane run in order; the lanes run at the same time. The flow's
+# steps share its build, so they stay in one lane.
+LANES = [
+    [
+        ("sign-off front end", ["make", "ci-signoff", f"CI_SIGNOFF_CORES={SIGNOFF_CORES}"]),
+    ],
+    [
+        ("flow to placement", ["make", "ci-flow", f"NUM_CORES={FLOW_CORES}"]),
+        ("equivalence", ["make", "ci-equivalence", f"NUM_CORES={FLOW_CORES}"]),
+        ("early sign-off", ["make", "ci-early", f"NUM_CORES={FLOW_CORES}"]),
+        ("floorplan and scan targets", ["make", "ci-floorplan", f"NUM_CORES={FLOW_CORES}"]),
+        ("own checks fail on bad input", ["make", "ci-bad-inputs", f"NUM_CORES={FLOW_CORES}"]),
+    ],
+    [
+        ("model", ["python3", "-m", "unittest", "discover", "-s", "tests", "-p", "test_*.py"]),
+        ("generated files", ["python3", "model/gen_all.py", "--check"]),
+        ("assertions catch hand-made mutants", ["make", "hand-mutants"]),
+    ],
 ]
+
+print_lock = threading.Lock()
+
+
+def say(text):
+    with print_lock:
+        print(text, flush=True)
+
+
+def run_step(name, command, log_path, timeout):
+    """Runs one step into its own log; returns its verdict, exit code and seconds."""
+    start = time.time()
+    with open(log_path, "w") as log:
+        log.write(" ".join(command) + "\n")
+        log.flush()
+        try:
+            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
+                                       start_new_session=True)
+        except OSError as error:
+            log.write(f"could not start: {error}\n")
+            return "FAILED", None, time.time() - start
+        try:
+            code = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGTERM)
+            try:
+                process.wait(timeout=30)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+            log.write(f"stopped after {timeout} s\n")
+            return "TIMED OUT", None, time.time() - start
+    return ("passed" if code == 0 else "FAILED"), code, time.time() - start
+
+
+def run_lane(steps, logs, timeout, results):
+    for name, command in steps:
+        log_path = os.path.join(logs, name.replace(" ", "_").replace("'", "") + ".log")
+        say(f"=== {name}: started, {' '.join(command)}")
+        verdict, code, seconds = run_step(name, command, log_path, timeout)
+        results[name] = (verdict, code, seconds)
+        with open(log_path, errors="replace") as handle:
+            text = handle.read()
+        ending = "" if code in (0, None) else f" (exit {code})"
+        with print_lock:
+            print(f"=== {name}: log {log_path}", flush=True)
+            sys.stdout.write(text if text.endswith("\n") or not text else text + "\n")
+            print(f"=== {name}: {verdict}{ending} in {seconds:.0f} s", flush=True)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", nargs="*", help="names of the steps to run")
+    parser.add_argument("--logs", default="build/ci/logs", help="folder for the steps' logs")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for one step")
     args = parser.parse_args()
 
-    passed = 0
-    failed = 0
-    for name, command in STEPS:
-        if args.only and name not in args.only:
-            continue
-        start = time.time()
-        print(f"=== {name}: {' '.join(command)}", flush=True)
-        result = subprocess.run(command)
-        seconds = time.time() - start
-        if result.returncode == 0:
-            passed += 1
-            print(f"=== {name}: passed in {seconds:.0f} s", flush=True)
-        else:
-            failed += 1
-            print(f"=== {name}: FAILED (exit {result.returncode}) in {seconds:.0f} s", flush=True)
+    names = [name for lane in LANES for name, _ in lane]
+    if args.only and set(args.only) - set(names):
+        parser.error(f"unknown step: {', '.join(sorted(set(args.only) - set(names)))}")
+    lanes = [[(name, command) for name, command in lane if not args.only or name in args.only] for lane in LANES]
+    os.makedirs(args.logs, exist_ok=True)
 
-    print(f"{passed} passed, {failed} failed")
+    start = time.time()
+    results = {}
+    threads = [threading.Thread(target=run_lane, args=(lane, args.logs, args.timeout, results)) for lane in lanes if lane]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+    total = time.time() - start
+
+    # SUMMARY
+    print()
+    for index, lane in enumerate(lanes, 1):
+        for name, _ in lane:
+            verdict, code, seconds = results.get(name, ("FAILED", None, 0.0))
+            print(f"lane {index}  {name:38} {verdict:9} {seconds:6.0f} s")
+    passed = sum(verdict == "passed" for verdict, _, _ in results.values())
+    failed = sum(len(lane) for lane in lanes) - passed
+    print(f"{passed} passed, {failed} failed, {total / 60:.1f} min in all")
     return 1 if failed else 0
 
 

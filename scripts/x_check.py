@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Check in a four-state simulation from power-up that the control outputs and the macro enables are known and at rest
-from the edges that the interface note gives."""
+from the edges that the interface note gives, and that sym_data reads zeros whenever sym_valid is low."""
 
 import argparse
 import json
@@ -39,7 +39,7 @@ def simulate(label, sources, args, models):
     if code != 0 or not done:
         raise CheckError(f"the {label} simulation ended with exit {code} before XCHECK DONE (log {log})")
     results = {}
-    for output in OUTPUTS + (ZERO_OUTPUTS if args.zero_output else []):
+    for output in OUTPUTS + ZERO_OUTPUTS:
         results[output] = verdict(text, re.escape(output), output, label, log)
     macros = re.findall(r"^XCHECK macro (\S+) enables", text, re.M)
     if len(macros) != MACROS or len(set(macros)) != MACROS:
@@ -69,8 +69,6 @@ def main():
     parser.add_argument("--design", default="design.json", help="the RTL's file list")
     parser.add_argument("--no-rtl", action="store_true", help="simulate the netlist alone")
     parser.add_argument("--bench", default="tests/own/x_check_tb.sv")
-    parser.add_argument("--zero-output", action="store_true",
-                        help="also judge sym_data, zeros whenever sym_valid is low (release 1.2's bench and RTL)")
     parser.add_argument("--models", nargs="*", default=["sim/fakeram_256x64.sv", "sim/fakeregfile_128x64.sv"])
     parser.add_argument("--simulator", default="tools/simulate.py")
     parser.add_argument("--reset-cycles", type=int, default=8, help="ctrl_clk cycles of both resets")
@@ -112,8 +110,7 @@ def main():
         for note in notes:
             print(f"  {note}")
         cycles = min(result["cycles_checked"] for result in results.values())
-        outputs = f"{len(OUTPUTS)} control outputs{', sym_data' if args.zero_output else ''}"
-        summary = (f"{outputs} and the enables of {MACROS} macros on the "
+        summary = (f"{len(OUTPUTS)} control outputs, sym_data and the enables of {MACROS} macros on the "
                    f"{' and the '.join(results)}, {len(notes)} faults, over {cycles} clk cycles from power-up "
                    f"with idle inputs")
         return figures.verdict(NAME, passed, summary)

@@ -141,23 +141,37 @@ MUTANTS = [
         "run": CORE_RESET,
         "expect": [r"u_sysbuf\.label_write_gate_follows_word"],
     },
-]
-
-# The ECO's mask (release 1.2), on the patched RTL with the patched bench.
-ECO_MUTANTS = [
     {
-        "name": "mapper_mask_open",
-        "about": "sym_valid_q stuck at 1 in the output mask",
-        "edits": [Edit("rtl/wpsm_mapper.sv", "sym_data_q & {GROUP_BITS{sym_valid_q}}", "sym_data_q & {GROUP_BITS{1'b1}}")],
+        "name": "mapper_mask_dropped",
+        "about": "u_mapper group registers load the unmasked word",
+        "edits": [Edit("rtl/wpsm_mapper.sv", "sym_data_q <= symbols[GROUP_BITS*g +: GROUP_BITS] & {GROUP_BITS{output_load}};",
+                       "sym_data_q <= symbols[GROUP_BITS*g +: GROUP_BITS];")],
         "run": WORKLOAD,
         "expect": [r"u_mapper\.sym_data_zero_without_valid"],
     },
     {
-        "name": "mapper_mask_inverted",
-        "about": "sym_valid_q inverted in the output mask",
-        "edits": [Edit("rtl/wpsm_mapper.sv", "sym_data_q & {GROUP_BITS{sym_valid_q}}", "sym_data_q & {GROUP_BITS{~sym_valid_q}}")],
+        "name": "mapper_mask_current_valid",
+        "about": "u_mapper mask follows sym_valid_q, not its next state",
+        "edits": [Edit("rtl/wpsm_mapper.sv", "& {GROUP_BITS{output_load}}", "& {GROUP_BITS{sym_valid_q}}")],
         "run": WORKLOAD,
-        "expect": [r"u_mapper\.g_output_check\[\d\]\.word_passes_while_valid", r"u_mapper\.sym_data_zero_without_valid"],
+        "expect": [r"u_mapper\.sym_data_zero_without_valid"],
+    },
+    {
+        "name": "mapper_gate_open_port_lost",
+        "about": "~port_open dropped from the u_mapper group gates' enable",
+        "edits": [Edit("rtl/wpsm_mapper.sv", "assign output_enable = output_load | sym_valid_q | ~port_open;",
+                       "assign output_enable = output_load | sym_valid_q;")],
+        "run": CORE_RESET,
+        "expect": [r"u_mapper\.g_output_check\[\d\]\.output_gate_open_with_closed_port",
+                   r"u_mapper\.g_output_check\[\d\]\.output_gate_follows_rule"],
+    },
+    {
+        "name": "mapper_gate_valid_lost",
+        "about": "sym_valid_q dropped from the u_mapper group gates' enable",
+        "edits": [Edit("rtl/wpsm_mapper.sv", "assign output_enable = output_load | sym_valid_q | ~port_open;",
+                       "assign output_enable = output_load | ~port_open;")],
+        "run": WORKLOAD,
+        "expect": [r"u_mapper\.g_output_check\[\d\]\.output_gate_follows_rule", r"u_mapper\.sym_data_zero_without_valid"],
     },
 ]
 
@@ -250,8 +264,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "hand_mutants"))
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="the RTL folder to copy")
-    parser.add_argument("--design", default="design.json", help="the design description: RTL order and bench")
-    parser.add_argument("--eco", action="store_true", help="the ECO's mutants, on the patched RTL")
     parser.add_argument("--only", nargs="*", help="names of the mutants to run")
     parser.add_argument("--parallel", type=int, default=3, help="builds at a time, at most 3")
     parser.add_argument("--jobs", type=int, default=1, help="compile jobs of each build, at most 4")
@@ -262,9 +274,9 @@ def main():
     if not 1 <= args.parallel <= 3 or not 1 <= args.jobs <= 4 or args.parallel * args.jobs > 4:
         parser.error("use at most 3 builds at a time, 4 jobs a build and 4 jobs in all")
     start = time.time()
-    with open(os.path.join(ROOT, args.design)) as handle:
+    with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
-    mutants = [case for case in (ECO_MUTANTS if args.eco else MUTANTS) if not args.only or case["name"] in args.only]
+    mutants = [case for case in MUTANTS if not args.only or case["name"] in args.only]
     if args.only and len(mutants) != len(args.only):
         parser.error("unknown mutant name")
 

@@ -2,10 +2,15 @@
 """Plant one fault in a copy of a netlist, a DEF, a power table or an abstract, for the own checks to fail on."""
 
 import argparse
+import glob
+import gzip
+import itertools
+import os
+import random
 import re
 import sys
 
-NETLIST_FAULTS = ("scan-enable-stuck", "output-floating", "clock-gates-bypassed")
+NETLIST_FAULTS = ("scan-enable-stuck", "output-floating", "clock-gates-bypassed", "sym-data-unmasked")
 DEF_FAULTS = ("wire-in-keepout", "all-slvt", "clock-buffers-upsized")
 TABLE_FAULTS = ("table-short",)
 LEF_FAULTS = ("pin-moved", "obstruction-cut")
@@ -51,6 +56,141 @@ def clock_gates_bypassed(text):
     if not count:
         raise SystemExit("no clock-gating cell in the netlist")
     print(f"{count} clock gates replaced by buffers")
+    return text
+
+
+def cell_functions(lib_dir):
+    """Output pins and their functions, as Python expressions, of the kit's combinational cells at every Vt."""
+    paths = [path for group in ("AO", "OA", "INVBUF", "SIMPLE")
+             for path in glob.glob(os.path.join(lib_dir, f"asap7sc7p5t_{group}_RVT_TT_nldm_*.lib*"))]
+    if len(paths) != 4:
+        raise SystemExit(f"the kit's RVT libraries are missing under {lib_dir}")
+    functions = {}
+    for path in paths:
+        with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as handle:
+            text = handle.read()
+        for cell in re.split(r"^\s*cell\s*\(", text, flags=re.M)[1:]:
+            name = cell[:cell.index(")")].strip()
+            outputs = {}
+            for pin, body in re.findall(r"^\s*pin\s*\((\w+)\)\s*\{(.*?)(?=^\s*pin\s*\(|\Z)", cell, re.M | re.S):
+                function = re.search(r'^\s*function\s*:\s*"([^"]*)"', body, re.M)
+                if re.search(r"direction\s*:\s*output", body) and function:
+                    expression = function.group(1).replace("!", " not ").replace("*", " and ").replace("+", " or ").strip()
+                    outputs[pin] = compile(expression, name, "eval")
+            if outputs:
+                for suffix in ("R", "L", "SL"):
+                    functions[re.sub(r"_R$", "_" + suffix, name)] = outputs
+    return functions
+
+
+def sym_data_unmasked(text, lib_dir):
+    """The mask in front of every sym_data register is tied open; the group gates keep their enables."""
+    functions = cell_functions(lib_dir)
+    cells = {}
+    driver = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        master, name = match.group(1), match.group(2)
+        pins = [(pin, net, pin_match.span(2)) for pin_match in re.finditer(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(3))
+                for pin, net in [pin_match.groups()]]
+        cells[name] = (master, pins, match.start(3))
+        for pin, net, _ in pins:
+            if pin in functions.get(master, {}):
+                driver[net] = (name, pin)
+    registers = sorted(name for name in cells if re.search(r"u_mapper\.g_output\[\d+\]\.sym_data_q\[\d+\]", name))
+    if not registers:
+        raise SystemExit("no sym_data group register in the netlist")
+
+    # cones of the D inputs, back to flops and ports
+    sources = {}
+
+    def cone_sources(net):
+        if net not in sources:
+            sources[net] = set()
+            if re.fullmatch(r"1'b[01]", net):
+                pass
+            elif net not in driver:
+                sources[net] = {net}
+            else:
+                name, _ = driver[net]
+                master, pins, _ = cells[name]
+                sources[net] = set().union(*[cone_sources(other) for pin, other, _ in pins
+                                             if pin not in functions[master]])
+        return sources[net]
+
+    sys.setrecursionlimit(100000)
+    inputs = {}
+    for register in registers:
+        pin = next((net for pin, net, _ in cells[register][1] if pin == "D"), None)
+        if pin is None:
+            raise SystemExit(f"{register} has no D connection")
+        inputs[register] = pin
+    common = set.intersection(*[cone_sources(net) for net in inputs.values()])
+    if not common or len(common) > 12:
+        raise SystemExit(f"{len(common)} sources reach every sym_data register, not a mask")
+
+    def value(net, setting, memo):
+        if net in setting:
+            return setting[net]
+        if re.fullmatch(r"1'b[01]", net):
+            return int(net[-1])
+        if net not in memo:
+            name, output = driver[net]
+            master, pins, _ = cells[name]
+            memo[net] = int(bool(eval(functions[master][output], {}, {
+                pin: value(other, setting, memo) for pin, other, _ in pins if pin not in functions[master]})))
+        return memo[net]
+
+    # Synthesis folds the mask into the level lookup, so the mask is found by
+    # the sources that reach every register's D input. A setting of them under
+    # which each D input follows the word opens it.
+    generator = random.Random(1)
+    word = sorted(set().union(*[cone_sources(net) for net in inputs.values()]) - common)
+    words = [{net: generator.randint(0, 1) for net in word} for _ in range(32)]
+
+    def opens(setting, registers):
+        for register in registers:
+            seen = {value(inputs[register], {**setting, **values}, {}) for values in words}
+            if len(seen) < 2:
+                return False
+        return True
+
+    probes = registers[::64]
+    for bits in itertools.product((0, 1), repeat=len(common)):
+        setting = dict(zip(sorted(common), bits))
+        if opens(setting, probes):
+            break
+    else:
+        raise SystemExit("no setting of the mask's sources lets the word through")
+    if not opens(setting, registers):
+        raise SystemExit("the mask opens for some sym_data registers only")
+
+    # Nets of the mask alone where they enter the lookup.
+    edits = []
+    cone = set()
+    stack = list(inputs.values())
+    while stack:
+        net = stack.pop()
+        if net in cone or net not in driver:
+            continue
+        cone.add(net)
+        name, _ = driver[net]
+        master, pins, _ = cells[name]
+        for pin, other, _ in pins:
+            if pin not in functions[master]:
+                stack.append(other)
+    for net in cone:
+        name, _ = driver[net]
+        master, pins, start = cells[name]
+        if cone_sources(net) <= common:
+            continue
+        for pin, other, span in pins:
+            if pin not in functions[master] and other in driver and set() < cone_sources(other) <= common:
+                edits.append((start + span[0], start + span[1], f"1'b{value(other, setting, {})}"))
+    if not edits:
+        raise SystemExit("no net of the mask alone enters the sym_data lookup")
+    for begin, end, constant in sorted(set(edits), reverse=True):
+        text = text[:begin] + constant + text[end:]
+    print(f"mask of {len(registers)} sym_data registers tied open at {len(set(edits))} pins")
     return text
 
 
@@ -138,6 +278,9 @@ def main():
     parser.add_argument("--keepout-share", type=float, default=0.40)
     parser.add_argument("--keepout-size", type=float, default=24.0)
     parser.add_argument("--layer", default="M3")
+    parser.add_argument("--lib-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                          "platforms", "asap7", "lib", "NLDM"),
+                        help="the kit's Liberty files, for sym-data-unmasked")
     args = parser.parse_args()
 
     with open(args.source) as handle:
@@ -148,6 +291,8 @@ def main():
         text = output_floating(text, args.port)
     elif args.fault == "clock-gates-bypassed":
         text = clock_gates_bypassed(text)
+    elif args.fault == "sym-data-unmasked":
+        text = sym_data_unmasked(text, args.lib_dir)
     elif args.fault == "all-slvt":
         text = all_slvt(text)
     elif args.fault == "clock-buffers-upsized":
