@@ -61,7 +61,7 @@ endef
 
 # Each stage runs again only when the content of its inputs has changed.
 # The public target checks the stamp; its do- twin does the work.
-.PHONY: synth floorplan scan-insert global-place scan-stitch resize place cts route eco final flow-clean
+.PHONY: synth floorplan scan-insert global-place spares scan-stitch resize place cts route eco final flow-clean
 
 synth:
 	$(STAGE) synth --inputs $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) flow/cell_counts.py \
@@ -80,8 +80,12 @@ global-place: scan-insert
 	$(STAGE) global-place --inputs $(FLOW_BUILD)/scan_insert/$(TOP).odb $(FLOW_SETTINGS) \
 	  --outputs $(FLOW_BUILD)/global_place/$(TOP).def -- $(MAKE) do-global-place
 
-scan-stitch: global-place
-	$(STAGE) scan-stitch --inputs $(FLOW_BUILD)/global_place/$(TOP).odb flow/scan_stitch.tcl $(FLOW_SETTINGS) \
+spares: global-place
+	$(STAGE) spares --inputs $(FLOW_BUILD)/global_place/$(TOP).odb flow/spares.tcl $(FLOW_SETTINGS) \
+	  --outputs $(FLOW_BUILD)/spares/$(TOP).def -- $(MAKE) do-spares
+
+scan-stitch: spares
+	$(STAGE) scan-stitch --inputs $(FLOW_BUILD)/spares/$(TOP).odb flow/scan_stitch.tcl $(FLOW_SETTINGS) \
 	  --outputs $(FLOW_BUILD)/scan_stitch/$(TOP).def -- $(MAKE) do-scan-stitch
 
 resize: scan-stitch
@@ -122,10 +126,18 @@ do-global-place:
 	$(call export_stage,3_3_place_gp.odb,global_place)
 	$(call report_stage,global_place)
 
+# SPARE GROUPS: placed by reach before the chains, so that their flops join them
+do-spares:
+	mkdir -p $(FLOW_BUILD)/spares
+	STAGE_IN=$(abspath $(FLOW_BUILD))/global_place/$(TOP).odb STAGE_OUT=$(abspath $(ORFS_RESULTS))/3_3_place_gp.odb \
+	  SPARE_REPORT=$(abspath $(FLOW_BUILD))/spares/groups.csv \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/spares.tcl) RUN_LOG_NAME_STEM=3_3_spares
+	$(call export_stage,3_3_place_gp.odb,spares)
+
 # SCAN CHAINS: stitched by location
 do-scan-stitch:
 	mkdir -p $(FLOW_BUILD)/scan_stitch
-	STAGE_IN=$(abspath $(FLOW_BUILD))/global_place/$(TOP).odb STAGE_OUT=$(abspath $(ORFS_RESULTS))/3_3_place_gp.odb \
+	STAGE_IN=$(abspath $(FLOW_BUILD))/spares/$(TOP).odb STAGE_OUT=$(abspath $(ORFS_RESULTS))/3_3_place_gp.odb \
 	  CHAIN_REPORT=$(abspath $(FLOW_BUILD))/scan_stitch/chains.txt \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/scan_stitch.tcl) RUN_LOG_NAME_STEM=3_3_scan_stitch
 	$(call export_stage,3_3_place_gp.odb,scan_stitch)
@@ -201,7 +213,7 @@ do-final:
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan \
-	  $(FLOW_BUILD)/scan_insert $(FLOW_BUILD)/global_place $(FLOW_BUILD)/scan_stitch $(FLOW_BUILD)/resize \
+	  $(FLOW_BUILD)/scan_insert $(FLOW_BUILD)/global_place $(FLOW_BUILD)/spares $(FLOW_BUILD)/scan_stitch $(FLOW_BUILD)/resize \
 	  $(FLOW_BUILD)/place $(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/eco $(FLOW_BUILD)/final $(FLOW_BUILD)/timing.csv
 
 # CHECKS OF THE PLACED DESIGN

@@ -59,6 +59,19 @@ export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)repair_setup.tcl
 # scan enable's tree ended 3 ps over the 320 ps limit at SS.
 export SLEW_MARGIN = 10
 
+# SPARE GROUPS
+# Every register lies within SPARE_REACH (Manhattan) of a whole group on its
+# own clock. The groups are placed to SPARE_REACH less SPARE_REACH_MARGIN,
+# which leaves room for legalization. A diamond lattice of SPARE_PITCH is no
+# more than one pitch from any place, so 18 um keeps the farthest cell of a
+# group within 23 um in open area. SPARE_EDGE keeps groups off the rows that
+# give the edge pins access.
+export SPARE_PREFIX       = spare_
+export SPARE_REACH        = 25
+export SPARE_REACH_MARGIN = 2
+export SPARE_PITCH        = 18
+export SPARE_EDGE         = 2
+
 # SCAN
 # Chains 0 to 14 on clk and 15 on ctrl_clk, as the constraints time them.
 export SCAN_CHAINS = clk 15 ctrl_clk 1

@@ -161,3 +161,12 @@ source $::env(FLOW_SCRIPTS)/test_nets.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# SPARES
+# The spare flops and clock gates were left free for the tree builder and
+# its repair. From here on no repair may size, move into or remove them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match $::env(SPARE_PREFIX)* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}

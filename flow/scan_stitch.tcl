@@ -129,9 +129,19 @@ foreach domain $domain_names {
     set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr { $half - 1 }]]]
     set up [lsort -integer -increasing -index 2 [lrange $members $half end]]
     set order {}
+    set spares {}
     foreach entry [concat $down $up] {
-      lappend order [lindex $entry 0]
+      if { [string match $::env(SPARE_PREFIX)* [[lindex $entry 0] getName]] } {
+        lappend spares [lindex $entry 0]
+      } else {
+        lappend order [lindex $entry 0]
+      }
     }
+
+    # Spare flops end the chain, so that no functional flop shifts in from a
+    # register that the RTL lacks. The sign-off's equivalence check left
+    # every spare that fed a functional flop's scan input undecided (run r18).
+    set order [concat $order $spares]
     if { [first_stage [lindex $order end]] } {
       set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
     }
