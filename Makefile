@@ -236,7 +236,10 @@ flow-equivalence: place
 # FLOORPLAN AND SCAN TARGETS
 LEF_DIR = $(ASAP7_DIR)/lef
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/scan_insert/$(TOP).def --lef-dir $(LEF_DIR)
-FLOORPLAN_FAULTS := cell-in-keepout sram-mirrored symbol-pin-west chain-cut
+# Each fault with the words of the item that must fail on it.
+FLOORPLAN_FAULTS := cell-in-keepout:keep-out sram-mirrored:SRAM symbol-pin-west:symbol.pins chain-cut:chain \
+  spare-cell-missing:spare.groups.whole spare-group-moved:within.25.um spare-in-keepout:spare.cells.clear \
+  cell-drives-nothing:drives.a.load
 
 .PHONY: check-floorplan check-floorplan-final check-floorplan-bad
 check-floorplan: place
@@ -245,13 +248,20 @@ check-floorplan: place
 check-floorplan-final: final
 	$(CHECK_FLOORPLAN) $(FLOW_BUILD)/final/$(TOP).def
 
-# The check must fail on each copy of the placed DEF with one fault planted.
+# The placed DEF must pass, and each copy of it with one fault planted must
+# fail on the item that judges that fault.
 check-floorplan-bad: place
 	mkdir -p $(FLOW_BUILD)/tests
-	for fault in $(FLOORPLAN_FAULTS); do \
+	$(CHECK_FLOORPLAN) $(FLOW_BUILD)/place/$(TOP).def > $(FLOW_BUILD)/tests/unchanged.log \
+	  || (grep FAIL $(FLOW_BUILD)/tests/unchanged.log; echo "the placed layout itself fails"; exit 1)
+	for entry in $(FLOORPLAN_FAULTS); do \
+	  fault=$${entry%%:*}; item=$${entry#*:}; \
 	  python3 tests/flow/mutate_def.py $(FLOW_BUILD)/place/$(TOP).def $(FLOW_BUILD)/tests/$$fault.def --mutation $$fault || exit 1; \
 	  if $(CHECK_FLOORPLAN) $(FLOW_BUILD)/tests/$$fault.def > $(FLOW_BUILD)/tests/$$fault.log; then \
 	    echo "check_floorplan passed a layout with the fault $$fault"; exit 1; \
+	  fi; \
+	  if ! grep "^FAIL" $(FLOW_BUILD)/tests/$$fault.log | grep -q "$$item"; then \
+	    grep FAIL $(FLOW_BUILD)/tests/$$fault.log; echo "check_floorplan failed $$fault on another item"; exit 1; \
 	  fi; \
 	  echo "check_floorplan fails on $$fault:"; grep FAIL $(FLOW_BUILD)/tests/$$fault.log; \
 	done
@@ -430,7 +440,22 @@ compare-abstract-bad: $(ABSTRACT_REF_LEF)
 	  echo "compare_abstracts fails on $$fault:"; grep -v "^  obstructed now" build/ref/bad/$$fault.log; \
 	done
 
+# SPARE CELLS OF THE FINAL BLOCK
+# The map for whoever makes the next metal-only change is generated into the
+# integration note's folder and committed with it. The figures give cells,
+# area, flops, gating, power and chains with and without the spares, from
+# the last own checks.
+.PHONY: spare-map spare-figures
+spare-map: final
+	python3 scripts/spare_map.py $(FLOW_BUILD)/final/$(TOP).def --lef-dir $(LEF_DIR) --out doc/spare_map.rst
+
+spare-figures: final
+	python3 scripts/spare_figures.py --def $(FLOW_BUILD)/final/$(TOP).def --instances $(OWN_BUILD)/power/full.instances.tsv \
+	  --gating $(OWN_BUILD)/gating_vt.json --figures $(OWN_BUILD)/spare_figures.json
+
 # PICTURE OF THE FINAL BLOCK
+# The spare groups are highlighted.
+SPARE_PREFIX = $(shell sed -n 's/^export SPARE_PREFIX *= *//p' flow/config.mk)
 .PHONY: flow-picture-final
 flow-picture-final: final
 	rm -f $(FLOW_BUILD)/final/$(TOP).png

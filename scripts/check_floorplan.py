@@ -319,48 +319,119 @@ def check_macros(report, layout, cells):
         report.check(east_centre, f"buffer {name} in the east centre")
 
 
-# SCAN CHAINS
+# CONNECTIONS
 
 CLOCK_THROUGH = {"CLK": "GCLK", "A": "Y"}
+CLOCK_BUFFERS = ("BUF", "HB", "CKBUF", "INV", "CKINV")
 
 
-def check_chains(report, layout, cells, settings):
-    loads = {}
-    driver = {}
-    pins_of = {}
-    for net, connections in layout.nets.items():
-        for component, pin in connections:
-            if component == "PIN":
-                continue
-            master = layout.components.get(component, (None,))[0]
-            direction = cells.get(master, {"pins": {}})["pins"].get(pin)
-            pins_of[(component, pin)] = net
-            if direction == "OUTPUT":
-                driver[net] = (component, pin)
-            else:
-                loads.setdefault(net, []).append((component, pin))
-    port_net = {}
-    for net, connections in layout.nets.items():
-        for component, pin in connections:
-            if component == "PIN":
-                port_net[pin] = net
+class Links:
+    """Drivers, loads and ports of the layout's nets, with pin directions from the LEFs."""
 
-    def master_of(component):
-        return layout.components[component][0]
+    def __init__(self, layout, cells):
+        self.layout = layout
+        self.driver = {}
+        self.loads = {}
+        self.pins_of = {}
+        self.outputs = {}
+        self.port_net = {}
+        self.net_port = {}
+        for net, connections in layout.nets.items():
+            for component, pin in connections:
+                if component == "PIN":
+                    self.port_net[pin] = net
+                    self.net_port.setdefault(net, pin)
+                    continue
+                master = layout.components.get(component, (None,))[0]
+                direction = cells.get(master, {"pins": {}})["pins"].get(pin)
+                self.pins_of[(component, pin)] = net
+                if direction == "OUTPUT":
+                    self.driver[net] = (component, pin)
+                    self.outputs.setdefault(component, []).append(net)
+                else:
+                    self.loads.setdefault(net, []).append((component, pin))
 
-    def clock_root(component):
-        net = pins_of.get((component, "CLK"))
+    def master_of(self, component):
+        return self.layout.components[component][0]
+
+    def clock_root(self, component):
+        """The port at the root of a register's clock, traced back through gates and buffers."""
+        net = self.pins_of.get((component, "CLK"))
         for _ in range(64):
-            ports = [pin for pin, port in port_net.items() if port == net]
-            if ports:
-                return ports[0]
-            if net not in driver:
+            if net in self.net_port:
+                return self.net_port[net]
+            if net not in self.driver:
                 return None
-            source, _ = driver[net]
-            input_pin = "CLK" if master_of(source).startswith("ICG") else "A"
-            net = pins_of.get((source, input_pin))
+            source, _ = self.driver[net]
+            input_pin = "CLK" if self.master_of(source).startswith("ICG") else "A"
+            net = self.pins_of.get((source, input_pin))
         return None
 
+    def clock_gate(self, component):
+        """The clock gate that drives a register's clock, through clock buffers only."""
+        net = self.pins_of.get((component, "CLK"))
+        for _ in range(64):
+            if net not in self.driver:
+                return None
+            source, _ = self.driver[net]
+            master = self.master_of(source)
+            if master.startswith("ICG"):
+                return source
+            if not master.startswith(CLOCK_BUFFERS):
+                return None
+            net = self.pins_of.get((source, "A"))
+        return None
+
+    def drives_something(self, component):
+        return any(self.loads.get(net) or net in self.net_port for net in self.outputs.get(component, []))
+
+
+# SCAN CHAINS
+
+
+def scan_chains(layout, links):
+    """Flops of each chain in order from scan_in, and whether the chain reaches its scan_out."""
+    limit = sum(1 for master, _ in layout.components.values() if master.startswith("SDFH")) + 1
+    chains = []
+    index = 0
+    while f"scan_in[{index}]" in layout.pins:
+        net = links.port_net.get(f"scan_in[{index}]")
+        order = []
+        for _ in range(limit):
+            # Repair may have put buffers or inverter pairs on a chain's net, also shared with
+            # functional loads.
+            frontier, visited, next_flops = [net], set(), []
+            while frontier:
+                current = frontier.pop()
+                visited.add(current)
+                for component, pin in links.loads.get(current, []):
+                    if pin == "SI":
+                        next_flops.append(component)
+                    elif links.master_of(component).startswith(("BUF", "HB", "INV")):
+                        output = links.pins_of.get((component, "Y"))
+                        if output and output not in visited:
+                            frontier.append(output)
+            if len(next_flops) != 1:
+                break
+            order.append(next_flops[0])
+            net = links.pins_of.get((next_flops[0], "QN"))
+        # The chain's last net reaches scan_out, perhaps through buffers.
+        frontier, visited, ends = [net], set(), set()
+        while frontier:
+            current = frontier.pop()
+            visited.add(current)
+            ends.add(current)
+            for component, pin in links.loads.get(current, []):
+                if links.master_of(component).startswith(("BUF", "HB", "INV")):
+                    output = links.pins_of.get((component, "Y"))
+                    if output and output not in visited:
+                        frontier.append(output)
+        chains.append((order, links.port_net.get(f"scan_out[{index}]") in ends))
+        index += 1
+    return chains
+
+
+def check_chains(report, layout, links, settings):
     scan_flops = [name for name, (master, _) in layout.components.items() if master.startswith("SDFH")]
     report.check(scan_flops, f"{len(scan_flops)} scan flops in the layout")
     plain = [name for name, (master, _) in layout.components.items() if re.match(r"DFFHQN|DFFHQx|DFFLQ", master)]
@@ -372,44 +443,11 @@ def check_chains(report, layout, cells, settings):
         expected_clock += [clock] * int(count)
     domains = {}
     seen = set()
-    index = 0
-    while f"scan_in[{index}]" in layout.pins:
-        net = port_net.get(f"scan_in[{index}]")
-        order = []
-        for _ in range(len(scan_flops) + 1):
-            # Repair may have put buffers or inverter pairs on a chain's net, also shared with
-            # functional loads.
-            frontier, visited, next_flops = [net], set(), []
-            while frontier:
-                current = frontier.pop()
-                visited.add(current)
-                for component, pin in loads.get(current, []):
-                    if pin == "SI":
-                        next_flops.append(component)
-                    elif master_of(component).startswith(("BUF", "HB", "INV")):
-                        output = pins_of.get((component, "Y"))
-                        if output and output not in visited:
-                            frontier.append(output)
-            if len(next_flops) != 1:
-                break
-            order.append(next_flops[0])
-            net = pins_of.get((next_flops[0], "QN"))
-        # The chain's last net reaches scan_out, perhaps through buffers.
-        frontier, visited, ends = [net], set(), set()
-        while frontier:
-            current = frontier.pop()
-            visited.add(current)
-            ends.add(current)
-            for component, pin in loads.get(current, []):
-                if master_of(component).startswith(("BUF", "HB", "INV")):
-                    output = pins_of.get((component, "Y"))
-                    if output and output not in visited:
-                        frontier.append(output)
-        net_set = ends
-        reaches_out = port_net.get(f"scan_out[{index}]") in net_set
-        clocks = {clock_root(flop) for flop in order}
+    chains = scan_chains(layout, links)
+    for index, (order, reaches_out) in enumerate(chains):
+        clocks = {links.clock_root(flop) for flop in order}
         for flop in order:
-            domains[flop] = clock_root(flop)
+            domains[flop] = links.clock_root(flop)
         seen.update(order)
         want = expected_clock[index] if index < len(expected_clock) else None
         report.check(order and reaches_out and clocks == {want},
@@ -417,16 +455,197 @@ def check_chains(report, layout, cells, settings):
                      f" (expected {want})")
         if order:
             last = order[-1]
-            data_net = pins_of.get((last, "D"))
-            source = driver.get(data_net, (None,))[0]
+            data_net = links.pins_of.get((last, "D"))
+            source = links.driver.get(data_net, (None,))[0]
             first_stage = source in domains and domains.get(source) not in (None, domains[last])
             if source and layout.components.get(source, ("",))[0].startswith("SDFH") and not first_stage:
-                first_stage = clock_root(source) != domains[last]
+                first_stage = links.clock_root(source) != domains[last]
             report.check(not first_stage, f"chain {index} does not end on a synchronizer's first stage")
-        index += 1
-    report.check(index == len(expected_clock), f"{index} chains (SCAN_CHAINS asks for {len(expected_clock)})")
+    report.check(len(chains) == len(expected_clock), f"{len(chains)} chains (SCAN_CHAINS asks for {len(expected_clock)})")
     missing = [flop for flop in scan_flops if flop not in seen]
     report.check(not missing, f"every scan flop is on a chain ({len(missing)} are not)")
+
+
+# SPARE GROUPS
+
+SPARE_MIX = {"INV": 2, "BUF": 1, "NAND2": 2, "NOR2": 2, "AOI22": 1, "OAI22": 1, "XOR2": 1, "SDFH": 2, "ICG": 1,
+             "TIELO": 1, "TIEHI": 1}
+REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
+TIE = re.compile(r"^TIE(HI|LO)")
+
+
+def function_of(master):
+    return re.sub(r"x(p\d+|\d+)\w*_ASAP7_75t_\w+$", "", master)
+
+
+def spare_groups(layout, prefix):
+    """Cells of each spare group by role, and spare cells named outside the groups' pattern."""
+    groups, stray = {}, []
+    pattern = re.compile(re.escape(prefix) + r"(g\d+)_(\w+)$")
+    for name in layout.components:
+        if not name.startswith(prefix):
+            continue
+        match = pattern.match(name)
+        if match:
+            groups.setdefault(prefix + match.group(1), {})[match.group(2)] = name
+        else:
+            stray.append(name)
+    return dict(sorted(groups.items())), stray
+
+
+def group_box(layout, cells, members):
+    boxes = [cell_box(cells, layout.components[name][0], layout.components[name][1]) for name in members]
+    return [min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes)]
+
+
+def judge_group(layout, cells, links, members):
+    """Faults of one group against the mix, and the group's clock when it is whole."""
+    faults = []
+    counts = {}
+    for name in members.values():
+        function = function_of(layout.components[name][0])
+        counts[function] = counts.get(function, 0) + 1
+    for function in sorted(set(SPARE_MIX) | set(counts)):
+        if counts.get(function, 0) != SPARE_MIX.get(function, 0):
+            faults.append(f"{function} {counts.get(function, 0)} of {SPARE_MIX.get(function, 0)}")
+    unplaced = [name for name in members.values() if not layout.components[name][1]]
+    if unplaced:
+        faults.append(f"{len(unplaced)} cells unplaced")
+    gates = {name for name in members.values() if function_of(layout.components[name][0]) == "ICG"}
+    flops = [name for name in members.values() if function_of(layout.components[name][0]) == "SDFH"]
+    for flop in flops:
+        if links.clock_gate(flop) not in gates:
+            faults.append(f"{flop} not on the group's clock gate")
+    clocks = {links.clock_root(flop) for flop in flops}
+    if len(clocks) != 1 or None in clocks:
+        faults.append(f"clock {', '.join(sorted(map(str, clocks))) or 'none'}")
+    return faults, (clocks.pop() if not faults else None)
+
+
+def check_spare_mix(report, layout, cells, links, settings):
+    prefix = settings["SPARE_PREFIX"]
+    groups, stray = spare_groups(layout, prefix)
+    whole = {}
+    faulty = {}
+    for group, members in groups.items():
+        faults, clock = judge_group(layout, cells, links, members)
+        if faults:
+            faulty[group] = faults
+        else:
+            whole[group] = (clock, group_box(layout, cells, members.values()))
+    mix = ", ".join(f"{count} {function}" for function, count in SPARE_MIX.items())
+    if groups:
+        text = f"{len(whole)} of {len(groups)} spare groups whole ({mix}, the flops on the group's own clock gate)"
+    else:
+        text = f"no spare group (no cell named {prefix}gNN_*)"
+    if faulty:
+        group, faults = next(iter(faulty.items()))
+        text += f" ({len(faulty)} not, such as {group} with {', '.join(faults)})"
+    if stray:
+        text += f" ({len(stray)} spare cells outside a group, such as {stray[0]})"
+    report.check(groups and not faulty and not stray, text)
+    return whole
+
+
+def check_spare_reach(report, layout, cells, links, settings, whole):
+    reach = float(settings["SPARE_REACH"])
+    allotment = settings["SCAN_CHAINS"].split()
+    registers = {clock: [] for clock in allotment[0::2]}
+    lost = []
+    for name, (master, location) in layout.components.items():
+        if not REGISTER.match(master) or cells.get(master, {}).get("class", "").startswith("BLOCK"):
+            continue
+        clock = links.clock_root(name)
+        if clock is None or not location:
+            lost.append(name)
+            continue
+        box = cell_box(cells, master, location)
+        registers.setdefault(clock, []).append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    report.check(not lost, f"every register is placed and clocked from a port ({len(lost)} are not"
+                 + (f", such as {lost[0]})" if lost else ")"))
+    for clock, members in sorted(registers.items()):
+        boxes = [box for group_clock, box in whole.values() if group_clock == clock]
+        if not boxes:
+            report.check(False, f"no whole spare group on {clock} for its {len(members)} registers")
+            continue
+        worst, farthest, beyond = 0.0, None, 0
+        for name, x, y in members:
+            # Manhattan distance to the farthest corner of the group's cells
+            nearest = min((max(abs(x - corner_x) + abs(y - corner_y) for corner_x in (box[0], box[2])
+                               for corner_y in (box[1], box[3])) for box in boxes))
+            if nearest > reach:
+                beyond += 1
+            if nearest > worst or farthest is None:
+                worst, farthest = nearest, name
+        text = (f"every {clock} register within {reach:g} um of a whole spare group on {clock} ({len(members)} registers, "
+                f"{len(boxes)} groups, farthest {worst:.2f} um at {farthest}" + (f", {beyond} beyond)" if beyond else ")"))
+        report.check(members and not beyond, text)
+
+
+def check_spare_places(report, layout, cells, settings):
+    prefix = settings["SPARE_PREFIX"]
+    spares = [(name, master, location) for name, (master, location) in layout.components.items()
+              if name.startswith(prefix)]
+    halo_x, halo_y = float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"])
+    edge = float(settings["SPARE_EDGE"])
+    barred = [("in the keep-out", "", keepout_box(layout, settings))]
+    barred += [("in placement blockages", "", box) for kind, box in layout.blockages if kind == "PLACEMENT"]
+    taps = 0
+    for name, (master, location) in layout.components.items():
+        if not location or master not in cells:
+            continue
+        kind = cells[master].get("class", "")
+        box = cell_box(cells, master, location)
+        if kind.startswith("BLOCK"):
+            barred.append(("in macro halos", f" at {name}",
+                           [box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y]))
+        elif kind == "CORE WELLTAP":
+            barred.append(("over tapcells", f" on {name}", box))
+            taps += 1
+    core = core_of(layout)
+    inner = [core[0] + edge, core[1] + edge, core[2] - edge, core[3] - edge]
+    wrong = {}
+    margin = 1e-3
+    for name, master, location in spares:
+        if not location or master not in cells:
+            wrong.setdefault("unplaced or of no LEF view", []).append(name)
+            continue
+        box = cell_box(cells, master, location)
+        if box[0] < inner[0] - margin or box[1] < inner[1] - margin or box[2] > inner[2] + margin or box[3] > inner[3] + margin:
+            wrong.setdefault("in the edge rows", []).append(name)
+            continue
+        shrunk = [box[0] + margin, box[1] + margin, box[2] - margin, box[3] - margin]
+        for kind, where, other in barred:
+            if overlaps(shrunk, other):
+                wrong.setdefault(kind, []).append(name + where)
+                break
+    text = (f"{len(spares)} spare cells clear of the keep-out, the macro halos ({halo_x:g} x {halo_y:g} um), "
+            f"the {edge:g} um edge rows and {taps} tapcells" if spares else "no spare cell placed")
+    if wrong:
+        text += " (" + ", ".join(f"{len(names)} {kind}, such as {names[0]}" for kind, names in sorted(wrong.items())) + ")"
+    report.check(spares and not wrong, text)
+
+
+def check_dead_cells(report, layout, cells, links, settings):
+    prefix = settings["SPARE_PREFIX"]
+    dead, unknown, judged = [], set(), 0
+    for name, (master, _) in layout.components.items():
+        if master not in cells:
+            unknown.add(master)
+            continue
+        if name.startswith(prefix) or TIE.match(master):
+            continue
+        if "OUTPUT" not in cells[master]["pins"].values():
+            continue
+        judged += 1
+        if not links.drives_something(name):
+            dead.append(name)
+    text = f"every one of {judged} cells with outputs, spares and tie cells aside, drives a load or a port ({len(dead)} do not"
+    text += f", such as {dead[0]})" if dead else ")"
+    if unknown:
+        text += f" ({len(unknown)} masters have no LEF view, such as {sorted(unknown)[0]})"
+    report.check(judged and not dead and not unknown, text)
 
 
 def check_layers(report, settings):
@@ -446,7 +665,8 @@ def main():
     report = Report()
     settings = flow_settings(args.settings)
     needed = ["CORE_UTILIZATION_TARGET", "CORE_ASPECT_RATIO_TARGET", "KEEPOUT_SIZE", "KEEPOUT_X_SHARE",
-              "KEEPOUT_Y_SHARE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS"]
+              "KEEPOUT_Y_SHARE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS", "MACRO_ROWS_HALO_X",
+              "MACRO_ROWS_HALO_Y", "SPARE_PREFIX", "SPARE_REACH", "SPARE_EDGE"]
     missing = [name for name in needed if name not in settings]
     if missing:
         print(f"FAIL  settings lack {' '.join(missing)}")
@@ -460,8 +680,13 @@ def main():
     check_pins(report, placed, settings)
     check_macros(report, placed, cells)
     check_layers(report, settings)
+    links = Links(placed, cells)
     if not args.no_chains:
-        check_chains(report, placed, cells, settings)
+        check_chains(report, placed, links, settings)
+    whole = check_spare_mix(report, placed, cells, links, settings)
+    check_spare_reach(report, placed, cells, links, settings, whole)
+    check_spare_places(report, placed, cells, settings)
+    check_dead_cells(report, placed, cells, links, settings)
 
     print(f"{len(report.faults)} faults")
     return 1 if report.faults else 0

@@ -31,11 +31,137 @@ def chain_cut(text, box):
     return pattern.sub(r"\1", text, count=1)
 
 
+SPARE = r"spare_g\d+_"  # SPARE_PREFIX, then the group
+CLOCK_BUFFERS = ("BUF", "HB", "CKBUF", "INV", "CKINV")
+
+
+def section_span(text, name):
+    start = re.search(r"^%s \d+ ;\n" % name, text, re.M).end()
+    return start, text.index(f"\nEND {name}", start)
+
+
+def components(text):
+    """Master and origin of every placed component."""
+    start, end = section_span(text, "COMPONENTS")
+    found = {}
+    for match in re.finditer(r"^    - (\S+) (\S+) [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text[start:end], re.M):
+        found[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    return found
+
+
+def nets(text):
+    """Connections of every net, with the span of the net's statement."""
+    start, end = section_span(text, "NETS")
+    found = {}
+    for match in re.finditer(r"^    - (\S+)(.*?);", text[start:end], re.M | re.S):
+        head = match.group(2).split("+")[0]
+        found[match.group(1)] = (re.findall(r"\( (\S+) (\S+) \)", head), start + match.start(), start + match.end())
+    return found
+
+
+def spare_cell_missing(text, box):
+    """Takes one NAND2 out of the first spare group, with its connections."""
+    match = re.search(r"^    - (%snand1) NAND2\S* [^;]*;\n" % SPARE, text, re.M)
+    if not match:
+        return text
+    name = match.group(1)
+    text = text[:match.start()] + text[match.end():]
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda count: f"COMPONENTS {int(count.group(1)) - 1} ;", text, count=1, flags=re.M)
+    return re.sub(r" \( %s \S+ \)" % re.escape(name), "", text)
+
+
+def spare_group_moved(text, box):
+    """Moves the ctrl_clk spare group nearest the most ctrl_clk registers onto the clk group farthest from it."""
+    placed = components(text)
+    connections = nets(text)
+    net_of = {}
+    for net, (pins, _, _) in connections.items():
+        for component, pin in pins:
+            net_of[(component, pin)] = net
+
+    # Sinks of ctrl_clk, forward through the tree's buffers and gates
+    gates, registers = set(), []
+    frontier, seen = [net_of.get(("PIN", "ctrl_clk"))], set()
+    while frontier:
+        net = frontier.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for component, pin in connections[net][0]:
+            master = placed.get(component, ("",))[0]
+            if master.startswith("ICG") and pin == "CLK":
+                gates.add(component)
+                frontier.append(net_of.get((component, "GCLK")))
+            elif master.startswith(CLOCK_BUFFERS) and pin == "A":
+                frontier.append(net_of.get((component, "Y")))
+            elif master.startswith(("SDF", "DFF")) and pin == "CLK" and not re.match(SPARE, component):
+                registers.append(placed[component][1:])
+
+    groups = {}
+    for name, (master, x, y) in placed.items():
+        match = re.match(r"(%s)" % SPARE, name)
+        if match:
+            groups.setdefault(match.group(1), []).append(name)
+    origin = {group: (min(placed[name][1] for name in members), min(placed[name][2] for name in members))
+              for group, members in groups.items()}
+    ctrl = [group for group, members in groups.items() if set(members) & gates]
+    others = [group for group in groups if group not in ctrl]
+    if not ctrl or not others or not registers:
+        return text
+
+    nearest = {group: 0 for group in ctrl}
+    for x, y in registers:
+        best = min(ctrl, key=lambda group: abs(origin[group][0] - x) + abs(origin[group][1] - y))
+        nearest[best] += 1
+    moved = max(ctrl, key=lambda group: nearest[group])
+    target = max(others, key=lambda group: abs(origin[group][0] - origin[moved][0]) + abs(origin[group][1] - origin[moved][1]))
+    shift_x, shift_y = origin[target][0] - origin[moved][0], origin[target][1] - origin[moved][1]
+
+    def shift(match):
+        return f"{match.group(1)}{int(match.group(2)) + shift_x} {int(match.group(3)) + shift_y}{match.group(4)}"
+
+    pattern = re.compile(r"(^    - %s\S* \S+ [^;]*?\+ PLACED \( )(-?\d+) (-?\d+)( \))" % re.escape(moved), re.M)
+    return pattern.sub(shift, text)
+
+
+def spare_in_keepout(text, box):
+    """Moves the first spare cell into the middle of the keep-out."""
+    center_x, center_y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+    pattern = re.compile(r"(^    - %s\S+ \S+ .*?\+ PLACED \( )(-?\d+) (-?\d+)( \))" % SPARE, re.M)
+    return pattern.sub(lambda match: f"{match.group(1)}{center_x} {center_y}{match.group(4)}", text, count=1)
+
+
+def cell_drives_nothing(text, box):
+    """Cuts every load off the output of the first logic gate that drives only other logic."""
+    placed = components(text)
+    for net, (pins, begin, end) in nets(text).items():
+        outputs = [(component, pin) for component, pin in pins if pin == "Y"]
+        if len(outputs) != 1 or len(pins) < 2:
+            continue
+        driver = outputs[0][0]
+        master = placed.get(driver, ("",))[0]
+        if not master or re.match(SPARE, driver) or master.startswith(("TIE", "fake")):
+            continue
+        loads = [(component, pin) for component, pin in pins if (component, pin) != outputs[0]]
+        if any(component == "PIN" or re.match(SPARE, component) or pin in ("SI", "SE", "CLK")
+               or placed.get(component, ("fake",))[0].startswith("fake") for component, pin in loads):
+            continue
+        statement = text[begin:end]
+        for component, pin in loads:
+            statement = statement.replace(f" ( {component} {pin} )", "")
+        return text[:begin] + statement + text[end:]
+    return text
+
+
 MUTATIONS = {
     "cell-in-keepout": cell_in_keepout,
     "sram-mirrored": sram_mirrored,
     "symbol-pin-west": symbol_pin_west,
     "chain-cut": chain_cut,
+    "spare-cell-missing": spare_cell_missing,
+    "spare-group-moved": spare_group_moved,
+    "spare-in-keepout": spare_in_keepout,
+    "cell-drives-nothing": cell_drives_nothing,
 }
 
 

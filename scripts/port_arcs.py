@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+"""Clock-to-output arcs of the symbol port in a hand-off timing model."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from check_handoff import groups, read_text  # noqa: E402
+
+
+def pin_bodies(text):
+    for match in re.finditer(r'\bpin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{', text):
+        depth = 1
+        position = match.end()
+        while depth and position < len(text):
+            if text[position] == "{":
+                depth += 1
+            elif text[position] == "}":
+                depth -= 1
+            position += 1
+        yield match.group(1), text[match.end():position - 1]
+
+
+# The model holds one arc a mode, the functional mode's first. Its delay at
+# the smallest clock slew and load, the slower of rise and fall, is taken.
+def first_arc_delay(body):
+    for arc in groups(body, "timing"):
+        if not re.search(r"timing_type\s*:\s*rising_edge\s*;", arc):
+            continue
+        delays = []
+        for kind in ("cell_rise", "cell_fall"):
+            for table in groups(arc, kind):
+                values = re.search(r"values\s*\(\s*\"([^\"]*)\"", table)
+                if values:
+                    delays.append(float(values.group(1).split(",")[0]))
+        if len(delays) != 2:
+            return None
+        return max(delays)
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("models", nargs="+", help="LABEL=PATH of each Liberty model")
+    parser.add_argument("--json", help="figures out")
+    args = parser.parse_args()
+
+    figures = {}
+    failed = False
+    for entry in args.models:
+        label, _, path = entry.partition("=")
+        if not os.path.exists(path):
+            print(f"FAIL  {label}: no model at {path}")
+            failed = True
+            continue
+        data, valid = [], None
+        for name, body in pin_bodies(read_text(path)):
+            if name.startswith("sym_data["):
+                data.append(first_arc_delay(body))
+            elif name == "sym_valid":
+                valid = first_arc_delay(body)
+        if len(data) != 256 or None in data or valid is None:
+            print(f"FAIL  {label}: {len(data)} sym_data arcs of 256 read, sym_valid {'read' if valid else 'missing'}")
+            failed = True
+            continue
+        figures[label] = {"sym_data_min_ps": min(data), "sym_data_max_ps": max(data), "sym_valid_ps": valid}
+        print(f"{label:24s} sym_data {min(data):6.1f} to {max(data):6.1f} ps, sym_valid {valid:6.1f} ps")
+    if args.json:
+        with open(args.json, "w") as handle:
+            json.dump(figures, handle, indent=2)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
