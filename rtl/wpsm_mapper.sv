@@ -129,18 +129,12 @@ module wpsm_mapper
   end
 
   // OUTPUT REGISTER
-  // Each group register follows sym_valid's own next state, so that sym_data
-  // reads zeros in every cycle in which sym_valid is low: it loads the mapped
-  // word while a word is mapped and the port is open, and zeros otherwise.
-  // Its gate opens on that term, in the cycle after a frame's last word (to
-  // load zeros) and while the port is closed, so that a core reset clears
-  // the port at the edge at which sym_valid falls. The mapper's own reset
-  // arrives 9 edges after the port closes and plays no part in the rule.
+  // Closed once a core reset has closed the port, because sym_valid falls at
+  // the next edge and sym_data must not change without it. From the 4th edge
+  // the macros take no access, so no later word could be right.
   logic output_load;
-  logic output_enable;
 
-  assign output_load   = map_valid_q & port_open;
-  assign output_enable = output_load | sym_valid_q | ~port_open;
+  assign output_load = map_valid_q & ~reset & port_open;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_output
     logic                  group_clk;
@@ -148,16 +142,20 @@ module wpsm_mapper
 
     wpsm_clock_gate u_gate (
       .clk_in      (unit_clk),
-      .enable      (output_enable),
+      .enable      (output_load),
       .test_enable (scan_en),
       .clk_out     (group_clk)
     );
 
     always_ff @(posedge group_clk) begin
-      sym_data_q <= symbols[GROUP_BITS*g +: GROUP_BITS] & {GROUP_BITS{output_load}};
+      sym_data_q <= symbols[GROUP_BITS*g +: GROUP_BITS];
     end
 
-    assign sym_data[GROUP_BITS*g +: GROUP_BITS] = sym_data_q;
+    // The port reads zeros in every cycle in which sym_valid is low, so the
+    // held word is masked by sym_valid's own register. A register that loads
+    // zeros instead cannot hold the rule from an arbitrary power-up state,
+    // where sym_valid_q may start low with a nonzero word.
+    assign sym_data[GROUP_BITS*g +: GROUP_BITS] = sym_data_q & {GROUP_BITS{sym_valid_q}};
   end
 
   assign sym_valid  = sym_valid_q;
@@ -215,18 +213,17 @@ module wpsm_mapper
   end
 
   // output register gates
-  // The group gate opens to load a mapped word while the port is open, to
-  // load zeros in the cycle after the last word, and while the port is
-  // closed; it stays shut while the port is idle.
+  // The output register loads with a mapped word while the port is open, and
+  // never once a core reset has closed the port.
   for (genvar g = 0; g < GROUPS; g++) begin : g_output_check
-    output_gate_follows_rule : assert property (
-      @(posedge clk) disable iff (scan_en)
-      g_output[g].u_gate.enable === (map_valid_q & port_open | sym_valid_q | ~port_open)
+    output_gate_follows_valid : assert property (
+      @(posedge clk) disable iff (reset | scan_en)
+      g_output[g].u_gate.enable === (map_valid_q & port_open)
     );
 
-    output_gate_open_with_closed_port : assert property (
+    output_gate_closed_with_port : assert property (
       @(posedge clk) disable iff (scan_en)
-      ~port_open |-> g_output[g].u_gate.enable
+      reset | ~port_open |-> ~g_output[g].u_gate.enable
     );
 
     output_gate_under_unit_gate : assert property (
