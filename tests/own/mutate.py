@@ -6,7 +6,6 @@ import glob
 import gzip
 import itertools
 import os
-import random
 import re
 import sys
 
@@ -83,24 +82,43 @@ def cell_functions(lib_dir):
     return functions
 
 
-def sym_data_unmasked(text, lib_dir):
-    """The mask in front of every sym_data register is tied open; the group gates keep their enables."""
-    functions = cell_functions(lib_dir)
+def netlist_cells(text, functions):
+    """Cells with their pins, and the cell and pin that drive each net from a combinational output."""
     cells = {}
     driver = {}
     for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
         master, name = match.group(1), match.group(2)
-        pins = [(pin, net, pin_match.span(2)) for pin_match in re.finditer(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(3))
-                for pin, net in [pin_match.groups()]]
+        pins = [(pin_match.group(1), pin_match.group(2), pin_match.span(2))
+                for pin_match in re.finditer(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(3))]
         cells[name] = (master, pins, match.start(3))
         for pin, net, _ in pins:
             if pin in functions.get(master, {}):
                 driver[net] = (name, pin)
-    registers = sorted(name for name in cells if re.search(r"u_mapper\.g_output\[\d+\]\.sym_data_q\[\d+\]", name))
-    if not registers:
-        raise SystemExit("no sym_data group register in the netlist")
+    return cells, driver
 
-    # cones of the D inputs, back to flops and ports
+
+def sym_data_mask(text, functions):
+    """Each sym_data port bit with the output of its group register, and the other sources of the port cones."""
+    cells, driver = netlist_cells(text, functions)
+    found = []
+    for name, (master, pins, _) in cells.items():
+        match = re.search(r"u_mapper\.g_output\[(\d+)\]\.sym_data_q\[(\d+)\]", name)
+        if not match:
+            continue
+        outputs = [(pin, net) for pin, net, _ in pins if pin in ("Q", "QN")]
+        if len(outputs) != 1:
+            raise SystemExit(f"{name} has no single Q or QN connection")
+        found.append((int(match.group(1)), int(match.group(2)), name, outputs[0][1], outputs[0][0] == "QN"))
+    group_bits = 1 + max((index for _, index, _, _, _ in found), default=-1)
+    registers = {}
+    for group, index, name, output, inverted in found:
+        bit = group_bits * group + index
+        if bit in registers:
+            raise SystemExit(f"two registers hold sym_data[{bit}]")
+        registers[bit] = (name, output, inverted)
+    if not registers or sorted(registers) != list(range(len(registers))):
+        raise SystemExit(f"the sym_data group registers found are {len(registers)}, not one for each bit")
+
     sources = {}
 
     def cone_sources(net):
@@ -118,80 +136,107 @@ def sym_data_unmasked(text, lib_dir):
         return sources[net]
 
     sys.setrecursionlimit(100000)
-    inputs = {}
-    for register in registers:
-        pin = next((net for pin, net, _ in cells[register][1] if pin == "D"), None)
-        if pin is None:
-            raise SystemExit(f"{register} has no D connection")
-        inputs[register] = pin
-    common = set.intersection(*[cone_sources(net) for net in inputs.values()])
-    if not common or len(common) > 12:
-        raise SystemExit(f"{len(common)} sources reach every sym_data register, not a mask")
+    ports = {bit: f"sym_data[{bit}]" for bit in registers}
+    for bit, port in ports.items():
+        if port not in driver:
+            raise SystemExit(f"no combinational cell drives {port}")
+        if registers[bit][1] not in cone_sources(port):
+            raise SystemExit(f"{port} does not depend on {registers[bit][0]}")
+    common = set.intersection(*[cone_sources(port) - {registers[bit][1]} for bit, port in ports.items()])
+    for bit, port in ports.items():
+        others = cone_sources(port) - {registers[bit][1]} - common
+        if others:
+            raise SystemExit(f"{port} depends on {len(others)} sources besides its register and the mask")
+    if not common:
+        raise SystemExit("no mask between the sym_data registers and the port")
+    if len(common) > 12:
+        raise SystemExit(f"{len(common)} sources reach every sym_data port bit, not a mask")
+    return cells, driver, registers, ports, sorted(common), cone_sources
 
-    def value(net, setting, memo):
-        if net in setting:
-            return setting[net]
-        if re.fullmatch(r"1'b[01]", net):
-            return int(net[-1])
-        if net not in memo:
-            name, output = driver[net]
-            master, pins, _ = cells[name]
-            memo[net] = int(bool(eval(functions[master][output], {}, {
-                pin: value(other, setting, memo) for pin, other, _ in pins if pin not in functions[master]})))
-        return memo[net]
 
-    # Synthesis folds the mask into the level lookup, so the mask is found by
-    # the sources that reach every register's D input. A setting of them under
-    # which each D input follows the word opens it.
-    generator = random.Random(1)
-    word = sorted(set().union(*[cone_sources(net) for net in inputs.values()]) - common)
-    words = [{net: generator.randint(0, 1) for net in word} for _ in range(32)]
+def port_value(net, setting, cells, driver, functions, memo):
+    """The logic value of a net with the given sources set."""
+    if net in setting:
+        return setting[net]
+    if re.fullmatch(r"1'b[01]", net):
+        return int(net[-1])
+    if net not in memo:
+        name, output = driver[net]
+        master, pins, _ = cells[name]
+        memo[net] = int(bool(eval(functions[master][output], {}, {
+            pin: port_value(other, setting, cells, driver, functions, memo)
+            for pin, other, _ in pins if pin not in functions[master]})))
+    return memo[net]
 
-    def opens(setting, registers):
-        for register in registers:
-            seen = {value(inputs[register], {**setting, **values}, {}) for values in words}
-            if len(seen) < 2:
+
+def mask_passes(setting, cells, driver, registers, ports, functions):
+    """Whether every sym_data bit equals the content of its register under a setting of the mask's sources."""
+    for bit, port in ports.items():
+        _, output, inverted = registers[bit]
+        for content in (0, 1):
+            level = 1 - content if inverted else content
+            if port_value(port, {**setting, output: level}, cells, driver, functions, {}) != content:
                 return False
-        return True
+    return True
 
-    probes = registers[::64]
-    for bits in itertools.product((0, 1), repeat=len(common)):
-        setting = dict(zip(sorted(common), bits))
-        if opens(setting, probes):
-            break
-    else:
-        raise SystemExit("no setting of the mask's sources lets the word through")
-    if not opens(setting, registers):
-        raise SystemExit("the mask opens for some sym_data registers only")
 
-    # Nets of the mask alone where they enter the lookup.
-    edits = []
+def mask_blocks(setting, cells, driver, registers, ports, functions):
+    """Whether every sym_data bit ignores its register under a setting of the mask's sources."""
+    for bit, port in ports.items():
+        output = registers[bit][1]
+        if len({port_value(port, {**setting, output: level}, cells, driver, functions, {}) for level in (0, 1)}) > 1:
+            return False
+    return True
+
+
+def sym_data_unmasked(text, lib_dir):
+    """The mask between every sym_data register and its port is tied open; sym_valid keeps its other loads."""
+    functions = cell_functions(lib_dir)
+    cells, driver, registers, ports, common, cone_sources = sym_data_mask(text, functions)
+    settings = [dict(zip(common, bits)) for bits in itertools.product((0, 1), repeat=len(common))]
+    if not any(mask_blocks(setting, cells, driver, registers, ports, functions) for setting in settings):
+        raise SystemExit(f"no setting of the {len(common)} sources common to the sym_data bits masks the word")
+    opening = next((setting for setting in settings
+                    if mask_passes(setting, cells, driver, registers, ports, functions)), None)
+    if opening is None:
+        raise SystemExit("no setting of the mask's sources lets every sym_data register through")
+
+    # Input pins of the port cones whose nets come from the mask's sources
+    # alone, on cells that the registers also reach.
+    edits = set()
     cone = set()
-    stack = list(inputs.values())
+    stack = list(ports.values())
     while stack:
         net = stack.pop()
         if net in cone or net not in driver:
             continue
         cone.add(net)
-        name, _ = driver[net]
-        master, pins, _ = cells[name]
-        for pin, other, _ in pins:
-            if pin not in functions[master]:
-                stack.append(other)
+        master, pins, _ = cells[driver[net][0]]
+        stack += [other for pin, other, _ in pins if pin not in functions[master]]
     for net in cone:
-        name, _ = driver[net]
-        master, pins, start = cells[name]
-        if cone_sources(net) <= common:
+        if cone_sources(net) <= set(common):
             continue
+        master, pins, start = cells[driver[net][0]]
         for pin, other, span in pins:
-            if pin not in functions[master] and other in driver and set() < cone_sources(other) <= common:
-                edits.append((start + span[0], start + span[1], f"1'b{value(other, setting, {})}"))
+            if pin not in functions[master] and set() < cone_sources(other) <= set(common):
+                constant = port_value(other, opening, cells, driver, functions, {})
+                edits.add((start + span[0], start + span[1], f"1'b{constant}"))
     if not edits:
-        raise SystemExit("no net of the mask alone enters the sym_data lookup")
-    for begin, end, constant in sorted(set(edits), reverse=True):
-        text = text[:begin] + constant + text[end:]
-    print(f"mask of {len(registers)} sym_data registers tied open at {len(set(edits))} pins")
-    return text
+        raise SystemExit("no pin of the mask's gates carries the mask's sources alone")
+    mutated = text
+    for begin, end, constant in sorted(edits, reverse=True):
+        mutated = mutated[:begin] + constant + mutated[end:]
+
+    # The mutated netlist keeps every cell and lets the word through whatever sym_valid_q holds.
+    after, after_driver = netlist_cells(mutated, functions)
+    masters = {name: master for name, (master, _, _) in cells.items()}
+    if {name: master for name, (master, _, _) in after.items()} != masters:
+        raise SystemExit("the tied netlist lost or changed cells")
+    for setting in settings:
+        if not mask_passes(setting, after, after_driver, registers, ports, functions):
+            raise SystemExit("the tied mask still blocks some sym_data bits")
+    print(f"mask of {len(registers)} sym_data bits ({len(common)} sources) tied open at {len(edits)} pins")
+    return mutated
 
 
 def clock_buffers_upsized(text):
