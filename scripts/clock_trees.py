@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
@@ -79,9 +80,12 @@ def corner_run(args, corner, spef, work):
     sinks = {clock: {} for clock in CLOCKS}
     for clock, pin, late, early in re.findall(r"^OWN SINK (\S+) (\S+) (\S+) (\S+)$", text, re.M):
         try:
-            sinks[clock][pin] = (float(late), float(early))
+            arrival = (float(late), float(early))
         except ValueError:
+            arrival = (math.inf, math.inf)
+        if not all(math.isfinite(value) for value in arrival):
             raise CheckError(f"the {corner} run gave no arrival at {pin} ({late}, {early}); is the clock unpropagated?")
+        sinks[clock][pin] = arrival
     port_registers = set(re.findall(r"^OWN PORT_REGISTER (\S+)$", text, re.M))
     unread = len(set(re.findall(r"STA-1650\].* net (\S+) not found", text)))
     for clock in CLOCKS:

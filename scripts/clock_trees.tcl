@@ -16,6 +16,20 @@ if {$::env(OWN_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
+# The timer passes no rising edge through a clock gate whose enable is held
+# at 1, as the spare groups' gates are (tied high), and would leave their
+# flops without an arrival. Those enables are taken as unknown here.
+set held_open {}
+foreach pin [get_pins -quiet -hierarchical */ENA] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend held_open $pin
+    }
+}
+if {[llength $held_open] > 0} {
+    set_logic_dc $held_open
+}
+puts "OWN HELD_OPEN [llength $held_open]"
+
 # Insertion is a property of the tree, so it is read without the SDC's
 # on-chip-variation derates. Those on the macros lie off every clock path.
 set_timing_derate -early 1.0
