@@ -87,6 +87,8 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)post_cts.tcl
 # only the stages from the tree on take as an input.
 include $(FLOW_SCRIPTS)clock_tree.mk
 export HOLD_SLACK_MARGIN      = 10
+# Repair's extra margin on the symbol port's outputs, for its arcs
+export SYMBOL_PORT_MARGIN     = 40
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)modes.tcl
 
 # ECO ON THE ROUTED BLOCK

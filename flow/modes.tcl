@@ -9,6 +9,15 @@ set_mode func
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The symbol port's clock-to-output arcs go into the hand-off models, and the
+# mask by sym_valid's register lies on every sym_data path. Repair works to a
+# budget SYMBOL_PORT_MARGIN tighter than the constraints' 355 ps, so that it
+# shortens that fanout; the sign-off and the models keep the 355 ps.
+if {[env_var_exists_and_non_empty SYMBOL_PORT_MARGIN]} {
+  set_output_delay {*}[at_mean_arrival clk] -max [expr {355 + $::env(SYMBOL_PORT_MARGIN)}] \
+    [get_ports {sym_data* sym_valid}]
+}
+
 set_mode shift
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
