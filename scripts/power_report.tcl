@@ -42,8 +42,9 @@ if {[info exists ::env(OWN_INSTANCES)] && $::env(OWN_INSTANCES) ne ""} {
         set wire 0.0
         set pins 0.0
         foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+            # A spare gate's output has no net.
             set net [get_nets -quiet -of_objects $pin]
-            if {$net eq ""} {
+            if {$net eq "" || $net eq "NULL"} {
                 continue
             }
             set wire [expr {$wire + [$net wire_capacitance $scene max]}]
