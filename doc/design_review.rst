@@ -444,3 +444,120 @@ several cases, one row each.
        and ``sym_valid``'s net and its buffers change too. The goals bound
        the figures from that round.
      - The sign-off's goals in run r16.
+
+Sixth review
+------------
+
+Release 1.3 is a new layout from the RTL (revision B) with release 1.2's
+port rule and spare cells for metal-only changes. Release 1.2's record
+gave R6-1 to R6-4, and a reading of the release 1.3 plan found RB-1 to RB-4
+before the work began. R6-5 and R6-6 were found in the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 10 28 24
+
+   * - Id
+     - Case
+     - Outcome
+     - Fix or reason
+     - Covered by
+   * - R6-1
+     - Release 1.2's mask put a gate and a 256-load net between
+       ``sym_valid``'s register and every ``sym_data`` pin; the slowest
+       arcs at SS grew from 344.5 to 369.0 ps (``sym_data``) and from
+       363.8 to 444.8 ps (``sym_valid``).
+     - measured, open for ``sym_data``
+     - The plan's registers that load zeros took the arcs to 341.8 and
+       355.4 ps but fail the locked bench from a random power-up state
+       (RB-1 below), so the mask stays. In the new layout repair works to a
+       40 ps tighter symbol-port budget: 372.7 and 354.8 ps. ``sym_valid``
+       is faster than in both earlier releases; ``sym_data`` stays
+       3.7 ps over release 1.2 after three layouts.
+     - The hand-off models of run r22 and ``scripts/port_arcs.py``; runs
+       r20 and r21.
+   * - R6-2
+     - 101 cells drive nothing in release 1.2.
+     - fixed
+     - A new layout has none. The floorplan check fails on any cell other
+       than a spare or a tie cell that drives nothing.
+     - ``make check-floorplan-final`` (0 of 21,584 cells) and its bad
+       input ``cell-drives-nothing``.
+   * - R6-3
+     - No spare cells, so any later change is an all-layer ECO.
+     - fixed
+     - 35 spare groups (32 on ``clk``, 3 on
+       ``ctrl_clk``) of the plan's mix, placed by reach, with a map in the
+       integration note.
+     - The floorplan check's spare items and their four bad inputs; the
+       spare map (``make spare-map``).
+   * - R6-4
+     - CI took 25.0 and 22.3 minutes at release 1.2, over its 20-minute
+       aim.
+     - fixed
+     - The ECO's two CI steps left with the ECO, and the remaining steps
+       run in three lanes side by side with pinned thread counts; nothing
+       that CI checks was dropped.
+     - The CI time in the release record.
+   * - RB-1
+     - Output registers cleared by the mapper's reset, 9 edges after
+       ``sym_valid`` falls, leave a word on the port through a core reset.
+     - fixed, then replaced
+     - The registers followed ``sym_valid``'s next state, as the review
+       asked, and passed the Verilator runs. The sign-off's gate-level runs
+       from random states then failed every run at the first edge (run
+       r18): a start with ``sym_valid``'s register low and a nonzero word
+       is sampled before any edge can clear it. Only a mask by that same
+       register holds the rule in every state, so the port logic is
+       release 1.2's.
+     - ``gatesim`` (24 of 24 in run r22), ``bench`` with
+       ``test=core_reset``, the four-state ``sym_data`` item, the
+       assertion ``sym_data_zero_without_valid``.
+   * - RB-2
+     - A dont_touch spare clock gate stops the tree builder.
+     - fixed
+     - Spare flops and clock gates stay free until the tree and its repair
+       are done, and are set dont_touch after it.
+     - The ``cts`` stage; the floorplan check's spare count on the final
+       DEF (35 of 35 whole).
+   * - RB-3
+     - Spare scan flops fail a scan check whether they are inserted
+       before or after stitching.
+     - fixed
+     - Spares are inserted before stitching and chained; the gate's test
+       enable is on ``scan_en``. The chains end with their spares (R6-6).
+     - The floorplan check's chain items; the scan flush through all 16
+       chains (5,695 flops, run r22).
+   * - RB-4
+     - A 20 um grid gives neither the planned group count nor 25 um of
+       reach, and a ``clk`` register in the north-east needs a ``clk``
+       group there.
+     - fixed
+     - Groups are placed by reach first: one per SRAM channel by the
+       address pins, one ``clk`` and one ``ctrl_clk`` group in the
+       north-east, a diamond lattice of 18 um over the rest, then a group
+       wherever a register is still out of reach. The count followed:
+       35 groups, 525 cells (2.4% of the standard
+       cells), not the plan's estimate of about 20.
+     - The floorplan check's reach item per clock: farthest register
+       22.73 um (``clk``) and 13.96 um (``ctrl_clk``) from a whole
+       group, at most 25.
+   * - R6-5
+     - With the spare gates' enables tied low, the timer takes the gated
+       clock as constant even with the test enable at 1, so the spare
+       flops and the scan paths through them go untimed in both modes.
+     - fixed
+     - The enables are tied high (still through the group's tie cell), so
+       the two flops load their tied-low data in every cycle. Taking the
+       enables as unknown in the constraints instead left them as
+       unconstrained endpoints (run r19).
+     - ``constrained`` and ``flow-check`` (runs r18 to r20); the own
+       clock-tree check takes those enables as unknown and fails on any
+       register without an arrival.
+   * - R6-6
+     - A spare flop that feeds a functional flop's scan input is left
+       undecided by the equivalence check (42 of them in run r18).
+     - fixed
+     - Each chain ends with its spare flops, which then feed only other
+       spares and the scan outputs.
+     - ``equiv`` (6 of 6 from run r19 on).

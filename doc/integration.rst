@@ -12,9 +12,10 @@ Views
 
 ``make handoff`` writes every view into ``build/handoff/`` from the routed
 block and reads each one back.
-From release 1.2 that block is the ECO's final layout (``make eco-final``
-on release 1.1's), and the abstract is release 1.1's outline, pins, pin
-shapes and obstructions unchanged (``make compare-abstract``).
+Release 1.3 is a new layout (revision B) with spare cells. Its abstract is
+release 1.2's, which was release 1.1's: the same outline, pins, pin shapes
+and obstructions (``make compare-abstract`` against a build of
+``b28ea08``), so a top that placed either takes it as it is.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +185,8 @@ Ports and budgets
      - 890 ps
      - ``BUFx2_ASAP7_75t_R``, 8 fF
 
-Symbol port from release 1.2
-----------------------------
+Symbol port
+-----------
 
 The pulse shaper that abuts the slice filters ``sym_data`` in every cycle.
 From release 1.2 it may rely on these:
@@ -203,34 +204,42 @@ From release 1.2 it may rely on these:
 Release 1.1 held the last word between frames, which the shaper filtered as
 a constant level on every lane.
 
-The mask lies after the output register and ``sym_valid``'s register, so
-the clock-to-output arcs changed. In the hand-off models, at the smallest
-load of their tables, they are:
+The word is masked by ``sym_valid``'s register after the output register,
+as in release 1.2, so each ``sym_data`` pin is driven through an AND gate
+and its port buffer. A register that loaded zeros instead would drive the
+pins straight, but could not keep the rule from a random power-up state
+(run r20). Release 1.3 lays the mask out afresh, and its repair works to a
+tighter budget on the symbol port (run r21). In the hand-off models, at the
+smallest clock slew and load of their tables, the arcs are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 22 13 13 13 13 13 13
 
-   * - Arc from ``clk``
-     - SS, release 1.1
-     - SS, release 1.2
-     - FF, release 1.1
-     - FF, release 1.2
-   * - ``sym_data``, fastest to slowest bit
-     - 304.3 to 344.5 ps
-     - 314.5 to 369.0 ps
-     - 175.9 to 193.6 ps
-     - 180.8 to 205.9 ps
+   * - Slowest arc from ``clk``, ps
+     - SS 1.1
+     - SS 1.2
+     - SS 1.3
+     - FF 1.1
+     - FF 1.2
+     - FF 1.3
+   * - ``sym_data``
+     - 344.5
+     - 369.0
+     - 372.7
+     - 193.6
+     - 205.9
+     - 202.7
    * - ``sym_valid``
-     - 353.2 to 363.8 ps
-     - 429.5 to 444.8 ps
-     - 199.5 to 199.8 ps
-     - 239.9 to 240.5 ps
+     - 363.8
+     - 444.8
+     - 354.8
+     - 199.8
+     - 240.5
+     - 201.8
 
-``sym_valid``'s register now drives the mask's 159 gates through buffers as
-well as its port, which slowed its own arc most. Every arc still meets the
-355 ps budget at SS (the sign-off's ``slack`` group, run r16), and the
-minimum arcs at FF only grew, so the shaper's hold is not reduced.
+Every arc meets the 355 ps budget at SS (the sign-off's ``slack`` group).
+``scripts/port_arcs.py`` reads these figures from the models.
 
 Power
 -----
@@ -240,14 +249,14 @@ The requirement allows 3% of static drop per rail for the whole path from
 the bump to the cells.
 We budget half of that, 1.5%, to the block's own grid from its M9 pins to
 the cells, and leave the other 1.5% to the chip grid and bumps above it.
-The sign-off's IR check of release 1.2's ECO layout found 0.79% (5.51 mV)
-at full load in run r16, the larger of the two rails, as release 1.1's did
-in run r12 (release 1.0, run r06: 1.32%, 9.26 mV, on ``VSS``).
+The sign-off's IR check of release 1.3 found 0.97% (6.81 mV) at full
+load in run r22, on ``VSS``, the larger of the two rails (release 1.2, run
+r16: 0.79%, 5.51 mV; release 1.0, run r06: 1.32%, 9.26 mV).
 
 The IR analysis takes the power that the sign-off's power check measured on
-the ``workload`` bench run: 44.62 mW in run r16, of which 10.27 mW is the
-standard cells and 34.35 mW the six macros (44.59 mW and 10.23 mW in
-release 1.1's run r12).
+the ``workload`` bench run: 44.91 mW in run r22, of which 10.54 mW is the
+standard cells and 34.37 mW the six macros (44.62 mW and 10.27 mW in
+release 1.2's run r16).
 The macros' figure is their own Liberty power at the workload's activity
 plus the limits' 1.8 mW for each ``fakeram_256x64`` and 2.4 mW for each
 ``fakeregfile_128x64`` (12 mW for the six), so the drop rests on more macro
@@ -268,27 +277,28 @@ Macro power is not included.
      - Clock tree
      - Share of full load
    * - full load (``workload``, k = 88, source always valid)
-     - 10.244 mW
-     - 2.486 mW
+     - 10.518 mW
+     - 2.556 mW
      - 100%
    * - half duty (``half``, a 64-cycle gap after each frame)
-     - 5.735 mW
-     - 1.576 mW
-     - 56.0% (at most 60%)
+     - 6.070 mW
+     - 1.760 mW
+     - 57.7% (at most 60%)
    * - idle (``idle``, enabled with no payload)
-     - 0.338 mW
-     - 0.268 mW
-     - 3.3% (at most 15%)
+     - 0.695 mW
+     - 0.532 mW
+     - 6.6% (at most 15%)
 
-These are the power check of release 1.2's ECO layout in run r16 (``make
-eco-own-checks``), from the patched bench's runs. The mask's zeros add
-toggles on the 256 output nets at every frame edge (review finding R5-3):
-half duty rose by 0.020 mW and full load by 0.034 mW from release 1.1's
-10.210 mW (5.715 mW at half duty; run r12). Release 1.0 took 12.354 mW at
-full load (3.600 mW in the clock tree), 6.843 mW at half duty and 0.389 mW
-idle (run r06). The sign-off's own power check gives 10.27 mW of standard
-cells at full load in run r16 (10.23 mW in r12, 12.38 mW in r07).
-Sixteen slices take 163.9 mW of standard cells at full load.
+These are the power check of release 1.3 in run r22. The spare cells' own
+rows take 0.173 mW at full load (10.346 mW without them), nearly all of it
+the 70 spare flops and their clock gates, which clock in every cycle since
+the gates' enables are tied high. The tree that reaches the spare gates
+runs at idle too, so idle power rose from release 1.2's 0.338 mW (3.3%),
+and half duty from 5.735 mW (56.0%). Release 1.2 took 10.244 mW at full
+load and release 1.0 12.354 mW (run r06). The sign-off's own power check
+gives 10.54 mW of standard cells at full load in run r22 (10.27 mW in r16,
+12.38 mW in r07). Sixteen slices take 168.3 mW of standard cells at full
+load.
 
 Test
 ----
@@ -297,3 +307,27 @@ Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``.
 In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 5 ns.
 No chain mixes ``clk`` and ``ctrl_clk`` flops.
+
+The spare flops end the chains, after the functional flops of each strip,
+and shift with them: chain lengths are 129 to 372 flops, 5,695 in
+all, of which 70 are spares.
+
+Spare cells
+-----------
+
+The layout holds 35 spare groups for metal-only changes, named
+``spare_gNN_<role>``. Each holds 2 INV, a BUF, 2 NAND2, 2 NOR2, an AOI22,
+an OAI22, an XOR2, two SDFH scan flops and an ICG, with a TIELO and a TIEHI.
+Every gate input, the flops' data and the gate's enable are tied to the
+group's own tie cells, so a metal change lifts one input at a time. The
+gate's enable is tied high and its test enable is on ``scan_en``, so an
+unused pair of flops loads zeros in every cycle and shifts with its chain.
+Every register lies within 25 um (Manhattan) of a whole group on its own
+clock.
+
+A metal-only change uses a spare by cutting its inputs from the tie net and
+wiring them to the new signals; a used flop is already on a chain. A flop
+taken out of a chain's tail must be replaced there by a wire from the flop
+before it, so that the chain stays whole.
+
+.. include:: spare_map.rst

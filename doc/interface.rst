@@ -208,6 +208,21 @@ Release 1.1 and earlier held the last symbol word on ``sym_data`` while
 ``sym_valid`` was low, and left its value before the first symbol word after
 power-up undefined.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Release
+     - ``sym_data`` at the port
+   * - 1.0, 1.1
+     - Holds the last symbol word while ``sym_valid`` is low. Driven from
+       the output register.
+   * - 1.2
+     - Zero while ``sym_valid`` is low. The output register ANDed with
+       ``sym_valid``'s register, added by an ECO on release 1.1's layout.
+   * - 1.3
+     - As release 1.2, in a new layout with spare cells.
+
 Throughput at full load is 64 symbol words of 32 real dimensions for every
 64 cycles, that is 36 real dimensions a nanosecond at 1.125 GHz.
 

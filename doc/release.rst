@@ -1,3 +1,134 @@
+Release 1.3
+===========
+
+Release 1.3 of ``witherite_psm`` is layout revision B: a new layout from
+the RTL, with release 1.2's symbol-port rule in the RTL and 35 groups
+of spare cells placed for metal-only changes. Function, ports, pins,
+outline, abstract, limits and goals are those of release 1.2; the 101 dead
+inverters and the ECO's buffers of release 1.2 are gone.
+It was signed off in run r22.
+
+What changed, and why
+---------------------
+
+* Layout. The flow runs again from synthesis, so every cell is placed and
+  routed afresh. A new ``spares`` stage places the spare groups after
+  global placement, and the chains end with the spare flops. Repair works
+  to a symbol-port budget 40 ps tighter than the constraints.
+* RTL. The mapper carries release 1.2's mask (the output register ANDed
+  with ``sym_valid``'s register), which release 1.2 had as an ECO patch.
+  The plan's registers that load zeros were built and signed off first, and
+  failed every gate-level run from a random start (runs r18 and r20).
+* Main. Release 1.2's ECO configuration, patches and scripts left main, and
+  CI runs in three lanes.
+
+Spare cells
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.3
+   * - mix of a group
+     - 2 INV, BUF, 2 NAND2, 2 NOR2, AOI22, OAI22, XOR2, 2 SDFH scan flops
+       and an ICG, with a TIELO and a TIEHI; every input tied, the gate's
+       enable tied high and its test enable on ``scan_en``
+   * - groups
+     - 35: 4 in the SRAM channels, 2 in the north-east control region,
+       23 on the 18 um lattice and 6 more for reach;
+       32 on ``clk`` and 3 on ``ctrl_clk``
+   * - cells
+     - 525 (2.4% of the standard cells)
+   * - reach, farthest register from a whole group on its clock
+     - 22.73 um (``clk``), 13.96 um (``ctrl_clk``), at most 25
+   * - chains
+     - the 70 spare flops end their chains and shift with them
+   * - cost at full load
+     - 0.173 mW, 1.6% (own check)
+
+The map of every group is in the integration note.
+
+Before and after
+----------------
+
+.. list-table:: Release 1.2 (run r16) and release 1.3 (run r22)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup at SS; hold
+     - +64.5 ps; +9.7 ps
+     - +74.9 ps; +30.7 (SS), +10.3 (FF) ps
+   * - Slowest clock-to-output arc at SS, ``sym_data``; ``sym_valid``
+     - 369.0; 444.8 ps
+     - 372.7; 354.8 ps
+   * - Standard-cell power at full load, sign-off; own check
+     - 10.267; 10.244 mW
+     - 10.542; 10.518 mW
+   * - Half duty, idle (own check)
+     - 56.0%, 3.3%
+     - 57.7%, 6.6%
+   * - Standard cells in the layout
+     - 21,966
+     - 22,180 (21,655 without spares)
+   * - Cells that drive nothing
+     - 101
+     - 0, spares and ties aside
+   * - Coverage; mutants
+     - 100%, 100%; 93.3%, 80%
+     - 100% and 100%; 93.3% and 80%
+
+The README's table gives every figure of both releases.
+
+Sign-off and release run
+------------------------
+
+Run r22 built commit ``1c45870`` with ``make signoff
+SIGNOFF_FLAGS=--record``: SIGNOFF PASS with 28 checks passed, the own
+checks and their bad inputs, and the floorplan check with 0 faults. The own
+power check first stopped on a spare gate's output without a net; commit
+``cc8ad84`` fixed it, and the own checks ran again on the same layout.
+Nothing is pending.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views (GDS, LEF, SS and FF Liberty, netlist,
+SPEF, SDC by mode) from the final layout. The abstract keeps release 1.2's
+outline, 541 pins, their 578 shapes and every obstruction (``make
+compare-abstract``, against a build of ``b28ea08``). The clock-to-output
+arcs of the symbol port are in the integration note.
+
+Building earlier releases
+-------------------------
+
+Release 1.2 is rebuilt from its commit (``git checkout b28ea08``, then
+``make signoff`` and ``make handoff``), and so are 1.1 (``5ff7e0b``) and 1.0
+(``c563a13``). The locked bench is release 1.2's released bench from this
+release on, so a rebuild of any earlier release beside today's locked limits
+fails its lock item on ``tb/witherite_psm_tb.sv``; the rest of its sign-off
+is unaffected. ``make compare-abstract ABSTRACT_REF=COMMIT`` builds any
+release's abstract in a folder of its own.
+
+Known limits
+------------
+
+Those of releases 1.2 and 1.1 below stand, but for the spare cells, the dead
+inverters and ``sym_valid``'s arc, which this release resolves. New with
+this release:
+
+* ``sym_data``'s slowest arc at SS stays over release 1.2's by 3.7 ps
+  after three layouts (runs r20 and r21), within its budget.
+* The spare gates' enables are tied high, not low as planned, so the spare
+  flops clock in every cycle (review finding R6-5).
+* The spare clock gates were sized by the tree (SLVT and LVT), as every
+  gate is.
+* The spare count (35 groups) is above the plan's estimate of about
+  20, since reach is measured to a group's farthest cell.
+
 Release 1.2
 ===========
 

@@ -181,11 +181,20 @@ It drives ``LEVEL[{sign, label}]`` on ``sym_data[8l+7:8l]``.
 From release 1.2 the word leaves through a mask: ``sym_data`` is the output
 register ANDed with ``sym_valid``'s register, so it reads zero in every cycle
 in which ``sym_valid`` is low, from the edge at which it falls and from
-power-up.
+power-up, whatever state the registers start in.
 The output register itself still loads only with a mapped word, so the
 words while ``sym_valid`` is high are those of release 1.1.
 Release 1.1 drove the output register straight to the port, and so held the
 last word between frames.
+Release 1.2 added the mask by an ECO on the routed block; release 1.3 has
+the same logic in a new layout.
+
+An output register that loads zeros whenever ``sym_valid`` is about to fall
+would drive each pin straight from a register, but it cannot hold the rule
+from an arbitrary power-up state: ``sym_valid``'s register may start low
+beside a nonzero word, which the bench's gate-level runs from random states
+see at the first edge. The mask by ``sym_valid``'s own register holds it in
+every state.
 
 Latency
 -------

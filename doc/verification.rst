@@ -392,6 +392,55 @@ Weaknesses of the patched bench:
 * The four-state item starts in practice at the 3rd ``clk`` edge, since
   ``sym_valid`` is unknown until then.
 
+Release 1.3: revision B with spare cells
+----------------------------------------
+
+Release 1.3 has release 1.2's port logic in the RTL, and the locked bench is
+release 1.2's released bench (the base bench with the patched monitor). The
+ECO's patches left main: ``tests/own/x_check_tb.sv`` always judges
+``sym_data``, and the mask's hand-made mutants run on the RTL itself.
+
+The plan had the output registers load zeros whenever ``sym_valid`` was
+about to fall, with no mask. That RTL passed the sign-off's lock, design and
+bench checks, the four-state check, and the hand-made mutants of its rule,
+but failed all 24 gate-level runs (run r18). The sign-off starts those runs
+from random states, and the bench checks the port from the first edge: a
+start with ``sym_valid``'s register low beside a nonzero word fails before
+any edge. The Verilator runs of ``bench`` start from zeros and never meet
+that state, so only the gate-level runs tell the two forms apart. The mask
+by ``sym_valid``'s own register holds the rule in every state and is kept.
+
+``make hand-mutants`` now holds 14 mutants, four of them on the mask: held
+open (caught by ``sym_data_zero_without_valid``), inverted and taken from
+``map_valid_q`` (both caught by ``word_passes_while_valid``), and open in
+the last group only (``sym_data_zero_without_valid``). All 14 were caught.
+The four-state check's ``sym_data`` item passed on the final netlist and
+the RTL, and fails on a copy of the netlist whose 256 mask gates are tied
+open (``sym-data-unmasked`` in ``make own-checks-bad``; ``sym_data``
+unknown in 613 of 617 cycles).
+
+The spare flops are stitched at the end of each chain and shift with it.
+The scan flush passes every chain with the spares in it (5,695 flops,
+chains of 129 to 372).
+
+On the design of release 1.3 (run r22):
+
+* the sign-off's design (14 of 14) and bench (16 of 16) checks, gate-level
+  runs (24 of 24), coverage (100% and 100%) and mutants (93.3% and 80%);
+* ``equiv`` and ``rtl`` of the final netlist against the synthesized one
+  and the RTL;
+* the own checks on the final layout, with their bad inputs.
+
+The make targets that the release 1.2 section names (``eco-src``,
+``eco-own-checks-bad``, ``eco-hand-mutants``) exist at commit ``b28ea08``,
+from which release 1.2 is rebuilt.
+
+The weaknesses listed for release 1.2's bench stand. In addition, the
+hand-made mutant runs start from zeros, so they catch the mask's mutants
+only when the bench first meets a gap (at about 37 us), not at power-up,
+and the four-state bad input fails on an unknown ``sym_data``, not on a
+nonzero one.
+
 Known limits
 ------------
 

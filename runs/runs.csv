@@ -16,3 +16,8 @@ r14,fcdef92,GDS,+64.5,0,+9.7,,0,,,"first functional ECO round (round scripts not
 r15,612ffb5,GDS,+64.5,0,+9.7,,0,21966,3789.7,"ECO round kept: port buffers kept, dont-use list set; 266 cells added, 0 moved or removed, 624 nets rerouted on M2 to M7, no neighbour moved; symbol paths +95.7 ps at SS; sign-off logic, timing, layout and decks 22 passed; own checks passed (10.244 mW, half 56.0%)"
 r16,afe4341,GDS,+64.5,0,+9.7,,0,21966,3789.7,"release 1.2 recorded: make signoff with --record in 55 min; SIGNOFF PASS on the base (28 checks, release 1.1's figures) and on the ECO (29 checks; frozen 6 of 6; goals 10 of 10: 0 moved, 266 added, 0 removed, 624 nets rerouted, 10.267 mW); own checks passed on both layouts"
 r17,b28ea08,GDS,+64.5,0,+9.7,,0,21966,3789.7,"release run of 1.2 from a fresh clone without tags, release bars: make signoff 3811 s (base 29 passed, ECO 30 passed, record 22 of 22 each), handoff 74 s, abstract comparison against 5ff7e0b built from its commit 293 s, base DEF equal to 5ff7e0b's; final DEFs identical to r16; CI 11 passed, 0 failed"
+r18,1f51575+,GDS,+60.7,0,+9.5,,0,22475,3894.8,"first layout of revision B (working tree over 1f51575): registers loading zeros, 36 spare groups with enables tied low, spares inside the chains; SIGNOFF FAIL: equiv (42 spare flops undecided), constrained (45 unconstrained scan endpoints), gatesim (0 of 24, random starts), record"
+r19,1f51575+,GDS,,,,,0,,,"spare flops at the chains' ends and the spare enables unknown in the constraints: equiv and rtl passed; SIGNOFF FAIL: constrained (36 spare enables unconstrained), gatesim, record; the constraints change was not kept"
+r20,6bbf873,GDS,+61.2,0,+10.2,,0,,,"spare enables tied high (aaa77dc: constrained and seven more timing checks passed), then the mapper back on release 1.2's mask: SIGNOFF PASS, 28 checks; arcs sym_data 378.3 ps, sym_valid 379.1 ps at SS"
+r21,1c45870,GDS,,,,,0,,,"trial layouts with a tighter symbol-port budget for repair: 40 ps gave arcs of 372.7 and 354.8 ps, 80 ps 374.2 and 355.0 ps; 40 ps kept"
+r22,1c45870,GDS,+74.9,0,+10.3,,0,22180,3852.7,"release 1.3 recorded: make signoff with --record; SIGNOFF PASS, 28 checks; own power check stopped on a spare output without a net, fixed in cc8ad84 and run again (10.518 mW, idle 6.6%, half 57.7%); 35 spare groups, 525 cells"
