@@ -498,7 +498,7 @@ before the work began. R6-5 and R6-6 were found in the runs.
      - The ECO's two CI steps left with the ECO, and the remaining steps
        run in three lanes side by side with pinned thread counts; nothing
        that CI checks was dropped.
-     - The CI time in the release record.
+     - The CI time in the release record, run r23: 11.0 minutes.
    * - RB-1
      - Output registers cleared by the mapper's reset, 9 edges after
        ``sym_valid`` falls, leave a word on the port through a core reset.

@@ -238,7 +238,8 @@ smallest clock slew and load of their tables, the arcs are:
      - 240.5
      - 201.8
 
-Every arc meets the 355 ps budget at SS (the sign-off's ``slack`` group).
+Every arc fits the 534 ps that the 355 ps outside budget leaves inside the
+block at SS (the sign-off's ``slack`` group).
 ``scripts/port_arcs.py`` reads these figures from the models.
 
 Power
@@ -310,7 +311,7 @@ No chain mixes ``clk`` and ``ctrl_clk`` flops.
 
 The spare flops end the chains, after the functional flops of each strip,
 and shift with them: chain lengths are 129 to 372 flops, 5,695 in
-all, of which 70 are spares.
+all, of which 70 are spares (123 to 371 without them).
 
 Spare cells
 -----------

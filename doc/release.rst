@@ -6,7 +6,9 @@ the RTL, with release 1.2's symbol-port rule in the RTL and 35 groups
 of spare cells placed for metal-only changes. Function, ports, pins,
 outline, abstract, limits and goals are those of release 1.2; the 101 dead
 inverters and the ECO's buffers of release 1.2 are gone.
-It was signed off in run r22.
+It was signed off in run r22 and built again from a fresh clone, with the
+sign-off's release bars, in the release run r23.
+The release commit is ``47fc1cc``, which r23 built.
 
 What changed, and why
 ---------------------
@@ -92,6 +94,26 @@ checks and their bad inputs, and the floorplan check with 0 faults. The own
 power check first stopped on a spare gate's output without a net; commit
 ``cc8ad84`` fixed it, and the own checks ran again on the same layout.
 Nothing is pending.
+
+The release run r23 built commit ``47fc1cc`` from a fresh clone of main,
+which holds no tags, placed beside the locked limits, with no ``build/``
+folder and the release bars:
+
+* ``make signoff SIGNOFF_FLAGS=--release`` took 28.3 minutes and gave
+  SIGNOFF PASS with 29 checks passed, the lock check and the record check
+  (22 of 22 figures within 2% of run r22) among them; nothing was pending.
+* ``make handoff`` took 70 seconds and read back all nine views.
+* ``make compare-abstract`` built release 1.2 from commit ``b28ea08`` and
+  found the outline, the 541 pins and their 578 shapes equal and every
+  obstruction kept, and ``make compare-abstract-bad`` saw it fail on both
+  planted faults (263 seconds in all).
+
+The final DEF, the abstract, the SS Liberty model and the netlist are byte
+for byte those of r22. CI passed on the same commit from another fresh
+clone with an empty HOME, beside the release run: 9 passed, 0 failed in
+11.0 minutes, within its 20-minute aim (review finding R6-4; 25.0 minutes
+at release 1.2). The commits after ``47fc1cc`` change only documents and
+run records.
 
 Hand-off views
 --------------

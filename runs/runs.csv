@@ -21,3 +21,4 @@ r19,1f51575+,GDS,,,,,0,,,"spare flops at the chains' ends and the spare enables 
 r20,6bbf873,GDS,+61.2,0,+10.2,,0,,,"spare enables tied high (aaa77dc: constrained and seven more timing checks passed), then the mapper back on release 1.2's mask: SIGNOFF PASS, 28 checks; arcs sym_data 378.3 ps, sym_valid 379.1 ps at SS"
 r21,1c45870,GDS,,,,,0,,,"trial layouts with a tighter symbol-port budget for repair: 40 ps gave arcs of 372.7 and 354.8 ps, 80 ps 374.2 and 355.0 ps; 40 ps kept"
 r22,1c45870,GDS,+74.9,0,+10.3,,0,22180,3852.7,"release 1.3 recorded: make signoff with --record; SIGNOFF PASS, 28 checks; own power check stopped on a spare output without a net, fixed in cc8ad84 and run again (10.518 mW, idle 6.6%, half 57.7%); 35 spare groups, 525 cells"
+r23,47fc1cc,GDS,+74.9,0,+10.3,,0,22180,3852.7,"release run of 1.3 from a fresh clone without tags, release bars: make signoff 1696 s (SIGNOFF PASS, 29 checks, lock 3 of 3, record 22 of 22), handoff 70 s, abstract comparison against b28ea08 built from its commit 263 s; final DEF, LEF, Liberty and netlist identical to r22; CI 9 passed, 0 failed in 11.0 min"
