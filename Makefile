@@ -303,6 +303,7 @@ flow-picture: place
 
 # OWN SIGN-OFF CHECKS
 include mk/own_checks.mk
+include mk/eco.mk
 
 # TESTS AND CONTINUOUS INTEGRATION
 # The README's test command is 'make ci'.
