@@ -15,6 +15,11 @@ gui::show {
   if { [info exists ::env(PICTURE_HIGHLIGHT)] } {
     select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
   }
+  if { [info exists ::env(PICTURE_USED)] } {
+    foreach name $::env(PICTURE_USED) {
+      select -type Inst -name $name -highlight 1
+    }
+  }
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 } false
 if { ![file exists $::env(PICTURE_PNG)] } {

@@ -103,10 +103,27 @@ do-eco-timing:
 	cat $(ECO_FLOW)/timing/func.txt $(ECO_FLOW)/timing/shift.txt
 
 # DESIGN DESCRIPTION
-# Measured on the base's routed DEF before the change; the file is kept in eco/.
-eco-description: final
-	python3 scripts/eco_change.py describe --change $(ECO_CHANGE) --def $(BASE_FLOW)/final/$(TOP).def \
-	  --output eco/description.rst
+# Measured on the base's routed DEF before the change, and reviewed against
+# the patched RTL's synthesized cone; the file is kept in eco/.
+ECO_DESCRIBE = python3 scripts/eco_change.py describe --def $(BASE_FLOW)/final/$(TOP).def \
+  --base-netlist $(BASE_FLOW)/final/$(TOP).v --patched-netlist $(ECO_FLOW)/synth/$(TOP).v
+
+eco-description: final eco-synth
+	$(ECO_DESCRIBE) --change $(ECO_CHANGE) --output eco/description.rst
+
+# The review must fail when a source of the bit's next state is left out.
+.PHONY: eco-description-bad
+eco-description-bad: final eco-synth
+	mkdir -p $(ECO_BUILD)/bad
+	python3 -c 'import json; d = json.load(open("$(ECO_CHANGE)")); d["review"][0][2].remove("_2261_"); \
+	  json.dump(d, open("$(ECO_BUILD)/bad/change_source_missing.json", "w"))'
+	@if $(ECO_DESCRIBE) --change $(ECO_BUILD)/bad/change_source_missing.json --output $(ECO_BUILD)/bad/description.rst \
+	    > $(ECO_BUILD)/bad/description.log 2>&1; then \
+	  cat $(ECO_BUILD)/bad/description.log; echo "the review passed a change without a source"; exit 1; \
+	fi
+	@grep -q "differ from the patched cone" $(ECO_BUILD)/bad/description.log \
+	  || (cat $(ECO_BUILD)/bad/description.log; echo "the review failed for another cause"; exit 1)
+	@echo "the review fails on a change without a source:"; grep FAIL $(ECO_BUILD)/bad/description.log
 
 # THE BASE IS RELEASE 1.3
 # The frozen design must still build release 1.3's final DEF, byte for byte.
@@ -199,3 +216,23 @@ eco-picture: eco-final
 eco-masks: eco-final
 	$(PYTHON_EXE) scripts/compare_masks.py $(BASE_FLOW)/final/$(TOP).gds $(ECO_FLOW)/final/$(TOP).gds \
 	  --top $(TOP) --json $(ECO_BUILD)/masks.json
+
+# A GDS with a stretch of M6 added must fail the comparison on M6.
+.PHONY: eco-masks-bad
+eco-masks-bad: eco-final
+	mkdir -p $(ECO_BUILD)/bad
+	$(PYTHON_EXE) tests/own/mutate_gds.py $(ECO_FLOW)/final/$(TOP).gds $(ECO_BUILD)/bad/m6_shape_added.gds \
+	  --top $(TOP) --fault m6-shape-added
+	@if $(PYTHON_EXE) scripts/compare_masks.py $(BASE_FLOW)/final/$(TOP).gds $(ECO_BUILD)/bad/m6_shape_added.gds \
+	    --top $(TOP) > $(ECO_BUILD)/bad/masks.log 2>&1; then \
+	  cat $(ECO_BUILD)/bad/masks.log; echo "compare_masks passed an added M6 shape"; exit 1; \
+	fi
+	@grep -q "^FAIL  M6 " $(ECO_BUILD)/bad/masks.log || (cat $(ECO_BUILD)/bad/masks.log; echo "compare_masks failed for another cause"; exit 1)
+	@echo "compare_masks fails on an added M6 shape:"; grep "^FAIL" $(ECO_BUILD)/bad/masks.log
+
+# SPARE FIGURES OF THE ECO LAYOUT
+# From the last ECO own checks, as make spare-figures gives them for the base.
+.PHONY: eco-spare-figures
+eco-spare-figures: eco-final
+	python3 scripts/spare_figures.py --def $(ECO_FLOW)/final/$(TOP).def --instances $(ECO_BUILD)/own/power/full.instances.tsv \
+	  --gating $(ECO_BUILD)/own/gating_vt.json --figures $(ECO_BUILD)/own/spare_figures.json

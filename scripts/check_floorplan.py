@@ -2,6 +2,7 @@
 """Hold a placed layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import json
 import glob
 import os
 import re
@@ -523,12 +524,48 @@ def judge_group(layout, cells, links, members):
     return faults, (clocks.pop() if not faults else None)
 
 
-def check_spare_mix(report, layout, cells, links, settings):
+def spare_uses(layout, links, prefix):
+    """Spare cells with a pin on a net other than their group's tie nets, or an output with a load."""
+    used = set()
+    for (component, pin), net in links.pins_of.items():
+        if not component.startswith(prefix):
+            continue
+        group = component[:component.index("_", len(prefix))]
+        if net in (group + "_tie_lo", group + "_tie_hi", group + "_gclk"):
+            continue
+        master = layout.components[component][0]
+        if TIE.match(master) or function_of(master) == "ICG":
+            continue
+        # A spare flop sits on its chain and clock whether in use or not.
+        if function_of(master) == "SDFH" and pin != "D":
+            continue
+        used.add(component)
+    return used
+
+
+def check_spare_uses(report, layout, links, settings, listed):
+    used = spare_uses(layout, links, settings["SPARE_PREFIX"])
+    extra = sorted(used - listed)
+    idle = sorted(listed - used)
+    text = f"the spare cells in use are the {len(listed)} that the change lists ({len(used)} in use"
+    if extra:
+        text += f", {len(extra)} not listed, such as {extra[0]}"
+    if idle:
+        text += f", {len(idle)} listed but not in use, such as {idle[0]}"
+    report.check(listed and not extra and not idle, text + ")")
+    return used
+
+
+def check_spare_mix(report, layout, cells, links, settings, used=frozenset()):
     prefix = settings["SPARE_PREFIX"]
     groups, stray = spare_groups(layout, prefix)
     whole = {}
     faulty = {}
+    taken = {}
     for group, members in groups.items():
+        if used & set(members.values()):
+            taken[group] = len(used & set(members.values()))
+            continue
         faults, clock = judge_group(layout, cells, links, members)
         if faults:
             faulty[group] = faults
@@ -537,6 +574,8 @@ def check_spare_mix(report, layout, cells, links, settings):
     mix = ", ".join(f"{count} {function}" for function, count in SPARE_MIX.items())
     if groups:
         text = f"{len(whole)} of {len(groups)} spare groups whole ({mix}, the flops on the group's own clock gate)"
+        if taken:
+            text += " and " + ", ".join(f"{group} with {count} cells in use" for group, count in taken.items())
     else:
         text = f"no spare group (no cell named {prefix}gNN_*)"
     if faulty:
@@ -548,7 +587,7 @@ def check_spare_mix(report, layout, cells, links, settings):
     return whole
 
 
-def check_spare_reach(report, layout, cells, links, settings, whole):
+def check_spare_reach(report, layout, cells, links, settings, whole, judged=True):
     reach = float(settings["SPARE_REACH"])
     allotment = settings["SCAN_CHAINS"].split()
     registers = {clock: [] for clock in allotment[0::2]}
@@ -580,7 +619,11 @@ def check_spare_reach(report, layout, cells, links, settings, whole):
                 worst, farthest = nearest, name
         text = (f"every {clock} register within {reach:g} um of a whole spare group on {clock} ({len(members)} registers, "
                 f"{len(boxes)} groups, farthest {worst:.2f} um at {farthest}" + (f", {beyond} beyond)" if beyond else ")"))
-        report.check(members and not beyond, text)
+        if judged:
+            report.check(members and not beyond, text)
+        else:
+            print(f"FIGURE {clock} registers: {len(boxes)} whole groups, farthest {worst:.2f} um from one, "
+                  f"{beyond} beyond {reach:g} um")
 
 
 def check_spare_places(report, layout, cells, settings):
@@ -660,6 +703,8 @@ def main():
     parser.add_argument("--settings", default="flow/config.mk")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--no-chains", action="store_true", help="before the chains are stitched")
+    parser.add_argument("--used-spares", help="JSON of a metal-only change: its spare cells are in use, and "
+                        "the reach after it is a figure")
     args = parser.parse_args()
 
     report = Report()
@@ -683,8 +728,13 @@ def main():
     links = Links(placed, cells)
     if not args.no_chains:
         check_chains(report, placed, links, settings)
-    whole = check_spare_mix(report, placed, cells, links, settings)
-    check_spare_reach(report, placed, cells, links, settings, whole)
+    used = set()
+    if args.used_spares:
+        with open(args.used_spares) as handle:
+            listed = {cell["inst"] for cell in json.load(handle)["cells"] if cell["inst"].startswith(settings["SPARE_PREFIX"])}
+        used = check_spare_uses(report, placed, links, settings, listed)
+    whole = check_spare_mix(report, placed, cells, links, settings, used)
+    check_spare_reach(report, placed, cells, links, settings, whole, judged=not args.used_spares)
     check_spare_places(report, placed, cells, settings)
     check_dead_cells(report, placed, cells, links, settings)
 

@@ -46,9 +46,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("models", nargs="+", help="LABEL=PATH of each Liberty model")
     parser.add_argument("--json", help="figures out")
+    parser.add_argument("--equal", action="store_true", help="fail unless every model gives the same arcs")
     args = parser.parse_args()
 
     figures = {}
+    arcs = {}
     failed = False
     for entry in args.models:
         label, _, path = entry.partition("=")
@@ -67,7 +69,18 @@ def main():
             failed = True
             continue
         figures[label] = {"sym_data_min_ps": min(data), "sym_data_max_ps": max(data), "sym_valid_ps": valid}
+        arcs[label] = data + [valid]
         print(f"{label:24s} sym_data {min(data):6.1f} to {max(data):6.1f} ps, sym_valid {valid:6.1f} ps")
+    if args.equal and len(arcs) > 1:
+        labels = list(arcs)
+        for label in labels[1:]:
+            differ = [index for index, (one, other) in enumerate(zip(arcs[labels[0]], arcs[label])) if one != other]
+            if differ:
+                name = "sym_valid" if differ[0] == 256 else f"sym_data[{differ[0]}]"
+                print(f"FAIL  {label}: {len(differ)} of 257 arcs differ from {labels[0]}, such as {name}")
+                failed = True
+            else:
+                print(f"ok    {label}: all 257 arcs equal those of {labels[0]}")
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(figures, handle, indent=2)

@@ -153,7 +153,32 @@ def cell_drives_nothing(text, box):
     return text
 
 
+def spare_unlisted(text, box):
+    """Moves the first unused spare inverter's input from its tie net to the net of the gate beside it."""
+    all_nets = nets(text)
+    owner = {}
+    for net, (pins, begin, end) in all_nets.items():
+        for component, pin in pins:
+            owner[(component, pin)] = net
+    for (component, pin), net in sorted(owner.items()):
+        if not (re.match(SPARE, component) and component.endswith("_inv1") and pin == "A" and "_tie_" in net):
+            continue
+        target = owner.get((component[:-len("_inv1")] + "_gate0", "SE"))
+        if target is None:
+            continue
+        pins, begin, end = all_nets[net]
+        statement = text[begin:end].replace(f" ( {component} {pin} )", "", 1)
+        text = text[:begin] + statement + text[end:]
+        pins, begin, end = nets(text)[target]
+        statement = text[begin:end]
+        head = statement.index(" ( ")
+        statement = statement[:head] + f" ( {component} {pin} )" + statement[head:]
+        return text[:begin] + statement + text[end:]
+    return text
+
+
 MUTATIONS = {
+    "spare-unlisted": spare_unlisted,
     "cell-in-keepout": cell_in_keepout,
     "sram-mirrored": sram_mirrored,
     "symbol-pin-west": symbol_pin_west,
