@@ -311,7 +311,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES  ?= 4
 
-.PHONY: ci ci-signoff model-test
+.PHONY: ci ci-signoff ci-eco-bench model-test
 ci:
 	python3 scripts/run_ci.py
 
@@ -322,21 +322,27 @@ model-test:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/ci/signoff
 
+# The ECO's bench on the patched RTL, and the patched model's tests.
+ci-eco-bench: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only bench -j $(CI_SIGNOFF_CORES) --out build/ci/eco_bench
+
 # The RTL assertions must fail the bench on each hand-made mutant.
 .PHONY: hand-mutants
 hand-mutants:
 	python3 tests/assertions/hand_mutants.py
 
 # FULL SIGN-OFF
-# Rebuilds every stage whose inputs changed, then runs the sign-off command and
-# the project's own checks on the final layout. Their failures are the open
-# items in signoff/pending.
+# Rebuilds every stage whose inputs changed, then signs off both layouts:
+# release 1.3's, which the frozen design still builds, and the metal-only ECO
+# on it. Each gets the sign-off command and the project's own checks. Their
+# failures are the open items in signoff/pending.
 .PHONY: signoff signoff-run
-signoff: final
+signoff: final eco-final
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
 	$(MAKE) own-checks-bad
 	$(MAKE) check-floorplan-final
+	$(MAKE) eco-signoff
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
@@ -348,7 +354,7 @@ signoff-run:
 # The final block as a top takes it in: GDS, LEF abstract, netlist, SPEF and
 # Liberty at SS and FF, and the SDC of each mode. Each corner's views come
 # from a session with that corner's libraries alone.
-HANDOFF_FLOW    := $(FLOW_BUILD)
+HANDOFF_FLOW    := $(ECO_FLOW)
 HANDOFF_DIR     := build/handoff
 HANDOFF_CORNERS := SS FF
 CORNER_LIBS = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
@@ -366,7 +372,7 @@ define handoff_corner
 endef
 
 .PHONY: handoff handoff-check handoff-check-bad
-handoff: final
+handoff: eco-final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
 	cp $(HANDOFF_FLOW)/final/$(TOP).gds $(HANDOFF_FLOW)/final/$(TOP).v $(HANDOFF_DIR)/
 	HANDOFF_LEFS="$(PICTURE_LEFS)" HANDOFF_DEF=$(HANDOFF_FLOW)/final/$(TOP).def HANDOFF_SPEF=$(HANDOFF_DIR)/work/$(TOP).spef \
@@ -406,10 +412,10 @@ handoff-check-bad:
 # A chip top that placed an earlier release must take this release's abstract
 # without change: same outline, pins and pin shapes, and every obstruction of
 # the earlier one kept. The earlier release is named by its commit (1.0 is
-# c563a13, 1.1 is 5ff7e0b, 1.2 is b28ea08), since a clone need not hold tags,
+# c563a13, 1.1 is 5ff7e0b, 1.2 is b28ea08, 1.3 is 47fc1cc), since a clone need not hold tags,
 # and its abstract is built from that commit in a folder of its own, once;
 # this release's comes from make handoff.
-ABSTRACT_REF     ?= b28ea08
+ABSTRACT_REF     ?= 47fc1cc
 ABSTRACT_REF_DIR  = build/ref/$(ABSTRACT_REF)
 ABSTRACT_REF_LEF  = $(ABSTRACT_REF_DIR)/build/handoff/$(TOP).lef
 .PHONY: compare-abstract compare-abstract-bad
@@ -442,13 +448,15 @@ compare-abstract-bad: $(ABSTRACT_REF_LEF)
 	done
 
 # SPARE CELLS OF THE FINAL BLOCK
-# The map for whoever makes the next metal-only change is generated into the
-# integration note's folder and committed with it. The figures give cells,
+# The map for whoever makes the next metal-only change is generated from the
+# ECO's layout, with the cells in use marked, into the integration note's
+# folder and committed with it. The figures give cells,
 # area, flops, gating, power and chains with and without the spares, from
 # the last own checks.
 .PHONY: spare-map spare-figures
-spare-map: final
-	python3 scripts/spare_map.py $(FLOW_BUILD)/final/$(TOP).def --lef-dir $(LEF_DIR) --out doc/spare_map.rst
+spare-map: eco-final
+	python3 scripts/spare_map.py $(ECO_FLOW)/final/$(TOP).def --lef-dir $(LEF_DIR) --out doc/spare_map.rst \
+	  --used-spares $(ECO_CHANGE)
 
 spare-figures: final
 	python3 scripts/spare_figures.py --def $(FLOW_BUILD)/final/$(TOP).def --instances $(OWN_BUILD)/power/full.instances.tsv \

@@ -19,6 +19,7 @@ FLOW_CORES = 4
 LANES = [
     [
         ("sign-off front end", ["make", "ci-signoff", f"CI_SIGNOFF_CORES={SIGNOFF_CORES}"]),
+        ("ECO bench on the patched RTL", ["make", "ci-eco-bench", f"CI_SIGNOFF_CORES={SIGNOFF_CORES}"]),
     ],
     [
         ("flow to placement", ["make", "ci-flow", f"NUM_CORES={FLOW_CORES}"]),
@@ -31,6 +32,7 @@ LANES = [
         ("model", ["python3", "-m", "unittest", "discover", "-s", "tests", "-p", "test_*.py"]),
         ("generated files", ["python3", "model/gen_all.py", "--check"]),
         ("assertions catch hand-made mutants", ["make", "hand-mutants"]),
+        ("ECO assertions catch hand-made mutants", ["make", "eco-hand-mutants"]),
     ],
 ]
 
