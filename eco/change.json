@@ -119,5 +119,31 @@
         "B": "eco_read_term"
       }
     }
+  ],
+  "review": [
+    [
+      "strobe_error_q, next state",
+      "u_csr.strobe_error_q$_SDFFE_PP0P_",
+      [
+        "u_csr._0064_",
+        "net2089",
+        "u_csr._0029_",
+        "u_csr._0071_",
+        "u_csr._0055_",
+        "_2261_",
+        "net1365",
+        "spare_g15_flop0_qn"
+      ]
+    ],
+    [
+      "resp_rdata_q[3], next state",
+      "u_csr.resp_rdata_q[3]$_DFF_P_",
+      [
+        "u_csr._0155_",
+        "net1820",
+        "net1698",
+        "spare_g15_flop0_qn"
+      ]
+    ]
   ]
 }
