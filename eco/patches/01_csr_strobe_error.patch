@@ -1,7 +1,7 @@
 Release 1.4, CSR unit: STATUS bit 3 strobe_error, sticky, set by every executed
 write with partial strobes and cleared by a full write to STATUS with data
 bit 3 set. Only the core reset clears it. Assertions check the set, the
-clear, the hold, the reset and the read-back.
+clear, the hold, the reset, the read-back and the other registers' bit 3.
 
 --- a/rtl/wpsm_csr.sv
 +++ b/rtl/wpsm_csr.sv
@@ -47,7 +47,7 @@ clear, the hold, the reset and the read-back.
    always_ff @(posedge clk) begin
      if (reset) begin
        idle_q <= 1'b1;
-@@ -453,6 +474,37 @@
+@@ -453,6 +474,53 @@
      end
    end
  
@@ -74,6 +74,22 @@ clear, the hold, the reset and the read-back.
 +    ~reset & ~(cmd_valid_q & (cmd_tag_q != '0) & port_open & cmd_write_q
 +               & (~cmd_wstrb_full_q | (is_status & cmd_wdata_q[3])))
 +      |=> $stable(strobe_error_q)
++  );
++
++  // Bit 3 of every other register reads as in release 1.3.
++  logic other_read_3;
++
++  always_comb begin
++    other_read_3 = 1'b0;
++    if (is_id)     other_read_3 = ID_VALUE[3];
++    if (is_config) other_read_3 = CONFIG_VALUE[3];
++    if (is_level)  other_read_3 = lvl_rdata[3];
++    if (is_l1)     other_read_3 = l1_read[3];
++  end
++
++  strobe_error_only_in_status : assert property (
++    @(posedge clk)
++    ~reset & read_ok & ~is_status & ~is_sram |=> resp_rdata_q[3] == $past(other_read_3)
 +  );
 +
 +  strobe_error_read_back : assert property (
