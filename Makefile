@@ -322,7 +322,7 @@ model-test:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/ci/signoff
 
-# The ECO's bench on the patched RTL, and the patched model's tests.
+# The ECO's bench on the patched RTL.
 ci-eco-bench: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only bench -j $(CI_SIGNOFF_CORES) --out build/ci/eco_bench
 

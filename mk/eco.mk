@@ -159,8 +159,21 @@ ECO_OWN = OWN_BUILD=$(ECO_BUILD)/own OWN_DEF=$(ECO_FLOW)/final/$(TOP).def OWN_NE
 eco-own-checks: eco-final
 	$(MAKE) --no-print-directory own-checks $(ECO_OWN)
 
+# The base's bad inputs, and the ECO layout with the bit's reset tied off,
+# whose STATUS read after reset must fail the four-state check.
 eco-own-checks-bad: eco-final
 	$(MAKE) --no-print-directory own-checks-bad $(ECO_OWN)
+	mkdir -p $(ECO_BUILD)/own/bad
+	python3 tests/own/mutate.py $(ECO_FLOW)/final/$(TOP).v $(ECO_BUILD)/own/bad/status_unreset.v \
+	  --fault gate-input-low --pin spare_g15_nor1/A
+	@if python3 scripts/x_check.py --no-rtl --netlist $(ECO_BUILD)/own/bad/status_unreset.v \
+	    --bench $(ECO_SRC)/tests/own/x_check_tb.sv --simulator $(OWN_SIMULATOR) --work $(ECO_BUILD)/own/bad/x_check_status \
+	    --figures $(ECO_BUILD)/own/bad/x_check_status.json > $(ECO_BUILD)/own/bad/x_check_status.log 2>&1; then \
+	  cat $(ECO_BUILD)/own/bad/x_check_status.log; echo "x_check passed a STATUS bit without its reset"; exit 1; \
+	fi
+	@grep -q "netlist: STATUS read data" $(ECO_BUILD)/own/bad/x_check_status.log \
+	  || (cat $(ECO_BUILD)/own/bad/x_check_status.log; echo "x_check failed for another cause"; exit 1)
+	@echo "x_check fails on the bit without its reset:"; grep "STATUS" $(ECO_BUILD)/own/bad/x_check_status.log
 
 # The floorplan check takes the change's spare cells as in use, and gives the
 # groups left whole and the reach after the change as figures.
@@ -236,3 +249,8 @@ eco-masks-bad: eco-final
 eco-spare-figures: eco-final
 	python3 scripts/spare_figures.py --def $(ECO_FLOW)/final/$(TOP).def --instances $(ECO_BUILD)/own/power/full.instances.tsv \
 	  --gating $(ECO_BUILD)/own/gating_vt.json --figures $(ECO_BUILD)/own/spare_figures.json
+
+# The patched model's tests of the STATUS reference.
+.PHONY: eco-model-test
+eco-model-test: eco-src
+	python3 -m unittest discover -s $(ECO_SRC)/model -p 'test_*.py'

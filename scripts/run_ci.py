@@ -32,6 +32,7 @@ LANES = [
         ("model", ["python3", "-m", "unittest", "discover", "-s", "tests", "-p", "test_*.py"]),
         ("generated files", ["python3", "model/gen_all.py", "--check"]),
         ("assertions catch hand-made mutants", ["make", "hand-mutants"]),
+        ("ECO model", ["make", "eco-model-test"]),
         ("ECO assertions catch hand-made mutants", ["make", "eco-hand-mutants"]),
     ],
 ]

@@ -46,6 +46,12 @@ def simulate(label, sources, args, models):
         raise CheckError(f"the {label} simulation reported {len(set(macros))} macros, not {MACROS} (log {log})")
     for macro in macros:
         results[f"macro {macro}"] = verdict(text, "macro " + re.escape(macro) + " enables", macro, label, log)
+    # A bench that reads STATUS after the idle window reports the read data.
+    status = re.search(r"^XCHECK STATUS read(?: data (known|unknown): (\S+), response (\S+)|: (.+?))\s*$", text, re.M)
+    if status:
+        known = status.group(1) == "known"
+        results["STATUS read"] = {"unknown_cycles": 0 if known else 1, "read": status.group(2) or status.group(4),
+                                  "response": status.group(3)}
     return results, int(done.group(1)), seconds
 
 
@@ -94,6 +100,10 @@ def main():
             outputs, cycles, seconds = simulate(label, sources, args, models)
             results[label] = {"outputs": outputs, "cycles_checked": cycles, "simulation_s": round(seconds, 1)}
             for output, record in outputs.items():
+                if output == "STATUS read":
+                    if record["unknown_cycles"]:
+                        notes.append(f"{label}: STATUS read data {record['read']}, response {record['response']}")
+                    continue
                 if record["unknown_cycles"]:
                     notes.append(f"{label}: {output} unknown in {record['unknown_cycles']} of {cycles} cycles, "
                                  f"first at {record['first_unknown_ns']:.3f} ns")
@@ -110,7 +120,8 @@ def main():
         for note in notes:
             print(f"  {note}")
         cycles = min(result["cycles_checked"] for result in results.values())
-        summary = (f"{len(OUTPUTS)} control outputs, sym_data and the enables of {MACROS} macros on the "
+        status = " and a STATUS read" if any("STATUS read" in result["outputs"] for result in results.values()) else ""
+        summary = (f"{len(OUTPUTS)} control outputs, sym_data and the enables of {MACROS} macros{status} on the "
                    f"{' and the '.join(results)}, {len(notes)} faults, over {cycles} clk cycles from power-up "
                    f"with idle inputs")
         return figures.verdict(NAME, passed, summary)

@@ -9,7 +9,8 @@ import os
 import re
 import sys
 
-NETLIST_FAULTS = ("scan-enable-stuck", "output-floating", "clock-gates-bypassed", "sym-data-unmasked")
+NETLIST_FAULTS = ("scan-enable-stuck", "output-floating", "clock-gates-bypassed", "sym-data-unmasked",
+                  "gate-input-low")
 DEF_FAULTS = ("wire-in-keepout", "all-slvt", "clock-buffers-upsized")
 TABLE_FAULTS = ("table-short",)
 LEF_FAULTS = ("pin-moved", "obstruction-cut")
@@ -239,6 +240,16 @@ def sym_data_unmasked(text, lib_dir):
     return mutated
 
 
+def gate_input_low(text, pin):
+    """One input pin of one instance, INSTANCE/PIN, tied low in place of its net."""
+    instance, _, name = pin.rpartition("/")
+    match = re.search(r"(\s\\?" + re.escape(instance) + r"\s*\((?:[^;]*?))\.\s*" + re.escape(name) + r"\s*\(([^()]*)\)",
+                      text, re.S)
+    if not match:
+        raise SystemExit(f"no pin {pin} in the netlist")
+    return text[:match.start(2)] + "1'b0" + text[match.end(2):]
+
+
 def clock_buffers_upsized(text):
     """Every buffer of the clock trees is swapped for the largest SLVT buffer."""
     text, count = re.subn(r"^(\s*-\s+clkbuf_\S+\s+)BUF\w+", r"\1BUFx24_ASAP7_75t_SL", text, flags=re.M)
@@ -320,6 +331,7 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--fault", required=True, choices=NETLIST_FAULTS + DEF_FAULTS + TABLE_FAULTS + LEF_FAULTS)
     parser.add_argument("--port", default="s_axil_bvalid", help="for output-floating")
+    parser.add_argument("--pin", default="spare_g15_nor1/A", help="for gate-input-low")
     parser.add_argument("--keepout-share", type=float, default=0.40)
     parser.add_argument("--keepout-size", type=float, default=24.0)
     parser.add_argument("--layer", default="M3")
@@ -338,6 +350,8 @@ def main():
         text = clock_gates_bypassed(text)
     elif args.fault == "sym-data-unmasked":
         text = sym_data_unmasked(text, args.lib_dir)
+    elif args.fault == "gate-input-low":
+        text = gate_input_low(text, args.pin)
     elif args.fault == "all-slvt":
         text = all_slvt(text)
     elif args.fault == "clock-buffers-upsized":
