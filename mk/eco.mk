@@ -142,6 +142,10 @@ eco-signoff: eco-base-check eco-timing
 	$(MAKE) --no-print-directory eco-own-checks
 	$(MAKE) --no-print-directory eco-own-checks-bad
 	$(MAKE) --no-print-directory eco-check-floorplan
+	$(MAKE) --no-print-directory eco-check-floorplan-bad
+	$(MAKE) --no-print-directory eco-description-bad
+	$(MAKE) --no-print-directory eco-masks
+	$(MAKE) --no-print-directory eco-masks-bad
 
 eco-signoff-run:
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

@@ -148,7 +148,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The design description in eco/ lists the changed nets.
+# The 25 nets that the design description in eco/ lists.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 25
