@@ -561,3 +561,93 @@ before the work began. R6-5 and R6-6 were found in the runs.
      - Each chain ends with its spare flops, which then feed only other
        spares and the scan outputs.
      - ``equiv`` (6 of 6 from run r19 on).
+
+Seventh review
+--------------
+
+Release 1.4 adds ``STATUS.strobe_error`` as a metal-only ECO on release
+1.3's routed block. A reading of the release 1.4 plan found RD-1 to RD-4
+before the work began. Release 1.3's record left R7-1 to R7-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 10 28 24
+
+   * - Id
+     - Case
+     - Outcome
+     - Fix or reason
+     - Covered by
+   * - RD-1
+     - With keep naming only ``base_layers`` and no layers entry, a listed
+       net routed on M6 passes every goal, and a changed pin or clock-tree
+       sink passes the same way.
+     - fixed
+     - The ECO's ``[frozen]`` keeps ``base_layers``, ``ports``, ``pins``,
+       ``pin_order``, ``outline`` and ``clock_tree``, and holds V5 to V9
+       and M6 to M9. The splice fails on any new shape above M5 and V4.
+     - ``frozen`` (15 of 15 items, run r28); ``scripts/eco_splice.py`` in
+       every round; the mask comparison (M2 to M5 and V1 to V4 changed,
+       every other layer unchanged) and its bad input ``m6-shape-added``.
+   * - RD-2
+     - A changed net routed again in full loses its wiring above M5, or
+       cannot reach its far pins with M5 on top.
+     - fixed
+     - The bit is the group's first flop, whose QN feeds only its
+       partner's scan input. Each listed net's wiring by layer was measured
+       before the list was fixed. Every changed net keeps its wiring and
+       gains or loses only branches. The three nets that reach V5 or above
+       (``cmd_wdata_q[3]``'s and ``cmd_wstrb_full_q``'s QN and the core
+       reset) are tapped on their own M2 to M5 wire, since the router
+       routes such a net again in full (run r24).
+     - The wiring table of the design description; the splice's figures
+       (every net that gains pins keeps 100% of its wiring, runs r27 and
+       r28); ``frozen``.
+   * - RD-3
+     - The new paths are at risk in setup and hold, seen only at sign-off,
+       with no room in the list for hold buffers.
+     - fixed
+     - Every round times both modes at SS and FF with extracted parasitics
+       and fails on an unconstrained endpoint of the change. The first
+       round cost read data bit 3 81 ps on the read multiplexer's slowest
+       input, so the read-back enters the last gate's SRAM term instead.
+       No hold buffer was needed: the bit's D has +60.0 ps of hold at FF.
+     - ``make eco-timing`` (runs r25 to r27); the ECO's sign-off timing in
+       run r28.
+   * - RD-4
+     - With every other net held, a spare pin without access cannot be
+       reached and the ECO cannot finish.
+     - fixed
+     - Whole masks from V5 up are held, and the pin access of every spare
+       pin used was measured before the list was fixed: every one has two
+       to six free access points, so no gate was passed over and no
+       neighbour joined the list.
+     - The pin-access table of the design description; the route check
+       of each round (0 violations on routed nets).
+   * - R7-1
+     - ``flow/spares.tcl`` opens with a five-line summary, against the
+       rule that scripts have no header.
+     - open
+     - The frozen scripts stay as they are during this ECO, so that make
+       builds release 1.3 exactly. The summary is reworded at the next
+       layout revision.
+     - ``make eco-base-check`` (the base's final DEF equals release 1.3's).
+   * - R7-2
+     - The 70 spare flops are clocked in every cycle: 0.173 mW at full
+       load in release 1.3, idle from 3.3% to 6.6% of full load, carried
+       by each of sixteen slices.
+     - open
+     - A metal-only change cannot untie a gate's enable on every group. On
+       the ECO layout the spare cells take 0.173 mW at full load (10.519 mW
+       with them, 10.346 without), idle is 6.6% (0.696 mW) and half duty
+       57.7% of full load.
+     - ``make eco-spare-figures`` after ``make eco-own-checks`` (run r28).
+   * - R7-3
+     - ``sym_data``'s slowest arc is 372.7 ps against 344.5 ps in release
+       1.1.
+     - open
+     - The change touches no path to the symbol port. The ECO layout's
+       models give 372.7 and 354.8 ps at SS, and every arc is within
+       0.01 ps of release 1.3's (47 of 257 at SS and 18 at FF one printing
+       step slower).
+     - ``make eco-port-arcs`` and its bad input (run r28).

@@ -17,6 +17,13 @@ release 1.2's, which was release 1.1's: the same outline, pins, pin shapes
 and obstructions (``make compare-abstract`` against a build of
 ``b28ea08``), so a top that placed either takes it as it is.
 
+Release 1.4 is a metal-only change on release 1.3's routed block, and every
+view now comes from that ECO layout.
+Its abstract is release 1.3's, so a top that placed release 1.3 takes it as
+it is: ``make compare-abstract`` against a build of ``47fc1cc`` found the
+outline, the 541 pins and their 578 shapes equal and every obstruction
+kept (run r28).
+
 .. list-table::
    :header-rows: 1
    :widths: 26 34 40
@@ -56,6 +63,26 @@ top.
 The macros have typical timing views only.
 We derate them by 10% at both corners, so every path into or out of an SRAM,
 in the sign-off and in both Liberty models, is an estimate.
+
+Release 1.4 adds, moves and resizes no cell, and its wiring is confined to
+M1 to M5 and V1 to V4.
+Comparing the two GDS files layer by layer (``make eco-masks``) gives eight
+changed masks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layers
+     - Release 1.4 against release 1.3
+   * - M2, M3, M4, M5
+     - changed
+   * - V1, V2, V3, V4
+     - changed
+   * - M1, V5 to V9, M6 to M9
+     - unchanged
+   * - base layers
+     - unchanged
 
 Floorplan
 ---------
@@ -240,7 +267,29 @@ smallest clock slew and load of their tables, the arcs are:
 
 Every arc fits the 534 ps that the 355 ps outside budget leaves inside the
 block at SS (the sign-off's ``slack`` group).
+Release 1.4 changes no path to the symbol port, so its models must give
+release 1.3's arcs (``make eco-port-arcs``).
+In run r28 every arc was within 0.01 ps, the models' printing step, of
+release 1.3's: 47 of the 257 arcs at SS and 18 at FF are one step slower,
+which we take to come from the extraction of the new wires nearby, and the
+slowest arcs are unchanged (372.7 and 354.8 ps at SS, 202.7 and 201.8 ps at
+FF).
 ``scripts/port_arcs.py`` reads these figures from the models.
+
+Control software
+----------------
+
+From release 1.4, bit 3 of ``STATUS`` is ``strobe_error``.
+It is set by every write that the slice executes with partial strobes, at
+any address and in any state, and such a write still completes with SLVERR
+and has no other effect.
+Writing ``STATUS`` with all four strobes and bit 3 set clears it.
+The core reset clears it and a control reset alone keeps it.
+Release 1.3 and earlier read bit 3 as 0, and software that never issues a
+partial write sees 0 in every release.
+Note that software which clears the sticky bits by writing all ones to
+``STATUS`` now clears ``strobe_error`` as well.
+The interface note, section "Registers", gives the rules.
 
 Power
 -----
@@ -290,7 +339,11 @@ Macro power is not included.
      - 0.532 mW
      - 6.6% (at most 15%)
 
-These are the power check of release 1.3 in run r22. The spare cells' own
+These are the power check of release 1.3 in run r22.
+On the ECO layout of release 1.4 (run r28) the check gives 10.519 mW at full
+load, 6.071 mW at half duty (57.7%) and 0.696 mW idle (6.6%), and the
+sign-off 10.543 mW with a drop of 0.97% (6.81 mV on VSS), as for release
+1.3. The spare cells' own
 rows take 0.173 mW at full load (10.346 mW without them), nearly all of it
 the 70 spare flops and their clock gates, which clock in every cycle since
 the gates' enables are tied high. The tree that reaches the spare gates
@@ -312,6 +365,8 @@ No chain mixes ``clk`` and ``ctrl_clk`` flops.
 The spare flops end the chains, after the functional flops of each strip,
 and shift with them: chain lengths are 129 to 372 flops, 5,695 in
 all, of which 70 are spares (123 to 371 without them).
+In release 1.4 ``spare_g15_flop0`` holds ``STATUS.strobe_error`` and stays at
+place 370 of chain 6, so the chains are unchanged.
 
 Spare cells
 -----------
@@ -323,12 +378,25 @@ Every gate input, the flops' data and the gate's enable are tied to the
 group's own tie cells, so a metal change lifts one input at a time. The
 gate's enable is tied high and its test enable is on ``scan_en``, so an
 unused pair of flops loads zeros in every cycle and shifts with its chain.
-Every register lies within 25 um (Manhattan) of a whole group on its own
-clock.
+In release 1.3 every register lies within 25 um (Manhattan) of a whole
+group on its own clock.
 
 A metal-only change uses a spare by cutting its inputs from the tie net and
 wiring them to the new signals; a used flop is already on a chain. A flop
 taken out of a chain's tail must be replaced there by a wire from the flop
 before it, so that the chain stays whole.
+
+Release 1.4 uses 11 spare cells: ``nand0``, ``nand1``, ``nor0``, ``nor1``,
+``oai0``, ``inv0``, ``inv1``, ``aoi0`` and ``flop0`` of ``spare_g15`` for
+the bit and its register, and ``aoi0`` and ``inv0`` of ``spare_g18`` for its
+read-back. So 33 of the 35 groups are left whole.
+The 25 um reach no longer holds.
+After the change the farthest ``clk`` register lies 31.27 um from a whole
+group on its clock, and 104 registers lie beyond 25 um.
+The ``ctrl_clk`` registers are within 13.96 um.
+A later change near those groups must reach further or use the groups'
+remaining cells.
+The map below is generated from the ECO layout (``make spare-map``) and
+marks the cells in use.
 
 .. include:: spare_map.rst

@@ -222,6 +222,8 @@ power-up undefined.
        ``sym_valid``'s register, added by an ECO on release 1.1's layout.
    * - 1.3
      - As release 1.2, in a new layout with spare cells.
+   * - 1.4
+     - As release 1.3.
 
 Throughput at full load is 64 symbol words of 32 real dimensions for every
 64 cycles, that is 36 real dimensions a nanosecond at 1.125 GHz.
@@ -253,13 +255,19 @@ Every request crosses to ``clk`` and is executed there.
 A read that returns after a write to the same register returns the written
 value, since accesses never overlap.
 
-A write whose ``s_axil_wstrb`` is not ``4'hF`` completes with SLVERR and has
-no effect.
+A write whose ``s_axil_wstrb`` is not ``4'hF`` completes with SLVERR.
+From release 1.4 it sets ``STATUS.strobe_error``, whatever its address and
+whatever the state of the slice, and has no other effect.
 An access to an address that is not in the map completes with SLVERR, a read
 returns 0, and ``STATUS.addr_error`` is set, whatever the strobes.
 An access to an "idle only" register while the slice is busy sets
 ``STATUS.busy_error``, whatever the strobes (see below).
-A write with partial strobes to any other register sets neither bit.
+So a partial write to an unmapped address sets ``addr_error`` and
+``strobe_error``, and one to an idle-only register while the slice is busy
+sets ``busy_error`` and ``strobe_error``.
+A write with partial strobes to any other register sets ``strobe_error``
+alone.
+Release 1.3 and earlier set no bit for such a write.
 
 A register read takes 7 ``ctrl_clk`` cycles from the read address handshake
 to ``s_axil_rvalid``, and a write 7 cycles from the handshake that completes
@@ -294,8 +302,10 @@ Registers
      - RO, W1C
      - ``0x00000001``
      - Bit 0 ``idle``. Bit 1 ``busy_error`` (sticky). Bit 2 ``addr_error``
-       (sticky). Bits 31:16 ``frames``. Writing 1 to bit 1 or bit 2 clears
-       it. Other bits read 0 and ignore writes.
+       (sticky). Bit 3 ``strobe_error`` (sticky, from release 1.4), set by
+       every write with partial strobes. Bits 31:16 ``frames``. Writing 1 to
+       bit 1, 2 or 3 with all four strobes clears it. Other bits read 0 and
+       ignore writes.
    * - ``0x000C``
      - ``RATE``
      - RW, idle only
@@ -340,6 +350,19 @@ it sets ``CTRL.enable``.
 ``STATUS.idle`` is 1 when ``CTRL.enable`` is 0 and no frame is in the slice.
 ``STATUS.frames`` counts frames whose last symbol word has left, modulo
 65,536.
+
+``STATUS.strobe_error`` is set by every write that the core executes with
+``s_axil_wstrb`` other than ``4'hF`` (see "Control port").
+It is cleared by a write to ``STATUS`` with all four strobes and bit 3 of the
+data set.
+A partial write to ``STATUS`` sets it and clears nothing, whatever its data,
+so no single access both sets and clears the bit.
+The core reset clears it and a control reset alone leaves it.
+A partial write that a reset ends with SLVERR, or abandons, may or may not
+have set it, just as such a write may or may not have taken effect (see
+"Resets").
+Release 1.3 and earlier read bit 3 of ``STATUS`` as 0.
+Nothing else at the ports or in the registers changed in release 1.4.
 
 The staging register of the SRAM window is shared by the four matchers.
 A write to any ``.hi`` address stores the value that the most recent

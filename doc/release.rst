@@ -1,3 +1,130 @@
+Release 1.4
+===========
+
+Release 1.4 of ``witherite_psm`` adds ``STATUS.strobe_error`` (bit 3), set
+by every write that the core executes with partial strobes and cleared by a
+full write to ``STATUS`` with bit 3 set. It is a metal-only ECO on release
+1.3's routed block: no cell is added, removed, moved or resized, fill
+included, and no shape changes from V5 up. Ports, pins, outline, abstract,
+clock tree, limits and goals are those of release 1.3.
+It was signed off in run r28 and built again from a fresh clone, with the
+sign-off's release bars, in the release run r29.
+The release commit is named in the README and in run r29's record.
+
+What changed, and why
+---------------------
+
+* Function. Software could not tell a write refused for its strobes from a
+  response that the interconnect dropped. The new bit is sticky, 0 after a
+  core reset, and a control reset alone leaves it (the interface note,
+  section "Registers").
+* Source. The frozen RTL, model, bench and flow still build release 1.3
+  exactly: the base's final DEF equals the one that ``47fc1cc`` builds
+  (``make eco-base-check``). The CSR change with six assertions, the model
+  change and the bench change are patches in ``eco/patches`` that make
+  applies to a copy.
+* Netlist. Eleven spare cells carry the change: nine in ``spare_g15``,
+  whose first flop holds the bit, and two in ``spare_g18`` for the
+  read-back, which enters the last gate of read data bit 3 at its SRAM term.
+  Thirty-two pins move and 25 nets change (``eco/description.rst``).
+* Layout. A scripted ECO stage on 1.3's final DEF routes only the changed
+  nets, in a scratch session of the router with every other net held, and
+  splices them back. Every changed net keeps its wiring and gains or loses
+  only branches, on M1 to M5 (runs r24 to r27).
+
+Masks changed
+-------------
+
+The GDS files of release 1.3 and 1.4 were compared layer by layer
+(``make eco-masks``, run r28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layers
+     - Release 1.4 against release 1.3
+   * - M2, M3, M4, M5
+     - changed
+   * - V1, V2, V3, V4
+     - changed
+   * - M1, and V5 to V9, M6 to M9, Pad
+     - unchanged
+   * - every base layer (wells, active, gates, local interconnect, V0)
+     - unchanged
+
+Eight masks change, within the nine (M1 to M5 and V1 to V4) that the plan
+allows.
+
+Before and after
+----------------
+
+.. list-table:: Release 1.3 (the base in run r28) and release 1.4 (run r28)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Setup at SS; hold at SS and FF
+     - +74.9 ps; +30.7 ps, +10.3 ps
+     - +73.6 ps; +30.7 ps, +10.3 ps
+   * - Standard-cell power at full load, sign-off; own check
+     - 10.542; 10.518 mW
+     - 10.543; 10.519 mW
+   * - Half duty, idle (own check)
+     - 57.7%, 6.6%
+     - 57.7%, 6.6%
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 
+     - 0, 0, 0, 0; 25 (the description's 25)
+   * - Wire length; vias
+     - 178,551 um; 246,355
+     - 178,746 um; 246,542
+   * - Spare groups whole; reach (``clk``)
+     - 35 of 35; 22.73 um
+     - 33 of 35; 31.27 um, 104 registers beyond 25 um
+   * - Coverage; mutants
+     - 100% and 100%; 93.3% and 80%
+     - 100% and 100%; 93.3% and 80%, the same six survivors
+
+The README's table gives every figure of both releases.
+
+Sign-off and release run
+------------------------
+
+Run r28 built commit ``ff06ee6`` with ``make signoff
+SIGNOFF_FLAGS=--record``, which now signs off both layouts. The base gave
+SIGNOFF PASS with 28 checks passed, and the ECO layout SIGNOFF PASS with 29
+(``signoff/witherite_psm_eco.toml``, the frozen check among them). The own
+checks, their bad inputs, the floorplan checks and the mask comparison
+passed on both. Nothing is pending.
+
+After it, on the same build, ``make handoff`` read back all nine views of
+the ECO layout, ``make compare-abstract`` built release 1.3 from
+``47fc1cc`` and found the outline, the 541 pins and their 578 shapes equal
+and every obstruction kept, and ``make eco-port-arcs`` found every arc of
+the symbol port within 0.01 ps of release 1.3's (47 of 257 at SS and 18 at
+FF one printing step slower; the slowest arcs 372.7 and 354.8 ps at SS).
+Each of these checks failed on its bad input.
+
+The release run r29 builds the release commit from a fresh clone of main,
+beside the locked limits, with no ``build/`` folder and the release bars.
+Its record is ``runs/r29_release.rst``.
+
+Known limits
+------------
+
+Those of release 1.3 below stand. New with this release:
+
+* After the change, 104 ``clk`` registers lie beyond 25 um of a whole
+  spare group (farthest 31.27 um), since two groups are in use.
+* The router's markers on the tapped nets' cut wiring in the scratch session
+  are listed, not counted; the spliced DEF keeps those nets whole and the
+  sign-off's routing and DRC checks read it.
+* The bench weaknesses of the verification note's release 1.4 section.
+* ``flow/spares.tcl`` keeps its five-line summary until the next layout
+  revision (review finding R7-1).
+
 Release 1.3
 ===========
 

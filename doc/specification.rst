@@ -216,6 +216,9 @@ The generator checks the base matrix for 4-cycles and for row shifts closer
 than 4, and builds shaped tables for every rate whose injectivity it proves
 by enumeration.
 The test inputs that it writes are in ``tests/cases/``.
+From release 1.4 the model also gives the sticky bits of ``STATUS`` and the
+response after one access that the core executes, and the sticky bits after
+each reset, as a register-level reference of the rules in "Status bits".
 
 Units and their connections
 ---------------------------
@@ -344,6 +347,47 @@ enable is cut by ``macro_open`` from the 3rd ``clk`` edge of a core reset
 A gate whose group holds flops with a reset is forced open while the core
 reset (or, on ``ctrl_clk``, the control reset) is asserted, so that the
 synchronous reset reaches every flop.
+
+Status bits
+~~~~~~~~~~~
+
+The control unit holds ``STATUS`` on ``clk``.
+Bits 1 and 2 (``busy_error`` and ``addr_error``) are sticky flags, set by
+the faults that the interface note, section "Control port", describes.
+From release 1.4, bit 3 ``strobe_error`` is a third sticky flag:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Item
+     - Rule
+   * - reset
+     - 0 after a core reset. A control reset alone leaves it.
+   * - set
+     - by every write that the core executes with ``s_axil_wstrb`` other
+       than ``4'hF``, whatever its address and whatever the state of the
+       slice. The write still completes with SLVERR and has no other
+       effect, so a partial write to an unmapped address sets bits 2 and 3,
+       and one to an idle-only register while the slice is busy sets bits 1
+       and 3.
+   * - clear
+     - by a write to ``STATUS`` with full strobes and data bit 3 set. A
+       clearing write has full strobes, so no access both sets and clears
+       the bit.
+   * - read
+     - bit 3 of ``STATUS``. Nothing else at the ports or in the registers
+       changes, and bit 3 of every other register reads as in release 1.3.
+
+The bit's register runs on the ungated ``clk``, outside the control unit's
+clock gates, because in the layout it is a spare flop of release 1.3
+(``spare_g15_flop0``), clocked through its group's gate, whose enable is
+tied high.
+The core reset enters at the last gate before its D input.
+Release 1.4 is a metal-only change on release 1.3's routed block (see
+"Implementation flow", section "Release 1.4's metal-only ECO").
+The frozen RTL still builds release 1.3, and the bit is a patch to a copy of
+the control unit.
 
 Memories
 --------

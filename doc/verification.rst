@@ -441,6 +441,213 @@ only when the bench first meets a gap (at about 37 us), not at power-up,
 and the four-state bad input fails on an unknown ``sym_data``, not on a
 nonzero one.
 
+Release 1.4: STATUS.strobe_error
+--------------------------------
+
+Release 1.4 adds one sticky bit, ``STATUS.strobe_error``, defined in the
+specification, section "Status bits", as a metal-only change on release
+1.3's routed block. The frozen RTL, bench and model still build and verify
+release 1.3. As for release 1.2, the change is a set of patches in
+``eco/patches`` that ``make eco-src`` applies to a copy in
+``build/eco/src``, and ``eco/design.json`` names that copy for the ECO's
+sign-off. There are four patches: the control unit with its assertions, the
+model, the bench and the four-state check's bench.
+
+The patched bench keeps the bit as the core must hold it, from the responses
+of the writes that the core executed, and checks it in every ``STATUS`` read
+that completes with OKAY. Every ``STATUS`` expectation of the tests carries
+the bit. An access that a core reset meets is left out, since the reset
+clears the bit whether the access ran or not. The sign-off allows twelve
+runs and the bench still has twelve, so the new cases went into existing
+runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it now carries
+   * - ``test=tables``
+     - the bit set by a partial write while busy and held through the table
+       checks; the bit set together with each subset of ``busy_error`` and
+       ``addr_error`` (a partial write to an idle-only register while busy
+       sets bits 1 and 3, one to an unmapped address bits 2 and 3); each
+       subset of the three bits cleared by one full write with every other
+       data bit set; partial writes of ``STATUS`` with every data bit set
+       under eight strobe patterns, each of which sets the bit and clears
+       nothing
+   * - ``test=disable``
+     - the bit set by a partial write of ``CTRL`` before both sweeps, read as
+       1 after them and then cleared
+   * - ``test=core_reset``
+     - the bit set before each of the six resets in mid-traffic; two more
+       core resets in traffic with the bit set, after which the first
+       access, taken at the edge at which the port opens, is a ``STATUS``
+       read that must return 0 or a partial write of ``STATUS`` that sets
+       the bit again
+   * - ``test=ctrl_reset``
+     - two control resets in traffic with the bit set, after which the first
+       access is a ``STATUS`` read that must return 1 or a partial write
+       that sets the bit again
+
+Each of these runs counts its cases and fails if one never occurred. In the
+unmutated copy's runs of ``make eco-hand-mutants`` (seed 1) they met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - Case
+     - Count
+   * - ``test=tables``
+     - ``STATUS`` reads checked with the bit 0 and 1
+     - 62, 57
+   * -
+     - values of bits 3:1 read, of 8
+     - 8
+   * -
+     - partial writes of ``STATUS`` with data bit 3 set
+     - 8
+   * - ``test=core_reset``
+     - core resets in traffic with the bit set, and of them read as 0 after
+     - 8, 7
+   * -
+     - ``STATUS`` reads and partial writes taken as the port opened
+     - 85, 1
+   * - ``test=ctrl_reset``
+     - control resets in traffic with the bit set, and of them read as 1
+       after
+     - 2, 1
+   * -
+     - ``STATUS`` reads and partial writes taken as the port opened
+     - 9, 1
+
+The patched bench passes the sign-off's bench check on the patched RTL (16
+of 16 items).
+
+The model patch adds a register-level reference of ``STATUS`` bits 1 to 3
+after one access that the core executes, with its response, and after each
+reset (``status_access`` and ``status_reset``). Ten unit tests in the
+patched copy's ``model/test_status.py`` hold it to the rules: a partial
+write sets the bit with SLVERR at every address and state, bits 2 and 3 for
+an unmapped address and bits 1 and 3 for an idle-only register while busy,
+a partial write of ``STATUS`` clears nothing, a full write clears the bits
+set in its data, every other access keeps the bit, no access both sets and
+clears it, the other bits and the response are as before, the core reset
+clears the bits and the control reset keeps them, and bad arguments are
+refused. All ten pass (``make eco-model-test``).
+
+The control unit's patch asserts the bit's rules. The assertions are written
+from the command registers, not from the RTL's set and clear terms, so that
+a fault in either term is seen. Unlike the gate rules above, they are not
+disabled while ``scan_en`` is 1, as none of the bench's runs shifts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Assertion
+     - Rule
+   * - ``strobe_error_cleared_by_reset``
+     - 0 after a cycle of core reset
+   * - ``strobe_error_set_by_partial_write``
+     - 1 after every executed write without full strobes
+   * - ``strobe_error_cleared_by_status_write``
+     - 0 after an executed full write of ``STATUS`` with data bit 3 set
+   * - ``strobe_error_held_otherwise``
+     - unchanged in every other cycle out of reset
+   * - ``strobe_error_only_in_status``
+     - bit 3 of every other register except the SRAM window reads as in
+       release 1.3
+   * - ``strobe_error_read_back``
+     - a ``STATUS`` read returns the bit as it was when the read executed
+
+``make eco-hand-mutants`` builds the patched bench on ten mutants of the
+bit in a copy of the patched RTL and requires that one of the listed
+assertions fails each one while the unmutated copy passes. All ten were
+caught, the last by ``strobe_error_only_in_status``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 40
+
+   * - Mutant
+     - Run
+     - Assertions that may catch it
+   * - set term stuck at 0
+     - ``test=tables``
+     - ``strobe_error_set_by_partial_write``
+   * - set only for a mapped address
+     - ``test=tables``
+     - ``strobe_error_set_by_partial_write``
+   * - set by every executed write
+     - ``test=tables``
+     - ``strobe_error_held_otherwise``,
+       ``strobe_error_cleared_by_status_write``
+   * - clear term stuck at 0
+     - ``test=tables``
+     - ``strobe_error_cleared_by_status_write``
+   * - cleared by data bit 2 in place of bit 3
+     - ``test=tables``
+     - ``strobe_error_cleared_by_status_write``,
+       ``strobe_error_held_otherwise``
+   * - not cleared by the core reset
+     - ``test=core_reset``
+     - ``strobe_error_cleared_by_reset``
+   * - cleared by the control reset too
+     - ``test=ctrl_reset``
+     - ``strobe_error_held_otherwise``
+   * - ``STATUS`` bit 3 read as 0
+     - ``test=tables``
+     - ``strobe_error_read_back``
+   * - ``STATUS`` bit 3 read from ``busy_error``
+     - ``test=tables``
+     - ``strobe_error_read_back``
+   * - the bit also read as bit 3 of ``CTRL``
+     - ``test=tables``
+     - ``strobe_error_only_in_status``
+
+The four-state check on the ECO layout takes the patched copy of its bench,
+which reads ``STATUS`` once after reset and the idle window.
+``scripts/x_check.py`` judges that every bit of the read data and of the
+response is known. Its bad input is the ECO netlist with the bit's reset
+input (``spare_g15_nor1/A``) tied low, which ``make eco-own-checks-bad``
+requires to fail on ``STATUS read data``. In run r28 the check passed on
+the ECO netlist and the patched RTL, both reading ``0x00000001`` after
+reset over 636 ``clk`` cycles, and failed on its bad input with
+``netlist: STATUS read data 0x0000000X, response 00``.
+
+CI runs ``make ci-eco-bench`` (the sign-off's bench check with the ECO's
+configuration, on the patched RTL), ``make eco-model-test`` and
+``make eco-hand-mutants`` beside the base's steps.
+
+The sign-off of the ECO layout in run r28 gave SIGNOFF PASS with 29 checks
+passed. On the patched design it gave:
+
+* the design check 14 of 14 items and the bench 16 of 16, coverage 100% of
+  lines and branches, and mutants 93.3% and 80% (control), with the same six
+  survivors as release 1.3;
+* 24 of 24 gate-level runs on the ECO layout's netlist from random states,
+  and ``equiv`` and ``rtl`` 6 of 6 items each, against the patched RTL's
+  synthesized netlist and the patched RTL;
+* the own checks on the ECO layout passed, and each failed on its bad
+  input, the base's and the ``STATUS`` item's.
+
+Open items of the patched bench:
+
+* A control reset that voids a partial or a clearing write after both of
+  its halves were taken is not checked. The bench then takes the next
+  ``STATUS`` read as it comes, and that count was 0 in every run.
+* No run puts a partial write in flight when a core reset hits, or takes
+  one at the 1st to 3rd ``ctrl_clk`` edge of a core reset.
+* The count check "no core reset in traffic was seen to clear
+  strobe_error" was not seen failing on its own. The six resets in
+  mid-traffic also meet its case, so leaving out the new episodes does not
+  bring the count to 0.
+* The counts depend on the seed. Seeds 1 to 3 were checked, and the partial
+  writes taken as the port opened are met once with seed 1.
+
 Known limits
 ------------
 
