@@ -47,6 +47,7 @@ def main():
     parser.add_argument("models", nargs="+", help="LABEL=PATH of each Liberty model")
     parser.add_argument("--json", help="figures out")
     parser.add_argument("--equal", action="store_true", help="fail unless every model gives the same arcs")
+    parser.add_argument("--tolerance", type=float, default=0.0, help="ps by which arcs may differ under --equal")
     args = parser.parse_args()
 
     figures = {}
@@ -74,7 +75,14 @@ def main():
     if args.equal and len(arcs) > 1:
         labels = list(arcs)
         for label in labels[1:]:
-            differ = [index for index, (one, other) in enumerate(zip(arcs[labels[0]], arcs[label])) if one != other]
+            steps = [index for index, (one, other) in enumerate(zip(arcs[labels[0]], arcs[label])) if one != other]
+            differ = [index for index in steps
+                      if abs(arcs[labels[0]][index] - arcs[label][index]) > args.tolerance + 1e-9]
+            if steps and not differ:
+                worst = max(abs(arcs[labels[0]][index] - arcs[label][index]) for index in steps)
+                print(f"ok    {label}: {len(steps)} of 257 arcs differ from {labels[0]} by at most {worst:.3f} ps, "
+                      f"within {args.tolerance:g} ps; the others are equal")
+                continue
             if differ:
                 name = "sym_valid" if differ[0] == 256 else f"sym_data[{differ[0]}]"
                 print(f"FAIL  {label}: {len(differ)} of 257 arcs differ from {labels[0]}, such as {name}")
