@@ -22,3 +22,8 @@ r20,6bbf873,GDS,+61.2,0,+10.2,,0,,,"spare enables tied high (aaa77dc: constraine
 r21,1c45870,GDS,,,,,0,,,"trial layouts with a tighter symbol-port budget for repair: 40 ps gave arcs of 372.7 and 354.8 ps, 80 ps 374.2 and 355.0 ps; 40 ps kept"
 r22,1c45870,GDS,+74.9,0,+10.3,,0,22180,3852.7,"release 1.3 recorded: make signoff with --record; SIGNOFF PASS, 28 checks; own power check stopped on a spare output without a net, fixed in cc8ad84 and run again (10.518 mW, idle 6.6%, half 57.7%); 35 spare groups, 525 cells"
 r23,47fc1cc,GDS,+74.9,0,+10.3,,0,22180,3852.7,"release run of 1.3 from a fresh clone without tags, release bars: make signoff 1696 s (SIGNOFF PASS, 29 checks, lock 3 of 3, record 22 of 22), handoff 70 s, abstract comparison against b28ea08 built from its commit 263 s; final DEF, LEF, Liberty and netlist identical to r22; CI 9 passed, 0 failed in 11.0 min"
+r24,5a86e26+,ECO route,,,,,,,,"four scratch-session routings of the change on release 1.3's DEF: with M2 to M5 the three nets that reach V5 and above were routed again in full and lost their M6 and M7 wiring; M2 to M7 put new shapes on M6; obstructions gave 37947 markers; the taps on each net's own M2 to M5 wire were kept"
+r25,5a86e26+,ECO round,+2.8,0,+10.3,,0,22180,3852.7,"first ECO round, read-back at the AO21's A2: read data bit 3 +2.8 ps at SS (base +83.5 by the same script); the script's shift hold misses came from reading the constraints before marking the tree built"
+r26,5a86e26+,ECO round,+69.2,0,+10.3,,0,22180,3852.7,"read-back at the AO21's B; sign-off --only logic,timing,layout: 20 passed (equiv, rtl, frozen 15 of 15, slack +73.6 ps); five new wires in the keep-out, found by the floorplan check"
+r27,42a9217,ECO round,+69.2,0,+10.3,,0,22180,3852.7,"keep-out obstructions in the scratch session: floorplan check 0 faults (11 spares in use, 33 of 35 groups whole), masks M2 to M5 and V1 to V4 changed; the bit's D +142.0 ps setup at SS, +60.0 ps hold at FF"
+r28,ff06ee6,GDS,+73.6,0,+10.3,,0,22180,3852.7,"release 1.4 recorded: make signoff with --record signs off both layouts; base SIGNOFF PASS 28 checks (equal to r22), ECO SIGNOFF PASS 29 checks (frozen 15 of 15, nets_rerouted 25, cells added, removed, moved, resized 0); own checks and bad inputs passed on both; masks M2 to M5 and V1 to V4 changed; then handoff 9 of 9, abstract equal to 47fc1cc's, arcs within 0.01 ps; 65 min"
