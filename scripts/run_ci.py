@@ -27,13 +27,13 @@ LANES = [
         ("early sign-off", ["make", "ci-early", f"NUM_CORES={FLOW_CORES}"]),
         ("floorplan and scan targets", ["make", "ci-floorplan", f"NUM_CORES={FLOW_CORES}"]),
         ("own checks fail on bad input", ["make", "ci-bad-inputs", f"NUM_CORES={FLOW_CORES}"]),
+        ("ECO assertions catch hand-made mutants", ["make", "eco-hand-mutants"]),
     ],
     [
         ("model", ["python3", "-m", "unittest", "discover", "-s", "tests", "-p", "test_*.py"]),
         ("generated files", ["python3", "model/gen_all.py", "--check"]),
         ("assertions catch hand-made mutants", ["make", "hand-mutants"]),
         ("ECO model", ["make", "eco-model-test"]),
-        ("ECO assertions catch hand-made mutants", ["make", "eco-hand-mutants"]),
     ],
 ]
 
