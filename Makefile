@@ -337,7 +337,7 @@ hand-mutants:
 # on it. Each gets the sign-off command and the project's own checks. Their
 # failures are the open items in signoff/pending.
 .PHONY: signoff signoff-run
-signoff: final eco-final
+signoff: final eco-final eco-synth
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
 	$(MAKE) own-checks-bad

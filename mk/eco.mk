@@ -137,7 +137,7 @@ eco-base-check: final
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
 .PHONY: eco-signoff eco-signoff-run
-eco-signoff: eco-base-check eco-timing
+eco-signoff: eco-base-check eco-synth eco-timing
 	$(MAKE) --no-print-directory eco-signoff-run
 	$(MAKE) --no-print-directory eco-own-checks
 	$(MAKE) --no-print-directory eco-own-checks-bad
@@ -147,7 +147,7 @@ eco-signoff: eco-base-check eco-timing
 	$(MAKE) --no-print-directory eco-masks
 	$(MAKE) --no-print-directory eco-masks-bad
 
-eco-signoff-run:
+eco-signoff-run: eco-synth
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # OWN CHECKS ON THE ECO LAYOUT
@@ -160,12 +160,12 @@ ECO_OWN = OWN_BUILD=$(ECO_BUILD)/own OWN_DEF=$(ECO_FLOW)/final/$(TOP).def OWN_NE
     --figures $(ECO_BUILD)/own/x_check.json"
 
 .PHONY: eco-own-checks eco-own-checks-bad eco-check-floorplan
-eco-own-checks: eco-final
+eco-own-checks: eco-final eco-src
 	$(MAKE) --no-print-directory own-checks $(ECO_OWN)
 
 # The base's bad inputs, and the ECO layout with the bit's reset tied off,
 # whose STATUS read after reset must fail the four-state check.
-eco-own-checks-bad: eco-final
+eco-own-checks-bad: eco-final eco-src
 	$(MAKE) --no-print-directory own-checks-bad $(ECO_OWN)
 	mkdir -p $(ECO_BUILD)/own/bad
 	python3 tests/own/mutate.py $(ECO_FLOW)/final/$(TOP).v $(ECO_BUILD)/own/bad/status_unreset.v \
