@@ -31,6 +31,12 @@ What changed, and why
   nets, in a scratch session of the router with every other net held, and
   splices them back. Every changed net keeps its wiring and gains or loses
   only branches, on M1 to M5 (runs r24 to r27).
+* Checks. The scripts that build the layout are frozen. Some of the
+  project's checks gained options for the ECO layout (the floorplan check's
+  list of spares in use, the four-state check's ``STATUS`` read, the route
+  check's held nets, equal arcs, pictures of the cells in use), each with a
+  bad input; without those options they judge the base as before, and gave
+  it release 1.3's figures in run r28.
 
 Masks changed
 -------------
