@@ -8,8 +8,8 @@ full write to ``STATUS`` with bit 3 set. It is a metal-only ECO on release
 included, and no shape changes from V5 up. Ports, pins, outline, abstract,
 clock tree, limits and goals are those of release 1.3.
 It was signed off in run r28 and built again from a fresh clone, with the
-sign-off's release bars, in the release run r29.
-The release commit is named in the README and in run r29's record.
+sign-off's release bars, in the release run r30.
+The release commit is ``af74f91``, which r30 built.
 
 What changed, and why
 ---------------------
@@ -113,9 +113,32 @@ the symbol port within 0.01 ps of release 1.3's (47 of 257 at SS and 18 at
 FF one printing step slower; the slowest arcs 372.7 and 354.8 ps at SS).
 Each of these checks failed on its bad input.
 
-The release run r29 builds the release commit from a fresh clone of main,
-beside the locked limits, with no ``build/`` folder and the release bars.
-Its record is ``runs/r29_release.rst``.
+The first release run, r29 on ``cfad94d``, signed off the base but not the
+ECO: in a fresh clone ``make signoff`` built the ECO layout without the
+patched sources and their synthesis, which the working build had from
+earlier runs. Commit ``cf0e3c6`` made the sign-off targets depend on them.
+
+The release run r30 built commit ``af74f91`` from a fresh clone of main,
+which holds no tags, placed beside the locked limits, with no ``build/``
+folder and the release bars:
+
+* ``make signoff SIGNOFF_FLAGS=--release`` took 79.1 minutes and gave
+  SIGNOFF PASS on the base with 29 checks and on the ECO layout with 30,
+  the lock and record checks (22 of 22 figures each within 2% of run r28)
+  among them; nothing was pending.
+* ``make handoff`` took 100 seconds and read back all nine views.
+* ``make compare-abstract ABSTRACT_REF=47fc1cc`` built release 1.3 from its
+  commit and found the outline, the 541 pins and their 578 shapes equal and
+  every obstruction kept (296 seconds), and ``make eco-port-arcs`` found
+  every arc within 0.01 ps of release 1.3's. Both failed on their bad
+  inputs.
+
+The final DEFs of both layouts, their netlists, the abstract and the
+Liberty models are byte for byte those of r28; the GDS files differ only in
+their date stamps. CI passed on the same commit from another fresh clone
+with an empty HOME, beside the release run: 12 passed, 0 failed in 15.3
+minutes, within its 20-minute aim. The commits after ``af74f91`` change
+only documents and run records.
 
 Known limits
 ------------

@@ -28,3 +28,4 @@ r26,5a86e26+,ECO round,+69.2,0,+10.3,,0,22180,3852.7,"read-back at the AO21's B;
 r27,42a9217,ECO round,+69.2,0,+10.3,,0,22180,3852.7,"keep-out obstructions in the scratch session: floorplan check 0 faults (11 spares in use, 33 of 35 groups whole), masks M2 to M5 and V1 to V4 changed; the bit's D +142.0 ps setup at SS, +60.0 ps hold at FF"
 r28,ff06ee6,GDS,+73.6,0,+10.3,,0,22180,3852.7,"release 1.4 recorded: make signoff with --record signs off both layouts; base SIGNOFF PASS 28 checks (equal to r22), ECO SIGNOFF PASS 29 checks (frozen 15 of 15, nets_rerouted 25, cells added, removed, moved, resized 0); own checks and bad inputs passed on both; masks M2 to M5 and V1 to V4 changed; then handoff 9 of 9, abstract equal to 47fc1cc's, arcs within 0.01 ps; 65 min"
 r29,cfad94d,GDS,+74.9,0,+10.3,,0,22180,3852.7,"first release run of 1.4 from a fresh clone: base SIGNOFF PASS 29 checks with the release bars; ECO SIGNOFF FAIL, no patched copy or synthesized netlist (make signoff did not ask for eco-src and eco-synth); CI 12 of 12 in 20.3 min, then 14.7 min on 61d8769 with the ECO mutants in the flow lane"
+r30,af74f91,GDS,+73.6,0,+10.3,,0,22180,3852.7,"release run of 1.4 from a fresh clone without tags, release bars: make signoff 79.1 min (base SIGNOFF PASS 29 checks, ECO SIGNOFF PASS 30 checks, record 22 of 22 each, frozen 15 of 15), handoff 100 s, abstract equal to 47fc1cc's (296 s), arcs within 0.01 ps; DEFs, netlists, abstract and models identical to r28; CI 12 passed, 0 failed in 15.3 min"
