@@ -260,6 +260,48 @@ def encode_enabled(rate, level1_tables, srams, level, episodes, matrix=None):
     return result
 
 
+# STATUS STICKY BITS
+# Bits 1 to 3 of STATUS at their register positions, after one access that
+# the core executes. An access that a core reset meets is not executed.
+
+STATUS_BUSY_ERROR = 1 << 1
+STATUS_ADDR_ERROR = 1 << 2
+STATUS_STROBE_ERROR = 1 << 3
+STATUS_STICKY = STATUS_BUSY_ERROR | STATUS_ADDR_ERROR | STATUS_STROBE_ERROR
+OKAY = 0b00
+SLVERR = 0b10
+
+# "mapped" is a register that takes access in any state, other than STATUS
+ADDRESS_CLASSES = ("status", "mapped", "idle_only", "unmapped")
+
+
+def status_access(bits, write, target, busy=False, strobes_full=True, data=0):
+    """The sticky bits after one executed access, and its response."""
+    if target not in ADDRESS_CLASSES:
+        raise ValueError("address class must be one of " + ", ".join(ADDRESS_CLASSES))
+    if bits & ~STATUS_STICKY:
+        raise ValueError("only STATUS bits 1 to 3 are sticky")
+    addr_fault = target == "unmapped"
+    busy_fault = target == "idle_only" and busy
+    strobe_fault = write and not strobes_full
+    after = bits
+    if busy_fault:
+        after |= STATUS_BUSY_ERROR
+    if addr_fault:
+        after |= STATUS_ADDR_ERROR
+    if strobe_fault:
+        after |= STATUS_STROBE_ERROR
+    fault = addr_fault or busy_fault or strobe_fault
+    if write and target == "status" and not fault:
+        after &= ~(data & STATUS_STICKY)
+    return after, SLVERR if fault else OKAY
+
+
+def status_reset(bits, core):
+    """The sticky bits after a reset: the core reset clears them and a control reset alone keeps them."""
+    return 0 if core else bits
+
+
 def main():
     parser = argparse.ArgumentParser(description="Encode a payload file with the reference model.")
     parser.add_argument("--rate", type=int, required=True, choices=(0, 1, 2, 3))
