@@ -11,6 +11,13 @@ SIGNOFF_SDC_DIR := /opt/signoff
 
 include tools/flow.mk
 
+# PERIOD
+# The layout is built at the faster grade's period of clk, in ps, from
+# synthesis on; the constraints read it from CLK_PERIOD_PS. Each grade's
+# sign-off and own checks set the variable again to their own period.
+LAYOUT_PERIOD_PS := 800
+export CLK_PERIOD_PS ?= $(LAYOUT_PERIOD_PS)
+
 # DESIGN
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')
@@ -39,7 +46,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 STAGE = python3 flow/stage.py --stamps $(FLOW_BUILD)/stamps
-FLOW_SETTINGS = flow/config.mk flow/write_def.tcl flow/report_timing.tcl --values "$(LAYOUT_DONT_USE)" $(PNR_EXE)
+FLOW_SETTINGS = flow/config.mk flow/write_def.tcl flow/report_timing.tcl --values "$(LAYOUT_DONT_USE)" $(PNR_EXE) $(CLK_PERIOD_PS)
 # The stages from the clock tree on also take the tree's settings.
 TREE_SETTINGS = flow/clock_tree.mk $(FLOW_SETTINGS)
 
@@ -65,7 +72,7 @@ endef
 
 synth:
 	$(STAGE) synth --inputs $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) flow/cell_counts.py \
-	  --values "$(SYNTH_DONT_USE)" "$(SYNTH_STD_LIBS)" $(SYNTH_EXE) --outputs $(FLOW_BUILD)/synth/$(TOP).v -- $(MAKE) do-synth
+	  --values "$(SYNTH_DONT_USE)" "$(SYNTH_STD_LIBS)" $(SYNTH_EXE) $(CLK_PERIOD_PS) --outputs $(FLOW_BUILD)/synth/$(TOP).v -- $(MAKE) do-synth
 
 floorplan: synth
 	$(STAGE) floorplan --inputs $(FLOW_BUILD)/synth/$(TOP).v $(FLOW_BUILD)/synth/$(TOP).sdc \

@@ -1,8 +1,16 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
-create_clock -name clk -period 888.889 -waveform {0 444.4445} [get_ports clk]
-create_clock -name ctrl_clk -period 1777.778 -waveform {0 888.889} [get_ports ctrl_clk]
+# One layout serves two speed grades, and each grade's configuration sets the period of clk in ps by the
+# variable CLK_PERIOD_PS: 888.889 for the 1.125 GHz grade, 800 for the 1.25 GHz grade. ctrl_clk is clk
+# divided by two outside the block. Nothing else in these constraints differs between the grades.
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is double -strict $::env(CLK_PERIOD_PS)]} {
+    error "func.sdc: CLK_PERIOD_PS must give the period of clk in ps"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+set ctrl_clk_period [expr {2 * $clk_period}]
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2.0}]] [get_ports clk]
+create_clock -name ctrl_clk -period $ctrl_clk_period -waveform [list 0 $clk_period] [get_ports ctrl_clk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -72,7 +80,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 # Both resets assert asynchronously and release through synchronizers, so the pins are bounded rather
 # than timed to a clock edge. One control period covers the assertion at every flop and at the readies,
 # whose outside budget is 890 ps.
-set_max_delay -ignore_clock_latency 1777.778 -from [get_ports {rst_n ctrl_rst_n}]
+set_max_delay -ignore_clock_latency $ctrl_clk_period -from [get_ports {rst_n ctrl_rst_n}]
 # Hold and removal from the pins mean nothing for an asynchronous assertion, and the release is timed
 # from each synchronizer's last stage.
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
