@@ -18,12 +18,12 @@ report_checks -path_delay max -corner slow -group_path_count 3 -sort_by_slack \
   -fields {fanout capacitance} -digits 1 > $report_file
 
 # WORST PATHS
-# One line for each of the worst endpoints, from register to register, for
-# the RTL's owners.
+# One line for each endpoint within 200 ps of failing, for the RTL's owners
+# and the triage by unit (scripts/path_groups.py).
 set paths_file [open [file dirname $::env(STAGE_ODB)]/worst_paths.csv w]
 puts $paths_file "slack_ps,startpoint,endpoint"
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 40 \
-                -endpoint_path_count 1 -sort_by_slack] {
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20000 \
+                -endpoint_path_count 1 -slack_max 200 -sort_by_slack] {
   puts $paths_file [format "%.1f,%s,%s" [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }

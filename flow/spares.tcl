@@ -1,8 +1,3 @@
-# Spare groups for metal-only changes. Each group holds the mix below on one
-# clock, placed by reach: one in each SRAM channel beside the address pins,
-# one of each clock in the north-east control region, then a grid over the
-# rest of the cell area, then more wherever a register is still out of reach
-# of a whole group on its own clock.
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -341,15 +336,37 @@ foreach clock [lsort [dict keys $registers]] {
 }
 
 # CELLS AND TIES
-# Gate inputs, flop data and the clock gate's enable are tied through the
-# group's own tie cells, so that a metal change lifts one input at a time.
-# The enable is tied high. Tied low, the timer took the gated clock as
-# constant and left the spare flops and the scan paths through them
-# untimed in both modes (runs r18 and r19). The flops load their tied-low
-# data in every cycle.
-# The test enable is on the scan enable like every other gate's. Gates and
-# tie cells are never touched; the flops and the clock gate stay free until
-# the clock tree and its repair are done.
+# Gate inputs and flop data are tied through the group's own tie cells, so
+# that a metal change lifts one input at a time.
+# The clock gate's enable is the synchronized reset of the group's clock
+# domain, high only while that domain is in reset. In functional operation
+# it is low, so the spare flops take no clock edge, yet the timer sees a
+# register's output and times the gated clock, which an enable tied low did
+# not (runs r18 and r19). A metal change starts a group's clock by moving
+# the enable to the group's own TIEHI.
+# The test enable is on the scan enable like every other gate's, so every
+# group is open in shift. Gates and tie cells are never touched; the flops
+# and the clock gate stay free until the clock tree and its repair are done.
+proc reset_in_operation_low { sync_name } {
+  global block
+  set bypass [$block findInst ${sync_name}.u_bypass]
+  if { $bypass == "NULL" } {
+    error "spares: no reset synchronizer ${sync_name}"
+  }
+  # The bypass drives the active-low reset; the inverter on it gives the
+  # active-high one, which is low in operation.
+  set reset_n [[$bypass findITerm Y] getNet]
+  foreach iterm [$reset_n getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]] } {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  error "spares: no inverter on ${sync_name}'s reset"
+}
+set spare_enable [dict create \
+  clk      [reset_in_operation_low u_core_reset_sync] \
+  ctrl_clk [reset_in_operation_low u_ctrl_reset_sync]]
 proc scan_enable_near { x y } {
   global block
   set best "NULL"
@@ -395,7 +412,7 @@ foreach group $groups {
       TIEHI* { [$inst findITerm H] connect $tie_hi }
       ICG* {
         [$inst findITerm CLK] connect $clock_net
-        [$inst findITerm ENA] connect $tie_hi
+        [$inst findITerm ENA] connect [dict get $spare_enable [dict get $group clock]]
         [$inst findITerm SE] connect $scan_enable
         [$inst findITerm GCLK] connect $gated_clock
       }
