@@ -287,6 +287,15 @@ check-floorplan-bad: place
 	  fi; \
 	  echo "check_floorplan fails on $$fault:"; grep FAIL $(FLOW_BUILD)/tests/$$fault.log; \
 	done
+	python3 tests/flow/mutate_def.py $(FLOW_BUILD)/scan_insert/$(TOP).def $(FLOW_BUILD)/tests/core-row-dropped.def \
+	  --mutation core-row-dropped
+	if python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/tests/core-row-dropped.def --lef-dir $(LEF_DIR) \
+	    $(FLOW_BUILD)/place/$(TOP).def > $(FLOW_BUILD)/tests/core-row-dropped.log; then \
+	  echo "check_floorplan passed a floorplan with the fault core-row-dropped"; exit 1; \
+	fi
+	grep "^FAIL" $(FLOW_BUILD)/tests/core-row-dropped.log | grep -q "frozen" \
+	  || (grep FAIL $(FLOW_BUILD)/tests/core-row-dropped.log; echo "check_floorplan failed core-row-dropped on another item"; exit 1)
+	@echo "check_floorplan fails on core-row-dropped:"; grep FAIL $(FLOW_BUILD)/tests/core-row-dropped.log
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci-flow ci-equivalence ci-early ci-floorplan ci-bad-inputs

@@ -169,8 +169,19 @@ def check_outline(report, layout, cells, settings):
         used += cells[master]["width"] * cells[master]["height"]
     utilization = used / core_area
     target = float(settings["CORE_UTILIZATION_TARGET"])
-    report.check(abs(utilization - target) <= 0.005,
-                 f"utilization at the floorplan {100 * utilization:.2f}% (target {100 * target:.0f}%, scan flops included)")
+    frozen = settings.get("FROZEN_CORE_SIZE", "").split()
+    if not frozen:
+        report.check(abs(utilization - target) <= 0.005,
+                     f"utilization at the floorplan {100 * utilization:.2f}% (target {100 * target:.0f}%, scan flops included)")
+    else:
+        # Once the outline is frozen, a later netlist moves the utilization
+        # and the core must keep its size to the nanometre.
+        width, height = (float(size) for size in frozen)
+        report.check(abs(core[2] - core[0] - width) < 0.001 and abs(core[3] - core[1] - height) < 0.001,
+                     f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um (frozen {width:.3f} x {height:.3f} um)")
+        report.check(abs(utilization - target) <= 0.01,
+                     f"utilization at the floorplan {100 * utilization:.2f}% (within 1 point of the {100 * target:.0f}% "
+                     f"that sized the frozen core, scan flops included)")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     target = float(settings["CORE_ASPECT_RATIO_TARGET"])
     report.check(abs(aspect - target) <= 0.01 * target,

@@ -177,7 +177,20 @@ def spare_unlisted(text, box):
     return text
 
 
+def core_row_dropped(text, box):
+    """Drops every piece of the core's northmost row, which shrinks the core by a row."""
+    rows = list(re.finditer(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*;\n", text, re.M))
+    if not rows:
+        return text
+    top = max(int(match.group(1)) for match in rows)
+    for match in reversed(rows):
+        if int(match.group(1)) == top:
+            text = text[:match.start()] + text[match.end():]
+    return text
+
+
 MUTATIONS = {
+    "core-row-dropped": core_row_dropped,
     "spare-unlisted": spare_unlisted,
     "cell-in-keepout": cell_in_keepout,
     "sram-mirrored": sram_mirrored,
