@@ -16,7 +16,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 
 WORKLOAD = ["+test=workload"]
 ENABLE = ["+test=enable"]
+TABLES = ["+test=tables"]
 CORE_RESET = ["+test=core_reset", "+seed=1"]
+CTRL_RESET = ["+test=ctrl_reset", "+seed=1"]
 
 
 class Edit:
@@ -172,6 +174,89 @@ MUTANTS = [
     },
 ]
 
+# STATUS.strobe_error
+# The assertions are written from the command registers, so each of these
+# edits of the set, clear, reset or read of the bit must break one of them.
+CSR = "rtl/wpsm_csr.sv"
+STROBE_SET = "assign strobe_error_set   = execute & strobe_fault;"
+STROBE_CLEAR = "assign strobe_error_clear = status_clear & cmd_wdata_q[3];"
+STROBE_RESET = "if (reset) begin\n      strobe_error_q <= 1'b0;"
+STROBE_READ = "register_read[3]     = strobe_error_q;"
+
+MUTANTS += [
+    {
+        "name": "strobe_error_set_stuck_0",
+        "about": "strobe_error_set stuck at 0",
+        "edits": [Edit(CSR, STROBE_SET, "assign strobe_error_set   = 1'b0;")],
+        "run": TABLES,
+        "expect": [r"u_csr\.strobe_error_set_by_partial_write"],
+    },
+    {
+        "name": "strobe_error_set_mapped_only",
+        "about": "strobe_error_set only for a mapped address",
+        "edits": [Edit(CSR, STROBE_SET, "assign strobe_error_set   = execute & strobe_fault & mapped;")],
+        "run": TABLES,
+        "expect": [r"u_csr\.strobe_error_set_by_partial_write"],
+    },
+    {
+        "name": "strobe_error_set_by_every_write",
+        "about": "strobe_error_set by every executed write",
+        "edits": [Edit(CSR, STROBE_SET, "assign strobe_error_set   = execute & cmd_write_q;")],
+        "run": TABLES,
+        "expect": [r"u_csr\.strobe_error_held_otherwise", r"u_csr\.strobe_error_cleared_by_status_write"],
+    },
+    {
+        "name": "strobe_error_clear_stuck_0",
+        "about": "strobe_error_clear stuck at 0",
+        "edits": [Edit(CSR, STROBE_CLEAR, "assign strobe_error_clear = 1'b0;")],
+        "run": TABLES,
+        "expect": [r"u_csr\.strobe_error_cleared_by_status_write"],
+    },
+    {
+        "name": "strobe_error_clear_by_bit_2",
+        "about": "strobe_error_clear from data bit 2 instead of bit 3",
+        "edits": [Edit(CSR, STROBE_CLEAR, "assign strobe_error_clear = status_clear & cmd_wdata_q[2];")],
+        "run": TABLES,
+        "expect": [r"u_csr\.strobe_error_cleared_by_status_write", r"u_csr\.strobe_error_held_otherwise"],
+    },
+    {
+        "name": "strobe_error_no_core_reset",
+        "about": "strobe_error_q not cleared by the core reset",
+        "edits": [Edit(CSR, STROBE_RESET, "if (1'b0) begin\n      strobe_error_q <= 1'b0;")],
+        "run": CORE_RESET,
+        "expect": [r"u_csr\.strobe_error_cleared_by_reset"],
+    },
+    {
+        "name": "strobe_error_ctrl_reset_clears",
+        "about": "strobe_error_q cleared by the control reset too",
+        "edits": [Edit(CSR, STROBE_RESET, "if (reset | ctrl_in_reset) begin\n      strobe_error_q <= 1'b0;")],
+        "run": CTRL_RESET,
+        "expect": [r"u_csr\.strobe_error_held_otherwise"],
+    },
+    {
+        "name": "strobe_error_read_stuck_0",
+        "about": "STATUS bit 3 read as 0",
+        "edits": [Edit(CSR, STROBE_READ, "register_read[3]     = 1'b0;")],
+        "run": TABLES,
+        "expect": [r"u_csr\.strobe_error_read_back"],
+    },
+    {
+        "name": "strobe_error_read_busy_error",
+        "about": "STATUS bit 3 read from busy_error_q",
+        "edits": [Edit(CSR, STROBE_READ, "register_read[3]     = busy_error_q;")],
+        "run": TABLES,
+        "expect": [r"u_csr\.strobe_error_read_back"],
+    },
+    {
+        "name": "strobe_error_read_in_ctrl",
+        "about": "strobe_error_q also read as bit 3 of CTRL",
+        "edits": [Edit(CSR, "register_read[0] = enable_q;",
+                       "register_read[0] = enable_q;\n      register_read[3] = strobe_error_q;")],
+        "run": TABLES,
+        "expect": [r"u_csr\.strobe_error_only_in_status"],
+    },
+]
+
 ASSERTION = re.compile(r"Assertion failed in (\S+?):?\s")
 
 
@@ -262,14 +347,14 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "hand_mutants"))
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="the RTL folder to copy")
     parser.add_argument("--only", nargs="*", help="names of the mutants to run")
-    parser.add_argument("--parallel", type=int, default=3, help="builds at a time, at most 3")
+    parser.add_argument("--parallel", type=int, default=4, help="builds at a time, at most 8")
     parser.add_argument("--jobs", type=int, default=1, help="compile jobs of each build, at most 4")
     parser.add_argument("--period-ns", default="0.8889")
     parser.add_argument("--timeout", type=int, default=120, help="seconds for one bench run")
     args = parser.parse_args()
 
-    if not 1 <= args.parallel <= 3 or not 1 <= args.jobs <= 4 or args.parallel * args.jobs > 4:
-        parser.error("use at most 3 builds at a time, 4 jobs a build and 4 jobs in all")
+    if not 1 <= args.parallel <= 8 or not 1 <= args.jobs <= 4 or args.parallel * args.jobs > 8:
+        parser.error("use at most 8 builds at a time, 4 jobs a build and 8 jobs in all")
     start = time.time()
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
@@ -286,7 +371,7 @@ def main():
         try:
             for edit in case["edits"]:
                 edit.apply(scratch)
-        except ValueError as error:
+        except (ValueError, OSError) as error:
             print(f"{case['name']}: ERROR {error}")
             failed = True
     shutil.rmtree(os.path.join(args.work, "check"), ignore_errors=True)
@@ -326,12 +411,12 @@ def main():
                 results[case["name"]] = judge(case, binary, args)
 
     verdict, detail = results["unmutated"]
-    print(f"{'unmutated':28} {verdict}: {detail}")
+    print(f"{'unmutated':34} {verdict}: {detail}")
     caught = 0
     for case in mutants:
         verdict, detail = results[case["name"]]
         caught += verdict == "CAUGHT"
-        print(f"{case['name']:28} {verdict}: {detail}  [{case['about']}]")
+        print(f"{case['name']:34} {verdict}: {detail}  [{case['about']}; {' '.join(case['run'])}]")
     print(f"{caught} of {len(mutants)} mutants caught, {time.time() - start:.0f} s")
     return 0 if results["unmutated"][0] == "PASS" and caught == len(mutants) else 1
 
