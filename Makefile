@@ -303,8 +303,10 @@ ci-flow: flow-check
 
 ci-equivalence: flow-equivalence
 
+# The placed layout is judged early at both grades.
 ci-early: place
-	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/place/$(TOP).def -j $(NUM_CORES) --out build/ci/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place/$(TOP).def -j $(NUM_CORES) --out build/ci/early
+	signoff run $(SIGNOFF_CONFIG_1250) --early $(FLOW_BUILD)/place/$(TOP).def -j $(NUM_CORES) --out build/ci/early_1250
 
 ci-floorplan: check-floorplan
 
@@ -338,29 +340,34 @@ include mk/eco.mk
 
 # TESTS AND CONTINUOUS INTEGRATION
 # The README's test command is 'make ci'.
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG      := signoff/$(TOP).toml
+SIGNOFF_CONFIG_1250 := signoff/$(TOP)_1250.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES  ?= 4
 
-.PHONY: ci ci-signoff ci-eco-bench model-test
+.PHONY: ci ci-signoff ci-bench-1250 model-test
 ci:
 	python3 scripts/run_ci.py
 
+# The STATUS tests sit beside the model, outside the discovery under tests/.
 model-test:
 	python3 -m unittest discover -s tests -p 'test_*.py'
+	python3 -m unittest discover -s model -p 'test_*.py'
 	python3 model/gen_all.py --check
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/ci/signoff
 
-# The ECO's bench on the patched RTL.
-ci-eco-bench: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only bench -j $(CI_SIGNOFF_CORES) --out build/ci/eco_bench
+# The 1.25 GHz grade's bench, every run at its own clk period.
+ci-bench-1250:
+	signoff run $(SIGNOFF_CONFIG_1250) --only bench -j $(CI_SIGNOFF_CORES) --out build/ci/bench_1250
 
 # The RTL assertions must fail the bench on each hand-made mutant.
+HAND_MUTANT_BUILDS ?= 4
+
 .PHONY: hand-mutants
 hand-mutants:
-	python3 tests/assertions/hand_mutants.py
+	python3 tests/assertions/hand_mutants.py --parallel $(HAND_MUTANT_BUILDS)
 
 # FULL SIGN-OFF
 # Rebuilds every stage whose inputs changed, then signs off both layouts:

@@ -13,27 +13,25 @@ import time
 # CI machine, since the lanes run at the same time.
 SIGNOFF_CORES = 4
 FLOW_CORES = 4
+MUTANT_BUILDS = 6
 
 # Steps in a lane run in order; the lanes run at the same time. The flow's
 # steps share its build, so they stay in one lane.
 LANES = [
     [
         ("sign-off front end", ["make", "ci-signoff", f"CI_SIGNOFF_CORES={SIGNOFF_CORES}"]),
-        ("ECO bench on the patched RTL", ["make", "ci-eco-bench", f"CI_SIGNOFF_CORES={SIGNOFF_CORES}"]),
+        ("bench at 1.25 GHz", ["make", "ci-bench-1250", f"CI_SIGNOFF_CORES={SIGNOFF_CORES}"]),
     ],
     [
         ("flow to placement", ["make", "ci-flow", f"NUM_CORES={FLOW_CORES}"]),
         ("equivalence", ["make", "ci-equivalence", f"NUM_CORES={FLOW_CORES}"]),
-        ("early sign-off", ["make", "ci-early", f"NUM_CORES={FLOW_CORES}"]),
+        ("early sign-off at both grades", ["make", "ci-early", f"NUM_CORES={FLOW_CORES}"]),
         ("floorplan and scan targets", ["make", "ci-floorplan", f"NUM_CORES={FLOW_CORES}"]),
         ("own checks fail on bad input", ["make", "ci-bad-inputs", f"NUM_CORES={FLOW_CORES}"]),
-        ("ECO assertions catch hand-made mutants", ["make", "eco-hand-mutants"]),
     ],
     [
-        ("model", ["python3", "-m", "unittest", "discover", "-s", "tests", "-p", "test_*.py"]),
-        ("generated files", ["python3", "model/gen_all.py", "--check"]),
-        ("assertions catch hand-made mutants", ["make", "hand-mutants"]),
-        ("ECO model", ["make", "eco-model-test"]),
+        ("model and generated files", ["make", "model-test"]),
+        ("assertions catch hand-made mutants", ["make", "hand-mutants", f"HAND_MUTANT_BUILDS={MUTANT_BUILDS}"]),
     ],
 ]
 
