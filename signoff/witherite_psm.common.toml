@@ -96,7 +96,9 @@ reason = "the flops are swapped for scan flops after the floorplan and the sixte
 
 # POWER
 [power]
-workload = "test=workload"
+# The workload is given by its plusargs, since the 1.25 GHz grade's run names
+# carry the period too.
+workload = "+test=workload"
 mode = "func"
 # The window is the run's steady full load, after the tables are loaded over
 # the control port, so that the drop is judged at full-rate power.
