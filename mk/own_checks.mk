@@ -3,7 +3,36 @@
 # by default. OWN_STAGE=place runs them on the placed layout. Include this file
 # after TOP, FLOW_BUILD, ASAP7_DIR and MACRO_LEFS are set, since the rules'
 # prerequisites name them.
-OWN_BUILD     := build/own
+
+# SPEED GRADES
+# One layout is signed off at two grades, and GRADE=1125 or GRADE=1250 picks
+# one. The grade gives the period of clk to every tool that reads the
+# functional constraints and to the bench's power runs, and bounds the
+# full-load power at release 1.1's 10% below 12.354 mW, scaled with the rate
+# at 1.25 GHz (11.12 x 1.25 / 1.125).
+GRADES := 1125 1250
+GRADE  ?= 1125
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), and must be one of $(GRADES))
+endif
+
+GRADE_CONFIG.1125      := signoff/$(TOP).toml
+GRADE_PERIOD_PS.1125   := 888.889
+GRADE_PERIOD_NS.1125   := 0.888889
+GRADE_MAX_FULL_MW.1125 := 11.12
+
+GRADE_CONFIG.1250      := signoff/$(TOP)_1250.toml
+GRADE_PERIOD_PS.1250   := 800
+GRADE_PERIOD_NS.1250   := 0.8
+GRADE_MAX_FULL_MW.1250 := 12.356
+
+OWN_PERIOD_PS   = $(GRADE_PERIOD_PS.$(GRADE))
+OWN_PERIOD_NS   = $(GRADE_PERIOD_NS.$(GRADE))
+OWN_MAX_FULL_MW = $(GRADE_MAX_FULL_MW.$(GRADE))
+OWN_GRADE_ENV   = CLK_PERIOD_PS=$(OWN_PERIOD_PS)
+
+OWN_ROOT      := build/own
+OWN_BUILD     := $(OWN_ROOT)/$(GRADE)
 OWN_STAGE     ?= final
 OWN_DEF       ?= $(FLOW_BUILD)/$(OWN_STAGE)/$(TOP).def
 OWN_FLOORPLAN ?= $(FLOW_BUILD)/scan_insert/$(TOP).def
@@ -29,16 +58,17 @@ OWN_X_CHECK    = python3 scripts/x_check.py --netlist $(OWN_NETLIST) --simulator
 OWN_GATING_VT  = python3 scripts/gating_vt.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) --figures $(OWN_BUILD)/gating_vt.json
 OWN_KEEPOUT    = python3 scripts/keepout_routes.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN) \
                    --figures $(OWN_BUILD)/keepout_routes.json
-OWN_CLOCKS     = python3 scripts/clock_trees.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN) --sdc $(OWN_SDC) \
-                   --work $(OWN_BUILD)/clock_trees --figures $(OWN_BUILD)/clock_trees.json
-OWN_POWER      = python3 scripts/power_ratios.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) --sdc $(OWN_SDC) \
+OWN_CLOCKS     = $(OWN_GRADE_ENV) python3 scripts/clock_trees.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN) \
+                   --sdc $(OWN_SDC) --work $(OWN_BUILD)/clock_trees --figures $(OWN_BUILD)/clock_trees.json
+OWN_POWER      = $(OWN_GRADE_ENV) python3 scripts/power_ratios.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) \
+                   --sdc $(OWN_SDC) --period-ns $(OWN_PERIOD_NS) --max-full $(OWN_MAX_FULL_MW) \
                    --simulator $(OWN_SIMULATOR) --bench $(OWN_BENCH) --instances $(OWN_BUILD)/power/full.instances.tsv \
                    --work $(OWN_BUILD)/power --figures $(OWN_BUILD)/power_ratios.json
 OWN_BREAKDOWN  = python3 scripts/power_breakdown.py --instances $(OWN_BUILD)/power/full.instances.tsv \
                    --netlist $(OWN_NETLIST) --json $(OWN_BUILD)/power_breakdown.json
 
 .PHONY: own-checks own-checks-bad own-scan-flush own-x-check own-gating-vt own-keepout own-clock-trees own-power \
-  own-power-breakdown
+  own-power-breakdown own-port-arcs own-port-arcs-bad
 
 # Every check runs, and the target fails if any of them did.
 own-checks: $(OWN_NETLIST)
@@ -75,6 +105,16 @@ own-power: $(OWN_NETLIST)
 # The breakdown of the last power check's full-load run by unit and kind.
 own-power-breakdown: $(OWN_NETLIST)
 	$(OWN_BREAKDOWN)
+
+# PORT ARCS OF THE HAND-OFF MODELS
+# Each model's symbol and ready arcs against what the grade's period leaves
+# the block past the constraints' output delays and uncertainty.
+OWN_PORT_ARCS = python3 scripts/port_arcs.py $(foreach corner,SS FF,$(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+                  --period-ps $(OWN_PERIOD_PS)
+
+own-port-arcs:
+	mkdir -p $(OWN_BUILD)
+	$(OWN_PORT_ARCS) --json $(OWN_BUILD)/port_arcs.json
 
 $(OWN_BUILD)/netlist/$(OWN_STAGE)/$(TOP).v: $(OWN_DEF)
 	mkdir -p $(dir $@)
@@ -120,19 +160,41 @@ own-checks-bad: $(OWN_NETLIST)
 	$(call own_expect_failure,keepout_routes,python3 scripts/keepout_routes.py --def $(OWN_BAD)/wire_in_keepout.def \
 	  --floorplan $(OWN_FLOORPLAN) --figures $(OWN_BAD)/keepout_routes.json)
 	@echo "the placed layout has no clock tree yet"
-	$(call own_expect_failure,clock_trees,python3 scripts/clock_trees.py --def $(OWN_PLACED_DEF) \
+	$(call own_expect_failure,clock_trees,$(OWN_GRADE_ENV) python3 scripts/clock_trees.py --def $(OWN_PLACED_DEF) \
 	  --floorplan $(OWN_FLOORPLAN) --sdc $(OWN_SDC) --work $(OWN_BAD)/clock_trees --figures $(OWN_BAD)/clock_trees.json)
 	@echo "the full-load run stands in for the idle one"
-	$(call own_expect_failure,power_ratios,python3 scripts/power_ratios.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) \
-	  --sdc $(OWN_SDC) --simulator $(OWN_SIMULATOR) --bench $(OWN_BENCH) --runs idle=+test=workload half=+test=half full=+test=workload \
+	$(call own_expect_failure,power_ratios,$(OWN_GRADE_ENV) python3 scripts/power_ratios.py --def $(OWN_DEF) \
+	  --netlist $(OWN_NETLIST) --sdc $(OWN_SDC) --period-ns $(OWN_PERIOD_NS) --max-full $(OWN_MAX_FULL_MW) \
+	  --simulator $(OWN_SIMULATOR) --bench $(OWN_BENCH) --runs idle=+test=workload half=+test=half full=+test=workload \
 	  --work $(OWN_BAD)/power --figures $(OWN_BAD)/power_ratios.json)
 	python3 tests/own/mutate.py $(OWN_DEF) $(OWN_BAD)/clock_buffers_upsized.def --fault clock-buffers-upsized
 	@echo "the full-load run on a layout whose clock buffers are all BUFx24"
-	$(call own_expect_failure,power_full,python3 scripts/power_ratios.py --def $(OWN_BAD)/clock_buffers_upsized.def \
-	  --netlist $(OWN_NETLIST) --spef $(OWN_BUILD)/power/$(TOP).spef --sdc $(OWN_SDC) --simulator $(OWN_SIMULATOR) \
+	$(call own_expect_failure,power_full,$(OWN_GRADE_ENV) python3 scripts/power_ratios.py \
+	  --def $(OWN_BAD)/clock_buffers_upsized.def --netlist $(OWN_NETLIST) --spef $(OWN_BUILD)/power/$(TOP).spef \
+	  --sdc $(OWN_SDC) --period-ns $(OWN_PERIOD_NS) --max-full $(OWN_MAX_FULL_MW) --simulator $(OWN_SIMULATOR) \
 	  --bench $(OWN_BENCH) --work $(OWN_BAD)/power_full --figures $(OWN_BAD)/power_full.json)
 	@grep -q "^power_full_mw: FAIL" $(OWN_BAD)/power_full.log || (echo "power_full_mw did not fail"; exit 1)
 	python3 tests/own/mutate.py $(OWN_BUILD)/power/full.instances.tsv $(OWN_BAD)/instances_short.tsv --fault table-short
 	$(call own_expect_failure,power_breakdown,python3 scripts/power_breakdown.py \
 	  --instances $(OWN_BAD)/instances_short.tsv --netlist $(OWN_NETLIST))
 	@echo "every own check fails on its bad input"
+
+# A slow model whose symbol bit, or ready, comes 400 ps later must fail its
+# budget at either grade. Each entry is a file name and the port.
+OWN_LATE_PORTS := symbol:sym_data[0] ready:s_axis_tready
+
+own-port-arcs-bad:
+	mkdir -p $(OWN_BAD)
+	@for entry in $(OWN_LATE_PORTS); do \
+	  name=$${entry%%:*}; port=$${entry#*:}; \
+	  python3 tests/own/mutate.py $(HANDOFF_DIR)/$(TOP)_SS.lib $(OWN_BAD)/late_$$name.lib --fault arc-late \
+	    --port "$$port" --late-ps 400 > /dev/null || exit 1; \
+	  if python3 scripts/port_arcs.py SS=$(OWN_BAD)/late_$$name.lib FF=$(HANDOFF_DIR)/$(TOP)_FF.lib \
+	      --period-ps $(OWN_PERIOD_PS) > $(OWN_BAD)/port_arcs_$$name.log 2>&1; then \
+	    cat $(OWN_BAD)/port_arcs_$$name.log; echo "port_arcs passed $$port 400 ps late"; exit 1; \
+	  fi; \
+	  if ! grep -qF "FAIL  SS: $$port " $(OWN_BAD)/port_arcs_$$name.log; then \
+	    cat $(OWN_BAD)/port_arcs_$$name.log; echo "port_arcs failed for another cause than $$port"; exit 1; \
+	  fi; \
+	  echo "port_arcs fails on $$port 400 ps late:"; grep FAIL $(OWN_BAD)/port_arcs_$$name.log; \
+	done

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock-to-output arcs of the symbol port in a hand-off timing model."""
+"""Clock-to-output arcs of the symbol and ready ports in hand-off timing models, against a grade's budgets."""
 
 import argparse
 import json
@@ -42,13 +42,26 @@ def first_arc_delay(body):
     return None
 
 
+# The functional constraints' output delays and setup uncertainty, in ps.
+# What is left of the period is the block's own budget for each port.
+OUTPUT_DELAY_PS = {"sym": 355.0, "s_axis_tready": 400.0}
+SETUP_UNCERTAINTY_PS = 27.0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("models", nargs="+", help="LABEL=PATH of each Liberty model")
     parser.add_argument("--json", help="figures out")
     parser.add_argument("--equal", action="store_true", help="fail unless every model gives the same arcs")
     parser.add_argument("--tolerance", type=float, default=0.0, help="ps by which arcs may differ under --equal")
+    parser.add_argument("--period-ps", type=float,
+                        help="the grade's period of clk; each arc must lie within its budget")
     args = parser.parse_args()
+
+    budgets = {}
+    if args.period_ps:
+        budgets = {port: round(args.period_ps - delay - SETUP_UNCERTAINTY_PS, 3)
+                   for port, delay in OUTPUT_DELAY_PS.items()}
 
     figures = {}
     arcs = {}
@@ -59,19 +72,36 @@ def main():
             print(f"FAIL  {label}: no model at {path}")
             failed = True
             continue
-        data, valid = [], None
+        data, valid, ready = {}, None, None
         for name, body in pin_bodies(read_text(path)):
             if name.startswith("sym_data["):
-                data.append(first_arc_delay(body))
+                data[int(name[9:-1])] = first_arc_delay(body)
             elif name == "sym_valid":
                 valid = first_arc_delay(body)
-        if len(data) != 256 or None in data or valid is None:
-            print(f"FAIL  {label}: {len(data)} sym_data arcs of 256 read, sym_valid {'read' if valid else 'missing'}")
+            elif name == "s_axis_tready":
+                ready = first_arc_delay(body)
+        data = [data.get(bit) for bit in range(256)]
+        if None in data or valid is None or ready is None:
+            print(f"FAIL  {label}: {256 - data.count(None)} sym_data arcs of 256 read, "
+                  f"sym_valid {'read' if valid else 'missing'}, s_axis_tready {'read' if ready else 'missing'}")
             failed = True
             continue
-        figures[label] = {"sym_data_min_ps": min(data), "sym_data_max_ps": max(data), "sym_valid_ps": valid}
+        figures[label] = {"sym_data_min_ps": min(data), "sym_data_max_ps": max(data), "sym_valid_ps": valid,
+                          "s_axis_tready_ps": ready}
         arcs[label] = data + [valid]
-        print(f"{label:24s} sym_data {min(data):6.1f} to {max(data):6.1f} ps, sym_valid {valid:6.1f} ps")
+        print(f"{label:24s} sym_data {min(data):6.1f} to {max(data):6.1f} ps, sym_valid {valid:6.1f} ps, "
+              f"s_axis_tready {ready:6.1f} ps")
+        if budgets:
+            worst = max(range(257), key=lambda index: arcs[label][index])
+            symbol = "sym_valid" if worst == 256 else f"sym_data[{worst}]"
+            for port, delay, budget in ((symbol, arcs[label][worst], budgets["sym"]),
+                                        ("s_axis_tready", ready, budgets["s_axis_tready"])):
+                failed |= delay > budget
+                verdict = "FAIL " if delay > budget else "ok   "
+                print(f"{verdict} {label}: {port} {delay:.1f} ps, budget {budget:.1f} ps "
+                      f"at a period of {args.period_ps:g} ps")
+            figures[label].update({"period_ps": args.period_ps, "sym_budget_ps": budgets["sym"],
+                                   "s_axis_tready_budget_ps": budgets["s_axis_tready"]})
     if args.equal and len(arcs) > 1:
         labels = list(arcs)
         for label in labels[1:]:

@@ -157,6 +157,7 @@ def main():
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--runs", nargs=3, default=RUNS, metavar="LABEL=PLUSARGS",
                         help="the idle, half-duty and full-load runs of the bench")
+    parser.add_argument("--period-ns", type=float, help="the grade's period of clk, given to every run of the bench")
     parser.add_argument("--bench", default="tb/witherite_psm_tb.sv")
     parser.add_argument("--window-end", default="tests/own/power_window_end.sv")
     parser.add_argument("--models", nargs="*", default=["sim/fakeram_256x64.sv", "sim/fakeregfile_128x64.sv"])
@@ -177,6 +178,15 @@ def main():
     def body():
         here = os.path.dirname(os.path.abspath(__file__))
         runs = [run.split("=", 1) for run in args.runs]
+        if args.period_ns:
+            runs = [[label, f"{plusargs} +period_ns={args.period_ns:g}"] for label, plusargs in runs]
+
+        # The constraints take their period from the environment, and must
+        # agree with the bench's.
+        sdc_period = os.environ.get("CLK_PERIOD_PS")
+        if args.period_ns and sdc_period and abs(float(sdc_period) - 1e3 * args.period_ns) > 0.01:
+            raise CheckError(f"the bench runs at {args.period_ns:g} ns and the constraints at {sdc_period} ps")
+
         for path in [args.layout, args.sdc, args.bench, args.window_end, args.simulator] + args.models:
             if not os.path.isfile(path):
                 raise CheckError(f"no file {path}")
@@ -290,7 +300,7 @@ def main():
                      "sign-off's power check takes the typical one")
         figures.write_figures(args.figures, NAME, passed, {
             "def": args.layout, "netlist": netlist_path, "spef": spef or "placement estimate",
-            "corner": "TT", "runs": power,
+            "corner": "TT", "runs": power, "bench_period_ns": args.period_ns, "sdc_clk_period_ps": sdc_period,
             "power_idle_ratio": round(idle_ratio, 4), "power_idle_ratio_max": args.max_idle,
             "power_half_ratio": round(half_ratio, 4), "power_half_ratio_max": args.max_half,
             "power_full_mw": round(full, 4), "power_full_mw_max": args.max_full}, notes)
@@ -305,7 +315,7 @@ def main():
         figures.verdict("power_half_ratio", half_ok, f"{100 * half_ratio:.1f}% of full load "
                         f"(at most {100 * args.max_half:.0f}%)")
         figures.verdict("power_full_mw", full_ok, f"{full:.3f} mW of standard cells at full load "
-                        f"(at most {args.max_full:.2f} mW)")
+                        f"(at most {args.max_full:g} mW)")
         return figures.verdict(NAME, passed, f"idle {100 * idle_ratio:.1f}%, half {100 * half_ratio:.1f}% of "
                                f"{full:.3f} mW at full load")
 

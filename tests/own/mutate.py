@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Plant one fault in a copy of a netlist, a DEF, a power table or an abstract, for the own checks to fail on."""
+"""Plant one fault in a copy of a netlist, DEF, power table, abstract or timing model, for a check to fail on."""
 
 import argparse
 import glob
@@ -9,11 +9,11 @@ import os
 import re
 import sys
 
-NETLIST_FAULTS = ("scan-enable-stuck", "output-floating", "clock-gates-bypassed", "sym-data-unmasked",
-                  "gate-input-low")
+NETLIST_FAULTS = ("scan-enable-stuck", "output-floating", "clock-gates-bypassed", "sym-data-unmasked")
 DEF_FAULTS = ("wire-in-keepout", "all-slvt", "clock-buffers-upsized")
 TABLE_FAULTS = ("table-short",)
 LEF_FAULTS = ("pin-moved", "obstruction-cut")
+LIBERTY_FAULTS = ("arc-late",)
 
 
 def scan_enable_stuck(text):
@@ -240,16 +240,6 @@ def sym_data_unmasked(text, lib_dir):
     return mutated
 
 
-def gate_input_low(text, pin):
-    """One input pin of one instance, INSTANCE/PIN, tied low in place of its net."""
-    instance, _, name = pin.rpartition("/")
-    match = re.search(r"(\s\\?" + re.escape(instance) + r"\s*\((?:[^;]*?))\.\s*" + re.escape(name) + r"\s*\(([^()]*)\)",
-                      text, re.S)
-    if not match:
-        raise SystemExit(f"no pin {pin} in the netlist")
-    return text[:match.start(2)] + "1'b0" + text[match.end(2):]
-
-
 def clock_buffers_upsized(text):
     """Every buffer of the clock trees is swapped for the largest SLVT buffer."""
     text, count = re.subn(r"^(\s*-\s+clkbuf_\S+\s+)BUF\w+", r"\1BUFx24_ASAP7_75t_SL", text, flags=re.M)
@@ -293,6 +283,28 @@ def obstruction_cut(text):
     return text[:obs.end()] + cut
 
 
+def arc_late(text, port, late):
+    """Every clock-to-output delay of one output pin of a timing model grows by LATE ps."""
+    match = re.search(r'\bpin\s*\(\s*"?' + re.escape(port) + r'"?\s*\)\s*\{', text)
+    if not match:
+        raise SystemExit(f"no pin {port} in the timing model")
+    depth, end = 1, match.end()
+    while depth and end < len(text):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        end += 1
+    body = text[match.end():end]
+
+    def later(table):
+        numbers = re.sub(r"-?\d+(?:\.\d+)?", lambda value: f"{float(value.group(0)) + late:.2f}", table.group(2))
+        return table.group(1) + numbers
+
+    body, count = re.subn(r"(\bcell_(?:rise|fall)\s*\([^)]*\)\s*\{\s*values\s*\()([^;]*)", later, body)
+    if not count:
+        raise SystemExit(f"pin {port} has no clock-to-output arc")
+    print(f"{count} delay tables of {port} made {late:g} ps later")
+    return text[:match.end()] + body + text[end:]
+
+
 def all_slvt(text):
     """Every standard cell is swapped for its SLVT twin."""
     text, count = re.subn(r"\b(\w+_ASAP7_75t_)(?:R|L)(?=\s)", r"\1SL", text)
@@ -329,9 +341,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("--fault", required=True, choices=NETLIST_FAULTS + DEF_FAULTS + TABLE_FAULTS + LEF_FAULTS)
-    parser.add_argument("--port", default="s_axil_bvalid", help="for output-floating")
-    parser.add_argument("--pin", default="spare_g15_nor1/A", help="for gate-input-low")
+    parser.add_argument("--fault", required=True,
+                        choices=NETLIST_FAULTS + DEF_FAULTS + TABLE_FAULTS + LEF_FAULTS + LIBERTY_FAULTS)
+    parser.add_argument("--port", default="s_axil_bvalid", help="for output-floating and arc-late")
+    parser.add_argument("--late-ps", type=float, default=200.0, help="for arc-late")
     parser.add_argument("--keepout-share", type=float, default=0.40)
     parser.add_argument("--keepout-size", type=float, default=24.0)
     parser.add_argument("--layer", default="M3")
@@ -350,8 +363,6 @@ def main():
         text = clock_gates_bypassed(text)
     elif args.fault == "sym-data-unmasked":
         text = sym_data_unmasked(text, args.lib_dir)
-    elif args.fault == "gate-input-low":
-        text = gate_input_low(text, args.pin)
     elif args.fault == "all-slvt":
         text = all_slvt(text)
     elif args.fault == "clock-buffers-upsized":
@@ -362,6 +373,8 @@ def main():
         text = pin_moved(text)
     elif args.fault == "obstruction-cut":
         text = obstruction_cut(text)
+    elif args.fault == "arc-late":
+        text = arc_late(text, args.port, args.late_ps)
     else:
         text = wire_in_keepout(text, args.keepout_share, args.keepout_size, args.layer)
     with open(args.target, "w") as handle:
