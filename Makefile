@@ -336,7 +336,6 @@ flow-picture: place
 
 # OWN SIGN-OFF CHECKS
 include mk/own_checks.mk
-include mk/eco.mk
 
 # TESTS AND CONTINUOUS INTEGRATION
 # The README's test command is 'make ci'.
@@ -370,48 +369,94 @@ hand-mutants:
 	python3 tests/assertions/hand_mutants.py --parallel $(HAND_MUTANT_BUILDS)
 
 # FULL SIGN-OFF
-# Rebuilds every stage whose inputs changed, then signs off both layouts:
-# release 1.3's, which the frozen design still builds, and the metal-only ECO
-# on it. Each gets the sign-off command and the project's own checks. Their
-# failures are the open items in signoff/pending.
-.PHONY: signoff signoff-run
-signoff: final eco-final eco-synth
-	$(MAKE) signoff-run
-	$(MAKE) own-checks
-	$(MAKE) own-checks-bad
-	$(MAKE) check-floorplan-final
-	$(MAKE) eco-signoff
+# Builds the layout once and signs it off at both grades, each with the
+# sign-off command, the own checks and their bad inputs at that grade. Every
+# step runs even when an earlier one fails, so that the 1.125 GHz grade is
+# judged in full whatever the 1.25 GHz grade does, and the target fails at
+# the end if any step did. Their failures are the open items in
+# signoff/pending.
+SIGNOFF_STEPS := signoff-run own-checks own-checks-bad
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+.PHONY: signoff signoff-run
+signoff: final grade-design-check
+	@failed=""; \
+	for grade in $(GRADES); do \
+	  for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step GRADE=$$grade || failed="$$failed $$step/$$grade"; \
+	  done; \
+	done; \
+	$(MAKE) --no-print-directory check-floorplan-final || failed="$$failed check-floorplan-final"; \
+	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
+	echo "every sign-off step passed at both grades"
+
+# SIGNOFF_FLAGS=--record renews the grade's rows of runs/signoff.csv, which
+# the configuration's name keys.
 SIGNOFF_FLAGS ?=
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	signoff run $(GRADE_CONFIG.$(GRADE)) $(SIGNOFF_FLAGS)
+
+# DESIGN FILE OF THE 1.25 GHZ GRADE
+# design.json with the grade's clocks, and its period given to every run of
+# the bench. make grade-design writes it, and every sign-off first checks
+# that it still follows design.json.
+GRADE_DESIGN := designs/$(TOP)_1250.json
+GRADE_DESIGN_WRITE = python3 scripts/grade_design.py design.json $(GRADE_DESIGN) --period-ns $(GRADE_PERIOD_NS.1250)
+
+.PHONY: grade-design grade-design-check grade-design-check-bad
+grade-design:
+	$(GRADE_DESIGN_WRITE)
+
+grade-design-check:
+	$(GRADE_DESIGN_WRITE) --check
+
+# A design.json with one more run of the bench must fail the comparison.
+grade-design-check-bad:
+	mkdir -p build/grades/bad
+	python3 -c 'import json; d = json.load(open("design.json")); d["bench"]["plusargs"].append("+test=drain +seed=2"); \
+	  open("build/grades/bad/design.json", "w").write(json.dumps(d, indent=2) + "\n")'
+	@if python3 scripts/grade_design.py build/grades/bad/design.json $(GRADE_DESIGN) --period-ns $(GRADE_PERIOD_NS.1250) \
+	    --check > build/grades/bad/design.log; then \
+	  cat build/grades/bad/design.log; echo "grade_design passed a design file behind design.json"; exit 1; \
+	fi
+	@echo "grade_design fails on a design file behind design.json:"; cat build/grades/bad/design.log
 
 # HAND-OFF VIEWS
 # The final block as a top takes it in: GDS, LEF abstract, netlist, SPEF and
-# Liberty at SS and FF, and the SDC of each mode. Each corner's views come
-# from a session with that corner's libraries alone.
-HANDOFF_FLOW    := $(ECO_FLOW)
-HANDOFF_DIR     := build/handoff
+# Liberty at SS and FF, the SDC of each mode at each grade, and the
+# standard-cell power of each grade from its own checks. Each corner's views
+# come from a session with that corner's libraries alone.
+HANDOFF_FLOW    ?= $(FLOW_BUILD)
+HANDOFF_DIR     ?= build/handoff
 HANDOFF_CORNERS := SS FF
+
+# The Liberty models are timed at the 1.25 GHz grade's period. Their port
+# arcs do not depend on it, so they serve both grades.
+HANDOFF_PERIOD_PS = $(GRADE_PERIOD_PS.1250)
+HANDOFF_MODES = $(foreach grade,$(GRADES),func_$(grade) $(GRADE_PERIOD_PS.$(grade)) $(abspath $(FLOW_SDC))) \
+  shift $(HANDOFF_PERIOD_PS) $(abspath $(SHIFT_SDC))
+
 CORNER_LIBS = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
   $(firstword $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*.lib*))))) $(MACRO_LIBS)
 CHECK_HANDOFF = python3 flow/check_handoff.py --def $(HANDOFF_FLOW)/final/$(TOP).def --lefs $(PICTURE_LEFS) \
-  --libs $(call CORNER_LIBS,SS) --corners $(HANDOFF_CORNERS)
+  --libs $(call CORNER_LIBS,SS) --corners $(HANDOFF_CORNERS) --modes $(foreach grade,$(GRADES),func_$(grade)) shift \
+  --periods $(foreach grade,$(GRADES),func_$(grade)=$(GRADE_PERIOD_PS.$(grade))) \
+  --power $(foreach grade,$(GRADES),$(GRADE_PERIOD_PS.$(grade)))
 
 define handoff_corner
 	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(call CORNER_LIBS,$(1))" HANDOFF_ODB=$(abspath $(HANDOFF_FLOW)/final/$(TOP).odb) \
 	  HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/work/views.sdc) HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_$(1).spef) \
-	  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_MODES="func $(abspath $(FLOW_SDC)) shift $(abspath $(SHIFT_SDC))" \
+	  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_MODES="$(HANDOFF_MODES)" CLK_PERIOD_PS=$(HANDOFF_PERIOD_PS) \
 	  $(PNR_EXE) -threads $(NUM_CORES) -exit flow/handoff.tcl > $(HANDOFF_DIR)/work/$(1).log 2>&1 \
 	  || (tail -5 $(HANDOFF_DIR)/work/$(1).log; exit 1)
 
 endef
 
 .PHONY: handoff handoff-check handoff-check-bad
-handoff: eco-final
+handoff: final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
+	python3 scripts/power_notes.py $(foreach grade,$(GRADES),$(grade)=$(OWN_ROOT)/$(grade)/power_ratios.json) \
+	  --def $(HANDOFF_FLOW)/final/$(TOP).def --out $(HANDOFF_DIR)/power.rst
 	cp $(HANDOFF_FLOW)/final/$(TOP).gds $(HANDOFF_FLOW)/final/$(TOP).v $(HANDOFF_DIR)/
 	HANDOFF_LEFS="$(PICTURE_LEFS)" HANDOFF_DEF=$(HANDOFF_FLOW)/final/$(TOP).def HANDOFF_SPEF=$(HANDOFF_DIR)/work/$(TOP).spef \
 	  PLATFORM_DIR=$(ASAP7_DIR) RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
@@ -421,22 +466,32 @@ handoff: eco-final
 	sed '/set_driving_cell/d' $(FLOW_SDC) > $(HANDOFF_DIR)/work/views.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(corner)))
 	$(MAKE) --no-print-directory handoff-check
+	for grade in $(GRADES); do $(MAKE) --no-print-directory own-port-arcs GRADE=$$grade || exit 1; done
 
 handoff-check:
 	$(CHECK_HANDOFF) --dir $(HANDOFF_DIR)
 
 # The check must fail on a fast model written with the slow libraries loaded,
-# and on an abstract that lacks a pin.
-HANDOFF_BAD = $(HANDOFF_DIR)/work/bad
+# an abstract that lacks a pin, the faster grade's constraints at the slower
+# grade's period and power notes without the faster grade. The port arcs of
+# each grade must fail on a late model.
+HANDOFF_BAD    = $(HANDOFF_DIR)/work/bad
+HANDOFF_FAULTS := slow_model missing_pin period_swapped power_row_missing
+
 handoff-check-bad:
-	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/slow_model $(HANDOFF_BAD)/missing_pin
-	cp -l $(HANDOFF_DIR)/$(TOP)* $(HANDOFF_BAD)/slow_model/
+	rm -rf $(HANDOFF_BAD)
+	for fault in $(HANDOFF_FAULTS); do \
+	  mkdir -p $(HANDOFF_BAD)/$$fault && cp -l $(HANDOFF_DIR)/$(TOP)* $(HANDOFF_DIR)/power.rst $(HANDOFF_BAD)/$$fault/ || exit 1; \
+	done
 	rm $(HANDOFF_BAD)/slow_model/$(TOP)_FF.lib
 	sed 's/$(TOP)_SS/$(TOP)_FF/' $(HANDOFF_DIR)/$(TOP)_SS.lib > $(HANDOFF_BAD)/slow_model/$(TOP)_FF.lib
-	cp -l $(HANDOFF_DIR)/$(TOP)* $(HANDOFF_BAD)/missing_pin/
 	rm $(HANDOFF_BAD)/missing_pin/$(TOP).lef
 	sed '/PIN scan_out\[15\]/,/END scan_out\[15\]/d' $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_BAD)/missing_pin/$(TOP).lef
-	@for fault in slow_model missing_pin; do \
+	rm $(HANDOFF_BAD)/period_swapped/$(TOP)_func_1250.sdc
+	cp $(HANDOFF_DIR)/$(TOP)_func_1125.sdc $(HANDOFF_BAD)/period_swapped/$(TOP)_func_1250.sdc
+	rm $(HANDOFF_BAD)/power_row_missing/power.rst
+	grep -v "^1.25 GHz" $(HANDOFF_DIR)/power.rst > $(HANDOFF_BAD)/power_row_missing/power.rst
+	@for fault in $(HANDOFF_FAULTS); do \
 	  if $(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/$$fault > $(HANDOFF_BAD)/$$fault.log 2>&1; then \
 	    cat $(HANDOFF_BAD)/$$fault.log; echo "check_handoff passed the fault $$fault"; exit 1; \
 	  fi; \
@@ -445,15 +500,19 @@ handoff-check-bad:
 	  fi; \
 	  echo "check_handoff fails on $$fault:"; grep FAIL $(HANDOFF_BAD)/$$fault.log; \
 	done
+	for grade in $(GRADES); do $(MAKE) --no-print-directory own-port-arcs-bad GRADE=$$grade || exit 1; done
 
 # ABSTRACT AGAINST AN EARLIER RELEASE
 # A chip top that placed an earlier release must take this release's abstract
 # without change: same outline, pins and pin shapes, and every obstruction of
 # the earlier one kept. The earlier release is named by its commit (1.0 is
-# c563a13, 1.1 is 5ff7e0b, 1.2 is b28ea08, 1.3 is 47fc1cc), since a clone need not hold tags,
-# and its abstract is built from that commit in a folder of its own, once;
-# this release's comes from make handoff.
-ABSTRACT_REF     ?= 47fc1cc
+# c563a13, 1.1 is 5ff7e0b, 1.2 is b28ea08, 1.3 is 47fc1cc, 1.4 is af74f91),
+# since a clone need not hold tags, and its abstract is built from that
+# commit in a folder of its own, once; this release's comes from make
+# handoff. Release 1.4's hand-off is that of its metal-only change. The
+# reference is built at its own period, so this release's CLK_PERIOD_PS is
+# kept from it.
+ABSTRACT_REF     ?= af74f91
 ABSTRACT_REF_DIR  = build/ref/$(ABSTRACT_REF)
 ABSTRACT_REF_LEF  = $(ABSTRACT_REF_DIR)/build/handoff/$(TOP).lef
 .PHONY: compare-abstract compare-abstract-bad
@@ -461,7 +520,7 @@ $(ABSTRACT_REF_LEF):
 	@git cat-file -e $(ABSTRACT_REF)^{commit} 2>/dev/null || (echo "no commit $(ABSTRACT_REF) in this clone"; exit 1)
 	rm -rf $(ABSTRACT_REF_DIR) && mkdir -p $(ABSTRACT_REF_DIR)
 	git archive $(ABSTRACT_REF) | tar -x -C $(ABSTRACT_REF_DIR)
-	$(MAKE) -C $(ABSTRACT_REF_DIR) handoff NUM_CORES=$(NUM_CORES) > $(ABSTRACT_REF_DIR).log 2>&1 \
+	env -u CLK_PERIOD_PS $(MAKE) -C $(ABSTRACT_REF_DIR) handoff NUM_CORES=$(NUM_CORES) > $(ABSTRACT_REF_DIR).log 2>&1 \
 	  || (tail -20 $(ABSTRACT_REF_DIR).log; exit 1)
 
 compare-abstract: $(ABSTRACT_REF_LEF)
@@ -487,14 +546,12 @@ compare-abstract-bad: $(ABSTRACT_REF_LEF)
 
 # SPARE CELLS OF THE FINAL BLOCK
 # The map for whoever makes the next metal-only change is generated from the
-# ECO's layout, with the cells in use marked, into the integration note's
-# folder and committed with it. The figures give cells,
-# area, flops, gating, power and chains with and without the spares, from
-# the last own checks.
+# final layout into the integration note's folder and committed with it. The
+# figures give cells, area, flops, gating, power and chains with and without
+# the spares, from the last own checks of the grade.
 .PHONY: spare-map spare-figures
-spare-map: eco-final
-	python3 scripts/spare_map.py $(ECO_FLOW)/final/$(TOP).def --lef-dir $(LEF_DIR) --out doc/spare_map.rst \
-	  --used-spares $(ECO_CHANGE)
+spare-map: final
+	python3 scripts/spare_map.py $(FLOW_BUILD)/final/$(TOP).def --lef-dir $(LEF_DIR) --out doc/spare_map.rst
 
 spare-figures: final
 	python3 scripts/spare_figures.py --def $(FLOW_BUILD)/final/$(TOP).def --instances $(OWN_BUILD)/power/full.instances.tsv \

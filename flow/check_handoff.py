@@ -75,6 +75,10 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--libs", nargs="+", required=True, help="slow-corner Liberty of the cells and macros")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--periods", nargs="*", default=[], metavar="MODE=PS",
+                        help="the period of clk that each mode's constraints must give")
+    parser.add_argument("--power", nargs="*", default=[], metavar="PERIOD_PS",
+                        help="the periods of the grades whose row the power notes must hold")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--log", default=None, help="log of the read-back session")
     parser.add_argument("--timeout", type=int, default=900)
@@ -88,6 +92,8 @@ def main():
         files[f"spef_{corner}"] = view(f"_{corner}.spef")
     for mode in args.modes:
         files[f"sdc_{mode}"] = view(f"_{mode}.sdc")
+    if args.power:
+        files["power"] = os.path.join(args.dir, "power.rst")
 
     failures = []
     results = []
@@ -198,6 +204,28 @@ def main():
             failures.append(f"{name}: no clock")
         else:
             results.append(f"{name}: read on the netlist without a message, {clocks} clocks")
+    periods = dict(entry.split("=", 1) for entry in args.periods)
+    for mode, period in periods.items():
+        name = f"sdc_{mode}"
+        text = read_text(files[name]) if name in files else ""
+        found = dict(re.findall(r"^create_clock -name (\S+) -period ([\d.]+)", text, re.M))
+        expected = {"clk": float(period), "ctrl_clk": 2 * float(period)}
+        wrong = [f"{clock} {found.get(clock, 'missing')}" for clock, value in expected.items()
+                 if clock not in found or abs(float(found[clock]) - value) > 0.01]
+        if wrong:
+            failures.append(f"{name}: periods {', '.join(wrong)}, not {period} and {2 * float(period):g} ps")
+        else:
+            results.append(f"{name}: clk at {period} ps and ctrl_clk at {2 * float(period):g} ps")
+
+    # POWER NOTES
+    if args.power:
+        rows = re.findall(r"^[\d.]+ GHz\s+([\d.]+) ps\s+[\d.]+\s+[\d.]+\s+[\d.]+\s+\w+\s*$",
+                          read_text(files["power"]), re.M)
+        missing = [period for period in args.power if f"{float(period):g}" not in rows]
+        if missing:
+            failures.append(f"power: no row for the grade at {' and '.join(missing)} ps in {files['power']}")
+        else:
+            results.append(f"power: full load, idle and half duty of {len(rows)} grades")
 
     # LAYOUT
     try:

@@ -25,10 +25,14 @@ if { $corner == "SS" } {
   # the chip top routes no signal over it and the abstract does not change
   # with the block's own wiring from one release to the next.
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/${name}.lef
-  foreach {mode sdc} $::env(HANDOFF_MODES) {
-    set_mode $mode
+
+  # Each view names a mode at one grade, whose period the functional
+  # constraints read from the environment.
+  foreach {view period sdc} $::env(HANDOFF_MODES) {
+    set ::env(CLK_PERIOD_PS) $period
+    set_mode $view
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $::env(HANDOFF_DIR)/${name}_${mode}.sdc
+    write_sdc -no_timestamp $::env(HANDOFF_DIR)/${name}_${view}.sdc
   }
 }
