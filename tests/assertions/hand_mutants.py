@@ -20,6 +20,11 @@ TABLES = ["+test=tables"]
 CORE_RESET = ["+test=core_reset", "+seed=1"]
 CTRL_RESET = ["+test=ctrl_reset", "+seed=1"]
 
+# The released bench never takes a partial or clearing write into a reset, so
+# the mutants of that case run a directed bench of their own.
+RESETS_BENCH = {"top": "strobe_error_resets_tb", "files": ["tests/assertions/strobe_error_resets_tb.sv"]}
+RESETS = ["+test=strobe_error_resets"]
+
 
 class Edit:
     """Replace text that must occur exactly once in one RTL file."""
@@ -255,6 +260,30 @@ MUTANTS += [
         "run": TABLES,
         "expect": [r"u_csr\.strobe_error_only_in_status"],
     },
+    {
+        "name": "strobe_error_set_off_in_ctrl_reset",
+        "about": "strobe_error_set held off while the core sees the control reset",
+        "edits": [Edit(CSR, STROBE_SET, "assign strobe_error_set   = execute & strobe_fault & ~ctrl_in_reset;")],
+        "bench": RESETS_BENCH,
+        "run": RESETS,
+        "expect": [r"u_csr\.strobe_error_set_by_partial_write"],
+    },
+    {
+        "name": "strobe_error_clear_off_in_ctrl_reset",
+        "about": "strobe_error_clear held off while the core sees the control reset",
+        "edits": [Edit(CSR, STROBE_CLEAR, "assign strobe_error_clear = status_clear & cmd_wdata_q[3] & ~ctrl_in_reset;")],
+        "bench": RESETS_BENCH,
+        "run": RESETS,
+        "expect": [r"u_csr\.strobe_error_cleared_by_status_write"],
+    },
+    {
+        "name": "strobe_error_set_port_closed",
+        "about": "strobe_error_set without port_open, by a partial write that reaches a closed port",
+        "edits": [Edit(CSR, STROBE_SET, "assign strobe_error_set   = cmd_valid_q & (cmd_tag_q != '0) & strobe_fault;")],
+        "bench": RESETS_BENCH,
+        "run": RESETS,
+        "expect": [r"u_csr\.strobe_error_held_otherwise"],
+    },
 ]
 
 ASSERTION = re.compile(r"Assertion failed in (\S+?):?\s")
@@ -283,12 +312,13 @@ def build(case, design, args, models):
 
     sources = [os.path.join(rtl, os.path.basename(path)) for path in design["files"]]
     macros = [os.path.join(ROOT, "sim", name + ".sv") for name in design["macros"]]
-    bench = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
+    top = case.get("bench", design["bench"])["top"]
+    bench = [os.path.join(ROOT, path) for path in case.get("bench", design["bench"])["files"]]
     obj = os.path.join(work, "obj")
     verilate = ["verilator", "--timing", "--timescale", design["bench"]["timescale"], "-Wno-fatal", "-Wno-lint",
                 "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
                 "-DUNIT_DELAY=", "--Mdir", obj, "--cc", "--main", "--exe", "--prefix", "Vbench",
-                "--top-module", design["bench"]["top"], "-o", "bench", "--x-initial", "unique", "--x-assign", "unique",
+                "--top-module", top, "-o", "bench", "--x-initial", "unique", "--x-assign", "unique",
                 "--output-groups", "4", "--output-split-cfuncs", "1000",
                 "-I" + os.path.join(ROOT, "tb"), "-I" + rtl, "-I" + ROOT]
     for model in models:
@@ -383,15 +413,23 @@ def main():
     except FileNotFoundError as error:
         print(f"ERROR {error}")
         return 1
-    base = {"name": "unmutated", "edits": []}
-    base_runs = []
+    # One unmutated copy for each bench, run as each of its mutants is.
+    bases = []
     for case in mutants:
-        if case["run"] not in base_runs:
-            base_runs.append(case["run"])
+        bench = case.get("bench")
+        base = next((base for base in bases if base.get("bench") is bench), None)
+        if base is None:
+            name = "unmutated" if bench is None else "unmutated_" + bench["top"]
+            base = {"name": name, "edits": [], "runs": []}
+            if bench is not None:
+                base["bench"] = bench
+            bases.append(base)
+        if case["run"] not in base["runs"]:
+            base["runs"].append(case["run"])
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.parallel) as pool:
-        builds = {pool.submit(build, case, design, args, models): case for case in [base] + mutants}
+        builds = {pool.submit(build, case, design, args, models): case for case in bases + mutants}
         for future in concurrent.futures.as_completed(builds):
             case = builds[future]
             try:
@@ -399,26 +437,28 @@ def main():
             except (RuntimeError, OSError) as error:
                 results[case["name"]] = ("ERROR", str(error))
                 continue
-            if case is base:
+            if any(case is base for base in bases):
                 notes = []
-                for plusargs in base_runs:
-                    text, passed, code, log = run(base, binary, plusargs, args)
+                for plusargs in case["runs"]:
+                    text, passed, code, log = run(case, binary, plusargs, args)
                     if not passed:
                         notes.append(f"{' '.join(plusargs)} failed (exit {code}, see {log})")
-                results["unmutated"] = ("FAIL", "; ".join(notes)) if notes else (
-                    "PASS", "BENCH PASS in " + ", ".join(" ".join(plusargs) for plusargs in base_runs))
+                results[case["name"]] = ("FAIL", "; ".join(notes)) if notes else (
+                    "PASS", "BENCH PASS in " + ", ".join(" ".join(plusargs) for plusargs in case["runs"]))
             else:
                 results[case["name"]] = judge(case, binary, args)
 
-    verdict, detail = results["unmutated"]
-    print(f"{'unmutated':34} {verdict}: {detail}")
+    for base in bases:
+        verdict, detail = results[base["name"]]
+        print(f"{base['name']:36} {verdict}: {detail}")
     caught = 0
     for case in mutants:
         verdict, detail = results[case["name"]]
         caught += verdict == "CAUGHT"
-        print(f"{case['name']:34} {verdict}: {detail}  [{case['about']}; {' '.join(case['run'])}]")
+        print(f"{case['name']:36} {verdict}: {detail}  [{case['about']}; {' '.join(case['run'])}]")
     print(f"{caught} of {len(mutants)} mutants caught, {time.time() - start:.0f} s")
-    return 0 if results["unmutated"][0] == "PASS" and caught == len(mutants) else 1
+    passed = all(results[base["name"]][0] == "PASS" for base in bases)
+    return 0 if passed and caught == len(mutants) else 1
 
 
 if __name__ == "__main__":
