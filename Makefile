@@ -238,6 +238,31 @@ budgets: final
 	python3 scripts/path_groups.py $(BUDGET_DIR)/worst_paths.csv --out $(BUDGET_DIR)/path_groups.csv
 	cat $(BUDGET_DIR)/budgets.csv
 
+# SRAM POWER IN THE DROP ANALYSIS
+# The faster grade's IR run must give each SRAM at least its full-rate power
+# at 1.25 GHz (2.0 mW for a 256x64, 2.67 mW for a 128x64). It reads that
+# grade's sign-off output, so it runs after it.
+MACRO_POWER_SIGNOFF ?= build/signoff/witherite_psm-1250
+MACRO_POWER_BAD      = build/own/bad/macro_power
+.PHONY: macro-power macro-power-bad
+macro-power:
+	mkdir -p build/own/1250
+	python3 scripts/macro_power.py $(MACRO_POWER_SIGNOFF) --figures build/own/1250/macro_power.json
+
+# The same run with one matcher SRAM's power cut to 1.5 mW must fail.
+macro-power-bad:
+	rm -rf $(MACRO_POWER_BAD) && mkdir -p $(MACRO_POWER_BAD)/power $(MACRO_POWER_BAD)/ir
+	cp $(MACRO_POWER_SIGNOFF)/power/instances.tsv $(MACRO_POWER_BAD)/power/
+	sed -E 's/("g_matcher\\\[0\\\]\.u_matcher\.u_ram\.u_macro" )"[^"]*"/\1"0.0015"/' \
+	  $(MACRO_POWER_SIGNOFF)/ir/VDD.tcl > $(MACRO_POWER_BAD)/ir/VDD.tcl
+	@if python3 scripts/macro_power.py $(MACRO_POWER_BAD) > $(MACRO_POWER_BAD).log 2>&1; then \
+	  cat $(MACRO_POWER_BAD).log; echo "macro_power passed a bad input"; exit 1; \
+	fi; \
+	if grep -q "could not run" $(MACRO_POWER_BAD).log; then \
+	  cat $(MACRO_POWER_BAD).log; echo "macro_power could not run on its bad input"; exit 1; \
+	fi; \
+	echo "macro_power fails on its bad input:"; grep "FAIL" $(MACRO_POWER_BAD).log
+
 # CHECKS OF THE PLACED DESIGN
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # unconnected supplies each fail the flow.
