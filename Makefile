@@ -411,6 +411,8 @@ signoff: final grade-design-check
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan-final || failed="$$failed check-floorplan-final"; \
+	$(MAKE) --no-print-directory macro-power || failed="$$failed macro-power"; \
+	$(MAKE) --no-print-directory macro-power-bad || failed="$$failed macro-power-bad"; \
 	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed at both grades"
 
