@@ -19,23 +19,3 @@ witherite_psm,synth_cells,18090
 witherite_psm,throughput_ratio,1
 witherite_psm,timed_endpoints,25049
 witherite_psm,wire_length_um,178551
-witherite_psm-eco,bench_frame_latency_cycles,13
-witherite_psm-eco,bench_lanes,32
-witherite_psm-eco,bench_power_window_end_ns,39451.6
-witherite_psm-eco,bench_power_window_start_ns,37111.8
-witherite_psm-eco,bench_throughput_gdps,36
-witherite_psm-eco,cell_area_um2,3852.72
-witherite_psm-eco,core_area_um2,12504.7
-witherite_psm-eco,die_area_um2,12995.5
-witherite_psm-eco,excepted_endpoints,30
-witherite_psm-eco,exceptions,4
-witherite_psm-eco,hold_slack_ns,0.010264
-witherite_psm-eco,max_delays_ns,1.77778
-witherite_psm-eco,period_ns,0.888889
-witherite_psm-eco,power_mw,44.914
-witherite_psm-eco,setup_slack_ns,0.073594
-witherite_psm-eco,std_cell_power_mw,10.5426
-witherite_psm-eco,synth_cells,18050
-witherite_psm-eco,throughput_ratio,1
-witherite_psm-eco,timed_endpoints,25051
-witherite_psm-eco,wire_length_um,178746
