@@ -8,7 +8,6 @@ import re
 import sys
 
 VIOLATION = re.compile(r"^violation type: (.+)$")
-SOURCES = re.compile(r"^srcs: (.*)$")
 LAYER = re.compile(r"bbox = .* on Layer (\S+)")
 
 
@@ -16,8 +15,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="the router's violation report of the last iteration")
     parser.add_argument("--log", required=True, help="the routing log, which must show the route's end")
-    parser.add_argument("--held", nargs="*", default=[],
-                        help="nets held as special wiring: a violation among these alone is listed, not counted")
     args = parser.parse_args()
 
     for path in (args.report, args.log):
@@ -31,34 +28,21 @@ def main():
             return 1
 
     counts = collections.Counter()
-    held = collections.Counter()
     kind = None
-    sources = []
     with open(args.report, errors="replace") as handle:
         for line in handle:
             match = VIOLATION.match(line.strip())
             if match:
                 kind = match.group(1)
-                sources = []
-                continue
-            match = SOURCES.match(line.strip())
-            if match and kind:
-                sources = match.group(1).split()
                 continue
             match = LAYER.search(line)
             if match and kind:
-                nets = [source[len("net:"):] for source in sources if source.startswith("net:")]
-                if args.held and nets and len(nets) == len(sources) and all(net in args.held for net in nets):
-                    held[(kind, match.group(1), " ".join(nets))] += 1
-                else:
-                    counts[(kind, match.group(1))] += 1
+                counts[(kind, match.group(1))] += 1
                 kind = None
     if kind:
         print(f"check_route: FAIL {args.report} ends inside a violation")
         return 1
 
-    for (kind, layer, nets), count in sorted(held.items()):
-        print(f"check_route: {count} {kind} on {layer} among held wiring of {nets}, not counted")
     total = sum(counts.values())
     if total:
         listed = ", ".join(f"{count} {kind} on {layer}" for (kind, layer), count in counts.most_common(6))
