@@ -224,14 +224,15 @@ flow-clean:
 	  $(FLOW_BUILD)/place $(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/eco $(FLOW_BUILD)/final $(FLOW_BUILD)/timing.csv
 
 # BUDGETS OF THE FINAL BLOCK
-# Setup at the slow corner on the final parasitics, at the period that
-# CLK_PERIOD_PS gives: every endpoint within 200 ps of failing, grouped by
-# unit, and the payload port's clock gates and ready.
-BUDGET_DIR = $(FLOW_BUILD)/final/budgets_$(CLK_PERIOD_PS)
+# Setup at the slow corner on the final parasitics, at the period of the
+# grade that GRADE names: every endpoint within 200 ps of failing, grouped by
+# unit, and the payload port's clock gates and ready. The grade's period goes
+# to this script alone, so that the layout keeps its own.
+BUDGET_DIR = $(FLOW_BUILD)/final/budgets_$(GRADE)
 .PHONY: budgets
 budgets: final
 	rm -rf $(BUDGET_DIR) && mkdir -p $(BUDGET_DIR)
-	BUDGET_ODB=$(abspath $(FLOW_BUILD)/final/$(TOP).odb) BUDGET_LIBS="$(call CORNER_LIBS,SS)" \
+	$(OWN_GRADE_ENV) BUDGET_ODB=$(abspath $(FLOW_BUILD)/final/$(TOP).odb) BUDGET_LIBS="$(call CORNER_LIBS,SS)" \
 	  BUDGET_SDC=$(abspath $(FLOW_SDC)) BUDGET_SPEF=$(abspath $(ORFS_RESULTS)/6_final.spef) BUDGET_DIR=$(abspath $(BUDGET_DIR)) \
 	  $(PNR_EXE) -threads $(NUM_CORES) -exit flow/report_budgets.tcl > $(BUDGET_DIR)/report.log 2>&1 \
 	  || (tail -5 $(BUDGET_DIR)/report.log; exit 1)
