@@ -6,6 +6,7 @@ import collections
 import glob
 import json
 import os
+import re
 import sys
 
 import check_floorplan as floorplan
@@ -48,7 +49,31 @@ def input_source(links, members, component, pin):
     port = root_port(links, net)
     if port in ("clk", "ctrl_clk"):
         return "group clock"
+    reset = reset_source(links, net)
+    if reset:
+        return reset
     return port or "logic"
+
+
+def reset_source(links, net):
+    """The reset synchronizer behind a net through buffers and inverters, as its active-high output."""
+    inversions = 0
+    for _ in range(16):
+        source, _pin = links.driver.get(net, (None, None))
+        if source is None:
+            return None
+        match = re.match(r"(u_\w+_reset_sync)\.u_bypass$", source.replace("\\", ""))
+        if match:
+            return f"{match.group(1)} reset" if inversions % 2 else None
+        master = links.master_of(source)
+        if master.startswith(("INV", "CKINV")):
+            inversions += 1
+        elif not master.startswith(("BUF", "HB", "CKBUF")):
+            return None
+        net = links.pins_of.get((source, "A"))
+        if net is None:
+            return None
+    return None
 
 
 def chain_places(layout, links):
