@@ -150,6 +150,10 @@ own-checks-bad: $(OWN_NETLIST)
 	$(call own_expect_failure,x_check_sym_data,python3 scripts/x_check.py --no-rtl --netlist $(OWN_BAD)/sym_data_unmasked.v \
 	  --simulator $(OWN_SIMULATOR) --work $(OWN_BAD)/x_check_sym_data --figures $(OWN_BAD)/x_check_sym_data.json)
 	@grep "netlist: sym_data " $(OWN_BAD)/x_check_sym_data.log || (echo "x_check did not fault sym_data"; exit 1)
+	python3 tests/own/mutate.py $(OWN_NETLIST) $(OWN_BAD)/strobe_error_open.v --fault data-open --register strobe_error_q
+	$(call own_expect_failure,x_check_status,python3 scripts/x_check.py --no-rtl --netlist $(OWN_BAD)/strobe_error_open.v \
+	  --simulator $(OWN_SIMULATOR) --work $(OWN_BAD)/x_check_status --figures $(OWN_BAD)/x_check_status.json)
+	@grep "netlist: STATUS read data " $(OWN_BAD)/x_check_status.log || (echo "x_check did not fault the STATUS read"; exit 1)
 	python3 tests/own/mutate.py $(OWN_NETLIST) $(OWN_BAD)/clock_gates_bypassed.v --fault clock-gates-bypassed
 	$(call own_expect_failure,clock_gated_share,python3 scripts/gating_vt.py \
 	  --netlist $(OWN_BAD)/clock_gates_bypassed.v --def $(OWN_DEF) --figures $(OWN_BAD)/gating.json)

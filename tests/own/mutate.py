@@ -9,7 +9,8 @@ import os
 import re
 import sys
 
-NETLIST_FAULTS = ("scan-enable-stuck", "output-floating", "clock-gates-bypassed", "sym-data-unmasked")
+NETLIST_FAULTS = ("scan-enable-stuck", "output-floating", "clock-gates-bypassed", "sym-data-unmasked",
+                  "data-open")
 DEF_FAULTS = ("wire-in-keepout", "all-slvt", "clock-buffers-upsized")
 TABLE_FAULTS = ("table-short",)
 LEF_FAULTS = ("pin-moved", "obstruction-cut")
@@ -41,6 +42,20 @@ def output_floating(text, port):
     text = re.sub(r"^(\s*wire\s)", r" wire floating_driver;\n\1", text, count=1, flags=re.M)
     print(f"{port} left without its driver")
     return text
+
+
+def data_open(text, register):
+    """The D pin of the one flop whose name holds REGISTER is left unconnected, as an open wire would leave it."""
+    flops = [match for match in re.finditer(r"^\s*\w*DF\w+\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S)
+             if register in match.group(1)]
+    if len(flops) != 1:
+        raise SystemExit(f"{len(flops)} flops named with {register} in the netlist, not one")
+    flop = flops[0]
+    body = re.sub(r"\.D\(\s*[^()]*?\s*\)", ".D()", flop.group(2), count=1)
+    if body == flop.group(2):
+        raise SystemExit(f"flop {flop.group(1)} has no D connection")
+    print(f"D of {flop.group(1)} left open")
+    return text[:flop.start(2)] + body + text[flop.end(2):]
 
 
 def clock_gates_bypassed(text):
@@ -344,6 +359,7 @@ def main():
     parser.add_argument("--fault", required=True,
                         choices=NETLIST_FAULTS + DEF_FAULTS + TABLE_FAULTS + LEF_FAULTS + LIBERTY_FAULTS)
     parser.add_argument("--port", default="s_axil_bvalid", help="for output-floating and arc-late")
+    parser.add_argument("--register", default="strobe_error_q", help="for data-open")
     parser.add_argument("--late-ps", type=float, default=200.0, help="for arc-late")
     parser.add_argument("--keepout-share", type=float, default=0.40)
     parser.add_argument("--keepout-size", type=float, default=24.0)
@@ -361,6 +377,8 @@ def main():
         text = output_floating(text, args.port)
     elif args.fault == "clock-gates-bypassed":
         text = clock_gates_bypassed(text)
+    elif args.fault == "data-open":
+        text = data_open(text, args.register)
     elif args.fault == "sym-data-unmasked":
         text = sym_data_unmasked(text, args.lib_dir)
     elif args.fault == "all-slvt":
