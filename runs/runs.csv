@@ -30,3 +30,6 @@ r28,ff06ee6,1.125 GHz,GDS,+73.6,0,+10.3,,0,22180,3852.7,"release 1.4 recorded: m
 r29,cfad94d,1.125 GHz,GDS,+74.9,0,+10.3,,0,22180,3852.7,"first release run of 1.4 from a fresh clone: base SIGNOFF PASS 29 checks with the release bars; ECO SIGNOFF FAIL, no patched copy or synthesized netlist (make signoff did not ask for eco-src and eco-synth); CI 12 of 12 in 20.3 min, then 14.7 min on 61d8769 with the ECO mutants in the flow lane"
 r30,af74f91,1.125 GHz,GDS,+73.6,0,+10.3,,0,22180,3852.7,"release run of 1.4 from a fresh clone without tags, release bars: make signoff 79.1 min (base SIGNOFF PASS 29 checks, ECO SIGNOFF PASS 30 checks, record 22 of 22 each, frozen 15 of 15), handoff 100 s, abstract equal to 47fc1cc's (296 s), arcs within 0.01 ps; DEFs, netlists, abstract and models identical to r28; CI 12 passed, 0 failed in 15.3 min"
 r31,d23c42a,1.25 GHz,GDS,+78.9,0,+7.7,,0,22966,3903.6,"revision C trial from synthesis at 800 ps, 8 threads, about 3 min to GDS; sign-off --only timing at 800 ps: slack 45 of 45 (setup +78.9 ps SS, hold +25.8 SS, +7.7 FF); no unit group misses at placement (worst CSR read data +53.0, parity hold to mapper +54.0); payload gates +148.0 ps, tready +153.1 ps; floorplan check failed its utilization band (54.59% against 54 +- 0.5) on the frozen core"
+r32,0319249,1.125 GHz,GDS,+167.7,0,+7.7,,0,22966,3903.6,"release 2.0 recorded: make signoff --record builds revision C once and signs it off at both grades, 55.7 min; SIGNOFF PASS witherite_psm 28 checks; std power 10.516 mW sign-off, own 10.491 (idle 6.2%, half 57.4%); IR 0.78%; own checks and bad inputs passed"
+r32,0319249,1.25 GHz,GDS,+78.9,0,+7.7,,0,22966,3903.6,"same run: SIGNOFF PASS witherite_psm-1250 28 checks; std power 11.671 mW sign-off (goal 12.38), own 11.644 (idle 6.2%, half 57.4%); throughput 40 per ns, ratio 1.000; IR 0.87%; every SRAM analysed at 2.0 or 2.67 mW or more (make macro-power)"
+r33,bd3c87d,both,GDS,,,,,,22966,3903.6,"rebuild after the build folder was lost: same final DEF as r32; own checks of both grades with r32's figures and each bad input failing (the four-state STATUS item's new one included); make handoff 13 of 13 read-backs, arcs at SS sym_data 361.9, sym_valid 329.9, tready 348.1 ps; compare-abstract equal to af74f91's (541 pins, 578 shapes, every obstruction kept), its bad inputs fail"

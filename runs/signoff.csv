@@ -4,18 +4,39 @@ witherite_psm,bench_lanes,32
 witherite_psm,bench_power_window_end_ns,39451.6
 witherite_psm,bench_power_window_start_ns,37111.8
 witherite_psm,bench_throughput_gdps,36
-witherite_psm,cell_area_um2,3852.72
+witherite_psm,cell_area_um2,3903.65
 witherite_psm,core_area_um2,12504.7
 witherite_psm,die_area_um2,12995.5
 witherite_psm,excepted_endpoints,30
 witherite_psm,exceptions,4
-witherite_psm,hold_slack_ns,0.010264
+witherite_psm,hold_slack_ns,0.007715
 witherite_psm,max_delays_ns,1.77778
 witherite_psm,period_ns,0.888889
-witherite_psm,power_mw,44.9132
-witherite_psm,setup_slack_ns,0.074948
-witherite_psm,std_cell_power_mw,10.5419
-witherite_psm,synth_cells,18090
+witherite_psm,power_mw,44.8754
+witherite_psm,setup_slack_ns,0.167746
+witherite_psm,std_cell_power_mw,10.5158
+witherite_psm,synth_cells,18545
 witherite_psm,throughput_ratio,1
-witherite_psm,timed_endpoints,25049
-witherite_psm,wire_length_um,178551
+witherite_psm,timed_endpoints,25123
+witherite_psm,wire_length_um,180293
+witherite_psm-1250,bench_frame_latency_cycles,13
+witherite_psm-1250,bench_lanes,32
+witherite_psm-1250,bench_power_window_end_ns,35542
+witherite_psm-1250,bench_power_window_start_ns,33434.1
+witherite_psm-1250,bench_throughput_gdps,40
+witherite_psm-1250,cell_area_um2,3903.65
+witherite_psm-1250,core_area_um2,12504.7
+witherite_psm-1250,die_area_um2,12995.5
+witherite_psm-1250,excepted_endpoints,30
+witherite_psm-1250,exceptions,4
+witherite_psm-1250,hold_slack_ns,0.007715
+witherite_psm-1250,max_delays_ns,1.6
+witherite_psm-1250,period_ns,0.8
+witherite_psm-1250,power_mw,48.4054
+witherite_psm-1250,setup_slack_ns,0.078857
+witherite_psm-1250,std_cell_power_mw,11.6709
+witherite_psm-1250,synth_cells,18545
+witherite_psm-1250,throughput_ratio,1.11111
+witherite_psm-1250,throughput_ratio_1250,1
+witherite_psm-1250,timed_endpoints,25123
+witherite_psm-1250,wire_length_um,180293
