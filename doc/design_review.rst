@@ -651,3 +651,122 @@ before the work began. Release 1.3's record left R7-1 to R7-3.
        0.01 ps of release 1.3's (47 of 257 at SS and 18 at FF one printing
        step slower).
      - ``make eco-port-arcs`` and its bad input (run r28).
+
+Eighth review
+-------------
+
+Release 2.0 is layout revision C, a new layout from the RTL built at
+800 ps and signed off at two speed grades, with release 1.4's
+``STATUS.strobe_error`` in the RTL. A reading of the release 2.0 plan
+against the requirements found RC-1 to RC-4 before the work began. The
+same reading recomputed the inside port budgets (373, 418 and 683 ps), the
+worst path at 800 ps, the power goal of 12.38 mW, the 13.3 mW of macro power
+and the slot rule under added stages, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 10 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-1
+     - ``s_axis_tvalid`` arrives 400 ps after the edge, the payload clock
+       gates' enable path was allowed 360 ps, and setup uncertainty adds
+       27 ps, 787 ps in all. At 888.9 ps that left 102 ps for the gate's
+       setup and its clock lead over the ingress flops. At 800 ps it leaves
+       13 ps, less than one gate's setup at SS.
+     - serious
+     - At 800 ps the enable path gets 373 ps less the gate's setup and
+       clock lead, about 300 ps, with the gates beside the west pins. The
+       ``s_axis_tready`` budget (373 ps) is stated as well. Had the gates
+       missed, they would have taken the registered ready alone, with
+       ``s_axis_tvalid`` at a hold multiplexer on the ingress register's D.
+       They did not miss, so the RTL is unchanged.
+     - ``make budgets`` in run r31: the gates +148.0, +150.0 and +183.1 ps
+       and ``s_axis_tready`` +153.1 ps at 800 ps; the 1.25 GHz sign-off's
+       ``slack`` check in run r32.
+   * - RC-2
+     - The triage took one loss of 88.9 ps for every path. A ``ctrl_clk``
+       path or an AXI4-Lite port loses 177.8 ps, so an AXI4-Lite output
+       with 170 ps of slack at 1.125 GHz, counted as safe, misses by 8 ps,
+       and a ``clk`` path with 120 ps, counted as failing, keeps 31 ps.
+     - minor
+     - The loss is stated per clock, and the AXI4-Lite ports with the
+       ``ctrl_clk`` logic are a group of the triage. The triage times the
+       layout at the grade's periods, so each loss is in the slack.
+     - ``scripts/path_groups.py`` in ``make budgets``; run r31, where that
+       group started at +339 ps.
+   * - RC-3
+     - The IR argument compared 34 mW of macro power in all with the
+       grade's 13.3 mW. The drop is local, so a ``fakeram_256x64`` whose
+       Liberty power is under 0.2 mW at 800 ps could be analysed below its
+       2.0 mW while the total still passed.
+     - minor
+     - Each macro's analysed power must reach 2.0 mW (``fakeram_256x64``)
+       or 2.67 mW (``fakeregfile_128x64``) at 1.25 GHz. A macro that falls
+       short is listed pending with its figure, since a configuration
+       cannot raise the locked figures.
+     - ``make macro-power`` in ``make signoff`` and its bad input (one
+       SRAM at 1.5 mW). In the 1.25 GHz IR run of run r32 each
+       ``fakeram_256x64`` had 5.22 to 5.29 mW and the two
+       ``fakeregfile_128x64`` 6.62 and 9.10 mW.
+   * - RC-4
+     - The requirements hand off the power ratios at idle, half and full
+       load, and the plan's hand-off list had them for neither grade.
+     - minor
+     - ``make handoff`` writes ``power.rst`` with each grade's full-load
+       standard-cell power and its idle and half-duty shares, from the
+       grade's own power check. The README's results table gives them too.
+     - The hand-off read-back, which fails when a grade's row is missing
+       (``power_row_missing`` in ``make handoff-check-bad``).
+
+Release 1.4's record left three items open. Revision C closes two of them,
+and the third is now held to each grade's budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 10 28 24
+
+   * - Id
+     - Case
+     - Outcome
+     - Fix or reason
+     - Covered by
+   * - R7-1
+     - ``flow/spares.tcl`` opened with a five-line summary, against the
+       rule that scripts have no header.
+     - fixed
+     - The summary is gone, since revision C builds the layout afresh and
+       no frozen script has to stay as it was.
+     - ``flow/spares.tcl`` from commit ``d23c42a``, which begins with its
+       first command.
+   * - R7-2
+     - The spare flops were clocked in every cycle: 0.173 mW at full load
+       in release 1.4, and idle rose to 6.6% of full load, in each of
+       sixteen slices.
+     - fixed
+     - Each spare clock gate takes its domain's synchronized reset as
+       enable, low in operation, so the spare flops take no clock edge at
+       any load. ``scan_en`` opens every group in shift, and a metal-only
+       change starts a group by moving the enable to the group's TIEHI.
+       Idle was 6.2% of full load at both grades in run r32 (0.653 and
+       0.723 mW), against 6.6% in release 1.4. The spare cells took
+       0.024 mW at full load at 1.125 GHz (``make spare-figures``, run
+       r33), against 0.173 mW.
+     - The own power check of each grade in run r32 and ``make
+       spare-figures``; the scan flush through every chain.
+   * - R7-3
+     - ``sym_data``'s slowest arc at SS was 372.7 ps in release 1.4,
+       against 344.5 ps in release 1.1.
+     - open
+     - Revision C keeps release 1.3's tighter repair budget on the symbol
+       port. ``make handoff`` holds the slowest ``sym_data`` and
+       ``sym_valid`` arcs of both models to 507 ps at 1.125 GHz and 418 ps
+       at 1.25 GHz, and gives them beside release 1.1's 344.5 ps. In run
+       r33 the slowest ``sym_data`` arc at SS was 361.9 ps and
+       ``sym_valid``'s 329.9 ps.
+     - The port-arc check of the hand-off models at each grade
+       (``make handoff``), with its bad inputs.

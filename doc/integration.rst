@@ -2,27 +2,59 @@ Integration notes
 =================
 
 ``witherite_psm`` is delivered as a hardened ASAP7 block with its GDS, LEF
-abstract, SS and FF Liberty views, netlist, SPEF and SDC.
+abstract, SS and FF Liberty views, netlist, SPEF, the SDC of each mode at
+each speed grade, and the measured standard-cell power of each grade.
 Sixteen copies make one mapper.
+From release 2.0 one layout, revision C, serves two speed grades: the core
+clock runs at 1.125 GHz or at 1.25 GHz, and the GDS is the same.
 These notes give what the chip top must provide and what it may assume.
 Figures named with a run come from that run's record in ``runs/``.
+
+Speed grades
+------------
+
+A chip top takes the functional SDC of its own grade.
+Everything else in the hand-off serves both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Mode
+     - ``clk``
+     - ``ctrl_clk``
+     - SDC
+   * - ``func``, 1.125 GHz grade
+     - 888.889 ps
+     - 1777.778 ps
+     - ``witherite_psm_func_1125.sdc``
+   * - ``func``, 1.25 GHz grade
+     - 800 ps
+     - 1600 ps
+     - ``witherite_psm_func_1250.sdc``
+   * - ``shift``, both grades
+     - 5 ns
+     - 5 ns
+     - ``witherite_psm_shift.sdc``
+
+The two functional files differ only in the two periods.
+Uncertainty, OCV, port delays, drivers and loads are the same at both
+grades, since the port delays are the neighbours' and do not scale with our
+clock.
+The specification, section "Speed grades", gives the targets of each grade.
 
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff/`` from the routed
+``make handoff`` writes every view into ``build/handoff/`` from the final
 block and reads each one back.
-Release 1.3 is a new layout (revision B) with spare cells. Its abstract is
-release 1.2's, which was release 1.1's: the same outline, pins, pin shapes
-and obstructions (``make compare-abstract`` against a build of
-``b28ea08``), so a top that placed either takes it as it is.
-
-Release 1.4 is a metal-only change on release 1.3's routed block, and every
-view now comes from that ECO layout.
-Its abstract is release 1.3's, so a top that placed release 1.3 takes it as
-it is: ``make compare-abstract`` against a build of ``47fc1cc`` found the
-outline, the 541 pins and their 578 shapes equal and every obstruction
-kept (run r28).
+Release 2.0 is a new layout from the RTL (revision C) with release 1.4's
+outline, pins and abstract, so a top that placed release 1.4 takes it as it
+is.
+``make compare-abstract`` builds release 1.4 from its commit
+(``ABSTRACT_REF``, by default ``af74f91``) in a folder of its own and
+requires the outline, every pin and pin shape to be equal and every
+obstruction of release 1.4 to be kept.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +72,8 @@ kept (run r28).
        the block uses obstructed over the whole outline
    * - netlist
      - ``witherite_psm.v``
-     - the final stage, with scan flops, clock trees, repair and ECO cells
+     - the final stage, with scan flops, spare cells, clock trees and
+       repair cells
    * - SPEF
      - ``witherite_psm_SS.spef``, ``witherite_psm_FF.spef``
      - one extraction of the routed DEF with the platform's extraction rules
@@ -49,8 +82,15 @@ kept (run r28).
      - a timing model of the routed block with that SPEF, each corner in a
        session with only that corner's cell libraries loaded
    * - SDC
-     - ``witherite_psm_func.sdc``, ``witherite_psm_shift.sdc``
-     - the two modes' constraints as the routed block reads them
+     - ``witherite_psm_func_1125.sdc``, ``witherite_psm_func_1250.sdc``,
+       ``witherite_psm_shift.sdc``
+     - each mode's constraints as the routed block reads them, the
+       functional mode once for each grade
+   * - power
+     - ``power.rst``
+     - each grade's standard-cell power at full load and its idle and
+       half-duty shares, from the grade's own power check on the final
+       layout
 
 The platform has a single set of extraction rules, so both SPEF files hold
 the same extraction.
@@ -59,30 +99,15 @@ driving cells, so that no arc counts the driver of a port twice.
 We write each corner in its own session because, with both loaded, the fast
 model took the slow clock-to-output times and would hide hold misses at the
 top.
+The models are timed at 800 ps.
+Their port arcs do not depend on the period, so the same two models serve
+both grades.
+The read-back fails when a functional SDC does not give its grade's two
+periods, or when ``power.rst`` lacks a grade (``make handoff-check-bad``).
 
 The macros have typical timing views only.
 We derate them by 10% at both corners, so every path into or out of an SRAM,
 in the sign-off and in both Liberty models, is an estimate.
-
-Release 1.4 adds, moves and resizes no cell, and its wiring is confined to
-M1 to M5 and V1 to V4.
-Comparing the two GDS files layer by layer (``make eco-masks``) gives eight
-changed masks:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Layers
-     - Release 1.4 against release 1.3
-   * - M2, M3, M4, M5
-     - changed
-   * - V1, V2, V3, V4
-     - changed
-   * - M1, V5 to V9, M6 to M9
-     - unchanged
-   * - base layers
-     - unchanged
 
 Floorplan
 ---------
@@ -142,6 +167,7 @@ loses one.
 Port delays count from the mean clock arrival at the block's registers, so
 the chip top should balance its tree to the block's clock pins with the
 insertion below, which the Liberty views carry too.
+The tree is the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -152,19 +178,20 @@ insertion below, which the Liberty views carry too.
      - Insertion at FF
      - Skew at SS
    * - ``clk``
-     - 205 to 230 ps, mean 222 ps
-     - 123 to 143 ps, mean 138 ps
-     - 26 ps over 5,512 sinks
+     - 207 to 230 ps, mean 219 ps
+     - 127 to 145 ps, mean 136 ps
+     - 24 ps over 5,577 sinks
    * - ``ctrl_clk``
-     - 218 to 223 ps, mean 221 ps
-     - 122 to 131 ps, mean 128 ps
-     - 6 ps over 127 sinks
+     - 212 to 216 ps, mean 215 ps
+     - 120 to 124 ps, mean 121 ps
+     - 4 ps over 133 sinks
 
-These are the clock-tree check of run r12 (``make own-checks``), arrivals
-at the register clock pins with propagated clocks and extracted wires.
-Release 1.0's were 212 to 236 ps (mean 225 ps) for ``clk`` and 216 to
-220 ps (mean 219 ps) for ``ctrl_clk`` at SS; a top balanced to those is
-within 3 ps of the new means.
+These are the clock-tree check of run r32 (``make own-checks``), arrivals
+at the register clock pins with propagated clocks and extracted wires,
+without the constraints' derates. The port registers lie within 11 ps of
+the mean arrival at SS. Release 1.1's means at SS were 222 ps for ``clk``
+and 221 ps for ``ctrl_clk`` (run r12), so a top balanced to those is within
+6 ps of the new means.
 
 Resets
 ------
@@ -193,24 +220,35 @@ Ports and budgets
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 18 12 14 24 16 16
 
    * - Ports
      - Clock
      - Outside delay
      - Load and driver assumed
+     - Inside, 1.125 GHz
+     - Inside, 1.25 GHz
    * - ``s_axis_*``
      - ``clk``
      - 400 ps
      - ``BUFx2_ASAP7_75t_R``, 4 fF
+     - 462 ps
+     - 373 ps
    * - ``sym_*``
      - ``clk``
      - 355 ps
      - 2 fF (the pulse shaper abuts)
+     - 507 ps
+     - 418 ps
    * - ``s_axil_*``
      - ``ctrl_clk``
      - 890 ps
      - ``BUFx2_ASAP7_75t_R``, 8 fF
+     - 861 ps
+     - 683 ps
+
+The inside budget is the period less the outside delay and the 27 ps of
+setup uncertainty.
 
 Symbol port
 -----------
@@ -225,8 +263,7 @@ From release 1.2 it may rely on these:
   both reset pins low, when ``sym_valid`` is known low.
 * A control reset alone changes neither ``sym_valid`` nor ``sym_data``.
 * Symbol words while ``sym_valid`` is high, their order, the 64 words of a
-  frame in a row, the throughput and the 13-cycle latency are those of
-  release 1.1.
+  frame in a row and the 13-cycle latency are those of release 1.1.
 
 Release 1.1 held the last word between frames, which the shaper filtered as
 a constant level on every lane.
@@ -235,9 +272,10 @@ The word is masked by ``sym_valid``'s register after the output register,
 as in release 1.2, so each ``sym_data`` pin is driven through an AND gate
 and its port buffer. A register that loaded zeros instead would drive the
 pins straight, but could not keep the rule from a random power-up state
-(run r20). Release 1.3 lays the mask out afresh, and its repair works to a
-tighter budget on the symbol port (run r21). In the hand-off models, at the
-smallest clock slew and load of their tables, the arcs are:
+(run r20). Release 1.3 laid the mask out afresh with repair working to a
+tighter budget on the symbol port (run r21), and revision C keeps that
+setting. In the hand-off models, at the smallest clock slew and load of
+their tables, the arcs of the earlier releases were:
 
 .. list-table::
    :header-rows: 1
@@ -265,21 +303,22 @@ smallest clock slew and load of their tables, the arcs are:
      - 240.5
      - 201.8
 
-Every arc fits the 534 ps that the 355 ps outside budget leaves inside the
-block at SS (the sign-off's ``slack`` group).
-Release 1.4 changes no path to the symbol port, so its models must give
-release 1.3's arcs (``make eco-port-arcs``).
-In run r28 every arc was within 0.01 ps, the models' printing step, of
-release 1.3's: 47 of the 257 arcs at SS and 18 at FF are one step slower,
-which we take to come from the extraction of the new wires nearby, and the
-slowest arcs are unchanged (372.7 and 354.8 ps at SS, 202.7 and 201.8 ps at
-FF).
-``scripts/port_arcs.py`` reads these figures from the models.
+Release 1.4 changed no path to the symbol port and gave release 1.3's arcs.
+``make handoff`` reads the slowest ``sym_data``, ``sym_valid`` and
+``s_axis_tready`` arcs of both models for each grade and fails when one
+exceeds that grade's inside budget (``scripts/port_arcs.py``), which at
+1.25 GHz is 418 ps for the symbol port and 373 ps for the ready.
+In release 2.0 (run r33) the slowest arcs at SS are 361.9 ps for
+``sym_data`` (322.9 ps the fastest of the 256), 329.9 ps for ``sym_valid``
+and 348.1 ps for ``s_axis_tready``; at FF 212.1, 204.6 and 192.6 ps.
+The arcs count from the block's ``clk`` pin, so they hold the clock tree's
+insertion, which the budgets, counted from the registers' mean clock
+arrival, leave out: the check is stricter than the budget.
 
 Control software
 ----------------
 
-From release 1.4, bit 3 of ``STATUS`` is ``strobe_error``.
+Bit 3 of ``STATUS`` is ``strobe_error``, from release 1.4.
 It is set by every write that the slice executes with partial strobes, at
 any address and in any state, and such a write still completes with SLVERR
 and has no other effect.
@@ -288,8 +327,10 @@ The core reset clears it and a control reset alone keeps it.
 Release 1.3 and earlier read bit 3 as 0, and software that never issues a
 partial write sees 0 in every release.
 Note that software which clears the sticky bits by writing all ones to
-``STATUS`` now clears ``strobe_error`` as well.
-The interface note, section "Registers", gives the rules.
+``STATUS`` clears ``strobe_error`` as well.
+Release 2.0 builds the bit in the RTL, where release 1.4 built it from spare
+cells, and its rules are unchanged.
+The interface note, section "Registers", gives them.
 
 Power
 -----
@@ -299,104 +340,123 @@ The requirement allows 3% of static drop per rail for the whole path from
 the bump to the cells.
 We budget half of that, 1.5%, to the block's own grid from its M9 pins to
 the cells, and leave the other 1.5% to the chip grid and bumps above it.
-The sign-off's IR check of release 1.3 found 0.97% (6.81 mV) at full
-load in run r22, on ``VSS``, the larger of the two rails (release 1.2, run
-r16: 0.79%, 5.51 mV; release 1.0, run r06: 1.32%, 9.26 mV).
 
 The IR analysis takes the power that the sign-off's power check measured on
-the ``workload`` bench run: 44.91 mW in run r22, of which 10.54 mW is the
-standard cells and 34.37 mW the six macros (44.62 mW and 10.27 mW in
-release 1.2's run r16).
-The macros' figure is their own Liberty power at the workload's activity
-plus the limits' 1.8 mW for each ``fakeram_256x64`` and 2.4 mW for each
-``fakeregfile_128x64`` (12 mW for the six), so the drop rests on more macro
-power than the requirements' 12 mW (review finding R4-1; 34.40 mW in
-release 1.0's run r07).
-
-Standard-cell power was measured on the final netlist with extracted
-parasitics at the typical corner (TT, 0.70 V, 0 C), from the switching
-activity of three bench runs, each over a window of 2.2 to 2.7 us.
-Macro power is not included.
+the ``workload`` bench run at the grade's period.
+The macros' share is their own Liberty power at the workload's activity
+plus the locked 1.8 mW for each ``fakeram_256x64`` and 2.4 mW for each
+``fakeregfile_128x64``, so the drop rests on more macro power than the
+requirements' 12 mW (review finding R4-1).
+At 1.25 GHz each macro's analysed power must also reach the grade's own
+figure, 2.0 mW for a ``fakeram_256x64`` and 2.67 mW for a
+``fakeregfile_128x64``, because the drop is local and a total says nothing
+about one macro (review finding RC-3). ``make macro-power`` reads that
+grade's IR run and fails below those figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 33 33
 
-   * - Load (bench run)
-     - Standard cells
-     - Clock tree
-     - Share of full load
-   * - full load (``workload``, k = 88, source always valid)
-     - 10.518 mW
-     - 2.556 mW
-     - 100%
-   * - half duty (``half``, a 64-cycle gap after each frame)
-     - 6.070 mW
-     - 1.760 mW
-     - 57.7% (at most 60%)
-   * - idle (``idle``, enabled with no payload)
-     - 0.695 mW
-     - 0.532 mW
-     - 6.6% (at most 15%)
+   * - Run r32
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - static drop, worst rail
+     - 0.78% (5.48 mV, on ``VDD``)
+     - 0.87% (6.08 mV, on ``VDD``)
+   * - macro power in the analysis, all six
+     - 34.36 mW
+     - 36.73 mW
+   * - each ``fakeram_256x64``
+     - 4.90 to 4.96 mW
+     - 5.22 to 5.29 mW
+   * - each ``fakeregfile_128x64`` (sign, label buffer)
+     - 6.22, 8.45 mW
+     - 6.62, 9.10 mW
 
-These are the power check of release 1.3 in run r22.
-On the ECO layout of release 1.4 (run r28) the check gives 10.519 mW at full
-load, 6.071 mW at half duty (57.7%) and 0.696 mW idle (6.6%), and the
-sign-off 10.543 mW with a drop of 0.97% (6.81 mV on VSS), as for release
-1.3. The spare cells' own
-rows take 0.173 mW at full load (10.346 mW without them), nearly all of it
-the 70 spare flops and their clock gates, which clock in every cycle since
-the gates' enables are tied high. The tree that reaches the spare gates
-runs at idle too, so idle power rose from release 1.2's 0.338 mW (3.3%),
-and half duty from 5.735 mW (56.0%). Release 1.2 took 10.244 mW at full
-load and release 1.0 12.354 mW (run r06). The sign-off's own power check
-gives 10.54 mW of standard cells at full load in run r22 (10.27 mW in r16,
-12.38 mW in r07). Sixteen slices take 168.3 mW of standard cells at full
-load.
+Standard-cell power is measured on the final netlist with extracted
+parasitics at the typical corner (TT, 0.70 V, 0 C), from the switching
+activity of three bench runs at the grade's period (full load, ``workload``
+at k = 88 with the source always valid; half duty, ``half`` with a 64-cycle
+gap after each frame; idle, ``idle`` enabled with no payload).
+Macro power is not included.
+``power.rst`` in the hand-off gives each grade's figures from its own power
+check on the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - full load, own check
+     - 10.491 mW, of which 2.626 mW clock
+     - 11.644 mW, of which 2.914 mW clock
+   * - half duty, own check
+     - 6.021 mW, 57.4% (at most 60%)
+     - 6.682 mW, 57.4% (at most 60%)
+   * - idle, own check
+     - 0.653 mW, 6.2% (at most 15%)
+     - 0.723 mW, 6.2% (at most 15%)
+   * - full load, sign-off's power check
+     - 10.516 mW
+     - 11.671 mW
+
+These are run r32. The own check is held to 11.12 mW at 1.125 GHz and
+12.356 mW at 1.25 GHz, and the sign-off's power check to 11.14 and
+12.38 mW.
+
+Sixteen slices take 168.3 mW of standard cells at full load at 1.125 GHz
+and 186.7 mW at 1.25 GHz (run r32).
+Release 1.4 took 10.519 mW at full load with an idle share of 6.6%, of which
+0.173 mW came from spare flops that clocked in every cycle.
+From release 2.0 the spare flops take no clock edge in operation (section
+"Spare cells").
 
 Test
 ----
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``.
 In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-5 ns.
+5 ns, at either grade.
 No chain mixes ``clk`` and ``ctrl_clk`` flops.
-
 The spare flops end the chains, after the functional flops of each strip,
-and shift with them: chain lengths are 129 to 372 flops, 5,695 in
-all, of which 70 are spares (123 to 371 without them).
-In release 1.4 ``spare_g15_flop0`` holds ``STATUS.strobe_error`` and stays at
-place 370 of chain 6, so the chains are unchanged.
+and shift with them, since ``scan_en`` opens every spare group's clock gate.
+The chains are 129 to 372 flops long, 5,696 in all, of which 70 are spares,
+and the scan flush shifted every chain in run r32.
+The spare map below gives each spare flop's chain and place.
 
 Spare cells
 -----------
 
-The layout holds 35 spare groups for metal-only changes, named
+The layout holds spare groups for metal-only changes, named
 ``spare_gNN_<role>``. Each holds 2 INV, a BUF, 2 NAND2, 2 NOR2, an AOI22,
 an OAI22, an XOR2, two SDFH scan flops and an ICG, with a TIELO and a TIEHI.
-Every gate input, the flops' data and the gate's enable are tied to the
-group's own tie cells, so a metal change lifts one input at a time. The
-gate's enable is tied high and its test enable is on ``scan_en``, so an
-unused pair of flops loads zeros in every cycle and shifts with its chain.
-In release 1.3 every register lies within 25 um (Manhattan) of a whole
-group on its own clock.
+Every gate input and the flops' data are tied to the group's own tie cells,
+so a metal change lifts one input at a time.
+Revision C places the groups afresh, with the same mix, so that every
+register lies within 25 um (Manhattan) of a whole group on its own clock.
+In run r31 the farthest register lay 22.30 um from one on ``clk`` and
+18.58 um on ``ctrl_clk``.
+
+From release 2.0 the clock gate of a spare group takes its domain's
+synchronized reset as enable: the active-high reset of ``u_core_reset_sync``
+for a ``clk`` group and of ``u_ctrl_reset_sync`` for a ``ctrl_clk`` group.
+It is low in operation, so an unused group's flops take no clock edge at
+full load or idle, and they load their tied-low data while their domain is
+in reset.
+The gate's test enable is on ``scan_en``, so every group is open in shift.
+Release 1.3 and 1.4 tied the enable high and clocked the spare flops in
+every cycle.
 
 A metal-only change uses a spare by cutting its inputs from the tie net and
-wiring them to the new signals; a used flop is already on a chain. A flop
-taken out of a chain's tail must be replaced there by a wire from the flop
-before it, so that the chain stays whole.
+wiring them to the new signals; a used flop is already on a chain.
+To start a group's clock, the change moves the gate's ``ENA`` pin from the
+reset net to the group's own TIEHI (``spare_gNN_tiehi``).
+A group whose flops are not used keeps its enable.
+A flop taken out of a chain's tail must be replaced there by a wire from the
+flop before it, so that the chain stays whole.
 
-Release 1.4 uses 11 spare cells: ``nand0``, ``nand1``, ``nor0``, ``nor1``,
-``oai0``, ``inv0``, ``inv1``, ``aoi0`` and ``flop0`` of ``spare_g15`` for
-the bit and its register, and ``aoi0`` and ``inv0`` of ``spare_g18`` for its
-read-back. So 33 of the 35 groups are left whole.
-The 25 um reach no longer holds.
-After the change the farthest ``clk`` register lies 31.27 um from a whole
-group on its clock, and 104 registers lie beyond 25 um.
-The ``ctrl_clk`` registers are within 13.96 um.
-A later change near those groups must reach further or use the groups'
-remaining cells.
-The map below is generated from the ECO layout (``make spare-map``) and
-marks the cells in use.
+The map below is generated from the final layout (``make spare-map``).
 
 .. include:: spare_map.rst

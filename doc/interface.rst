@@ -26,7 +26,8 @@ Ports
      - in
      - 1
      -
-     - Core clock, 888.889 ps (1.125 GHz).
+     - Core clock, 888.889 ps (1.125 GHz grade) or 800 ps (1.25 GHz
+       grade). See the specification, section "Speed grades".
    * - ``rst_n``
      - in
      - 1
@@ -37,7 +38,8 @@ Ports
      - in
      - 1
      -
-     - Control clock, 1777.778 ps. Divided by two from ``clk`` upstream,
+     - Control clock, 1777.778 ps or 1600 ps, twice the period of ``clk``.
+       Divided by two from ``clk`` upstream,
        with its rising edges aligned with every other ``clk`` rising edge at
        the pins.
    * - ``ctrl_rst_n``
@@ -224,9 +226,12 @@ power-up undefined.
      - As release 1.2, in a new layout with spare cells.
    * - 1.4
      - As release 1.3.
+   * - 2.0
+     - As release 1.3, in a new layout (revision C).
 
 Throughput at full load is 64 symbol words of 32 real dimensions for every
-64 cycles, that is 36 real dimensions a nanosecond at 1.125 GHz.
+64 cycles, that is 36 real dimensions a nanosecond at 1.125 GHz and 40 at
+1.25 GHz.
 
 Control port
 ------------
@@ -362,7 +367,11 @@ A partial write that a reset ends with SLVERR, or abandons, may or may not
 have set it, just as such a write may or may not have taken effect (see
 "Resets").
 Release 1.3 and earlier read bit 3 of ``STATUS`` as 0.
-Nothing else at the ports or in the registers changed in release 1.4.
+Nothing else at the ports or in the registers changed in release 1.4, and
+release 2.0 changes nothing at the ports or in the registers.
+Release 1.4 built the bit from spare cells on release 1.3's layout; from
+release 2.0 it is a register of the control unit's RTL, with the same
+rules.
 
 The staging register of the SRAM window is shared by the four matchers.
 A write to any ``.hi`` address stores the value that the most recent

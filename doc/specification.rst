@@ -6,9 +6,11 @@ mapper.
 It takes a 128-bit payload stream, shapes it into PS-64QAM amplitude labels
 with four distribution matchers, protects the labels and uniform sign bits
 with a fixed rate-5/6 quasi-cyclic LDPC code, and drives 32 real dimensions a
-cycle of 8-bit symbols to the transmit pulse shaper at 1.125 GHz.
+cycle of 8-bit symbols to the transmit pulse shaper.
 It is hardened as one flat ASAP7 block, ``witherite_psm``, with six SRAM
 macros.
+One layout serves two speed grades, with the core clock at 1.125 GHz or at
+1.25 GHz (see "Speed grades").
 The ports and registers are given in the interface note.
 This document defines the function and the implementation plan: data path,
 code, pipeline, memories, clocks, power, floorplan and budgets.
@@ -202,7 +204,9 @@ Latency
 Latency counts from the handshake of a frame's last payload word to the
 first ``sym_valid`` of the frame, with a source that does not stall within
 the frame.
-It is at most 24 cycles.
+It is at most 24 cycles at either speed grade.
+Revision C adds no pipeline stage (section "Closing at 800 ps"), so the
+stages below are those of release 1.4.
 
 .. include:: pipeline.rst
 
@@ -348,13 +352,21 @@ A gate whose group holds flops with a reset is forced open while the core
 reset (or, on ``ctrl_clk``, the control reset) is asserted, so that the
 synchronous reset reaches every flop.
 
+The spare groups' clock gates (integration note, section "Spare cells")
+serve no function until a metal-only change uses them.
+From release 2.0 their enable is the synchronized reset of their domain,
+which is low in operation, so the spare flops take no clock edge at any
+load and load their tied-low data while the domain is in reset.
+Their test enable is ``scan_en``, as for every other gate, so the spare
+flops shift with their chains.
+
 Status bits
 ~~~~~~~~~~~
 
 The control unit holds ``STATUS`` on ``clk``.
 Bits 1 and 2 (``busy_error`` and ``addr_error``) are sticky flags, set by
 the faults that the interface note, section "Control port", describes.
-From release 1.4, bit 3 ``strobe_error`` is a third sticky flag:
+Bit 3 ``strobe_error`` is a third sticky flag, added in release 1.4:
 
 .. list-table::
    :header-rows: 1
@@ -379,15 +391,13 @@ From release 1.4, bit 3 ``strobe_error`` is a third sticky flag:
      - bit 3 of ``STATUS``. Nothing else at the ports or in the registers
        changes, and bit 3 of every other register reads as in release 1.3.
 
-The bit's register runs on the ungated ``clk``, outside the control unit's
-clock gates, because in the layout it is a spare flop of release 1.3
-(``spare_g15_flop0``), clocked through its group's gate, whose enable is
-tied high.
-The core reset enters at the last gate before its D input.
-Release 1.4 is a metal-only change on release 1.3's routed block (see
-"Implementation flow", section "Release 1.4's metal-only ECO").
-The frozen RTL still builds release 1.3, and the bit is a patch to a copy of
-the control unit.
+The bit is ``strobe_error_q`` in the control unit, with a synchronous core
+reset.
+Release 2.0 takes the control unit exactly as release 1.4's patch left it,
+so the register still runs on the ungated ``clk``, outside the unit's clock
+gates, where the spare flop that held it in release 1.4 was clocked.
+Release 1.4 built the bit from spare cells on release 1.3's routed block,
+and release 2.0 builds it from the RTL like every other register.
 
 Memories
 --------
@@ -437,11 +447,11 @@ Clocks, resets and modes
      - Note
    * - ``clk``
      - ``clk``
-     - 888.889 ps
-     - core
+     - 888.889 ps or 800 ps
+     - core, by speed grade
    * - ``ctrl_clk``
      - ``ctrl_clk``
-     - 1777.778 ps
+     - 1777.778 ps or 1600 ps
      - divided by two from ``clk`` upstream, rising edges aligned with every
        other ``clk`` rising edge at the pins
 
@@ -525,7 +535,17 @@ Idle must be at most 15% and half duty at most 60% of the full-load
 standard-cell power, and at least 90% of the flops must sit behind clock
 gates.
 For IR analysis each ``fakeram_256x64`` draws 1.8 mW and each
-``fakeregfile_128x64`` 2.4 mW at full rate.
+``fakeregfile_128x64`` 2.4 mW at full rate at 1.125 GHz, and 2.0 mW and
+2.67 mW at 1.25 GHz.
+The IR check adds the locked 1.8 and 2.4 mW to each macro's own Liberty
+power at the workload's activity.
+The drop is local, so the 1.25 GHz grade is judged macro by macro: the
+analysed power of every ``fakeram_256x64`` must reach 2.0 mW and that of
+every ``fakeregfile_128x64`` 2.67 mW.
+A configuration cannot raise the locked figures, so a macro that fell short
+would be listed pending with its figure.
+``make macro-power`` reads each macro's power from the faster grade's IR
+run and fails below these figures.
 
 Size
 ----
@@ -551,6 +571,13 @@ area, with the growth of the scan flops, plus 3,371 um2 of macros.
 The flow computes it from the netlist.
 With 2,972 um2 of cells, 409 um2 of scan growth and 3,371 um2 of macros,
 the core is 125.172 x 99.900 um and the die 127.332 x 102.060 um.
+
+The core size was frozen with the RTL, so a later netlist moves only the
+utilization.
+Revision C's netlist, built at 800 ps, is 38 um2 larger than release 1.4's
+and fills the core to 54.59% (run r31).
+The floorplan check holds a frozen core to its size exactly and the
+utilization to within 1 point of the 54% that sized it.
 
 The sensor keep-out is 24 x 24 um, centred at 40% of the die's width from
 its west edge and 40% of its height from its south edge, with a hard
@@ -589,43 +616,184 @@ The grid has M1 and M2 rails, M5 and M8 straps over the macros to reach
 their M4 supply pins, and M9 straps that are the block's supply pins.
 Nothing of the grid enters the keep-out below M6.
 
+Speed grades
+------------
+
+From release 2.0 one layout, revision C, serves two products.
+The 1.125 GHz grade is the slice of the requirements.
+The 1.25 GHz grade serves the faster transponder, at 40 real dimensions a
+nanosecond with 32 lanes.
+The same GDS is signed off at both grades, each against its own
+configuration, and its outline, pins and abstract are those of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - sign-off configuration
+     - ``signoff/witherite_psm.toml``
+     - ``signoff/witherite_psm_1250.toml``, with
+       ``designs/witherite_psm_1250.json``
+   * - ``clk`` period (setup at SS, 0.63 V, 100 C; hold at SS and FF)
+     - 888.889 ps
+     - 800 ps
+   * - ``ctrl_clk`` period, ``clk`` divided by two
+     - 1777.778 ps
+     - 1600 ps
+   * - scan shift, both clocks
+     - 5 ns
+     - 5 ns
+   * - uncertainty and OCV
+     - setup 27 ps, hold 8 ps; 5%, 10% on the macros
+     - the same
+   * - outside delays: payload input, symbol output, AXI4-Lite
+     - 400, 355 and 890 ps
+     - the same
+   * - throughput in the bench's workload run
+     - at least 0.995 x 1.125 x lanes
+     - at least 0.995 x 1.25 x lanes
+   * - frame latency
+     - at most 24 cycles
+     - at most 24 cycles
+   * - standard-cell power at full load, TT
+     - at most 11.14 mW
+     - at most 12.38 mW
+   * - idle and half duty, share of full load; flops behind clock gates
+     - at most 15% and 60%; at least 90%
+     - the same, from bench runs at 800 ps
+   * - macro power for IR at full rate, 256 x 64 and 128 x 64
+     - 1.8 and 2.4 mW
+     - 2.0 and 2.67 mW
+   * - static IR drop; SLVT share
+     - 3% per rail; 25% of cells
+     - the same
+   * - outline, pins, abstract
+     - equal to release 1.4's
+     - the same GDS
+
+The outside delays belong to the neighbouring blocks and do not scale with
+our clock, so every port budget loses the whole change of period.
+The power goal of the faster grade is release 1.1's 11.14 mW scaled with the
+rate (11.14 x 1.25 / 1.125), which keeps the energy per dimension.
+
+The functional constraints read the period of ``clk`` in ps from the
+variable ``CLK_PERIOD_PS`` and set ``ctrl_clk`` to twice it.
+Nothing else in them differs between the grades, and they stop with an
+error when the variable is missing.
+The flow builds the layout at 800 ps from synthesis on (``LAYOUT_PERIOD_PS``
+in the Makefile).
+Each grade's configuration sets the variable in its ``[vars]`` table.
+Both include the locked limits and ``signoff/witherite_psm.common.toml``,
+which holds the modes, ports, crossings, scan, power window and allowances.
+The locked limits bound the periods from above and give the port delays in
+ps, so the faster grade's periods, throughput and power are goals of its
+own configuration.
+Its design file gives every bench run ``+period_ns=0.8``, since the power
+runs must see the period that the constraints time.
+
 Timing budgets
 --------------
 
 Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF, with 27 ps of
 setup and 8 ps of hold uncertainty and 5% OCV (10% on the macros).
+A port budget inside the block is the period less the outside delay and the
+setup uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Path
-     - Budget inside the block
+     - 1.125 GHz grade
+     - 1.25 GHz grade
    * - payload input to the ingress register
-     - 888.889 - 400 = 489 ps
-   * - ``s_axis_tready`` flop to the port
-     - 888.889 - 400 = 489 ps
+     - 888.889 - 400 - 27 = 462 ps
+     - 800 - 400 - 27 = 373 ps
+   * - ready flop's clock pin to ``s_axis_tready``
+     - 462 ps
+     - 373 ps
    * - output register and ``sym_valid``'s register, through the mask, to
        ``sym_data`` and ``sym_valid``
-     - 888.889 - 355 = 534 ps
+     - 888.889 - 355 - 27 = 507 ps
+     - 800 - 355 - 27 = 418 ps
    * - AXI4-Lite in and out, on ``ctrl_clk``
-     - 1777.778 - 890 = 888 ps
+     - 1777.778 - 890 - 27 = 861 ps
+     - 1600 - 890 - 27 = 683 ps
+   * - ``s_axis_tvalid`` to the payload clock gates' enable
+     - 360 ps
+     - about 300 ps
    * - gearbox to chunk register, up to about 110 um of wire
+     - one cycle
      - one cycle
    * - chunk register to SRAM address
      - one cycle, SRAM setup 50 ps
+     - one cycle, SRAM setup 50 ps
    * - SRAM read (218 ps) to label register
+     - one cycle
      - one cycle
    * - accumulator update
      - one XOR level and wire
+     - one XOR level and wire
    * - registered valid to the clock gates that it enables
+     - under 400 ps
      - under 400 ps
    * - crossings between ``clk`` and ``ctrl_clk``
      - one ``clk`` cycle, with 40 ps more uncertainty
+     - one ``clk`` cycle, with 40 ps more uncertainty
+
+Releases up to 1.4 gave the port budgets without the uncertainty (489, 534
+and 888 ps).
+Release 1.4's slowest ``sym_data`` arc at SS, 372.7 ps, fits the 418 ps of
+the faster grade.
+
+The payload clock gates are the tightest input path.
+Their enable takes ``s_axis_tvalid``, which arrives 400 ps after the edge.
+With the 360 ps of the slower grade and 27 ps of uncertainty, only 13 ps
+would be left at 800 ps for the gate's setup and its clock lead over the
+ingress flops, less than one gate's setup at SS.
+The enable path therefore gets 373 ps less that setup and lead, about
+300 ps, and the gates sit beside the west pins with the ingress register.
+Should they miss, the gates would take the registered ready alone and
+``s_axis_tvalid`` would move to a hold multiplexer at the ingress
+register's D, within the 373 ps data budget, so that the register still
+loads only with valid.
+Revision C did not need that change.
+In run r31 the gates kept +148.0 ps (``g_word[0]``), +150.0 ps
+(``g_word[1]``) and +183.1 ps (``u_unit_gate``) of setup at 800 ps, and
+``s_axis_tready`` +153.1 ps, on the flow's extraction.
 
 Port delays count from the mean clock arrival at the registers.
 The clock tree's insertion is planned at 300 ps or less at SS, and the
 port registers lie within 30 ps of the mean arrival.
+
+Closing at 800 ps
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 met 888.889 ps with +73.6 ps (run r28), so its worst path
+would miss 800 ps by about 15 ps.
+The loss differs by clock.
+A ``clk`` path, a crossing timed in one ``clk`` cycle and a payload or
+symbol port path lose 88.9 ps.
+A ``ctrl_clk`` path and an AXI4-Lite port path lose 177.8 ps.
+Each fix was to go where it costs least: a pipeline stage where the
+function allows one, then shorter wires within the fixed outline, then SLVT
+on what still missed.
+Every added flop and faster cell is paid for in power, and a stage on a
+256-bit bus costs far more than one on an address or a valid, so narrow
+paths come first.
+
+Run r31 built revision C at 800 ps and grouped every endpoint within 200 ps
+of failing by unit (``make budgets``).
+No group missed at placement.
+The worst groups on the routed block, the parity hold register to the
+mapper's sign registers (+70.3 ps) and the CSR read data (+75.6 ps), kept
+more than 50 ps.
+The AXI4-Lite ports and the ``ctrl_clk`` logic started at +339 ps.
+No stage, wire change or SLVT was added, so the RTL and the latency are
+those of release 1.4.
 
 RTL freeze
 ----------

@@ -12,6 +12,16 @@ that the specification says survive.
 The bench runs in Verilator, as the sign-off command runs it, and in the
 four-state simulator.
 
+From release 2.0 the bench is release 1.4's patched bench, locked and held
+as released: ``tb/witherite_psm_tb.sv`` equals the locked copy, and the
+sign-off's lock check compares them.
+Its clocks run at ``+period_ns``, 0.888889 ns unless a run gives another
+value.
+The 1.25 GHz grade's design file (``designs/witherite_psm_1250.json``)
+gives every run ``+period_ns=0.8``, so both grades run the same twelve runs,
+each at its own period, and the power runs see the period that the
+constraints time.
+
 Runs
 ----
 
@@ -647,6 +657,113 @@ Open items of the patched bench:
   bring the count to 0.
 * The counts depend on the seed. Seeds 1 to 3 were checked, and the partial
   writes taken as the port opened are met once with seed 1.
+
+Release 2.0: the bit in the RTL, two speed grades
+-------------------------------------------------
+
+Release 2.0 applies release 1.4's four patches as they stand: the control
+unit with its six assertions in ``rtl/wpsm_csr.sv``, the model with
+``model/test_status.py``, the bench, and the four-state bench in
+``tests/own/x_check_tb.sv``. So the bench that the sign-off runs is the
+locked one, and the lock check passes on main. The patched copy, its make
+targets (``eco-src``, ``eco-model-test``, ``eco-hand-mutants``,
+``eco-own-checks-bad``, ``ci-eco-bench``) and ``eco/`` exist at commit
+``af74f91``, from which release 1.4 is rebuilt.
+
+``make model-test`` runs the model's unit tests, the ten tests of
+``STATUS`` beside the model and the check of the generated files. ``make
+hand-mutants`` builds the bench on mutated copies of ``rtl/``, so the ten
+mutants of the bit (release 1.4 section above) now run beside the fourteen
+of the earlier releases.
+
+The released bench never takes a partial or a clearing write into a control
+reset after both halves, nor a partial write into a core reset. A directed
+bench beside the hand mutants, ``tests/assertions/strobe_error_resets_tb.sv``,
+does. It takes such a write whole and lets the reset pin fall 1 to 64
+quarters of a ``clk`` cycle after the edge that took it, or lets ``rst_n``
+fall first and offers the write after ``ctrl_clk`` edge 0 to 3 of the
+fall. It counts what the core did with each write (executed ahead of the
+reset, executed during it, voided, or reaching a closed port) and checks
+the bit after each episode. Three more mutants run on it: set and clear
+held off while the core sees the control reset, and set without
+``port_open``. Each passes all twelve runs of the released bench with no
+assertion firing, and the directed bench gets each caught, by
+``strobe_error_set_by_partial_write``,
+``strobe_error_cleared_by_status_write`` and
+``strobe_error_held_otherwise``. ``make hand-mutants`` caught all 27
+mutants, both unmutated benches passing, in 1,064 s at four builds at a
+time.
+
+CI runs the sign-off's lock, design, bench, coverage and mutant checks with
+the 1.125 GHz configuration, then the bench with the 1.25 GHz
+configuration (``make ci-bench-1250``), and the early sign-off of the placed
+layout at both grades, beside ``make model-test`` and ``make hand-mutants``.
+
+In run r32 the sign-off gave the same verification results at both grades:
+the design check 14 of 14 items and the bench 16 of 16, coverage 100% of
+lines and branches, mutants 93.3% and 80% (control) with the six survivors
+of releases 1.0 to 1.4, 24 of 24 gate-level runs from random states, and
+``equiv`` and ``rtl`` 6 of 6 items each. At 1.25 GHz the workload run
+measured 40.0 real dimensions a nanosecond, 1.000 of 1.25 x 32, and a
+largest frame latency of 13 cycles.
+
+The four-state check's ``STATUS`` read item had its bad input on the ECO
+netlist, whose fault tied the bit's reset input on a spare gate low. With
+the bit in the RTL, ``make own-checks-bad`` leaves the D pin of
+``strobe_error_q``'s flop unconnected instead (``tests/own/mutate.py
+--fault data-open``) and requires the item to fail with the read data
+unknown. On revision C's synthesized netlist the faulted copy read
+``0x0000000X`` and failed, and the unchanged netlist read known data.
+
+The weaknesses listed for the bench of releases 1.2 to 1.4 stand, since the
+bench is held as released. Each is covered, where it can be, by an
+assertion in the RTL, a hand-made mutant or another check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Weakness of the bench
+     - Cover
+   * - The Verilator runs start every flop at zero, so the check of
+       ``sym_data`` at power-up passes on a design without the mask.
+     - The gate-level runs from random states, the four-state check's
+       ``sym_data`` item and its bad input ``sym-data-unmasked``, and the
+       assertion ``sym_data_zero_without_valid`` with its four mask mutants.
+   * - The hand-made mutant runs start from zeros, so they meet the mask's
+       mutants only at the first gap.
+     - The mutants are caught there, and the gate-level runs cover
+       power-up.
+   * - ``test=ctrl_reset`` meets a control reset in a gap between frames
+       thinly.
+     - The run's count fails it if a seed never meets the case.
+   * - No word of a discarded partial frame reaches the port.
+     - ``sym_data_zero_without_valid`` holds in every cycle whatever the
+       frame.
+   * - A control reset that voids a partial or a clearing write after both
+       halves were taken is not checked.
+     - The directed bench and its two mutants of set and clear in a
+       control reset (``make hand-mutants``).
+   * - No run puts a partial write in flight when a core reset hits, or
+       takes one at the 1st to 3rd ``ctrl_clk`` edge of a core reset.
+     - The directed bench and the mutant that sets the bit without
+       ``port_open`` (``make hand-mutants``).
+   * - The count "no core reset in traffic was seen to clear
+       strobe_error" was not seen failing on its own.
+     - ``strobe_error_cleared_by_reset`` and the mutant
+       ``strobe_error_no_core_reset``.
+   * - The counts of the bit's cases depend on the seed, and the partial
+       writes taken as the port opened are met once with seed 1.
+     - Each count fails its run at zero. ``strobe_error_set_by_partial_write``
+       and ``strobe_error_held_otherwise`` judge every cycle, whatever the
+       case.
+   * - The drain run cannot place an access between the end of a frame's
+       lookups and its first symbol word.
+     - Partly. The busy assertions (each unit's busy output high while its
+       stages hold a frame, ``front_busy`` and ``back_busy`` the OR of the
+       units') and the mutant ``back_busy_terms_stuck_0`` cover the terms
+       that ``STATUS.idle`` is made from, but not a fault in the idle
+       register's own logic.
 
 Known limits
 ------------
