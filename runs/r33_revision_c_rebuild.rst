@@ -1,5 +1,5 @@
 r33: revision C rebuilt, own checks, hand-off and abstract
-=========================================================
+==========================================================
 
 Run
 ---
