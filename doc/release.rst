@@ -8,9 +8,10 @@ release so far, and at 1.25 GHz against the faster grade's own targets
 (specification, section "Speed grades"). The function is release 1.4's,
 with ``STATUS.strobe_error`` now built in the RTL. Ports, pins, outline and
 abstract are those of release 1.4, so the block drops into the same slot.
-Run r32 built commit ``0319249`` with ``make signoff
-SIGNOFF_FLAGS=--record``, which builds the layout once and signs it off at
-both grades.
+Release 2.0 is commit ``57e38f0``, which the release run r34 built from a
+fresh clone without tags. Run r32 built commit ``0319249`` with ``make
+signoff SIGNOFF_FLAGS=--record``, which builds the layout once and signs it
+off at both grades.
 
 What changed, and why
 ---------------------
@@ -167,6 +168,20 @@ both models to each grade's inside budget: at SS ``sym_data`` 361.9 ps,
 release 1.4's, built from ``af74f91``: the outline, 541 pins with 578
 shapes, and all 15 obstruction shapes kept. Each of these checks failed on
 its bad inputs.
+
+The release run r34 built commit ``57e38f0`` from a fresh clone without
+tags. ``make signoff SIGNOFF_FLAGS=--release`` took 37.4 minutes and gave
+SIGNOFF PASS at both grades with 29 checks passed at each, the lock check
+and the record check (22 of 22 and 23 of 23 figures against
+``runs/signoff.csv``) among them, with the own checks and their bad inputs
+at both grades, the final floorplan check and ``make macro-power``. ``make
+handoff`` passed in 63 seconds and ``make compare-abstract
+ABSTRACT_REF=af74f91`` in 166 seconds. The final DEF, netlist, abstract,
+Liberty models and SDC files equal those of runs r32 and r33, and the GDS
+differs from r33's in its date stamps only. CI passed on the release
+commit, 9 steps in 8.7 minutes. A first attempt, on ``1a44dc0``, ran in a
+clone out of reach of the locked files, where the lock check did not
+apply, and was stopped.
 
 Open items
 ----------

@@ -33,3 +33,4 @@ r31,d23c42a,1.25 GHz,GDS,+78.9,0,+7.7,,0,22966,3903.6,"revision C trial from syn
 r32,0319249,1.125 GHz,GDS,+167.7,0,+7.7,,0,22966,3903.6,"release 2.0 recorded: make signoff --record builds revision C once and signs it off at both grades, 55.7 min; SIGNOFF PASS witherite_psm 28 checks; std power 10.516 mW sign-off, own 10.491 (idle 6.2%, half 57.4%); IR 0.78%; own checks and bad inputs passed"
 r32,0319249,1.25 GHz,GDS,+78.9,0,+7.7,,0,22966,3903.6,"same run: SIGNOFF PASS witherite_psm-1250 28 checks; std power 11.671 mW sign-off (goal 12.38), own 11.644 (idle 6.2%, half 57.4%); throughput 40 per ns, ratio 1.000; IR 0.87%; every SRAM analysed at 2.0 or 2.67 mW or more (make macro-power)"
 r33,bd3c87d,both,GDS,,,,,,22966,3903.6,"rebuild after the build folder was lost: same final DEF as r32; own checks of both grades with r32's figures and each bad input failing (the four-state STATUS item's new one included); make handoff 13 of 13 read-backs, arcs at SS sym_data 361.9, sym_valid 329.9, tready 348.1 ps; compare-abstract equal to af74f91's (541 pins, 578 shapes, every obstruction kept), its bad inputs fail"
+r34,57e38f0,both,GDS,+78.9,0,+7.7,,0,22966,3903.6,"release run of 2.0 from a fresh clone without tags, release bars: make signoff 37.4 min (SIGNOFF PASS witherite_psm 29 checks, setup +167.7 ps; SIGNOFF PASS witherite_psm-1250 29 checks, setup +78.9 ps, 11.671 mW; lock, record 22 and 23 of 23), own checks and bad inputs at both grades, macro-power; handoff 13 of 13 in 63 s; abstract equal to af74f91's (166 s); same DEF and views as r32/r33; CI 9 of 9 in 8.7 min; a first attempt on 1a44dc0 outside the locked files' reach was stopped"
