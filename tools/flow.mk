@@ -19,9 +19,9 @@ define run_synthesis
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_SDC=$(abspath $(FLOW_SDC)) \
 	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-	SYNTH_OUT=$(abspath $(FLOW_BUILD)/synth) \
+	SYNTH_OUT=$(abspath $(SYNTH_BUILD)) \
 	NUM_CORES=$(NUM_CORES) \
-	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(FLOW_BUILD)/synth/synth.log 2>&1
+	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(SYNTH_BUILD)/synth.log 2>&1
 endef
 
 # PLACE AND ROUTE
@@ -48,7 +48,7 @@ define run_equivalence
 	  --findings $(EQ_DIR)/reference/findings.txt -o $(EQ_DIR)/reference/$(TOP).v \
 	  $(abspath $(RTL_FILES)) > $(EQ_DIR)/reference.log 2>&1
 	python3 flow/drop_output.py $(1) $(EQ_DIR)/netlist/$(TOP).v --port scan_out
-	cp -r $(FLOW_BUILD)/synth/stages $(EQ_DIR)/stages
+	cp -r $(SYNTH_BUILD)/stages $(EQ_DIR)/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['reference/$(TOP).v', 'reference/$(TOP).v.boxes']" \
