@@ -1,7 +1,25 @@
 TOP       := witherite_psm
 NUM_CORES ?= 8
 
-FLOW_BUILD := build/flow
+# LAYOUT REVISIONS
+# C is the block at the requirements' outline and D the compact derivative of
+# the same RTL, in an outline 15% smaller with the same pins. LAYOUT_REVISION
+# picks the one that the flow, check and hand-off targets work on; each has
+# its own build folder and settings file, and both take one synthesized
+# netlist.
+REVISIONS       := C D
+LAYOUT_REVISION ?= C
+ifeq ($(filter $(LAYOUT_REVISION),$(REVISIONS)),)
+$(error LAYOUT_REVISION is $(LAYOUT_REVISION), and must be one of $(REVISIONS))
+endif
+export LAYOUT_REVISION
+revision_name = $(subst C,c,$(subst D,d,$(1)))
+REVISION_BUILD.C := build/flow
+REVISION_BUILD.D := build/flow_d
+REVISION_SETTINGS = flow/revision_$(call revision_name,$(LAYOUT_REVISION)).mk
+
+FLOW_BUILD  := $(REVISION_BUILD.$(LAYOUT_REVISION))
+SYNTH_BUILD := build/flow/synth
 STAGE_DIR   = $(FLOW_BUILD)/$(1)
 FLOW_HOME  ?= /opt/orfs/flow
 export FLOW_HOME
@@ -46,7 +64,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 STAGE = python3 flow/stage.py --stamps $(FLOW_BUILD)/stamps
-FLOW_SETTINGS = flow/config.mk flow/write_def.tcl flow/report_timing.tcl --values "$(LAYOUT_DONT_USE)" $(PNR_EXE) $(CLK_PERIOD_PS)
+SYNTH_STAGE = python3 flow/stage.py --stamps build/flow/stamps
+FLOW_SETTINGS = flow/config.mk $(REVISION_SETTINGS) flow/write_def.tcl flow/report_timing.tcl --values "$(LAYOUT_DONT_USE)" $(PNR_EXE) $(CLK_PERIOD_PS)
 # The stages from the clock tree on also take the tree's settings.
 TREE_SETTINGS = flow/clock_tree.mk $(FLOW_SETTINGS)
 
@@ -71,11 +90,11 @@ endef
 .PHONY: synth floorplan scan-insert global-place spares scan-stitch resize place cts route eco final flow-clean
 
 synth:
-	$(STAGE) synth --inputs $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) flow/cell_counts.py \
-	  --values "$(SYNTH_DONT_USE)" "$(SYNTH_STD_LIBS)" $(SYNTH_EXE) $(CLK_PERIOD_PS) --outputs $(FLOW_BUILD)/synth/$(TOP).v -- $(MAKE) do-synth
+	$(SYNTH_STAGE) synth --inputs $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) flow/cell_counts.py \
+	  --values "$(SYNTH_DONT_USE)" "$(SYNTH_STD_LIBS)" $(SYNTH_EXE) $(CLK_PERIOD_PS) --outputs $(SYNTH_BUILD)/$(TOP).v -- $(MAKE) do-synth
 
 floorplan: synth
-	$(STAGE) floorplan --inputs $(FLOW_BUILD)/synth/$(TOP).v $(FLOW_BUILD)/synth/$(TOP).sdc \
+	$(STAGE) floorplan --inputs $(SYNTH_BUILD)/$(TOP).v $(SYNTH_BUILD)/$(TOP).sdc \
 	  flow/outline.tcl flow/pins.tcl flow/pins_release.tcl flow/keepout.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
 	  $(FLOW_SETTINGS) --outputs $(FLOW_BUILD)/floorplan/$(TOP).def -- $(MAKE) do-floorplan
 
@@ -105,17 +124,17 @@ place: resize
 
 # SYNTHESIS
 do-synth:
-	mkdir -p $(FLOW_BUILD)/synth
+	mkdir -p $(SYNTH_BUILD)
 	$(run_synthesis)
-	cp $(FLOW_SDC) $(FLOW_BUILD)/synth/$(TOP).sdc
-	python3 flow/cell_counts.py $(FLOW_BUILD)/synth/$(TOP).v --lef-dir $(ASAP7_DIR)/lef \
-	  --csv $(FLOW_BUILD)/synth/cell_counts.csv --rst $(FLOW_BUILD)/synth/cell_counts.rst
+	cp $(FLOW_SDC) $(SYNTH_BUILD)/$(TOP).sdc
+	python3 flow/cell_counts.py $(SYNTH_BUILD)/$(TOP).v --lef-dir $(ASAP7_DIR)/lef \
+	  --csv $(SYNTH_BUILD)/cell_counts.csv --rst $(SYNTH_BUILD)/cell_counts.rst
 
 # FLOORPLAN: outline, pins, keep-out, macros, taps and grid
 do-floorplan:
 	mkdir -p $(ORFS_RESULTS)
-	cp $(FLOW_BUILD)/synth/$(TOP).v $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(FLOW_BUILD)/synth/$(TOP).sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(SYNTH_BUILD)/$(TOP).v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_BUILD)/$(TOP).sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn
 	$(call export_stage,2_4_floorplan_pdn.odb,floorplan)
 
@@ -219,7 +238,7 @@ do-final:
 	for kind in odb def gds v sdc; do cp $(ORFS_RESULTS)/6_final.$$kind $(FLOW_BUILD)/final/$(TOP).$$kind; done
 
 flow-clean:
-	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan \
+	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/floorplan \
 	  $(FLOW_BUILD)/scan_insert $(FLOW_BUILD)/global_place $(FLOW_BUILD)/spares $(FLOW_BUILD)/scan_stitch $(FLOW_BUILD)/resize \
 	  $(FLOW_BUILD)/place $(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/eco $(FLOW_BUILD)/final $(FLOW_BUILD)/timing.csv
 
@@ -243,12 +262,14 @@ budgets: final
 # The faster grade's IR run must give each SRAM at least its full-rate power
 # at 1.25 GHz (2.0 mW for a 256x64, 2.67 mW for a 128x64). It reads that
 # grade's sign-off output, so it runs after it.
-MACRO_POWER_SIGNOFF ?= build/signoff/witherite_psm-1250
-MACRO_POWER_BAD      = build/own/bad/macro_power
+MACRO_POWER_SIGNOFF.C := build/signoff/witherite_psm-1250
+MACRO_POWER_SIGNOFF.D := build/signoff/witherite_psm-compact-1250
+MACRO_POWER_SIGNOFF ?= $(MACRO_POWER_SIGNOFF.$(LAYOUT_REVISION))
+MACRO_POWER_BAD      = $(OWN_ROOT)/bad/macro_power
 .PHONY: macro-power macro-power-bad
 macro-power:
-	mkdir -p build/own/1250
-	python3 scripts/macro_power.py $(MACRO_POWER_SIGNOFF) --figures build/own/1250/macro_power.json
+	mkdir -p $(OWN_ROOT)/1250
+	python3 scripts/macro_power.py $(MACRO_POWER_SIGNOFF) --figures $(OWN_ROOT)/1250/macro_power.json
 
 # The same run with one matcher SRAM's power cut to 1.5 mW must fail.
 macro-power-bad:
@@ -283,11 +304,15 @@ flow-equivalence: place
 
 # FLOORPLAN AND SCAN TARGETS
 LEF_DIR = $(ASAP7_DIR)/lef
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/scan_insert/$(TOP).def --lef-dir $(LEF_DIR)
-# Each fault with the words of the item that must fail on it.
+FLOORPLAN_SETTINGS = --settings flow/config.mk --settings $(REVISION_SETTINGS)
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/scan_insert/$(TOP).def --lef-dir $(LEF_DIR) \
+  $(FLOORPLAN_SETTINGS)
+# Each fault with the words of the item that must fail on it. Revision D's
+# paired SRAM row adds a channel moved over the keep-out's x range.
 FLOORPLAN_FAULTS := cell-in-keepout:keep-out sram-mirrored:SRAM symbol-pin-west:symbol.pins chain-cut:chain \
   spare-cell-missing:spare.groups.whole spare-group-moved:within.25.um spare-in-keepout:spare.cells.clear \
-  cell-drives-nothing:drives.a.load
+  cell-drives-nothing:drives.a.load $(FLOORPLAN_FAULTS.$(LAYOUT_REVISION))
+FLOORPLAN_FAULTS.D := channel-over-keepout:channel.A.*clear.of.the.keep-out
 
 .PHONY: check-floorplan check-floorplan-final check-floorplan-bad
 check-floorplan: place
@@ -316,7 +341,7 @@ check-floorplan-bad: place
 	python3 tests/flow/mutate_def.py $(FLOW_BUILD)/scan_insert/$(TOP).def $(FLOW_BUILD)/tests/core-row-dropped.def \
 	  --mutation core-row-dropped
 	if python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/tests/core-row-dropped.def --lef-dir $(LEF_DIR) \
-	    $(FLOW_BUILD)/place/$(TOP).def > $(FLOW_BUILD)/tests/core-row-dropped.log; then \
+	    $(FLOORPLAN_SETTINGS) $(FLOW_BUILD)/place/$(TOP).def > $(FLOW_BUILD)/tests/core-row-dropped.log; then \
 	  echo "check_floorplan passed a floorplan with the fault core-row-dropped"; exit 1; \
 	fi
 	grep "^FAIL" $(FLOW_BUILD)/tests/core-row-dropped.log | grep -q "frozen" \
@@ -330,9 +355,10 @@ ci-flow: flow-check
 ci-equivalence: flow-equivalence
 
 # The placed layout is judged early at both grades.
+CI_EARLY = build/ci/early$(if $(filter D,$(LAYOUT_REVISION)),_d)
 ci-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place/$(TOP).def -j $(NUM_CORES) --out build/ci/early
-	signoff run $(SIGNOFF_CONFIG_1250) --early $(FLOW_BUILD)/place/$(TOP).def -j $(NUM_CORES) --out build/ci/early_1250
+	signoff run $(GRADE_CONFIG.1125) --early $(FLOW_BUILD)/place/$(TOP).def -j $(NUM_CORES) --out $(CI_EARLY)
+	signoff run $(GRADE_CONFIG.1250) --early $(FLOW_BUILD)/place/$(TOP).def -j $(NUM_CORES) --out $(CI_EARLY)_1250
 
 ci-floorplan: check-floorplan
 
@@ -395,16 +421,30 @@ hand-mutants:
 	python3 tests/assertions/hand_mutants.py --parallel $(HAND_MUTANT_BUILDS)
 
 # FULL SIGN-OFF
-# Builds the layout once and signs it off at both grades, each with the
-# sign-off command, the own checks and their bad inputs at that grade. Every
-# step runs even when an earlier one fails, so that the 1.125 GHz grade is
-# judged in full whatever the 1.25 GHz grade does, and the target fails at
-# the end if any step did. Their failures are the open items in
-# signoff/pending.
+# Builds both layout revisions, C first, and signs each off at both grades,
+# each with the sign-off command, the own checks and their bad inputs at that
+# grade, then holds each layout to its floorplan check and its SRAMs' power
+# in the drop analysis. Every step runs even when an earlier one fails, so
+# that revision C is judged in full whatever revision D does, and the target
+# fails at the end if any step did. Last, it says whether revision C's final
+# DEF is still release 2.0's.
 SIGNOFF_STEPS := signoff-run own-checks own-checks-bad
+SIGNOFF_REVISIONS ?= $(REVISIONS)
 
-.PHONY: signoff signoff-run
-signoff: final grade-design-check
+.PHONY: signoff signoff-revision signoff-run
+signoff: grade-design-check
+	@failed=""; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-revision LAYOUT_REVISION=$$revision || failed="$$failed revision-$$revision"; \
+	done; \
+	if echo " $(SIGNOFF_REVISIONS) " | grep -q " C "; then \
+	  $(MAKE) --no-print-directory revision-c-def || failed="$$failed revision-c-def"; \
+	  $(MAKE) --no-print-directory revision-c-def-bad || failed="$$failed revision-c-def-bad"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "every sign-off step passed for revisions $(SIGNOFF_REVISIONS) at both grades"
+
+signoff-revision: final
 	@failed=""; \
 	for grade in $(GRADES); do \
 	  for step in $(SIGNOFF_STEPS); do \
@@ -414,8 +454,28 @@ signoff: final grade-design-check
 	$(MAKE) --no-print-directory check-floorplan-final || failed="$$failed check-floorplan-final"; \
 	$(MAKE) --no-print-directory macro-power || failed="$$failed macro-power"; \
 	$(MAKE) --no-print-directory macro-power-bad || failed="$$failed macro-power-bad"; \
-	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
-	echo "every sign-off step passed at both grades"
+	if [ -n "$$failed" ]; then echo "revision $(LAYOUT_REVISION): sign-off steps failed:$$failed"; exit 1; fi; \
+	echo "revision $(LAYOUT_REVISION): every sign-off step passed at both grades"
+
+# REVISION C AGAINST RELEASE 2.0
+# Without an RTL change, revision C's final DEF is release 2.0's byte for
+# byte. The digest is that of release 2.0's final DEF (commit 57e38f0, release
+# run r34). A DEF with one character changed must fail.
+RELEASE_2_0_DEF_SHA256 := d0d4ba3fbe4f9b8ed60e6746613b00f782da38905813b52cb2d5e72b0211a569
+REVISION_C_DEF = $(REVISION_BUILD.C)/final/$(TOP).def
+CHECK_SAME_DEF = python3 scripts/same_def.py --reference-sha256 $(RELEASE_2_0_DEF_SHA256) --reference-name "release 2.0's"
+
+.PHONY: revision-c-def revision-c-def-bad
+revision-c-def:
+	$(CHECK_SAME_DEF) $(REVISION_C_DEF)
+
+revision-c-def-bad:
+	mkdir -p build/tests
+	sed '0,/^DESIGN /s//DESIGN x/' $(REVISION_C_DEF) > build/tests/revision_c_changed.def
+	@if $(CHECK_SAME_DEF) build/tests/revision_c_changed.def > build/tests/revision_c_changed.log 2>&1; then \
+	  cat build/tests/revision_c_changed.log; echo "same_def passed a changed DEF"; exit 1; \
+	fi
+	@echo "same_def fails on a changed DEF:"; cat build/tests/revision_c_changed.log
 
 # SIGNOFF_FLAGS=--record renews the grade's rows of runs/signoff.csv, which
 # the configuration's name keys.
@@ -455,7 +515,9 @@ grade-design-check-bad:
 # standard-cell power of each grade from its own checks. Each corner's views
 # come from a session with that corner's libraries alone.
 HANDOFF_FLOW    ?= $(FLOW_BUILD)
-HANDOFF_DIR     ?= build/handoff
+HANDOFF_DIR.C   := build/handoff
+HANDOFF_DIR.D   := build/handoff_d
+HANDOFF_DIR     ?= $(HANDOFF_DIR.$(LAYOUT_REVISION))
 HANDOFF_CORNERS := SS FF
 
 # The Liberty models are timed at the 1.25 GHz grade's period. Their port
@@ -480,8 +542,12 @@ define handoff_corner
 
 endef
 
-.PHONY: handoff handoff-check handoff-check-bad
-handoff: final
+# make handoff writes both layout revisions' views, each into its own folder.
+.PHONY: handoff handoff-revision handoff-check handoff-check-bad
+handoff:
+	for revision in $(REVISIONS); do $(MAKE) --no-print-directory handoff-revision LAYOUT_REVISION=$$revision || exit 1; done
+
+handoff-revision: final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
 	python3 scripts/power_notes.py $(foreach grade,$(GRADES),$(grade)=$(OWN_ROOT)/$(grade)/power_ratios.json) \
 	  --def $(HANDOFF_FLOW)/final/$(TOP).def --out $(HANDOFF_DIR)/power.rst
@@ -572,14 +638,42 @@ compare-abstract-bad: $(ABSTRACT_REF_LEF)
 	  echo "compare_abstracts fails on $$fault:"; grep -v "^  obstructed now" build/ref/bad/$$fault.log; \
 	done
 
+# REVISION D AGAINST REVISION C
+# The derivative takes revision C's pins to its smaller outline: the same
+# names, directions, edges and layers, in the same order along each edge.
+# Both revisions' hand-offs must be made first.
+COMPARE_REVISIONS = python3 scripts/compare_abstracts.py --pin-order $(HANDOFF_DIR.C)/$(TOP).lef
+.PHONY: compare-revisions compare-revisions-bad
+compare-revisions:
+	@for lef in $(HANDOFF_DIR.C)/$(TOP).lef $(HANDOFF_DIR.D)/$(TOP).lef; do \
+	  test -f $$lef || (echo "no $$lef: run make handoff first"; exit 1) || exit 1; \
+	done
+	mkdir -p build/ref
+	$(COMPARE_REVISIONS) $(HANDOFF_DIR.D)/$(TOP).lef --figures build/ref/compare_revisions.json
+
+# The comparison must fail on two symbol pins of one layer that swapped places.
+compare-revisions-bad:
+	mkdir -p build/ref/bad
+	python3 tests/own/mutate.py $(HANDOFF_DIR.D)/$(TOP).lef build/ref/bad/pin_order_swapped.lef --fault pin-order-swapped
+	@if $(COMPARE_REVISIONS) build/ref/bad/pin_order_swapped.lef > build/ref/bad/pin_order_swapped.log 2>&1; then \
+	  cat build/ref/bad/pin_order_swapped.log; echo "compare_abstracts passed two pins out of order"; exit 1; \
+	fi
+	@if ! grep -q "order differs" build/ref/bad/pin_order_swapped.log; then \
+	  cat build/ref/bad/pin_order_swapped.log; echo "compare_abstracts failed for another cause"; exit 1; \
+	fi
+	@echo "compare_abstracts fails on two pins out of order:"; cat build/ref/bad/pin_order_swapped.log
+
 # SPARE CELLS OF THE FINAL BLOCK
 # The map for whoever makes the next metal-only change is generated from the
 # final layout into the integration note's folder and committed with it. The
 # figures give cells, area, flops, gating, power and chains with and without
 # the spares, from the last own checks of the grade.
 .PHONY: spare-map spare-figures
+SPARE_MAP.C := doc/spare_map.rst
+SPARE_MAP.D := doc/spare_map_compact.rst
 spare-map: final
-	python3 scripts/spare_map.py $(FLOW_BUILD)/final/$(TOP).def --lef-dir $(LEF_DIR) --out doc/spare_map.rst
+	python3 scripts/spare_map.py $(FLOW_BUILD)/final/$(TOP).def --lef-dir $(LEF_DIR) --out $(SPARE_MAP.$(LAYOUT_REVISION)) \
+	  --title "Spare-cell map of revision $(LAYOUT_REVISION)"
 
 spare-figures: final
 	python3 scripts/spare_figures.py --def $(FLOW_BUILD)/final/$(TOP).def --instances $(OWN_BUILD)/power/full.instances.tsv \

@@ -21,10 +21,9 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-export CORE_UTILIZATION_TARGET = 0.54
+# The outline, utilization, pins and macro plan of each layout revision stand
+# in its own settings file, included at the end.
 export CORE_ASPECT_RATIO_TARGET = 1.25
-# Core width and height frozen with the RTL, which the two lines above gave
-export FROZEN_CORE_SIZE = 125.172 99.900
 export MACRO_AREA_TARGET = 3371
 export KEEPOUT_SIZE  = 24
 export KEEPOUT_X_SHARE = 0.40
@@ -32,14 +31,11 @@ export KEEPOUT_Y_SHARE = 0.40
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)outline.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)pins.tcl
-# Every signal pin where release 1.0 placed it (written by scripts/freeze_pins.py)
-export PINS_FROZEN         = $(FLOW_SCRIPTS)pins_release.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)keepout.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros.tcl
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)tapcell.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)pdn.tcl
 
-export MACRO_CHANNEL     = 10
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1
 # M5 kept clear this wide over each macro's pin edge, half each side of it
@@ -50,7 +46,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # PLACEMENT
-export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)repair_setup.tcl
@@ -100,3 +95,9 @@ export ECO_CAP_MARGIN  = 10
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_rc.tcl
 export GDS_ALLOW_EMPTY      = fake.*
+
+# LAYOUT REVISION
+# C (the default) is the block at the requirements' outline, D the compact
+# derivative; the Makefile exports LAYOUT_REVISION.
+LAYOUT_REVISION ?= C
+include $(FLOW_SCRIPTS)revision_$(subst C,c,$(subst D,d,$(LAYOUT_REVISION))).mk

@@ -80,33 +80,62 @@ proc place { inst x y orientation } {
 }
 
 # MATCHER SRAMS
-# One row flush with the core's north edge over the west four fifths, each
-# with its pins facing west into a channel for its own matcher's logic.
+# Flush with the core's north edge, less what puts the pins on tracks (under
+# one track pitch). MACRO_PLAN gives the row's form.
 set rams [instances_of fakeram_256x64]
 set ram_master [[lindex $rams 0] getMaster]
 set ram_width [$ram_master getWidth]
 set ram_height [$ram_master getHeight]
-set ram_orientation [orientation_facing $ram_master west]
-
-# The row spans the west four fifths, or more where that leaves less than
-# the least channel.
-set least_channel [expr { round($::env(MACRO_CHANNEL) * $dbu) }]
-set pitch [snap [expr { 0.8 * [$core dx] / [llength $rams] }] $site_width]
-if { $pitch - $ram_width < $least_channel } {
-  set pitch [expr { $ram_width + [snap [expr { $least_channel + $site_width - 1 }] $site_width] }]
-}
-set channel [expr { $pitch - $ram_width }]
-# Flush with the core's north edge, less what puts the pins on tracks (under
-# one track pitch).
 set ram_y [track_aligned_y $ram_master [expr { [$core yMax] - $ram_height }]]
-set index 0
-foreach ram $rams {
-  set x [expr { [$core xMin] + $index * $pitch + $channel }]
-  place $ram $x $ram_y $ram_orientation
-  incr index
+set least_channel [expr { round($::env(MACRO_CHANNEL) * $dbu) }]
+
+if { $::env(MACRO_PLAN) == "row" } {
+  # One row over the west four fifths, each SRAM with its pins facing west
+  # into a channel for its own matcher's logic. The row spans the west four
+  # fifths, or more where that leaves less than the least channel.
+  set ram_orientation [orientation_facing $ram_master west]
+  set pitch [snap [expr { 0.8 * [$core dx] / [llength $rams] }] $site_width]
+  if { $pitch - $ram_width < $least_channel } {
+    set pitch [expr { $ram_width + [snap [expr { $least_channel + $site_width - 1 }] $site_width] }]
+  }
+  set channel [expr { $pitch - $ram_width }]
+  set index 0
+  foreach ram $rams {
+    set x [expr { [$core xMin] + $index * $pitch + $channel }]
+    place $ram $x $ram_y $ram_orientation
+    incr index
+  }
+  puts [format "SRAM channel: %.2f um, row over %.0f %% of the core's width" \
+    [expr { double($channel) / $dbu }] [expr { 100.0 * [llength $rams] * $pitch / [$core dx] }]]
+} elseif { $::env(MACRO_PLAN) == "pairs" } {
+  # Two pairs around shared channels, from the west core edge: SRAM 0 with
+  # its pins east, channel A, SRAMs 1 and 2 back to back (pins west and
+  # east), channel B, SRAM 3 with its pins west. MACRO_CHANNELS gives the
+  # widths of channels A and B in um; each is rounded to whole sites.
+  if { [llength $rams] != 4 } {
+    utl::error FLW 920 "the paired row takes 4 SRAMs, not [llength $rams]"
+  }
+  set channels {}
+  foreach width $::env(MACRO_CHANNELS) {
+    set channel [snap [expr { round($width * $dbu) }] $site_width]
+    if { $channel < $least_channel } {
+      utl::error FLW 921 "channel of $width um is narrower than MACRO_CHANNEL"
+    }
+    lappend channels $channel
+  }
+  lassign $channels channel_a channel_b
+  set x [$core xMin]
+  set layout [list east $channel_a west 0 east $channel_b west 0]
+  foreach ram $rams {side gap} $layout {
+    place $ram $x $ram_y [orientation_facing $ram_master $side]
+    set x [expr { $x + $ram_width + $gap }]
+  }
+  puts [format "SRAM channels: A %.2f um, B %.2f um; row ends %.2f um from the core's east edge" \
+    [expr { double($channel_a) / $dbu }] [expr { double($channel_b) / $dbu }] \
+    [expr { double([$core xMax] - $x) / $dbu }]]
+} else {
+  utl::error FLW 922 "MACRO_PLAN is $::env(MACRO_PLAN), not row or pairs"
 }
-puts [format "SRAM channel: %.2f um, row over %.0f %% of the core's width" \
-  [expr { double($channel) / $dbu }] [expr { 100.0 * [llength $rams] * $pitch / [$core dx] }]]
 
 # LABEL AND SIGN BUFFERS
 # In the east centre below the SRAM row, pins facing east, with room in front

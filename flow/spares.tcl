@@ -211,22 +211,42 @@ set search [expr { round(12 * $dbu) }]
 
 # One group in each SRAM channel, at the mean height of the address pins.
 # The channel lies on the pin side, between the halo and the next obstacle.
+# Where two SRAMs face each other across one channel, it takes one group.
+set channels_done {}
 foreach ram [lsort -command { apply {{a b} { expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] } }} } $rams] {
   set box [$ram getBBox]
+  set pin_x {}
   set pin_y {}
   foreach iterm [$ram getITerms] {
     if { [string match addr_in* [[$iterm getMTerm] getName]] } {
+      lappend pin_x [lindex [$iterm getAvgXY] 1]
       lappend pin_y [lindex [$iterm getAvgXY] 2]
     }
   }
   set y [expr { round([tcl::mathop::+ {*}$pin_y] / double([llength $pin_y])) }]
-  set west [lindex $inner 0]
-  foreach other $barred {
-    if { [lindex $other 2] <= [$box xMin] - $halo_x && [lindex $other 1] < $y && [lindex $other 3] > $y } {
-      set west [expr { max($west, [lindex $other 2]) }]
+  set pins_east [expr { [tcl::mathop::+ {*}$pin_x] / double([llength $pin_x]) > ([$box xMin] + [$box xMax]) / 2.0 }]
+  if { $pins_east } {
+    set west [expr { [$box xMax] + $halo_x }]
+    set east [lindex $inner 2]
+    foreach other $barred {
+      if { [lindex $other 0] >= [$box xMax] + $halo_x && [lindex $other 1] < $y && [lindex $other 3] > $y } {
+        set east [expr { min($east, [lindex $other 0]) }]
+      }
+    }
+  } else {
+    set west [lindex $inner 0]
+    set east [expr { [$box xMin] - $halo_x }]
+    foreach other $barred {
+      if { [lindex $other 2] <= [$box xMin] - $halo_x && [lindex $other 1] < $y && [lindex $other 3] > $y } {
+        set west [expr { max($west, [lindex $other 2]) }]
+      }
     }
   }
-  set x [expr { ($west + [$box xMin] - $halo_x) / 2 }]
+  if { [lsearch -exact $channels_done [list $west $east]] >= 0 } {
+    continue
+  }
+  lappend channels_done [list $west $east]
+  set x [expr { ($west + $east) / 2 }]
   set place [nearest_free $x $y $search]
   if { $place == {} } {
     utl::error FLW 931 "No room for a spare group in the channel of [$ram getName]"

@@ -16,22 +16,31 @@ ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is $(GRADE), and must be one of $(GRADES))
 endif
 
-GRADE_CONFIG.1125      := signoff/$(TOP).toml
 GRADE_PERIOD_PS.1125   := 888.889
 GRADE_PERIOD_NS.1125   := 0.888889
 GRADE_MAX_FULL_MW.1125 := 11.12
 
-GRADE_CONFIG.1250      := signoff/$(TOP)_1250.toml
 GRADE_PERIOD_PS.1250   := 800
 GRADE_PERIOD_NS.1250   := 0.8
 GRADE_MAX_FULL_MW.1250 := 12.356
+
+# The configuration of each layout revision at each grade
+GRADE_CONFIG.C.1125 := signoff/$(TOP).toml
+GRADE_CONFIG.C.1250 := signoff/$(TOP)_1250.toml
+GRADE_CONFIG.D.1125 := signoff/$(TOP)_compact.toml
+GRADE_CONFIG.D.1250 := signoff/$(TOP)_compact_1250.toml
+GRADE_CONFIG.1125    = $(GRADE_CONFIG.$(LAYOUT_REVISION).1125)
+GRADE_CONFIG.1250    = $(GRADE_CONFIG.$(LAYOUT_REVISION).1250)
 
 OWN_PERIOD_PS   = $(GRADE_PERIOD_PS.$(GRADE))
 OWN_PERIOD_NS   = $(GRADE_PERIOD_NS.$(GRADE))
 OWN_MAX_FULL_MW = $(GRADE_MAX_FULL_MW.$(GRADE))
 OWN_GRADE_ENV   = CLK_PERIOD_PS=$(OWN_PERIOD_PS)
 
-OWN_ROOT      := build/own
+# Each layout revision has its own folder.
+OWN_ROOT.C    := build/own
+OWN_ROOT.D    := build/own_d
+OWN_ROOT      := $(OWN_ROOT.$(LAYOUT_REVISION))
 OWN_BUILD     := $(OWN_ROOT)/$(GRADE)
 OWN_STAGE     ?= final
 OWN_DEF       ?= $(FLOW_BUILD)/$(OWN_STAGE)/$(TOP).def
@@ -57,7 +66,7 @@ OWN_X_CHECK    = python3 scripts/x_check.py --netlist $(OWN_NETLIST) --simulator
                    --work $(OWN_BUILD)/x_check --figures $(OWN_BUILD)/x_check.json
 OWN_GATING_VT  = python3 scripts/gating_vt.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) --figures $(OWN_BUILD)/gating_vt.json
 OWN_KEEPOUT    = python3 scripts/keepout_routes.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN) \
-                   --figures $(OWN_BUILD)/keepout_routes.json
+                   --settings flow/config.mk --settings $(REVISION_SETTINGS) --figures $(OWN_BUILD)/keepout_routes.json
 OWN_CLOCKS     = $(OWN_GRADE_ENV) python3 scripts/clock_trees.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN) \
                    --sdc $(OWN_SDC) --work $(OWN_BUILD)/clock_trees --figures $(OWN_BUILD)/clock_trees.json
 OWN_POWER      = $(OWN_GRADE_ENV) python3 scripts/power_ratios.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) \
@@ -162,7 +171,8 @@ own-checks-bad: $(OWN_NETLIST)
 	  --def $(OWN_BAD)/all_slvt.def --figures $(OWN_BAD)/slvt.json)
 	python3 tests/own/mutate.py $(OWN_DEF) $(OWN_BAD)/wire_in_keepout.def --fault wire-in-keepout
 	$(call own_expect_failure,keepout_routes,python3 scripts/keepout_routes.py --def $(OWN_BAD)/wire_in_keepout.def \
-	  --floorplan $(OWN_FLOORPLAN) --figures $(OWN_BAD)/keepout_routes.json)
+	  --floorplan $(OWN_FLOORPLAN) --settings flow/config.mk --settings $(REVISION_SETTINGS) \
+	  --figures $(OWN_BAD)/keepout_routes.json)
 	@echo "the placed layout has no clock tree yet"
 	$(call own_expect_failure,clock_trees,$(OWN_GRADE_ENV) python3 scripts/clock_trees.py --def $(OWN_PLACED_DEF) \
 	  --floorplan $(OWN_FLOORPLAN) --sdc $(OWN_SDC) --work $(OWN_BAD)/clock_trees --figures $(OWN_BAD)/clock_trees.json)

@@ -345,8 +345,8 @@ module wpsm_csr
   end
 
   // STROBE ERROR
-  // The register runs on clk, outside the unit's gate, because the spare
-  // flop that holds it in the layout is clocked there.
+  // The register runs on the ungated clk, where release 1.4's metal-only
+  // change built it, and keeps that clock so that the netlist is unchanged.
   logic strobe_error_set;
   logic strobe_error_clear;
 

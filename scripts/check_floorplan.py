@@ -11,13 +11,15 @@ import sys
 # SETTINGS AND VIEWS
 
 
-def flow_settings(path):
+def flow_settings(paths):
+    """The exported settings of the flow's files; a later file's value stands."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in [paths] if isinstance(paths, str) else paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -243,8 +245,12 @@ EDGE_TOLERANCE = 0.1
 SITE_WIDTH = 0.054
 
 
-def check_pins(report, layout, settings):
+def check_pins(report, layout, cells, settings):
     west, east, south, north = layout.die[0], layout.die[2], layout.die[1], layout.die[3]
+    rams = [cell_box(cells, master, location) for master, location in layout.components.values()
+            if master == "fakeram_256x64" and location]
+    row_east = max((box[2] for box in rams), default=east)
+    row_south = min((box[1] for box in rams), default=north)
     width = east - west
     unplaced = [name for name, pin in layout.pins.items() if pin is None]
     report.check(not unplaced, f"every pin is placed ({len(unplaced)} are not)")
@@ -268,15 +274,27 @@ def check_pins(report, layout, settings):
                    for name, (_, _, y) in groups["symbols"] if name.startswith("sym_data["))
     in_order = all(first[1] < second[1] for first, second in zip(lanes, lanes[1:]))
     report.check(lanes and in_order, "symbol pins in lane order, lane 0 southmost")
+    # In the single row the control region is the east fifth; in the paired
+    # row it is what lies east of the SRAM row.
+    if settings.get("MACRO_PLAN", "row") == "pairs":
+        boundary, region = row_east, f"control region east of the SRAM row ({row_east:.2f} um)"
+    else:
+        boundary, region = west + 0.8 * width, "east fifth"
     wrong = []
     for name, (layer, x, y) in groups["control"]:
         if abs(y - north) > EDGE_TOLERANCE or layer not in ("M5", "M7"):
             wrong.append(name)
-        elif x < west + 0.8 * width and layer != "M7":
+        elif x < boundary and layer != "M7":
             wrong.append(name)
     report.check(groups["control"] and not wrong,
                  f"{len(groups['control'])} control, clock, reset and scan pins on the north edge, M5 and M7 in the "
-                 f"east fifth, M7 west of it" + (f" ({len(wrong)} not, such as {wrong[0]})" if wrong else ""))
+                 f"{region}, M7 west of it" + (f" ({len(wrong)} not, such as {wrong[0]})" if wrong else ""))
+    if settings.get("MACRO_PLAN", "row") == "pairs":
+        # The westmost SRAM's M4 obstruction leaves no room for an M4 pin
+        # beside it, so the payload stays below the row.
+        high = [name for name, (_, _, y) in groups["payload"] if y > row_south]
+        report.check(groups["payload"] and not high, f"{len(groups['payload'])} payload pins below the SRAM row "
+                     f"({row_south:.2f} um)" + (f" ({len(high)} not, such as {high[0]})" if high else ""))
     top = settings["MAX_ROUTING_LAYER"]
     high = [name for name, pin in layout.pins.items() if pin and name not in ("VDD", "VSS")
             and int(pin[0][1:]) > int(top[1:])]
@@ -293,12 +311,21 @@ def facing(cells, master, orient):
     return "west" if west else "east"
 
 
-def check_macros(report, layout, cells):
+def check_macros(report, layout, cells, settings):
     core = core_of(layout)
     core_width = core[2] - core[0]
     rams = sorted((location, name) for name, (master, location) in layout.components.items()
                   if master == "fakeram_256x64" and location)
     report.check(len(rams) == 4, f"{len(rams)} matcher SRAMs placed (4 expected)")
+    if settings.get("MACRO_PLAN", "row") == "pairs":
+        check_paired_row(report, layout, cells, settings, rams, core)
+    else:
+        check_single_row(report, cells, rams, core)
+    check_buffers(report, layout, cells, core)
+
+
+def check_single_row(report, cells, rams, core):
+    core_width = core[2] - core[0]
     for location, name in rams:
         box = cell_box(cells, "fakeram_256x64", location)
         upright = location[2] in ("N", "FN")
@@ -318,6 +345,39 @@ def check_macros(report, layout, cells):
         report.check(box[0] - previous_east >= 10.0 - 0.01,
                      f"SRAM {name} has a {box[0] - previous_east:.2f} um channel on its pin side")
         previous_east = box[2]
+
+
+def check_paired_row(report, layout, cells, settings, rams, core):
+    """Two back-to-back pairs around channels A and B, off the keep-out's x range."""
+    facings = ["east", "west", "east", "west"]
+    boxes = []
+    for (location, name), wanted in zip(rams, facings):
+        box = cell_box(cells, "fakeram_256x64", location)
+        boxes.append(box)
+        upright = location[2] in ("N", "FN")
+        side = facing(cells, "fakeram_256x64", location[2])
+        report.check(upright and side == wanted, f"SRAM {name} upright ({location[2]}) with its pins facing {wanted}")
+        report.check(-0.001 <= core[3] - box[3] < 0.048,
+                     f"SRAM {name} flush with the core's north edge ({core[3] - box[3]:.3f} um below it)")
+    if len(boxes) != 4:
+        return
+    report.check(abs(boxes[0][0] - core[0]) < 0.001,
+                 f"SRAM {rams[0][1]} against the core's west edge ({boxes[0][0] - core[0]:.3f} um from it)")
+    report.check(abs(boxes[2][0] - boxes[1][2]) < 0.001,
+                 f"SRAMs {rams[1][1]} and {rams[2][1]} back to back ({boxes[2][0] - boxes[1][2]:.3f} um apart)")
+    least = float(settings.get("MACRO_CHANNEL", "10"))
+    keepout = keepout_box(layout, settings)
+    for label, west_box, east_box in (("A", boxes[0], boxes[1]), ("B", boxes[2], boxes[3])):
+        channel = [west_box[2], east_box[0]]
+        report.check(channel[1] - channel[0] >= least - 0.01,
+                     f"channel {label} {channel[1] - channel[0]:.2f} um wide (at least {least:g})")
+        clear = channel[1] <= keepout[0] + 0.001 or channel[0] >= keepout[2] - 0.001
+        report.check(clear, f"channel {label} ({channel[0]:.2f} to {channel[1]:.2f} um) clear of the keep-out's "
+                     f"x range ({keepout[0]:.2f} to {keepout[2]:.2f} um)")
+
+
+def check_buffers(report, layout, cells, core):
+    core_width = core[2] - core[0]
     buffers = [(name, location) for name, (master, location) in layout.components.items()
                if master == "fakeregfile_128x64" and location]
     report.check(len(buffers) == 2, f"{len(buffers)} label and sign buffers placed (2 expected)")
@@ -711,7 +771,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="DEF after placement")
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, for the utilization")
-    parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--settings", action="append",
+                        help="the flow's settings file, and then the revision's (given once each; "
+                        "flow/config.mk and flow/revision_c.mk if none)")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--no-chains", action="store_true", help="before the chains are stitched")
     parser.add_argument("--used-spares", help="JSON of a metal-only change: its spare cells are in use, and "
@@ -719,7 +781,7 @@ def main():
     args = parser.parse_args()
 
     report = Report()
-    settings = flow_settings(args.settings)
+    settings = flow_settings(args.settings or ["flow/config.mk", "flow/revision_c.mk"])
     needed = ["CORE_UTILIZATION_TARGET", "CORE_ASPECT_RATIO_TARGET", "KEEPOUT_SIZE", "KEEPOUT_X_SHARE",
               "KEEPOUT_Y_SHARE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS", "MACRO_ROWS_HALO_X",
               "MACRO_ROWS_HALO_Y", "SPARE_PREFIX", "SPARE_REACH", "SPARE_EDGE"]
@@ -733,8 +795,8 @@ def main():
 
     check_outline(report, floorplan, cells, settings)
     check_keepout(report, placed, cells, settings)
-    check_pins(report, placed, settings)
-    check_macros(report, placed, cells)
+    check_pins(report, placed, cells, settings)
+    check_macros(report, placed, cells, settings)
     check_layers(report, settings)
     links = Links(placed, cells)
     if not args.no_chains:

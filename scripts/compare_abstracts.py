@@ -173,12 +173,105 @@ def obstruction_growth(old, new):
             for layer, shapes in sorted(new_layers.items()) if ROUTING_LAYER.match(layer)}
 
 
+EDGE_TOLERANCE = 0.1
+
+
+def pin_edges(abstract):
+    """Edge, layers and place along the edge of every signal pin, from its shapes and the macro's SIZE."""
+    try:
+        width, height = (float(value) for value in abstract["header"]["SIZE"].split("BY"))
+    except (KeyError, ValueError):
+        raise LefError(f"macro {abstract['macro']} has no readable SIZE")
+    edges = {}
+    for name, pin in abstract["pins"].items():
+        if pin["USE"] in ("POWER", "GROUND"):
+            continue
+        boxes = [values for _, kind, values in pin["shapes"] if kind == "RECT"]
+        if not boxes or len(boxes) != len(pin["shapes"]):
+            raise LefError(f"pin {name} has no rectangle, or a shape that this check does not read")
+        x0, y0 = min(box[0] for box in boxes), min(box[1] for box in boxes)
+        x1, y1 = max(box[2] for box in boxes), max(box[3] for box in boxes)
+        if x0 < EDGE_TOLERANCE:
+            edge, along = "west", (y0 + y1) / 2
+        elif x1 > width - EDGE_TOLERANCE:
+            edge, along = "east", (y0 + y1) / 2
+        elif y1 > height - EDGE_TOLERANCE:
+            edge, along = "north", (x0 + x1) / 2
+        elif y0 < EDGE_TOLERANCE:
+            edge, along = "south", (x0 + x1) / 2
+        else:
+            raise LefError(f"pin {name} lies on no edge")
+        edges[name] = (edge, tuple(sorted({layer for layer, _, _ in pin["shapes"]})), along)
+    return edges
+
+
+def compare_pin_order(old, new):
+    """Same pin names, directions, uses, edges and layers, and the same order along each edge."""
+    differences = []
+    for name in sorted(set(old["pins"]) ^ set(new["pins"])):
+        differences.append(f"pin {name} is {'gone' if name in old['pins'] else 'new'}")
+    for name in sorted(set(old["pins"]) & set(new["pins"])):
+        for key in ("DIRECTION", "USE"):
+            if old["pins"][name].get(key, "") != new["pins"][name].get(key, ""):
+                differences.append(f"pin {name}: {key} {old['pins'][name].get(key, '')} became "
+                                   f"{new['pins'][name].get(key, '')}")
+    old_edges, new_edges = pin_edges(old), pin_edges(new)
+    for name in sorted(set(old_edges) & set(new_edges)):
+        if old_edges[name][:2] != new_edges[name][:2]:
+            differences.append(f"pin {name}: {old_edges[name][0]} edge on {'/'.join(old_edges[name][1])} became "
+                               f"{new_edges[name][0]} edge on {'/'.join(new_edges[name][1])}")
+    orders = {}
+    for edge in ("west", "east", "north", "south"):
+        names = set(old_edges) & set(new_edges)
+        before = [name for name in sorted(names, key=lambda name: old_edges[name][2]) if old_edges[name][0] == edge]
+        after = [name for name in sorted(names, key=lambda name: new_edges[name][2]) if new_edges[name][0] == edge]
+        orders[edge] = len(after)
+        if before != after:
+            first = next(index for index, (one, two) in enumerate(zip(before, after)) if one != two)
+            differences.append(f"{edge} edge: the order differs from place {first} on ({before[first]} "
+                               f"became {after[first]})")
+    return differences, orders
+
+
+def main_pin_order(args):
+    try:
+        old = read_abstract(args.old)
+        new = read_abstract(args.new)
+        differences, orders = compare_pin_order(old, new)
+    except LefError as error:
+        print(f"compare_abstracts: FAIL could not run: {error}")
+        return 1
+    for difference in differences[:20]:
+        print(f"  {difference}")
+    if len(differences) > 20:
+        print(f"  and {len(differences) - 20} more")
+    if args.figures:
+        with open(args.figures, "w") as handle:
+            json.dump({"old": args.old, "new": args.new, "old_size": old["header"].get("SIZE"),
+                       "new_size": new["header"].get("SIZE"), "pins": len(new["pins"]), "pins_by_edge": orders,
+                       "differences": differences}, handle, indent=1)
+            handle.write("\n")
+    if differences:
+        print(f"compare_abstracts: FAIL {len(differences)} differences in pins between {args.old} and {args.new}")
+        return 1
+    print(f"compare_abstracts: PASS {len(new['pins'])} pins with the same names, directions, edges and layers, "
+          f"in the same order along each edge (" + ", ".join(f"{edge} {count}" for edge, count in orders.items()
+                                                              if count) +
+          f"), size {old['header'].get('SIZE')} and {new['header'].get('SIZE')}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("old", help="the abstract that a chip top placed")
     parser.add_argument("new", help="the abstract that replaces it")
     parser.add_argument("--figures", help="writes the result here as JSON")
+    parser.add_argument("--pin-order", action="store_true",
+                        help="for a derivative of another outline: compare only the pins' names, directions, "
+                        "edges, layers and order along each edge")
     args = parser.parse_args()
+    if args.pin_order:
+        return main_pin_order(args)
     try:
         old = read_abstract(args.old)
         new = read_abstract(args.new)

@@ -158,6 +158,8 @@ def main():
     parser.add_argument("--floorplan", default="build/flow/scan_insert/witherite_psm.def",
                         help="DEF after the scan swap, for the floorplan check's utilization")
     parser.add_argument("--floorplan-check", default="scripts/check_floorplan.py")
+    parser.add_argument("--settings", action="append",
+                        help="the flow's settings file, then the layout revision's, for the floorplan check")
     parser.add_argument("--keepout-size", type=float, default=24.0)
     parser.add_argument("--keepout-share", type=float, nargs=2, default=[0.40, 0.40],
                         help="centre as shares of the die's width from the west and height from the south")
@@ -201,6 +203,8 @@ def main():
         # CELLS, BLOCKAGES, SUPPLY WIRES, PINS AND MACROS
         lef_dir = os.path.dirname(netlist.TECH_LEF)
         command = [sys.executable, args.floorplan_check, args.layout, "--floorplan", args.floorplan, "--lef-dir", lef_dir]
+        for path in args.settings or []:
+            command += ["--settings", path]
         try:
             result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
         except subprocess.TimeoutExpired:

@@ -16,7 +16,8 @@ FLOW_CORES = 4
 MUTANT_BUILDS = 6
 
 # Steps in a lane run in order; the lanes run at the same time. The flow's
-# steps share its build, so they stay in one lane.
+# steps share its build, and both layout revisions share its synthesis, so
+# they stay in one lane.
 LANES = [
     [
         ("sign-off front end", ["make", "ci-signoff", f"CI_SIGNOFF_CORES={SIGNOFF_CORES}"]),
@@ -28,6 +29,14 @@ LANES = [
         ("early sign-off at both grades", ["make", "ci-early", f"NUM_CORES={FLOW_CORES}"]),
         ("floorplan and scan targets", ["make", "ci-floorplan", f"NUM_CORES={FLOW_CORES}"]),
         ("own checks fail on bad input", ["make", "ci-bad-inputs", f"NUM_CORES={FLOW_CORES}"]),
+        ("revision D: flow to placement", ["make", "ci-flow", "LAYOUT_REVISION=D", f"NUM_CORES={FLOW_CORES}"]),
+        ("revision D: equivalence", ["make", "ci-equivalence", "LAYOUT_REVISION=D", f"NUM_CORES={FLOW_CORES}"]),
+        ("revision D: early sign-off at both grades", ["make", "ci-early", "LAYOUT_REVISION=D",
+                                                       f"NUM_CORES={FLOW_CORES}"]),
+        ("revision D: floorplan and scan targets", ["make", "ci-floorplan", "LAYOUT_REVISION=D",
+                                                    f"NUM_CORES={FLOW_CORES}"]),
+        ("revision D: own checks fail on bad input", ["make", "ci-bad-inputs", "LAYOUT_REVISION=D",
+                                                      f"NUM_CORES={FLOW_CORES}"]),
     ],
     [
         ("model and generated files", ["make", "model-test"]),

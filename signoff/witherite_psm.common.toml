@@ -1,9 +1,6 @@
-# LAYOUT
-# Both speed grades sign off the one layout.
-[files]
-synth = "build/flow/synth/witherite_psm.v"
-def = "build/flow/final/witherite_psm.def"
-gds = "build/flow/final/witherite_psm.gds"
+# WHAT EVERY CONFIGURATION SHARES
+# Each of the four configurations includes the locked limits, this file, the
+# file of its layout revision and the file of its speed grade.
 
 # MODES
 # The functional constraints take the period of clk, in ps, from each grade's [vars].

@@ -1,14 +1,5 @@
-include = ["signoff/witherite_psm.limits.toml", "signoff/witherite_psm.common.toml"]
+# Revision C at 1.125 GHz: the locked limits, what every configuration
+# shares, the layout revision and the speed grade.
+include = ["signoff/witherite_psm.limits.toml", "signoff/witherite_psm.common.toml",
+           "signoff/witherite_psm.revision_c.toml", "signoff/witherite_psm.grade_1125.toml"]
 design = "design.json"
-
-# 1.125 GHZ GRADE
-[vars]
-clk_period_ps = "888.889"
-
-# GOALS
-# Release 1.1 takes the full-load power of the standard cells at least 10%
-# below release 1.0's 12.38 mW by this power check (run r07).
-[[goal]]
-figure = "std_cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 11.14

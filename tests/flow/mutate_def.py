@@ -25,6 +25,14 @@ def symbol_pin_west(text, box):
     return pattern.sub(lambda match: f"{match.group(1)}0{match.group(3)}", text, count=1)
 
 
+def channel_over_keepout(text, box):
+    """Moves the middle pair of a paired SRAM row east by a third of the keep-out's width, which
+    widens channel A into the keep-out's x range."""
+    shift = (box[2] - box[0]) // 3
+    pattern = re.compile(r"(^    - g_matcher\\\[[12]\\\]\S* fakeram_256x64 .*?\+ \w+ \( )(-?\d+)( -?\d+ \) F?N ;)", re.M)
+    return pattern.sub(lambda match: f"{match.group(1)}{int(match.group(2)) + shift}{match.group(3)}", text)
+
+
 def chain_cut(text, box):
     """Takes the scan input off one flop, which breaks its chain."""
     pattern = re.compile(r"(^    - \S+ [^;]*?)\( \S+ SI \)", re.M)
@@ -196,6 +204,7 @@ MUTATIONS = {
     "sram-mirrored": sram_mirrored,
     "symbol-pin-west": symbol_pin_west,
     "chain-cut": chain_cut,
+    "channel-over-keepout": channel_over_keepout,
     "spare-cell-missing": spare_cell_missing,
     "spare-group-moved": spare_group_moved,
     "spare-in-keepout": spare_in_keepout,

@@ -13,7 +13,7 @@ NETLIST_FAULTS = ("scan-enable-stuck", "output-floating", "clock-gates-bypassed"
                   "data-open")
 DEF_FAULTS = ("wire-in-keepout", "all-slvt", "clock-buffers-upsized")
 TABLE_FAULTS = ("table-short",)
-LEF_FAULTS = ("pin-moved", "obstruction-cut")
+LEF_FAULTS = ("pin-moved", "obstruction-cut", "pin-order-swapped")
 LIBERTY_FAULTS = ("arc-late",)
 
 
@@ -285,6 +285,22 @@ def pin_moved(text):
     return text[:match.start(2)] + moved + text[match.end(5):]
 
 
+def pin_order_swapped(text):
+    """Lanes 0 and 2 of sym_data, both on M4, swap places along the east edge."""
+    shapes = {}
+    for name in ("sym_data[0]", "sym_data[2]"):
+        match = re.search(r"^\s*PIN\s+%s\s*$.*?^(\s*RECT\s+[^\n]*)$" % re.escape(name), text, re.M | re.S)
+        if not match:
+            raise SystemExit(f"no shape of pin {name} in the abstract")
+        shapes[name] = match
+    first, second = shapes["sym_data[0]"], shapes["sym_data[2]"]
+    if first.start(1) > second.start(1):
+        first, second = second, first
+    print("sym_data[0] and sym_data[2] swapped places")
+    return (text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)] + first.group(1)
+            + text[second.end(1):])
+
+
 def obstruction_cut(text):
     """The abstract loses its M5 obstructions."""
     obs = re.search(r"^\s*OBS\s*$", text, re.M)
@@ -391,6 +407,8 @@ def main():
         text = pin_moved(text)
     elif args.fault == "obstruction-cut":
         text = obstruction_cut(text)
+    elif args.fault == "pin-order-swapped":
+        text = pin_order_swapped(text)
     elif args.fault == "arc-late":
         text = arc_late(text, args.port, args.late_ps)
     else:
