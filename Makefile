@@ -378,6 +378,19 @@ check-route-bad:
 	! python3 tools/check_route.py tools/route_samples/route_clean.rpt --log tools/route_samples/route_stopped.log
 	python3 tools/check_route.py tools/route_samples/route_clean.rpt --log tools/route_samples/route_done.log
 
+# DENSITY AND CONGESTION BY REGION
+# Row density and units in each region (SRAM channels, control region, the
+# band south of the SRAM row, around the keep-out, in front of the buffers)
+# with a density map, at placement or on the final block, and the global
+# router's congestion entries once it has run.
+REGION_STAGE ?= place
+REGION_CONGESTION = $(wildcard $(ORFS_REPORTS)/congestion.rpt)
+.PHONY: region-density
+region-density: $(REGION_STAGE)
+	python3 scripts/region_density.py $(FLOW_BUILD)/$(REGION_STAGE)/$(TOP).def --lef-dir $(LEF_DIR) $(FLOORPLAN_SETTINGS) \
+	  $(if $(REGION_CONGESTION),--congestion $(REGION_CONGESTION)) --png $(FLOW_BUILD)/$(REGION_STAGE)/regions.png \
+	  --csv $(FLOW_BUILD)/$(REGION_STAGE)/regions.csv
+
 # PICTURE OF THE PLACED BLOCK
 PICTURE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
