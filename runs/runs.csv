@@ -1,36 +1,38 @@
-run,commit,grade,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,placed_cells,cell_area_um2,note
-r01,b576fd6,1.125 GHz,placement,+134.6,0,,,,21917,,first synthesis of the full RTL (23243 cells; 5507 flops); placed with the functional constraints and ideal clocks
-r02,b2244e0,1.125 GHz,GDS,+143,0,+7.6,,0,,,"register names kept in synthesis (16800 cells); first routed layout; sign-off partial: structure, rtl and parasitics failed"
-r03,9578b2f,1.125 GHz,GDS,+141.5,0,+7.4,"0 (14 edges over the adjusted capacity, all with free tracks)",0,21358,3821,memories split into registers; scan port buffers renamed; first whole sign-off: all checks pass but record (no recorded run yet)
-r04,5188acf,1.125 GHz,GDS,+118.0,0,+5.6,"0 (37 edges over the adjusted capacity, all with free tracks)",0,20783,3777,"designed clock trees: LVT BUFx12f under an SLVT root, SRAM clock gates sized to drive their pins, ctrl_clk root padded; power judged over the full-load window; SIGNOFF PASS with --record"
-r05,c79a8a4,1.125 GHz,GDS,+96.3,0,+8.5,"0 (31 edges over the adjusted capacity, all with free tracks)",0,20966,3824.8,readies from flops and the reset order behind each port (RTL change after the freeze); core held at the frozen size; M5 pin escapes over the macros; design-rule ECO after routing (3 buffers on the scan enable); SIGNOFF PASS with --record
-r06,8406980,1.125 GHz,GDS,+89.8,0,+8.3,28 gcell edges over the adjusted capacity at global route,0,21268,3839.9,"closure under the updated limits: core stops at the 2nd clk edge of a core reset and macro enables cut from the 3rd (R3-3); gate-rule assertions (R3-1); design repair with the test pins free before routing, ECO found nothing (R3-4); SIGNOFF PASS with --record"
-r07,0958b79,1.125 GHz,GDS,+89.8,0,+8.3,28 gcell edges over the adjusted capacity at global route,0,21268,3839.9,"release run from a fresh clone: make signoff 1613 s, make handoff 68 s; final DEF identical to r06; record 21 of 21 within 2%; SIGNOFF PASS"
-r08,c563a13,1.125 GHz,GDS,+89.8,0,+8.3,,0,21268,3839.9,"power of release 1.0 by unit and kind, measured before any change: 12.354 mW of standard cells at full load (flops 43%, clock network 29%, the parity solve toggling with every word 0.97 mW)"
-r09,9353715,1.125 GHz,GDS,+116.4,0,+8.9,,,21888,,attempt 1: the parity solve reads a hold register of syndromes (RTL); 10.434 mW at full load; kept
-r10,60e859c,1.125 GHz,GDS,+111.0,0,+9.5,,,21905,,"attempt 2: clock tree cells sized by load (BUFx4f to BUFx12f, roots BUFx12f to BUFx24); 10.159 mW; kept"
-r11,60e859c,1.125 GHz,GDS,+47.2,,,,,22029,,attempt 3: power recovery after global routing (hook not committed); 10.143 mW for 55 ps of setup slack; not kept; setup is the flow's own report
-r12,a5918eb,1.125 GHz,GDS,+64.5,0,+9.7,48 gcell edges over the adjusted capacity at global route,0,21700,3766.3,"release 1.1 recorded: pins frozen as release 1.0, abstract obstructing every layer; 10.210 mW own check, 10.233 mW sign-off (goal 11.14); SIGNOFF PASS with --record"
-r13,43dea10,1.125 GHz,GDS,+64.5,0,+9.7,48 gcell edges over the adjusted capacity at global route,0,21700,3766.3,"release run of 1.1 from a fresh clone with the release bars: make signoff 1712 s, make handoff 62 s, abstract comparison 259 s; final DEF, LEF and Liberty identical to r12; record 22 of 22 within 2%; SIGNOFF PASS"
-r14,fcdef92,1.125 GHz,GDS,+64.5,0,+9.7,,0,,,"first functional ECO round (round scripts not yet committed; b485c56 holds the next version): 256 changed outputs, 260 cells copied and 4 buffers; new cells drove the ports and the sign-off failed port_buffers; frozen, equiv and slack passed"
-r15,612ffb5,1.125 GHz,GDS,+64.5,0,+9.7,,0,21966,3789.7,"ECO round kept: port buffers kept, dont-use list set; 266 cells added, 0 moved or removed, 624 nets rerouted on M2 to M7, no neighbour moved; symbol paths +95.7 ps at SS; sign-off logic, timing, layout and decks 22 passed; own checks passed (10.244 mW, half 56.0%)"
-r16,afe4341,1.125 GHz,GDS,+64.5,0,+9.7,,0,21966,3789.7,"release 1.2 recorded: make signoff with --record in 55 min; SIGNOFF PASS on the base (28 checks, release 1.1's figures) and on the ECO (29 checks; frozen 6 of 6; goals 10 of 10: 0 moved, 266 added, 0 removed, 624 nets rerouted, 10.267 mW); own checks passed on both layouts"
-r17,b28ea08,1.125 GHz,GDS,+64.5,0,+9.7,,0,21966,3789.7,"release run of 1.2 from a fresh clone without tags, release bars: make signoff 3811 s (base 29 passed, ECO 30 passed, record 22 of 22 each), handoff 74 s, abstract comparison against 5ff7e0b built from its commit 293 s, base DEF equal to 5ff7e0b's; final DEFs identical to r16; CI 11 passed, 0 failed"
-r18,1f51575+,1.125 GHz,GDS,+60.7,0,+9.5,,0,22475,3894.8,"first layout of revision B (working tree over 1f51575): registers loading zeros, 36 spare groups with enables tied low, spares inside the chains; SIGNOFF FAIL: equiv (42 spare flops undecided), constrained (45 unconstrained scan endpoints), gatesim (0 of 24, random starts), record"
-r19,1f51575+,1.125 GHz,GDS,,,,,0,,,"spare flops at the chains' ends and the spare enables unknown in the constraints: equiv and rtl passed; SIGNOFF FAIL: constrained (36 spare enables unconstrained), gatesim, record; the constraints change was not kept"
-r20,6bbf873,1.125 GHz,GDS,+61.2,0,+10.2,,0,,,"spare enables tied high (aaa77dc: constrained and seven more timing checks passed), then the mapper back on release 1.2's mask: SIGNOFF PASS, 28 checks; arcs sym_data 378.3 ps, sym_valid 379.1 ps at SS"
-r21,1c45870,1.125 GHz,GDS,,,,,0,,,"trial layouts with a tighter symbol-port budget for repair: 40 ps gave arcs of 372.7 and 354.8 ps, 80 ps 374.2 and 355.0 ps; 40 ps kept"
-r22,1c45870,1.125 GHz,GDS,+74.9,0,+10.3,,0,22180,3852.7,"release 1.3 recorded: make signoff with --record; SIGNOFF PASS, 28 checks; own power check stopped on a spare output without a net, fixed in cc8ad84 and run again (10.518 mW, idle 6.6%, half 57.7%); 35 spare groups, 525 cells"
-r23,47fc1cc,1.125 GHz,GDS,+74.9,0,+10.3,,0,22180,3852.7,"release run of 1.3 from a fresh clone without tags, release bars: make signoff 1696 s (SIGNOFF PASS, 29 checks, lock 3 of 3, record 22 of 22), handoff 70 s, abstract comparison against b28ea08 built from its commit 263 s; final DEF, LEF, Liberty and netlist identical to r22; CI 9 passed, 0 failed in 11.0 min"
-r24,5a86e26+,1.125 GHz,ECO route,,,,,,,,four scratch-session routings of the change on release 1.3's DEF: with M2 to M5 the three nets that reach V5 and above were routed again in full and lost their M6 and M7 wiring; M2 to M7 put new shapes on M6; obstructions gave 37947 markers; the taps on each net's own M2 to M5 wire were kept
-r25,5a86e26+,1.125 GHz,ECO round,+2.8,0,+10.3,,0,22180,3852.7,"first ECO round, read-back at the AO21's A2: read data bit 3 +2.8 ps at SS (base +83.5 by the same script); the script's shift hold misses came from reading the constraints before marking the tree built"
-r26,5a86e26+,1.125 GHz,ECO round,+69.2,0,+10.3,,0,22180,3852.7,"read-back at the AO21's B; sign-off --only logic,timing,layout: 20 passed (equiv, rtl, frozen 15 of 15, slack +73.6 ps); five new wires in the keep-out, found by the floorplan check"
-r27,42a9217,1.125 GHz,ECO round,+69.2,0,+10.3,,0,22180,3852.7,"keep-out obstructions in the scratch session: floorplan check 0 faults (11 spares in use, 33 of 35 groups whole), masks M2 to M5 and V1 to V4 changed; the bit's D +142.0 ps setup at SS, +60.0 ps hold at FF"
-r28,ff06ee6,1.125 GHz,GDS,+73.6,0,+10.3,,0,22180,3852.7,"release 1.4 recorded: make signoff with --record signs off both layouts; base SIGNOFF PASS 28 checks (equal to r22), ECO SIGNOFF PASS 29 checks (frozen 15 of 15, nets_rerouted 25, cells added, removed, moved, resized 0); own checks and bad inputs passed on both; masks M2 to M5 and V1 to V4 changed; then handoff 9 of 9, abstract equal to 47fc1cc's, arcs within 0.01 ps; 65 min"
-r29,cfad94d,1.125 GHz,GDS,+74.9,0,+10.3,,0,22180,3852.7,"first release run of 1.4 from a fresh clone: base SIGNOFF PASS 29 checks with the release bars; ECO SIGNOFF FAIL, no patched copy or synthesized netlist (make signoff did not ask for eco-src and eco-synth); CI 12 of 12 in 20.3 min, then 14.7 min on 61d8769 with the ECO mutants in the flow lane"
-r30,af74f91,1.125 GHz,GDS,+73.6,0,+10.3,,0,22180,3852.7,"release run of 1.4 from a fresh clone without tags, release bars: make signoff 79.1 min (base SIGNOFF PASS 29 checks, ECO SIGNOFF PASS 30 checks, record 22 of 22 each, frozen 15 of 15), handoff 100 s, abstract equal to 47fc1cc's (296 s), arcs within 0.01 ps; DEFs, netlists, abstract and models identical to r28; CI 12 passed, 0 failed in 15.3 min"
-r31,d23c42a,1.25 GHz,GDS,+78.9,0,+7.7,,0,22966,3903.6,"revision C trial from synthesis at 800 ps, 8 threads, about 3 min to GDS; sign-off --only timing at 800 ps: slack 45 of 45 (setup +78.9 ps SS, hold +25.8 SS, +7.7 FF); no unit group misses at placement (worst CSR read data +53.0, parity hold to mapper +54.0); payload gates +148.0 ps, tready +153.1 ps; floorplan check failed its utilization band (54.59% against 54 +- 0.5) on the frozen core"
-r32,0319249,1.125 GHz,GDS,+167.7,0,+7.7,,0,22966,3903.6,"release 2.0 recorded: make signoff --record builds revision C once and signs it off at both grades, 55.7 min; SIGNOFF PASS witherite_psm 28 checks; std power 10.516 mW sign-off, own 10.491 (idle 6.2%, half 57.4%); IR 0.78%; own checks and bad inputs passed"
-r32,0319249,1.25 GHz,GDS,+78.9,0,+7.7,,0,22966,3903.6,"same run: SIGNOFF PASS witherite_psm-1250 28 checks; std power 11.671 mW sign-off (goal 12.38), own 11.644 (idle 6.2%, half 57.4%); throughput 40 per ns, ratio 1.000; IR 0.87%; every SRAM analysed at 2.0 or 2.67 mW or more (make macro-power)"
-r33,bd3c87d,both,GDS,,,,,,22966,3903.6,"rebuild after the build folder was lost: same final DEF as r32; own checks of both grades with r32's figures and each bad input failing (the four-state STATUS item's new one included); make handoff 13 of 13 read-backs, arcs at SS sym_data 361.9, sym_valid 329.9, tready 348.1 ps; compare-abstract equal to af74f91's (541 pins, 578 shapes, every obstruction kept), its bad inputs fail"
-r34,57e38f0,both,GDS,+78.9,0,+7.7,,0,22966,3903.6,"release run of 2.0 from a fresh clone without tags, release bars: make signoff 37.4 min (SIGNOFF PASS witherite_psm 29 checks, setup +167.7 ps; SIGNOFF PASS witherite_psm-1250 29 checks, setup +78.9 ps, 11.671 mW; lock, record 22 and 23 of 23), own checks and bad inputs at both grades, macro-power; handoff 13 of 13 in 63 s; abstract equal to af74f91's (166 s); same DEF and views as r32/r33; CI 9 of 9 in 8.7 min; a first attempt on 1a44dc0 outside the locked files' reach was stopped"
+run,commit,revision,grade,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,placed_cells,cell_area_um2,note
+r01,b576fd6,A,1.125 GHz,placement,+134.6,0,,,,21917,,first synthesis of the full RTL (23243 cells; 5507 flops); placed with the functional constraints and ideal clocks
+r02,b2244e0,A,1.125 GHz,GDS,+143,0,+7.6,not recorded,0,,,"register names kept in synthesis (16800 cells); first routed layout; sign-off partial: structure, rtl and parasitics failed"
+r03,9578b2f,A,1.125 GHz,GDS,+141.5,0,+7.4,"0 (14 edges over the adjusted capacity, all with free tracks)",0,21358,3821,memories split into registers; scan port buffers renamed; first whole sign-off: all checks pass but record (no recorded run yet)
+r04,5188acf,A,1.125 GHz,GDS,+118.0,0,+5.6,"0 (37 edges over the adjusted capacity, all with free tracks)",0,20783,3777,"designed clock trees: LVT BUFx12f under an SLVT root, SRAM clock gates sized to drive their pins, ctrl_clk root padded; power judged over the full-load window; SIGNOFF PASS with --record"
+r05,c79a8a4,A,1.125 GHz,GDS,+96.3,0,+8.5,"0 (31 edges over the adjusted capacity, all with free tracks)",0,20966,3824.8,readies from flops and the reset order behind each port (RTL change after the freeze); core held at the frozen size; M5 pin escapes over the macros; design-rule ECO after routing (3 buffers on the scan enable); SIGNOFF PASS with --record
+r06,8406980,A,1.125 GHz,GDS,+89.8,0,+8.3,28 gcell edges over the adjusted capacity at global route,0,21268,3839.9,"closure under the updated limits: core stops at the 2nd clk edge of a core reset and macro enables cut from the 3rd (R3-3); gate-rule assertions (R3-1); design repair with the test pins free before routing, ECO found nothing (R3-4); SIGNOFF PASS with --record"
+r07,0958b79,A,1.125 GHz,GDS,+89.8,0,+8.3,28 gcell edges over the adjusted capacity at global route,0,21268,3839.9,"release run from a fresh clone: make signoff 1613 s, make handoff 68 s; final DEF identical to r06; record 21 of 21 within 2%; SIGNOFF PASS"
+r08,c563a13,A,1.125 GHz,GDS,+89.8,0,+8.3,not recorded,0,21268,3839.9,"power of release 1.0 by unit and kind, measured before any change: 12.354 mW of standard cells at full load (flops 43%, clock network 29%, the parity solve toggling with every word 0.97 mW)"
+r09,9353715,A,1.125 GHz,GDS,+116.4,0,+8.9,not recorded,,21888,,attempt 1: the parity solve reads a hold register of syndromes (RTL); 10.434 mW at full load; kept
+r10,60e859c,A,1.125 GHz,GDS,+111.0,0,+9.5,not recorded,,21905,,"attempt 2: clock tree cells sized by load (BUFx4f to BUFx12f, roots BUFx12f to BUFx24); 10.159 mW; kept"
+r11,60e859c,A,1.125 GHz,GDS,+47.2,,,not recorded,,22029,,attempt 3: power recovery after global routing (hook not committed); 10.143 mW for 55 ps of setup slack; not kept; setup is the flow's own report
+r12,a5918eb,A,1.125 GHz,GDS,+64.5,0,+9.7,48 gcell edges over the adjusted capacity at global route,0,21700,3766.3,"release 1.1 recorded: pins frozen as release 1.0, abstract obstructing every layer; 10.210 mW own check, 10.233 mW sign-off (goal 11.14); SIGNOFF PASS with --record"
+r13,43dea10,A,1.125 GHz,GDS,+64.5,0,+9.7,48 gcell edges over the adjusted capacity at global route,0,21700,3766.3,"release run of 1.1 from a fresh clone with the release bars: make signoff 1712 s, make handoff 62 s, abstract comparison 259 s; final DEF, LEF and Liberty identical to r12; record 22 of 22 within 2%; SIGNOFF PASS"
+r14,fcdef92,A,1.125 GHz,GDS,+64.5,0,+9.7,not recorded,0,,,"first functional ECO round (round scripts not yet committed; b485c56 holds the next version): 256 changed outputs, 260 cells copied and 4 buffers; new cells drove the ports and the sign-off failed port_buffers; frozen, equiv and slack passed"
+r15,612ffb5,A,1.125 GHz,GDS,+64.5,0,+9.7,not recorded,0,21966,3789.7,"ECO round kept: port buffers kept, dont-use list set; 266 cells added, 0 moved or removed, 624 nets rerouted on M2 to M7, no neighbour moved; symbol paths +95.7 ps at SS; sign-off logic, timing, layout and decks 22 passed; own checks passed (10.244 mW, half 56.0%)"
+r16,afe4341,A,1.125 GHz,GDS,+64.5,0,+9.7,not recorded,0,21966,3789.7,"release 1.2 recorded: make signoff with --record in 55 min; SIGNOFF PASS on the base (28 checks, release 1.1's figures) and on the ECO (29 checks; frozen 6 of 6; goals 10 of 10: 0 moved, 266 added, 0 removed, 624 nets rerouted, 10.267 mW); own checks passed on both layouts"
+r17,b28ea08,A,1.125 GHz,GDS,+64.5,0,+9.7,not recorded,0,21966,3789.7,"release run of 1.2 from a fresh clone without tags, release bars: make signoff 3811 s (base 29 passed, ECO 30 passed, record 22 of 22 each), handoff 74 s, abstract comparison against 5ff7e0b built from its commit 293 s, base DEF equal to 5ff7e0b's; final DEFs identical to r16; CI 11 passed, 0 failed"
+r18,1f51575+,B,1.125 GHz,GDS,+60.7,0,+9.5,not recorded,0,22475,3894.8,"first layout of revision B (working tree over 1f51575): registers loading zeros, 36 spare groups with enables tied low, spares inside the chains; SIGNOFF FAIL: equiv (42 spare flops undecided), constrained (45 unconstrained scan endpoints), gatesim (0 of 24, random starts), record"
+r19,1f51575+,B,1.125 GHz,GDS,,,,not recorded,0,,,"spare flops at the chains' ends and the spare enables unknown in the constraints: equiv and rtl passed; SIGNOFF FAIL: constrained (36 spare enables unconstrained), gatesim, record; the constraints change was not kept"
+r20,6bbf873,B,1.125 GHz,GDS,+61.2,0,+10.2,not recorded,0,,,"spare enables tied high (aaa77dc: constrained and seven more timing checks passed), then the mapper back on release 1.2's mask: SIGNOFF PASS, 28 checks; arcs sym_data 378.3 ps, sym_valid 379.1 ps at SS"
+r21,1c45870,B,1.125 GHz,GDS,,,,not recorded,0,,,"trial layouts with a tighter symbol-port budget for repair: 40 ps gave arcs of 372.7 and 354.8 ps, 80 ps 374.2 and 355.0 ps; 40 ps kept"
+r22,1c45870,B,1.125 GHz,GDS,+74.9,0,+10.3,not recorded,0,22180,3852.7,"release 1.3 recorded: make signoff with --record; SIGNOFF PASS, 28 checks; own power check stopped on a spare output without a net, fixed in cc8ad84 and run again (10.518 mW, idle 6.6%, half 57.7%); 35 spare groups, 525 cells"
+r23,47fc1cc,B,1.125 GHz,GDS,+74.9,0,+10.3,not recorded,0,22180,3852.7,"release run of 1.3 from a fresh clone without tags, release bars: make signoff 1696 s (SIGNOFF PASS, 29 checks, lock 3 of 3, record 22 of 22), handoff 70 s, abstract comparison against b28ea08 built from its commit 263 s; final DEF, LEF, Liberty and netlist identical to r22; CI 9 passed, 0 failed in 11.0 min"
+r24,5a86e26+,B,1.125 GHz,ECO route,,,,not recorded,,,,four scratch-session routings of the change on release 1.3's DEF: with M2 to M5 the three nets that reach V5 and above were routed again in full and lost their M6 and M7 wiring; M2 to M7 put new shapes on M6; obstructions gave 37947 markers; the taps on each net's own M2 to M5 wire were kept
+r25,5a86e26+,B,1.125 GHz,ECO round,+2.8,0,+10.3,not recorded,0,22180,3852.7,"first ECO round, read-back at the AO21's A2: read data bit 3 +2.8 ps at SS (base +83.5 by the same script); the script's shift hold misses came from reading the constraints before marking the tree built"
+r26,5a86e26+,B,1.125 GHz,ECO round,+69.2,0,+10.3,not recorded,0,22180,3852.7,"read-back at the AO21's B; sign-off --only logic,timing,layout: 20 passed (equiv, rtl, frozen 15 of 15, slack +73.6 ps); five new wires in the keep-out, found by the floorplan check"
+r27,42a9217,B,1.125 GHz,ECO round,+69.2,0,+10.3,not recorded,0,22180,3852.7,"keep-out obstructions in the scratch session: floorplan check 0 faults (11 spares in use, 33 of 35 groups whole), masks M2 to M5 and V1 to V4 changed; the bit's D +142.0 ps setup at SS, +60.0 ps hold at FF"
+r28,ff06ee6,B,1.125 GHz,GDS,+73.6,0,+10.3,not recorded,0,22180,3852.7,"release 1.4 recorded: make signoff with --record signs off both layouts; base SIGNOFF PASS 28 checks (equal to r22), ECO SIGNOFF PASS 29 checks (frozen 15 of 15, nets_rerouted 25, cells added, removed, moved, resized 0); own checks and bad inputs passed on both; masks M2 to M5 and V1 to V4 changed; then handoff 9 of 9, abstract equal to 47fc1cc's, arcs within 0.01 ps; 65 min"
+r29,cfad94d,B,1.125 GHz,GDS,+74.9,0,+10.3,not recorded,0,22180,3852.7,"first release run of 1.4 from a fresh clone: base SIGNOFF PASS 29 checks with the release bars; ECO SIGNOFF FAIL, no patched copy or synthesized netlist (make signoff did not ask for eco-src and eco-synth); CI 12 of 12 in 20.3 min, then 14.7 min on 61d8769 with the ECO mutants in the flow lane"
+r30,af74f91,B,1.125 GHz,GDS,+73.6,0,+10.3,"27 gcell edges over the adjusted capacity, none short of tracks (af74f91 built again for the abstract comparison in r33)",0,22180,3852.7,"release run of 1.4 from a fresh clone without tags, release bars: make signoff 79.1 min (base SIGNOFF PASS 29 checks, ECO SIGNOFF PASS 30 checks, record 22 of 22 each, frozen 15 of 15), handoff 100 s, abstract equal to 47fc1cc's (296 s), arcs within 0.01 ps; DEFs, netlists, abstract and models identical to r28; CI 12 passed, 0 failed in 15.3 min"
+r31,d23c42a,C,1.25 GHz,GDS,+78.9,0,+7.7,not recorded,0,22966,3903.6,"revision C trial from synthesis at 800 ps, 8 threads, about 3 min to GDS; sign-off --only timing at 800 ps: slack 45 of 45 (setup +78.9 ps SS, hold +25.8 SS, +7.7 FF); no unit group misses at placement (worst CSR read data +53.0, parity hold to mapper +54.0); payload gates +148.0 ps, tready +153.1 ps; floorplan check failed its utilization band (54.59% against 54 +- 0.5) on the frozen core"
+r32,0319249,C,1.125 GHz,GDS,+167.7,0,+7.7,"44 gcell edges over the adjusted capacity, none short of tracks (the same global route rebuilt in r36)",0,22966,3903.6,"release 2.0 recorded: make signoff --record builds revision C once and signs it off at both grades, 55.7 min; SIGNOFF PASS witherite_psm 28 checks; std power 10.516 mW sign-off, own 10.491 (idle 6.2%, half 57.4%); IR 0.78%; own checks and bad inputs passed"
+r32,0319249,C,1.25 GHz,GDS,+78.9,0,+7.7,"44 gcell edges over the adjusted capacity, none short of tracks (the same global route rebuilt in r36)",0,22966,3903.6,"same run: SIGNOFF PASS witherite_psm-1250 28 checks; std power 11.671 mW sign-off (goal 12.38), own 11.644 (idle 6.2%, half 57.4%); throughput 40 per ns, ratio 1.000; IR 0.87%; every SRAM analysed at 2.0 or 2.67 mW or more (make macro-power)"
+r33,bd3c87d,C,both,GDS,,,,"44 gcell edges over the adjusted capacity, none short of tracks (the same global route rebuilt in r36)",,22966,3903.6,"rebuild after the build folder was lost: same final DEF as r32; own checks of both grades with r32's figures and each bad input failing (the four-state STATUS item's new one included); make handoff 13 of 13 read-backs, arcs at SS sym_data 361.9, sym_valid 329.9, tready 348.1 ps; compare-abstract equal to af74f91's (541 pins, 578 shapes, every obstruction kept), its bad inputs fail"
+r34,57e38f0,C,both,GDS,+78.9,0,+7.7,"44 gcell edges over the adjusted capacity, none short of tracks (the same global route rebuilt in r36)",0,22966,3903.6,"release run of 2.0 from a fresh clone without tags, release bars: make signoff 37.4 min (SIGNOFF PASS witherite_psm 29 checks, setup +167.7 ps; SIGNOFF PASS witherite_psm-1250 29 checks, setup +78.9 ps, 11.671 mW; lock, record 22 and 23 of 23), own checks and bad inputs at both grades, macro-power; handoff 13 of 13 in 63 s; abstract equal to af74f91's (166 s); same DEF and views as r32/r33; CI 9 of 9 in 8.7 min; a first attempt on 1a44dc0 outside the locked files' reach was stopped"
+r35,1f8e984,D,both,GDS,+85.3,0,+6.3,"16 gcell edges over the adjusted capacity, none short of tracks",0,,,"revision D trial, the paired SRAM row with channels A and B of 10.26 um in a 117.558 x 93.960 um die (11045.8 um2), utilization 64.4% at the floorplan; slack and electrical pass at both grades (+85.3 ps at 800, +174.2 at 888.9); every region within 2.3 points of the block density 61.4% at placement; own power 11.597 mW at 1.25 GHz (idle 4.8%, half 56.6%); kept as the floorplan"
+r36,1f8e984,C,both,GDS,,,,"44 gcell edges over the adjusted capacity, none short of tracks",0,,,revision C rebuilt from flow/revision_c.mk with the revision D cases of the scripts and the corrected strobe_error_q comment: final DEF equal to release 2.0's (sha256 d0d4ba3f...)
