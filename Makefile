@@ -309,10 +309,10 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/s
   $(FLOORPLAN_SETTINGS)
 # Each fault with the words of the item that must fail on it. Revision D's
 # paired SRAM row adds a channel moved over the keep-out's x range.
+FLOORPLAN_FAULTS.D := channel-over-keepout:channel.A.*clear.of.the.keep-out
 FLOORPLAN_FAULTS := cell-in-keepout:keep-out sram-mirrored:SRAM symbol-pin-west:symbol.pins chain-cut:chain \
   spare-cell-missing:spare.groups.whole spare-group-moved:within.25.um spare-in-keepout:spare.cells.clear \
   cell-drives-nothing:drives.a.load $(FLOORPLAN_FAULTS.$(LAYOUT_REVISION))
-FLOORPLAN_FAULTS.D := channel-over-keepout:channel.A.*clear.of.the.keep-out
 
 .PHONY: check-floorplan check-floorplan-final check-floorplan-bad
 check-floorplan: place

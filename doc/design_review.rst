@@ -770,3 +770,173 @@ and the third is now held to each grade's budget.
        ``sym_valid``'s 329.9 ps.
      - The port-arc check of the hand-off models at each grade
        (``make handoff``), with its bad inputs.
+
+Ninth review
+------------
+
+Release 2.1 adds layout revision D, a compact derivative of the same RTL in
+an outline 15% smaller, with the same ports, pin edges and pin order, and
+both speed grades signed off from its one GDS. Revision C stays as the
+block that meets the requirements' outline. A reading of the release 2.1
+plan against the requirements found RE-1 to RE-6 before the work began. The
+same reading recomputed the outline (a die of about 117.5 x 94.0 um and a
+core of about 115.4 x 91.9 um), the utilizations of about 64% at the
+floorplan and 69% at the end, the keep-out's new place and the 1.3 um gap
+between it and the SRAM row, the pin capacity of every edge, the port
+budgets at 800 ps and the macro power for IR, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 10 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RE-1
+     - Each SRAM with its 10 um channel takes 26.72 um. West of the
+       keep-out (x 35 um) there are 33.9 um, room for one SRAM and its
+       channel but not a second channel, and the other three need 80.2 um
+       east of x 59 um, where 57.45 um remain. Every order of the single row
+       puts a channel over x 35 to 59 um, and even spacing puts two there
+       (27.8 to 37.8 and 54.5 to 64.5 um). Such a channel reaches the rows
+       south of the keep-out only on M7 or around it.
+     - serious
+     - The row is built as two back-to-back pairs, each pair sharing one
+       channel between its pin edges. Channel A runs from x 17.8 um to at
+       most 35 um (7.8 to 17.2 um wide) and channel B starts at 59 um or
+       later. Both are 10.26 um, at 17.80 to 28.06 um and 61.50 to
+       71.76 um, clear of the keep-out's x range of 35.02 to 59.02 um.
+     - Revision D's floorplan check, whose items on each channel's
+       clearance of the keep-out's x range passed on the placed and final
+       DEF of run r35 (0 faults in 77 items). Its bad input
+       ``channel-over-keepout`` in ``make check-floorplan-bad
+       LAYOUT_REVISION=D``, which CI runs, moves SRAMs 1 and 2 east by
+       8 um, so that channel A reaches 36.06 um.
+   * - RE-2
+     - The single row leaves 8.5 x 42 = 357 um2 under the control pins for
+       a control unit of about 320 um2 at synthesis, 90% before scan, clock
+       tree and repair. Moving the level-1 tables (about 746 um2 of flops)
+       south of the row, with the channels 24% full, puts the rest of the
+       block near 70% against an average of 59%.
+     - serious
+     - The paired row leaves a control region of 28.0 um east of the row.
+       The channel widths and the place of the level-1 tables follow from
+       the trial's area per region. At 10.26 um no region of the trial's
+       placement was more than 2.3 points above the block's 61.4% (channel
+       A 61.6%, channel B 57.3%, control region 60.6%, band south of the
+       row 63.7%), so the widths were kept.
+     - The density by region of the trial's placement and final block
+       (``make region-density``, run r35).
+   * - RE-3
+     - At 54% a core of 10,602 um2 holds 5,725 - 3,371 = 2,354 um2 of cells
+       against 3,381 um2 synthesized. The smallest core at 54% is
+       12,504 um2, revision C's, so with revision D as the only layout the
+       floorplan check fails on every landing or stops holding the
+       requirement.
+     - serious
+     - Revision C stays as the block at the requirements' outline (54%, a
+       die of 12,995.5 um2), with its hand-off and abstract unchanged.
+       Revision D is added beside it with its own configurations and its
+       own starting utilization, 64.4%, frozen after its trial. The locked
+       limits are unchanged, since they hold no utilization and their die
+       goal of 12,996 um2 holds for both.
+     - Both revisions' floorplan checks, in ``make signoff`` and in CI.
+       ``make revision-c-def`` in ``make signoff``: in run r36 revision C's
+       final DEF equalled release 2.0's (sha256 ``d0d4ba3f...``), and its
+       bad input, a DEF with one word changed, failed.
+   * - RE-4
+     - 0.85 x 12,995.5 = 11,046.2 um2, so a die of 11,048 um2 would pass a
+       goal of 11,050 um2 while only 14.99% smaller.
+     - minor
+     - ``die_area_um2`` at most 11,046 in both revision D configurations
+       (``witherite_psm-compact`` and ``witherite_psm-compact-1250``).
+       Revision D's die is 11,045.8 um2.
+     - The ``goals`` check of both configurations in the record run r37
+       and the release run r38.
+   * - RE-5
+     - Gating ``strobe_error_q`` with the status group's enable fails on a
+       partial-strobe write to ``CTRL`` while idle. It sets bit 3 alone,
+       with no frame count or bit 1 or 2 event, so the gated flop takes no
+       edge and stays 0.
+     - minor
+     - The flop stays on the ungated ``clk``, one of 5,704 flops. Only its
+       stale comment is corrected, with no change to the logic, so revision
+       C's netlist and DEF stay those of release 2.0.
+     - Equivalence of the placed netlist with the RTL in CI, and the
+       sign-off's ``equiv`` and ``rtl`` checks. Revision C's final DEF
+       equal to release 2.0's after the change (run r36).
+   * - RE-6
+     - SRAM 0 (pins east) lies against the west core edge, with its M4
+       obstruction 1.08 um from the die edge from y 50.9 to 92.9 um, so an
+       M4 payload pin there cannot route, and the pin order would mix M4
+       and M6 pins.
+     - minor
+     - The 130 payload pins keep their order and are fitted to y 1.600 to
+       49.800 um on the west edge, below the SRAM row's south edge at
+       50.88 um.
+     - The floorplan check's item "130 payload pins below the SRAM row"
+       and the router's check on the final DEF (0 violations in run r35).
+       ``make compare-revisions``, which requires revision C's pin names,
+       edges, layers and order, and fails on its bad input, two symbol pins
+       swapped.
+
+A reading of release 2.0 as released found four more items (R8-1 to R8-4),
+and R7-3 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 10 28 24
+
+   * - Id
+     - Case
+     - Outcome
+     - Fix or reason
+     - Covered by
+   * - R8-1
+     - The comment on ``strobe_error_q`` named a spare flop that no longer
+       exists.
+     - fixed
+     - The comment is corrected, and the logic is unchanged (RE-5).
+     - ``make revision-c-def``: revision C's final DEF is release 2.0's
+       (run r36).
+   * - R8-2
+     - The README had grown to about 400 lines.
+     - fixed
+     - The README returns to a short page (what the design is, the
+       picture, the results table of both revisions, how to build and test,
+       and the tools), and the release history moves to the release note.
+     - The README and the release note.
+   * - R8-3
+     - The runs table left the global-route overflow empty in every run
+       since r14.
+     - fixed
+     - The table gains a column for the layout revision and gives the
+       overflow of every run from r35 on. Where the global route could be
+       read again (r30 and r32 to r34) the figure is filled in, and
+       elsewhere it reads "not recorded".
+     - The runs table.
+   * - R8-4
+     - The sign-off reports its antenna check as not applicable ("the kit
+       has no antenna rules"), and no document said so.
+     - fixed in the documents
+     - The README's results table and the verification note state that no
+       antenna rule is judged at sign-off, because the ASAP7 kit carries
+       none. Beside it they give the router's own count, 0 violations at
+       global route and 0 nets and 0 pins after detailed routing for both
+       revisions (runs r35 and r36), and say that it rests on LEF files
+       without antenna data.
+     - The README's results table, and the verification note, section
+       "Known limits".
+   * - R7-3
+     - ``sym_data``'s slowest arc at SS was 361.9 ps in release 2.0,
+       against 344.5 ps in release 1.1.
+     - open
+     - Both revisions are held to the 418 ps that 1.25 GHz leaves inside
+       the block. The slowest arc at SS is 361.9 ps in revision C (run r34)
+       and 387.6 ps in revision D (``sym_data[194]``, in the hand-off models
+       of run r35's layout), and at FF 212.1 and 217.3 ps. Revision D is
+       25.7 ps slower than revision C.
+     - The port-arc check of each revision's hand-off models at each grade
+       (``make handoff``).

@@ -5,8 +5,12 @@ Integration notes
 abstract, SS and FF Liberty views, netlist, SPEF, the SDC of each mode at
 each speed grade, and the measured standard-cell power of each grade.
 Sixteen copies make one mapper.
-From release 2.0 one layout, revision C, serves two speed grades: the core
-clock runs at 1.125 GHz or at 1.25 GHz, and the GDS is the same.
+From release 2.1 the block comes in two layouts of the same RTL.
+Revision C has the outline of release 1.4.
+Revision D is a compact derivative for a slot at least 15% smaller, with the
+same ports, pin edges and pin order.
+A top takes one of them, and each serves two speed grades from its one GDS,
+with the core clock at 1.125 GHz or at 1.25 GHz.
 These notes give what the chip top must provide and what it may assume.
 Figures named with a run come from that run's record in ``runs/``.
 
@@ -41,20 +45,33 @@ The two functional files differ only in the two periods.
 Uncertainty, OCV, port delays, drivers and loads are the same at both
 grades, since the port delays are the neighbours' and do not scale with our
 clock.
+Both revisions are built and signed off with the same constraint files, and
+the two configurations of one grade take the same grade file, with its
+periods and goals.
+A top therefore takes the SDC of its grade, whichever revision it places.
 The specification, section "Speed grades", gives the targets of each grade.
 
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff/`` from the final
-block and reads each one back.
-Release 2.0 is a new layout from the RTL (revision C) with release 1.4's
-outline, pins and abstract, so a top that placed release 1.4 takes it as it
-is.
+``make handoff`` writes the views of each revision's final block into a
+folder of its own and reads each one back.
+Revision C's views are in ``build/handoff/`` and revision D's in
+``build/handoff_d/``, under the same file names.
+
+Revision C is a new layout from the RTL with release 1.4's outline, pins
+and abstract, so a top that placed release 1.4 takes it as it is.
 ``make compare-abstract`` builds release 1.4 from its commit
 (``ABSTRACT_REF``, by default ``af74f91``) in a folder of its own and
 requires the outline, every pin and pin shape to be equal and every
 obstruction of release 1.4 to be kept.
+
+Revision D has a smaller outline, so its abstract is held to revision C's
+instead.
+``make compare-revisions`` requires the same pin names and directions, on
+the same edges and layers, in the same order along each edge.
+It fails on two symbol pins that have swapped places
+(``make compare-revisions-bad``).
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +129,30 @@ in the sign-off and in both Liberty models, is an estimate.
 Floorplan
 ---------
 
-The outline was frozen with the RTL.
-The die is 127.332 x 102.060 um (12,995.5 um2), and the core is
-125.172 x 99.900 um, inset 1.08 um on each side.
+Each revision's outline is fixed, revision C's since the RTL freeze and
+revision D's since its trial layout (run r35).
+Both cores are inset 1.08 um on each side.
+The specification, section "Compact derivative, revision D", derives
+revision D's outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Revision C
+     - Revision D
+   * - die
+     - 127.332 x 102.060 um, 12,995.5 um2
+     - 117.558 x 93.960 um, 11,045.8 um2
+   * - core
+     - 125.172 x 99.900 um
+     - 115.398 x 91.800 um
+   * - sensor keep-out, die coordinates
+     - x 38.933 to 62.933 um, y 28.824 to 52.824 um
+     - x 35.023 to 59.023 um, y 25.584 to 49.584 um
+
+Both revisions put the same pins on the same edges and layers.
 
 .. list-table::
    :header-rows: 1
@@ -130,11 +168,47 @@ The die is 127.332 x 102.060 um (12,995.5 um2), and the core is
      - east, M4 and M6
      - in lane order, for the pulse shaper that abuts
    * - ``clk``, ``ctrl_clk``, resets, ``s_axil_*``, test and scan
-     - north, M5 and M7
-     - over the east fifth of the edge
+     - north, M5
+     - over the east fifth of the edge in revision C, over the control
+       region east of the SRAM row in revision D
    * - supplies
      - M9 straps
      - ``VDD`` and ``VSS``
+
+Revision D keeps the order of the pins along each edge and fits each edge's
+span to its smaller outline.
+Its payload pins stay below y 50.88 um, the bottom of its SRAM row, where
+no macro obstruction lies against the west edge.
+Its north pins keep revision C's spacing and move west by 9.792 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 20 15 20 15
+
+   * - Edge
+     - Pins
+     - Revision C span, um
+     - Revision C spacing
+     - Revision D span, um
+     - Revision D spacing
+   * - west
+     - 130
+     - 15.468 to 55.824
+     - about 0.31 um
+     - 1.600 to 49.800
+     - about 0.37 um
+   * - east
+     - 257
+     - 6.300 to 95.772
+     - about 0.35 um
+     - 5.800 to 88.170
+     - about 0.32 um
+   * - north
+     - 152
+     - 101.868 to 125.388
+     - mostly 0.096 um
+     - 92.076 to 115.596
+     - as revision C
 
 Signals route on M1 to M7 and the grid uses M1, M2, M5, M8 and M9.
 The LEF abstract obstructs M1 to M9 over the whole block, so the chip top
@@ -143,8 +217,9 @@ Release 1.0's abstract did not: it obstructed only the block's own shapes
 and left 10% (M1) to 91% (M8) of each layer's outline free (review finding
 R4-4). A top that routed signals through those gaps must move them.
 From release 1.1 on, every signal pin stands where release 1.0 put it, on
-the same layer with the same shape, so a top that placed release 1.0 takes
-the new abstract as it is (``make compare-abstract``).
+the same layer with the same shape, and revision C keeps them there, so a
+top that placed release 1.0 takes revision C's abstract as it is
+(``make compare-abstract``).
 The sensor keep-out is 24 x 24 um, centred 40% of the width in from the west
 edge and 40% of the height in from the south edge.
 It holds no cells and no wiring on M1 to M5.
@@ -192,6 +267,12 @@ without the constraints' derates. The port registers lie within 11 ps of
 the mean arrival at SS. Release 1.1's means at SS were 222 ps for ``clk``
 and 221 ps for ``ctrl_clk`` (run r12), so a top balanced to those is within
 6 ps of the new means.
+
+The table is revision C's.
+Revision D's tree is built with the same settings, and in run r35 its
+largest ``clk`` insertion at SS was 223.2 ps with 22.1 ps of skew, on the
+flow's extraction.
+Its Liberty views in ``build/handoff_d/`` carry its insertion.
 
 Resets
 ------
@@ -249,6 +330,7 @@ Ports and budgets
 
 The inside budget is the period less the outside delay and the 27 ps of
 setup uncertainty.
+The outside delays, loads and drivers are the same for both revisions.
 
 Symbol port
 -----------
@@ -314,6 +396,9 @@ and 348.1 ps for ``s_axis_tready``; at FF 212.1, 204.6 and 192.6 ps.
 The arcs count from the block's ``clk`` pin, so they hold the clock tree's
 insertion, which the budgets, counted from the registers' mean clock
 arrival, leave out: the check is stricter than the budget.
+These arcs are revision C's.
+``make handoff`` holds revision D's models to the same budgets, and the
+README's results table gives its arcs.
 
 Control software
 ----------------
@@ -381,6 +466,10 @@ gap after each frame; idle, ``idle`` enabled with no payload).
 Macro power is not included.
 ``power.rst`` in the hand-off gives each grade's figures from its own power
 check on the final layout.
+The figures below are revision C's.
+Revision D's come from the same checks on its final layout, in
+``build/handoff_d/power.rst`` and in the README's results table, and its
+drop analysis follows the same rules with its two configurations.
 
 .. list-table::
    :header-rows: 1
@@ -422,9 +511,11 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 No chain mixes ``clk`` and ``ctrl_clk`` flops.
 The spare flops end the chains, after the functional flops of each strip,
 and shift with them, since ``scan_en`` opens every spare group's clock gate.
-The chains are 129 to 372 flops long, 5,696 in all, of which 70 are spares,
-and the scan flush shifted every chain in run r32.
-The spare map below gives each spare flop's chain and place.
+In revision C the chains are 129 to 372 flops long, 5,696 in all, of which
+70 are spares, and the scan flush shifted every chain in run r32.
+Revision D has the same 16 chains with the same functional flops and the 60
+spare flops of its 30 groups.
+The spare maps below give each spare flop's chain and place.
 
 Spare cells
 -----------
@@ -434,10 +525,28 @@ The layout holds spare groups for metal-only changes, named
 an OAI22, an XOR2, two SDFH scan flops and an ICG, with a TIELO and a TIEHI.
 Every gate input and the flops' data are tied to the group's own tie cells,
 so a metal change lifts one input at a time.
-Revision C places the groups afresh, with the same mix, so that every
-register lies within 25 um (Manhattan) of a whole group on its own clock.
-In run r31 the farthest register lay 22.30 um from one on ``clk`` and
-18.58 um on ``ctrl_clk``.
+Each revision places the groups with the same mix, so that every register
+lies within 25 um (Manhattan) of a whole group on its own clock, and the
+number of groups follows that reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision C, run r31
+     - Revision D, run r35
+   * - groups
+     - 35 (70 spare flops in the chains, run r32)
+     - 30, of which one on ``ctrl_clk`` (450 cells)
+   * - farthest register from a whole group, ``clk``
+     - 22.30 um
+     - 22.36 um
+   * - farthest register from a whole group, ``ctrl_clk``
+     - 18.58 um
+     - 13.28 um
+
+In revision D each SRAM channel serves two matchers and holds one group.
 
 From release 2.0 the clock gate of a spare group takes its domain's
 synchronized reset as enable: the active-high reset of ``u_core_reset_sync``
@@ -457,6 +566,10 @@ A group whose flops are not used keeps its enable.
 A flop taken out of a chain's tail must be replaced there by a wire from the
 flop before it, so that the chain stays whole.
 
-The map below is generated from the final layout (``make spare-map``).
+The maps below are generated from each revision's final layout.
+``make spare-map`` writes "Spare-cell map of revision C" and ``make
+spare-map LAYOUT_REVISION=D`` writes "Spare-cell map of revision D".
 
 .. include:: spare_map.rst
+
+.. include:: spare_map_compact.rst

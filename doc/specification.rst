@@ -9,8 +9,11 @@ with a fixed rate-5/6 quasi-cyclic LDPC code, and drives 32 real dimensions a
 cycle of 8-bit symbols to the transmit pulse shaper.
 It is hardened as one flat ASAP7 block, ``witherite_psm``, with six SRAM
 macros.
-One layout serves two speed grades, with the core clock at 1.125 GHz or at
+Each layout serves two speed grades, with the core clock at 1.125 GHz or at
 1.25 GHz (see "Speed grades").
+From release 2.1 the same RTL has two layouts, revision C at the
+requirements' outline and revision D, a compact derivative for a smaller
+slot (see "Compact derivative, revision D").
 The ports and registers are given in the interface note.
 This document defines the function and the implementation plan: data path,
 code, pipeline, memories, clocks, power, floorplan and budgets.
@@ -396,6 +399,10 @@ reset.
 Release 2.0 takes the control unit exactly as release 1.4's patch left it,
 so the register still runs on the ungated ``clk``, outside the unit's clock
 gates, where the spare flop that held it in release 1.4 was clocked.
+Release 2.1 keeps it there.
+Gating it would need its set and clear terms in the status group's enable,
+because a partial write to ``CTRL`` while the slice is idle sets bit 3 with
+no other event of the group (review finding RE-5).
 Release 1.4 built the bit from spare cells on release 1.3's routed block,
 and release 2.0 builds it from the RTL like every other register.
 
@@ -566,6 +573,10 @@ The runs record gives the counts of each run.
 Floorplan
 ---------
 
+This section gives revision C, the block at the requirements' outline.
+Revision D keeps its regions with a paired SRAM row (section "Compact
+derivative, revision D").
+
 The outline is a 1.25:1 rectangle at 54% utilization of the synthesized cell
 area, with the growth of the scan flops, plus 3,371 um2 of macros.
 The flow computes it from the netlist.
@@ -619,12 +630,15 @@ Nothing of the grid enters the keep-out below M6.
 Speed grades
 ------------
 
-From release 2.0 one layout, revision C, serves two products.
+From release 2.0 one layout serves two products.
 The 1.125 GHz grade is the slice of the requirements.
 The 1.25 GHz grade serves the faster transponder, at 40 real dimensions a
 nanosecond with 32 lanes.
 The same GDS is signed off at both grades, each against its own
-configuration, and its outline, pins and abstract are those of release 1.4.
+configuration.
+Revision C's outline, pins and abstract are those of release 1.4.
+Revision D, from release 2.1, is signed off at both grades in the same way,
+and every row below holds for it except the outline.
 
 .. list-table::
    :header-rows: 1
@@ -633,9 +647,13 @@ configuration, and its outline, pins and abstract are those of release 1.4.
    * - Item
      - 1.125 GHz grade
      - 1.25 GHz grade
-   * - sign-off configuration
+   * - sign-off configuration, revision C
      - ``signoff/witherite_psm.toml``
      - ``signoff/witherite_psm_1250.toml``, with
+       ``designs/witherite_psm_1250.json``
+   * - sign-off configuration, revision D
+     - ``signoff/witherite_psm_compact.toml``
+     - ``signoff/witherite_psm_compact_1250.toml``, with
        ``designs/witherite_psm_1250.json``
    * - ``clk`` period (setup at SS, 0.63 V, 100 C; hold at SS and FF)
      - 888.889 ps
@@ -671,7 +689,7 @@ configuration, and its outline, pins and abstract are those of release 1.4.
      - 3% per rail; 25% of cells
      - the same
    * - outline, pins, abstract
-     - equal to release 1.4's
+     - revision C equal to release 1.4's, revision D with revision C's pins
      - the same GDS
 
 The outside delays belong to the neighbouring blocks and do not scale with
@@ -683,16 +701,22 @@ The functional constraints read the period of ``clk`` in ps from the
 variable ``CLK_PERIOD_PS`` and set ``ctrl_clk`` to twice it.
 Nothing else in them differs between the grades, and they stop with an
 error when the variable is missing.
-The flow builds the layout at 800 ps from synthesis on (``LAYOUT_PERIOD_PS``
-in the Makefile).
-Each grade's configuration sets the variable in its ``[vars]`` table.
-Both include the locked limits and ``signoff/witherite_psm.common.toml``,
-which holds the modes, ports, crossings, scan, power window and allowances.
+The flow builds both layouts at 800 ps from synthesis on
+(``LAYOUT_PERIOD_PS`` in the Makefile).
+There are four configurations, one for each revision at each grade.
+Each includes the locked limits, ``signoff/witherite_psm.common.toml``
+(modes, ports, crossings, scan, power window and allowances), the file of
+its revision and the file of its grade.
+The revision's file names the netlist, DEF and GDS, and revision D's adds
+its die goal.
+The grade's file sets the variable in its ``[vars]`` table and holds the
+grade's goals, so the two revisions are timed with the same constraints at
+each grade.
 The locked limits bound the periods from above and give the port delays in
-ps, so the faster grade's periods, throughput and power are goals of its
-own configuration.
-Its design file gives every bench run ``+period_ns=0.8``, since the power
-runs must see the period that the constraints time.
+ps, so the faster grade's periods, throughput and power are goals in its
+grade's file.
+That grade's design file gives every bench run ``+period_ns=0.8``, since
+the power runs must see the period that the constraints time.
 
 Timing budgets
 --------------
@@ -802,3 +826,349 @@ The RTL was frozen at commit ``4ea8651``, with the outline above (die
 127.332 x 102.060 um, 12,995.5 um2).
 From then on an RTL change needs a reason from a report, a review or a
 failing test.
+
+Compact derivative, revision D
+------------------------------
+
+The transponder carries 16 slices, so a square micron saved in one slice is
+saved sixteen times in the chip's floorplan.
+The next chip offers a smaller slot, and release 2.1 adds revision D for
+it.
+Revision D is a second layout of the same RTL in an outline at least 15%
+smaller than revision C's, with the same ports, pin edges and pin order.
+Both speed grades are signed off from its one GDS, against every target of
+section "Speed grades" other than the outline.
+
+Revision C stays as it is, the block that meets the requirements' outline,
+with its hand-off and abstract.
+Revision D is a derivative beside it and does not replace it.
+The RTL is shared, so an RTL change made for revision D would rebuild
+revision C as well.
+None was needed, and revision C's final DEF is still that of release 2.0
+(run r36).
+
+Outline
+~~~~~~~
+
+Revision C's die is 12,995.5 um2, and 85% of it is 11,046.2 um2.
+The die goal is rounded down to 11,046 um2, so that a die that passes is at
+least 15% smaller (review finding RE-4).
+The goal stands in revision D's two configurations and not in the locked
+limits, whose die goal of 12,996 um2 holds for both revisions.
+
+Revision D keeps revision C's margins of 20 sites (1.08 um) on the east and
+west and 4 rows (1.08 um) on the north and south.
+We take the most rows for which a die within 11,046 um2 can still be at
+least 1.25 times as wide as the core is tall, and then as many whole sites
+as the area allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Rows
+     - Core height
+     - Sites within 11,046 um2
+     - Core width
+     - Width over height
+   * - 339
+     - 91.530 um
+     - 2,143
+     - 115.722 um
+     - 1.264
+   * - 340
+     - 91.800 um
+     - 2,137
+     - 115.398 um
+     - 1.257
+   * - 341
+     - 92.070 um
+     - 2,130
+     - 115.020 um
+     - 1.249
+
+The core therefore has 340 rows and 2,137 sites, the largest 1.25:1
+rectangle of whole rows and sites whose die stays within the goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Revision C
+     - Revision D
+   * - die
+     - 127.332 x 102.060 um, 12,995.5 um2
+     - 117.558 x 93.960 um, 11,045.8 um2
+   * - core
+     - 125.172 x 99.900 um, 12,504.7 um2
+     - 115.398 x 91.800 um, 10,593.5 um2
+   * - sensor keep-out, die coordinates
+     - x 38.933 to 62.933 um, y 28.824 to 52.824 um
+     - x 35.023 to 59.023 um, y 25.584 to 49.584 um
+   * - utilization at the floorplan and at the end of the flow
+     - 54.6% and 58.2%, sized at 54%
+     - 64.4% and 68.8%
+
+The keep-out keeps its rule (24 x 24 um, centred at 40% of the die's width
+and height) and its scripts, so it has a hard placement blockage, routing
+blockages on M1 to M5 and no grid below M6.
+In the smaller outline its top edge lies 1.296 um below the SRAM row, whose
+bottom is at y 50.88 um, so nothing but wire passes between them.
+Over the keep-out's x range a north-south wire can cross it only on M7,
+because the vertical layers below, M3 and M5, are blocked there.
+
+Utilization
+~~~~~~~~~~~
+
+Revision C's core was sized at 54%, the requirements' starting utilization.
+A smaller outline cannot keep that figure.
+At 54%, revision D's core would hold 5,720.5 um2, and after the macros'
+3,370.8 um2 that leaves 2,349.7 um2 for 3,449.7 um2 of standard cells and
+scan growth (review finding RE-3).
+Revision D's utilization is therefore its own.
+It was derived from the trial's areas and frozen with the outline after
+the trial (run r35), with no change to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Area, run r35
+     - um2
+   * - standard cells, synthesized
+     - 3,039.6
+   * - scan-flop growth, 5,626 flops
+     - 410.1
+   * - macros
+     - 3,370.8
+   * - total
+     - 6,820.5
+   * - core
+     - 10,593.5
+   * - utilization at the floorplan
+     - 64.4%
+
+The revision's settings give ``CORE_UTILIZATION_TARGET`` as 0.644 and
+``FROZEN_CORE_SIZE`` as 115.398 x 91.800 um.
+The floorplan check holds the core to that size and the utilization to
+within 1 point of 64.4%, as it holds revision C to 54%.
+The spare cells, the clock trees and repair bring the block to 68.8% at
+the end of the flow.
+
+SRAM row
+~~~~~~~~
+
+The four 256 x 64 SRAMs keep the north band, flush with the core's north
+edge, because the gearbox feeds them from the west and the labels leave to
+the east.
+Revision C's single row does not fit the new width.
+Each SRAM with a 10 um channel on its pin side takes 26.72 um.
+West of the keep-out the core is 33.9 um wide, room for one SRAM and its
+channel but not for a second channel.
+East of it 57.5 um remain, against the 80.2 um that the other three need.
+So every order of a single row puts a channel over the keep-out's x range,
+and the matcher logic in it could reach the south of the block only over M7
+or around the keep-out (review finding RE-1).
+A single row would also leave about 8.5 um for the control region, 357 um2
+of rows for a control unit of about 320 um2 at synthesis (review finding
+RE-2).
+
+The row is therefore built as two pairs.
+The SRAMs of a pair face each other across one shared channel, and the two
+pairs stand back to back, SRAM 1 against SRAM 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - x in die coordinates, um
+     - Content
+   * - 1.08 to 17.80
+     - SRAM 0 (``g_matcher[0]``), pins east (MY)
+   * - 17.80 to 28.06
+     - channel A, 10.26 um, for the matchers of SRAMs 0 and 1
+   * - 28.06 to 44.78
+     - SRAM 1, pins west (R0)
+   * - 44.78 to 61.50
+     - SRAM 2, pins east (MY)
+   * - 61.50 to 71.76
+     - channel B, 10.26 um, for the matchers of SRAMs 2 and 3
+   * - 71.76 to 88.48
+     - SRAM 3, pins west (R0)
+   * - 88.48 to 116.48
+     - control region, 28.0 um, under the control pins
+
+Channel A must end west of the keep-out (x 35.023 um) and channel B must
+start east of it (x 59.023 um).
+Channel B starts 33.44 um, two SRAM widths, after channel A ends, so channel
+A may be 7.8 to 17.2 um wide.
+The flow takes 7.8 um as its least channel (``MACRO_CHANNEL``), and the
+floorplan check fails on a channel that overlaps the keep-out's x range.
+
+The trial set both channels to 10.26 um (190 sites).
+The final widths were to follow from its area per region, so that no
+region runs far above the block's average.
+
+.. list-table:: Row density at placement, run r35, %
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Region
+     - Revision D
+     - Revision C
+   * - channel A (revision C, channels 0 and 1)
+     - 61.6
+     - 39.7, 51.9
+   * - channel B (revision C, channels 2 and 3)
+     - 57.3
+     - 29.3, 38.3
+   * - control region east of the SRAM row
+     - 60.6
+     - 33.6
+   * - band of 10 um south of the SRAM row
+     - 63.7
+     - 58.6
+   * - ring of 6 um around the keep-out
+     - 61.0
+     - 58.1
+   * - in front of the label and sign buffers
+     - 62.5
+     - 53.7
+   * - rest of the core
+     - 61.0
+     - 46.0
+   * - block
+     - 61.4
+     - 47.8
+
+Each channel holds the logic of two matchers, about 480 um2 with scan,
+against about 300 um2 of free rows.
+The placer put part of the level-1 tables in the band south of the row,
+which is the densest region at 2.3 points above the block's average.
+No region runs far above the average, so the channel widths were kept.
+The control region, now 28.0 um wide, is no denser than the rest.
+
+The two 128 x 64 macros keep their place in the east centre below the SRAM
+row.
+They stand side by side at x 73.372 um (sign buffer) and 89.640 um (label
+buffer), y 6.48 um, with their pins facing east (MY), clear of the
+keep-out's x range.
+As in revision C, 18.47 um of rows in front of them hold the systematic
+word register and the mapper.
+
+Pins
+~~~~
+
+Revision D has revision C's 541 ports, which are 539 signal pins and the
+``VDD`` and ``VSS`` straps on M9.
+Every signal pin keeps its edge and layer and its place in the order along
+the edge.
+The flow maps the span of revision C's pins on each edge linearly onto a
+new span and puts each pin on the nearest track of its layer
+(``PINS_FIT``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 28 28
+
+   * - Edge
+     - Pins
+     - Layers
+     - Revision C, um
+     - Revision D, um
+   * - west, payload
+     - 130
+     - M4, M6
+     - 15.468 to 55.824
+     - 1.600 to 49.800
+   * - east, symbols in lane order
+     - 257
+     - M4, M6
+     - 6.300 to 95.772
+     - 5.800 to 88.170
+   * - north, control, clocks, resets and scan
+     - 152
+     - M5
+     - 101.868 to 125.388
+     - 92.076 to 115.596
+
+SRAM 0 lies against the west core edge from y 50.88 to 92.88 um, with its
+M4 obstruction 1.08 um from the die edge, so an M4 payload pin beside it
+could not be routed.
+The payload pins alternate between M4 and M6 along the edge, so all 130 go
+below the row, about 0.37 um apart (review finding RE-6).
+The 257 symbol pins are about 0.32 um apart, about seven M4 tracks a pin.
+The north pins keep their spacing and move west by 204 M5 tracks
+(9.792 um), the nearest whole track to the die's shrink of 9.774 um, so
+they stand over the control region east of the SRAM row.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups have revision C's mix and reach, and their number follows
+the reach.
+Run r35 placed 30 groups, 29 on ``clk`` and one on ``ctrl_clk`` (450
+cells), against revision C's 35.
+Every register lies within 25 um of a whole group on its own clock, the
+farthest 22.36 um on ``clk`` and 13.28 um on ``ctrl_clk``.
+Channels A and B hold one group each.
+The integration note gives the map ("Spare-cell map of revision D").
+
+Closing
+~~~~~~~
+
+Shorter wires help setup, while denser rows cost detours and hold buffers.
+We therefore judged the floorplan at global placement and global route
+before detailed routing.
+Run r35 met the timing of both grades with the first floorplan, and no RTL
+change was needed.
+
+.. list-table:: Revision D (run r35) against revision C (runs r32 and r36)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Revision D
+     - Revision C
+   * - setup at SS, 800 ps and 888.9 ps
+     - +85.3 and +174.2 ps
+     - +78.9 and +167.7 ps
+   * - hold
+     - +6.3 ps
+     - +7.7 ps
+   * - gcell edges over the adjusted capacity, none short of tracks
+     - 16
+     - 44
+   * - global-route wire
+     - 215,101 um
+     - 229,068 um
+   * - standard-cell power at full load, 1.25 GHz, own check
+     - 11.597 mW
+     - 11.644 mW
+   * - idle and half-duty share
+     - 4.8% and 56.6%
+     - 6.2% and 57.4%
+   * - largest ``clk`` insertion at SS, skew
+     - 223.2 ps, 22.1 ps
+     - 230.2 ps, 23.6 ps
+   * - SLVT share
+     - 1.4%
+     - 2.0%
+
+The worst groups at 800 ps were the parity hold register to the mapper's
+sign registers (+74.5 ps), the gearbox (+76.3 ps) and the CSR read data
+(+82.1 ps), on the flow's extraction.
+The payload clock gates kept +129.8 ps and ``s_axis_tready`` +153.8 ps.
+Run r35 ran only the slack and electrical checks of the sign-off on
+revision D, and they give its setup and hold figures.
+Its power figures are those of the project's own power check.
+
+``make signoff`` builds both layouts and signs off each at both grades,
+with the own checks at each grade's period and the floorplan check of each
+outline.
+It then checks that revision C's final DEF is still release 2.0's.
+The hand-off gives both layouts' views.
+Revision C's abstract is compared with release 1.4's, and revision D's with
+revision C's for pin names, directions, edges, layers and order along each
+edge.

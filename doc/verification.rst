@@ -765,6 +765,136 @@ assertion in the RTL, a hand-made mutant or another check:
        that ``STATUS.idle`` is made from, but not a fault in the idle
        register's own logic.
 
+Release 2.1: revision D, a second layout of the same RTL
+--------------------------------------------------------
+
+Release 2.1 adds layout revision D beside revision C. It is a second layout
+of the same RTL in an outline 15% smaller, with the same ports, pin edges
+and pin order, and both speed grades are signed off from its one GDS. The
+specification derives its outline and floorplan in its section "Compact
+derivative, revision D". Revision C stays as release 2.0 built it, as the
+block at the requirements' outline.
+
+The RTL differs from release 2.0's only in the comment on
+``strobe_error_q``, and the bench, the design files and the model are
+unchanged. So no function is new to verify. What is new is a second set of
+netlists, which must be equal to the RTL, and a second floorplan, which
+must keep the specification's rules in the smaller outline.
+
+Each revision is signed off in two configurations, one for each grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 18 38
+
+   * - Configuration
+     - Layout
+     - ``clk`` period
+     - Design file
+   * - ``witherite_psm``
+     - C
+     - 888.889 ps
+     - ``design.json``
+   * - ``witherite_psm-1250``
+     - C
+     - 800 ps
+     - ``designs/witherite_psm_1250.json``
+   * - ``witherite_psm-compact``
+     - D
+     - 888.889 ps
+     - ``design.json``
+   * - ``witherite_psm-compact-1250``
+     - D
+     - 800 ps
+     - ``designs/witherite_psm_1250.json``
+
+Revision D's configurations add one goal to the locked limits:
+``die_area_um2`` at most 11,046. A die 15% below revision C's 12,995.5 um2
+is 11,046.2 um2, and the goal is rounded down so that a die that passes is
+at least 15% smaller. Revision D's die is 11,045.8 um2 (run r35).
+
+``make signoff`` synthesizes once and builds both revisions from that
+netlist. For each revision it runs:
+
+* the sign-off command in both of its configurations, with every check;
+* the own checks and their bad inputs at each grade, each revision in its
+  own build folder and with its own settings file;
+* the floorplan check on the final DEF, and the check of each SRAM's power
+  in the drop analysis with its bad input.
+
+The bench, coverage and mutant checks read the same RTL and design files
+for both revisions. The gate-level runs and the ``equiv`` and ``rtl``
+checks take each revision's own netlists, and only they can tell the two
+layouts apart in function. After both revisions, ``make signoff`` holds
+revision C's final DEF to release 2.0's (below). Every step runs even when
+an earlier one fails, so revision C is judged in full whatever revision D
+does. The record run r37 and the release run r38 sign off all four
+configurations.
+
+.. figure from r37: design, bench, coverage, mutants, gatesim, equiv and rtl of both revision D configurations
+
+In run r35 the keep-out route check of the own checks was called with
+revision C's settings and failed on revision D at 1.25 GHz. It now takes
+the revision's settings file, and passed on revision D at 1.125 GHz.
+
+Revision D's settings select the paired SRAM row, and its floorplan check
+judges the row by these items in place of the single row's:
+
+* each SRAM upright and flush with the core's north edge, its pins facing
+  east, west, east and west from the west;
+* SRAM 0 against the core's west edge, and SRAMs 1 and 2 back to back;
+* channels A and B each at least 7.8 um wide, and each clear of the
+  keep-out's x range;
+* the control pins on M5 or M7 over the control region east of the row, and
+  on M7 west of it;
+* the 130 payload pins below the SRAM row, because SRAM 0's M4 obstruction
+  leaves no room for an M4 pin beside it.
+
+Its utilization item holds the floorplan within 1 point of the 64% that
+sized the frozen core. The other items are those of revision C. In run r35
+the check passed on revision D's placed and final DEF, with 0 faults in 77
+items. Channel A lies at x 17.80 to 28.06 um and channel B at 61.50 to
+71.76 um, both clear of the keep-out's 35.02 to 59.02 um, and the payload
+pins lie between y 1.600 and 49.800 um, below the row's south edge at
+50.88 um.
+
+``make check-floorplan-bad LAYOUT_REVISION=D`` plants revision C's faults
+in revision D's placed DEF and adds one of its own, ``channel-over-keepout``.
+It moves SRAMs 1 and 2 east by a third of the keep-out's width (8 um), so
+channel A reaches 36.06 um, and the check must fail on channel A's item.
+The move also narrows channel B to 2.26 um.
+
+``make compare-revisions`` compares revision D's hand-off abstract with
+revision C's. The pin names, directions, edges and layers must be the same,
+in the same order along each edge. Its bad input (``make
+compare-revisions-bad``) swaps two symbol pins of one layer and must fail
+on the order. Revision C's abstract is still compared with release 1.4's
+(``make compare-abstract``).
+
+The one RTL change is a comment, so revision C's final DEF must stay
+release 2.0's byte for byte. ``make revision-c-def`` compares its sha256
+with that of release 2.0's final DEF, and its bad input, the DEF with its
+design name changed, must fail. In run r36 the final DEF was equal
+(sha256 ``d0d4ba3fbe4f9b8e...``) and the changed DEF failed. So the
+comment changed no logic, and the revision D cases added to the pin, macro
+and spare scripts leave revision C's layout as it was.
+
+The RTL, bench and model are shared, so CI runs the sign-off's front end
+(lock, design, bench, coverage and mutants), the bench at 1.25 GHz,
+``make model-test`` and ``make hand-mutants`` once. Its flow lane takes
+revision C's steps and then the same steps for revision D from the same
+synthesized netlist:
+
+* the flow to placement at 800 ps, with ``flow-check`` on the placed
+  layout;
+* equivalence of the placed netlist with the RTL;
+* the early sign-off of the placed DEF in both revision D configurations;
+* the floorplan check of the placed DEF;
+* the floorplan check's bad inputs, ``channel-over-keepout`` among them,
+  and the route check's.
+
+The release run r38 gives CI's time with these steps.
+
 Known limits
 ------------
 
@@ -785,3 +915,24 @@ Known limits
 * A core reset after a short ``rst_n`` pulse lasts a single cycle. The
   register block's held-response assertion fired on it in the four-state
   simulator until the assertion sampled the reset in its antecedent.
+* No antenna rule is judged at sign-off. The ASAP7 kit carries no antenna
+  rules, so the sign-off reports its antenna check as not applicable ("the
+  kit has no antenna rules"), as it has in every release. The router runs
+  its own antenna check, which found 0 violations at global route and 0 nets
+  and 0 pins in violation after detailed routing, for revision C (run r36)
+  and revision D (run r35). That check knows only what the LEF files give,
+  and none of the kit's LEF files (technology, standard cells or macros)
+  gives an antenna rule or an antenna area. The count shows that the check
+  ran, not that the block is free of antenna faults.
+* ``sym_data``'s slowest arc at SS is 361.9 ps in revision C (run r34) and
+  387.6 ps in revision D (``sym_data[194]``, in the hand-off models of run
+  r35's layout), and 212.1 and 217.3 ps at FF. Both are within the 418 ps
+  that 1.25 GHz leaves inside the block, but above release 1.1's 344.5 ps,
+  and revision D is 25.7 ps slower than revision C (review finding R7-3).
+* The density of each region of revision D is measured
+  (``make region-density``), not checked. No target fails on an overfilled
+  region.
+* Of revision D's paired-row items, only channel A's clearance of the
+  keep-out has a bad input of its own. Channel B's clearance, SRAM 0
+  against the west edge, the pairs back to back and the payload pins below
+  the row were not seen failing.

@@ -87,9 +87,9 @@ netlist, release 2.0's layout) is given beside it.
 
 Each channel holds two matchers' logic, about 480 um2 with scan, against
 about 300 um2 of free rows, so the placer put part of the level-1 tables in
-the band south of the row. That band and the channels stay within 2.3
-points of the block's average at placement, and the control region, now
-28 um wide, is no denser than the rest. No region calls for another channel
+the band south of the row. No region lies more than 2.3 points above the
+block's average at placement (channel B is 4.1 points below it), and the
+control region, now 28 um wide, is no denser than the rest. No region calls for another channel
 width, so the widths are kept. The cell names follow the netlist, in which
 the level-1 table flops of ``g_matcher[2]`` fill most of channel A.
 
@@ -216,6 +216,30 @@ The own checks passed at 1.25 GHz except ``keepout_routes``, whose
 floorplan check was called with revision C's settings; the script now takes
 the revision's settings file, and it passed at 1.125 GHz. Equivalence of the
 placed netlist with the RTL passed (EQUIVALENT).
+
+Hand-off and pins
+-----------------
+
+``make handoff-revision LAYOUT_REVISION=D`` (67 s) read back all 13 views
+and held the port arcs of both models to each grade's inside budget.
+``make compare-revisions`` then compared revision D's abstract with revision
+C's (release 2.0's layout), and its bad input failed.
+
+.. code-block:: text
+
+   handoff: PASS 13 checks passed, 0 failed
+   ok    SS: sym_data[194] 387.6 ps, budget 418.0 ps at a period of 800 ps
+   ok    SS: s_axis_tready 349.5 ps, budget 373.0 ps at a period of 800 ps
+   ok    FF: sym_data[34] 217.3 ps, budget 418.0 ps at a period of 800 ps
+   ok    FF: s_axis_tready 192.2 ps, budget 373.0 ps at a period of 800 ps
+   compare_abstracts: PASS 541 pins with the same names, directions, edges and layers, in the same
+     order along each edge (west 130, east 257, north 152), size 127.332 BY 102.06 and 117.558 BY 93.96
+   compare_abstracts fails on two pins out of order:
+     east edge: the order differs from place 0 on (sym_data[0] became sym_data[2])
+
+The slowest ``sym_data`` arc at SS is 387.6 ps, 25.7 ps over revision C's
+361.9 ps and 43.1 ps over release 1.1's 344.5 ps, within the 418 ps budget
+at 800 ps. The path behind it was not traced in this run.
 
 Decision
 --------
