@@ -308,8 +308,11 @@ FLOORPLAN_SETTINGS = --settings flow/config.mk --settings $(REVISION_SETTINGS)
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/scan_insert/$(TOP).def --lef-dir $(LEF_DIR) \
   $(FLOORPLAN_SETTINGS)
 # Each fault with the words of the item that must fail on it. Revision D's
-# paired SRAM row adds a channel moved over the keep-out's x range.
-FLOORPLAN_FAULTS.D := channel-over-keepout:channel.A.*clear.of.the.keep-out
+# paired SRAM row adds each channel moved over the keep-out's x range, a
+# pair split, SRAM 0 off the west edge and a payload pin beside the row.
+FLOORPLAN_FAULTS.D := channel-over-keepout:channel.A.*clear.of.the.keep-out \
+  channel-b-over-keepout:channel.B.*clear.of.the.keep-out pair-split:back.to.back \
+  sram-off-edge:against.the.core.s.west.edge payload-pin-high:payload.pins.below
 FLOORPLAN_FAULTS := cell-in-keepout:keep-out sram-mirrored:SRAM symbol-pin-west:symbol.pins chain-cut:chain \
   spare-cell-missing:spare.groups.whole spare-group-moved:within.25.um spare-in-keepout:spare.cells.clear \
   cell-drives-nothing:drives.a.load $(FLOORPLAN_FAULTS.$(LAYOUT_REVISION))
@@ -695,9 +698,23 @@ spare-figures: final
 # PICTURE OF THE FINAL BLOCK
 # The spare groups are highlighted.
 SPARE_PREFIX = $(shell sed -n 's/^export SPARE_PREFIX *= *//p' flow/config.mk)
-.PHONY: flow-picture-final
+# PICTURE_SCALE (pixels per um) draws the die alone at that scale.
+PICTURE_SCALE ?=
+PICTURE_DIE = $(shell awk '/^UNITS/ {units = $$4} /^DIEAREA/ {print $$3 / units, $$4 / units, $$7 / units, $$8 / units; exit}' \
+  $(FLOW_BUILD)/final/$(TOP).def)
+PICTURE_FINAL_SIZE = $(if $(PICTURE_SCALE),PICTURE_AREA="$(PICTURE_DIE)" \
+  PICTURE_WIDTH=$(shell python3 -c 'print(round($(word 3,$(PICTURE_DIE)) * $(PICTURE_SCALE)))'),PICTURE_WIDTH=800)
+.PHONY: flow-picture-final flow-picture-pair
 flow-picture-final: final
 	rm -f $(FLOW_BUILD)/final/$(TOP).png
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_BUILD)/final/$(TOP).def PICTURE_PNG=$(FLOW_BUILD)/final/$(TOP).png \
-	  PICTURE_WIDTH=800 PICTURE_HIGHLIGHT="$(SPARE_PREFIX)*" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1 \
+	  $(PICTURE_FINAL_SIZE) PICTURE_HIGHLIGHT="$(SPARE_PREFIX)*" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1 \
 	  || (tail -5 $(FLOW_BUILD)/final/picture.log; exit 1)
+
+# Both revisions at one scale, revision C on the left, for the README. They
+# are drawn at twice the size and shrunk, since the viewer leaves out cells
+# that come out smaller than a few pixels.
+flow-picture-pair:
+	for revision in $(REVISIONS); do $(MAKE) --no-print-directory flow-picture-final LAYOUT_REVISION=$$revision PICTURE_SCALE=6.6 || exit 1; done
+	python3 scripts/picture_pair.py $(REVISION_BUILD.C)/final/$(TOP).png $(REVISION_BUILD.D)/final/$(TOP).png --shrink 2 \
+	  --out build/layouts.png

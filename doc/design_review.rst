@@ -810,10 +810,11 @@ budgets at 800 ps and the macro power for IR, and found them sound.
        71.76 um, clear of the keep-out's x range of 35.02 to 59.02 um.
      - Revision D's floorplan check, whose items on each channel's
        clearance of the keep-out's x range passed on the placed and final
-       DEF of run r35 (0 faults in 77 items). Its bad input
-       ``channel-over-keepout`` in ``make check-floorplan-bad
-       LAYOUT_REVISION=D``, which CI runs, moves SRAMs 1 and 2 east by
-       8 um, so that channel A reaches 36.06 um.
+       DEF of run r35 (0 faults in 77 items). Its bad inputs
+       ``channel-over-keepout`` and ``channel-b-over-keepout`` in ``make
+       check-floorplan-bad LAYOUT_REVISION=D``, which CI runs, move SRAMs
+       1 and 2 by 8 um east or west, so that channel A reaches 36.06 um or
+       channel B starts at 53.50 um, and each fails its channel's item.
    * - RE-2
      - The single row leaves 8.5 x 42 = 357 um2 under the control pins for
        a control unit of about 320 um2 at synthesis, 90% before scan, clock

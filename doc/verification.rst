@@ -859,10 +859,32 @@ pins lie between y 1.600 and 49.800 um, below the row's south edge at
 50.88 um.
 
 ``make check-floorplan-bad LAYOUT_REVISION=D`` plants revision C's faults
-in revision D's placed DEF and adds one of its own, ``channel-over-keepout``.
-It moves SRAMs 1 and 2 east by a third of the keep-out's width (8 um), so
-channel A reaches 36.06 um, and the check must fail on channel A's item.
-The move also narrows channel B to 2.26 um.
+in revision D's placed DEF and adds five of its own, each of which must
+fail its own item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Fault
+     - Change to the placed DEF
+     - Item that must fail
+   * - ``channel-over-keepout``
+     - SRAMs 1 and 2 move east by a third of the keep-out's width (8 um),
+       so channel A reaches 36.06 um
+     - channel A clear of the keep-out's x range
+   * - ``channel-b-over-keepout``
+     - SRAMs 1 and 2 move west by 8 um, so channel B starts at 53.50 um
+     - channel B clear of the keep-out's x range
+   * - ``pair-split``
+     - SRAM 2 moves 1 um east
+     - SRAMs 1 and 2 back to back
+   * - ``sram-off-edge``
+     - SRAM 0 moves 1 um east
+     - SRAM 0 against the core's west edge
+   * - ``payload-pin-high``
+     - ``s_axis_tdata[0]`` moves to 5 um below the die's north edge
+     - payload pins below the SRAM row
 
 ``make compare-revisions`` compares revision D's hand-off abstract with
 revision C's. The pin names, directions, edges and layers must be the same,
@@ -890,7 +912,7 @@ synthesized netlist:
 * equivalence of the placed netlist with the RTL;
 * the early sign-off of the placed DEF in both revision D configurations;
 * the floorplan check of the placed DEF;
-* the floorplan check's bad inputs, ``channel-over-keepout`` among them,
+* the floorplan check's bad inputs, revision D's five among them,
   and the route check's.
 
 The release run r38 gives CI's time with these steps.
@@ -932,7 +954,3 @@ Known limits
 * The density of each region of revision D is measured
   (``make region-density``), not checked. No target fails on an overfilled
   region.
-* Of revision D's paired-row items, only channel A's clearance of the
-  keep-out has a bad input of its own. Channel B's clearance, SRAM 0
-  against the west edge, the pairs back to back and the payload pins below
-  the row were not seen failing.

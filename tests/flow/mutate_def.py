@@ -33,6 +33,35 @@ def channel_over_keepout(text, box):
     return pattern.sub(lambda match: f"{match.group(1)}{int(match.group(2)) + shift}{match.group(3)}", text)
 
 
+def move_srams(text, names, shift):
+    pattern = re.compile(r"(^    - g_matcher\\\[([0-3])\\\]\S* fakeram_256x64 .*?\+ \w+ \( )(-?\d+)( -?\d+ \) F?N ;)", re.M)
+    return pattern.sub(lambda match: f"{match.group(1)}{int(match.group(3)) + (shift if match.group(2) in names else 0)}"
+                       f"{match.group(4)}", text)
+
+
+def channel_b_over_keepout(text, box):
+    """Moves the middle pair of a paired SRAM row west by a third of the keep-out's width, which
+    widens channel B into the keep-out's x range."""
+    return move_srams(text, "12", -((box[2] - box[0]) // 3))
+
+
+def pair_split(text, box):
+    """Moves SRAM 2 of a paired row one micron east, off the back of SRAM 1."""
+    return move_srams(text, "2", 1000)
+
+
+def sram_off_edge(text, box):
+    """Moves SRAM 0 of a paired row one micron east, off the core's west edge."""
+    return move_srams(text, "0", 1000)
+
+
+def payload_pin_high(text, box):
+    """Moves the first payload pin to 5 um below the die's north edge, beside the SRAM row."""
+    die = re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( -?\d+ (-?\d+) \)", text)
+    pattern = re.compile(r"(- s_axis_tdata\[0\] [^;]*?\+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)( \))")
+    return pattern.sub(lambda match: f"{match.group(1)}{int(die.group(1)) - 5000}{match.group(3)}", text, count=1)
+
+
 def chain_cut(text, box):
     """Takes the scan input off one flop, which breaks its chain."""
     pattern = re.compile(r"(^    - \S+ [^;]*?)\( \S+ SI \)", re.M)
@@ -205,6 +234,10 @@ MUTATIONS = {
     "symbol-pin-west": symbol_pin_west,
     "chain-cut": chain_cut,
     "channel-over-keepout": channel_over_keepout,
+    "channel-b-over-keepout": channel_b_over_keepout,
+    "pair-split": pair_split,
+    "sram-off-edge": sram_off_edge,
+    "payload-pin-high": payload_pin_high,
     "spare-cell-missing": spare_cell_missing,
     "spare-group-moved": spare_group_moved,
     "spare-in-keepout": spare_in_keepout,
