@@ -513,8 +513,9 @@ The spare flops end the chains, after the functional flops of each strip,
 and shift with them, since ``scan_en`` opens every spare group's clock gate.
 In revision C the chains are 129 to 372 flops long, 5,696 in all, of which
 70 are spares, and the scan flush shifted every chain in run r32.
-Revision D has the same 16 chains with the same functional flops and the 60
-spare flops of its 30 groups.
+In revision D the 16 chains are 125 to 371 flops long, 5,686 in all, of
+which 60 are the spare flops of its 30 groups, and the scan flush shifted
+every chain in run r35.
 The spare maps below give each spare flop's chain and place.
 
 Spare cells

@@ -1,3 +1,222 @@
+Releases
+========
+
+Every release is named by its commit, since a clone need not hold tags, and
+is rebuilt from it (``git checkout COMMIT``, then ``make signoff`` and
+``make handoff``). The locked bench is release 1.4's patched bench from
+release 2.0 on, so a rebuild of an earlier release beside today's locked
+limits fails its lock item on ``tb/witherite_psm_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 18 60
+
+   * - Release
+     - Commit
+     - Layout
+     - Content
+   * - 1.0
+     - ``c563a13``
+     - revision A
+     - the first signed-off block at 1.125 GHz
+   * - 1.1
+     - ``5ff7e0b``
+     - revision A
+     - the parity solve behind a hold register, standard-cell power 10%
+       lower
+   * - 1.2
+     - ``b28ea08``
+     - revision A
+     - zeros on ``sym_data`` while ``sym_valid`` is low, a functional ECO
+   * - 1.3
+     - ``47fc1cc``
+     - revision B
+     - a new layout with 35 spare groups
+   * - 1.4
+     - ``af74f91``
+     - revision B
+     - ``STATUS.strobe_error`` as a metal-only change on the spare cells
+   * - 2.0
+     - ``57e38f0``
+     - revision C
+     - the bit in the RTL, a new layout signed off at 1.125 and 1.25 GHz
+   * - 2.1
+     - see run r38
+     - revisions C and D
+     - revision D, a derivative 15% smaller, beside revision C
+
+Release 2.1
+===========
+
+Release 2.1 of ``witherite_psm`` adds layout revision D, a second layout of
+the same RTL for a slot at least 15% smaller than revision C's. Its die is
+117.558 x 93.960 um (11,045.8 um2, against 12,995.5 um2), with the same
+541 ports on the same edges and layers and in the same order, and its one
+GDS is signed off at 1.125 GHz and at 1.25 GHz. Revision C, release 2.0's
+layout, stays as the block that meets the requirements' outline. Its final
+DEF, hand-off and abstract are release 2.0's. The RTL changed only in a
+comment, and the lock is unchanged.
+Run r37 recorded the sign-off of all four configurations at commit
+``8de0657``. The release run builds release 2.1 from a fresh clone with the
+release bars, and its record in ``runs/`` names the commit.
+
+What changed, and why
+---------------------
+
+* Outline. The die goal of at most 11,046 um2 is 85% of revision C's die,
+  rounded down, and stands in revision D's two configurations only
+  (review finding RE-4). The core of 2,137 sites by 340 rows is the largest
+  1.25:1 rectangle within it, with revision C's margins. The synthesized
+  cells, their scan flops and the macros fill it to 64.4% at the
+  floorplan, so revision D has its own utilization, frozen after the trial
+  (RE-3; specification, section "Compact derivative, revision D").
+* SRAM row. A single row of four SRAMs with their channels puts a channel
+  over the keep-out's x range in any order, and leaves about 8 um for the
+  control region (RE-1, RE-2). The row is built as two back-to-back pairs,
+  each pair sharing one 10.26 um channel, channel A west and channel B east
+  of the keep-out, with a 28 um control region east of the row. The trial
+  (run r35) kept every region within 2.3 points above the block's density,
+  so its floorplan was kept. The floorplan check fails on a channel over
+  the keep-out's x range.
+* Pins. ``PINS_FIT`` maps each edge of revision C's pins onto the new
+  outline, keeping edge, layer and order. The payload goes below the SRAM
+  row, since SRAM 0 lies against the west edge above it (RE-6).
+  ``make compare-revisions`` holds revision D's abstract to revision C's.
+* One set of scripts. The floorplan, pin, macro, grid and spare scripts
+  find objects by query and take each revision's plan from
+  ``flow/revision_c.mk`` or ``flow/revision_d.mk``; ``LAYOUT_REVISION``
+  picks one. Both revisions take one synthesized netlist.
+* Sign-off. Four configurations, each made of the locked limits, a common
+  file, a revision file and a grade file. ``make signoff`` builds both
+  revisions and signs each off at both grades with the own checks, then
+  checks revision C's DEF against release 2.0's (``make revision-c-def``).
+  ``make handoff`` writes both revisions' views.
+* Review of release 2.0. ``strobe_error_q``'s comment no longer names a
+  spare flop, and its clock is unchanged (R8-1, RE-5; revision C's DEF
+  stayed release 2.0's in run r36). The README is a short page again, and
+  the release history is kept here (R8-2). The runs table records the
+  global-route overflow of every run from r35 on and has a revision column
+  (R8-3). The README and the verification note state that the sign-off's
+  antenna check has no rules to apply on this kit, with the router's own
+  count (R8-4).
+
+Results
+-------
+
+.. list-table:: Both revisions at both grades, run r37 (commit ``8de0657``)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Figure
+     - C, 1.125 GHz
+     - C, 1.25 GHz
+     - D, 1.125 GHz
+     - D, 1.25 GHz
+   * - die
+     - 12,995.5 um2
+     - one GDS
+     - 11,045.8 um2 (goal 11,046)
+     - one GDS
+   * - setup at SS
+     - +167.7 ps
+     - +78.9 ps
+     - +174.2 ps
+     - +85.3 ps
+   * - hold at SS, FF
+     - +25.8, +7.7 ps
+     - the same
+     - +24.6, +6.3 ps
+     - the same
+   * - scan shift at 5 ns
+     - +2,016 ps
+     - the same
+     - +1,984 ps
+     - the same
+   * - throughput (ratio), frame latency
+     - 36.0 (1.000), 13 cycles
+     - 40.0 (1.000), 13 cycles
+     - 36.0 (1.000), 13 cycles
+     - 40.0 (1.000), 13 cycles
+   * - standard-cell power at full load, sign-off
+     - 10.516 mW
+     - 11.671 mW
+     - 10.473 mW
+     - 11.623 mW
+   * - the same, own check; idle, half duty
+     - 10.491 mW; 6.2%, 57.4%
+     - 11.644 mW; 6.2%, 57.4%
+     - 10.449 mW; 4.8%, 56.6%
+     - 11.597 mW; 4.8%, 56.6%
+   * - IR drop, worst rail (``VDD``)
+     - 0.78%
+     - 0.87%
+     - 1.29%
+     - 1.44%
+   * - SRAM power in the drop analysis
+     -
+     - 5.22 to 5.29 mW; 6.62, 9.10 mW
+     -
+     - 5.23 to 5.30 mW; 6.62, 9.12 mW
+   * - flops behind clock gates; SLVT share
+     - 98.9%; 2.0%
+     - the same
+     - 98.9%; 1.4%
+     - the same
+   * - clock insertion at SS; skew on ``clk``
+     - 230.2 ps; 23.6 ps
+     - the same
+     - 223.2 ps; 22.1 ps
+     - the same
+   * - slowest arcs at SS, ``sym_data``, ``sym_valid``, ``s_axis_tready``
+     - 361.9, 329.9, 348.1 ps
+     - the same
+     - 387.6, 361.3, 349.5 ps
+     - the same
+   * - spare groups; farthest register (``clk``, ``ctrl_clk``)
+     - 35; 22.30, 18.58 um
+     - the same
+     - 30; 22.36, 13.28 um
+     - the same
+   * - cells; wire; vias
+     - 22,966; 180,293 um; 246,954
+     - the same
+     - 23,084; 168,431 um; 243,369
+     - the same
+
+Run r37 gave SIGNOFF PASS in all four configurations with 28 checks passed
+in each. It ran with ``--record``, which wrote the rows of all four into
+``runs/signoff.csv``. The own checks passed at both grades of both
+revisions and failed on each bad input, the final floorplan checks found no
+fault, every SRAM was analysed at its 1.25 GHz power or above, and revision
+C's final DEF equalled release 2.0's. On the same build ``make handoff``
+read back all 13 views of each revision, ``make compare-abstract`` found
+revision C's abstract equal to release 1.4's, and ``make compare-revisions``
+found revision D's 541 pins on the same edges and layers, in the same order,
+as revision C's. Each of these checks failed on its bad inputs.
+
+Revision D trades area for density. Its cells fill 69.4% of the core at the
+end against 58.9%, it has 6.6% less wire, and its worst ``VDD`` drop, just
+east of the keep-out, is 1.44% against 0.87%. Its setup slack is about
+6.5 ps better at both grades, its hold at FF 1.4 ps smaller, and its idle power
+share lower, 4.8% against 6.2%.
+
+Open items
+----------
+
+* ``sym_data``'s slowest arc at SS is 361.9 ps in revision C and 387.6 ps
+  in revision D (review finding R7-3), within the 418 ps budget at
+  1.25 GHz and above release 1.1's 344.5 ps.
+* ``strobe_error_q`` stays on the ungated ``clk`` (RE-5).
+* The macros have typical timing views only, so every path through them is
+  an estimate with a 10% derate, in the sign-off and in the hand-off
+  Liberty models.
+* The six mutants of the sign-off's draw that survive are those of releases
+  1.0 to 2.0, and RTL assertions catch each in ``make hand-mutants``.
+* The locked bench's weaknesses stand, each with its cover in the
+  verification note.
+* The reset order relies on ``ctrl_clk`` running at exactly half the rate
+  of ``clk``, at either grade.
+
 Release 2.0
 ===========
 

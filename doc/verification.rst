@@ -831,7 +831,9 @@ an earlier one fails, so revision C is judged in full whatever revision D
 does. The record run r37 and the release run r38 sign off all four
 configurations.
 
-.. figure from r37: design, bench, coverage, mutants, gatesim, equiv and rtl of both revision D configurations
+In run r37 the ``design``, ``bench``, ``coverage``, ``mutants``,
+``gatesim``, ``equiv`` and ``rtl`` checks passed in both revision D
+configurations, with 14, 16, 3, 2, 24, 6 and 6 items, as in revision C's.
 
 In run r35 the keep-out route check of the own checks was called with
 revision C's settings and failed on revision D at 1.25 GHz. It now takes

@@ -1,5 +1,5 @@
 r35: revision D's trial layout, the paired SRAM row
-==================================================
+===================================================
 
 Run
 ---

@@ -1,5 +1,5 @@
 r36: revision C rebuilt from its own settings file
-=================================================
+==================================================
 
 Run
 ---

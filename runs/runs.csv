@@ -36,3 +36,7 @@ r33,bd3c87d,C,both,GDS,,,,"44 gcell edges over the adjusted capacity, none short
 r34,57e38f0,C,both,GDS,+78.9,0,+7.7,"44 gcell edges over the adjusted capacity, none short of tracks (the same global route rebuilt in r36)",0,22966,3903.6,"release run of 2.0 from a fresh clone without tags, release bars: make signoff 37.4 min (SIGNOFF PASS witherite_psm 29 checks, setup +167.7 ps; SIGNOFF PASS witherite_psm-1250 29 checks, setup +78.9 ps, 11.671 mW; lock, record 22 and 23 of 23), own checks and bad inputs at both grades, macro-power; handoff 13 of 13 in 63 s; abstract equal to af74f91's (166 s); same DEF and views as r32/r33; CI 9 of 9 in 8.7 min; a first attempt on 1a44dc0 outside the locked files' reach was stopped"
 r35,1f8e984,D,both,GDS,+85.3,0,+6.3,"16 gcell edges over the adjusted capacity, none short of tracks",0,,,"revision D trial, the paired SRAM row with channels A and B of 10.26 um in a 117.558 x 93.960 um die (11045.8 um2), utilization 64.4% at the floorplan; slack and electrical pass at both grades (+85.3 ps at 800, +174.2 at 888.9); no region more than 2.3 points above the block density of 61.4% at placement; own power 11.597 mW at 1.25 GHz (idle 4.8%, half 56.6%); kept as the floorplan; hand-off 13 of 13, arcs at SS sym_data 387.6 ps, tready 349.5 ps; pins equal to revision C in names, edges, layers and order"
 r36,1f8e984,C,both,GDS,,,,"44 gcell edges over the adjusted capacity, none short of tracks",0,,,revision C rebuilt from flow/revision_c.mk with the revision D cases of the scripts and the corrected strobe_error_q comment: final DEF equal to release 2.0's (sha256 d0d4ba3f...)
+r37,8de0657,C,1.125 GHz,GDS,+167.7,0,+7.7,"44 gcell edges over the adjusted capacity, none short of tracks (global route of r36)",0,22966,3903.6,"release 2.1 recorded: make signoff --record builds both revisions and signs each off at both grades, 67.7 min; SIGNOFF PASS witherite_psm 28 checks; std power 10.516 mW; IR 0.78%; DEF equal to release 2.0's"
+r37,8de0657,C,1.25 GHz,GDS,+78.9,0,+7.7,"44 gcell edges over the adjusted capacity, none short of tracks (global route of r36)",0,22966,3903.6,"same run: SIGNOFF PASS witherite_psm-1250 28 checks; std power 11.671 mW; IR 0.87%; SRAMs 5.22 to 9.10 mW in the drop analysis; hand-off 13 of 13, sym_data 361.9 ps; abstract equal to af74f91's"
+r37,8de0657,D,1.125 GHz,GDS,+174.2,0,+6.3,"16 gcell edges over the adjusted capacity, none short of tracks (global route of r35)",0,23084,3915.8,same run: SIGNOFF PASS witherite_psm-compact 28 checks; die 11045.75 um2 (goal 11046); std power 10.473 mW; IR 1.29%; own checks and bad inputs passed
+r37,8de0657,D,1.25 GHz,GDS,+85.3,0,+6.3,"16 gcell edges over the adjusted capacity, none short of tracks (global route of r35)",0,23084,3915.8,"same run: SIGNOFF PASS witherite_psm-compact-1250 28 checks; std power 11.623 mW; IR 1.44%; SRAMs 5.23 to 9.12 mW; hand-off 13 of 13, sym_data 387.6 ps; pins equal to revision C's"

@@ -40,3 +40,44 @@ witherite_psm-1250,throughput_ratio,1.11111
 witherite_psm-1250,throughput_ratio_1250,1
 witherite_psm-1250,timed_endpoints,25123
 witherite_psm-1250,wire_length_um,180293
+witherite_psm-compact,bench_frame_latency_cycles,13
+witherite_psm-compact,bench_lanes,32
+witherite_psm-compact,bench_power_window_end_ns,39451.6
+witherite_psm-compact,bench_power_window_start_ns,37111.8
+witherite_psm-compact,bench_throughput_gdps,36
+witherite_psm-compact,cell_area_um2,3915.84
+witherite_psm-compact,core_area_um2,10593.5
+witherite_psm-compact,die_area_um2,11045.7
+witherite_psm-compact,excepted_endpoints,30
+witherite_psm-compact,exceptions,4
+witherite_psm-compact,hold_slack_ns,0.006309
+witherite_psm-compact,max_delays_ns,1.77778
+witherite_psm-compact,period_ns,0.888889
+witherite_psm-compact,power_mw,44.8415
+witherite_psm-compact,setup_slack_ns,0.174228
+witherite_psm-compact,std_cell_power_mw,10.4729
+witherite_psm-compact,synth_cells,18545
+witherite_psm-compact,throughput_ratio,1
+witherite_psm-compact,timed_endpoints,25093
+witherite_psm-compact,wire_length_um,168431
+witherite_psm-compact-1250,bench_frame_latency_cycles,13
+witherite_psm-compact-1250,bench_lanes,32
+witherite_psm-compact-1250,bench_power_window_end_ns,35542
+witherite_psm-compact-1250,bench_power_window_start_ns,33434.1
+witherite_psm-compact-1250,bench_throughput_gdps,40
+witherite_psm-compact-1250,cell_area_um2,3915.84
+witherite_psm-compact-1250,core_area_um2,10593.5
+witherite_psm-compact-1250,die_area_um2,11045.7
+witherite_psm-compact-1250,excepted_endpoints,30
+witherite_psm-compact-1250,exceptions,4
+witherite_psm-compact-1250,hold_slack_ns,0.006309
+witherite_psm-compact-1250,max_delays_ns,1.6
+witherite_psm-compact-1250,period_ns,0.8
+witherite_psm-compact-1250,power_mw,48.3678
+witherite_psm-compact-1250,setup_slack_ns,0.085339
+witherite_psm-compact-1250,std_cell_power_mw,11.6233
+witherite_psm-compact-1250,synth_cells,18545
+witherite_psm-compact-1250,throughput_ratio,1.11111
+witherite_psm-compact-1250,throughput_ratio_1250,1
+witherite_psm-compact-1250,timed_endpoints,25093
+witherite_psm-compact-1250,wire_length_um,168431
