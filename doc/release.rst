@@ -41,7 +41,7 @@ limits fails its lock item on ``tb/witherite_psm_tb.sv``.
      - revision C
      - the bit in the RTL, a new layout signed off at 1.125 and 1.25 GHz
    * - 2.1
-     - see run r38
+     - ``bce7463``
      - revisions C and D
      - revision D, a derivative 15% smaller, beside revision C
 
@@ -56,9 +56,9 @@ GDS is signed off at 1.125 GHz and at 1.25 GHz. Revision C, release 2.0's
 layout, stays as the block that meets the requirements' outline. Its final
 DEF, hand-off and abstract are release 2.0's. The RTL changed only in a
 comment, and the lock is unchanged.
-Run r37 recorded the sign-off of all four configurations at commit
-``8de0657``. The release run builds release 2.1 from a fresh clone with the
-release bars, and its record in ``runs/`` names the commit.
+Release 2.1 is commit ``bce7463``, which the release run r38 built from a
+fresh clone without tags. Run r37 recorded the sign-off of all four
+configurations at commit ``8de0657``.
 
 What changed, and why
 ---------------------
@@ -193,6 +193,15 @@ read back all 13 views of each revision, ``make compare-abstract`` found
 revision C's abstract equal to release 1.4's, and ``make compare-revisions``
 found revision D's 541 pins on the same edges and layers, in the same order,
 as revision C's. Each of these checks failed on its bad inputs.
+
+The release run r38 built commit ``bce7463`` from a fresh clone without
+tags. ``make signoff SIGNOFF_FLAGS=--release`` took 74.1 minutes and gave
+SIGNOFF PASS in all four configurations with 29 checks each, the lock and
+record checks among them, with every other step of r37. ``make handoff``
+took 111 seconds for both revisions and ``make compare-abstract
+ABSTRACT_REF=af74f91`` 214 seconds, and ``make compare-revisions`` passed.
+Both final DEFs and every hand-off view equal r37's. CI passed on the
+release commit, 14 steps in 11.1 minutes.
 
 Revision D trades area for density. Its cells fill 69.4% of the core at the
 end against 58.9%, it has 6.6% less wire, and its worst ``VDD`` drop, just

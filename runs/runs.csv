@@ -40,3 +40,4 @@ r37,8de0657,C,1.125 GHz,GDS,+167.7,0,+7.7,"44 gcell edges over the adjusted capa
 r37,8de0657,C,1.25 GHz,GDS,+78.9,0,+7.7,"44 gcell edges over the adjusted capacity, none short of tracks (global route of r36)",0,22966,3903.6,"same run: SIGNOFF PASS witherite_psm-1250 28 checks; std power 11.671 mW; IR 0.87%; SRAMs 5.22 to 9.10 mW in the drop analysis; hand-off 13 of 13, sym_data 361.9 ps; abstract equal to af74f91's"
 r37,8de0657,D,1.125 GHz,GDS,+174.2,0,+6.3,"16 gcell edges over the adjusted capacity, none short of tracks (global route of r35)",0,23084,3915.8,same run: SIGNOFF PASS witherite_psm-compact 28 checks; die 11045.75 um2 (goal 11046); std power 10.473 mW; IR 1.29%; own checks and bad inputs passed
 r37,8de0657,D,1.25 GHz,GDS,+85.3,0,+6.3,"16 gcell edges over the adjusted capacity, none short of tracks (global route of r35)",0,23084,3915.8,"same run: SIGNOFF PASS witherite_psm-compact-1250 28 checks; std power 11.623 mW; IR 1.44%; SRAMs 5.23 to 9.12 mW; hand-off 13 of 13, sym_data 387.6 ps; pins equal to revision C's"
+r38,bce7463,C and D,both,GDS,"+78.9 (C), +85.3 (D) at 800 ps",0,"+7.7 (C), +6.3 (D)","44 (C) and 16 (D) gcell edges over the adjusted capacity, none short of tracks",0,,,"release run of 2.1 from a fresh clone without tags, release bars: make signoff 74.1 min, SIGNOFF PASS in all four configurations with 29 checks each (lock, goals, record among them), own checks and bad inputs, macro-power, floorplan checks, revision C's DEF equal to release 2.0's; handoff 13 of 13 for each revision in 111 s; abstract equal to af74f91's (214 s); revision D's pins equal to revision C's; every bad input fails; all DEFs and views equal to r37's; CI 14 of 14 in 11.1 min"
