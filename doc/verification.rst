@@ -953,6 +953,9 @@ Known limits
   r35's layout), and 212.1 and 217.3 ps at FF. Both are within the 418 ps
   that 1.25 GHz leaves inside the block, but above release 1.1's 344.5 ps,
   and revision D is 25.7 ps slower than revision C (review finding R7-3).
+  In the flow's timing every symbol output path of revision D is about
+  30 ps slower, from the output registers and from ``sym_valid_q`` through
+  the mask's fan-out alike (run r35's record). No fix was tried.
 * The density of each region of revision D is measured
   (``make region-density``), not checked. No target fails on an overfilled
   region.

@@ -239,7 +239,15 @@ C's (release 2.0's layout), and its bad input failed.
 
 The slowest ``sym_data`` arc at SS is 387.6 ps, 25.7 ps over revision C's
 361.9 ps and 43.1 ps over release 1.1's 344.5 ps, within the 418 ps budget
-at 800 ps. The path behind it was not traced in this run.
+at 800 ps. The path behind it was not traced in this run. ``make budgets
+GRADE=1250`` on the same two layouts (the build of run r37) traced it
+afterwards. The worst symbol output keeps +128.7 ps in revision D
+(``u_mapper.g_output[3].sym_data_q[11]`` to ``sym_data[203]``) against +160.9 ps in
+revision C, and the paths from ``sym_valid_q`` through the mask's fan-out
+to 256 gates are also about 30 ps slower (+149.1 ps to ``sym_data[194]``,
+against +180.2 ps at worst in revision C). Repair made ``sym_valid_q`` an
+SLVT ``SDFHx4`` in revision C and left it RVT in revision D. No fix was
+tried, since the arc is within its budget.
 
 Decision
 --------
