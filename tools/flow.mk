@@ -12,6 +12,7 @@ define run_synthesis
 	SYNTH_TOP=$(TOP) \
 	SYNTH_FILES="$(abspath $(RTL_FILES))" \
 	SYNTH_INCLUDES="$(abspath $(RTL_INCLUDES))" \
+	SYNTH_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_LIBS="$(SYNTH_STD_LIBS)" \
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_TECH_LEF=$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -44,7 +45,7 @@ EQ_LIBS = $(SYNTH_STD_LIBS) $(MACRO_LIBS)
 define run_equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/reference $(EQ_DIR)/netlist
 	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
-	  $(foreach dir,$(RTL_INCLUDES),-I $(abspath $(dir))) --remove-port scan_out \
+	  $(foreach dir,$(RTL_INCLUDES),-I $(abspath $(dir))) $(foreach name,$(RTL_DEFINES),-D $(name)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/reference/findings.txt -o $(EQ_DIR)/reference/$(TOP).v \
 	  $(abspath $(RTL_FILES)) > $(EQ_DIR)/reference.log 2>&1
 	python3 flow/drop_output.py $(1) $(EQ_DIR)/netlist/$(TOP).v --port scan_out

@@ -19,11 +19,14 @@ set_dont_use $::env(SYNTH_DONT_USE)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
 # SOURCES
-set include_args {}
+set read_args {}
 foreach dir $::env(SYNTH_INCLUDES) {
-  lappend include_args -include $dir
+  lappend read_args -include $dir
 }
-read_rtl -top $::env(SYNTH_TOP) {*}$include_args {*}$::env(SYNTH_FILES)
+foreach name $::env(SYNTH_DEFINES) {
+  lappend read_args -define $name
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$read_args {*}$::env(SYNTH_FILES)
 
 # NAMES AND HIERARCHY
 # Every unit keeps its cells under its own instance path, so that cells can
