@@ -58,8 +58,10 @@ module wpsm_sysbuf
   logic [INDEX_BITS-1:0]  fetch_index_q;
   logic                   buffer_write;
   logic                   label_read;
+`ifndef WPSM_MEMORY_1P
   logic                   sign_read;
   logic [63:0]            sign_rdata;
+`endif
 
   // CLOCK GATES
   logic unit_clk;
@@ -131,6 +133,26 @@ module wpsm_sysbuf
   // The macro clocks stay off in reset, so that the first edge of a reset sees no enable that is still unknown.
   assign buffer_write = word_valid_q & ~reset;
   assign label_read   = read_active_q & ~reset;
+`ifdef WPSM_MEMORY_1P
+
+  // SYSTEMATIC BANKS
+  wpsm_sysbanks u_banks (
+    .clk          (unit_clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .macro_open   (macro_open),
+    .write        (buffer_write),
+    .write_slot   (word_slot_q),
+    .write_index  (word_index_q),
+    .write_labels (word_labels_q),
+    .write_signs  (word_signs_q),
+    .read         (label_read),
+    .read_slot    (read_slot_q),
+    .read_count   (read_count_q),
+    .fetch_labels (fetch_labels),
+    .fetch_signs  (fetch_signs)
+  );
+`else
 
   // Each sign row serves two symbol words and is read once, for the first of them.
   assign sign_read    = label_read & read_count_q[5] & ~read_count_q[0];
@@ -172,6 +194,7 @@ module wpsm_sysbuf
     .raddr      ({read_slot_q, 2'b00, read_count_q[4:1]}),
     .rdata      (sign_rdata)
   );
+`endif
 
   // INTERLEAVED READER
   // Reading starts on the edge after the frame's last write, so L = 1.
@@ -202,8 +225,10 @@ module wpsm_sysbuf
       fetch_index_q <= read_count_q;
     end
   end
+`ifndef WPSM_MEMORY_1P
 
   assign fetch_signs = fetch_index_q[0] ? sign_rdata[63:32] : sign_rdata[31:0];
+`endif
 
   // OUTPUTS
   assign word_valid  = word_valid_q;
@@ -225,7 +250,11 @@ module wpsm_sysbuf
   logic                  slot_under_reader;
 
   assign label_read_index  = {word_index_q[2:0], word_index_q[5:3]};
+`ifdef WPSM_MEMORY_1P
+  assign sign_read_index   = {1'b1, word_index_q[5:1]};
+`else
   assign sign_read_index   = {1'b1, word_index_q[5:2], 1'b0};
+`endif
   assign slot_under_reader = word_valid_q & read_active_q & (word_slot_q == read_slot_q);
 
   label_row_read_before_rewrite : assert property (
@@ -277,6 +306,7 @@ module wpsm_sysbuf
     u_word_gate.enable === sw_valid
   );
 
+`ifndef WPSM_MEMORY_1P
   // macro gates
   // A write for every word, a label read for every symbol word, and a sign
   // read for every other symbol word of the second half, all cut by
@@ -301,6 +331,7 @@ module wpsm_sysbuf
     u_sign_buffer.u_read_gate.enable
       === (read_active_q & read_count_q[5] & ~read_count_q[0] & ~reset & macro_open)
   );
+`endif
 
   // busy
   busy_while_frame_held : assert property (

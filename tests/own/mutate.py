@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Plant one fault in a copy of a netlist, DEF, power table, abstract or timing model, for a check to fail on."""
+"""Plant one fault in a copy of a netlist, DEF, power table, abstract, timing model or RTL file, for a check to fail on."""
 
 import argparse
 import glob
@@ -15,6 +15,7 @@ DEF_FAULTS = ("wire-in-keepout", "all-slvt", "clock-buffers-upsized")
 TABLE_FAULTS = ("table-short",)
 LEF_FAULTS = ("pin-moved", "obstruction-cut", "pin-order-swapped")
 LIBERTY_FAULTS = ("arc-late",)
+RTL_FAULTS = ("first-read-late",)
 
 
 def scan_enable_stuck(text):
@@ -368,12 +369,39 @@ def wire_in_keepout(text, share, size, layer):
     raise SystemExit("no signal net in the DEF")
 
 
+def first_read_late(text):
+    """The systematic buffer's reader starts two edges after a frame's last write instead of one (L = 2)."""
+    edits = [
+        ("  logic                   frame_written;\n",
+         "  logic                   frame_written;\n"
+         "  logic                   written_q;\n"
+         "  logic                   written_slot_q;\n"),
+        ("assign unit_enable = reset | ", "assign unit_enable = reset | written_q | "),
+        ("assign sysbuf_active = ", "assign sysbuf_active = written_q | "),
+        ("assign busy        = ", "assign busy        = written_q | "),
+        ("  assign frame_written = word_valid_q & word_last_q;\n",
+         "  always_ff @(posedge unit_clk) begin\n"
+         "    written_q      <= ~reset & word_valid_q & word_last_q;\n"
+         "    written_slot_q <= word_slot_q;\n"
+         "  end\n"
+         "\n"
+         "  assign frame_written = written_q;\n"),
+        ("      read_slot_q <= word_slot_q;\n", "      read_slot_q <= written_slot_q;\n"),
+    ]
+    for old, new in edits:
+        if text.count(old) != 1:
+            raise SystemExit(f"{text.count(old)} places in the source hold {old.strip()!r}, not one")
+        text = text.replace(old, new)
+    print("reader starts one edge later, with the frame's slot held for it")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--fault", required=True,
-                        choices=NETLIST_FAULTS + DEF_FAULTS + TABLE_FAULTS + LEF_FAULTS + LIBERTY_FAULTS)
+                        choices=NETLIST_FAULTS + DEF_FAULTS + TABLE_FAULTS + LEF_FAULTS + LIBERTY_FAULTS + RTL_FAULTS)
     parser.add_argument("--port", default="s_axil_bvalid", help="for output-floating and arc-late")
     parser.add_argument("--register", default="strobe_error_q", help="for data-open")
     parser.add_argument("--late-ps", type=float, default=200.0, help="for arc-late")
@@ -411,6 +439,8 @@ def main():
         text = pin_order_swapped(text)
     elif args.fault == "arc-late":
         text = arc_late(text, args.port, args.late_ps)
+    elif args.fault == "first-read-late":
+        text = first_read_late(text)
     else:
         text = wire_in_keepout(text, args.keepout_share, args.keepout_size, args.layer)
     with open(args.target, "w") as handle:
