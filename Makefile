@@ -3,23 +3,43 @@ NUM_CORES ?= 8
 
 # LAYOUT REVISIONS
 # C is the block at the requirements' outline and D the compact derivative of
-# the same RTL, in an outline 15% smaller with the same pins. LAYOUT_REVISION
-# picks the one that the flow, check and hand-off targets work on; each has
-# its own build folder and settings file, and both take one synthesized
-# netlist.
-REVISIONS       := C D
+# the same RTL, in an outline 15% smaller with the same pins. E is derivative
+# 1P, the single-port memory set in revision C's outline and pins.
+# LAYOUT_REVISION picks the one that the flow, check and hand-off targets
+# work on; each has its own build folder and settings file.
+REVISIONS       := C D E
 LAYOUT_REVISION ?= C
 ifeq ($(filter $(LAYOUT_REVISION),$(REVISIONS)),)
 $(error LAYOUT_REVISION is $(LAYOUT_REVISION), and must be one of $(REVISIONS))
 endif
 export LAYOUT_REVISION
-revision_name = $(subst C,c,$(subst D,d,$(1)))
+revision_name = $(subst C,c,$(subst D,d,$(subst E,e,$(1))))
 REVISION_BUILD.C := build/flow
 REVISION_BUILD.D := build/flow_d
+REVISION_BUILD.E := build/flow_e
 REVISION_SETTINGS = flow/revision_$(call revision_name,$(LAYOUT_REVISION)).mk
 
+# MEMORY SETS
+# MEMORY_SET picks the RTL, the macros with their views and models, the
+# synthesis folder and the design files. Revisions C and D take the two-port
+# set and share one synthesis; revision E takes the single-port set (1p).
+MEMORY_SETS        := two-port 1p
+MEMORY_SET.C       := two-port
+MEMORY_SET.D       := two-port
+MEMORY_SET.E       := 1p
+MEMORY_SET         ?= $(MEMORY_SET.$(LAYOUT_REVISION))
+ifneq ($(MEMORY_SET),$(MEMORY_SET.$(LAYOUT_REVISION)))
+$(error revision $(LAYOUT_REVISION) takes the $(MEMORY_SET.$(LAYOUT_REVISION)) memory set, not $(MEMORY_SET))
+endif
+DESIGN_FILE.two-port := design.json
+DESIGN_FILE.1p       := designs/$(TOP)_1p.json
+SYNTH_BUILD.two-port := build/flow/synth
+SYNTH_BUILD.1p       := build/flow_e/synth
+DESIGN_FILE := $(DESIGN_FILE.$(MEMORY_SET))
+design_key   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("$(1)") or []))')
+
 FLOW_BUILD  := $(REVISION_BUILD.$(LAYOUT_REVISION))
-SYNTH_BUILD := build/flow/synth
+SYNTH_BUILD := $(SYNTH_BUILD.$(MEMORY_SET))
 STAGE_DIR   = $(FLOW_BUILD)/$(1)
 FLOW_HOME  ?= /opt/orfs/flow
 export FLOW_HOME
@@ -37,14 +57,16 @@ LAYOUT_PERIOD_PS := 800
 export CLK_PERIOD_PS ?= $(LAYOUT_PERIOD_PS)
 
 # DESIGN
-RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')
+RTL_FILES    ?= $(call design_key,files)
+RTL_INCLUDES ?= $(call design_key,inc)
+RTL_DEFINES  ?= $(call design_key,defines)
 FLOW_SDC     ?= constraints/func.sdc
 SHIFT_SDC    ?= constraints/shift.sdc
 
-MACROS     := fakeram_256x64 fakeregfile_128x64
-MACRO_LIBS  = $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
-MACRO_LEFS  = $(foreach macro,$(MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+MACROS      := $(call design_key,macros)
+MACRO_LIBS   = $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+MACRO_LEFS   = $(foreach macro,$(MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+MACRO_MODELS = $(foreach macro,$(MACROS),sim/$(macro).sv)
 
 # Synthesis maps flops to DFFHQN only, whose scan twin is SDFH.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
@@ -61,11 +83,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   FLOW_SDC=$(abspath $(FLOW_SDC)) \
   SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  MACRO_NAMES="$(MACROS)"
 
 STAGE = python3 flow/stage.py --stamps $(FLOW_BUILD)/stamps
-SYNTH_STAGE = python3 flow/stage.py --stamps build/flow/stamps
-FLOW_SETTINGS = flow/config.mk $(REVISION_SETTINGS) flow/write_def.tcl flow/report_timing.tcl --values "$(LAYOUT_DONT_USE)" $(PNR_EXE) $(CLK_PERIOD_PS)
+SYNTH_STAGE = python3 flow/stage.py --stamps $(dir $(SYNTH_BUILD))stamps
+FLOW_SETTINGS = flow/config.mk $(REVISION_SETTINGS) flow/write_def.tcl flow/report_timing.tcl \
+  --values "$(LAYOUT_DONT_USE)" $(PNR_EXE) $(CLK_PERIOD_PS) "$(MACROS)"
 # The stages from the clock tree on also take the tree's settings.
 TREE_SETTINGS = flow/clock_tree.mk $(FLOW_SETTINGS)
 
@@ -91,7 +115,7 @@ endef
 
 synth:
 	$(SYNTH_STAGE) synth --inputs $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) flow/cell_counts.py \
-	  --values "$(SYNTH_DONT_USE)" "$(SYNTH_STD_LIBS)" $(SYNTH_EXE) $(CLK_PERIOD_PS) --outputs $(SYNTH_BUILD)/$(TOP).v -- $(MAKE) do-synth
+	  --values "$(SYNTH_DONT_USE)" "$(SYNTH_STD_LIBS)" $(SYNTH_EXE) $(CLK_PERIOD_PS) $(RTL_DEFINES) "$(MACROS)" --outputs $(SYNTH_BUILD)/$(TOP).v -- $(MAKE) do-synth
 
 floorplan: synth
 	$(STAGE) floorplan --inputs $(SYNTH_BUILD)/$(TOP).v $(SYNTH_BUILD)/$(TOP).sdc \
@@ -260,16 +284,23 @@ budgets: final
 
 # SRAM POWER IN THE DROP ANALYSIS
 # The faster grade's IR run must give each SRAM at least its full-rate power
-# at 1.25 GHz (2.0 mW for a 256x64, 2.67 mW for a 128x64). It reads that
-# grade's sign-off output, so it runs after it.
+# at 1.25 GHz (2.0 mW for a 256x64, 2.67 mW for a 128x64, 0.48 mW for a
+# 32x46), and the memory set's count of each. It reads that grade's sign-off
+# output, so it runs after it.
 MACRO_POWER_SIGNOFF.C := build/signoff/witherite_psm-1250
 MACRO_POWER_SIGNOFF.D := build/signoff/witherite_psm-compact-1250
+MACRO_POWER_SIGNOFF.E := build/signoff/witherite_psm-1p-1250
 MACRO_POWER_SIGNOFF ?= $(MACRO_POWER_SIGNOFF.$(LAYOUT_REVISION))
+MACRO_COUNTS.two-port := fakeram_256x64=4,fakeregfile_128x64=2
+MACRO_COUNTS.1p       := fakeram_256x64=4,fakeram7_128x64=2,fakeram_32x46=2
+MACRO_TOTAL.two-port  := 6
+MACRO_TOTAL.1p        := 8
+MACRO_POWER = python3 scripts/macro_power.py --counts $(MACRO_COUNTS.$(MEMORY_SET))
 MACRO_POWER_BAD      = $(OWN_ROOT)/bad/macro_power
 .PHONY: macro-power macro-power-bad
 macro-power:
 	mkdir -p $(OWN_ROOT)/1250
-	python3 scripts/macro_power.py $(MACRO_POWER_SIGNOFF) --figures $(OWN_ROOT)/1250/macro_power.json
+	$(MACRO_POWER) $(MACRO_POWER_SIGNOFF) --figures $(OWN_ROOT)/1250/macro_power.json
 
 # The same run with one matcher SRAM's power cut to 1.5 mW must fail.
 macro-power-bad:
@@ -277,7 +308,7 @@ macro-power-bad:
 	cp $(MACRO_POWER_SIGNOFF)/power/instances.tsv $(MACRO_POWER_BAD)/power/
 	sed -E 's/("g_matcher\\\[0\\\]\.u_matcher\.u_ram\.u_macro" )"[^"]*"/\1"0.0015"/' \
 	  $(MACRO_POWER_SIGNOFF)/ir/VDD.tcl > $(MACRO_POWER_BAD)/ir/VDD.tcl
-	@if python3 scripts/macro_power.py $(MACRO_POWER_BAD) > $(MACRO_POWER_BAD).log 2>&1; then \
+	@if $(MACRO_POWER) $(MACRO_POWER_BAD) > $(MACRO_POWER_BAD).log 2>&1; then \
 	  cat $(MACRO_POWER_BAD).log; echo "macro_power passed a bad input"; exit 1; \
 	fi; \
 	if grep -q "could not run" $(MACRO_POWER_BAD).log; then \
@@ -293,7 +324,7 @@ flow-check: place
 	STAGE_ODB=$(abspath $(FLOW_BUILD))/place/$(TOP).odb \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/check_design.tcl) RUN_LOG_NAME_STEM=check_design > $(FLOW_BUILD)/place/checks.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/place/checks.log; exit 1)
-	python3 flow/check_flow.py $(FLOW_BUILD)/place/checks.log --macros 6
+	python3 flow/check_flow.py $(FLOW_BUILD)/place/checks.log --macros $(MACRO_TOTAL.$(MEMORY_SET))
 
 # EQUIVALENCE OF THE PLACED NETLIST AND THE RTL
 .PHONY: flow-equivalence
@@ -358,7 +389,7 @@ ci-flow: flow-check
 ci-equivalence: flow-equivalence
 
 # The placed layout is judged early at both grades.
-CI_EARLY = build/ci/early$(if $(filter D,$(LAYOUT_REVISION)),_d)
+CI_EARLY = build/ci/early$(if $(filter-out C,$(LAYOUT_REVISION)),_$(call revision_name,$(LAYOUT_REVISION)))
 ci-early: place
 	signoff run $(GRADE_CONFIG.1125) --early $(FLOW_BUILD)/place/$(TOP).def -j $(NUM_CORES) --out $(CI_EARLY)
 	signoff run $(GRADE_CONFIG.1250) --early $(FLOW_BUILD)/place/$(TOP).def -j $(NUM_CORES) --out $(CI_EARLY)_1250
@@ -429,6 +460,41 @@ ci-signoff:
 ci-bench-1250:
 	signoff run $(SIGNOFF_CONFIG_1250) --only bench -j $(CI_SIGNOFF_CORES) --out build/ci/bench_1250
 
+# The front end and the 1.25 GHz bench of the single-port RTL
+.PHONY: ci-signoff-1p ci-bench-1p-1250
+ci-signoff-1p:
+	signoff run $(GRADE_CONFIG.E.1125) --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/ci/signoff_1p
+
+ci-bench-1p-1250:
+	signoff run $(GRADE_CONFIG.E.1250) --only bench -j $(CI_SIGNOFF_CORES) --out build/ci/bench_1p_1250
+
+# SYSTEMATIC BUFFER ON ITS OWN
+# The unit bench of the systematic buffer runs on both memory sets: frames
+# back to back at full rate, stalls around a frame's end and inside a sign
+# pair, core resets mid-pair and mid-frame, aborts, scan shift and idle.
+SYSBUF_TESTS = python3 tests/own/run_sysbuf_tb.py --parallel 3
+.PHONY: sysbuf-tests sysbuf-tests-bad
+sysbuf-tests:
+	$(SYSBUF_TESTS) --memory-set two-port --work build/sysbuf_tb/two-port
+	$(SYSBUF_TESTS) --memory-set 1p --work build/sysbuf_tb/1p
+
+# A bank is written or read in a cycle, never both, only because the first
+# read follows a frame's last write by one cycle. With the reader started one
+# cycle later, and the bench told of the later fetch, frames back to back at
+# full rate must trip the single-port assertion.
+sysbuf-tests-bad:
+	mkdir -p build/sysbuf_tb/bad
+	python3 tests/own/mutate.py rtl/wpsm_sysbuf.sv build/sysbuf_tb/bad/wpsm_sysbuf.sv --fault first-read-late
+	@if $(SYSBUF_TESTS) --memory-set 1p --work build/sysbuf_tb/bad/first_read_late --only back_to_back \
+	    --plusarg fetch_latency=4 --replace rtl/wpsm_sysbuf.sv=build/sysbuf_tb/bad/wpsm_sysbuf.sv > build/sysbuf_tb/bad/first_read_late.log 2>&1; then \
+	  cat build/sysbuf_tb/bad/first_read_late.log; echo "the unit bench passed a reader one cycle late"; exit 1; \
+	fi
+	@if ! grep -rqs "bank_read_and_write_apart" build/sysbuf_tb/bad/first_read_late; then \
+	  cat build/sysbuf_tb/bad/first_read_late.log; echo "the unit bench failed the late reader for another cause"; exit 1; \
+	fi
+	@echo "the single-port assertion fails on a reader one cycle late:"; \
+	  grep -rhs -m 2 "bank_read_and_write_apart" build/sysbuf_tb/bad/first_read_late
+
 # The RTL assertions must fail the bench on each hand-made mutant.
 HAND_MUTANT_BUILDS ?= 4
 
@@ -437,26 +503,29 @@ hand-mutants:
 	python3 tests/assertions/hand_mutants.py --parallel $(HAND_MUTANT_BUILDS)
 
 # FULL SIGN-OFF
-# Builds both layout revisions, C first, and signs each off at both grades,
-# each with the sign-off command, the own checks and their bad inputs at that
-# grade, then holds each layout to its floorplan check and its SRAMs' power
-# in the drop analysis. Every step runs even when an earlier one fails, so
-# that revision C is judged in full whatever revision D does, and the target
-# fails at the end if any step did. Last, it says whether revision C's final
-# DEF is still release 2.0's.
+# Builds the three layout revisions, C first, and signs each off at both
+# grades, each with the sign-off command, the own checks and their bad inputs
+# at that grade, then holds each layout to its floorplan check and its SRAMs'
+# power in the drop analysis. Every step runs even when an earlier one fails,
+# so that revisions C and D are judged in full whatever revision E does, and
+# the target fails at the end if any step did. Last, it says whether
+# revision C's final DEF is still release 2.0's and revision D's still
+# release 2.1's.
 SIGNOFF_STEPS := signoff-run own-checks own-checks-bad
 SIGNOFF_REVISIONS ?= $(REVISIONS)
 
 .PHONY: signoff signoff-revision signoff-run
-signoff: grade-design-check
+signoff: grade-design-check grade-design-check-bad
 	@failed=""; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory signoff-revision LAYOUT_REVISION=$$revision || failed="$$failed revision-$$revision"; \
 	done; \
-	if echo " $(SIGNOFF_REVISIONS) " | grep -q " C "; then \
-	  $(MAKE) --no-print-directory revision-c-def || failed="$$failed revision-c-def"; \
-	  $(MAKE) --no-print-directory revision-c-def-bad || failed="$$failed revision-c-def-bad"; \
-	fi; \
+	for revision in C D; do \
+	  if echo " $(SIGNOFF_REVISIONS) " | grep -q " $$revision "; then \
+	    $(MAKE) --no-print-directory released-def LAYOUT_REVISION=$$revision || failed="$$failed released-def-$$revision"; \
+	    $(MAKE) --no-print-directory released-def-bad LAYOUT_REVISION=$$revision || failed="$$failed released-def-bad-$$revision"; \
+	  fi; \
+	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed for revisions $(SIGNOFF_REVISIONS) at both grades"
 
@@ -473,25 +542,32 @@ signoff-revision: final
 	if [ -n "$$failed" ]; then echo "revision $(LAYOUT_REVISION): sign-off steps failed:$$failed"; exit 1; fi; \
 	echo "revision $(LAYOUT_REVISION): every sign-off step passed at both grades"
 
-# REVISION C AGAINST RELEASE 2.0
+# RELEASED LAYOUTS
 # Without an RTL change, revision C's final DEF is release 2.0's byte for
-# byte. The digest is that of release 2.0's final DEF (commit 57e38f0, release
-# run r34). A DEF with one character changed must fail.
-RELEASE_2_0_DEF_SHA256 := d0d4ba3fbe4f9b8ed60e6746613b00f782da38905813b52cb2d5e72b0211a569
-REVISION_C_DEF = $(REVISION_BUILD.C)/final/$(TOP).def
-CHECK_SAME_DEF = python3 scripts/same_def.py --reference-sha256 $(RELEASE_2_0_DEF_SHA256) --reference-name "release 2.0's"
+# byte and revision D's is release 2.1's. The digests are those of the
+# releases' final DEFs (release 2.0: commit 57e38f0, release run r34;
+# release 2.1: commit bce7463, release run r38). A DEF with one character
+# changed must fail.
+RELEASED_DEF_SHA256.C := d0d4ba3fbe4f9b8ed60e6746613b00f782da38905813b52cb2d5e72b0211a569
+RELEASED_DEF_SHA256.D := 12838de7fcc3100c443b0a756d695b47ce7e52a401b5f7194f45f2dbc42cadb1
+RELEASED_AS.C := release 2.0's
+RELEASED_AS.D := release 2.1's
+RELEASED_DEF = $(FLOW_BUILD)/final/$(TOP).def
+CHECK_SAME_DEF = python3 scripts/same_def.py --reference-sha256 $(RELEASED_DEF_SHA256.$(LAYOUT_REVISION)) \
+  --reference-name "$(RELEASED_AS.$(LAYOUT_REVISION))"
 
-.PHONY: revision-c-def revision-c-def-bad
-revision-c-def:
-	$(CHECK_SAME_DEF) $(REVISION_C_DEF)
+.PHONY: released-def released-def-bad
+released-def:
+	@test -n "$(RELEASED_DEF_SHA256.$(LAYOUT_REVISION))" || (echo "revision $(LAYOUT_REVISION) has no released DEF"; exit 1)
+	$(CHECK_SAME_DEF) $(RELEASED_DEF)
 
-revision-c-def-bad:
-	mkdir -p build/tests
-	sed '0,/^DESIGN /s//DESIGN x/' $(REVISION_C_DEF) > build/tests/revision_c_changed.def
-	@if $(CHECK_SAME_DEF) build/tests/revision_c_changed.def > build/tests/revision_c_changed.log 2>&1; then \
-	  cat build/tests/revision_c_changed.log; echo "same_def passed a changed DEF"; exit 1; \
+released-def-bad:
+	mkdir -p $(FLOW_BUILD)/tests
+	sed '0,/^DESIGN /s//DESIGN x/' $(RELEASED_DEF) > $(FLOW_BUILD)/tests/released_changed.def
+	@if $(CHECK_SAME_DEF) $(FLOW_BUILD)/tests/released_changed.def > $(FLOW_BUILD)/tests/released_changed.log 2>&1; then \
+	  cat $(FLOW_BUILD)/tests/released_changed.log; echo "same_def passed a changed DEF"; exit 1; \
 	fi
-	@echo "same_def fails on a changed DEF:"; cat build/tests/revision_c_changed.log
+	@echo "same_def fails on a changed DEF:"; cat $(FLOW_BUILD)/tests/released_changed.log
 
 # SIGNOFF_FLAGS=--record renews the grade's rows of runs/signoff.csv, which
 # the configuration's name keys.
@@ -500,30 +576,39 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(GRADE_CONFIG.$(GRADE)) $(SIGNOFF_FLAGS)
 
-# DESIGN FILE OF THE 1.25 GHZ GRADE
-# design.json with the grade's clocks, and its period given to every run of
-# the bench. make grade-design writes it, and every sign-off first checks
-# that it still follows design.json.
+# DESIGN FILES OF THE 1.25 GHZ GRADE
+# Each memory set's design file with the grade's clocks, and its period given
+# to every run of the bench. make grade-design writes both, and every
+# sign-off first checks that they still follow their base files.
 GRADE_DESIGN := designs/$(TOP)_1250.json
-GRADE_DESIGN_WRITE = python3 scripts/grade_design.py design.json $(GRADE_DESIGN) --period-ns $(GRADE_PERIOD_NS.1250)
+GRADE_DESIGN_PAIRS := design.json:$(GRADE_DESIGN) designs/$(TOP)_1p.json:designs/$(TOP)_1p_1250.json
 
 .PHONY: grade-design grade-design-check grade-design-check-bad
 grade-design:
-	$(GRADE_DESIGN_WRITE)
+	for pair in $(GRADE_DESIGN_PAIRS); do \
+	  python3 scripts/grade_design.py $${pair%%:*} $${pair#*:} --period-ns $(GRADE_PERIOD_NS.1250) || exit 1; \
+	done
 
 grade-design-check:
-	$(GRADE_DESIGN_WRITE) --check
+	@failed=0; \
+	for pair in $(GRADE_DESIGN_PAIRS); do \
+	  python3 scripts/grade_design.py $${pair%%:*} $${pair#*:} --period-ns $(GRADE_PERIOD_NS.1250) --check || failed=1; \
+	done; \
+	exit $$failed
 
-# A design.json with one more run of the bench must fail the comparison.
+# Each base file with one more run of the bench must fail the comparison with
+# its twin.
 grade-design-check-bad:
-	mkdir -p build/grades/bad
-	python3 -c 'import json; d = json.load(open("design.json")); d["bench"]["plusargs"].append("+test=drain +seed=2"); \
-	  open("build/grades/bad/design.json", "w").write(json.dumps(d, indent=2) + "\n")'
-	@if python3 scripts/grade_design.py build/grades/bad/design.json $(GRADE_DESIGN) --period-ns $(GRADE_PERIOD_NS.1250) \
-	    --check > build/grades/bad/design.log; then \
-	  cat build/grades/bad/design.log; echo "grade_design passed a design file behind design.json"; exit 1; \
-	fi
-	@echo "grade_design fails on a design file behind design.json:"; cat build/grades/bad/design.log
+	rm -rf build/grades/bad && mkdir -p build/grades/bad
+	@for pair in $(GRADE_DESIGN_PAIRS); do \
+	  base=$${pair%%:*}; twin=$${pair#*:}; bad=build/grades/bad/$$(basename $$base); \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"].append("+test=drain +seed=2"); \
+	    open(sys.argv[2], "w").write(json.dumps(d, indent=2) + "\n")' $$base $$bad || exit 1; \
+	  if python3 scripts/grade_design.py $$bad $$twin --period-ns $(GRADE_PERIOD_NS.1250) --check > $$bad.log; then \
+	    cat $$bad.log; echo "grade_design passed $$twin behind its base file"; exit 1; \
+	  fi; \
+	  echo "grade_design fails on $$twin behind its base file:"; head -1 $$bad.log; \
+	done
 
 # HAND-OFF VIEWS
 # The final block as a top takes it in: GDS, LEF abstract, netlist, SPEF and
@@ -533,6 +618,7 @@ grade-design-check-bad:
 HANDOFF_FLOW    ?= $(FLOW_BUILD)
 HANDOFF_DIR.C   := build/handoff
 HANDOFF_DIR.D   := build/handoff_d
+HANDOFF_DIR.E   := build/handoff_e
 HANDOFF_DIR     ?= $(HANDOFF_DIR.$(LAYOUT_REVISION))
 HANDOFF_CORNERS := SS FF
 
@@ -558,7 +644,7 @@ define handoff_corner
 
 endef
 
-# make handoff writes both layout revisions' views, each into its own folder.
+# make handoff writes every layout revision's views, each into its own folder.
 .PHONY: handoff handoff-revision handoff-check handoff-check-bad
 handoff:
 	for revision in $(REVISIONS); do $(MAKE) --no-print-directory handoff-revision LAYOUT_REVISION=$$revision || exit 1; done
@@ -654,30 +740,44 @@ compare-abstract-bad: $(ABSTRACT_REF_LEF)
 	  echo "compare_abstracts fails on $$fault:"; grep -v "^  obstructed now" build/ref/bad/$$fault.log; \
 	done
 
-# REVISION D AGAINST REVISION C
-# The derivative takes revision C's pins to its smaller outline: the same
-# names, directions, edges and layers, in the same order along each edge.
-# Both revisions' hand-offs must be made first.
-COMPARE_REVISIONS = python3 scripts/compare_abstracts.py --pin-order $(HANDOFF_DIR.C)/$(TOP).lef
+# DERIVATIVES AGAINST REVISION C
+# Revision D takes revision C's pins to its smaller outline: the same names,
+# directions, edges and layers, in the same order along each edge. Revision E
+# drops into revision C's slot: the same outline and every pin shape, while
+# its obstructions differ with its macros and are listed. Every revision's
+# hand-off must be made first.
+COMPARE_REVISION_D = python3 scripts/compare_abstracts.py --pin-order $(HANDOFF_DIR.C)/$(TOP).lef
+COMPARE_REVISION_E = python3 scripts/compare_abstracts.py --list-obstructions $(HANDOFF_DIR.C)/$(TOP).lef
 .PHONY: compare-revisions compare-revisions-bad
 compare-revisions:
-	@for lef in $(HANDOFF_DIR.C)/$(TOP).lef $(HANDOFF_DIR.D)/$(TOP).lef; do \
+	@for lef in $(foreach revision,$(REVISIONS),$(HANDOFF_DIR.$(revision))/$(TOP).lef); do \
 	  test -f $$lef || (echo "no $$lef: run make handoff first"; exit 1) || exit 1; \
 	done
 	mkdir -p build/ref
-	$(COMPARE_REVISIONS) $(HANDOFF_DIR.D)/$(TOP).lef --figures build/ref/compare_revisions.json
+	$(COMPARE_REVISION_D) $(HANDOFF_DIR.D)/$(TOP).lef --figures build/ref/compare_revisions.json
+	$(COMPARE_REVISION_E) $(HANDOFF_DIR.E)/$(TOP).lef --figures build/ref/compare_revision_e.json
 
-# The comparison must fail on two symbol pins of one layer that swapped places.
+# The comparison of revision D must fail on two symbol pins of one layer that
+# swapped places, and that of revision E on one pin moved by one track.
 compare-revisions-bad:
 	mkdir -p build/ref/bad
 	python3 tests/own/mutate.py $(HANDOFF_DIR.D)/$(TOP).lef build/ref/bad/pin_order_swapped.lef --fault pin-order-swapped
-	@if $(COMPARE_REVISIONS) build/ref/bad/pin_order_swapped.lef > build/ref/bad/pin_order_swapped.log 2>&1; then \
+	@if $(COMPARE_REVISION_D) build/ref/bad/pin_order_swapped.lef > build/ref/bad/pin_order_swapped.log 2>&1; then \
 	  cat build/ref/bad/pin_order_swapped.log; echo "compare_abstracts passed two pins out of order"; exit 1; \
 	fi
 	@if ! grep -q "order differs" build/ref/bad/pin_order_swapped.log; then \
 	  cat build/ref/bad/pin_order_swapped.log; echo "compare_abstracts failed for another cause"; exit 1; \
 	fi
 	@echo "compare_abstracts fails on two pins out of order:"; cat build/ref/bad/pin_order_swapped.log
+	python3 tests/own/mutate.py $(HANDOFF_DIR.E)/$(TOP).lef build/ref/bad/revision_e_pin_moved.lef --fault pin-moved
+	@if $(COMPARE_REVISION_E) build/ref/bad/revision_e_pin_moved.lef > build/ref/bad/revision_e_pin_moved.log 2>&1; then \
+	  cat build/ref/bad/revision_e_pin_moved.log; echo "compare_abstracts passed revision E with a pin moved"; exit 1; \
+	fi
+	@if ! grep -q "shapes differ" build/ref/bad/revision_e_pin_moved.log; then \
+	  cat build/ref/bad/revision_e_pin_moved.log; echo "compare_abstracts failed for another cause"; exit 1; \
+	fi
+	@echo "compare_abstracts fails on revision E with a pin moved by one track:"; \
+	  grep -v "^  obstructed now\|^  free now" build/ref/bad/revision_e_pin_moved.log
 
 # SPARE CELLS OF THE FINAL BLOCK
 # The map for whoever makes the next metal-only change is generated from the
@@ -687,6 +787,7 @@ compare-revisions-bad:
 .PHONY: spare-map spare-figures
 SPARE_MAP.C := doc/spare_map.rst
 SPARE_MAP.D := doc/spare_map_compact.rst
+SPARE_MAP.E := doc/spare_map_1p.rst
 spare-map: final
 	python3 scripts/spare_map.py $(FLOW_BUILD)/final/$(TOP).def --lef-dir $(LEF_DIR) --out $(SPARE_MAP.$(LAYOUT_REVISION)) \
 	  --title "Spare-cell map of revision $(LAYOUT_REVISION)"
@@ -711,10 +812,10 @@ flow-picture-final: final
 	  $(PICTURE_FINAL_SIZE) PICTURE_HIGHLIGHT="$(SPARE_PREFIX)*" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1 \
 	  || (tail -5 $(FLOW_BUILD)/final/picture.log; exit 1)
 
-# Both revisions at one scale, revision C on the left, for the README. They
-# are drawn at twice the size and shrunk, since the viewer leaves out cells
-# that come out smaller than a few pixels.
+# Every revision at one scale, C on the left, for the README. They are drawn
+# at twice the size and shrunk, since the viewer leaves out cells that come
+# out smaller than a few pixels.
 flow-picture-pair:
 	for revision in $(REVISIONS); do $(MAKE) --no-print-directory flow-picture-final LAYOUT_REVISION=$$revision PICTURE_SCALE=6.6 || exit 1; done
-	python3 scripts/picture_pair.py $(REVISION_BUILD.C)/final/$(TOP).png $(REVISION_BUILD.D)/final/$(TOP).png --shrink 2 \
+	python3 scripts/picture_pair.py $(foreach revision,$(REVISIONS),$(REVISION_BUILD.$(revision))/final/$(TOP).png) --shrink 2 \
 	  --out build/layouts.png

@@ -28,11 +28,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The macros have a typical view only, so they take 10%.
-foreach macro {fakeram_256x64 fakeregfile_128x64} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
-}
+# The kit's macros have a typical view only, so they take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
 
 # TEST CONTROLS
 # Scan shift and the reset bypass are off in functional operation.

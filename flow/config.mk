@@ -10,10 +10,9 @@ export FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER       = WC
 
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+# The memory set's macros, from the Makefile
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # The macros have one typical view, which serves at both corners.
 export CORNERS         = slow fast
@@ -24,7 +23,6 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The outline, utilization, pins and macro plan of each layout revision stand
 # in its own settings file, included at the end.
 export CORE_ASPECT_RATIO_TARGET = 1.25
-export MACRO_AREA_TARGET = 3371
 export KEEPOUT_SIZE  = 24
 export KEEPOUT_X_SHARE = 0.40
 export KEEPOUT_Y_SHARE = 0.40
@@ -35,6 +33,10 @@ export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)keepout.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros.tcl
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)tapcell.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)pdn.tcl
+
+# The systematic buffer's memories: two-port buffers stacked (stack), or
+# single-port banks in two columns around a shared channel (columns)
+export BUFFER_PLAN = stack
 
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1
@@ -98,6 +100,6 @@ export GDS_ALLOW_EMPTY      = fake.*
 
 # LAYOUT REVISION
 # C (the default) is the block at the requirements' outline, D the compact
-# derivative; the Makefile exports LAYOUT_REVISION.
+# derivative and E derivative 1P; the Makefile exports LAYOUT_REVISION.
 LAYOUT_REVISION ?= C
-include $(FLOW_SCRIPTS)revision_$(subst C,c,$(subst D,d,$(LAYOUT_REVISION))).mk
+include $(FLOW_SCRIPTS)revision_$(subst C,c,$(subst D,d,$(subst E,e,$(LAYOUT_REVISION)))).mk

@@ -9,10 +9,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [$site getWidth]
 
-proc instances_of { master_name } {
+# Macros are found by their place in the hierarchy, whatever the memory set.
+proc macros_under { pattern } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getName] == $master_name } {
+    if { [[$inst getMaster] isBlock] && [string match $pattern [$inst getName]] } {
       lappend found [list [$inst getName] $inst]
     }
   }
@@ -82,7 +83,17 @@ proc place { inst x y orientation } {
 # MATCHER SRAMS
 # Flush with the core's north edge, less what puts the pins on tracks (under
 # one track pitch). MACRO_PLAN gives the row's form.
-set rams [instances_of fakeram_256x64]
+set rams [macros_under g_matcher*]
+set buffers [macros_under u_sysbuf*]
+set macro_count 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    incr macro_count
+  }
+}
+if { $macro_count != [llength $rams] + [llength $buffers] } {
+  utl::error FLW 923 "$macro_count macros, but [llength $rams] under the matchers and [llength $buffers] in the systematic buffer"
+}
 set ram_master [[lindex $rams 0] getMaster]
 set ram_width [$ram_master getWidth]
 set ram_height [$ram_master getHeight]
@@ -138,42 +149,89 @@ if { $::env(MACRO_PLAN) == "row" } {
 }
 
 # LABEL AND SIGN BUFFERS
-# In the east centre below the SRAM row, pins facing east, with room in front
-# of them for the systematic word register and the mapper. They stack if the
-# height below the row allows, else they stand side by side with a channel
-# in front of the western one. The label buffer, the wider one in use, takes
-# the eastern place.
-set regfiles [instances_of fakeregfile_128x64]
-set regfile_master [[lindex $regfiles 0] getMaster]
-set regfile_width [$regfile_master getWidth]
-set regfile_height [$regfile_master getHeight]
-set regfile_orientation [orientation_facing $regfile_master east]
+# BUFFER_PLAN gives the systematic buffer's memories their place. In the
+# two-port plan (stack) the two buffers stand in the east centre below the
+# SRAM row, pins facing east, with room in front of them for the systematic
+# word register and the mapper. They stack if the height below the row
+# allows, else they stand side by side with a channel in front of the
+# western one. The label buffer, the wider one in use, takes the eastern
+# place.
+if { $::env(BUFFER_PLAN) == "stack" } {
+  set regfiles $buffers
+  set regfile_master [[lindex $regfiles 0] getMaster]
+  set regfile_width [$regfile_master getWidth]
+  set regfile_height [$regfile_master getHeight]
+  set regfile_orientation [orientation_facing $regfile_master east]
 
-set row_height [$site getHeight]
-set gap [expr { 16 * $row_height }]
-set front [snap [expr { 0.16 * [$core dx] }] $site_width]
-set band_bottom [expr { $ram_y - round($::env(MACRO_ROWS_HALO_Y) * $dbu) - $gap }]
-set room [expr { $band_bottom - [$core yMin] }]
-set count [llength $regfiles]
-set stack_height [expr { $count * $regfile_height + ($count - 1) * $gap }]
-set east_x [expr { [$core xMax] - $front - $regfile_width }]
-set east_x [expr { [$core xMin] + [snap [expr { $east_x - [$core xMin] }] $site_width] }]
+  set row_height [$site getHeight]
+  set gap [expr { 16 * $row_height }]
+  set front [snap [expr { 0.16 * [$core dx] }] $site_width]
+  set band_bottom [expr { $ram_y - round($::env(MACRO_ROWS_HALO_Y) * $dbu) - $gap }]
+  set room [expr { $band_bottom - [$core yMin] }]
+  set count [llength $regfiles]
+  set stack_height [expr { $count * $regfile_height + ($count - 1) * $gap }]
+  set east_x [expr { [$core xMax] - $front - $regfile_width }]
+  set east_x [expr { [$core xMin] + [snap [expr { $east_x - [$core xMin] }] $site_width] }]
 
-if { $stack_height <= $room } {
-  set y [expr { [$core yMin] + [snap [expr { ($room - $stack_height) / 2 }] $row_height] }]
-  foreach regfile $regfiles {
-    place $regfile $east_x [track_aligned_y $regfile_master $y] $regfile_orientation
-    set y [expr { $y + $regfile_height + $gap }]
+  if { $stack_height <= $room } {
+    set y [expr { [$core yMin] + [snap [expr { ($room - $stack_height) / 2 }] $row_height] }]
+    foreach regfile $regfiles {
+      place $regfile $east_x [track_aligned_y $regfile_master $y] $regfile_orientation
+      set y [expr { $y + $regfile_height + $gap }]
+    }
+  } else {
+    set y [expr { [$core yMin] + [snap [expr { ($room - $regfile_height) / 2 }] $row_height] }]
+    set x $east_x
+    foreach regfile $regfiles {
+      place $regfile $x [track_aligned_y $regfile_master $y] $regfile_orientation
+      set x [expr { $x - $regfile_width - $least_channel - 2 * $site_width }]
+    }
   }
+  puts [format "Room in front of the buffers: %.2f um" [expr { double($front) / $dbu }]]
+} elseif { $::env(BUFFER_PLAN) == "columns" } {
+  # The single-port plan: each frame slot's label bank over its sign bank in
+  # a column, the two columns facing one shared channel of BANK_CHANNEL um,
+  # the western column flipped. The channel holds the systematic word
+  # register, the sign staging register and the read multiplexers, and the
+  # mapper lies in the BANK_FRONT um between the eastern column and the
+  # core's east edge.
+  set labels [macros_under *label*]
+  set signs [macros_under *sign*]
+  if { [llength $labels] != 2 || [llength $signs] != 2 || [llength $buffers] != 4 } {
+    utl::error FLW 924 "the bank columns take two label and two sign banks, not [llength $labels] and [llength $signs]"
+  }
+  set label_master [[lindex $labels 0] getMaster]
+  set sign_master [[lindex $signs 0] getMaster]
+  set bank_width [expr { max([$label_master getWidth], [$sign_master getWidth]) }]
+  set bank_gap [expr { 4 * [$site getHeight] }]
+  set column_height [expr { [$label_master getHeight] + $bank_gap + [$sign_master getHeight] }]
+
+  set band_bottom [expr { $ram_y - round($::env(MACRO_ROWS_HALO_Y) * $dbu) }]
+  set room [expr { $band_bottom - [$core yMin] }]
+  if { $column_height > $room } {
+    utl::error FLW 925 "a bank column of [expr { double($column_height) / $dbu }] um does not fit below the SRAM row"
+  }
+  set sign_y [expr { [$core yMin] + [snap [expr { ($room - $column_height) / 2 }] [$site getHeight]] }]
+  set label_y [expr { $sign_y + [$sign_master getHeight] + $bank_gap }]
+
+  set channel [snap [expr { round($::env(BANK_CHANNEL) * $dbu) }] $site_width]
+  set front [snap [expr { round($::env(BANK_FRONT) * $dbu) }] $site_width]
+  set east_x [expr { [$core xMax] - $front - $bank_width }]
+  set east_x [expr { [$core xMin] + [snap [expr { $east_x - [$core xMin] }] $site_width] }]
+  set west_x [expr { $east_x - $channel - $bank_width }]
+
+  # The flipped western banks align their pin edges with the column's east side.
+  foreach label $labels sign $signs x [list $west_x $east_x] side {east west} {
+    set label_x [expr { $side == "east" ? $x + $bank_width - [$label_master getWidth] : $x }]
+    set sign_x [expr { $side == "east" ? $x + $bank_width - [$sign_master getWidth] : $x }]
+    place $label $label_x [track_aligned_y $label_master $label_y] [orientation_facing $label_master $side]
+    place $sign $sign_x [track_aligned_y $sign_master $sign_y] [orientation_facing $sign_master $side]
+  }
+  puts [format "Bank channel: %.2f um; room in front of the banks: %.2f um" \
+    [expr { double($channel) / $dbu }] [expr { double($front) / $dbu }]]
 } else {
-  set y [expr { [$core yMin] + [snap [expr { ($room - $regfile_height) / 2 }] $row_height] }]
-  set x $east_x
-  foreach regfile $regfiles {
-    place $regfile $x [track_aligned_y $regfile_master $y] $regfile_orientation
-    set x [expr { $x - $regfile_width - $least_channel - 2 * $site_width }]
-  }
+  utl::error FLW 926 "BUFFER_PLAN is $::env(BUFFER_PLAN), not stack or columns"
 }
-puts [format "Room in front of the buffers: %.2f um" [expr { double($front) / $dbu }]]
 
 # PIN ESCAPES
 # The macros' signal pins are 24 nm squares on M4, one track from the ends of
@@ -182,7 +240,7 @@ puts [format "Room in front of the buffers: %.2f um" [expr { double($front) / $d
 # pin edge makes every pin leave on M4 first.
 set escape_half [expr { round($::env(MACRO_PIN_ESCAPE) * $dbu / 2.0) }]
 set m5 [[[ord::get_db] getTech] findLayer M5]
-foreach inst [concat $rams $regfiles] {
+foreach inst [concat $rams $buffers] {
   set box [$inst getBBox]
   set master [$inst getMaster]
   set pins_west [expr { [orientation_facing $master west] == [$inst getOrient] }]

@@ -27,8 +27,14 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # to M8 need the wider cut pitch of the V6 spacing rule, and M8 to M9 that
 # of the GDS check. The M8 straps stay 0.6 um wide because each stack leaves
 # an M6 patch as tall as the strap, and M6 allows 0.64 um.
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram_256x64 fakeregfile_128x64} -halo {0.5 0.5 0.5 0.5}
+  -cells [lsort -unique $macro_masters] -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.6
 add_pdn_stripe -grid macros -layer M8 -width 0.6 -spacing 2.1 -pitch 5.4 -offset 0.8
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -138,7 +138,7 @@ proc port_names { pattern } {
 set ram_height 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master getName] == "fakeram_256x64" } {
+  if { [$master isBlock] && [string match g_matcher* [$inst getName]] } {
     set ram_height [expr { double([$master getHeight]) / $dbu }]
   }
 }

@@ -29,6 +29,8 @@ GRADE_CONFIG.C.1125 := signoff/$(TOP).toml
 GRADE_CONFIG.C.1250 := signoff/$(TOP)_1250.toml
 GRADE_CONFIG.D.1125 := signoff/$(TOP)_compact.toml
 GRADE_CONFIG.D.1250 := signoff/$(TOP)_compact_1250.toml
+GRADE_CONFIG.E.1125 := signoff/$(TOP)_1p.toml
+GRADE_CONFIG.E.1250 := signoff/$(TOP)_1p_1250.toml
 GRADE_CONFIG.1125    = $(GRADE_CONFIG.$(LAYOUT_REVISION).1125)
 GRADE_CONFIG.1250    = $(GRADE_CONFIG.$(LAYOUT_REVISION).1250)
 
@@ -40,6 +42,7 @@ OWN_GRADE_ENV   = CLK_PERIOD_PS=$(OWN_PERIOD_PS)
 # Each layout revision has its own folder.
 OWN_ROOT.C    := build/own
 OWN_ROOT.D    := build/own_d
+OWN_ROOT.E    := build/own_e
 OWN_ROOT      := $(OWN_ROOT.$(LAYOUT_REVISION))
 OWN_BUILD     := $(OWN_ROOT)/$(GRADE)
 OWN_STAGE     ?= final
@@ -57,13 +60,13 @@ OWN_NETLIST     ?= $(if $(OWN_FLOW_NETLIST),$(OWN_FLOW_NETLIST),$(OWN_BUILD)/net
 OWN_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
-OWN_DESIGN    ?= design.json
+OWN_DESIGN    ?= $(DESIGN_FILE)
 OWN_BENCH     ?= tb/witherite_psm_tb.sv
 
 OWN_SCAN_FLUSH = python3 scripts/scan_flush.py --netlist $(OWN_NETLIST) --simulator $(OWN_SIMULATOR) \
-                   --work $(OWN_BUILD)/scan_flush --figures $(OWN_BUILD)/scan_flush.json
+                   --models $(MACRO_MODELS) --work $(OWN_BUILD)/scan_flush --figures $(OWN_BUILD)/scan_flush.json
 OWN_X_CHECK    = python3 scripts/x_check.py --netlist $(OWN_NETLIST) --simulator $(OWN_SIMULATOR) --design $(OWN_DESIGN) \
-                   --work $(OWN_BUILD)/x_check --figures $(OWN_BUILD)/x_check.json
+                   --models $(MACRO_MODELS) --work $(OWN_BUILD)/x_check --figures $(OWN_BUILD)/x_check.json
 OWN_GATING_VT  = python3 scripts/gating_vt.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) --figures $(OWN_BUILD)/gating_vt.json
 OWN_KEEPOUT    = python3 scripts/keepout_routes.py --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN) \
                    --settings flow/config.mk --settings $(REVISION_SETTINGS) --figures $(OWN_BUILD)/keepout_routes.json
@@ -71,7 +74,7 @@ OWN_CLOCKS     = $(OWN_GRADE_ENV) python3 scripts/clock_trees.py --def $(OWN_DEF
                    --sdc $(OWN_SDC) --work $(OWN_BUILD)/clock_trees --figures $(OWN_BUILD)/clock_trees.json
 OWN_POWER      = $(OWN_GRADE_ENV) python3 scripts/power_ratios.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) \
                    --sdc $(OWN_SDC) --period-ns $(OWN_PERIOD_NS) --max-full $(OWN_MAX_FULL_MW) \
-                   --simulator $(OWN_SIMULATOR) --bench $(OWN_BENCH) --instances $(OWN_BUILD)/power/full.instances.tsv \
+                   --simulator $(OWN_SIMULATOR) --bench $(OWN_BENCH) --models $(MACRO_MODELS) --instances $(OWN_BUILD)/power/full.instances.tsv \
                    --work $(OWN_BUILD)/power --figures $(OWN_BUILD)/power_ratios.json
 OWN_BREAKDOWN  = python3 scripts/power_breakdown.py --instances $(OWN_BUILD)/power/full.instances.tsv \
                    --netlist $(OWN_NETLIST) --json $(OWN_BUILD)/power_breakdown.json

@@ -30,7 +30,7 @@ def corner_libraries(corner):
                 raise CheckError(f"no {corner} Liberty for {group} {vt} under {folder}")
             libraries.append(found[0])
     # The macros have one typical view, which serves at both corners.
-    return libraries + [os.path.join(folder, f"{macro}.lib") for macro in ("fakeram_256x64", "fakeregfile_128x64")]
+    return libraries + netlist.MACRO_LIBS
 
 
 # UTILIZATION

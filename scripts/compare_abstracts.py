@@ -11,6 +11,10 @@ first one did, so that the block's shapes stay hidden from the top. The area
 that the second obstructs beyond the first is reported by layer: a top that
 routed there over the first abstract must move those wires. Obstructions on
 the implant and threshold layers are only counted.
+
+A derivative with other macros in the same slot (--list-obstructions) must
+match the outline and every pin shape in full, while its obstructions differ
+with the macros: they are listed by layer in both directions and do not fail.
 """
 
 import argparse
@@ -135,7 +139,7 @@ def obstruction_layers(abstract):
     return layers
 
 
-def compare(old, new):
+def compare(old, new, keep_obstructions=True):
     differences = []
     if old["macro"] != new["macro"]:
         differences.append(f"macro {old['macro']} became {new['macro']}")
@@ -155,6 +159,8 @@ def compare(old, new):
             gone = sorted(set(before["shapes"]) - set(after["shapes"]))
             added = sorted(set(after["shapes"]) - set(before["shapes"]))
             differences.append(f"pin {name}: shapes differ (gone {gone[:2]}, new {added[:2]})")
+    if not keep_obstructions:
+        return differences
     old_layers, new_layers = obstruction_layers(old), obstruction_layers(new)
     for layer in sorted(old_layers):
         if not ROUTING_LAYER.match(layer):
@@ -269,6 +275,9 @@ def main():
     parser.add_argument("--pin-order", action="store_true",
                         help="for a derivative of another outline: compare only the pins' names, directions, "
                         "edges, layers and order along each edge")
+    parser.add_argument("--list-obstructions", action="store_true",
+                        help="for a derivative with other macros in the same outline: compare the outline and "
+                        "every pin shape, and list the obstructions' differences without failing on them")
     args = parser.parse_args()
     if args.pin_order:
         return main_pin_order(args)
@@ -279,7 +288,7 @@ def main():
         print(f"compare_abstracts: FAIL could not run: {error}")
         return 1
     try:
-        differences = compare(old, new)
+        differences = compare(old, new, keep_obstructions=not args.list_obstructions)
     except LefError as error:
         print(f"compare_abstracts: FAIL could not run: {error}")
         return 1
@@ -287,6 +296,11 @@ def main():
     growth = obstruction_growth(old, new)
     print("  obstructed now and free in the first abstract, um2: "
           + ", ".join(f"{layer} {area:.1f}" for layer, area in growth.items()))
+    freed = {}
+    if args.list_obstructions:
+        freed = obstruction_growth(new, old)
+        print("  free now and obstructed in the first abstract, um2: "
+              + ", ".join(f"{layer} {area:.1f}" for layer, area in freed.items()))
     for difference in differences[:20]:
         print(f"  {difference}")
     if len(differences) > 20:
@@ -296,11 +310,17 @@ def main():
             json.dump({"old": args.old, "new": args.new, "macro": new["macro"], "size": new["header"].get("SIZE"),
                        "pins": len(new["pins"]), "pin_shapes": shapes,
                        "obstruction_shapes": len(new["obstructions"]), "obstruction_growth_um2": growth,
+                       "obstruction_freed_um2": freed if args.list_obstructions else None,
                        "differences": differences}, handle, indent=1)
             handle.write("\n")
     if differences:
         print(f"compare_abstracts: FAIL {len(differences)} differences between {args.old} and {args.new}")
         return 1
+    if args.list_obstructions:
+        print(f"compare_abstracts: PASS macro {new['macro']}, size {new['header'].get('SIZE')}, "
+              f"{len(new['pins'])} pins with {shapes} shapes equal in both; obstructions listed above "
+              f"({len(old['obstructions'])} and {len(new['obstructions'])} obstruction shapes)")
+        return 0
     print(f"compare_abstracts: PASS macro {new['macro']}, size {new['header'].get('SIZE')}, "
           f"{len(new['pins'])} pins with {shapes} shapes equal in both, and every metal and via obstruction "
           f"of the first abstract kept ({len(old['obstructions'])} and {len(new['obstructions'])} "

@@ -3,21 +3,32 @@
 
 import argparse
 import csv
+import fnmatch
 import json
 import os
 import re
 import sys
 
-# Full-rate power of each macro at 1.25 GHz, in mW (the plan's table of the two grades).
-FLOORS = {"fakeram_256x64": 2.0, "fakeregfile_128x64": 2.67}
-COUNTS = {"fakeram_256x64": 4, "fakeregfile_128x64": 2}
+# Full-rate power of each macro at 1.25 GHz, in mW. The single-port banks'
+# figures are the configuration's 2.4 and 0.43 mW at 1.125 GHz scaled by
+# 1.25 / 1.125 and rounded up, so that no floor sits below the scaled power.
+FLOORS = {"fakeram_256x64": 2.0, "fakeregfile_128x64": 2.67, "fakeram7_128x64": 2.67, "fakeram_32x46": 0.48}
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("signoff", help="the sign-off's output folder of the grade (build/signoff/NAME)")
+    parser.add_argument("--counts", required=True, metavar="CELL=COUNT,...",
+                        help="instances of each macro that the layout holds")
     parser.add_argument("--figures", help="writes each macro's power as JSON")
     args = parser.parse_args()
+
+    counts = {}
+    for entry in args.counts.split(","):
+        cell, _, number = entry.partition("=")
+        if not cell or not number.isdigit():
+            parser.error(f"'{entry}' is not CELL=COUNT")
+        counts[cell] = int(number)
 
     # The power run names each macro's cell; the IR script holds the watts
     # that the drop analysis gives each instance, the configuration's macro
@@ -31,7 +42,7 @@ def main():
     cells = {}
     with open(instances, newline="") as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
-            if row.get("cell") in FLOORS:
+            if fnmatch.fnmatchcase(row.get("cell") or "", "fake*"):
                 cells[row["instance"]] = row["cell"]
     with open(script) as handle:
         match = re.search(r"^set ::so::watts \[list (.*)\]$", handle.read(), re.M)
@@ -51,10 +62,13 @@ def main():
             return 1
 
     failed = False
-    for cell, count in COUNTS.items():
+    for cell in sorted(set(counts) | set(cells.values())):
+        if cell not in FLOORS:
+            print(f"macro_power: FAIL could not run: no floor for {cell}")
+            return 1
         seen = sum(1 for master, _ in found.values() if master == cell)
-        if seen != count:
-            print(f"macro_power: FAIL could not run: {seen} {cell} in the table, {count} expected")
+        if seen != counts.get(cell, 0):
+            print(f"macro_power: FAIL could not run: {seen} {cell} in the table, {counts.get(cell, 0)} expected")
             return 1
     for name, (cell, power) in sorted(found.items()):
         ok = power >= FLOORS[cell]

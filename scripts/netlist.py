@@ -7,7 +7,8 @@ import re
 
 ASAP7 = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 CELL_LEFS = [os.path.join(ASAP7, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
-MACRO_LEFS = [os.path.join(ASAP7, "lef", f"{macro}.lef") for macro in ("fakeram_256x64", "fakeregfile_128x64")]
+MACRO_LEFS = sorted(glob.glob(os.path.join(ASAP7, "lef", "fake*.lef")))
+MACRO_LIBS = sorted(glob.glob(os.path.join(ASAP7, "lib", "NLDM", "fake*.lib")))
 TECH_LEF = os.path.join(ASAP7, "lef", "asap7_tech_1x_201209.lef")
 
 # Cells with no logic function, left out of every cell count.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Set two layout pictures of the same scale side by side, bottom-aligned, in one PNG."""
+"""Set layout pictures of the same scale side by side, bottom-aligned, in one PNG."""
 
 import argparse
 import struct
@@ -101,25 +101,24 @@ def write_png(path, width, height, rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("left")
-    parser.add_argument("right")
+    parser.add_argument("pictures", nargs="+", help="PNG files, from left to right")
     parser.add_argument("--out", required=True)
     parser.add_argument("--shrink", type=int, default=1, help="draw each picture this many times smaller")
     args = parser.parse_args()
     try:
-        pictures = [shrink(read_png(path), args.shrink) for path in (args.left, args.right)]
+        pictures = [shrink(read_png(path), args.shrink) for path in args.pictures]
     except (OSError, PictureError, zlib.error) as error:
         print(f"picture_pair: FAIL {error}")
         return 1
     height = max(picture[1] for picture in pictures)
-    width = pictures[0][0] + GAP + pictures[1][0]
+    width = sum(picture[0] for picture in pictures) + GAP * (len(pictures) - 1)
     rows = []
     for line in range(height):
         row = bytearray()
         for number, (picture_width, picture_height, picture_rows) in enumerate(pictures):
             offset = line - (height - picture_height)
             row += picture_rows[offset] if offset >= 0 else bytearray(BACKGROUND * picture_width)
-            if number == 0:
+            if number < len(pictures) - 1:
                 row += bytearray(BACKGROUND * GAP)
         rows.append(row)
     write_png(args.out, width, height, rows)

@@ -27,7 +27,7 @@ def typical_libraries():
             if not found:
                 raise CheckError(f"no typical Liberty for {group} {vt} under {folder}")
             libraries.append(found[-1])
-    return libraries + [os.path.join(folder, f"{macro}.lib") for macro in ("fakeram_256x64", "fakeregfile_128x64")]
+    return libraries + netlist.MACRO_LIBS
 
 
 def openroad(script, log, environment, timeout):

@@ -41,13 +41,18 @@ def region_of(regions, x, y):
 def find_regions(layout, cells, settings):
     core = floorplan.core_of(layout)
     rams, buffers = [], []
-    for master, location in layout.components.values():
-        if location and master.startswith("fakeram"):
+    for name, (master, location) in layout.components.items():
+        if not location or not cells[master].get("class", "").startswith("BLOCK"):
+            continue
+        path = name.replace("\\", "")
+        if path.startswith("g_matcher["):
             rams.append((floorplan.cell_box(cells, master, location), master, location[2]))
-        elif location and master.startswith("fakeregfile"):
+        elif path.startswith("u_sysbuf."):
             buffers.append(floorplan.cell_box(cells, master, location))
+        else:
+            raise Failure(f"macro {path} is neither in a matcher nor in u_sysbuf")
     if not rams:
-        raise Failure("no SRAM placed in the layout")
+        raise Failure("no matcher SRAM placed in the layout")
     if not buffers:
         raise Failure("no label or sign buffer placed in the layout")
     rams.sort()
@@ -75,11 +80,17 @@ def find_regions(layout, cells, settings):
     grown = [west - KEEPOUT_MARGIN, south - KEEPOUT_MARGIN, east + KEEPOUT_MARGIN, north + KEEPOUT_MARGIN]
     ring = [[grown[0], grown[1], grown[2], south], [grown[0], north, grown[2], grown[3]],
             [grown[0], south, west, north], [east, south, grown[2], north]]
-    front = min(box[0] for box in buffers)
+    if settings.get("BUFFER_PLAN", "stack") == "columns":
+        columns = [min(box[0] for box in buffers), min(box[1] for box in buffers),
+                   max(box[2] for box in buffers), max(box[3] for box in buffers)]
+        buffer_region = ("bank columns", [columns])
+    else:
+        front = min(box[0] for box in buffers)
+        buffer_region = ("in front of the buffers", [[front, core[1], core[2], bottom - BAND_DEPTH]])
     regions += [("control region", [[row_east, bottom, core[2], core[3]]]),
                 ("band south of the row", [[core[0], bottom - BAND_DEPTH, core[2], bottom]]),
                 ("around the keep-out", ring),
-                ("in front of the buffers", [[front, core[1], core[2], bottom - BAND_DEPTH]]),
+                buffer_region,
                 ("rest of the core", [])]
     return regions, [box for box, _, _ in rams] + buffers, keepout
 

@@ -9,39 +9,46 @@ import sys
 import threading
 import time
 
-# Threads of each lane's steps. Together they stay under the 15 cores of the
+# Threads of each lane's steps. Together they stay within the 15 cores of the
 # CI machine, since the lanes run at the same time.
 SIGNOFF_CORES = 4
 FLOW_CORES = 4
-MUTANT_BUILDS = 6
+MUTANT_BUILDS = 3
 
-# Steps in a lane run in order; the lanes run at the same time. The flow's
-# steps share its build, and both layout revisions share its synthesis, so
-# they stay in one lane.
+
+def flow_steps(revision):
+    """The flow to placement and its checks for one layout revision."""
+    label = "" if revision == "C" else f"revision {revision}: "
+    setting = [] if revision == "C" else [f"LAYOUT_REVISION={revision}"]
+    steps = [
+        ("flow to placement", "ci-flow"),
+        ("equivalence", "ci-equivalence"),
+        ("early sign-off at both grades", "ci-early"),
+        ("floorplan and scan targets", "ci-floorplan"),
+        ("own checks fail on bad input", "ci-bad-inputs"),
+    ]
+    return [(label + name, ["make", target] + setting + [f"NUM_CORES={FLOW_CORES}"]) for name, target in steps]
+
+
+# Steps in a lane run in order; the lanes run at the same time. Revisions C
+# and D share one synthesis, so their flows stay in one lane; revision E has
+# its own synthesis and RTL, so its flow follows the single-port front end.
 LANES = [
     [
         ("sign-off front end", ["make", "ci-signoff", f"CI_SIGNOFF_CORES={SIGNOFF_CORES}"]),
         ("bench at 1.25 GHz", ["make", "ci-bench-1250", f"CI_SIGNOFF_CORES={SIGNOFF_CORES}"]),
     ],
-    [
-        ("flow to placement", ["make", "ci-flow", f"NUM_CORES={FLOW_CORES}"]),
-        ("equivalence", ["make", "ci-equivalence", f"NUM_CORES={FLOW_CORES}"]),
-        ("early sign-off at both grades", ["make", "ci-early", f"NUM_CORES={FLOW_CORES}"]),
-        ("floorplan and scan targets", ["make", "ci-floorplan", f"NUM_CORES={FLOW_CORES}"]),
-        ("own checks fail on bad input", ["make", "ci-bad-inputs", f"NUM_CORES={FLOW_CORES}"]),
-        ("revision D: flow to placement", ["make", "ci-flow", "LAYOUT_REVISION=D", f"NUM_CORES={FLOW_CORES}"]),
-        ("revision D: equivalence", ["make", "ci-equivalence", "LAYOUT_REVISION=D", f"NUM_CORES={FLOW_CORES}"]),
-        ("revision D: early sign-off at both grades", ["make", "ci-early", "LAYOUT_REVISION=D",
-                                                       f"NUM_CORES={FLOW_CORES}"]),
-        ("revision D: floorplan and scan targets", ["make", "ci-floorplan", "LAYOUT_REVISION=D",
-                                                    f"NUM_CORES={FLOW_CORES}"]),
-        ("revision D: own checks fail on bad input", ["make", "ci-bad-inputs", "LAYOUT_REVISION=D",
-                                                      f"NUM_CORES={FLOW_CORES}"]),
-    ],
+    flow_steps("C") + flow_steps("D"),
     [
         ("model and generated files", ["make", "model-test"]),
         ("assertions catch hand-made mutants", ["make", "hand-mutants", f"HAND_MUTANT_BUILDS={MUTANT_BUILDS}"]),
+        ("systematic buffer unit bench", ["make", "sysbuf-tests"]),
+        ("single-port rule fails on a late reader", ["make", "sysbuf-tests-bad"]),
     ],
+    [
+        ("1P sign-off front end", ["make", "ci-signoff-1p", f"CI_SIGNOFF_CORES={SIGNOFF_CORES}"]),
+        ("1P bench at 1.25 GHz", ["make", "ci-bench-1p-1250", f"CI_SIGNOFF_CORES={SIGNOFF_CORES}"]),
+    ] + flow_steps("E"),
 ]
 
 print_lock = threading.Lock()
@@ -120,7 +127,7 @@ def main():
     for index, lane in enumerate(lanes, 1):
         for name, _ in lane:
             verdict, code, seconds = results.get(name, ("FAILED", None, 0.0))
-            print(f"lane {index}  {name:38} {verdict:9} {seconds:6.0f} s")
+            print(f"lane {index}  {name:44} {verdict:9} {seconds:6.0f} s")
     passed = sum(verdict == "passed" for verdict, _, _ in results.values())
     failed = sum(len(lane) for lane in lanes) - passed
     print(f"{passed} passed, {failed} failed, {total / 60:.1f} min in all")

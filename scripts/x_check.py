@@ -13,17 +13,24 @@ import netlist
 from netlist import CheckError
 
 NAME = "x_check"
-MACROS = 6
 OUTPUTS = ["s_axis_tready", "sym_valid", "s_axil_awready", "s_axil_wready", "s_axil_arready",
            "s_axil_bvalid", "s_axil_rvalid", "s_axil_bresp", "s_axil_rresp"]
 ZERO_OUTPUTS = ["sym_data"]
 
 
-def simulate(label, sources, args, models):
+def kit_macros(path):
+    """Instance names of the kit's macros (fake*) in the netlist."""
+    with netlist.open_text(path) as handle:
+        return re.findall(r"^\s*fake\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", handle.read(), re.M)
+
+
+def simulate(label, sources, args, models, defines, macro_count):
     work = os.path.join(args.work, label)
     os.makedirs(work, exist_ok=True)
     files = os.path.join(work, "files.f")
     with open(files, "w") as handle:
+        for define in defines:
+            handle.write(f"-D {define}\n")
         for path in [args.bench] + sources + args.models:
             handle.write(os.path.abspath(path) + "\n")
         handle.write(f"-v {os.path.abspath(models)}\n")
@@ -42,8 +49,8 @@ def simulate(label, sources, args, models):
     for output in OUTPUTS + ZERO_OUTPUTS:
         results[output] = verdict(text, re.escape(output), output, label, log)
     macros = re.findall(r"^XCHECK macro (\S+) enables", text, re.M)
-    if len(macros) != MACROS or len(set(macros)) != MACROS:
-        raise CheckError(f"the {label} simulation reported {len(set(macros))} macros, not {MACROS} (log {log})")
+    if len(macros) != macro_count or len(set(macros)) != macro_count:
+        raise CheckError(f"the {label} simulation reported {len(set(macros))} macros, not {macro_count} (log {log})")
     for macro in macros:
         results[f"macro {macro}"] = verdict(text, "macro " + re.escape(macro) + " enables", macro, label, log)
     # A bench that reads STATUS after the idle window reports the read data.
@@ -72,7 +79,7 @@ def verdict(text, pattern, name, label, log):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default="build/flow/final/witherite_psm.v")
-    parser.add_argument("--design", default="design.json", help="the RTL's file list")
+    parser.add_argument("--design", default="design.json", help="the RTL's file list and defines")
     parser.add_argument("--no-rtl", action="store_true", help="simulate the netlist alone")
     parser.add_argument("--bench", default="tests/own/x_check_tb.sv")
     parser.add_argument("--models", nargs="*", default=["sim/fakeram_256x64.sv", "sim/fakeregfile_128x64.sv"])
@@ -89,15 +96,18 @@ def main():
             if not os.path.isfile(path):
                 raise CheckError(f"no file {path}")
         models = netlist.kit_cell_models(os.path.join(args.work, "cells"))
+        macro_count = len(kit_macros(args.netlist))
+        if not macro_count:
+            raise CheckError(f"{args.netlist} holds no kit macro (fake*)")
+        with open(args.design) as handle:
+            design = json.load(handle)
         runs = {"netlist": [args.netlist]}
         if not args.no_rtl:
-            with open(args.design) as handle:
-                design = json.load(handle)
             runs["rtl"] = design["files"]
         results = {}
         notes = []
         for label, sources in runs.items():
-            outputs, cycles, seconds = simulate(label, sources, args, models)
+            outputs, cycles, seconds = simulate(label, sources, args, models, design.get("defines", []), macro_count)
             results[label] = {"outputs": outputs, "cycles_checked": cycles, "simulation_s": round(seconds, 1)}
             for output, record in outputs.items():
                 if output == "STATUS read":
@@ -121,7 +131,7 @@ def main():
             print(f"  {note}")
         cycles = min(result["cycles_checked"] for result in results.values())
         status = " and a STATUS read" if any("STATUS read" in result["outputs"] for result in results.values()) else ""
-        summary = (f"{len(OUTPUTS)} control outputs, sym_data and the enables of {MACROS} macros{status} on the "
+        summary = (f"{len(OUTPUTS)} control outputs, sym_data and the enables of {macro_count} macros{status} on the "
                    f"{' and the '.join(results)}, {len(notes)} faults, over {cycles} clk cycles from power-up "
                    f"with idle inputs")
         return figures.verdict(NAME, passed, summary)

@@ -1,6 +1,7 @@
 # WHAT EVERY CONFIGURATION SHARES
-# Each of the four configurations includes the locked limits, this file, the
-# file of its layout revision and the file of its speed grade.
+# Each of the six configurations includes the locked limits, this file, the
+# file of its layout revision and the file of its speed grade. The macros and
+# their models follow the memory set, so they stand in the revision files.
 
 # MODES
 # The functional constraints take the period of clk, in ps, from each grade's [vars].
@@ -12,15 +13,6 @@ vars = { CLK_PERIOD_PS = "$clk_period_ps" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
 
 # PORT BUDGETS
 # The specification budgets the functional ports in func only. The clocks, resets and scan pins, and every

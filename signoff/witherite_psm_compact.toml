@@ -1,6 +1,6 @@
 # Revision D at 1.125 GHz: the locked limits, what every configuration
 # shares, the layout revision and the speed grade.
-include = ["signoff/witherite_psm.limits.toml", "signoff/witherite_psm.common.toml",
+include = ["signoff/witherite_psm.limits.toml", "signoff/witherite_psm.common.toml", "signoff/witherite_psm.two_port.toml",
            "signoff/witherite_psm.revision_d.toml", "signoff/witherite_psm.grade_1125.toml"]
 name = "witherite_psm-compact"
 design = "design.json"

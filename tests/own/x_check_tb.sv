@@ -151,10 +151,22 @@ module x_check_tb;
     .enables ({ce_in, we_in})
   );
 
+`ifdef WPSM_MEMORY_1P
+  bind fakeram7_128x64 x_check_macro_watch u_x_check_watch (
+    .clk     (x_check_tb.clk),
+    .enables ({ce_in, we_in})
+  );
+
+  bind fakeram_32x46 x_check_macro_watch u_x_check_watch (
+    .clk     (x_check_tb.clk),
+    .enables ({ce_in, we_in})
+  );
+`else
   bind fakeregfile_128x64 x_check_macro_watch u_x_check_watch (
     .clk     (x_check_tb.clk),
     .enables ({wen_in, ren_in})
   );
+`endif
 
   // STATUS READ
   // One read of STATUS once the idle window is over. Inputs change a quarter
