@@ -344,6 +344,12 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/s
 FLOORPLAN_FAULTS.D := channel-over-keepout:channel.A.*clear.of.the.keep-out \
   channel-b-over-keepout:channel.B.*clear.of.the.keep-out pair-split:back.to.back \
   sram-off-edge:against.the.core.s.west.edge payload-pin-high:payload.pins.below
+# Revision E's bank columns add a bank unplaced, a bank turned R180, the
+# eastern column mirrored, the western column in the keep-out and a label
+# bank off its column.
+FLOORPLAN_FAULTS.E := bank-unplaced:sign.banks.placed bank-rotated:banks.upright.or.flipped \
+  bank-facing-away:east.bank.column.*facing.west bank-in-keepout:banks.clear.of.the.keep-out \
+  label-off-column:label.bank.over.sign.bank.in.the.east.column
 FLOORPLAN_FAULTS := cell-in-keepout:keep-out sram-mirrored:SRAM symbol-pin-west:symbol.pins chain-cut:chain \
   spare-cell-missing:spare.groups.whole spare-group-moved:within.25.um spare-in-keepout:spare.cells.clear \
   cell-drives-nothing:drives.a.load $(FLOORPLAN_FAULTS.$(LAYOUT_REVISION))

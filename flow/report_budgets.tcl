@@ -33,6 +33,15 @@ set path [lindex [find_timing_paths -path_delay max -to [get_ports s_axis_tready
 lappend lines [format "output,s_axis_tready,%.1f" [get_property $path slack]]
 set path [lindex [find_timing_paths -path_delay max -to [get_ports sym_*]] 0]
 lappend lines [format "output,%s,%.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+
+# SYSTEMATIC BUFFER READ DATA
+# From the buffer's macros to the mapper, whatever the memory set.
+set read_pins [get_pins -hierarchical -filter "direction == output" u_sysbuf.*u_macro/*]
+if { ![llength $read_pins] } {
+  error "report_budgets: no output pin of a macro in u_sysbuf"
+}
+set path [lindex [find_timing_paths -path_delay max -through $read_pins] 0]
+lappend lines [format "read_data,%s,%.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 set budget_file [open $out/budgets.csv w]
 puts $budget_file "kind,pin,setup_slack_ps"
 puts $budget_file [join $lines "\n"]

@@ -72,6 +72,7 @@ class Def:
             x, y, count, step = (float(value) for value in match.groups())
             self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units))
         self.components = {}
+        self.status = {}
         section = self.section(text, "COMPONENTS")
         for statement in section.split(";"):
             match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
@@ -82,6 +83,7 @@ class Def:
             location = None
             if place:
                 location = (float(place.group(2)) / self.units, float(place.group(3)) / self.units, place.group(4))
+                self.status[name] = place.group(1)
             self.components[name] = (master, location)
         self.pins = {}
         section = self.section(text, "PINS")
@@ -138,6 +140,13 @@ def cell_box(cells, master, location):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     return [x, y, x + width, y + height]
+
+
+def macros_under(layout, cells, prefix):
+    """Name, master and location of the macros whose instance path begins with prefix, in DEF order."""
+    return [(name, master, location) for name, (master, location) in layout.components.items()
+            if name.replace("\\", "").startswith(prefix)
+            and cells.get(master, {}).get("class", "").startswith("BLOCK")]
 
 
 def core_of(layout):
@@ -243,12 +252,14 @@ def check_keepout(report, layout, cells, settings):
 
 EDGE_TOLERANCE = 0.1
 SITE_WIDTH = 0.054
+MATCHERS = "g_matcher["
+BUFFERS = "u_sysbuf."
 
 
 def check_pins(report, layout, cells, settings):
     west, east, south, north = layout.die[0], layout.die[2], layout.die[1], layout.die[3]
-    rams = [cell_box(cells, master, location) for master, location in layout.components.values()
-            if master == "fakeram_256x64" and location]
+    rams = [cell_box(cells, master, location) for _, master, location in macros_under(layout, cells, MATCHERS)
+            if location]
     row_east = max((box[2] for box in rams), default=east)
     row_south = min((box[1] for box in rams), default=north)
     width = east - west
@@ -314,34 +325,37 @@ def facing(cells, master, orient):
 def check_macros(report, layout, cells, settings):
     core = core_of(layout)
     core_width = core[2] - core[0]
-    rams = sorted((location, name) for name, (master, location) in layout.components.items()
-                  if master == "fakeram_256x64" and location)
+    rams = sorted((location, name, master) for name, master, location in macros_under(layout, cells, MATCHERS)
+                  if location)
     report.check(len(rams) == 4, f"{len(rams)} matcher SRAMs placed (4 expected)")
     if settings.get("MACRO_PLAN", "row") == "pairs":
         check_paired_row(report, layout, cells, settings, rams, core)
     else:
         check_single_row(report, cells, rams, core)
-    check_buffers(report, layout, cells, core)
+    if settings.get("BUFFER_PLAN", "stack") == "columns":
+        check_banks(report, layout, cells, settings, rams)
+    else:
+        check_buffers(report, layout, cells, core)
 
 
 def check_single_row(report, cells, rams, core):
     core_width = core[2] - core[0]
-    for location, name in rams:
-        box = cell_box(cells, "fakeram_256x64", location)
+    for location, name, master in rams:
+        box = cell_box(cells, master, location)
         upright = location[2] in ("N", "FN")
-        report.check(upright and facing(cells, "fakeram_256x64", location[2]) == "west",
+        report.check(upright and facing(cells, master, location[2]) == "west",
                      f"SRAM {name} upright ({location[2]}) with its pins facing west")
         # Flush within one M4 track, which puts the pins on tracks.
         report.check(-0.001 <= core[3] - box[3] < 0.048,
                      f"SRAM {name} flush with the core's north edge ({core[3] - box[3]:.3f} um below it)")
         # The row keeps to the west four fifths unless four 10 um channels need more.
-        span = max(0.8 * core_width, len(rams) * (cells["fakeram_256x64"]["width"] + 10.0 + SITE_WIDTH))
+        span = max(0.8 * core_width, len(rams) * (cells[master]["width"] + 10.0 + SITE_WIDTH))
         report.check(box[2] <= core[0] + span + 0.01,
                      f"SRAM {name} within the row's span of {span:.2f} um from the west "
                      f"({100 * span / core_width:.0f}% of the core; east edge at {box[2] - core[0]:.2f} um)")
     previous_east = core[0]
-    for location, name in rams:
-        box = cell_box(cells, "fakeram_256x64", location)
+    for location, name, master in rams:
+        box = cell_box(cells, master, location)
         report.check(box[0] - previous_east >= 10.0 - 0.01,
                      f"SRAM {name} has a {box[0] - previous_east:.2f} um channel on its pin side")
         previous_east = box[2]
@@ -351,11 +365,11 @@ def check_paired_row(report, layout, cells, settings, rams, core):
     """Two back-to-back pairs around channels A and B, off the keep-out's x range."""
     facings = ["east", "west", "east", "west"]
     boxes = []
-    for (location, name), wanted in zip(rams, facings):
-        box = cell_box(cells, "fakeram_256x64", location)
+    for (location, name, master), wanted in zip(rams, facings):
+        box = cell_box(cells, master, location)
         boxes.append(box)
         upright = location[2] in ("N", "FN")
-        side = facing(cells, "fakeram_256x64", location[2])
+        side = facing(cells, master, location[2])
         report.check(upright and side == wanted, f"SRAM {name} upright ({location[2]}) with its pins facing {wanted}")
         report.check(-0.001 <= core[3] - box[3] < 0.048,
                      f"SRAM {name} flush with the core's north edge ({core[3] - box[3]:.3f} um below it)")
@@ -378,17 +392,100 @@ def check_paired_row(report, layout, cells, settings, rams, core):
 
 def check_buffers(report, layout, cells, core):
     core_width = core[2] - core[0]
-    buffers = [(name, location) for name, (master, location) in layout.components.items()
-               if master == "fakeregfile_128x64" and location]
+    buffers = [(name, master, location) for name, master, location in macros_under(layout, cells, BUFFERS) if location]
     report.check(len(buffers) == 2, f"{len(buffers)} label and sign buffers placed (2 expected)")
-    for name, location in buffers:
-        box = cell_box(cells, "fakeregfile_128x64", location)
+    for name, master, location in buffers:
+        box = cell_box(cells, master, location)
         upright = location[2] in ("N", "FN")
-        report.check(upright and facing(cells, "fakeregfile_128x64", location[2]) == "east",
+        report.check(upright and facing(cells, master, location[2]) == "east",
                      f"buffer {name} upright ({location[2]}) with its pins facing east")
         center_x, center_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
         east_centre = center_x >= core[0] + 0.6 * core_width and core[1] + 0.2 * (core[3] - core[1]) <= center_y <= core[3] - 0.2 * (core[3] - core[1])
         report.check(east_centre, f"buffer {name} in the east centre")
+
+
+# Slot 0's column stands west with its pins east, slot 1's east with its pins west.
+BANK = re.compile(r"u_(label|sign)_bank(\d+)\.")
+COLUMNS = (("west", "east"), ("east", "west"))
+
+
+def check_banks(report, layout, cells, settings, rams):
+    banks, others = {}, []
+    for name, master, location in macros_under(layout, cells, BUFFERS):
+        match = BANK.search(name)
+        if match:
+            banks[(match.group(1), int(match.group(2)))] = (name, master, location)
+        else:
+            others.append(name)
+    placed = {key: bank for key, bank in banks.items()
+              if bank[2] and layout.status.get(bank[0]) in ("PLACED", "FIXED", "FIRM")}
+    labels = sum(1 for kind, _ in placed if kind == "label")
+    signs = len(placed) - labels
+    idle = sorted(bank[0] for key, bank in banks.items() if key not in placed)
+    text = f"{labels} label and {signs} sign banks placed (2 and 2 expected"
+    if idle:
+        text += f", {len(idle)} unplaced, such as {idle[0]}"
+    if others:
+        text += f", {len(others)} other macros in the buffer, such as {others[0]}"
+    report.check(labels == 2 and signs == 2 and not idle and not others, text + ")")
+
+    turned = [f"{name} in {location[2]}" for name, _, location in placed.values() if location[2] not in ("N", "FN")]
+    report.check(placed and not turned, f"{len(placed) - len(turned)} of {len(placed)} banks upright or flipped, "
+                 f"R0 (N) or MY (FN) only" + (f" ({len(turned)} not, such as {turned[0]})" if turned else ""))
+
+    # Columns and channel
+    # A turned bank has already failed, and its pin edge is left out here.
+    upright = {key: bank for key, bank in placed.items() if bank[2][2] in ("N", "FN")}
+    edges = {}
+    for slot, (column, wanted) in enumerate(COLUMNS):
+        members = {kind: upright[(kind, slot)] for kind in ("label", "sign") if (kind, slot) in upright}
+        if not members:
+            print(f"skip  {column} bank column (slot {slot}) has no bank placed upright or flipped")
+            continue
+        away = [name for name, master, location in members.values() if facing(cells, master, location[2]) != wanted]
+        report.check(not away, f"{column} bank column (slot {slot}) with its pins facing {wanted} into the bank channel"
+                     + (f" ({len(away)} banks facing away, such as {away[0]})" if away else ""))
+        side = 2 if wanted == "east" else 0
+        boxes = {kind: cell_box(cells, master, location) for kind, (_, master, location) in members.items()}
+        edges[column] = [box[side] for box in boxes.values()]
+        if len(boxes) < 2:
+            print(f"skip  label bank over sign bank in the {column} column "
+                  f"(slot {slot} has one bank placed upright or flipped)")
+            continue
+        offset = abs(boxes["label"][side] - boxes["sign"][side])
+        gap = boxes["label"][1] - boxes["sign"][3]
+        report.check(offset < 0.001 and gap >= -0.001,
+                     f"label bank over sign bank in the {column} column, slot {slot} (pin edges {offset:.3f} um apart, "
+                     f"{gap:.2f} um between the banks)")
+    least = float(settings["BANK_CHANNEL"]) - SITE_WIDTH
+    if len(edges) == 2:
+        west_edge, east_edge = max(edges["west"]), min(edges["east"])
+        report.check(east_edge - west_edge >= least - 0.001,
+                     f"bank channel {east_edge - west_edge:.2f} um wide between the columns' pin edges "
+                     f"({west_edge:.2f} to {east_edge:.2f} um, at least {least:.3f}: BANK_CHANNEL less one site)")
+
+    # Keep-out and SRAM row
+    keepout = keepout_box(layout, settings)
+    halo_x, halo_y = float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"])
+    boxes = {name: cell_box(cells, master, location) for name, master, location in placed.values()}
+    inside, nearest = [], None
+    for name, box in boxes.items():
+        grown = [box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y]
+        if overlaps(grown, keepout):
+            inside.append(name)
+        clearance = max(keepout[0] - grown[2], grown[0] - keepout[2], keepout[1] - grown[3], grown[1] - keepout[3])
+        nearest = clearance if nearest is None else min(nearest, clearance)
+    text = f"{len(boxes)} banks clear of the keep-out with their {halo_x:g} x {halo_y:g} um halos"
+    if inside:
+        text += f" ({len(inside)} not, such as {inside[0]})"
+    elif boxes:
+        text += f" (nearest halo {nearest:.2f} um from it)"
+    report.check(boxes and not inside, text)
+    row_south = min((cell_box(cells, master, location)[1] for location, _, master in rams), default=core_of(layout)[3])
+    high = [name for name, box in boxes.items() if box[3] > row_south - halo_y + 0.001]
+    top = max((box[3] for box in boxes.values()), default=0.0)
+    report.check(boxes and not high, f"{len(boxes)} banks south of the SRAM row and its {halo_y:g} um halo (top at "
+                 f"{top:.2f} um, row from {row_south:.2f} um" + (f", {len(high)} not, such as {high[0]})" if high else ")"))
 
 
 # CONNECTIONS
@@ -785,6 +882,8 @@ def main():
     needed = ["CORE_UTILIZATION_TARGET", "CORE_ASPECT_RATIO_TARGET", "KEEPOUT_SIZE", "KEEPOUT_X_SHARE",
               "KEEPOUT_Y_SHARE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS", "MACRO_ROWS_HALO_X",
               "MACRO_ROWS_HALO_Y", "SPARE_PREFIX", "SPARE_REACH", "SPARE_EDGE"]
+    if settings.get("BUFFER_PLAN") == "columns":
+        needed.append("BANK_CHANNEL")
     missing = [name for name in needed if name not in settings]
     if missing:
         print(f"FAIL  settings lack {' '.join(missing)}")

@@ -62,6 +62,56 @@ def payload_pin_high(text, box):
     return pattern.sub(lambda match: f"{match.group(1)}{int(die.group(1)) - 5000}{match.group(3)}", text, count=1)
 
 
+BANK = r"u_sysbuf\.\S*_(label|sign)_bank(\d+)\.u_macro"  # a single-port bank, its kind and slot
+BANK_PLACE = re.compile(r"(^    - %s \S+ [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+) \) (\w+) ;" % BANK, re.M)
+
+
+def change_banks(text, kinds, slot, shift=(0, 0), orientation=None):
+    """Moves the matching banks by shift, east and north, or turns them to orientation."""
+
+    def change(match):
+        kind, bank_slot, x, y, turned = match.group(2, 3, 4, 5, 6)
+        if kind not in kinds or bank_slot != slot:
+            return match.group(0)
+        turned = orientation(turned) if orientation else turned
+        return f"{match.group(1)}{int(x) + shift[0]} {int(y) + shift[1]} ) {turned} ;"
+
+    return BANK_PLACE.sub(change, text)
+
+
+def bank_unplaced(text, box):
+    """Drops the placement of the systematic buffer's first bank."""
+    pattern = re.compile(r"(^    - %s \S+) [^;]*?\+ (?:PLACED|FIXED) \( -?\d+ -?\d+ \) \w+ ;" % BANK, re.M)
+    return pattern.sub(r"\1 + UNPLACED ;", text, count=1)
+
+
+def bank_rotated(text, box):
+    """Turns slot 1's label bank half round (R180)."""
+    return change_banks(text, ("label",), "1", orientation=lambda turned: {"N": "S", "FN": "FS"}.get(turned, turned))
+
+
+def bank_facing_away(text, box):
+    """Mirrors slot 1's column, the eastern one, so that its pins face east, away from the bank channel."""
+    return change_banks(text, ("label", "sign"), "1", orientation=lambda turned: {"N": "FN", "FN": "N"}.get(turned, turned))
+
+
+def bank_in_keepout(text, box):
+    """Moves slot 0's column, the western one, until its label bank lies in the keep-out's south-west corner."""
+    # The label bank and its halo go wholly inside, 2 um from the keep-out's
+    # west edge and 1.2 um from its south edge. Spare cells line the keep-out,
+    # and a bank that stopped across its edge would also cover them.
+    for match in BANK_PLACE.finditer(text):
+        if match.group(2, 3) == ("label", "0"):
+            shift = (box[0] + 2000 - int(match.group(4)), box[1] + 1200 - int(match.group(5)))
+            return change_banks(text, ("label", "sign"), "0", shift=shift)
+    return text
+
+
+def label_off_column(text, box):
+    """Moves slot 1's label bank 1 um east, off the pin edge that it shares with its sign bank."""
+    return change_banks(text, ("label",), "1", shift=(1000, 0))
+
+
 def chain_cut(text, box):
     """Takes the scan input off one flop, which breaks its chain."""
     pattern = re.compile(r"(^    - \S+ [^;]*?)\( \S+ SI \)", re.M)
@@ -242,6 +292,11 @@ MUTATIONS = {
     "spare-group-moved": spare_group_moved,
     "spare-in-keepout": spare_in_keepout,
     "cell-drives-nothing": cell_drives_nothing,
+    "bank-unplaced": bank_unplaced,
+    "bank-rotated": bank_rotated,
+    "bank-facing-away": bank_facing_away,
+    "bank-in-keepout": bank_in_keepout,
+    "label-off-column": label_off_column,
 }
 
 
