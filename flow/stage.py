@@ -41,6 +41,12 @@ def main():
     args = parser.parse_args(sys.argv[1:split])
     command = sys.argv[split + 1:]
 
+    # Under make -n the stage's command only prints, so no stamp may be written.
+    flags = os.environ.get("MAKEFLAGS", "").split()
+    if flags and not flags[0].startswith("-") and "n" in flags[0]:
+        print(f"{args.name}: make -n, not run and not stamped")
+        return 0
+
     os.makedirs(args.stamps, exist_ok=True)
     stamp = os.path.join(args.stamps, args.name + ".sha256")
     wanted = digest(args.inputs, args.values)
