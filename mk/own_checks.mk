@@ -154,16 +154,16 @@ own-checks-bad: $(OWN_NETLIST)
 	mkdir -p $(OWN_BAD)
 	python3 tests/own/mutate.py $(OWN_NETLIST) $(OWN_BAD)/scan_enable_stuck.v --fault scan-enable-stuck
 	$(call own_expect_failure,scan_flush,python3 scripts/scan_flush.py --netlist $(OWN_BAD)/scan_enable_stuck.v \
-	  --simulator $(OWN_SIMULATOR) --work $(OWN_BAD)/scan_flush --figures $(OWN_BAD)/scan_flush.json)
+	  --simulator $(OWN_SIMULATOR) --models $(MACRO_MODELS) --work $(OWN_BAD)/scan_flush --figures $(OWN_BAD)/scan_flush.json)
 	python3 tests/own/mutate.py $(OWN_NETLIST) $(OWN_BAD)/output_floating.v --fault output-floating
-	$(call own_expect_failure,x_check,python3 scripts/x_check.py --no-rtl --netlist $(OWN_BAD)/output_floating.v \
+	$(call own_expect_failure,x_check,python3 scripts/x_check.py --no-rtl --design $(OWN_DESIGN) --models $(MACRO_MODELS) --netlist $(OWN_BAD)/output_floating.v \
 	  --simulator $(OWN_SIMULATOR) --work $(OWN_BAD)/x_check --figures $(OWN_BAD)/x_check.json)
 	python3 tests/own/mutate.py $(OWN_NETLIST) $(OWN_BAD)/sym_data_unmasked.v --fault sym-data-unmasked
-	$(call own_expect_failure,x_check_sym_data,python3 scripts/x_check.py --no-rtl --netlist $(OWN_BAD)/sym_data_unmasked.v \
+	$(call own_expect_failure,x_check_sym_data,python3 scripts/x_check.py --no-rtl --design $(OWN_DESIGN) --models $(MACRO_MODELS) --netlist $(OWN_BAD)/sym_data_unmasked.v \
 	  --simulator $(OWN_SIMULATOR) --work $(OWN_BAD)/x_check_sym_data --figures $(OWN_BAD)/x_check_sym_data.json)
 	@grep "netlist: sym_data " $(OWN_BAD)/x_check_sym_data.log || (echo "x_check did not fault sym_data"; exit 1)
 	python3 tests/own/mutate.py $(OWN_NETLIST) $(OWN_BAD)/strobe_error_open.v --fault data-open --register strobe_error_q
-	$(call own_expect_failure,x_check_status,python3 scripts/x_check.py --no-rtl --netlist $(OWN_BAD)/strobe_error_open.v \
+	$(call own_expect_failure,x_check_status,python3 scripts/x_check.py --no-rtl --design $(OWN_DESIGN) --models $(MACRO_MODELS) --netlist $(OWN_BAD)/strobe_error_open.v \
 	  --simulator $(OWN_SIMULATOR) --work $(OWN_BAD)/x_check_status --figures $(OWN_BAD)/x_check_status.json)
 	@grep "netlist: STATUS read data " $(OWN_BAD)/x_check_status.log || (echo "x_check did not fault the STATUS read"; exit 1)
 	python3 tests/own/mutate.py $(OWN_NETLIST) $(OWN_BAD)/clock_gates_bypassed.v --fault clock-gates-bypassed
@@ -182,14 +182,15 @@ own-checks-bad: $(OWN_NETLIST)
 	@echo "the full-load run stands in for the idle one"
 	$(call own_expect_failure,power_ratios,$(OWN_GRADE_ENV) python3 scripts/power_ratios.py --def $(OWN_DEF) \
 	  --netlist $(OWN_NETLIST) --sdc $(OWN_SDC) --period-ns $(OWN_PERIOD_NS) --max-full $(OWN_MAX_FULL_MW) \
-	  --simulator $(OWN_SIMULATOR) --bench $(OWN_BENCH) --runs idle=+test=workload half=+test=half full=+test=workload \
+	  --simulator $(OWN_SIMULATOR) --bench $(OWN_BENCH) --models $(MACRO_MODELS) \
+	  --runs idle=+test=workload half=+test=half full=+test=workload \
 	  --work $(OWN_BAD)/power --figures $(OWN_BAD)/power_ratios.json)
 	python3 tests/own/mutate.py $(OWN_DEF) $(OWN_BAD)/clock_buffers_upsized.def --fault clock-buffers-upsized
 	@echo "the full-load run on a layout whose clock buffers are all BUFx24"
 	$(call own_expect_failure,power_full,$(OWN_GRADE_ENV) python3 scripts/power_ratios.py \
 	  --def $(OWN_BAD)/clock_buffers_upsized.def --netlist $(OWN_NETLIST) --spef $(OWN_BUILD)/power/$(TOP).spef \
 	  --sdc $(OWN_SDC) --period-ns $(OWN_PERIOD_NS) --max-full $(OWN_MAX_FULL_MW) --simulator $(OWN_SIMULATOR) \
-	  --bench $(OWN_BENCH) --work $(OWN_BAD)/power_full --figures $(OWN_BAD)/power_full.json)
+	  --bench $(OWN_BENCH) --models $(MACRO_MODELS) --work $(OWN_BAD)/power_full --figures $(OWN_BAD)/power_full.json)
 	@grep -q "^power_full_mw: FAIL" $(OWN_BAD)/power_full.log || (echo "power_full_mw did not fail"; exit 1)
 	python3 tests/own/mutate.py $(OWN_BUILD)/power/full.instances.tsv $(OWN_BAD)/instances_short.tsv --fault table-short
 	$(call own_expect_failure,power_breakdown,python3 scripts/power_breakdown.py \
