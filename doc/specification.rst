@@ -1172,3 +1172,233 @@ The hand-off gives both layouts' views.
 Revision C's abstract is compared with release 1.4's, and revision D's with
 revision C's for pin names, directions, edges, layers and order along each
 edge.
+
+Single-port derivative 1P, revision E
+-------------------------------------
+
+The next chip that takes this slice draws its memories from a set of
+single-port SRAMs only, with no two-port register file.
+Release 2.2 adds derivative 1P for it, with the same function, ports,
+clocks, modes and speed grades, bit-exact against the reference model.
+Its layout is revision E, a drop-in for revision C's slot: the same die,
+keep-out and pin shapes.
+Revisions C and D stay as released, and their final DEFs are still those of
+releases 2.0 and 2.1.
+
+Memory set
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 18 26
+
+   * - Memory
+     - Macro
+     - Words x bits used
+     - LEF area
+   * - matcher level-2 table (four)
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 4 x 702.2 um2
+   * - label bank, one per frame slot (two)
+     - ``fakeram7_128x64``
+     - 64 x 64
+     - 2 x 361.2 um2
+   * - sign bank, one per frame slot (two)
+     - ``fakeram_32x46``
+     - 32 x 32
+     - 2 x 68.1 um2
+
+The macros take 3,667.5 um2, against 3,370.8 um2 for the two-port set.
+Only the systematic buffer changes.
+Each frame slot has its own label bank and sign bank, instantiated in
+``u_sysbuf.u_banks`` (module ``wpsm_sysbanks``), and the writer, the reader
+and their counters are those of the two-port buffer.
+
+A label bank of three ``fakeram_64x22`` would save area, but every macro of
+the kit costs the same energy a clock edge whatever its size, so six such
+macros clocked every cycle would add about 13 mW to the drop analysis
+(review finding RF-2).
+The area would buy nothing in a fixed outline.
+The router reached every pin of ``fakeram_32x46``, 0.096 um apart, in the
+trial (run r39), so the sign bank stays one macro a slot and the fallback
+of two ``fakeram_64x20`` was not needed.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+Frame f is written into slot s and read from slot s from L to L + 63
+cycles after its last write, while frame f + 1 is written into the other
+slot.
+Frame f + 2 writes its word 0 into slot s no earlier than 65 cycles after
+frame f's last write, because frame f + 1 takes at least 64 cycles.
+With L = 1, as released, a label bank is written or read in a cycle, never
+both, at every input rate and with any stalls.
+The rule holds per bank and not per word, so it is tighter than the slot
+overtaking rule above: at L = 2 frame f's last label read and frame
+f + 2's first write meet in cycle 65 (review finding RF-1).
+
+In 1P the first read therefore follows a frame's last write by exactly one
+cycle.
+A stage added for closure must go before the systematic word register,
+which delays writes and reads alike, or after the read data, never between
+them.
+The assertions ``label_bank_read_and_write_apart`` and
+``sign_bank_read_and_write_apart`` check that no bank is read and written
+in one cycle.
+
+Sign rows
+~~~~~~~~~
+
+No single-port macro of the kit has a write mask, so a sign row holds the
+uniform signs of two systematic words and is written whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Rule
+   * - row r
+     - signs of systematic word 2r in bits 15:0 and of word 2r + 1 in bits
+       31:16; bits 45:32 are written 0 and never read
+   * - write
+     - on word 2r + 1, from the 16-bit staging register that took word 2r's
+       signs on the edge of its write
+   * - read
+     - row r for symbol word 32 + r, at L + 32 + r, one read a symbol word
+       in the frame's second half
+   * - staging register
+     - on its own clock gate, loaded by an even word, cleared by a core
+       reset
+
+A frame has 64 words, so a pair never spans two frames.
+Frame f + 2 writes row 0 of the same bank no earlier than 66 cycles after
+frame f's last write, and frame f's sign reads end at L + 63, so the sign
+bank needs L of at most 2.
+A core reset empties the staging register with the rest of the frame in
+flight, and the next frame reloads it on its word 0.
+
+Read data
+~~~~~~~~~
+
+The mapper's labels and uniform signs are selected from the two slots'
+banks by ``fetch_slot_q``, the read slot registered with the read, never by
+the write side.
+A bank's read data holds after a cycle with no access.
+After a write it is not defined by the macro, so the project's models of
+the two single-port macros (``sim/``) return a word from a pseudo-random
+sequence after every write.
+The bench is two-state, and logic that used a written bank's output would
+fail it (review finding RF-8).
+The matcher tables keep their model, in which a write leaves the read data
+as it was.
+
+Build
+~~~~~
+
+The build variable ``MEMORY_SET`` (``two-port`` or ``1p``) follows the
+layout revision and selects the design file.
+The design file gives the sources, the define ``WPSM_MEMORY_1P`` and the
+macros, and with them the macro views, the ``[[macro]]`` entries with
+their models, the synthesis folder (``build/flow_e/synth``) and the
+1.25 GHz design file generated from it.
+The two-port netlist is byte-identical to release 2.1's, so revisions C and
+D build as before.
+
+The macro placement, the macros' power grid and the floorplan check find
+the macros by their place in the hierarchy (under the matchers or in the
+systematic buffer) or by class, and the constraints derate every kit macro
+(``*/fake*``) by 10% for its typical-only view (review finding RF-3).
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision E keeps revision C's die of 127.332 x 102.060 um, its core of
+125.172 x 99.900 um, its keep-out and its frozen pin script without
+refitting, so that its abstract has revision C's size and every pin shape
+of revision C's (review finding RF-4).
+The utilization follows from the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Area, run r39
+     - um2
+   * - standard cells, synthesized
+     - 3,064.4
+   * - scan-flop growth, 5,643 flops
+     - 411.4
+   * - macros
+     - 3,667.5
+   * - total
+     - 7,143.3
+   * - core
+     - 12,504.7
+   * - utilization at the floorplan
+     - 57.1%
+
+The revision's settings give ``CORE_UTILIZATION_TARGET`` as 0.57, and the
+floorplan check holds the core to revision C's frozen size and the
+utilization to within 1 point of 57%.
+
+Floorplan of revision E
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The four matcher SRAMs keep revision C's north row and channels.
+The banks take the place of revision C's two register files, east of the
+keep-out and south of the SRAM row.
+Every bank has its pins on one vertical M4 edge, so no bank can face both
+the systematic word register and the mapper, and both slots' banks in one
+column (65.6 um) do not fit the 56.9 um between the SRAM row's halo and
+the core's south edge (review finding RF-5).
+The banks therefore stand in two columns, each a label bank over its
+slot's sign bank (33.9 um with four rows between them), facing one shared
+channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Revision E, die coordinates
+   * - west column, slot 0
+     - flipped (MY), pins east: label bank x 65.792 to 82.512 um,
+       y 24.960 to 46.560 um; sign bank x 76.432 to 82.512 um,
+       y 12.672 to 23.872 um
+   * - bank channel
+     - x 82.512 to 92.502 um (9.99 um, ``BANK_CHANNEL`` = 10): the
+       systematic word register, the staging register and the read
+       multiplexers
+   * - east column, slot 1
+     - upright (R0), pins west: label bank x 92.502 to 109.222 um, sign
+       bank x 92.502 to 98.582 um, at the west column's heights
+   * - in front of the banks
+     - 17.03 um to the core's east edge (``BANK_FRONT`` = 17): the mapper
+   * - between the keep-out and the west column
+     - 1.36 um from the keep-out to the nearest bank halo
+
+Each column is centred in the height below the SRAM row, with four rows
+between its two banks.
+The label bank sits on top, nearer the matchers that produce the labels,
+and the sign bank, whose pins span 9.8 um of its 11.2 um edge, below it.
+The channel's width is that of revision C's SRAM channels, which carry one
+bank's pins each; here two columns' pins meet in it, but the pins' M4
+escapes leave on both sides at once and the logic in the channel is small
+(about 56 um2 of the systematic buffer).
+
+The floorplan check gains the bank items: four banks placed, R0 or MY
+only, each column's pins facing the channel, each label bank over its own
+slot's sign bank, the channel at least ``BANK_CHANNEL`` less one site wide,
+every bank clear of the keep-out and its halo, and south of the SRAM row.
+
+The trial (run r39) judged this floorplan at placement and global route.
+The global router left 34 gcell edges over their adjusted capacity, none
+short of tracks, 30 of them on M6 over the bank columns, where the read
+data crosses the east column to the mapper (revision C: 44).
+Detailed routing ended with no violation.
+The worst path from the banks' read data had +340.6 ps at 800 ps and
++429.5 ps at 888.9 ps (revision C's buffers: +319.4 and +408.3 ps), so
+the read path left no reason for another arrangement.
+The first floorplan met both grades, and it is revision E's.

@@ -919,6 +919,251 @@ synthesized netlist:
 
 The release run r38 gives CI's time with these steps.
 
+Release 2.2: derivative 1P, revision E
+--------------------------------------
+
+Release 2.2 adds derivative 1P, the same block built from single-port
+SRAMs only, and its layout revision E in revision C's slot. The
+specification describes the memory set, the bank schedule and the
+floorplan in its section "Single-port derivative 1P, revision E".
+Revisions C and D are unchanged.
+
+The systematic buffer is the only unit whose RTL differs. The define
+``WPSM_MEMORY_1P`` replaces the two register files by ``wpsm_sysbanks``,
+and the writer, the reader, their counters and the assertions on them are
+shared by both sets. With the define off the synthesized netlist is
+byte-identical to release 2.1's, so the two-port set needs nothing new.
+Verification of 1P therefore rests on four things: the locked bench on the
+1P RTL and netlists, a unit bench of the systematic buffer on both sets,
+the assertions of the single-port rule, and the models of the new macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 18 42
+
+   * - Configuration
+     - Layout
+     - ``clk`` period
+     - Design file
+   * - ``witherite_psm-1p``
+     - E
+     - 888.889 ps
+     - ``designs/witherite_psm_1p.json``
+   * - ``witherite_psm-1p-1250``
+     - E
+     - 800 ps
+     - ``designs/witherite_psm_1p_1250.json``
+
+Both include the locked limits, the shared file, the revision E file (the
+single-port macros with their models and their power in the drop
+analysis) and the grade's file. The 1.25 GHz design file is generated from
+the 1P base file, and ``make grade-design-check`` compares both pairs,
+failing on a base file with one more run of the bench.
+
+Locked bench
+~~~~~~~~~~~~
+
+The locked bench runs unchanged on the 1P RTL at both grades, every run
+ending in BENCH PASS (the ``bench`` check, 16 of 16 items at each grade).
+Its gate-level runs on the synthesized and final netlists passed
+(``gatesim``, 24 of 24). On the 1P RTL the sign-off's coverage reached
+100% of lines (450 of 450) and of branches (168 of 168), and its mutants
+caught 29 of 30 drawn over all modules and 18 of 20 in control logic.
+Of the mutants drawn in the new files, four were caught and one, the
+reset term of the staging gate's enable stuck at 0, was set aside without
+a proof, so the staging register's clear is not shown to matter at an
+output; the assertion ``sign_stage_emptied_by_reset`` checks it. The
+three survivors lie in units shared with the two-port set
+(``wpsm_bit_sync``, ``wpsm_gearbox`` and ``wpsm_sign_pipe``).
+
+Unit bench of the systematic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/own/sysbuf_1p_tb.sv`` drives ``wpsm_sysbuf`` as the top does and
+checks every fetched symbol word against a scoreboard built from the
+specification: the labels of word ``8(m mod 8) + m/8`` for symbol word m,
+the signs of words 2r + 1 and 2r for symbol word 32 + r, 64 fetches a
+frame without a gap, the first 3 cycles after the frame's last word, and
+nothing fetched of an aborted frame or of a frame cut by a reset. The same
+bench runs on both memory sets (``make sysbuf-tests``), so the released
+two-port buffer is its reference behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Test
+     - Stimulus
+   * - ``back_to_back``
+     - 8 frames at full rate
+   * - ``stall_frame_end``
+     - a stall of 1 to 3 cycles before each of words 56 to 63 and 0 to 7,
+       one position a frame
+   * - ``stall_pair``
+     - a stall after each word 0 to 63 in turn, so between the two words of
+       every sign pair and between pairs, a frame stalled after every even
+       word, and a frame at half rate
+   * - ``reset_mid_pair``
+     - a core reset after an even word, while an earlier frame is still
+       read, and with the odd word in the reset's first cycle
+   * - ``reset_mid_frame``
+     - a core reset at word counts 0 to 62, with the last word in the
+       reset's cycle, and after a frame completes with the macros closed
+   * - ``abort``
+     - aborts mid-frame, mid-pair and after 63 words, and with no frame in
+       progress
+   * - ``scan_shift``
+     - ``scan_en`` high for 40 or 90 cycles with random inputs, then a core
+       reset and clean frames
+   * - ``idle``
+     - long idle windows: no fetch, no ``busy`` and no macro clock edge
+   * - ``random``
+     - random runs, gaps, aborts and resets, six seeds
+
+All 14 runs passed on both sets. The control reset, the table loads and
+idle at the top are the locked bench's ``ctrl_reset``, ``tables`` and
+``idle`` runs on the 1P RTL.
+
+The bench fails on a two-port buffer whose label read address is not
+transposed (0 of 14 runs pass), on a 1P buffer whose read data is
+selected by the current read slot instead of the registered one (7 of 8),
+on sign rows read at even rows only and on swapped staging halves.
+
+Weaknesses of the unit bench:
+
+* A staging register that a core reset does not clear cannot be seen at
+  the buffer's ports, since the next word 0 reloads it. The assertion
+  ``sign_stage_emptied_by_reset`` checks it.
+* A bank enable stuck on while the unit is busy passes the idle test,
+  since the bank clocks run under the unit's own gate. The gate assertions
+  of ``wpsm_sysbanks`` check it.
+* The fetch latency of 3 cycles is fixed, as the specification fixes L,
+  and ``fetch_signs`` of the frame's first half (parity signs in the
+  mapper) is not compared.
+
+Single-port rule
+~~~~~~~~~~~~~~~~
+
+``label_bank_read_and_write_apart`` and ``sign_bank_read_and_write_apart``
+fail when a bank is read and written in one cycle. The rule holds only
+while the first read follows a frame's last write by exactly one cycle, so
+the bad input delays the reader by one cycle (``tests/own/mutate.py
+--fault first-read-late``). ``make sysbuf-tests-bad`` runs the unit
+bench's ``back_to_back`` test on it, with the scoreboard told of the later
+fetch so that only the assertion can fail it, and requires the
+assertion's failure: it fires 65 cycles after frame 0's last write, when
+frame 2's word 0 is written into the bank that frame 0's last word is
+read from. On the locked bench in four states the same copy fails the
+``workload`` run, the assertion firing 20 times.
+
+Further assertions of ``wpsm_sysbanks`` hold each bank's clock gate to its
+accesses and the staging gate to an even word's write, and check that the
+staged row is the row being written.
+
+Macro models
+~~~~~~~~~~~~
+
+``sim/fakeram7_128x64.sv`` and ``sim/fakeram_32x46.sv`` have the kit's
+pin names and widths. A write stores the whole word. A read gives the
+stored word after the edge, and the read data holds after a cycle with no
+access. After a write the read data takes the next word of a linear
+feedback shift register, so a bench that sampled a written bank's output
+sees a changing word (review finding RF-8). The same X assertions as the
+matcher SRAM's model stand in both, and the four-state check of the own
+checks binds its watcher to both.
+
+Revision E's floorplan check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision E's settings select the bank columns (``BUFFER_PLAN =
+columns``), and its floorplan check judges them by these items in place of
+the two-port buffers':
+
+* two label and two sign banks placed;
+* every bank upright or flipped (R0 or MY);
+* the west column's pins facing east and the east column's facing west,
+  into the channel;
+* each label bank over its own slot's sign bank, with their pin edges in
+  line;
+* the channel at least ``BANK_CHANNEL`` less one site wide;
+* every bank and its halo clear of the keep-out;
+* every bank south of the SRAM row and its halo.
+
+In run r39 the check passed on revision E's placed and final DEF with 0
+faults. ``make check-floorplan-bad LAYOUT_REVISION=E`` plants revision
+C's eight faults and five of revision E's own, each of which must fail its
+own item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Fault
+     - Change to the placed DEF
+     - Item that must fail
+   * - ``bank-unplaced``
+     - one label bank unplaced
+     - banks placed
+   * - ``bank-rotated``
+     - one bank turned R180
+     - upright or flipped
+   * - ``bank-facing-away``
+     - the east column mirrored, its pins facing east
+     - east column facing west into the channel
+   * - ``bank-in-keepout``
+     - the west column moved into the keep-out's corner
+     - banks clear of the keep-out
+   * - ``label-off-column``
+     - slot 1's label bank moved 1 um east
+     - label bank over sign bank in the east column
+
+Abstract
+~~~~~~~~
+
+Revision E takes revision C's frozen pin script without refitting.
+``make compare-revisions`` compares revision E's hand-off abstract with
+revision C's in full: the macro's name, class, origin and size, and every
+pin's direction, use and shapes. The obstructions differ with the macros,
+and the comparison lists by layer the area that each abstract obstructs and
+the other leaves free. Its bad input moves one pin shape by one M4 track
+and must fail on that pin's shapes. Revision D's comparison of pin order
+is unchanged.
+
+Released layouts
+~~~~~~~~~~~~~~~~
+
+The scripts that place, power and check the macros now find them by
+query, and the constraints derate every kit macro by pattern. ``make
+released-def`` compares the final DEF of revision C with release 2.0's and
+that of revision D with release 2.1's by their SHA-256, and its bad input,
+a DEF with its design name changed, must fail for each. ``make signoff``
+runs both.
+
+Drop analysis of revision E
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked limits give the drop analysis 2.4 mW for ``fakeregfile_128x64``,
+and the sign-off stops its power run on a macro power for a macro that the
+layout lacks. Revision E holds no such macro, so the sign-off's power and
+IR checks and the standard-cell power goal cannot run in the 1P
+configurations, and stand open in ``signoff/pending``. ``make drop-1p
+LAYOUT_REVISION=E`` stands in: it runs the same power and IR checks of the
+sign-off at both grades on configurations generated from the locked limits
+less that one line, and the 1P configurations' other files as they are.
+The macro-power check reads its 1.25 GHz output. The own power check holds
+the standard-cell power at each grade.
+
+CI
+~~
+
+CI runs in four lanes on 15 cores: the two-port front end and bench at
+1.25 GHz (4 threads); revisions C and D's flow steps (4 threads); the
+model's tests, ``make hand-mutants`` (3 builds), the unit bench and its
+bad input; and the 1P front end (lock, design, bench, coverage and
+mutants), the 1P bench at 1.25 GHz and revision E's synthesis, flow to
+placement at 800 ps, equivalence, early sign-off at both grades, floorplan
+check and bad inputs (4 threads) (review findings RF-6 and RF-9).
+
 Known limits
 ------------
 
