@@ -289,7 +289,7 @@ budgets: final
 # output, so it runs after it.
 MACRO_POWER_SIGNOFF.C := build/signoff/witherite_psm-1250
 MACRO_POWER_SIGNOFF.D := build/signoff/witherite_psm-compact-1250
-MACRO_POWER_SIGNOFF.E := build/signoff/witherite_psm-1p-drop-1250
+MACRO_POWER_SIGNOFF.E := build/signoff/witherite_psm-drop-1p-1250
 MACRO_POWER_SIGNOFF ?= $(MACRO_POWER_SIGNOFF.$(LAYOUT_REVISION))
 MACRO_COUNTS.two-port := fakeram_256x64=4,fakeregfile_128x64=2
 MACRO_COUNTS.1p       := fakeram_256x64=4,fakeram7_128x64=2,fakeram_32x46=2
@@ -323,7 +323,9 @@ macro-power-bad:
 # is resolved, revision E's power and IR checks stand open in
 # signoff/pending, and this target runs the same two checks of the sign-off
 # at both grades from configurations generated here: the locked limits
-# without that one line, and revision E's other files as they are.
+# without that one line, and revision E's other files as they are. Their
+# names stay outside the pending rows' pattern, and they take no recording
+# or release flags, since they are no configuration of the release.
 DROP_1P := build/drop_1p
 .PHONY: drop-1p
 drop-1p:
@@ -333,11 +335,11 @@ drop-1p:
 	@test $$(($$(wc -l < signoff/$(TOP).limits.toml) - $$(wc -l < $(DROP_1P)/limits.toml))) -eq 1 \
 	  || (echo "the locked limits do not hold exactly one power line for fakeregfile_128x64"; exit 1)
 	@failed=""; \
-	$(foreach grade,$(GRADES),config=$(DROP_1P)/$(TOP)_1p_drop_$(grade).toml; \
+	$(foreach grade,$(GRADES),config=$(DROP_1P)/$(TOP)_drop_1p_$(grade).toml; \
 	  printf '%s\n' 'include = ["$(DROP_1P)/limits.toml", "signoff/$(TOP).common.toml",' \
 	    '           "signoff/$(TOP).revision_e.toml", "signoff/$(TOP).grade_$(grade).toml"]' \
-	    'name = "$(TOP)-1p-drop-$(grade)"' "$$(grep '^design = ' $(GRADE_CONFIG.E.$(grade)))" > $$config; \
-	  signoff run $$config --only power,ir $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)-1p-drop-$(grade) \
+	    'name = "$(TOP)-drop-1p-$(grade)"' "$$(grep '^design = ' $(GRADE_CONFIG.E.$(grade)))" > $$config; \
+	  signoff run $$config --only power,ir --out build/signoff/$(TOP)-drop-1p-$(grade) \
 	    || failed="$$failed $(grade)"; ) \
 	if [ -n "$$failed" ]; then echo "drop analysis of revision E failed at:$$failed"; exit 1; fi
 
@@ -753,6 +755,12 @@ $(ABSTRACT_REF_LEF):
 	env -u CLK_PERIOD_PS $(MAKE) -C $(ABSTRACT_REF_DIR) handoff NUM_CORES=$(NUM_CORES) > $(ABSTRACT_REF_DIR).log 2>&1 \
 	  || (tail -20 $(ABSTRACT_REF_DIR).log; exit 1)
 
+# With LAYOUT_REVISION=E the comparison is revision E's in full with revision
+# C's abstract of this release, as in make compare-revisions.
+ifeq ($(LAYOUT_REVISION),E)
+compare-abstract: compare-revision-e
+compare-abstract-bad: compare-revision-e-bad
+else
 compare-abstract: $(ABSTRACT_REF_LEF)
 	@test -f $(HANDOFF_DIR)/$(TOP).lef || (echo "no $(HANDOFF_DIR)/$(TOP).lef: run make handoff first"; exit 1)
 	python3 scripts/compare_abstracts.py $(ABSTRACT_REF_LEF) $(HANDOFF_DIR)/$(TOP).lef \
@@ -773,6 +781,7 @@ compare-abstract-bad: $(ABSTRACT_REF_LEF)
 	  fi; \
 	  echo "compare_abstracts fails on $$fault:"; grep -v "^  obstructed now" build/ref/bad/$$fault.log; \
 	done
+endif
 
 # DERIVATIVES AGAINST REVISION C
 # Revision D takes revision C's pins to its smaller outline: the same names,
@@ -782,18 +791,23 @@ compare-abstract-bad: $(ABSTRACT_REF_LEF)
 # hand-off must be made first.
 COMPARE_REVISION_D = python3 scripts/compare_abstracts.py --pin-order $(HANDOFF_DIR.C)/$(TOP).lef
 COMPARE_REVISION_E = python3 scripts/compare_abstracts.py --list-obstructions $(HANDOFF_DIR.C)/$(TOP).lef
-.PHONY: compare-revisions compare-revisions-bad
-compare-revisions:
-	@for lef in $(foreach revision,$(REVISIONS),$(HANDOFF_DIR.$(revision))/$(TOP).lef); do \
+.PHONY: compare-revisions compare-revisions-bad compare-revision-d compare-revision-d-bad compare-revision-e \
+  compare-revision-e-bad
+compare-revisions: compare-revision-d compare-revision-e
+
+compare-revisions-bad: compare-revision-d-bad compare-revision-e-bad
+
+compare-revision-d compare-revision-e:
+	@for lef in $(HANDOFF_DIR.C)/$(TOP).lef $(HANDOFF_DIR.$(if $(filter compare-revision-d,$@),D,E))/$(TOP).lef; do \
 	  test -f $$lef || (echo "no $$lef: run make handoff first"; exit 1) || exit 1; \
 	done
 	mkdir -p build/ref
-	$(COMPARE_REVISION_D) $(HANDOFF_DIR.D)/$(TOP).lef --figures build/ref/compare_revisions.json
-	$(COMPARE_REVISION_E) $(HANDOFF_DIR.E)/$(TOP).lef --figures build/ref/compare_revision_e.json
+	$(if $(filter compare-revision-d,$@),$(COMPARE_REVISION_D) $(HANDOFF_DIR.D)/$(TOP).lef --figures build/ref/compare_revisions.json)
+	$(if $(filter compare-revision-e,$@),$(COMPARE_REVISION_E) $(HANDOFF_DIR.E)/$(TOP).lef --figures build/ref/compare_revision_e.json)
 
 # The comparison of revision D must fail on two symbol pins of one layer that
-# swapped places, and that of revision E on one pin moved by one track.
-compare-revisions-bad:
+# swapped places, and that of revision E on one pin moved by 0.144 um.
+compare-revision-d-bad:
 	mkdir -p build/ref/bad
 	python3 tests/own/mutate.py $(HANDOFF_DIR.D)/$(TOP).lef build/ref/bad/pin_order_swapped.lef --fault pin-order-swapped
 	@if $(COMPARE_REVISION_D) build/ref/bad/pin_order_swapped.lef > build/ref/bad/pin_order_swapped.log 2>&1; then \
@@ -803,6 +817,9 @@ compare-revisions-bad:
 	  cat build/ref/bad/pin_order_swapped.log; echo "compare_abstracts failed for another cause"; exit 1; \
 	fi
 	@echo "compare_abstracts fails on two pins out of order:"; cat build/ref/bad/pin_order_swapped.log
+
+compare-revision-e-bad:
+	mkdir -p build/ref/bad
 	python3 tests/own/mutate.py $(HANDOFF_DIR.E)/$(TOP).lef build/ref/bad/revision_e_pin_moved.lef --fault pin-moved
 	@if $(COMPARE_REVISION_E) build/ref/bad/revision_e_pin_moved.lef > build/ref/bad/revision_e_pin_moved.log 2>&1; then \
 	  cat build/ref/bad/revision_e_pin_moved.log; echo "compare_abstracts passed revision E with a pin moved"; exit 1; \
@@ -810,7 +827,7 @@ compare-revisions-bad:
 	@if ! grep -q "shapes differ" build/ref/bad/revision_e_pin_moved.log; then \
 	  cat build/ref/bad/revision_e_pin_moved.log; echo "compare_abstracts failed for another cause"; exit 1; \
 	fi
-	@echo "compare_abstracts fails on revision E with a pin moved by one track:"; \
+	@echo "compare_abstracts fails on revision E with a pin moved by 0.144 um:"; \
 	  grep -v "^  obstructed now\|^  free now" build/ref/bad/revision_e_pin_moved.log
 
 # SPARE CELLS OF THE FINAL BLOCK

@@ -941,3 +941,160 @@ and R7-3 stays open.
        25.7 ps slower than revision C.
      - The port-arc check of each revision's hand-off models at each grade
        (``make handoff``).
+
+Tenth review
+------------
+
+Release 2.2 adds derivative 1P, the block built from single-port SRAMs
+only, and its layout revision E in revision C's slot, beside revisions C
+and D. A reading of the release 2.2 plan against the requirements found
+RF-1 to RF-9 before the work began. The same reading recomputed the macro
+areas and bit counts against the kit's views, and the power scaling of the
+new macros, and found them sound. Findings R9-1 and R7-3 come from the
+review of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 10 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - With a read-address register added for closure (L = 2, which the
+       two-port rule L < 16 allows), frames back to back at full rate put
+       frame f's last label read and frame f + 2's write of word 0 into
+       the same bank in cycle 65. The sign bank collides from L = 3 (row 31
+       read and row 0 written in cycle 66).
+     - serious
+     - In 1P the first read follows a frame's last write by exactly one
+       cycle, as released. A stage added for closure goes before the
+       systematic word register or after the read data. The sign bank's
+       limit is L of at most 2 (specification, section "Bank schedule").
+     - The assertions ``label_bank_read_and_write_apart`` and
+       ``sign_bank_read_and_write_apart``, in the locked bench's
+       ``workload`` and ``rates`` runs at full rate and in the unit bench's
+       ``back_to_back`` run. ``make sysbuf-tests-bad`` delays the reader by
+       one cycle and requires the assertion to fail; it fires 65 cycles
+       after frame 0's last write.
+   * - RF-2
+     - Every kit macro costs 1.345 pJ a clock edge and 0.129 mW of leakage
+       whatever its size, and the sign-off adds ``macro_mw`` to that. Six
+       ``fakeram_64x22`` clocked every cycle come to about 19 mW in the
+       drop analysis against about 6 mW for two ``fakeram7_128x64``, and
+       the area they save buys nothing in a fixed outline.
+     - serious
+     - Each label bank is one ``fakeram7_128x64`` (macros 3,667.5 um2,
+       57.1% at the floorplan). The revision E file adds 2.4 mW for it and
+       0.43 mW for ``fakeram_32x46``, and the macro-power check holds them
+       to 2.67 and 0.48 mW at 1.25 GHz.
+     - The sign-off's power and IR checks cannot run in the 1P
+       configurations, because the locked limits name
+       ``fakeregfile_128x64``, which revision E does not hold; they stand
+       in ``signoff/pending``. ``make drop-1p`` runs them with that entry
+       left out, at both grades, and ``make macro-power`` reads its
+       1.25 GHz run: label banks 5.81 mW, sign banks 2.21 mW, IR drop
+       0.94% (run r39).
+   * - RF-3
+     - With only the file list or a define changed, the macro placement
+       looks for a ``fakeregfile_128x64`` and stops, the macro grid
+       connects only the released masters, the SDC's 10% derate leaves the
+       banks' 218 ps access without it, the grade generator copies the
+       two-port file list into the 1P design file, and the 1P synthesis
+       overwrites the folder that revisions C and D read.
+     - serious
+     - ``MEMORY_SET`` selects the design file, and with it the sources,
+       the define, the macros and their views, the models and the
+       synthesis folder (``build/flow_e/synth``). The macro placement, the
+       macro grid and the floorplan check find macros by instance path or
+       class, and the constraints derate every macro by the pattern
+       ``*/fake*``. ``designs/witherite_psm_1p.json`` is a base file of its
+       own, and the generator derives its 1.25 GHz twin.
+     - ``make released-def``: revisions C and D's final DEFs equal releases
+       2.0's and 2.1's (a copy of the tree at ``3bfd489``, and run r40).
+       The sign-off's ``macros`` and ``sdc`` checks on revision E (15 and
+       21 items). ``make grade-design-check`` on both pairs, and its bad
+       input, a base file with one more bench run, for each pair.
+   * - RF-4
+     - A payload pin moved by one M4 track, or an edge refitted as
+       revision D's was, passes a comparison of names, directions, edges,
+       layers and order, and a chip top routed to revision C's abstract
+       misses it.
+     - serious
+     - Revision E takes revision C's frozen pin script without refitting.
+       ``make compare-revisions`` compares revision E's abstract with
+       revision C's in full: size and every pin shape, with the
+       obstructions listed by layer.
+     - ``make compare-revisions`` (541 pins, 578 shapes equal) and its bad
+       input, the first pin moved by 0.144 um, which fails on that pin's
+       shapes, in runs r40 and r41.
+   * - RF-5
+     - Every bank has its pins on one M4 edge, so no bank faces both the
+       systematic word register and the mapper. Both slots' banks in one
+       column (65.6 um) do not fit below the matcher row, two columns
+       facing the same way put one column's pins against the other's back,
+       and ``fakeram_32x46``'s pins are 0.096 um apart with no fallback.
+     - serious
+     - Two columns, each a label bank over its sign bank, face one shared
+       channel of 10 um that holds the systematic word register, the
+       staging register and the read multiplexers, the west column
+       flipped, with the mapper east of them. If the router could not reach
+       the sign bank's pins, each sign bank would become two
+       ``fakeram_64x20``.
+     - Revision E's floorplan check (nine bank items, 0 faults on the
+       placed and final DEF) and its five bad inputs. The trial's global
+       route (34 gcell edges over the adjusted capacity, none short of
+       tracks) and detailed route (0 violations), so the fallback was not
+       needed (run r39).
+   * - RF-6
+     - CI ran only revision E's flow, equivalence, early sign-off and the
+       locked bench on the 1P RTL, so a broken staging-register load or
+       bank select landed unnoticed until ``make signoff``.
+     - serious
+     - CI runs the 1P configuration's lock, design, bench, coverage and
+       mutant checks, the bench at 1.25 GHz, revision E's floorplan check
+       and bad inputs, the unit bench of the systematic buffer on both
+       memory sets and the single-port rule's bad input.
+     - CI's table of steps and its time on the release commit.
+   * - RF-7
+     - A sign row was said to hold two payload words; a payload word is 128
+       bits.
+     - minor
+     - Two systematic words.
+     - The specification, section "Sign rows".
+   * - RF-8
+     - The model's X after a write becomes a constant in the two-state
+       bench, gate and mutant runs, so logic that used a written bank's
+       output could pass.
+     - minor
+     - The models of the single-port macros return a word from a linear
+       feedback shift register after every write.
+     - The unit bench fails on a 1P buffer whose read data is selected by
+       the current read slot instead of the registered one.
+   * - RF-9
+     - CI took 11.1 minutes on 14 of 15 cores for revisions C and D, and a
+       second synthesis and flow could bring the longest lane near 18
+       minutes.
+     - minor
+     - Four lanes with pinned threads (4, 4, 3 and 4), the 1P front end and
+       revision E's flow in a lane of their own, and the time recorded.
+     - CI's time on the release commit.
+   * - R9-1
+     - With a third revision the README's results table would widen to
+       six columns.
+     - minor
+     - One column per revision, with both grades' figures in a cell where
+       they differ.
+     - The README's results table.
+   * - R7-3
+     - ``sym_data``'s slowest arc at SS was 361.9 ps in release 2.0,
+       against 344.5 ps in release 1.1.
+     - open
+     - Every revision is held to the 418 ps that 1.25 GHz leaves inside
+       the block. The slowest arc at SS is 361.9 ps in revision C,
+       387.6 ps in revision D and 377.0 ps in revision E
+       (``sym_data[41]``, run r39's hand-off).
+     - The port-arc check of each revision's hand-off models at each grade
+       (``make handoff``).

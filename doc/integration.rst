@@ -5,12 +5,16 @@ Integration notes
 abstract, SS and FF Liberty views, netlist, SPEF, the SDC of each mode at
 each speed grade, and the measured standard-cell power of each grade.
 Sixteen copies make one mapper.
-From release 2.1 the block comes in two layouts of the same RTL.
+From release 2.2 the block comes in three layouts.
 Revision C has the outline of release 1.4.
-Revision D is a compact derivative for a slot at least 15% smaller, with the
-same ports, pin edges and pin order.
+Revision D is a compact derivative of the same RTL for a slot at least 15%
+smaller, with the same ports, pin edges and pin order.
+Revision E is derivative 1P for a chip whose memory set has single-port
+SRAMs only, a drop-in for revision C's slot with the same outline and pin
+shapes.
 A top takes one of them, and each serves two speed grades from its one GDS,
 with the core clock at 1.125 GHz or at 1.25 GHz.
+All three have the same ports, function and constraints.
 These notes give what the chip top must provide and what it may assume.
 Figures named with a run come from that run's record in ``runs/``.
 
@@ -45,9 +49,9 @@ The two functional files differ only in the two periods.
 Uncertainty, OCV, port delays, drivers and loads are the same at both
 grades, since the port delays are the neighbours' and do not scale with our
 clock.
-Both revisions are built and signed off with the same constraint files, and
-the two configurations of one grade take the same grade file, with its
-periods and goals.
+Every revision is built and signed off with the same constraint files, and
+the configurations of one grade take the same grade file, with its periods
+and goals.
 A top therefore takes the SDC of its grade, whichever revision it places.
 The specification, section "Speed grades", gives the targets of each grade.
 
@@ -56,8 +60,9 @@ Views
 
 ``make handoff`` writes the views of each revision's final block into a
 folder of its own and reads each one back.
-Revision C's views are in ``build/handoff/`` and revision D's in
-``build/handoff_d/``, under the same file names.
+Revision C's views are in ``build/handoff/``, revision D's in
+``build/handoff_d/`` and revision E's in ``build/handoff_e/``, under the
+same file names.
 
 Revision C is a new layout from the RTL with release 1.4's outline, pins
 and abstract, so a top that placed release 1.4 takes it as it is.
@@ -72,6 +77,15 @@ instead.
 the same edges and layers, in the same order along each edge.
 It fails on two symbol pins that have swapped places
 (``make compare-revisions-bad``).
+
+Revision E takes revision C's slot, so ``make compare-revisions`` holds its
+abstract to revision C's in full: the macro's name, class, origin and size,
+and every pin's direction, use and shapes.
+The obstructions would differ with the macros, and the comparison lists by
+layer the area that either abstract obstructs and the other leaves free.
+The abstract obstructs every layer over the whole outline, so both lists
+are empty (run r39).
+It fails on a pin moved by 0.144 um.
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +145,11 @@ Floorplan
 
 Each revision's outline is fixed, revision C's since the RTL freeze and
 revision D's since its trial layout (run r35).
-Both cores are inset 1.08 um on each side.
-The specification, section "Compact derivative, revision D", derives
-revision D's outline.
+Revision E has revision C's outline, keep-out and pins.
+Every core is inset 1.08 um on each side.
+The specification, sections "Compact derivative, revision D" and
+"Single-port derivative 1P, revision E", derives the derivatives'
+outline and floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +168,8 @@ revision D's outline.
      - x 38.933 to 62.933 um, y 28.824 to 52.824 um
      - x 35.023 to 59.023 um, y 25.584 to 49.584 um
 
-Both revisions put the same pins on the same edges and layers.
+All revisions put the same pins on the same edges and layers, and
+revision E's pin shapes are revision C's.
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +186,8 @@ Both revisions put the same pins on the same edges and layers.
      - in lane order, for the pulse shaper that abuts
    * - ``clk``, ``ctrl_clk``, resets, ``s_axil_*``, test and scan
      - north, M5
-     - over the east fifth of the edge in revision C, over the control
-       region east of the SRAM row in revision D
+     - over the east fifth of the edge in revisions C and E, over the
+       control region east of the SRAM row in revision D
    * - supplies
      - M9 straps
      - ``VDD`` and ``VSS``
@@ -220,6 +237,9 @@ From release 1.1 on, every signal pin stands where release 1.0 put it, on
 the same layer with the same shape, and revision C keeps them there, so a
 top that placed release 1.0 takes revision C's abstract as it is
 (``make compare-abstract``).
+Revision E's macros differ from revision C's inside the outline only: its
+four single-port banks stand in two columns east of the keep-out and south
+of the SRAM row, where revision C has its two register files.
 The sensor keep-out is 24 x 24 um, centred 40% of the width in from the west
 edge and 40% of the height in from the south edge.
 It holds no cells and no wiring on M1 to M5.
@@ -458,6 +478,46 @@ grade's IR run and fails below those figures.
      - 6.22, 8.45 mW
      - 6.62, 9.10 mW
 
+Revision E has eight macros: the four matcher SRAMs, two
+``fakeram7_128x64`` label banks and two ``fakeram_32x46`` sign banks.
+Its configurations add 2.4 mW for each label bank, the requirements'
+figure for a 128x64 macro, and 0.43 mW for each sign bank, 2.4 mW scaled
+by its 1,472 bits against 8,192; the macro-power check holds them to 2.67
+and 0.48 mW at 1.25 GHz.
+The locked limits also give 2.4 mW to ``fakeregfile_128x64``, which
+revision E does not hold, and the sign-off stops its power run on a macro
+power for a macro that the layout lacks.
+Revision E's drop analysis therefore comes from ``make drop-1p``, the same
+power and IR checks of the sign-off with that one entry left out, and the
+sign-off's own power and IR items stand open for revision E.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Revision E, ``make drop-1p``
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - static drop, worst rail
+     - 0.85% (5.95 mV)
+     - 0.94% (6.60 mV)
+   * - macro power in the analysis, all eight
+     - 34.78 mW
+     - 37.08 mW
+   * - each ``fakeram_256x64``
+     - 4.90 to 4.96 mW
+     - 5.22 to 5.29 mW
+   * - each ``fakeram7_128x64`` (label banks)
+     - 5.48, 5.49 mW
+     - 5.81, 5.81 mW
+   * - each ``fakeram_32x46`` (sign banks)
+     - 2.05, 2.05 mW
+     - 2.21, 2.21 mW
+
+Revision E's macros take 0.42 mW more in the analysis than revision C's at
+1.125 GHz, and their drop stays below revision C's budget for the block's
+own grid.
+
 Standard-cell power is measured on the final netlist with extracted
 parasitics at the typical corner (TT, 0.70 V, 0 C), from the switching
 activity of three bench runs at the grade's period (full load, ``workload``
@@ -467,9 +527,11 @@ Macro power is not included.
 ``power.rst`` in the hand-off gives each grade's figures from its own power
 check on the final layout.
 The figures below are revision C's.
-Revision D's come from the same checks on its final layout, in
-``build/handoff_d/power.rst`` and in the README's results table, and its
-drop analysis follows the same rules with its two configurations.
+Revisions D and E's come from the same checks on their final layouts, in
+``build/handoff_d/power.rst`` and ``build/handoff_e/power.rst`` and in the
+README's results table. Revision D's drop analysis follows the same rules
+with its two configurations, and revision E's is that of ``make
+drop-1p``.
 
 .. list-table::
    :header-rows: 1
@@ -532,20 +594,24 @@ number of groups follows that reach.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Revision C, run r31
      - Revision D, run r35
+     - Revision E, run r39
    * - groups
      - 35 (70 spare flops in the chains, run r32)
      - 30, of which one on ``ctrl_clk`` (450 cells)
+     - 35, of which two on ``ctrl_clk`` (525 cells)
    * - farthest register from a whole group, ``clk``
      - 22.30 um
      - 22.36 um
+     - 22.95 um
    * - farthest register from a whole group, ``ctrl_clk``
      - 18.58 um
      - 13.28 um
+     - 17.12 um
 
 In revision D each SRAM channel serves two matchers and holds one group.
 
@@ -568,9 +634,12 @@ A flop taken out of a chain's tail must be replaced there by a wire from the
 flop before it, so that the chain stays whole.
 
 The maps below are generated from each revision's final layout.
-``make spare-map`` writes "Spare-cell map of revision C" and ``make
-spare-map LAYOUT_REVISION=D`` writes "Spare-cell map of revision D".
+``make spare-map`` writes "Spare-cell map of revision C", and ``make
+spare-map LAYOUT_REVISION=D`` and ``LAYOUT_REVISION=E`` write those of
+revisions D and E.
 
 .. include:: spare_map.rst
 
 .. include:: spare_map_compact.rst
+
+.. include:: spare_map_1p.rst

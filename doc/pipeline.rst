@@ -65,3 +65,6 @@ With L = 1 no interlock is needed at any input rate, because a stalled
 writer only falls further behind.
 Assertions in the systematic buffer check the rule on the label rows, the
 sign rows and the reader's restart.
+These limits are those of the two-port buffers. The single-port banks of
+derivative 1P are written or read in a cycle, never both, which holds only
+at L = 1 exactly (specification, section "Bank schedule").

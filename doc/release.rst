@@ -44,6 +44,183 @@ limits fails its lock item on ``tb/witherite_psm_tb.sv``.
      - ``bce7463``
      - revisions C and D
      - revision D, a derivative 15% smaller, beside revision C
+   * - 2.2
+     - the release run's commit, named in run r41
+     - revisions C, D and E
+     - derivative 1P with single-port SRAMs, revision E in revision C's slot
+
+Release 2.2
+===========
+
+Release 2.2 of ``witherite_psm`` adds derivative 1P, the same block built
+from single-port SRAMs only, for a chip whose memory set has no two-port
+register file. It has the same function, ports, clocks, modes and speed
+grades, is bit-exact against the model and passes the locked bench
+unchanged. Its layout, revision E, is a drop-in for revision C's slot:
+revision C's die, keep-out and every pin shape. Revisions C and D stay as
+released, and their final DEFs are releases 2.0's and 2.1's byte for byte.
+The lock is unchanged.
+
+What changed, and why
+---------------------
+
+* Memory set. Each frame slot of the systematic buffer has its own label
+  bank (``fakeram7_128x64``, 64 of 128 words) and sign bank
+  (``fakeram_32x46``, a row holding the signs of two systematic words,
+  written whole from a 16-bit staging register). One macro a label bank
+  keeps the macro power of the drop analysis low (review finding RF-2);
+  the router reached the sign bank's pins, so the fallback of two
+  ``fakeram_64x20`` was not needed (RF-5).
+* Schedule. A bank is written or read in a cycle, never both, because the
+  first read follows a frame's last write by exactly one cycle. Closure
+  stages may go only before the systematic word register or after the
+  read data (RF-1). Assertions check the rule, and they fail on a reader
+  one cycle late.
+* Read data. The mapper's data is selected by the slot registered with the
+  read, and the new macros' models return a pseudo-random word after a
+  write, so that a two-state bench sees logic that uses a written bank's
+  output (RF-8).
+* Build. ``MEMORY_SET`` selects the design file and with it the sources,
+  the define ``WPSM_MEMORY_1P``, the macros, their views and models and
+  the synthesis folder. The macro placement, macro grid, floorplan check
+  and the SDC's macro derate find macros by query or pattern (RF-3). The
+  1P design file is a base file of its own with a generated 1.25 GHz twin.
+  The two-port netlist is unchanged.
+* Floorplan. Revision E keeps revision C's outline, pins and SRAM row. The
+  banks stand in two columns, each a label bank over its sign bank,
+  facing one 10 um channel with the systematic word register, the staging
+  register and the read multiplexers; the mapper lies east of them
+  (RF-5). The first floorplan met both grades (run r39), and the
+  floorplan check holds the banks to it with five bad inputs.
+* Abstract. Revision E takes revision C's frozen pin script without
+  refitting, and ``make compare-revisions`` compares its abstract with
+  revision C's in full (RF-4).
+* Sign-off. Six configurations from the locked limits, the shared file, a
+  revision file and a grade file; the macros moved from the shared file
+  into one file per memory set. ``make signoff`` builds the three
+  revisions and checks revisions C and D's final DEFs against their
+  releases' (``make released-def``). ``make handoff`` writes the three
+  layouts' views.
+* Tests. A unit bench of the systematic buffer runs on both memory sets,
+  with frames back to back, stalls around frame ends and inside sign
+  pairs, resets mid-pair and mid-frame, aborts, scan shift and idle. CI
+  runs the 1P front end, the unit bench and revision E's flow steps in a
+  fourth lane (RF-6, RF-9).
+* README. The results table has one column per revision (R9-1).
+
+Results
+-------
+
+.. list-table:: Three revisions at both grades, run r40 (commit ``0c881cf``); 1.125 GHz; 1.25 GHz
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Revision C
+     - Revision D
+     - Revision E
+   * - die
+     - 12,995.5 um2
+     - 11,045.8 um2 (goal 11,046)
+     - 12,995.5 um2, revision C's
+   * - setup at SS
+     - +167.7; +78.9 ps
+     - +174.2; +85.3 ps
+     - +136.0; +47.1 ps
+   * - hold at SS, FF
+     - +25.8, +7.7 ps
+     - +24.6, +6.3 ps
+     - +35.8, +7.3 ps
+   * - scan shift at 5 ns
+     - +2,016 ps
+     - +1,984 ps
+     - +2,083 ps
+   * - throughput (ratio), frame latency
+     - 36.0; 40.0 (1.000), 13 cycles
+     - the same
+     - the same
+   * - standard-cell power at full load, sign-off
+     - 10.516; 11.671 mW
+     - 10.473; 11.623 mW
+     - 10.462; 11.611 mW (``make drop-1p``)
+   * - the same, own check; idle, half duty
+     - 10.491; 11.644 mW; 6.2%, 57.4%
+     - 10.449; 11.597 mW; 4.8%, 56.6%
+     - 10.428; 11.574 mW; 5.2%, 57.1%
+   * - IR drop, worst rail
+     - 0.78%; 0.87% (``VDD``)
+     - 1.29%; 1.44% (``VDD``)
+     - 0.85%; 0.94% (``VSS``, ``make drop-1p``)
+   * - SRAM power in the drop analysis at 1.25 GHz
+     - 5.22 to 5.29 mW; 6.62, 9.10 mW
+     - 5.23 to 5.30 mW; 6.62, 9.12 mW
+     - 5.22 to 5.29 mW; 5.81, 5.81 mW; 2.21, 2.21 mW
+   * - flops behind clock gates; SLVT share
+     - 98.9%; 2.0%
+     - 98.9%; 1.4%
+     - 98.9%; 1.1%
+   * - clock insertion at SS; skew on ``clk``
+     - 230.2 ps; 23.6 ps
+     - 223.2 ps; 22.1 ps
+     - 231.2 ps; 21.8 ps
+   * - slowest arcs at SS, ``sym_data``, ``sym_valid``, ``s_axis_tready``
+     - 361.9, 329.9, 348.1 ps
+     - 387.6, 361.3, 349.5 ps
+     - 377.0, 329.1, 366.6 ps
+   * - spare groups; farthest register (``clk``, ``ctrl_clk``)
+     - 35; 22.30, 18.58 um
+     - 30; 22.36, 13.28 um
+     - 35; 22.95, 17.12 um
+   * - cells; wire; vias
+     - 22,966; 180,293 um; 246,954
+     - 23,084; 168,431 um; 243,369
+     - 23,046; 184,017 um; 247,715
+
+Run r40 gave SIGNOFF PASS for revisions C and D at both grades, with 28
+checks passed in each, and their final DEFs equal to releases 2.0's and
+2.1's. Revision E passed 25 checks at each grade, with its power, IR and
+standard-cell power goal open as ``signoff/pending`` lists them. ``make
+drop-1p`` ran those checks with the locked limits' entry for
+``fakeregfile_128x64`` left out and passed at both grades, every bank above
+its floor at 1.25 GHz. The own checks passed at both grades of all three
+revisions and failed on each bad input. ``make handoff`` read back all 13
+views of each revision, revision C's abstract equals release 1.4's,
+revision D's pins equal revision C's in order, and revision E's abstract
+equals revision C's in size and every pin shape.
+
+Revision E pays for its bank columns in slack, not in power: its setup
+slack is 31.8 ps below revision C's at both grades, the parity hold
+registers reaching the mapper across the bank channel, while its
+standard-cell power is within 0.1 mW of revision C's and its drop stays
+below 1% on both rails.
+
+Open items
+----------
+
+* Revision E is not signed off by the sign-off command. The locked limits
+  give the drop analysis 2.4 mW for ``fakeregfile_128x64``, a macro that
+  revision E does not hold, and the sign-off stops its power run on it.
+  Revision E's power and IR checks and its standard-cell power goal stand
+  in ``signoff/pending``, and ``make drop-1p`` stands in for them. The
+  requirements give 2.4 mW to every 128x64 macro; the locked limits name
+  only the two-port one.
+* ``sym_data``'s slowest arc at SS is 361.9 ps in revision C, 387.6 ps in
+  revision D and 377.0 ps in revision E (review finding R7-3), within the
+  418 ps budget at 1.25 GHz and above release 1.1's 344.5 ps.
+* ``s_axis_tready``'s arc in revision E, 366.6 ps, leaves 6.4 ps of the
+  373 ps that the faster grade allows inside the block.
+* ``strobe_error_q`` stays on the ungated ``clk`` (RE-5).
+* The macros have typical timing views only, so every path through them is
+  an estimate with a 10% derate, in the sign-off and in the hand-off
+  Liberty models.
+* Six mutants of the two-port draw survive and three of the 1P draw, all
+  in units that both sets share; RTL assertions catch each in ``make
+  hand-mutants``, which runs on the two-port RTL.
+* The locked bench's weaknesses stand, each with its cover in the
+  verification note, and the unit bench of the systematic buffer has its
+  own, listed there.
+* The reset order relies on ``ctrl_clk`` running at exactly half the rate
+  of ``clk``, at either grade.
 
 Release 2.1
 ===========

@@ -45,7 +45,8 @@ Data flows from west to east.
    * - systematic buffer
      - two frame slots of labels and signs, written in arrival order, read in
        interleaved order
-     - two 128 x 64 two-port macros
+     - two 128 x 64 two-port macros; in derivative 1P a 128 x 64 label
+       bank and a 32 x 46 sign bank for each slot
    * - parity encoder
      - rotating 1,024-bit accumulator, syndrome hold register, dual-diagonal
        solve on the held syndromes
@@ -440,6 +441,8 @@ The macros have typical timing views only, so the constraints derate them
 by 10%.
 Their pins are all on one vertical edge on M4, so they are placed upright
 (R0 or MY) with that edge facing their logic.
+Derivative 1P replaces the two register files by single-port banks
+(section "Single-port derivative 1P, revision E").
 
 Clocks, resets and modes
 ------------------------

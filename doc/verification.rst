@@ -896,7 +896,8 @@ on the order. Revision C's abstract is still compared with release 1.4's
 (``make compare-abstract``).
 
 The one RTL change is a comment, so revision C's final DEF must stay
-release 2.0's byte for byte. ``make revision-c-def`` compares its sha256
+release 2.0's byte for byte. ``make revision-c-def`` (from release 2.2
+``make released-def``) compares its sha256
 with that of release 2.0's final DEF, and its bad input, the DEF with its
 design name changed, must fail. In run r36 the final DEF was equal
 (sha256 ``d0d4ba3fbe4f9b8e...``) and the changed DEF failed. So the
@@ -974,7 +975,10 @@ reset term of the staging gate's enable stuck at 0, was set aside without
 a proof, so the staging register's clear is not shown to matter at an
 output; the assertion ``sign_stage_emptied_by_reset`` checks it. The
 three survivors lie in units shared with the two-port set
-(``wpsm_bit_sync``, ``wpsm_gearbox`` and ``wpsm_sign_pipe``).
+(``wpsm_bit_sync``, ``wpsm_gearbox`` and ``wpsm_sign_pipe``) and are three
+of the two-port draw's six, which RTL assertions catch in ``make
+hand-mutants`` (``req_sync_meta_inverted``, ``gearbox_hold_stuck_1`` and
+``sign_pipe_busy_stuck_0``) on the two-port RTL.
 
 Unit bench of the systematic buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1123,11 +1127,14 @@ Abstract
 Revision E takes revision C's frozen pin script without refitting.
 ``make compare-revisions`` compares revision E's hand-off abstract with
 revision C's in full: the macro's name, class, origin and size, and every
-pin's direction, use and shapes. The obstructions differ with the macros,
-and the comparison lists by layer the area that each abstract obstructs and
-the other leaves free. Its bad input moves one pin shape by one M4 track
-and must fail on that pin's shapes. Revision D's comparison of pin order
-is unchanged.
+pin's direction, use and shapes. The obstructions could differ with the
+macros, so the comparison lists by layer the area that each abstract
+obstructs and the other leaves free; both abstracts obstruct every layer
+over the whole outline, and both lists are empty. Its bad input moves the
+first pin's shape (``clk``, on M5) by 0.144 um and must fail on that pin's
+shapes. Revision D's comparison of pin order is unchanged. ``make
+compare-abstract LAYOUT_REVISION=E`` runs the same comparison of revision
+E.
 
 Released layouts
 ~~~~~~~~~~~~~~~~

@@ -41,3 +41,8 @@ r37,8de0657,C,1.25 GHz,GDS,+78.9,0,+7.7,"44 gcell edges over the adjusted capaci
 r37,8de0657,D,1.125 GHz,GDS,+174.2,0,+6.3,"16 gcell edges over the adjusted capacity, none short of tracks (global route of r35)",0,23084,3915.8,same run: SIGNOFF PASS witherite_psm-compact 28 checks; die 11045.75 um2 (goal 11046); std power 10.473 mW; IR 1.29%; own checks and bad inputs passed
 r37,8de0657,D,1.25 GHz,GDS,+85.3,0,+6.3,"16 gcell edges over the adjusted capacity, none short of tracks (global route of r35)",0,23084,3915.8,"same run: SIGNOFF PASS witherite_psm-compact-1250 28 checks; std power 11.623 mW; IR 1.44%; SRAMs 5.23 to 9.12 mW; hand-off 13 of 13, sym_data 387.6 ps; pins equal to revision C's"
 r38,bce7463,C and D,both,GDS,"+78.9 (C), +85.3 (D) at 800 ps",0,"+7.7 (C), +6.3 (D)","44 (C) and 16 (D) gcell edges over the adjusted capacity, none short of tracks",0,,,"release run of 2.1 from a fresh clone without tags, release bars: make signoff 74.1 min, SIGNOFF PASS in all four configurations with 29 checks each (lock, goals, record among them), own checks and bad inputs, macro-power, floorplan checks, revision C's DEF equal to release 2.0's; handoff 13 of 13 for each revision in 111 s; abstract equal to af74f91's (214 s); revision D's pins equal to revision C's; every bad input fails; all DEFs and views equal to r37's; CI 14 of 14 in 11.1 min"
+r39,3bfd489,E,1.25 GHz,GDS,+47.1,0,+7.3,"34 gcell edges over the adjusted capacity, none short of tracks (30 on M6 over the bank columns)",0,23046,3914.0,"revision E's trial = its floorplan (bank columns around a 10 um channel); placement -26.9 ps on two parity-to-mapper paths, +27.8 ps after the tree; read data +340.6 ps (C +319.4); sign-off slack and electrical passed"
+r39,3bfd489,E,1.125 GHz,GDS,+136.0,0,+7.3,"34 gcell edges over the adjusted capacity, none short of tracks",0,23046,3914.0,"whole sign-off: 25 checks passed; power, ir and the power goal stopped on the locked limits' macro power for fakeregfile_128x64, record had no row; drop analysis with that entry left out: 0.94% at 1.25 GHz, every bank above its floor; own checks passed (10.428 mW, idle 5.3%, half 57.1%)"
+r40,0c881cf,C,both,GDS,"+167.7 (1.125 GHz), +78.9 (1.25 GHz)",0,+7.7,"44 gcell edges over the adjusted capacity, none short of tracks (global route of r36)",0,22966,3903.6,"make signoff --record, 79.2 min: SIGNOFF PASS witherite_psm and witherite_psm-1250, 28 checks each; own checks and bad inputs; final DEF equal to release 2.0's"
+r40,0c881cf,D,both,GDS,"+174.2 (1.125 GHz), +85.3 (1.25 GHz)",0,+6.3,"16 gcell edges over the adjusted capacity, none short of tracks (global route of r35)",0,23084,3915.8,"same run: SIGNOFF PASS witherite_psm-compact and witherite_psm-compact-1250, 28 checks each; final DEF equal to release 2.1's"
+r40,0c881cf,E,both,GDS,"+136.0 (1.125 GHz), +47.1 (1.25 GHz)",0,+7.3,"34 gcell edges over the adjusted capacity, none short of tracks (global route of r39)",0,23046,3914.0,"same run: SIGNOFF OPEN witherite_psm-1p and witherite_psm-1p-1250, 25 passed, power, ir and the power goal open on the locked limits' macro power for fakeregfile_128x64; drop-1p failed on the pending pattern, renamed and passed on the same build (10.462 and 11.611 mW, IR 0.85% and 0.94%); own checks, unit bench, floorplan check passed; hand-off 13 of 13, sym_data 377.0 ps; abstract equal to revision C's"

@@ -40,6 +40,43 @@ witherite_psm-1250,throughput_ratio,1.11111
 witherite_psm-1250,throughput_ratio_1250,1
 witherite_psm-1250,timed_endpoints,25123
 witherite_psm-1250,wire_length_um,180293
+witherite_psm-1p,bench_frame_latency_cycles,13
+witherite_psm-1p,bench_lanes,32
+witherite_psm-1p,bench_power_window_end_ns,39451.6
+witherite_psm-1p,bench_power_window_start_ns,37111.8
+witherite_psm-1p,bench_throughput_gdps,36
+witherite_psm-1p,cell_area_um2,3913.97
+witherite_psm-1p,core_area_um2,12504.7
+witherite_psm-1p,die_area_um2,12995.5
+witherite_psm-1p,excepted_endpoints,30
+witherite_psm-1p,exceptions,4
+witherite_psm-1p,hold_slack_ns,0.0073
+witherite_psm-1p,max_delays_ns,1.77778
+witherite_psm-1p,period_ns,0.888889
+witherite_psm-1p,setup_slack_ns,0.135956
+witherite_psm-1p,synth_cells,18743
+witherite_psm-1p,throughput_ratio,1
+witherite_psm-1p,timed_endpoints,25197
+witherite_psm-1p,wire_length_um,184017
+witherite_psm-1p-1250,bench_frame_latency_cycles,13
+witherite_psm-1p-1250,bench_lanes,32
+witherite_psm-1p-1250,bench_power_window_end_ns,35542
+witherite_psm-1p-1250,bench_power_window_start_ns,33434.1
+witherite_psm-1p-1250,bench_throughput_gdps,40
+witherite_psm-1p-1250,cell_area_um2,3913.97
+witherite_psm-1p-1250,core_area_um2,12504.7
+witherite_psm-1p-1250,die_area_um2,12995.5
+witherite_psm-1p-1250,excepted_endpoints,30
+witherite_psm-1p-1250,exceptions,4
+witherite_psm-1p-1250,hold_slack_ns,0.0073
+witherite_psm-1p-1250,max_delays_ns,1.6
+witherite_psm-1p-1250,period_ns,0.8
+witherite_psm-1p-1250,setup_slack_ns,0.047067
+witherite_psm-1p-1250,synth_cells,18743
+witherite_psm-1p-1250,throughput_ratio,1.11111
+witherite_psm-1p-1250,throughput_ratio_1250,1
+witherite_psm-1p-1250,timed_endpoints,25197
+witherite_psm-1p-1250,wire_length_um,184017
 witherite_psm-compact,bench_frame_latency_cycles,13
 witherite_psm-compact,bench_lanes,32
 witherite_psm-compact,bench_power_window_end_ns,39451.6
