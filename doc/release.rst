@@ -45,7 +45,7 @@ limits fails its lock item on ``tb/witherite_psm_tb.sv``.
      - revisions C and D
      - revision D, a derivative 15% smaller, beside revision C
    * - 2.2
-     - the release run's commit, named in run r41
+     - ``583d49a``
      - revisions C, D and E
      - derivative 1P with single-port SRAMs, revision E in revision C's slot
 
@@ -60,6 +60,12 @@ unchanged. Its layout, revision E, is a drop-in for revision C's slot:
 revision C's die, keep-out and every pin shape. Revisions C and D stay as
 released, and their final DEFs are releases 2.0's and 2.1's byte for byte.
 The lock is unchanged.
+Release 2.2 is commit ``583d49a``, which the release run r41 built from a
+fresh clone without tags. Run r40 recorded the sign-off of all six
+configurations at commit ``0c881cf``. Revisions C and D are signed off at
+both grades. Revision E is not: the locked limits' macro power for a
+two-port macro stops the sign-off's power run on its layout (section
+"Open items").
 
 What changed, and why
 ---------------------
@@ -187,6 +193,18 @@ revisions and failed on each bad input. ``make handoff`` read back all 13
 views of each revision, revision C's abstract equals release 1.4's,
 revision D's pins equal revision C's in order, and revision E's abstract
 equals revision C's in size and every pin shape.
+
+The release run r41 built commit ``583d49a`` from a fresh clone without
+tags. ``make signoff SIGNOFF_FLAGS=--release`` took 76.8 minutes and gave
+SIGNOFF PASS in the four configurations of revisions C and D with 29
+checks each, the lock and record checks among them. Revision E's two
+configurations passed 26 checks and failed power, IR and the power goal,
+which the release bars do not allow open, and every other step of
+revision E passed. ``make handoff`` took 121 seconds for the three
+revisions and ``make compare-abstract ABSTRACT_REF=af74f91`` 128 seconds,
+and ``make compare-revisions`` passed. The three final DEFs and every
+hand-off view equal r40's, the GDS and SPEF files up to their time stamps.
+CI passed on commit ``0c881cf``, 23 steps in 11.1 minutes.
 
 Revision E pays for its bank columns in slack, not in power: its setup
 slack is 31.8 ps below revision C's at both grades, the parity hold
