@@ -204,7 +204,8 @@ revision E passed. ``make handoff`` took 121 seconds for the three
 revisions and ``make compare-abstract ABSTRACT_REF=af74f91`` 128 seconds,
 and ``make compare-revisions`` passed. The three final DEFs and every
 hand-off view equal r40's, the GDS and SPEF files up to their time stamps.
-CI passed on commit ``0c881cf``, 23 steps in 11.1 minutes.
+CI passed on commit ``0c881cf``, 23 steps in 11.1 minutes, and on
+``986f7a0``, the release commit with its record, in 8.8 minutes.
 
 Revision E pays for its bank columns in slack, not in power: its setup
 slack is 31.8 ps below revision C's at both grades, the parity hold

@@ -78,5 +78,8 @@ CI
 CI (``.ci/run`` in a fresh clone, empty ``HOME``) passed on commit
 ``0c881cf``, which differs from the release commit in the Makefile's
 stand-in and comparison targets and in documents: 23 passed, 0 failed in
-11.1 minutes, with run r40 on the same machine. The longest lane was the
-third (``make hand-mutants`` with three builds, 660 s).
+11.1 minutes, with run r40 on the same machine. On commit ``986f7a0``,
+which adds this release's record to the release commit, it passed again
+alone on the machine: 23 passed, 0 failed in 8.8 minutes. The longest lane
+was the third in both (``make hand-mutants`` with three builds, 660 and
+525 s).
