@@ -75,10 +75,13 @@ set_output_delay {*}$outside -max 100 [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
-# Both resets assert asynchronously and release through synchronizers, so the pins are bounded rather
-# than timed to a clock edge. One control period covers the assertion at every flop and at the readies,
-# whose outside budget is 890 ps.
-set_max_delay -ignore_clock_latency $ctrl_clk_period -from [get_ports {rst_n ctrl_rst_n}]
+# Both pins assert asynchronously at catch flops and are resynchronized on each clock, and with test_mode at 0
+# they reach nothing else. The interface note counts a reset's edges from the first rising edge of each clock
+# after the pin changes: the readies low after the 3rd ctrl_clk edge, s_axis_tready, sym_valid and the macro
+# enables after the 3rd clk edge, the core in reset from the 11th. Those counts hold when the pin reaches
+# every catch flop before the clock edge that follows the change at the block's pins, so the bound stays
+# below the smallest clock insertion at the catch flops, at either corner.
+set_max_delay -ignore_clock_latency 100 -from [get_ports {rst_n ctrl_rst_n}]
 # Hold and removal from the pins mean nothing for an asynchronous assertion, and the release is timed
 # from each synchronizer's last stage.
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

@@ -376,7 +376,10 @@ rules.
 The staging register of the SRAM window is shared by the four matchers.
 A write to any ``.hi`` address stores the value that the most recent
 ``.lo`` write left there, whichever word or matcher that write addressed.
-The staging register is 0 after a core reset.
+The staging register has no reset and keeps its contents through either
+reset, as the tables do, so a ``.hi`` write after a core reset stores the
+``.lo`` half written before it.
+It is unknown at power-up until the first ``.lo`` write.
 
 Access rules while busy
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,14 +453,14 @@ edge.
      - unchanged
    * - control requests reaching the core
      - none executed after the 2nd ``clk`` edge
-     - unchanged
+     - none executed after the 3rd ``clk`` edge, nor answered
    * - macro chip selects, write and read enables
      - low after the 3rd ``clk`` edge
      - unchanged
-   * - ``CTRL``, ``RATE``, ``STATUS``, staging register
+   * - ``CTRL``, ``RATE``, ``STATUS``
      - reset values
      - unchanged
-   * - ``LEVEL``, ``L1``, SRAM contents
+   * - ``LEVEL``, ``L1``, SRAM contents, staging register
      - kept
      - kept
 
@@ -536,10 +539,14 @@ the 3rd edge and half of a write that has been taken: the master offers the
 whole write again after the reset.
 A write that reached the core before the control reset may or may not have
 taken effect.
-The core drops the response of an access that it was executing when the
-control reset came, and every request carries a tag that its response
-echoes, so the first access after a control reset never takes the response
-of an earlier one.
+The core takes the control reset from the 4th ``clk`` edge after
+``ctrl_rst_n`` falls until the 13th ``clk`` edge after it rises, and at
+least until the 13th after the fall.
+In that time it executes no request and sends no response, so it drops
+every request that the slave sent before its own reset acted, and the
+response of an access that it was executing.
+Every request carries a tag that its response echoes, so the first access
+after a control reset never takes the response of an earlier one.
 
 The first access after either reset ends is served normally.
 It may be offered in the first cycle in which the readies are high again.

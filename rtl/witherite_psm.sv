@@ -74,13 +74,34 @@ module witherite_psm
     .reset     (core_reset_on_ctrl)
   );
 
+  logic ctrl_reset_core_caught;
+
   wpsm_reset_sync #(.DELAY(1)) u_ctrl_reset_core_sync (
     .clk       (clk),
     .arst_n    (ctrl_rst_n),
     .test_mode (test_mode),
     .port_open (),
-    .reset     (ctrl_reset_on_core)
+    .reset     (ctrl_reset_core_caught)
   );
+
+  // CORE VIEW OF THE CONTROL RESET
+  // The core's view asserts at the 4th clk edge after ctrl_rst_n falls and
+  // is held for eight more clk edges after its synchronizer releases it. The
+  // control side takes its reset at the 4th ctrl_clk edge, the 8th clk edge,
+  // and the last request toggle that it launched before then, or the edge
+  // that its reset leaves on the toggle, reaches the command register by the
+  // 11th clk edge. The core so drops every request launched before the
+  // control side's reset acted, and sends no response for it, however short
+  // the pulse and at whatever phase.
+  localparam int CTRL_RESET_HOLD = 8;
+
+  logic [CTRL_RESET_HOLD-1:0] ctrl_reset_hold_q;
+
+  always_ff @(posedge clk) begin
+    ctrl_reset_hold_q <= {ctrl_reset_hold_q[CTRL_RESET_HOLD-2:0], ctrl_reset_core_caught};
+  end
+
+  assign ctrl_reset_on_core = ctrl_reset_core_caught | (|ctrl_reset_hold_q);
 
   // MACRO ENABLES
   // Every macro enable is cut one edge after the core port closes, so that
@@ -387,6 +408,20 @@ module witherite_psm
       core_reset |-> ~(s_axil_awready | s_axil_wready | s_axil_arready);
   endproperty
 
+  // The core drops every request that the control side launched before its
+  // reset acted: its view of the control reset covers the control side's
+  // reset and the three clk edges after it, by which the edge that the reset
+  // leaves on the request toggle has reached the command register.
+  property core_holds_ctrl_reset;
+    @(posedge clk) disable iff (test_mode)
+      ctrl_reset |-> ctrl_reset_on_core;
+  endproperty
+
+  property core_holds_ctrl_reset_after;
+    @(posedge clk) disable iff (test_mode)
+      $fell(ctrl_reset) |-> ctrl_reset_on_core [*3];
+  endproperty
+
   property control_closed_in_ctrl_reset;
     @(posedge ctrl_clk) disable iff (test_mode)
       ctrl_reset | core_reset_on_ctrl |-> ~(s_axil_awready | s_axil_wready | s_axil_arready);
@@ -395,6 +430,8 @@ module witherite_psm
   assert property (stream_closed_in_reset);
   assert property (control_closed_in_core_reset);
   assert property (control_closed_in_ctrl_reset);
+  assert property (core_holds_ctrl_reset);
+  assert property (core_holds_ctrl_reset_after);
 
   // SCAN
   assign scan_out = '0;

@@ -246,7 +246,7 @@ module wpsm_csr
                         | (|l1_we_q) | lvl_we_q | (|ram_ce_q) | frame_done | reset;
   assign command_enable = req_edge;
   assign resp_enable    = resp_load;
-  assign staging_enable = staging_load | reset;
+  assign staging_enable = staging_load;
   assign frames_enable  = frame_done | reset;
 
   wpsm_clock_gate u_unit_gate (
@@ -371,12 +371,11 @@ module wpsm_csr
     end
   end
 
+  // The staging register has no reset: like the tables, it keeps its
+  // contents through either reset, so that a .hi write after a core reset
+  // stores the .lo half written before it.
   always_ff @(posedge staging_clk) begin
-    if (reset) begin
-      staging_q <= '0;
-    end else begin
-      staging_q <= cmd_wdata_q;
-    end
+    staging_q <= cmd_wdata_q;
   end
 
   always_ff @(posedge frames_clk) begin
@@ -568,16 +567,16 @@ module wpsm_csr
     ~u_resp_gate.enable & ~reset & ~ctrl_in_reset |=> ~resp_pending_q
   );
 
-  // The staging register is cleared by the reset and loaded by a write of
-  // the SRAM window's low word.
-  staging_gate_open_in_reset : assert property (
-    @(posedge clk) disable iff (scan_en)
-    reset |-> u_staging_gate.enable
-  );
-
+  // The staging register is loaded only by a write of the SRAM window's low
+  // word that the core executes, and keeps its contents through a reset.
   staging_gate_closed_without_write : assert property (
     @(posedge clk) disable iff (scan_en)
-    u_staging_gate.enable |-> reset | (cmd_valid_q & cmd_write_q & is_sram & ~sram_high)
+    u_staging_gate.enable |-> cmd_valid_q & cmd_write_q & is_sram & ~sram_high
+  );
+
+  staging_kept_through_reset : assert property (
+    @(posedge clk) disable iff (scan_en)
+    reset & ~$isunknown(staging_q) |=> $stable(staging_q)
   );
 
   frames_gate_follows_frame_done : assert property (
