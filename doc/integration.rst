@@ -365,7 +365,8 @@ From release 1.2 it may rely on these:
   both reset pins low, when ``sym_valid`` is known low.
 * A control reset alone changes neither ``sym_valid`` nor ``sym_data``.
 * Symbol words while ``sym_valid`` is high, their order, the 64 words of a
-  frame in a row and the 13-cycle latency are those of release 1.1.
+  frame in a row and the frame latency (13 cycles at k = 88, 12 at the
+  other rates) are those of release 1.1.
 
 Release 1.1 held the last word between frames, which the shaper filtered as
 a constant level on every lane.

@@ -199,8 +199,8 @@ From release 1.2, ``sym_data`` is all zeros in every cycle in which
 ``sym_valid`` is low: between frames, at any duty, in the cycles of a core
 reset, after ``CTRL.enable`` is cleared and from power-up.
 It is zero from the same ``clk`` edge at which ``sym_valid`` falls, so the
-first cycle after a frame's last word, or after a frame cut by a core reset
-or by clearing ``CTRL.enable``, is already zero.
+first cycle after a frame's last word, or after a frame cut by a core
+reset, is already zero.
 At power-up it is known zero no later than ``sym_valid`` is known low (after
 the 3rd ``clk`` edge with both reset pins low).
 A control reset alone does not touch the symbol stream.
@@ -246,15 +246,20 @@ The slave serves one access at a time:
   ``s_axil_awready`` and ``s_axil_wready`` are high while the slave is idle
   and their channel has not yet been taken.
 * It accepts a read address while no access is in progress, also in the
-  cycle in which it takes either half of a write.
+  cycle in which it takes the first half of a write, or both halves.
+  While one half of a write is held, ``s_axil_arready`` is low.
   A read taken together with part of a write is queued, and is started
   after the write's response handshake, so the write is served first.
 * A response is held until its handshake.
   ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low from
-  the acceptance of an access until its response handshake completes.
+  the acceptance of an access until its response handshake completes,
+  except the ready of a write's untaken half while a read is queued behind
+  that write.
 
-``s_axil_bresp``, ``s_axil_rresp`` and ``s_axil_rdata`` change only when a
-response is issued, and are 0 after a control reset.
+``s_axil_bresp``, ``s_axil_rresp`` and ``s_axil_rdata`` change only with a
+response on their own channel (``s_axil_bresp`` with a write response,
+``s_axil_rresp`` and ``s_axil_rdata`` with a read response), and are 0 after
+a control reset.
 
 Every request crosses to ``clk`` and is executed there.
 A read that returns after a write to the same register returns the written
@@ -407,6 +412,9 @@ word in the input register, its bits in the gearbox, its lookups in flight
 and the part of it already written further down, before ``STATUS.idle``
 rises or a new enable takes a word.
 ``STATUS.idle`` rises once the last complete frame has left.
+``STATUS.idle`` rises at most 10 ``clk`` cycles after the later of the
+write response that cleared ``CTRL.enable`` and the last symbol word of the
+last complete frame.
 The next enable starts a new frame with the next accepted word.
 Setting ``CTRL.enable`` again while frames drain resumes acceptance at once,
 and the next word starts a new frame.
@@ -483,6 +491,9 @@ touched by a core in an unknown state.
 
 After a pin rises, the logic behind it leaves reset at the 5th edge of its
 clock and the readies may rise from the 6th.
+From the 6th ``ctrl_clk`` edge after the later of the two pins rises, the
+AXI4-Lite readies follow "Control port", so they rise at that edge unless an
+access is still in progress.
 A core reset, once started, runs to the 11th ``clk`` edge even when
 ``rst_n`` rises earlier, so after a short pulse the core takes its reset at
 the 11th edge after the fall and leaves reset at the 5th edge after the rise
@@ -499,8 +510,9 @@ every flop starts unknown:
   ``clk`` edge;
 * ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` after the
   3rd ``ctrl_clk`` edge;
-* ``s_axil_bvalid``, ``s_axil_rvalid``, ``s_axil_bresp`` and
-  ``s_axil_rresp`` after the 4th ``ctrl_clk`` edge.
+* ``s_axil_bvalid``, ``s_axil_rvalid``, ``s_axil_bresp``,
+  ``s_axil_rresp`` and ``s_axil_rdata`` (0) after the 4th ``ctrl_clk``
+  edge.
 
 They cannot be known earlier.
 A reset pin may fall at any time, also inside a flop's setup window, so
@@ -526,8 +538,12 @@ finished that access before the reset.
 An access that has been sent to the core, or is accepted by the 3rd edge,
 and is still without its response after the 4th edge completes with SLVERR,
 with ``bvalid`` or ``rvalid`` high from the 5th edge.
-A read queued behind a write (see "Control port") has not been sent, and is
-served normally after the write once the core is out of reset.
+A read queued behind a write (see "Control port") whose response handshake
+comes at the 2nd ``ctrl_clk`` edge after ``rst_n`` falls or later has not
+been sent, and is served normally after the write once the core is out of
+reset.
+One whose write's handshake comes at the 1st edge is sent at the 2nd, and
+completes with SLVERR as above.
 A write that ends so may or may not have taken effect.
 A read that ends so returns 0.
 Half of a write (address or data) taken before the core reset stays taken,
