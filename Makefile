@@ -289,7 +289,7 @@ budgets: final
 # output, so it runs after it.
 MACRO_POWER_SIGNOFF.C := build/signoff/witherite_psm-1250
 MACRO_POWER_SIGNOFF.D := build/signoff/witherite_psm-compact-1250
-MACRO_POWER_SIGNOFF.E := build/signoff/witherite_psm-drop-1p-1250
+MACRO_POWER_SIGNOFF.E := build/signoff/witherite_psm-1p-1250
 MACRO_POWER_SIGNOFF ?= $(MACRO_POWER_SIGNOFF.$(LAYOUT_REVISION))
 MACRO_COUNTS.two-port := fakeram_256x64=4,fakeregfile_128x64=2
 MACRO_COUNTS.1p       := fakeram_256x64=4,fakeram7_128x64=2,fakeram_32x46=2
@@ -317,32 +317,6 @@ macro-power-bad:
 	echo "macro_power fails on its bad input:"; grep "FAIL" $(MACRO_POWER_BAD).log
 
 # DROP ANALYSIS OF THE SINGLE-PORT LAYOUT
-# The locked limits give the drop analysis 2.4 mW for fakeregfile_128x64,
-# which the single-port layout does not hold, and the sign-off stops its
-# power run on a macro power for a macro that the layout lacks. Until that
-# is resolved, revision E's power and IR checks stand open in
-# signoff/pending, and this target runs the same two checks of the sign-off
-# at both grades from configurations generated here: the locked limits
-# without that one line, and revision E's other files as they are. Their
-# names stay outside the pending rows' pattern, and they take no recording
-# or release flags, since they are no configuration of the release.
-DROP_1P := build/drop_1p
-.PHONY: drop-1p
-drop-1p:
-	@test "$(LAYOUT_REVISION)" = E || (echo "drop-1p is revision E's check: give LAYOUT_REVISION=E"; exit 1)
-	rm -rf $(DROP_1P) && mkdir -p $(DROP_1P)
-	grep -v '^macro_mw\.fakeregfile_128x64 = ' signoff/$(TOP).limits.toml > $(DROP_1P)/limits.toml
-	@test $$(($$(wc -l < signoff/$(TOP).limits.toml) - $$(wc -l < $(DROP_1P)/limits.toml))) -eq 1 \
-	  || (echo "the locked limits do not hold exactly one power line for fakeregfile_128x64"; exit 1)
-	@failed=""; \
-	$(foreach grade,$(GRADES),config=$(DROP_1P)/$(TOP)_drop_1p_$(grade).toml; \
-	  printf '%s\n' 'include = ["$(DROP_1P)/limits.toml", "signoff/$(TOP).common.toml",' \
-	    '           "signoff/$(TOP).revision_e.toml", "signoff/$(TOP).grade_$(grade).toml"]' \
-	    'name = "$(TOP)-drop-1p-$(grade)"' "$$(grep '^design = ' $(GRADE_CONFIG.E.$(grade)))" > $$config; \
-	  signoff run $$config --only power,ir --out build/signoff/$(TOP)-drop-1p-$(grade) \
-	    || failed="$$failed $(grade)"; ) \
-	if [ -n "$$failed" ]; then echo "drop analysis of revision E failed at:$$failed"; exit 1; fi
-
 # CHECKS OF THE PLACED DESIGN
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # unconnected supplies each fail the flow.
@@ -570,8 +544,7 @@ signoff-revision: final
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan-final || failed="$$failed check-floorplan-final"; \
-	$(if $(filter E,$(LAYOUT_REVISION)),$(MAKE) --no-print-directory drop-1p || failed="$$failed drop-1p"; \
-	  $(MAKE) --no-print-directory sysbuf-tests || failed="$$failed sysbuf-tests"; \
+	$(if $(filter E,$(LAYOUT_REVISION)),$(MAKE) --no-print-directory sysbuf-tests || failed="$$failed sysbuf-tests"; \
 	  $(MAKE) --no-print-directory sysbuf-tests-bad || failed="$$failed sysbuf-tests-bad";) \
 	$(MAKE) --no-print-directory macro-power || failed="$$failed macro-power"; \
 	$(MAKE) --no-print-directory macro-power-bad || failed="$$failed macro-power-bad"; \

@@ -20,9 +20,7 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeram_32x46"
 model = ["sim/fakeram_32x46.sv"]
 
-# Power of the banks in the drop analysis at full rate: the requirements'
-# 2.4 mW for a 128x64 macro, and for the sign bank the same scaled by its
-# 1,472 bits against 8,192.
+# Power of the sign banks in the drop analysis at full rate: the
+# requirements' 2.4 mW for a 128x64 macro, scaled by 1,472 bits against 8,192.
 [power]
-macro_mw.fakeram7_128x64 = 2.4
 macro_mw.fakeram_32x46 = 0.43

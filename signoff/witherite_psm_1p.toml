@@ -1,6 +1,6 @@
 # Revision E (derivative 1P) at 1.125 GHz: the locked limits, what every
 # configuration shares, the layout revision and the speed grade.
-include = ["signoff/witherite_psm.limits.toml", "signoff/witherite_psm.common.toml",
+include = ["signoff/witherite_psm_1p.limits.toml", "signoff/witherite_psm.common.toml",
            "signoff/witherite_psm.revision_e.toml", "signoff/witherite_psm.grade_1125.toml"]
 name = "witherite_psm-1p"
 design = "designs/witherite_psm_1p.json"
