@@ -44,14 +44,25 @@ source /opt/signoff/sdc.tcl
 
 # CORE PINS
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 2000 [get_ports {scan_in[14:0] rst_n s_axis_tdata* s_axis_tvalid}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[14:0] rst_n s_axis_tdata* s_axis_tvalid}]
+set_input_delay {*}$outside -max 2000 [get_ports {scan_in[14:0] s_axis_tdata* s_axis_tvalid}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[14:0] s_axis_tdata* s_axis_tvalid}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[14:0] s_axis_tready sym_data* sym_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[14:0] s_axis_tready sym_data* sym_valid}]
 
 # CONTROL PINS
 set outside [at_mean_arrival ctrl_clk]
-set_input_delay {*}$outside -max 2000 [get_ports {scan_in[15] ctrl_rst_n s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[15] ctrl_rst_n s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set_input_delay {*}$outside -max 2000 [get_ports {scan_in[15] s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[15] s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[15] s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15] s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
+
+# RESET PINS
+# The reset pins also clear the synchronizers' catch flops asynchronously. Their removal there is timed from
+# the tester's edge, 2 ns into the cycle, because the functional bound of 100 ps from the pins to those flops
+# leaves too little delay for a removal check against a pin that may change at the clock edge.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 2000 [get_ports rst_n]
+set_input_delay {*}$outside -min 2000 [get_ports rst_n]
+set outside [at_mean_arrival ctrl_clk]
+set_input_delay {*}$outside -max 2000 [get_ports ctrl_rst_n]
+set_input_delay {*}$outside -min 2000 [get_ports ctrl_rst_n]

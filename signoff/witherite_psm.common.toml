@@ -30,10 +30,18 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "rst_n", "ctrl_rst_n", "s_axis_*"]
+name = ["scan_in*", "scan_out*", "s_axis_*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# The tester changes the reset pins 2 ns into the cycle, as it does every pin.
+[[timing.port]]
+name = ["rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+input_ns = [2.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
