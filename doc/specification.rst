@@ -496,6 +496,16 @@ edges:
 
 The delay is one edge on ``ctrl_clk`` and for the core's view of the
 control reset.
+The core's view of the control reset is then held for eight more ``clk``
+edges after its synchronizer releases it, so it lasts from the 4th ``clk``
+edge after ``ctrl_rst_n`` falls to the 13th after it rises, and at least to
+the 13th after the fall.
+The control side takes its reset at the 4th ``ctrl_clk`` edge, which is the
+8th ``clk`` edge, and the last request toggle that it launched before then,
+or the edge that its reset leaves on the toggle, reaches the core's command
+register by the 11th ``clk`` edge.
+So the core executes no request that was launched before the control
+side's reset acted, and answers none, whatever the pulse width and phase.
 The core's own delay is eight ``clk`` edges, because the AXI4-Lite readies
 take the core reset on ``ctrl_clk`` and are low after the 3rd ``ctrl_clk``
 edge, which is no later than the 6th ``clk`` edge.
