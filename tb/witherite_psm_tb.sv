@@ -188,7 +188,7 @@ module witherite_psm_tb;
   logic [7:0]  level_held [8];
   logic [7:0]  l1_held [256];
   logic [63:0] sram_held [1024];
-  logic [31:0] staging_held;
+  logic [31:0] staging_held;       // unknown from power-up until the first .lo write
 
   // A short or missing file leaves the last entry as it was, so every file
   // is read twice, with a different mark in that entry each time.
@@ -1163,7 +1163,6 @@ module witherite_psm_tb;
   task automatic release_core_reset();
     random_phase();
     rst_n = 1'b1;
-    staging_held = '0;
     wait (core_fall_ctrl < 0 || core_fall_ctrl >= 3);
   endtask
 
@@ -1195,7 +1194,6 @@ module witherite_psm_tb;
     #(width);
     if (core) begin
       rst_n = 1'b1;
-      staging_held = '0;
       wait (core_fall_ctrl < 0 || core_fall_ctrl >= 3);
     end else begin
       ctrl_rst_n = 1'b1;
@@ -2319,15 +2317,16 @@ module witherite_psm_tb;
     access_in_core_reset(2, 4);
     axil_random = 1;
 
-    // the staging register returns to 0
+    // the staging register keeps its contents
     write_check(sram_addr(1, 9, 0), 32'hA5C3_5A3C);
+    staging_held = 32'hA5C3_5A3C;
     assert_core_reset();
     wait_clk(3);
     release_core_reset();
     wait_ctrl_ready();
     high = random_next(2);
     write_check(sram_addr(1, 9, 1), high);
-    sram_held[256 + 9] = {high, 32'd0};
+    sram_held[256 + 9] = {high, staging_held};
     readback_sram(256 + 9);
     write_sram(256 + 9, sram_file[256 + 9]);
 
@@ -2771,7 +2770,7 @@ module witherite_psm_tb;
     source_busy = 0;
     source_stop = 0;
     stall_level = 1;
-    staging_held = 0;
+    staging_held = 'x;
     for (int i = 0; i < 8; i++) level_held[i] = 'x;
     for (int i = 0; i < 256; i++) l1_held[i] = 'x;
     for (int i = 0; i < 1024; i++) sram_held[i] = 'x;
