@@ -71,7 +71,8 @@
       "+test=disable",
       "+test=core_reset +seed=1",
       "+test=ctrl_reset +seed=1",
-      "+test=drain"
+      "+test=drain",
+      "+test=short_reset +seed=1"
     ],
     "seconds": 15
   },

@@ -828,6 +828,8 @@ module witherite_psm_tb;
   int         ctrl_half_writes;
   int         ctrl_held;          // a response valid held up to the 4th edge
   int         ctrl_fields;        // response fields not 0 up to the 4th edge
+  int         short_rounds [2];   // SRAM reads taken at the 1st edge of a short core or control reset
+  int         short_reopened [2]; // of them, the next access taken as the port opened
   bit         b_last_valid;
   bit         r_last_valid;
   bit         b_last_handshake;
@@ -1358,6 +1360,15 @@ module witherite_psm_tb;
     if (ctrl_resets > 0)
       $display("control resets: %0d, %0d with an access in progress at the 4th ctrl_clk edge, %0d with half of a write, %0d with a response held, %0d with response fields not 0",
                ctrl_resets, ctrl_in_progress, ctrl_half_writes, ctrl_held, ctrl_fields);
+    if (short_rounds[0] + short_rounds[1] > 0)
+      $display("short resets on an SRAM read taken at their 1st ctrl_clk edge: %0d control and %0d core, the next access taken as the port opened after %0d and %0d",
+               short_rounds[1], short_rounds[0], short_reopened[1], short_reopened[0]);
+    if (test_name == "short_reset") begin
+      if (short_rounds[1] == 0 || short_reopened[1] != short_rounds[1])
+        fail("a short control reset on a read was not followed by an access taken as the port opened");
+      if (short_rounds[0] == 0 || short_reopened[0] != short_rounds[0])
+        fail("a short core reset on a read was not followed by an access taken as the port opened");
+    end
     if (test_name == "core_reset") begin
       if (core_hits[0] == 0) fail("no access outstanding when rst_n fell");
       for (int n = 1; n <= 3; n++)
@@ -2667,6 +2678,150 @@ module witherite_psm_tb;
     strobe_error_across_reset(0, 0);
   endtask
 
+  // SHORT RESETS ON A READ
+  // Each round first resets one domain, so that the request tag starts
+  // again, then makes `earlier` accesses. A read of an SRAM .lo half is
+  // offered after ctrl_clk edge 0 and taken at edge 1 of a pulse on the same
+  // domain's pin that is shorter than a ctrl_clk cycle. Shape 0 falls 10 ps
+  // after edge 0 and rises 10 ps later, shapes 1 to 6 move the fall and the
+  // width across both clk cycles after edge 0, and shapes from 7 on are
+  // random, with both pin edges kept off the clk edges.
+  function automatic bit near_clk_edge(input realtime offset);
+    real cycles, distance;
+    cycles = offset / period_ns;
+    distance = cycles - real'($rtoi(cycles + 0.5));
+    return distance < 0.05 && distance > -0.05;
+  endfunction
+
+  task automatic pulse_shape(input int shape, output realtime fall, output realtime width);
+    case (shape)
+      0: begin fall = 0.010; width = 0.010; end
+      1: begin fall = 0.010; width = 0.5 * period_ns; end
+      2: begin fall = 0.010; width = 1.9 * period_ns; end
+      3: begin fall = 0.5 * period_ns; width = 0.3 * period_ns; end
+      4: begin fall = 1.25 * period_ns; width = 0.5 * period_ns; end
+      5: begin fall = 1.5 * period_ns; width = 1.0 * period_ns; end
+      6: begin fall = 1.9 * period_ns; width = 1.9 * period_ns; end
+      default: begin
+        do begin
+          fall = period_ns * (0.05 + 1.9 * real'(random_below(2, 1000)) / 1000.0);
+          width = period_ns * (0.01 + 1.97 * real'(random_below(2, 1000)) / 1000.0);
+        end while (near_clk_edge(fall) || near_clk_edge(fall + width));
+      end
+    endcase
+  endtask
+
+  // The master abandons the read, as it must at a control reset. The core
+  // must neither execute nor answer it, so the STATUS read that follows,
+  // taken as the port opens, returns its own value. With `earlier` at 0 both
+  // reads carry tag 1, so a stale answer would be taken as the new one.
+  task automatic short_ctrl_reset_on_read(input int earlier, input int shape);
+    realtime fall, width;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit completed, taken;
+    int index, opened;
+    index = 256 * (shape % 4) + (37 * shape + 11 * earlier) % 256;
+    pulse_shape(shape, fall, width);
+
+    // tag restart
+    assert_ctrl_reset();
+    wait_clk(4);
+    release_ctrl_reset();
+    wait_ctrl_ready();
+    wait (ctrl_fall_ctrl < 0 && core_fall_ctrl < 0);
+    for (int k = 0; k < earlier; k++) read_check(ADDR_ID, ID_VALUE);
+
+    @(posedge ctrl_clk);
+    fork
+      axil_read(sram_addr(index / 256, index % 256, 0), data, resp, completed);
+      begin
+        #(fall);
+        ctrl_rst_n = 1'b0;
+        #(width);
+        ctrl_rst_n = 1'b1;
+      end
+      begin
+        @(posedge ctrl_clk);
+        taken = s_axil_arvalid && s_axil_arready;
+        axil_abandon = 1;
+      end
+    join
+    wait (ctrl_fall_ctrl >= 3);
+    axil_abandon = 0;
+    if (!taken || completed)
+      fail($sformatf("SRAM read at a short control reset (%0d earlier, shape %0d): taken %b, completed %b",
+                     earlier, shape, taken, completed));
+
+    // the next access, taken as the port opens
+    opened = strobe_first[1][0];
+    read_check(ADDR_STATUS, STATUS_IDLE);
+    short_rounds[1]++;
+    if (strobe_first[1][0] != opened) short_reopened[1]++;
+    readback_sram(index);
+  endtask
+
+  // A core reset does not abandon the read: it ends with SLVERR issued at
+  // the 5th ctrl_clk edge, which the monitor times, and the next access is
+  // served normally.
+  task automatic short_core_reset_on_read(input int earlier, input int shape);
+    realtime fall, width;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit completed, taken;
+    int index, opened;
+    index = 256 * ((shape + 2) % 4) + (41 * shape + 13 * earlier) % 256;
+    pulse_shape(shape, fall, width);
+
+    // tag restart
+    assert_core_reset();
+    wait_clk(4);
+    release_core_reset();
+    wait_ctrl_ready();
+    wait (ctrl_fall_ctrl < 0 && core_fall_ctrl < 0 && core_fall_clk < 0);
+    for (int k = 0; k < earlier; k++) read_check(ADDR_ID, ID_VALUE);
+
+    @(posedge ctrl_clk);
+    fork
+      axil_read(sram_addr(index / 256, index % 256, 0), data, resp, completed);
+      begin
+        #(fall);
+        rst_n = 1'b0;
+        #(width);
+        rst_n = 1'b1;
+      end
+      begin
+        @(posedge ctrl_clk);
+        taken = s_axil_arvalid && s_axil_arready;
+      end
+    join
+    if (!taken || !completed || resp !== SLVERR || data !== 32'd0)
+      fail($sformatf("SRAM read at a short core reset (%0d earlier, shape %0d): taken %b, completed %b, 0x%08h %b",
+                     earlier, shape, taken, completed, data, resp));
+
+    // the next access, taken as the port opens
+    opened = strobe_first[0][0];
+    read_check(ADDR_STATUS, STATUS_RESET);
+    short_rounds[0]++;
+    if (strobe_first[0][0] != opened) short_reopened[0]++;
+    readback_sram(index);
+  endtask
+
+  task automatic test_short_reset();
+    axil_random = 0;
+    for (int earlier = 0; earlier < 3; earlier++)
+      for (int shape = 0; shape < 10; shape++) short_ctrl_reset_on_read(earlier, shape);
+    for (int earlier = 0; earlier < 3; earlier++)
+      for (int shape = 0; shape < 10; shape++) short_core_reset_on_read(earlier, shape);
+
+    // tables and mapping unchanged
+    readback_level();
+    set_enable(1);
+    stream(0, 2 * frame_words, FULL);
+    wait_drain();
+    disable_and_wait_idle();
+  endtask
+
   // MAIN
   initial begin
     rst_n = 1'b0;
@@ -2767,6 +2922,8 @@ module witherite_psm_tb;
     ctrl_half_writes = 0;
     ctrl_held = 0;
     ctrl_fields = 0;
+    short_rounds = '{0, 0};
+    short_reopened = '{0, 0};
     source_busy = 0;
     source_stop = 0;
     stall_level = 1;
@@ -2792,18 +2949,19 @@ module witherite_psm_tb;
       default:      start_run("rate0");
     endcase
     case (test_name)
-      "workload":   test_workload();
-      "half":       test_half();
-      "idle":       test_idle();
-      "rates":      test_rates();
-      "stalls":     test_stalls();
-      "tables":     test_tables();
-      "enable":     test_enable();
-      "disable":    test_disable();
-      "core_reset": test_core_reset();
-      "ctrl_reset": test_ctrl_reset();
-      "drain":      test_drain();
-      default:      fatal({"unknown test ", test_name});
+      "workload":      test_workload();
+      "half":          test_half();
+      "idle":          test_idle();
+      "rates":         test_rates();
+      "stalls":        test_stalls();
+      "tables":        test_tables();
+      "enable":        test_enable();
+      "disable":       test_disable();
+      "core_reset":    test_core_reset();
+      "ctrl_reset":    test_ctrl_reset();
+      "drain":         test_drain();
+      "short_reset":   test_short_reset();
+      default:         fatal({"unknown test ", test_name});
     endcase
     finish_run();
   end
