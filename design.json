@@ -67,7 +67,8 @@
       "+test=core_reset +seed=1",
       "+test=ctrl_reset +seed=1",
       "+test=drain",
-      "+test=short_reset +seed=1"
+      "+test=short_reset +seed=1",
+      "+test=staging_reset +seed=1"
     ],
     "seconds": 15
   },

@@ -2822,6 +2822,65 @@ module witherite_psm_tb;
     disable_and_wait_idle();
   endtask
 
+  // STAGING REGISTER ACROSS A CORE RESET
+  // A core reset falls between the .lo and the .hi write of one SRAM word:
+  // first with the .hi address taken and its data held back until the port
+  // opens again, then before the whole .hi write, then as a short pulse.
+  task automatic test_staging_reset();
+    logic [31:0] low [3] = '{32'h5A5A_072E, 32'hA5A5_F8D1, 32'h0F0F_C3A5};
+    logic [31:0] high;
+    int index;
+    bit taken;
+    axil_random = 0;
+    index = 256 + 193;
+
+    foreach (low[round]) begin
+      write_check(sram_addr(1, 193, 0), low[round]);
+      staging_held = low[round];
+      high = random_next(2);
+      if (round == 0) begin
+        // rst_n falls 5 ps after the address handshake and stays low for
+        // four clk cycles; the data is offered only once the readies are low
+        force_aw_wait = 0;
+        force_w_wait = 6;
+        fork
+          write_check(sram_addr(1, 193, 1), high);
+          begin
+            wait (s_axil_awvalid);
+            @(posedge ctrl_clk);
+            taken = s_axil_awvalid && s_axil_awready && !s_axil_wvalid;
+            #(0.005);
+            rst_n = 1'b0;
+            #(4.0 * period_ns);
+            rst_n = 1'b1;
+          end
+        join
+        if (!taken) fail("SRAM .hi address not taken alone before the core reset");
+      end else begin
+        if (round == 1) begin
+          assert_core_reset();
+          wait_clk(4);
+          release_core_reset();
+        end else begin
+          short_pulse(1);
+        end
+        wait_ctrl_ready();
+        write_check(sram_addr(1, 193, 1), high);
+      end
+      sram_held[index] = {high, staging_held};
+      readback_sram(index);
+    end
+    reset_values_check();
+
+    // tables and mapping unchanged
+    write_sram(index, sram_file[index]);
+    readback_sram(index);
+    set_enable(1);
+    stream(0, 2 * frame_words, FULL);
+    wait_drain();
+    disable_and_wait_idle();
+  endtask
+
   // MAIN
   initial begin
     rst_n = 1'b0;
@@ -2961,6 +3020,7 @@ module witherite_psm_tb;
       "ctrl_reset":    test_ctrl_reset();
       "drain":         test_drain();
       "short_reset":   test_short_reset();
+      "staging_reset": test_staging_reset();
       default:         fatal({"unknown test ", test_name});
     endcase
     finish_run();
