@@ -515,9 +515,7 @@ hand-mutants:
 # at that grade, then holds each layout to its floorplan check and its SRAMs'
 # power in the drop analysis. Every step runs even when an earlier one fails,
 # so that revisions C and D are judged in full whatever revision E does, and
-# the target fails at the end if any step did. Last, it says whether
-# revision C's final DEF is still release 2.0's and revision D's still
-# release 2.1's.
+# the target fails at the end if any step did.
 SIGNOFF_STEPS := signoff-run own-checks own-checks-bad
 SIGNOFF_REVISIONS ?= $(REVISIONS)
 
@@ -526,12 +524,6 @@ signoff: grade-design-check grade-design-check-bad
 	@failed=""; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory signoff-revision LAYOUT_REVISION=$$revision || failed="$$failed revision-$$revision"; \
-	done; \
-	for revision in C D; do \
-	  if echo " $(SIGNOFF_REVISIONS) " | grep -q " $$revision "; then \
-	    $(MAKE) --no-print-directory released-def LAYOUT_REVISION=$$revision || failed="$$failed released-def-$$revision"; \
-	    $(MAKE) --no-print-directory released-def-bad LAYOUT_REVISION=$$revision || failed="$$failed released-def-bad-$$revision"; \
-	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed for revisions $(SIGNOFF_REVISIONS) at both grades"
@@ -552,11 +544,13 @@ signoff-revision: final
 	echo "revision $(LAYOUT_REVISION): every sign-off step passed at both grades"
 
 # RELEASED LAYOUTS
-# Without an RTL change, revision C's final DEF is release 2.0's byte for
-# byte and revision D's is release 2.1's. The digests are those of the
-# releases' final DEFs (release 2.0: commit 57e38f0, release run r34;
-# release 2.1: commit bce7463, release run r38). A DEF with one character
-# changed must fail.
+# Up to commit 626b68f (release 2.2), whose RTL is that of releases 2.0 and
+# 2.1, revision C's final DEF is release 2.0's byte for byte and revision
+# D's is release 2.1's. The digests are those of the releases' final DEFs
+# (release 2.0: commit 57e38f0, release run r34; release 2.1: commit
+# bce7463, release run r38). A DEF with one character changed must fail.
+# Release 2.3 changes the RTL, so neither sign-off nor CI runs these
+# targets; they hold at 626b68f.
 RELEASED_DEF_SHA256.C := d0d4ba3fbe4f9b8ed60e6746613b00f782da38905813b52cb2d5e72b0211a569
 RELEASED_DEF_SHA256.D := 12838de7fcc3100c443b0a756d695b47ce7e52a401b5f7194f45f2dbc42cadb1
 RELEASED_AS.C := release 2.0's
