@@ -414,12 +414,7 @@ module witherite_psm
   // leaves on the request toggle has reached the command register.
   property core_holds_ctrl_reset;
     @(posedge clk) disable iff (test_mode)
-      ctrl_reset |-> ctrl_reset_on_core;
-  endproperty
-
-  property core_holds_ctrl_reset_after;
-    @(posedge clk) disable iff (test_mode)
-      $fell(ctrl_reset) |-> ctrl_reset_on_core [*3];
+      ctrl_reset | $past(ctrl_reset) | $past(ctrl_reset, 2) | $past(ctrl_reset, 3) |-> ctrl_reset_on_core;
   endproperty
 
   property control_closed_in_ctrl_reset;
@@ -431,7 +426,6 @@ module witherite_psm
   assert property (control_closed_in_core_reset);
   assert property (control_closed_in_ctrl_reset);
   assert property (core_holds_ctrl_reset);
-  assert property (core_holds_ctrl_reset_after);
 
   // SCAN
   assign scan_out = '0;
