@@ -71,9 +71,7 @@
       "+test=disable",
       "+test=core_reset +seed=1",
       "+test=ctrl_reset +seed=1",
-      "+test=drain",
-      "+test=short_reset +seed=1",
-      "+test=staging_reset +seed=1"
+      "+test=drain"
     ],
     "seconds": 15
   },

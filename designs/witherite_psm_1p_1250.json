@@ -71,9 +71,7 @@
       "+test=disable +period_ns=0.8",
       "+test=core_reset +seed=1 +period_ns=0.8",
       "+test=ctrl_reset +seed=1 +period_ns=0.8",
-      "+test=drain +period_ns=0.8",
-      "+test=short_reset +seed=1 +period_ns=0.8",
-      "+test=staging_reset +seed=1 +period_ns=0.8"
+      "+test=drain +period_ns=0.8"
     ],
     "seconds": 15
   },

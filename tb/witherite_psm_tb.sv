@@ -1363,12 +1363,6 @@ module witherite_psm_tb;
     if (short_rounds[0] + short_rounds[1] > 0)
       $display("short resets on an SRAM read taken at their 1st ctrl_clk edge: %0d control and %0d core, the next access taken as the port opened after %0d and %0d",
                short_rounds[1], short_rounds[0], short_reopened[1], short_reopened[0]);
-    if (test_name == "short_reset") begin
-      if (short_rounds[1] == 0 || short_reopened[1] != short_rounds[1])
-        fail("a short control reset on a read was not followed by an access taken as the port opened");
-      if (short_rounds[0] == 0 || short_reopened[0] != short_rounds[0])
-        fail("a short core reset on a read was not followed by an access taken as the port opened");
-    end
     if (test_name == "core_reset") begin
       if (core_hits[0] == 0) fail("no access outstanding when rst_n fell");
       for (int n = 1; n <= 3; n++)
@@ -1376,12 +1370,16 @@ module witherite_psm_tb;
       if (core_slverr == 0) fail("no SLVERR after a core reset");
       if (core_own[4] == 0) fail("no own response issued at the 4th ctrl_clk edge of a core reset");
       if (frames_cut == 0) fail("no frame cut by a core reset");
+      if (short_rounds[0] == 0 || short_reopened[0] != short_rounds[0])
+        fail("a short core reset on a read was not followed by an access taken as the port opened");
     end
     if (test_name == "ctrl_reset") begin
       if (ctrl_in_progress == 0) fail("no access in progress at a control reset");
       if (ctrl_half_writes == 0) fail("no half of a write taken at a control reset");
       if (ctrl_held == 0) fail("no response held at a control reset");
       if (ctrl_fields == 0) fail("no response field other than 0 at a control reset");
+      if (short_rounds[1] == 0 || short_reopened[1] != short_rounds[1])
+        fail("a short control reset on a read was not followed by an access taken as the port opened");
     end
   endfunction
 
@@ -2425,6 +2423,22 @@ module witherite_psm_tb;
     stream(0, case_words, RANDOM);
     wait_drain();
     disable_and_wait_idle();
+
+    // short core resets on an SRAM read
+    axil_random = 0;
+    for (int earlier = 0; earlier < 3; earlier++)
+      for (int shape = 0; shape < 10; shape++) short_core_reset_on_read(earlier, shape);
+
+    // a core reset between the .lo and .hi writes
+    staging_across_core_reset();
+
+    // tables and mapping unchanged
+    readback_level();
+    write_check(ADDR_RATE, rate);
+    set_enable(1);
+    stream(0, 2 * frame_words, FULL);
+    wait_drain();
+    disable_and_wait_idle();
   endtask
 
   // Asserts ctrl_rst_n before, at or after the acceptance of an access. The
@@ -2676,6 +2690,21 @@ module witherite_psm_tb;
     // strobe_error kept, then set again by the first access after the reset
     strobe_error_across_reset(0, 1);
     strobe_error_across_reset(0, 0);
+
+    // short control resets on an SRAM read
+    // A reset of both domains comes first and clears STATUS.frames, which a
+    // control reset alone keeps, so that each round can check STATUS whole.
+    axil_random = 0;
+    reset_both();
+    for (int earlier = 0; earlier < 3; earlier++)
+      for (int shape = 0; shape < 10; shape++) short_ctrl_reset_on_read(earlier, shape);
+
+    // tables and mapping unchanged
+    readback_level();
+    set_enable(1);
+    stream(0, 2 * frame_words, FULL);
+    wait_drain();
+    disable_and_wait_idle();
   endtask
 
   // SHORT RESETS ON A READ
@@ -2807,31 +2836,15 @@ module witherite_psm_tb;
     readback_sram(index);
   endtask
 
-  task automatic test_short_reset();
-    axil_random = 0;
-    for (int earlier = 0; earlier < 3; earlier++)
-      for (int shape = 0; shape < 10; shape++) short_ctrl_reset_on_read(earlier, shape);
-    for (int earlier = 0; earlier < 3; earlier++)
-      for (int shape = 0; shape < 10; shape++) short_core_reset_on_read(earlier, shape);
-
-    // tables and mapping unchanged
-    readback_level();
-    set_enable(1);
-    stream(0, 2 * frame_words, FULL);
-    wait_drain();
-    disable_and_wait_idle();
-  endtask
-
   // STAGING REGISTER ACROSS A CORE RESET
   // A core reset falls between the .lo and the .hi write of one SRAM word:
   // first with the .hi address taken and its data held back until the port
   // opens again, then before the whole .hi write, then as a short pulse.
-  task automatic test_staging_reset();
+  task automatic staging_across_core_reset();
     logic [31:0] low [3] = '{32'h5A5A_072E, 32'hA5A5_F8D1, 32'h0F0F_C3A5};
     logic [31:0] high;
     int index;
     bit taken;
-    axil_random = 0;
     index = 256 + 193;
 
     foreach (low[round]) begin
@@ -2871,14 +2884,8 @@ module witherite_psm_tb;
       readback_sram(index);
     end
     reset_values_check();
-
-    // tables and mapping unchanged
     write_sram(index, sram_file[index]);
     readback_sram(index);
-    set_enable(1);
-    stream(0, 2 * frame_words, FULL);
-    wait_drain();
-    disable_and_wait_idle();
   endtask
 
   // MAIN
@@ -3008,20 +3015,18 @@ module witherite_psm_tb;
       default:      start_run("rate0");
     endcase
     case (test_name)
-      "workload":      test_workload();
-      "half":          test_half();
-      "idle":          test_idle();
-      "rates":         test_rates();
-      "stalls":        test_stalls();
-      "tables":        test_tables();
-      "enable":        test_enable();
-      "disable":       test_disable();
-      "core_reset":    test_core_reset();
-      "ctrl_reset":    test_ctrl_reset();
-      "drain":         test_drain();
-      "short_reset":   test_short_reset();
-      "staging_reset": test_staging_reset();
-      default:         fatal({"unknown test ", test_name});
+      "workload":   test_workload();
+      "half":       test_half();
+      "idle":       test_idle();
+      "rates":      test_rates();
+      "stalls":     test_stalls();
+      "tables":     test_tables();
+      "enable":     test_enable();
+      "disable":    test_disable();
+      "core_reset": test_core_reset();
+      "ctrl_reset": test_ctrl_reset();
+      "drain":      test_drain();
+      default:      fatal({"unknown test ", test_name});
     endcase
     finish_run();
   end
