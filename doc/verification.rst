@@ -12,9 +12,11 @@ that the specification says survive.
 The bench runs in Verilator, as the sign-off command runs it, and in the
 four-state simulator.
 
-From release 2.0 the bench is release 1.4's patched bench, locked and held
-as released: ``tb/witherite_psm_tb.sv`` equals the locked copy, and the
-sign-off's lock check compares them.
+From release 2.0 to 2.2 the bench was release 1.4's patched bench, locked
+and held as released. Release 2.3 adds rounds to the ``core_reset`` and
+``ctrl_reset`` runs, after their earlier stimulus, and keeps every earlier
+run, check and seed. The sign-off allows twelve runs, so the new cases go
+into those two runs rather than runs of their own.
 Its clocks run at ``+period_ns``, 0.888889 ns unless a run gives another
 value.
 The 1.25 GHz grade's design file (``designs/witherite_psm_1250.json``)
@@ -77,8 +79,16 @@ Runs
        ``CTRL`` and ``RATE`` read their reset values and no payload word is
        taken afterwards; reads and writes offered just after each of the
        first four ``ctrl_clk`` edges of a fall, and writes whose address is
-       taken before the fall and whose data follows at one of those edges
-     - DR-3, DR-4, DR-5, R3-2
+       taken before the fall and whose data follows at one of those edges;
+       from release 2.3, 30 rounds of a read of an SRAM ``.lo`` half taken
+       at the 1st ``ctrl_clk`` edge of a pulse shorter than a ``ctrl_clk``
+       cycle, after 0, 1 or 2 reads and in ten pulse shapes, each ending
+       with SLVERR and the next access served normally, and a core reset
+       between the ``.lo`` and ``.hi`` writes of an SRAM word (the ``.hi``
+       address taken 5 ps before the fall and its data after, and the
+       whole ``.hi`` write after a long and after a short reset), whose
+       ``.lo`` half must read back as written
+     - DR-3, DR-4, DR-5, R3-2, release 2.3
    * - ``test=ctrl_reset``
      - the control reset alone at random phases with the data path running,
        accesses outstanding, offered shortly before the edge that takes
@@ -88,8 +98,14 @@ Runs
        ``RATE`` that meets the last frame draining and ends with SLVERR just
        before the control reset, after which ``RATE`` must keep its value;
        responses that the master holds off when the pin falls (an ``ID``
-       read, unmapped reads and writes, a ``STATUS`` write)
-     - DR-3, DR-4, R3-2
+       read, unmapped reads and writes, a ``STATUS`` write); from release
+       2.3, after a reset of both domains, 30 rounds of a read of an SRAM
+       ``.lo`` half taken at the 1st ``ctrl_clk`` edge of a control reset
+       pulse shorter than a ``ctrl_clk`` cycle, after 0, 1 or 2 reads and
+       in ten pulse shapes (the first falls 10 ps after edge 0 for 10 ps):
+       the master abandons the read, and the ``STATUS`` read taken as the
+       port opens must return 0x00000001 with OKAY
+     - DR-3, DR-4, R3-2, release 2.3
    * - ``test=drain``
      - enable cleared just after the last word of one or two whole frames
        at every rate, with the source always valid, then ``STATUS`` reads
