@@ -1098,3 +1098,37 @@ review of release 2.1.
        (``sym_data[41]``, run r39's hand-off).
      - The port-arc check of each revision's hand-off models at each grade
        (``make handoff``).
+
+Eleventh review
+---------------
+
+Release 2.3 mends two faults of the control port's reset handling and
+restores the reset pins' timing bound, and a reading of release 2.2's
+sign-off reports, its pending list and its stand-in found RF-10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 10 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-10
+     - Both 1P configurations included the locked limits, whose macro
+       power names ``fakeregfile_128x64``, and the sign-off stopped the
+       power run of a layout without that macro, so revision E's power,
+       IR and standard-cell power goal could not run. A locked entry
+       cannot be left out of one configuration, so RF-2's fix could not
+       be applied as planned.
+     - serious
+     - Derivative 1P has its own locked limits, equal to the two-port
+       ones but for the second macro power (``fakeram7_128x64`` at
+       2.4 mW). Both 1P configurations include it, revision E's file keeps
+       only the sign banks' 0.43 mW, and ``make drop-1p`` with its three
+       pending rows is gone.
+     - The sign-off's power and IR checks of both 1P configurations in
+       runs r42 and r43. Revision E's final DEF is not release 2.2's,
+       since release 2.3 changes the RTL, so the layout is judged afresh
+       rather than compared.
