@@ -1093,9 +1093,9 @@ review of release 2.1.
        against 344.5 ps in release 1.1.
      - open
      - Every revision is held to the 418 ps that 1.25 GHz leaves inside
-       the block. The slowest arc at SS is 361.9 ps in revision C,
-       387.6 ps in revision D and 377.0 ps in revision E
-       (``sym_data[41]``, run r39's hand-off).
+       the block. The slowest arc at SS is 353.9 ps in revision C,
+       379.5 ps in revision D and 378.7 ps in revision E (run r43's
+       hand-off).
      - The port-arc check of each revision's hand-off models at each grade
        (``make handoff``).
 

@@ -485,39 +485,35 @@ Its configurations add 2.4 mW for each label bank, the requirements'
 figure for a 128x64 macro, and 0.43 mW for each sign bank, 2.4 mW scaled
 by its 1,472 bits against 8,192; the macro-power check holds them to 2.67
 and 0.48 mW at 1.25 GHz.
-The locked limits also give 2.4 mW to ``fakeregfile_128x64``, which
-revision E does not hold, and the sign-off stops its power run on a macro
-power for a macro that the layout lacks.
-Revision E's drop analysis therefore comes from ``make drop-1p``, the same
-power and IR checks of the sign-off with that one entry left out, and the
-sign-off's own power and IR items stand open for revision E.
+The single-port set's locked limits give the 2.4 mW to
+``fakeram7_128x64``.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Revision E, ``make drop-1p``
+   * - Revision E, run r43
      - 1.125 GHz grade
      - 1.25 GHz grade
    * - static drop, worst rail
-     - 0.85% (5.95 mV)
-     - 0.94% (6.60 mV)
+     - 0.87% (``VDD``)
+     - 0.97% (``VDD``)
    * - macro power in the analysis, all eight
-     - 34.78 mW
-     - 37.08 mW
+     - 34.76 mW
+     - 37.06 mW
    * - each ``fakeram_256x64``
-     - 4.90 to 4.96 mW
+     - not read
      - 5.22 to 5.29 mW
    * - each ``fakeram7_128x64`` (label banks)
-     - 5.48, 5.49 mW
+     - not read
      - 5.81, 5.81 mW
    * - each ``fakeram_32x46`` (sign banks)
-     - 2.05, 2.05 mW
+     - not read
      - 2.21, 2.21 mW
 
-Revision E's macros take 0.42 mW more in the analysis than revision C's at
-1.125 GHz, and their drop stays below revision C's budget for the block's
-own grid.
+Revision E's macros take 0.40 mW more in the analysis than revision C's at
+1.125 GHz (34.76 against 34.36 mW in run r43), and its drop stays below the
+budget for the block's own grid.
 
 Standard-cell power is measured on the final netlist with extracted
 parasitics at the typical corner (TT, 0.70 V, 0 C), from the switching
@@ -530,9 +526,8 @@ check on the final layout.
 The figures below are revision C's.
 Revisions D and E's come from the same checks on their final layouts, in
 ``build/handoff_d/power.rst`` and ``build/handoff_e/power.rst`` and in the
-README's results table. Revision D's drop analysis follows the same rules
-with its two configurations, and revision E's is that of ``make
-drop-1p``.
+README's results table. Revisions D and E's drop analyses follow the same
+rules with their own configurations.
 
 .. list-table::
    :header-rows: 1

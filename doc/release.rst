@@ -3,9 +3,10 @@ Releases
 
 Every release is named by its commit, since a clone need not hold tags, and
 is rebuilt from it (``git checkout COMMIT``, then ``make signoff`` and
-``make handoff``). The locked bench is release 1.4's patched bench from
-release 2.0 on, so a rebuild of an earlier release beside today's locked
-limits fails its lock item on ``tb/witherite_psm_tb.sv``.
+``make handoff``). The bench was locked as release 1.4's patched bench
+from release 2.0 to 2.2, and the locked limits of release 2.3 add a file
+for derivative 1P, so a rebuild of an earlier release beside today's
+locked limits may fail its lock item.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +49,138 @@ limits fails its lock item on ``tb/witherite_psm_tb.sv``.
      - ``583d49a``
      - revisions C, D and E
      - derivative 1P with single-port SRAMs, revision E in revision C's slot
+   * - 2.3
+     - ``415d92c``
+     - revisions C, D and E
+     - control and core reset faults mended, reset pins bounded, new
+       layouts of all three revisions
+
+Release 2.3
+===========
+
+Release 2.3 of ``witherite_psm`` mends two faults in the control port's
+reset handling and restores the reset pins' timing bound, with new layouts
+of revisions C, D and E built from the mended RTL and signed off at both
+grades. Ports, registers, clocks, modes and speed grades are unchanged, and
+every frame is bit-exact against the model as before. The locked limits
+add a file for the single-port set, so revision E is now signed off by the
+sign-off command, and the top-level bench is no longer locked.
+Release 2.3 is commit ``415d92c``, which run r43 built from a clean clone
+and recorded. No run applied the release bars (section "Open items").
+
+What changed, and why
+---------------------
+
+* Control reset in the core. A control reset pulse shorter than a
+  ``ctrl_clk`` cycle reached the core's copy of the reset at two ``clk``
+  edges only, while the control side took its reset at the 8th ``clk``
+  edge. A read taken at the 1st ``ctrl_clk`` edge of the pulse reached the
+  core after its flush had ended and was executed, and its response, tag
+  1, was taken by the first access after the reset, whose tag had
+  restarted. The core's view of the control reset is now held eight
+  ``clk`` edges past its synchronizer's release, from the 4th ``clk`` edge
+  after the fall to the 13th after the rise, so it covers the control
+  side's reset and the three edges in which the last request toggle
+  reaches the command register. An assertion checks that cover.
+* Staging register. A ``.hi`` write after a core reset stored zeros in the
+  low half, since the core reset cleared the staging register but kept the
+  table. The register has no reset now and keeps its contents through
+  either reset, as the tables do; it is unknown at power-up until the
+  first ``.lo`` write.
+* Reset pins. The functional constraints bound the reset pins by one
+  ``ctrl_clk`` period, which let a pin reach a ``clk`` catch flop two edges
+  late. They now bound the pins by 100 ps, below the clock insertion at
+  the catch flops at either corner (115.1 ps at FF, the smallest insertion of either clock in revisions C
+  and D, run r43), so the interface note's edge
+  counts hold. In shift the reset pins change 2 ns into the cycle, as every
+  pin does at the tester, since the flow cannot give the catch flops'
+  removal check in shift the delay that a pin changing at the clock edge
+  would need within the 100 ps bound.
+* Bench. The ``core_reset`` and ``ctrl_reset`` runs add the short-reset
+  reads and the staging rounds, and fail on release 2.2's RTL. The
+  ``core_reset`` run's check that the staging register returns to 0 now
+  checks that it keeps its value.
+* Sign-off. The 1P configurations include the new locked limits, with
+  2.4 mW for ``fakeram7_128x64``; ``make drop-1p`` and the pending rows are
+  gone (review finding RF-10). ``make released-def`` no longer runs in the
+  sign-off, since the layouts are new; it holds at ``626b68f``.
+* Interface note. Nine sentences on the control port, the symbol output,
+  ``STATUS.idle`` and the resets were made true and complete, and the
+  integration note gives the frame latency by rate.
+
+Results
+-------
+
+.. list-table:: Three revisions at both grades, run r43 (commit ``415d92c``); 1.125 GHz; 1.25 GHz
+   :header-rows: 1
+
+   * - Figure
+     - Revision C
+     - Revision D
+     - Revision E
+   * - sign-off
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - setup at SS, clock groups
+     - +136.2; +47.3 ps
+     - +125.1; +36.3 ps
+     - +116.3; +27.4 ps
+   * - reset pins to catch flops, slack against 100 ps
+     - +39.6 ps
+     - +66.0 ps
+     - +41.8 ps
+   * - hold at SS, FF
+     - +28.4, +8.3 ps
+     - +34.0, +9.6 ps
+     - +35.3, +9.1 ps
+   * - standard-cell power at full load
+     - 10.469; 11.619 mW
+     - 10.733; 11.911 mW
+     - 10.924; 12.124 mW
+   * - IR drop, worst rail
+     - 0.93%; 1.03%
+     - 1.21%; 1.35%
+     - 0.87%; 0.97% (``VDD``)
+   * - ``s_axis_tready`` arc at SS (budget 462; 373 ps)
+     - 386.1 ps, over at 1.25 GHz
+     - 341.7 ps
+     - 376.7 ps, over at 1.25 GHz
+
+Run r43 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+``415d92c`` on 8 threads: SIGNOFF PASS in all six configurations, the own
+checks and their bad inputs, the floorplan checks, the unit bench of the
+systematic buffer with its bad input, and ``make macro-power`` with its bad
+input. ``make handoff`` per revision, ``make compare-abstract
+ABSTRACT_REF=af74f91`` and ``make compare-revisions`` ran on the same
+build, each with its bad inputs. CI passed, 23 steps, on ``415d92c``.
+
+Open items
+----------
+
+* The ``s_axis_tready`` arc in the hand-off models is 386.1 ps at SS in
+  revision C and 376.7 ps in revision E, over the 373 ps that 1.25 GHz
+  leaves inside the block by 13.1 and 3.7 ps, and ``make handoff`` fails
+  its port-arc check on them. In revision C the register is
+  clocked 216 ps after the clock pin in the model and drives the port
+  through an ``INVx1`` shared with two other loads and the port's
+  ``BUFx2``; the sign-off's port timing, counted from the mean clock
+  arrival, passes with 117.9 ps. An ECO that sizes up the two cells would
+  close it, and the layouts would then need their sign-off again.
+* No run applied the release bars. The sign-off refuses ``--release`` with
+  ``--record`` in one run, and a whole run takes about two hours here, so
+  only the recording run fitted.
+* ``sym_data``'s slowest arc at SS is 353.9 ps in revision C, 379.5 ps in
+  revision D and 378.7 ps in revision E (review finding R7-3), within the
+  418 ps budget at 1.25 GHz and above release 1.1's 344.5 ps.
+* ``strobe_error_q`` stays on the ungated ``clk`` (RE-5).
+* The macros have typical timing views only, so every path through them is
+  an estimate with a 10% derate, in the sign-off and in the hand-off
+  Liberty models.
+* The staging register is unknown at power-up until the first ``.lo``
+  write, as the interface note states.
+* The reset order relies on ``ctrl_clk`` running at exactly half the rate
+  of ``clk``, at either grade.
 
 Release 2.2
 ===========

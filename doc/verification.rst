@@ -1159,22 +1159,17 @@ The scripts that place, power and check the macros now find them by
 query, and the constraints derate every kit macro by pattern. ``make
 released-def`` compares the final DEF of revision C with release 2.0's and
 that of revision D with release 2.1's by their SHA-256, and its bad input,
-a DEF with its design name changed, must fail for each. ``make signoff``
-runs both.
+a DEF with its design name changed, must fail for each. They hold at
+commit ``626b68f``; release 2.3 changes the RTL, so neither the sign-off
+nor CI runs them.
 
 Drop analysis of revision E
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked limits give the drop analysis 2.4 mW for ``fakeregfile_128x64``,
-and the sign-off stops its power run on a macro power for a macro that the
-layout lacks. Revision E holds no such macro, so the sign-off's power and
-IR checks and the standard-cell power goal cannot run in the 1P
-configurations, and stand open in ``signoff/pending``. ``make drop-1p
-LAYOUT_REVISION=E`` stands in: it runs the same power and IR checks of the
-sign-off at both grades on configurations generated from the locked limits
-less that one line, and the 1P configurations' other files as they are.
-The macro-power check reads its 1.25 GHz output. The own power check holds
-the standard-cell power at each grade.
+From release 2.3 the 1P configurations include the single-port set's own
+locked limits, which give 2.4 mW to ``fakeram7_128x64``, and the
+sign-off's power and IR checks and the standard-cell power goal run on
+revision E. The macro-power check reads the 1P sign-off's 1.25 GHz output.
 
 CI
 ~~
@@ -1186,6 +1181,50 @@ bad input; and the 1P front end (lock, design, bench, coverage and
 mutants), the 1P bench at 1.25 GHz and revision E's synthesis, flow to
 placement at 800 ps, equivalence, early sign-off at both grades, floorplan
 check and bad inputs (4 threads) (review findings RF-6 and RF-9).
+
+Release 2.3
+-----------
+
+Release 2.3 mends two faults of the reset handling, and the bench checks
+each with rounds added to its reset runs (section "Runs"). Each round was
+first run on release 2.2's RTL, where it fails, and then on the mended
+RTL, where it passes, on both memory sets:
+
+* ``ctrl_reset``: on release 2.2's RTL the ``STATUS`` read after a short
+  control reset returned the abandoned read's SRAM data in five rounds
+  (``read 0x0008: 0x75259206 00, expected 0x00000001 00``), and the core's
+  executed-tag and ``one_command`` assertions fired in the rounds with one
+  or two earlier accesses, where the ports show nothing. Without the new
+  rounds the run passes on that RTL.
+* ``core_reset``: on release 2.2's RTL the three staging rounds read the
+  ``.lo`` half back as 0 (``read 0x8e08: 0x00000000 00, expected
+  0x5a5a072e 00``), and so did the run's earlier staging check, which now
+  expects the kept value.
+
+The assertion ``core_holds_ctrl_reset`` in the top checks that the core's
+view of the control reset covers the control side's reset and the three
+``clk`` edges after it. With the hold taken out of the RTL, it fires in
+the ``ctrl_reset`` run. The assertion ``staging_kept_through_reset`` in
+the control registers checks that a core reset leaves the staging
+register.
+
+The twelve runs take 32.5 s together on the two-port RTL and 29.1 s on
+the 1P RTL in the sign-off's bench build. In run r43 the sign-off's
+coverage reached 100% of lines (443 of 443) and branches (164 of 164) on
+the two-port RTL, and its mutants caught 28 of 30 over all modules and 16
+of 20 in control logic; on the 1P RTL coverage reached 100% of lines (449 of 449) and branches (166 of 166), and the mutants caught 29 of 30 and 18 of 20.
+
+Weaknesses of the new rounds:
+
+* In the control-reset rounds with one or two earlier accesses, the
+  abandoned read carries another tag than the next access, so only the
+  RTL assertions see its execution; the ports show nothing.
+* The core-reset rounds of the short pulses pass on release 2.2's RTL as
+  well; they check the outcome that the interface note gives.
+* Pulses that fall late in the cycle after edge 0 expose nothing on
+  release 2.2's RTL and only widen the coverage of phases.
+* The bench's copy of the staging register starts unknown, and no run
+  reads a half that no ``.lo`` write has set since power-up.
 
 Known limits
 ------------

@@ -47,3 +47,7 @@ r40,0c881cf,C,both,GDS,"+167.7 (1.125 GHz), +78.9 (1.25 GHz)",0,+7.7,"44 gcell e
 r40,0c881cf,D,both,GDS,"+174.2 (1.125 GHz), +85.3 (1.25 GHz)",0,+6.3,"16 gcell edges over the adjusted capacity, none short of tracks (global route of r35)",0,23084,3915.8,"same run: SIGNOFF PASS witherite_psm-compact and witherite_psm-compact-1250, 28 checks each; final DEF equal to release 2.1's"
 r40,0c881cf,E,both,GDS,"+136.0 (1.125 GHz), +47.1 (1.25 GHz)",0,+7.3,"34 gcell edges over the adjusted capacity, none short of tracks (global route of r39)",0,23046,3914.0,"same run: SIGNOFF OPEN witherite_psm-1p and witherite_psm-1p-1250, 25 passed, power, ir and the power goal open on the locked limits' macro power for fakeregfile_128x64; drop-1p failed on the pending pattern, renamed and passed on the same build (10.462 and 11.611 mW, IR 0.85% and 0.94%); own checks, unit bench, floorplan check passed; hand-off 13 of 13, sym_data 377.0 ps; abstract equal to revision C's"
 r41,583d49a,"C, D and E",both,GDS,"+78.9 (C), +85.3 (D), +47.1 (E) at 800 ps",0,"+7.7 (C), +6.3 (D), +7.3 (E)","44 (C), 16 (D) and 34 (E) gcell edges over the adjusted capacity, none short of tracks",0,,,"release run of 2.2 from a fresh clone without tags, release bars: make signoff 76.8 min, SIGNOFF PASS in the four configurations of revisions C and D with 29 checks each; revision E FAIL on power, ir and the power goal alone (locked macro power for fakeregfile_128x64), 26 passed; drop-1p, own checks, floorplan checks, unit bench, macro-power passed; C and D DEFs equal to releases 2.0's and 2.1's; handoff 13 of 13 each in 121 s; abstracts as r40; every bad input fails; DEFs and views equal to r40's (GDS and SPEF up to time stamps); CI 23 of 23 in 8.8 min on 986f7a0"
+r42,fe789c9,C,1.125 GHz,GDS,"+136.0 (clk, 4-thread layout)",0,+8.3,not recorded,0,,,"first sign-off attempts on the mended RTL: bench of 14 runs over the limit of 12 and an assertion that the bench build does not elaborate (fixed); shift removal at the catch flops short by up to 51.6 ps with the 100 ps bound (reset pins' minimum input delay in shift set to the tester's 2 ns); on fe789c9 SIGNOFF PASS witherite_psm and own checks, stopped for the clean-clone run; --release with --record refused"
+r43,415d92c,C,both,GDS,"+136.2 (1.125 GHz), +47.3 (1.25 GHz)",0,+8.3,not recorded,0,22773,3912.5,"clean clone, make signoff --record: SIGNOFF PASS witherite_psm and witherite_psm-1250, 28 checks each; own checks, bad inputs, floorplan and macro-power passed; hand-off 13 of 13 but s_axis_tready arc 386.1 ps over 373 at 1.25 GHz; abstract equal to release 1.4's"
+r43,415d92c,D,both,GDS,"+125.1 (1.125 GHz), +36.3 (1.25 GHz)",0,+9.6,not recorded,0,22970,3926.5,"same run: SIGNOFF PASS witherite_psm-compact and witherite_psm-compact-1250, 28 checks each; hand-off 13 of 13, every port arc within budget; pin order equal to revision C's"
+r43,415d92c,E,both,GDS,"+116.3 (1.125 GHz), +27.4 (1.25 GHz)",0,+9.1,not recorded,0,23508,3973.4,"same run: SIGNOFF PASS witherite_psm-1p and witherite_psm-1p-1250, 28 checks each, power and IR on the 1P locked limits (10.924 and 12.124 mW, IR 0.87% and 0.97%); unit bench passed; hand-off 13 of 13 but s_axis_tready arc 376.7 ps over 373 at 1.25 GHz; abstract equal to revision C's; CI 23 of 23 on 415d92c"
