@@ -857,8 +857,7 @@ with its hand-off and abstract.
 Revision D is a derivative beside it and does not replace it.
 The RTL is shared, so an RTL change made for revision D would rebuild
 revision C as well.
-None was needed, and revision C's final DEF is still that of release 2.0
-(run r36).
+Release 2.3 changed the RTL, so both revisions have new layouts.
 
 Outline
 ~~~~~~~
@@ -1180,7 +1179,6 @@ Its power figures are those of the project's own power check.
 ``make signoff`` builds both layouts and signs off each at both grades,
 with the own checks at each grade's period and the floorplan check of each
 outline.
-It then checks that revision C's final DEF is still release 2.0's.
 The hand-off gives both layouts' views.
 Revision C's abstract is compared with release 1.4's, and revision D's with
 revision C's for pin names, directions, edges, layers and order along each
@@ -1195,8 +1193,6 @@ Release 2.2 adds derivative 1P for it, with the same function, ports,
 clocks, modes and speed grades, bit-exact against the reference model.
 Its layout is revision E, a drop-in for revision C's slot: the same die,
 keep-out and pin shapes.
-Revisions C and D stay as released, and their final DEFs are still those of
-releases 2.0 and 2.1.
 
 Memory set
 ~~~~~~~~~~
