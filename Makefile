@@ -220,8 +220,9 @@ route: cts
 	  --outputs $(FLOW_BUILD)/route/$(TOP).def -- $(MAKE) do-route
 
 eco: route
-	$(STAGE) eco --inputs $(FLOW_BUILD)/route/$(TOP).odb $(FLOW_BUILD)/route/$(TOP).sdc flow/eco.tcl $(TREE_SETTINGS) \
-	  --outputs $(FLOW_BUILD)/eco/$(TOP).def -- $(MAKE) do-eco
+	$(STAGE) eco --inputs $(FLOW_BUILD)/route/$(TOP).odb $(FLOW_BUILD)/route/$(TOP).sdc flow/eco.tcl \
+	  flow/handoff.tcl flow/handoff_spef.tcl scripts/port_arcs.py $(FLOW_SDC) $(TREE_SETTINGS) \
+	  $(ECO_PORT_ARC_MARGIN) --outputs $(FLOW_BUILD)/eco/$(TOP).def -- $(MAKE) do-eco
 
 final: eco
 	$(STAGE) final --inputs $(FLOW_BUILD)/eco/$(TOP).odb $(FLOW_BUILD)/eco/$(TOP).sdc flow/final_rc.tcl \
@@ -243,16 +244,62 @@ do-route:
 	$(call export_stage,5_route.odb,route)
 	cp $(ORFS_RESULTS)/5_route.sdc $(FLOW_BUILD)/route/$(TOP).sdc
 
-# ECO: design rules repaired on the routed wires' parasitics
+# ECO: output port arcs and design rules repaired on the routed wires'
+# parasitics. The port arcs are read from a model of the block at SS, written
+# as the hand-off writes its own, before the ECO and after it. The stage fails
+# when an arc is left over its inside budget at the faster grade; the ECO
+# works to ECO_PORT_ARC_MARGIN ps inside it.
+ECO_PORT_ARC_MARGIN := 5
+ECO_ARC_PERIOD_PS   ?= $(GRADE_PERIOD_PS.1250)
+
+# A model of a routed block at SS: $(1) its database, $(2) its DEF, $(3) the
+# folder that takes the model, its parasitics and logs.
+define arc_model
+	rm -rf $(3) && mkdir -p $(3)/work
+	HANDOFF_LEFS="$(PICTURE_LEFS)" HANDOFF_DEF=$(2) HANDOFF_SPEF=$(abspath $(3))/$(TOP)_SS.spef \
+	  PLATFORM_DIR=$(ASAP7_DIR) RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/handoff_spef.tcl > $(3)/work/spef.log 2>&1 \
+	  || (tail -5 $(3)/work/spef.log; exit 1)
+	sed '/set_driving_cell/d' $(FLOW_SDC) > $(3)/work/views.sdc
+	HANDOFF_CORNER=SS HANDOFF_LIBS="$(call CORNER_LIBS,SS)" HANDOFF_ODB=$(abspath $(1)) \
+	  HANDOFF_SDC=$(abspath $(3))/work/views.sdc HANDOFF_SPEF=$(abspath $(3))/$(TOP)_SS.spef \
+	  HANDOFF_DIR=$(abspath $(3)) HANDOFF_MODES= CLK_PERIOD_PS=$(GRADE_PERIOD_PS.1250) \
+	  $(PNR_EXE) -threads $(NUM_CORES) -exit flow/handoff.tcl > $(3)/work/SS.log 2>&1 \
+	  || (tail -5 $(3)/work/SS.log; exit 1)
+endef
+
 do-eco:
 	cp $(FLOW_BUILD)/route/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
 	cp $(FLOW_BUILD)/route/$(TOP).sdc $(ORFS_RESULTS)/5_route.sdc
 	mkdir -p $(FLOW_BUILD)/eco
-	ECO_DIR=$(abspath $(FLOW_BUILD))/eco \
+	$(call arc_model,$(FLOW_BUILD)/route/$(TOP).odb,$(FLOW_BUILD)/route/$(TOP).def,$(FLOW_BUILD)/eco/arcs_before)
+	python3 scripts/port_arcs.py SS=$(FLOW_BUILD)/eco/arcs_before/$(TOP)_SS.lib \
+	  --arcs-tsv $(FLOW_BUILD)/eco/arcs_before.tsv > $(FLOW_BUILD)/eco/arcs_before.txt \
+	  || (cat $(FLOW_BUILD)/eco/arcs_before.txt; exit 1)
+	cat $(FLOW_BUILD)/eco/arcs_before.txt
+	ECO_DIR=$(abspath $(FLOW_BUILD))/eco ECO_PORT_ARCS=$(abspath $(FLOW_BUILD))/eco/arcs_before.tsv \
+	  ECO_PORT_ARC_MARGIN=$(ECO_PORT_ARC_MARGIN) \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	python3 tools/check_route.py $(ORFS_REPORTS)/5_eco_drc.rpt --log $(ORFS_LOGS)/5_4_eco.log
 	$(call export_stage,5_4_eco.odb,eco)
 	cp $(FLOW_BUILD)/route/$(TOP).sdc $(FLOW_BUILD)/eco/$(TOP).sdc
+	$(call arc_model,$(FLOW_BUILD)/eco/$(TOP).odb,$(FLOW_BUILD)/eco/$(TOP).def,$(FLOW_BUILD)/eco/arcs_after)
+	$(MAKE) --no-print-directory eco-arcs ECO_ARC_MODEL=$(FLOW_BUILD)/eco/arcs_after/$(TOP)_SS.lib
+
+# The port arcs of a model at SS against the faster grade's budgets.
+ECO_ARC_MODEL ?= $(FLOW_BUILD)/eco/arcs_after/$(TOP)_SS.lib
+.PHONY: eco-arcs eco-arcs-bad
+eco-arcs:
+	python3 scripts/port_arcs.py SS=$(ECO_ARC_MODEL) --period-ps $(ECO_ARC_PERIOD_PS) \
+	  > $(dir $(ECO_ARC_MODEL))port_arcs.txt; status=$$?; cat $(dir $(ECO_ARC_MODEL))port_arcs.txt; exit $$status
+
+# The routed block's model before the ECO, against budgets 100 ps shorter,
+# must fail.
+eco-arcs-bad:
+	! $(MAKE) --no-print-directory eco-arcs ECO_ARC_MODEL=$(FLOW_BUILD)/eco/arcs_before/$(TOP)_SS.lib \
+	  ECO_ARC_PERIOD_PS=$$(python3 -c 'print($(GRADE_PERIOD_PS.1250) - 100)') > $(FLOW_BUILD)/eco/arcs_bad.log 2>&1
+	grep "^FAIL  SS: " $(FLOW_BUILD)/eco/arcs_bad.log
+	@echo "the ECO's arc check refused a model over its budgets"
 
 do-final:
 	cp $(FLOW_BUILD)/eco/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
@@ -536,6 +583,8 @@ signoff-revision: final
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan-final || failed="$$failed check-floorplan-final"; \
+	$(MAKE) --no-print-directory eco-arcs || failed="$$failed eco-arcs"; \
+	$(MAKE) --no-print-directory eco-arcs-bad || failed="$$failed eco-arcs-bad"; \
 	$(if $(filter E,$(LAYOUT_REVISION)),$(MAKE) --no-print-directory sysbuf-tests || failed="$$failed sysbuf-tests"; \
 	  $(MAKE) --no-print-directory sysbuf-tests-bad || failed="$$failed sysbuf-tests-bad";) \
 	$(MAKE) --no-print-directory macro-power || failed="$$failed macro-power"; \

@@ -19,8 +19,9 @@ write_timing_model -library_name ${name}_${corner} $::env(HANDOFF_DIR)/${name}_$
 report_checks -path_delay min_max -format end -group_path_count 1 > $::env(HANDOFF_DIR)/work/${corner}_slack.txt
 
 # ABSTRACT AND CONSTRAINTS
-# Neither depends on the corner, so the slow session writes them.
-if { $corner == "SS" } {
+# Neither depends on the corner, so the slow session writes them. A session
+# given no modes writes the model alone, as the flow's ECO stage asks.
+if { $corner == "SS" && $::env(HANDOFF_MODES) != "" } {
   # Every layer that the block uses is obstructed over its outline, so that
   # the chip top routes no signal over it and the abstract does not change
   # with the block's own wiring from one release to the next.

@@ -119,8 +119,10 @@ own-power-breakdown: $(OWN_NETLIST)
 	$(OWN_BREAKDOWN)
 
 # PORT ARCS OF THE HAND-OFF MODELS
-# Each model's symbol and ready arcs against what the grade's period leaves
-# the block past the constraints' output delays and uncertainty.
+# Each model's port arcs against what the grade's period leaves the block past
+# the constraints' outside delays and uncertainty: clock-to-output of the
+# symbol, ready and AXI4-Lite outputs, setup of the payload and AXI4-Lite
+# inputs.
 OWN_PORT_ARCS = python3 scripts/port_arcs.py $(foreach corner,SS FF,$(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
                   --period-ps $(OWN_PERIOD_PS)
 
@@ -197,22 +199,26 @@ own-checks-bad: $(OWN_NETLIST)
 	  --instances $(OWN_BAD)/instances_short.tsv --netlist $(OWN_NETLIST))
 	@echo "every own check fails on its bad input"
 
-# A slow model whose symbol bit, or ready, comes 400 ps later must fail its
-# budget at either grade. Each entry is a file name and the port.
-OWN_LATE_PORTS := symbol:sym_data[0] ready:s_axis_tready
+# A slow model with one port's arc made late must fail its budget at either
+# grade: a symbol bit, ready, a payload input's setup, an AXI4-Lite output and
+# an AXI4-Lite input's setup. Each entry is a file name, the port and how many
+# ps later its arc comes, enough to pass the slower grade's budget in every
+# revision.
+OWN_LATE_PORTS := symbol:sym_data[0]:400 ready:s_axis_tready:400 payload:s_axis_tvalid:500 \
+                  response:s_axil_rdata[0]:600 request:s_axil_awvalid:700
 
 own-port-arcs-bad:
 	mkdir -p $(OWN_BAD)
 	@for entry in $(OWN_LATE_PORTS); do \
-	  name=$${entry%%:*}; port=$${entry#*:}; \
+	  name=$${entry%%:*}; rest=$${entry#*:}; port=$${rest%:*}; late=$${rest##*:}; \
 	  python3 tests/own/mutate.py $(HANDOFF_DIR)/$(TOP)_SS.lib $(OWN_BAD)/late_$$name.lib --fault arc-late \
-	    --port "$$port" --late-ps 400 > /dev/null || exit 1; \
+	    --port "$$port" --late-ps $$late > /dev/null || exit 1; \
 	  if python3 scripts/port_arcs.py SS=$(OWN_BAD)/late_$$name.lib FF=$(HANDOFF_DIR)/$(TOP)_FF.lib \
 	      --period-ps $(OWN_PERIOD_PS) > $(OWN_BAD)/port_arcs_$$name.log 2>&1; then \
-	    cat $(OWN_BAD)/port_arcs_$$name.log; echo "port_arcs passed $$port 400 ps late"; exit 1; \
+	    cat $(OWN_BAD)/port_arcs_$$name.log; echo "port_arcs passed $$port $$late ps late"; exit 1; \
 	  fi; \
 	  if ! grep -qF "FAIL  SS: $$port " $(OWN_BAD)/port_arcs_$$name.log; then \
 	    cat $(OWN_BAD)/port_arcs_$$name.log; echo "port_arcs failed for another cause than $$port"; exit 1; \
 	  fi; \
-	  echo "port_arcs fails on $$port 400 ps late:"; grep FAIL $(OWN_BAD)/port_arcs_$$name.log; \
+	  echo "port_arcs fails on $$port $$late ps late:"; grep FAIL $(OWN_BAD)/port_arcs_$$name.log; \
 	done

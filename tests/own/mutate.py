@@ -316,7 +316,8 @@ def obstruction_cut(text):
 
 
 def arc_late(text, port, late):
-    """Every clock-to-output delay of one output pin of a timing model grows by LATE ps."""
+    """One pin of a timing model gets LATE ps worse: every clock-to-output delay
+    of an output, or every setup time of an input."""
     match = re.search(r'\bpin\s*\(\s*"?' + re.escape(port) + r'"?\s*\)\s*\{', text)
     if not match:
         raise SystemExit(f"no pin {port} in the timing model")
@@ -331,9 +332,28 @@ def arc_late(text, port, late):
         return table.group(1) + numbers
 
     body, count = re.subn(r"(\bcell_(?:rise|fall)\s*\([^)]*\)\s*\{\s*values\s*\()([^;]*)", later, body)
+    kind = "delay"
     if not count:
-        raise SystemExit(f"pin {port} has no clock-to-output arc")
-    print(f"{count} delay tables of {port} made {late:g} ps later")
+        # An input: the constraint tables of each setup arc, one timing group at a time.
+        pieces = []
+        position = 0
+        for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            depth, stop = 1, timing.end()
+            while depth and stop < len(body):
+                depth += {"{": 1, "}": -1}.get(body[stop], 0)
+                stop += 1
+            group = body[timing.start():stop]
+            if re.search(r"timing_type\s*:\s*setup_rising\s*;", group):
+                group, shifted = re.subn(r"(\b(?:rise|fall)_constraint\s*\([^)]*\)\s*\{\s*values\s*\()([^;]*)",
+                                         later, group)
+                count += shifted
+            pieces.append(body[position:timing.start()] + group)
+            position = stop
+        body = "".join(pieces) + body[position:]
+        kind = "setup"
+    if not count:
+        raise SystemExit(f"pin {port} has neither a clock-to-output nor a setup arc")
+    print(f"{count} {kind} tables of {port} made {late:g} ps later")
     return text[:match.end()] + body + text[end:]
 
 
