@@ -51,3 +51,6 @@ r42,fe789c9,C,1.125 GHz,GDS,"+136.0 (clk, 4-thread layout)",0,+8.3,not recorded,
 r43,415d92c,C,both,GDS,"+136.2 (1.125 GHz), +47.3 (1.25 GHz)",0,+8.3,not recorded,0,22773,3912.5,"clean clone, make signoff --record: SIGNOFF PASS witherite_psm and witherite_psm-1250, 28 checks each; own checks, bad inputs, floorplan and macro-power passed; hand-off 13 of 13 but s_axis_tready arc 386.1 ps over 373 at 1.25 GHz; abstract equal to release 1.4's"
 r43,415d92c,D,both,GDS,"+125.1 (1.125 GHz), +36.3 (1.25 GHz)",0,+9.6,not recorded,0,22970,3926.5,"same run: SIGNOFF PASS witherite_psm-compact and witherite_psm-compact-1250, 28 checks each; hand-off 13 of 13, every port arc within budget; pin order equal to revision C's"
 r43,415d92c,E,both,GDS,"+116.3 (1.125 GHz), +27.4 (1.25 GHz)",0,+9.1,not recorded,0,23508,3973.4,"same run: SIGNOFF PASS witherite_psm-1p and witherite_psm-1p-1250, 28 checks each, power and IR on the 1P locked limits (10.924 and 12.124 mW, IR 0.87% and 0.97%); unit bench passed; hand-off 13 of 13 but s_axis_tready arc 376.7 ps over 373 at 1.25 GHz; abstract equal to revision C's; CI 23 of 23 on 415d92c"
+r44,4463d90,C,both,GDS,"+136.2 (1.125 GHz), +47.3 (1.25 GHz)",0,+8.3,not recorded,0,22773,3912.4,"clean clone, make signoff --record: SIGNOFF PASS witherite_psm and witherite_psm-1250, 28 checks each; the ECO's port-arc repair resized the ready register (s_axis_tready arc 386.1 to 359.5 ps at SS); own checks, bad inputs, eco-arcs and its bad input, floorplan and macro-power passed; hand-off 13 of 13, every port arc within budget; abstract equal to release 1.4's"
+r44,4463d90,D,both,GDS,"+125.1 (1.125 GHz), +36.3 (1.25 GHz)",0,+9.6,not recorded,0,22970,3926.5,"same run: SIGNOFF PASS witherite_psm-compact and witherite_psm-compact-1250, 28 checks each; the ECO resized 4 cells (slowest sym_data arc 379.5 to 366.5 ps); hand-off 13 of 13, every port arc within budget; pin order equal to revision C's"
+r44,4463d90,E,both,GDS,"+116.3 (1.125 GHz), +27.4 (1.25 GHz)",0,+9.1,not recorded,0,23508,3973.3,"same run: SIGNOFF PASS witherite_psm-1p and witherite_psm-1p-1250, 28 checks each; the ECO resized 7 cells (s_axis_tready 376.7 to 338.3 ps, sym_data 378.7 to 373.6 ps); unit bench passed; hand-off 13 of 13, every port arc within budget; abstract equal to revision C's; CI 23 of 23 on 4463d90"
