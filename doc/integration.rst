@@ -407,19 +407,25 @@ their tables, the arcs of the earlier releases were:
      - 201.8
 
 Release 1.4 changed no path to the symbol port and gave release 1.3's arcs.
-``make handoff`` reads the slowest ``sym_data``, ``sym_valid`` and
-``s_axis_tready`` arcs of both models for each grade and fails when one
-exceeds that grade's inside budget (``scripts/port_arcs.py``), which at
-1.25 GHz is 418 ps for the symbol port and 373 ps for the ready.
+``make handoff`` holds the port arcs of both models to each grade's inside
+budget (``scripts/port_arcs.py``): the slowest ``sym_data`` or
+``sym_valid`` arc, ``s_axis_tready``'s, the slowest AXI4-Lite output's, and
+the largest setup time of the payload inputs and of the AXI4-Lite inputs.
+At 1.25 GHz the budgets are 418 ps for the symbol port, 373 ps for the
+payload port and 683 ps for the AXI4-Lite port.
 In release 2.0 (run r33) the slowest arcs at SS are 361.9 ps for
 ``sym_data`` (322.9 ps the fastest of the 256), 329.9 ps for ``sym_valid``
 and 348.1 ps for ``s_axis_tready``; at FF 212.1, 204.6 and 192.6 ps.
-The arcs count from the block's ``clk`` pin, so they hold the clock tree's
-insertion, which the budgets, counted from the registers' mean clock
-arrival, leave out: the check is stricter than the budget.
+The arcs count from the block's clock pins, so each holds its own
+register's clock insertion, which the constraints, counted from the
+registers' mean clock arrival, leave out.
+The flow's ECO therefore reads every output's arc from a model of the
+routed block written as the hand-off writes its own, holds it 5 ps inside
+its budget at 1.25 GHz (the symbol port 45 ps inside), and fails when an
+arc of any port is left over its budget.
 These arcs are revision C's.
-``make handoff`` holds revision D's models to the same budgets, and the
-README's results table gives its arcs.
+``make handoff`` holds the models of revisions D and E to the same budgets,
+and the README's results table gives their arcs.
 
 Control software
 ----------------
@@ -492,7 +498,7 @@ The single-port set's locked limits give the 2.4 mW to
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Revision E, run r43
+   * - Revision E, run r44
      - 1.125 GHz grade
      - 1.25 GHz grade
    * - static drop, worst rail
@@ -512,7 +518,7 @@ The single-port set's locked limits give the 2.4 mW to
      - 2.21, 2.21 mW
 
 Revision E's macros take 0.40 mW more in the analysis than revision C's at
-1.125 GHz (34.76 against 34.36 mW in run r43), and its drop stays below the
+1.125 GHz (34.76 against 34.36 mW in run r44), and its drop stays below the
 budget for the block's own grid.
 
 Standard-cell power is measured on the final netlist with extracted

@@ -1255,14 +1255,22 @@ Known limits
   and none of the kit's LEF files (technology, standard cells or macros)
   gives an antenna rule or an antenna area. The count shows that the check
   ran, not that the block is free of antenna faults.
-* ``sym_data``'s slowest arc at SS is 361.9 ps in revision C (run r34) and
-  387.6 ps in revision D (``sym_data[194]``, in the hand-off models of run
-  r35's layout), and 212.1 and 217.3 ps at FF. Both are within the 418 ps
-  that 1.25 GHz leaves inside the block, but above release 1.1's 344.5 ps,
-  and revision D is 25.7 ps slower than revision C (review finding R7-3).
-  In the flow's timing every symbol output path of revision D is about
-  30 ps slower, from the output registers and from ``sym_valid_q`` through
-  the mask's fan-out alike (run r35's record). No fix was tried.
+* ``sym_data``'s slowest arc at SS is 353.9 ps in revision C, 366.5 ps in
+  revision D and 373.6 ps in revision E, and 203.2, 207.8 and 211.4 ps at
+  FF (run r44's hand-off models). All are within the 418 ps that 1.25 GHz
+  leaves inside the block and within the flow's ECO target of 373 ps but
+  for revision E's 0.6 ps over it, and above release 1.1's 344.5 ps
+  (review finding R7-3).
+* The flow's ECO repairs output arcs only. The setup arcs of the inputs
+  are checked, not repaired: the constraints count an input's outside
+  delay from the mean clock arrival, which leaves its arc that much inside
+  its budget whenever the sign-off's setup passes. The ECO foretells the
+  model's arc from the timer by an offset taken before the repair, and
+  only the model written after routing decides; revision E's slowest
+  symbol arc came out 0.6 ps over the ECO's target (run r44). The stage's
+  arc check is seen to fail on the model from before the ECO at a period
+  100 ps shorter (``make eco-arcs-bad``), not on a stage run whose repair
+  fell short.
 * The density of each region of revision D is measured
   (``make region-density``), not checked. No target fails on an overfilled
   region.
