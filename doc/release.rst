@@ -69,7 +69,7 @@ The RTL, constraints, ports, registers, clocks, modes and speed grades are
 release 2.3's; the flow's ECO stage resizes a few cells on the routed
 layouts of release 2.3, whose placement and routing are otherwise kept.
 Release 2.4 is commit ``4463d90``, which run r44 built from a clean
-clone and recorded.
+clone and recorded, and run r45 held to the release bars.
 
 What changed, and why
 ---------------------
@@ -140,15 +140,14 @@ checks and their bad inputs, the ECO's arc check and its bad input, the
 floorplan checks, the unit bench of the systematic buffer with its bad
 input, and ``make macro-power`` with its bad input. ``make handoff`` per
 revision, ``make compare-abstract ABSTRACT_REF=af74f91`` and ``make
-compare-revisions`` ran on the same build, each with its bad inputs. CI
+compare-revisions`` ran on the same build, each with its bad inputs. Run
+r45 ran ``signoff run --release`` for each of the six configurations on
+the same build, against r44's record: SIGNOFF PASS, 29 checks each. CI
 passed, 23 steps, on ``4463d90``.
 
 Open items
 ----------
 
-* No run applied the release bars. The sign-off refuses ``--release`` with
-  ``--record`` in one run, and a whole run takes 2 hours 42 minutes here, so only
-  the recording run fitted.
 * ``sym_data``'s slowest arc at SS is 353.9 ps in revision C, 366.5 ps in
   revision D and 373.6 ps in revision E (review finding R7-3), within the
   418 ps budget at 1.25 GHz and above release 1.1's 344.5 ps.

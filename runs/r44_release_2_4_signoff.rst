@@ -155,5 +155,6 @@ symbol register, whose fan-out the ECO resized in part.
 What was not run
 ----------------
 
-The release bars (``--release``) were not applied: the sign-off refuses
-them together with ``--record``, and one whole run took 2 hours 42 minutes.
+The release bars (``--release``) were not applied in this run, since the
+sign-off refuses them together with ``--record``; run r45 applied them to
+the same build.

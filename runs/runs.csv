@@ -54,3 +54,4 @@ r43,415d92c,E,both,GDS,"+116.3 (1.125 GHz), +27.4 (1.25 GHz)",0,+9.1,not recorde
 r44,4463d90,C,both,GDS,"+136.2 (1.125 GHz), +47.3 (1.25 GHz)",0,+8.3,not recorded,0,22773,3912.4,"clean clone, make signoff --record: SIGNOFF PASS witherite_psm and witherite_psm-1250, 28 checks each; the ECO's port-arc repair resized the ready register (s_axis_tready arc 386.1 to 359.5 ps at SS); own checks, bad inputs, eco-arcs and its bad input, floorplan and macro-power passed; hand-off 13 of 13, every port arc within budget; abstract equal to release 1.4's"
 r44,4463d90,D,both,GDS,"+125.1 (1.125 GHz), +36.3 (1.25 GHz)",0,+9.6,not recorded,0,22970,3926.5,"same run: SIGNOFF PASS witherite_psm-compact and witherite_psm-compact-1250, 28 checks each; the ECO resized 4 cells (slowest sym_data arc 379.5 to 366.5 ps); hand-off 13 of 13, every port arc within budget; pin order equal to revision C's"
 r44,4463d90,E,both,GDS,"+116.3 (1.125 GHz), +27.4 (1.25 GHz)",0,+9.1,not recorded,0,23508,3973.3,"same run: SIGNOFF PASS witherite_psm-1p and witherite_psm-1p-1250, 28 checks each; the ECO resized 7 cells (s_axis_tready 376.7 to 338.3 ps, sym_data 378.7 to 373.6 ps); unit bench passed; hand-off 13 of 13, every port arc within budget; abstract equal to revision C's; CI 23 of 23 on 4463d90"
+r45,c7454f6,"C, D and E",both,GDS,"as r44",0,"as r44",not recorded,0,,,"release bars on run r44's build: signoff run --release for each of the six configurations, SIGNOFF PASS with 29 checks each (lock and record against r44's runs/signoff.csv among them), 1 h 29 min"
